@@ -1,0 +1,582 @@
+NVMe/TCP transmit digest engine: plan
+=====================================
+
+The engine fills in the NVMe/TCP digests on the transmit path of one
+400 Gb/s port of the storage NIC. The host driver builds every PDU with its
+header digest (HDGST) and data digest (DDGST) fields reserved. The engine
+follows the byte stream of each of 1,024 queues, computes each CRC32C and
+writes it into those fields, and passes every other byte through. It sits
+between the transmit DMA engine and the TCP checksum and MAC pipeline, and the
+NIC carries two instances, one per port.
+
+The block is ``nvme_tx_digest``, laid out flat on ASAP7 at 1.0 GHz with twelve
+``fakeram_256x64`` macros and about 50,000 cells. Everything seen at the ports
+(stream format, PDU rules, segment outcomes, the cost rule, the ring words and
+the resets) is specified exactly in the interface specification. This plan
+describes the structure behind it, the floorplan, clocking and budgets, and
+how we verify the block.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - unit
+     - job
+   * - input stage
+     - takes ``s_axis`` beats through a two-entry buffer, applies the
+       single-beat charge and the pause for a context load, and issues the
+       context read
+   * - segment tracker
+     - compares a segment's sequence number and replay flag with its queue's
+       context, decides the outcome and pulses the error counters
+   * - PDU boundary locator
+     - finds every PDU start in a beat, parses the common header and produces
+       the region masks and digest byte positions, also where a header or a
+       digest is cut by a segment break
+   * - fold lanes
+     - ``FOLD_LANES`` lanes (two planned, one to three allowed), each folding
+       one CRC region that ends in the beat, with any first and last byte
+   * - beat fold
+     - the same fold for the region still open at the end of the beat
+   * - residue loop
+     - carries each open CRC from beat to beat and combines each ending region
+       with its residue
+   * - digest writer
+     - writes the HDGST and DDGST bytes, including bytes left over from an
+       earlier segment of the queue
+   * - context store
+     - framing and residue memories in four banks, a one-entry write buffer per
+       bank, and forwarding
+   * - ring node
+     - the block's node on the chip register ring, on ``ring_clk``, serving
+       context loads and counter reads
+   * - output stage
+     - output register, two-entry output buffer and ``m_axis``
+
+A CRC region is the run of bytes that one digest covers, either the header or
+the data. Padding and the digest fields themselves belong to no region. The
+locator follows each PDU's own HDGSTF and DDGSTF flags, so a queue that sends
+no digests is still tracked and passes through unchanged.
+
+Pipeline and latency
+--------------------
+
+The pipeline has ten stages and advances as one. A beat taken on ``s_axis`` at
+clock edge *t* is taken on ``m_axis`` at edge *t* + 10 when nothing stalls or
+charges it. That is the product's fixed latency, and the design had the same
+before the memory release. The pipeline chapter describes each stage in
+detail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 76
+
+   * - stage
+     - name
+     - work
+   * - 1
+     - accept
+     - input register; the bank address goes to the macros
+   * - 2
+     - read
+     - macro access; per-position header table, composed so that each entry
+       gives the first PDU start beyond the beat
+   * - 3
+     - context
+     - read registers, bank select, forwarding, segment tracker
+   * - 4
+     - locate
+     - one table lookup gives every PDU start in the beat (at most three,
+       since the shortest PDU is 24 bytes) and the position carried on; masks
+       and phases follow
+   * - 5, 6
+     - fold
+     - fold lanes and beat fold, two stages of XOR tree
+   * - 7
+     - residue
+     - residue loop; ending regions combined with their residue
+   * - 8
+     - finish
+     - end alignment and final XOR; digest values ready
+   * - 9
+     - write
+     - digest writer; context write-back issued at a segment's last beat
+   * - 10
+     - output
+     - output register and two-entry buffer
+
+The context read keeps the latency it had with the withdrawn 256x128 macros.
+The address leaves the stage 1 register, the macros are read in stage 2 and
+the data is captured in the read register in stage 3.
+
+Two loops must close in one cycle, because consecutive beats of one queue can
+follow each other directly, also across a segment boundary. They are the
+locator's position in stage 4 and the residue in stage 7. The chaining of PDU
+starts within a beat depends only on the beat's own bytes, so it is done in
+stages 2 and 3 and the stage 4 loop makes a single lookup. The residue loop is
+a 32 by 32 XOR matrix, the beat's fold and the forwarding mux.
+
+A later segment of a queue can be read while an earlier one is still in the
+pipeline or in the write buffer, 1 to about 9 cycles behind it. Each piece of
+state is therefore forwarded where it is used (framing in stage 4, residue in
+stage 7, cut digest bytes in the writer), from the youngest of the later
+stages, the bank's write buffer or the bank's last committed write for that
+queue. The queue-match selects are registered a stage ahead, so each loop
+gains one mux level. A write that commits to the address held in a bank's read
+register also loads that register, whether or not the pipeline is stalled.
+
+Only a segment's last beat can be partial. The fold weights each byte by its
+position in the beat, so a partial beat leaves the open residue shifted by the
+number of empty bytes. The residue therefore carries a misalignment count *p*
+(0 to 63). The fold output is multiplied by x\ :sup:`8p` off the loop, and the
+residue is aligned before write-back and at each digest end.
+
+Back-pressure is taken at the east edge. ``m_axis_tready`` is registered
+there, and the registered stall gates the stage clocks through ``clock_gate``
+instances. The two-entry output buffer holds the beat that moves while the
+stall takes effect. The read registers still capture the macro output in the
+cycle after the read, because the wrapper does not promise that the output is
+held.
+
+Throughput and the cost rule
+----------------------------
+
+The engine takes one beat per cycle while segments span two beats or more and
+no beat holds more digest ends than its capacity. The exact rule, with the
+flow control around it, is in the interface specification, section *Costs and
+latency*. In short, the charges are these.
+
+* A beat costs one cycle.
+* A segment of one beat costs one more, because its bank is read at its first
+  beat and written at its last, and each macro has a single port.
+* Each digest end beyond the capacity costs one more. The capacity is
+  ``FOLD_LANES``, plus one when no region is open at the end of the beat,
+  because the beat fold then has nothing to carry and takes an ending region.
+
+The single-beat charge is known when the beat arrives, so the input takes no
+beat in the next cycle. The number of ends is known only in stage 4, after the
+context read, so that charge holds stages 1 to 4 and sends a bubble into
+stage 5. Beats behind a charged beat leave one cycle later for each charge.
+
+For example, take a beat that holds the last data byte of one PDU, then a
+response PDU (24-byte header and HDGST), then the header and HDGST of a data
+PDU whose data starts in the same beat and runs on. It has three ends and an
+open region, so with two lanes it costs two cycles. Without the response in
+the middle it has two ends and costs one.
+
+The reference model applies the same rule cycle by cycle. The sustained
+workload of the testbench prints ``FIGURE latency_cycles`` and ``FIGURE
+full_rate_pct``, and the sign-off goals hold them at 10 and 100.
+
+Segments, replay and context loads
+----------------------------------
+
+Each queue's context says whether the queue is in step, which sequence number
+comes next, where the stream is inside the current PDU, the header bytes seen
+so far and the open CRCs. The tracker decides every segment at its first beat
+from the context that all earlier segments of the queue left. The outcomes are
+tabulated in the interface specification, section *Queue context*. The rules
+that decide the harder cases are these.
+
+* A replay segment whose sequence number the in-step queue expects continues
+  the current PDU. Any other replay segment restarts the framing at a PDU start
+  at its own sequence number. A driver can therefore replay a PDU's earlier
+  bytes in as many segments as it likes.
+* A retransmission leaves the queue's expected number at the end of the
+  retransmitted segment. Before new data, the driver brings the queue back to
+  the stream head with replay segments, either the bytes that follow the
+  retransmitted segment or the open PDU from its first byte.
+* Termination requests (H2CTermReq and C2HTermReq) have a header rule of their
+  own and carry no digests, so they pass through unchanged.
+* After ``rst_n``, the beats up to and including the first ``tlast`` are taken
+  as the remainder of a segment cut by the reset. They leave unchanged with
+  ``m_axis_error`` (replay beats are dropped) and change no context, and the
+  driver replays the queue.
+* A ring context load stops stage 1 at the end of the segment in progress.
+  When stages 1 to 9 and the write buffers are empty, the load writes all
+  three macros of its bank, and stage 1 resumes in the next cycle. A load
+  costs about a dozen cycles of input, which is negligible at connection
+  set-up rates, and it can neither wait for ever nor be overwritten by a
+  segment already in flight.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 10 30
+
+   * - content
+     - per queue
+     - macros
+     - arrangement
+   * - framing
+     - 128 bits: expected sequence number, PDU position and phase, header
+       fields still needed, header or digest bytes cut by a segment break
+     - 8
+     - 4 banks, each a width pair (bits 63:0 and 127:64)
+   * - residues
+     - 64 bits: partial header CRC and partial data CRC
+     - 4
+     - 4 banks
+
+The bank is ``queue[9:8]`` and the address inside it ``queue[7:0]``. The three
+macros of a bank share address, chip enable and write enable, and are always
+read and written together. Every macro sits inside an ``sram_256x64`` wrapper
+(instance ``u_macro``). Each bank has a one-entry write buffer. A write waits
+while its bank is being read and drains in the next cycle in which the bank is
+idle.
+
+The memory release withdrew the ``fakeram_256x128``. Each bank's framing word
+moves from one such macro to a width pair of ``fakeram_256x64``, which has the
+same read timing in its Liberty (218 ps from clock to output), so the read
+latency is unchanged. The rebank note lists the mapping. The macro Liberty is
+typical only, so sign-off derates the macro instances by 10% and every slack
+through a macro pin is an estimate.
+
+Clocks, resets and test
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``clk``
+     - ``ring_clk``
+     - ``scan_en``
+     - ``scan_mode``
+   * - ``func``
+     - 1.0 ns
+     - 5.0 ns, asynchronous to ``clk``
+     - 0
+     - 0
+   * - ``shift``
+     - 10 ns
+     - 10 ns
+     - 1
+     - 1
+
+Setup is timed at the SS corner (0.63 V, 100 C) with 30 ps of uncertainty, and
+hold with 8 ps at every corner, FF included.
+
+Each clock has its own reset port (``rst_n``, ``ring_rst_n``). A
+``reset_sync`` instance in the top turns each into a synchronous active-high
+reset (``rst``, ``ring_rst``), because ASAP7's scan flops have no asynchronous
+reset. With ``scan_mode`` high each reset follows its port directly. Either
+reset can be asserted alone, and the interface specification, section
+*Resets*, says what each does.
+
+Ring requests cross into ``clk`` by a handshake through ``sync_2ff``
+instances, and the request word is captured in ``clk``-domain registers when
+the request is seen. Each domain also takes the other's reset through a
+synchronizer and holds its side of the handshake idle while either reset is
+asserted. A request caught by a reset is then dropped, never executed and
+never executed twice.
+
+Every register is on a scan chain. There are 15 chains on ``clk`` and one on
+``ring_clk`` (bit 15 of ``scan_in`` and ``scan_out``), so no chain crosses a
+domain. The chains are stitched by location after placement, and ``scan_out``
+is tied low in the RTL until then. Clock gates are the kit's
+``ICGx1_ASAP7_75t_L`` inside the ``clock_gate`` wrapper, with the test enable
+driven by ``scan_en`` so that every gate is open during shift.
+
+Floorplan
+---------
+
+The core is a rectangle 1.25 times as tall as it is wide, sized from the first
+synthesis and fixed at RTL freeze. We define utilization as the area of
+standard cells and taps over the core area left after the macros and their
+halos, and start at 56%. The sign-off command's own utilization figure counts
+the macros, so a script of the project reports ours. The core area follows
+from
+
+   *A* = *M* + *H* + *C* / 0.56, *W* = √(*A* / 1.25), height = 1.25 *W*
+
+with *M* the macro area, *H* the halos and *C* the cell and tap area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - one macro, 16.72 x 42.0 um
+     - 702 um²
+   * - twelve macros, *M*
+     - 8,427 um²
+   * - halos, 1 um on the side facing the band (*H*)
+     - 200 um²
+   * - cells and taps, *C* (planning figure)
+     - 7,000 um²
+   * - cell area at 56%
+     - 12,500 um²
+   * - core area, *A*
+     - 21,130 um²
+   * - core, *W* by height
+     - 130 x 162.5 um
+   * - macro share of the core
+     - 40%
+
+Each 1,000 um² of cells beyond the planning figure adds about 1,790 um² of
+core, or about 5 um of width. The size estimate below comes to about
+8,300 um², which would give about 137 x 171 um and a macro share of 36%. The
+first synthesis decides.
+
+The data flows from west to east through a band across the middle of the core.
+The twelve macros stand in two rows, six along the north edge and six along
+the south edge, which leaves a band about 78 um high between them. A macro has
+all its pins on its west edge (M4), so the macros go in pairs, one mirrored
+(``MY``) and one not (``R0``), facing a shared pin channel. The mirrored macro
+is the west one of each pair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - west pair
+     - middle pair
+     - east pair
+   * - north
+     - bank 0 framing (63:0, 127:64)
+     - residues of banks 0 and 1
+     - bank 1 framing (63:0, 127:64)
+   * - south
+     - bank 2 framing (63:0, 127:64)
+     - residues of banks 2 and 3
+     - bank 3 framing (63:0, 127:64)
+
+Six macros take 100.3 um of the 130 um width, which leaves 29.7 um for three
+channels, so a channel can be at most 9.9 um wide in the example. Its width is set by the pin
+escape. Each channel takes the 278 signal pins of two macros, on M4 at
+0.288 um pitch. Those nets leave the channel vertically on M3, M5 and M7, which
+give about 64 tracks per micron. Allowing for the cells in the channel, the M5
+straps and about 70% usable capacity leaves about 32 tracks per micron, so a
+channel needs about 9 um. The exact width is settled at global route, and
+whatever is left goes into the gaps between pairs.
+
+Each pair's address registers (copies of the stage 1 queue register), write
+buffer and read registers sit at the mouth of its channel, so every macro is
+next to its read register. Hold buffers for the macro
+inputs are placed in the channels. The channel rows are shorter than 14 um,
+where the standard tap insertion leaves rows without taps, so the floorplan
+script places the taps in the channels itself.
+
+Stages 1 to 4 occupy the west third of the band, the fold lanes the middle
+and stages 7 to 10 the east third. The fold lanes are where we expect
+congestion, so their placement density is held down and their layout is
+judged at global route before any detailed route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - edge
+     - layers
+   * - ``s_axis_*`` (622)
+     - west, spread over the band
+     - M4 and M6
+   * - ``m_axis_*`` (622)
+     - east, spread over the band
+     - M4 and M6
+   * - ``ring_*`` (138)
+     - south
+     - M5 and M7
+   * - ``clk``, ``rst_n``, ``scan_*`` (36)
+     - north
+     - M5 and M7
+
+The macros block only M1 to M4, so the ring and test pins reach the band over
+them on M5 to M7. Signals use M1 to M7, and M8 and M9 carry only power.
+
+Power grid and IR drop
+----------------------
+
+The grid has followpin rails on M1 and M2 and straps on M5 and M6, which also
+reach the macros' M4 supply pins. Above them come M7, M8 and M9, and the
+block's supply pins are its M9 straps. The static drop is at most 3% of the
+supply on each rail (21 mV at the typical 0.70 V), measured from those pins.
+The block is flat, so no other level shares that budget. For the analysis each
+macro draws 3 mW at full access rate (36 mW for twelve), and the logic power
+comes from the sustained workload run on the final netlist.
+
+Size
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells (estimate)
+     - area um² (estimate)
+     - first synthesis
+   * - fold lanes (two) and beat fold
+     - 22,500
+     - 2,800
+     - to be measured
+   * - end alignment (two lanes)
+     - 5,000
+     - 500
+     - to be measured
+   * - residue loop and finish
+     - 3,000
+     - 300
+     - to be measured
+   * - pipeline registers (ten stages)
+     - 6,500
+     - 2,400
+     - to be measured
+   * - read registers, write buffers, input and output buffers, context to
+       write-back
+     - 4,000
+     - 1,450
+     - to be measured
+   * - locator, tracker, writer, context logic
+     - 7,000
+     - 600
+     - to be measured
+   * - ring node and crossing
+     - 1,500
+     - 150
+     - to be measured
+   * - clock gates and hold buffers
+     - 1,000
+     - 100
+     - to be measured
+   * - total
+     - 50,500
+     - 8,300
+     - to be measured
+
+Registers dominate the area, because every one of the roughly 10,500 is a
+scan flop (0.36 um² each). The figures are placed cells, so they include the
+hold buffers at the macro inputs (about 800 pins need them at FF) but not
+taps or buffers from timing repair.
+
+``FOLD_LANES`` moves the size most. The first synthesis counts cells by
+module, and ``FOLD_LANES`` is then set between 1 and 3 to the value whose
+placed count comes nearest 50,000, even if that is one lane. The throughput
+at small PDUs follows through the cost rule. The outline is derived from that
+synthesis and fixed at RTL freeze. SLVT cells are at most 35% of the total,
+and LVT is the base.
+
+Timing budgets
+--------------
+
+At the SS corner a scan flop of the kit has about 80 ps from clock to output
+at a moderate load and about 30 ps of setup. The macro gives its read data
+218 ps after the clock and needs 50 ps of setup and hold on its inputs, typical
+only. Sign-off adds 5% OCV early and late on cells and nets, and 10% on the
+macros, which makes these 240 ps and 55 ps. Port budgets count from the mean
+clock arrival at the port registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 34 30
+
+   * - path
+     - arithmetic (ps)
+     - left for logic and wire
+   * - register to register
+     - 1000 − 30 − 80 − 30 = 860
+     - about 820 ps
+   * - ``s_axis`` inputs to the input register (400 ps outside)
+     - 1000 − 400 − 30 − 30 = 540
+     - about 515 ps
+   * - ``s_axis_tready`` (400 ps outside)
+     - 1000 − 400 − 30 − 80 = 490
+     - about 465 ps
+   * - ``m_axis`` outputs (500 ps outside)
+     - 1000 − 500 − 30 − 80 = 390
+     - about 370 ps
+   * - ``m_axis_tready`` (500 ps outside)
+     - 1000 − 500 − 30 − 30 = 440
+     - about 420 ps
+   * - ring inputs (2.2 ns on 5.0 ns)
+     - 5000 − 2200 − 30 − 30 = 2740
+     - about 2,600 ps
+   * - ring outputs
+     - 5000 − 2200 − 30 − 80 = 2690
+     - about 2,560 ps
+   * - scan ports in ``shift`` (2.0 ns on 10 ns)
+     - 10000 − 2000 − 30 − 30 = 7940
+     - about 7,560 ps
+   * - macro read, clock to read register
+     - 1000 − 30 − 240 − 30 = 700
+     - about 665 ps (estimate)
+   * - register to macro input
+     - 1000 − 30 − 80 − 55 = 835
+     - about 795 ps (estimate)
+
+The last column divides by 1.05 for the late derate on the data path, and
+leaves out clock skew and the derate on the unshared part of the clock tree.
+Every stream and ring port goes straight to or from a register, so the port
+budgets are spent on the port buffer and the wire. The longest input path is
+the queue number. When the input buffer is empty it goes from the west pins
+to the copies of the stage 1 address register at the channel mouths, the far
+one about 110 um away, within the 515 ps. Hold at the
+ports is met by the port buffer.
+
+The read path is short in distance because the read register sits at the
+channel mouth. Its margin lets us clock the macros early against their input
+registers, which takes most of the 55 ps macro hold without buffers, and we
+budget the rest as hold buffers in the channels. Both macro rows of the table
+rest on the typical-only Liberty and its derate, so they are estimates.
+
+Verification
+------------
+
+The interface specification and a reference model come before the RTL. The
+model (``model/``) implements the specification cycle by cycle, including the
+cost rule, and computes the digests and the outcome of every segment. The
+self-checking testbench (``tb/``) is written from the specification by someone
+other than the RTL's author. It compares every output beat and its cycle with
+the model, and checks digests against a byte-serial CRC32C of its own rather
+than the model's beat arithmetic. The runs are listed in the test plan, and
+the design review table names the run that covers each finding.
+
+The replay rules, the write buffer with its forwarding and the ordering of
+ring loads against traffic are the protocol of this block. Two small Murphi
+models check them before the RTL of the tracker and context store is written.
+One covers the messages (segments, replays and loads of two queues in one
+bank), in which a message that a state does not expect is an error. The other
+follows the pipeline cycle by cycle, with its tables and only the stalls and
+bypasses that this plan states. Both check ownership, data, order and
+deadlock, at the smallest size at which requests collide. ``make model`` runs
+them outside CI, and each must finish within five minutes. What they leave
+out is written beside them, and every counterexample becomes a testbench run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - check
+     - where it runs
+   * - testbench on the RTL, lock and design checks
+     - CI on every landing (``signoff run --only lock,design,bench``), with
+       mutants from the first landing whose testbench passes and coverage from
+       RTL freeze
+   * - flow through global placement, then equivalence of its netlist with
+       the RTL
+     - CI
+   * - constraints and taps on the placed design (``signoff run --early``)
+     - CI
+   * - floorplan and scan targets on the placed design (utilization as
+       defined above, keep-outs, pin sides, macro orientation, chains,
+       routing layers)
+     - CI, a script of the project
+   * - Murphi models
+     - ``make model``
+   * - full sign-off: function, logic, timing in both modes at SS and FF,
+       layout, IR drop, DRC and LVS, goals
+     - ``make signoff``
+   * - scan shift simulation through every chain
+     - ``make signoff``, a script of the project
+   * - short four-state simulation, no control output unknown after reset
+     - ``make signoff``, a script of the project
+   * - SLVT share of at most 35%
+     - ``make signoff``, a script of the project
+
+The block is flat, so there is no timing across a hierarchy to check. Until
+the design signs off, each miss stands in ``signoff/pending`` with its figure.
