@@ -1,0 +1,205 @@
+NVMe/TCP transmit digest engine: design review
+==============================================
+
+The plan was reviewed against the requirements before design work began, by
+working concrete cases through it and recomputing its budgets. Each row below
+is a fault shown with a failing case. The plan and the interface
+specification were changed as the row says, and the last column names the
+testbench run, model or flow run that covers it. Rows R1 to R11 come from the
+first review, and rows S1 to S4 from a second reading of the revised plan.
+Runs marked *planned* are not yet in the test plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - high
+     - A read command capsule (HLEN 72, PDO 0, PLEN 76, HDGST) was rejected
+       because PDO 0 lies inside the header, so every connection went out of
+       step at its first read. A header with HLEN 24, PLEN 24 and HDGSTF set
+       passed, and its HDGST overwrote the next PDU's common header.
+     - Header validity depends on whether the PDU has data, as in the
+       interface specification, section *PDU format*. A digest is never
+       written outside its own PDU.
+     - Directed run of ICReq, a read capsule, a write capsule with in-capsule
+       data, H2CData, a response and R2T, then PLEN = HLEN with HDGSTF set
+       followed by a valid PDU. The random generator gives PDO 0 to PDUs
+       without data. *Planned.*
+   * - R2
+     - high
+     - An H2CData PDU cut into 1,460-byte segments. The last beat of each
+       segment holds 52 bytes, a fixed beat multiply treats the 12 empty
+       bytes as zeros, and almost every DDGST of bulk data is wrong.
+     - The residue carries a misalignment count, the fold output is shifted
+       off the loop, and the residue is aligned before write-back and at
+       each digest end. Only a segment's last beat may be partial.
+     - Run cutting PDUs at every segment length modulo 64, back to back and
+       far apart, checked against the testbench's byte-serial CRC32C and the
+       published check values. *Planned.*
+   * - R3
+     - high
+     - Queue 1 sends a segment, 1 to 8 beats of another queue follow, then
+       queue 1 continues. Its residue is not yet known at stage 3, the stage 7
+       mux forwards only the previous beat, and a write draining from the
+       buffer after the read is seen by nobody. The digest is wrong or the
+       queue goes out of step. A back-pressure cycle drains the buffer the
+       same way.
+     - Each state is forwarded where it is used (framing in stage 4, residue
+       in stage 7, cut digest bytes in the writer) from every later stage,
+       the write buffer and the last committed write. A write to the address
+       in a bank's read register also loads that register. A region whose
+       digest is cut stays open.
+     - Gap sweep: two segments of one queue 0 to 12 beats apart, idle or
+       other queues between, same and other bank, breaks inside data and each
+       digest field, a back-pressure pulse at every offset. Murphi pipeline
+       model at the same distances. *Planned.*
+   * - R4
+     - high
+     - A ring load issued one cycle after the last write-back of its queue
+       entered the write buffer. The load wrote the bank, then the buffer
+       drained the old context over it.
+     - A load waits for empty write buffers, and since S3 also for an empty
+       pipeline.
+     - Run with a load one cycle after a buffered write-back of the same
+       queue, with traffic on that queue. Both Murphi models include the
+       load. *Planned.*
+   * - R5
+     - high
+     - The stage 4 locator loop chained three 64-entry lookups, about 1.2 ns
+       at SS with flop, mux, uncertainty and OCV, and still about 1.0 ns in
+       SLVT.
+     - The chaining depends only on the beat's bytes, so the table is
+       composed in stages 2 and 3 and the loop makes one lookup.
+     - Placed timing at SS through the locator position register. Run of
+       back-to-back 24-byte PDUs across beats of one queue, and a header cut
+       by a segment break. *Planned.*
+   * - R6
+     - high
+     - With two lanes, a beat with three digest ends is found in stage 4
+       after three more beats were taken. Holding only the input left one end
+       without a lane, and stalling everything gave beats 11 cycles of
+       latency without back-pressure.
+     - The single-beat charge is taken at the input. The end charge holds
+       stages 1 to 4 and sends a bubble into stage 5, behind a two-entry
+       input buffer. The beat fold takes an ending region when none is open.
+       The delay behind a charge is specified, and the model takes every
+       charge as the RTL does.
+     - Run of 28-byte responses, and of a three-end beat followed by
+       back-to-back beats, with each beat's latency compared with the model.
+       The sustained workload's full-rate phase takes no charge and prints
+       ``FIGURE latency_cycles`` 10. *Planned.*
+   * - R7
+     - high
+     - After an odd number of ring requests, ``ring_rst_n`` alone returned
+       the request toggle to 0, and the main domain executed a cleared word,
+       writing zeros into a live queue. After ``rst_n`` alone the last
+       request ran again.
+     - The request word is captured in ``clk``-domain registers when seen.
+       Each domain takes the other's reset through a synchronizer and holds
+       its side idle while either is asserted. A request caught by a reset is
+       dropped and counted.
+     - Runs of ``ring_rst_n`` alone after an even and an odd number of
+       requests and during a waiting load, with traffic, the same for
+       ``rst_n`` alone, and an access in the first cycle after each reset.
+       *Planned.*
+   * - R8
+     - medium
+     - With the macros counted in the 56%, the core came to 141 x 177 um with
+       the macros at a third of it, against the macro share and the die cost
+       that the requirements state.
+     - Utilization counts standard cells and taps over the core left after
+       macros and halos, which gives about 130 x 162 um at 7,000 um² of
+       cells. A script of the project reports it.
+     - Floorplan check in CI, reporting this utilization and the macro share
+       on the placed design. *Planned.*
+   * - R9
+     - medium
+     - The size model left out about 4,000 flops (read registers, write
+       buffers, input and output buffers, context carried to write-back) and
+       the end alignment of each lane. About 800 macro input pins need hold
+       fixes at FF.
+     - The plan counts them. ``FOLD_LANES`` is chosen from the full count of
+       the first synthesis, one lane if need be. The macros are clocked early
+       where the read path allows, and hold buffers are budgeted in the
+       channels.
+     - First synthesis, with cell and flop counts by module against the
+       estimate, recorded in ``runs/``. Hold report at the macro pins at FF
+       after the clock tree. *Planned.*
+   * - R10
+     - medium
+     - A retransmission that starts exactly at a PDU boundary has no earlier
+       bytes to replay, so it mismatched.
+     - A replay segment of one beat with ``tkeep`` all zero sets the queue at
+       a PDU start at its sequence number.
+     - Directed run of a retransmission at a PDU boundary. *Planned.*
+   * - R11
+     - medium
+     - ``s_axis_tready`` derived from the raw ``rst_n`` rose while the
+       synchronized reset was still asserted, and a beat offered in the first
+       cycle after reset was lost.
+     - ``s_axis_tready`` is a register output that follows the synchronized
+       reset.
+     - Run with a beat offered in the first cycle after ``rst_n`` ends, and a
+       ring request in the first cycle after ``ring_rst_n`` ends. *Planned.*
+   * - S1
+     - high
+     - A 32 KB data PDU at sequence 10000 goes out in 8 KB segments, and the
+       one at 26384 is lost. The driver replays 10000 and 18192 as two replay
+       segments. If every replay segment restarts the framing, 18192 is
+       parsed as a common header, so the retransmission leaves with an error,
+       or digests are written into user data.
+     - A replay segment that the in-step queue expects continues the current
+       PDU. Only an unexpected one restarts at a PDU start (interface
+       specification, sections *Queue context* and *Replay*).
+     - Runs replaying a PDU's earlier bytes as two and as three replay
+       segments before the retransmission, with breaks in the header, the
+       data and the DDGST. *Planned.*
+   * - S2
+     - high
+     - Queue 5 expects 1000. A four-beat segment at 1000 is cut by ``rst_n``
+       after two beats. The DMA engine holds beat 3, which is taken after the
+       reset as a first beat and matches 1000. Bytes 128 to 255 are parsed as
+       bytes 0 to 127, digests land in payload and a wrong context is stored,
+       without ``m_axis_error``.
+     - After ``rst_n`` ends, the beats up to and including the first ``tlast``
+       are the remainder of a cut segment. They leave unchanged with
+       ``m_axis_error`` (dropped if replay), change no context and count
+       nowhere, and the driver replays the queue (section *Resets*).
+     - Runs asserting ``rst_n`` after each beat of a four-beat segment while
+       the DMA engine holds the next beat, the same for a replay segment, and
+       a reset between segments, whose next whole segment is also taken as a
+       remainder. *Planned.*
+   * - S3
+     - high
+     - 200 queues share bank 0 under continuous traffic. A load for queue 200
+       waits for a moment with no write-back due to bank 0, which never
+       comes, so connection set-up hangs. Read as "due in this cycle", a load
+       goes ahead while a segment of its queue pauses at the input, and that
+       segment's last beat overwrites the loaded context.
+     - A pending load stops stage 1 after the current segment's last beat.
+       Stages 1 to 9 and the write buffers drain, the load is written, and
+       stage 1 resumes in the next cycle (section *Ring node*).
+     - Runs with a load under continuous traffic on its bank, and with a load
+       arriving while a segment of the same queue pauses mid-segment. Murphi
+       pipeline model, deadlock and data checks. *Planned.*
+   * - S4
+     - medium
+     - An H2CTermReq (HLEN 24, PDO 0, no digests) carrying a 72-byte
+       offending header has PLEN 96. The rule for PDUs without data wants
+       PLEN 24, so the queue goes out of step and the segment leaves with an
+       error, though it has no digest to fill.
+     - Termination requests have a rule of their own: HLEN 24, PDO 0, both
+       flags clear and PLEN from 24 to 152, with the data passed unchanged
+       (section *PDU format*).
+     - Run of H2CTermReq and C2HTermReq at PLEN 24, 96 and 152, each followed
+       by a command capsule and a data PDU, then one at PLEN 153 and one with
+       a digest flag set, which put the queue out of step. *Planned.*
+
+Static IR drop was not worked in either review, because the grid needs the
+technology LEF. The first full sign-off run covers it.
