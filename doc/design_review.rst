@@ -126,8 +126,8 @@ Runs marked *planned* are not yet in the test plan.
        fixes at FF.
      - The plan counts them. ``FOLD_LANES`` is chosen from the full count of
        the first synthesis, one lane if need be. The macros are clocked early
-       where the read path allows, and hold buffers are budgeted in the
-       channels.
+       against their input registers, whose paths have time to spare, and
+       hold buffers are budgeted in the channels.
      - First synthesis, with cell and flop counts by module against the
        estimate, recorded in ``runs/``. Hold report at the macro pins at FF
        after the clock tree. *Planned.*

@@ -79,31 +79,31 @@ detail.
      - work
    * - 1
      - accept
-     - input register; the bank address goes to the macros
+     - input register, bank address to the macros
    * - 2
      - read
-     - macro access; per-position header table, composed so that each entry
-       gives the first PDU start beyond the beat
+     - macro access, and a header table for every byte position, composed so
+       that each entry gives the first PDU start beyond the beat
    * - 3
      - context
      - read registers, bank select, forwarding, segment tracker
    * - 4
      - locate
      - one table lookup gives every PDU start in the beat (at most three,
-       since the shortest PDU is 24 bytes) and the position carried on; masks
-       and phases follow
+       since the shortest PDU is 24 bytes) and the position carried on, with
+       masks and phases after it
    * - 5, 6
      - fold
      - fold lanes and beat fold, two stages of XOR tree
    * - 7
      - residue
-     - residue loop; ending regions combined with their residue
+     - residue loop, and ending regions combined with their residue
    * - 8
      - finish
-     - end alignment and final XOR; digest values ready
+     - end alignment and final XOR, giving the digest values
    * - 9
      - write
-     - digest writer; context write-back issued at a segment's last beat
+     - digest writer, and context write-back at a segment's last beat
    * - 10
      - output
      - output register and two-entry buffer
@@ -244,8 +244,8 @@ Clocks, resets and test
    :header-rows: 1
 
    * - mode
-     - ``clk``
-     - ``ring_clk``
+     - ``clk`` period
+     - ``ring_clk`` period
      - ``scan_en``
      - ``scan_mode``
    * - ``func``
@@ -310,7 +310,7 @@ with *M* the macro area, *H* the halos and *C* the cell and tap area.
      - 200 um²
    * - cells and taps, *C* (planning figure)
      - 7,000 um²
-   * - cell area at 56%
+   * - standard-cell region, *C* / 0.56
      - 12,500 um²
    * - core area, *A*
      - 21,130 um²
@@ -348,18 +348,18 @@ is the west one of each pair.
      - bank 3 framing (63:0, 127:64)
 
 Six macros take 100.3 um of the 130 um width, which leaves 29.7 um for three
-channels, so a channel can be at most 9.9 um wide in the example. Its width is set by the pin
-escape. Each channel takes the 278 signal pins of two macros, on M4 at
-0.288 um pitch. Those nets leave the channel vertically on M3, M5 and M7, which
-give about 64 tracks per micron. Allowing for the cells in the channel, the M5
+channels, so in this example a channel can be at most 9.9 um wide. Its width
+is set by the pin escape. Each channel takes the 278 signal pins of two
+macros, on M4 at 0.288 um pitch. Those nets leave the channel vertically on
+M3, M5 and M7, which give about 64 tracks per micron. Allowing for the cells in the channel, the M5
 straps and about 70% usable capacity leaves about 32 tracks per micron, so a
 channel needs about 9 um. The exact width is settled at global route, and
 whatever is left goes into the gaps between pairs.
 
 Each pair's address registers (copies of the stage 1 queue register), write
 buffer and read registers sit at the mouth of its channel, so every macro is
-next to its read register. Hold buffers for the macro
-inputs are placed in the channels. The channel rows are shorter than 14 um,
+next to its read register. Hold buffers for the macro inputs are placed in the
+channels. The channel rows are shorter than 14 um,
 where the standard tap insertion leaves rows without taps, so the floorplan
 script places the taps in the channels itself.
 
@@ -515,14 +515,16 @@ Every stream and ring port goes straight to or from a register, so the port
 budgets are spent on the port buffer and the wire. The longest input path is
 the queue number. When the input buffer is empty it goes from the west pins
 to the copies of the stage 1 address register at the channel mouths, the far
-one about 110 um away, within the 515 ps. Hold at the
-ports is met by the port buffer.
+one about 110 um away, within the 515 ps. We expect the port buffer and its wire
+to meet hold at the ports.
 
 The read path is short in distance because the read register sits at the
-channel mouth. Its margin lets us clock the macros early against their input
-registers, which takes most of the 55 ps macro hold without buffers, and we
-budget the rest as hold buffers in the channels. Both macro rows of the table
-rest on the typical-only Liberty and its derate, so they are estimates.
+channel mouth. The address and write paths into the macros have far more time
+than they need, so we clock the macros early against their input registers.
+That covers most of the 55 ps macro hold without buffers and gives the read
+path the same amount again. The rest of the hold is budgeted as buffers in the
+channels. Both macro rows of the table rest on the typical-only Liberty and
+its derate, so they are estimates.
 
 Verification
 ------------
@@ -530,8 +532,8 @@ Verification
 The interface specification and a reference model come before the RTL. The
 model (``model/``) implements the specification cycle by cycle, including the
 cost rule, and computes the digests and the outcome of every segment. The
-self-checking testbench (``tb/``) is written from the specification by someone
-other than the RTL's author. It compares every output beat and its cycle with
+self-checking testbench (``tb/``) is written from the specification,
+independently of the RTL. It compares every output beat and its cycle with
 the model, and checks digests against a byte-serial CRC32C of its own rather
 than the model's beat arithmetic. The runs are listed in the test plan, and
 the design review table names the run that covers each finding.
