@@ -328,7 +328,7 @@ The data flows from west to east through a band across the middle of the core.
 The twelve macros stand in two rows, six along the north edge and six along
 the south edge, which leaves a band about 78 um high between them. A macro has
 all its pins on its west edge (M4), so the macros go in pairs, one mirrored
-(``MY``) and one not (``R0``), facing a shared pin channel. The mirrored macro
+(``MY``) and one not (``R0``), facing a common pin channel. The mirrored macro
 is the west one of each pair.
 
 .. list-table::
