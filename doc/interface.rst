@@ -111,7 +111,7 @@ change on the rising edge of the clock named in the table.
      - out
      - 1
      - ``clk``
-     - the beat was not processed (see `Errors`_)
+     - the beat's segment was not processed, or the beat holds an invalid header (see `Errors`_)
    * - ``ring_clk``
      - in
      - 1
@@ -184,7 +184,7 @@ Any other ``tkeep`` pattern leaves the digests of that queue undefined until
 the queue is loaded again; other queues are not affected.
 
 Every taken beat that is not a replay beat leaves on ``m_axis`` once, in the
-order taken, with the same ``tkeep``, ``tlast``, ``queue`` and ``seq`` (the
+order taken (beats still inside the block when ``rst_n`` is asserted are lost), with the same ``tkeep``, ``tlast``, ``queue`` and ``seq`` (the
 segment's values on every beat). Its data is the taken data with the digest
 bytes written where this document says. Replay beats never leave.
 
@@ -218,7 +218,7 @@ the header) and PDO are padding. The next PDU starts at byte PLEN.
 
 A header is *valid* when one of these holds:
 
-* the type is 03h (H2CTermReq) or 04h (C2HTermReq), HLEN is 24, PDO is 0,
+* the type is 02h (H2CTermReq) or 03h (C2HTermReq), HLEN is 24, PDO is 0,
   both flags are clear and PLEN is from 24 to 152. The bytes after the header
   pass unchanged;
 * the type is any other value, HLEN is at least 24, PDO is 0, DDGSTF is clear
@@ -294,6 +294,12 @@ has a sequence number that the queue does not expect, so it restarts the
 framing at a PDU start. Each further replay segment, and the retransmitted
 segment, continue from it. A replay segment that the queue does expect is not a
 restart: its bytes continue the current PDU.
+
+After a retransmission the context stands at the end of the retransmitted
+segment, not at the head of the stream. Before new data is sent, the driver
+brings the queue back to the head by replaying the bytes in between (replay
+segments that the queue expects continue the stream), or by replaying the
+open PDU from its first byte.
 
 Errors
 ------
@@ -417,13 +423,16 @@ with ``tlast`` are taken as the rest of a segment that was cut by the reset:
 they leave unchanged with ``m_axis_error`` (or are dropped if the first of them
 has ``replay`` set), change no context and count nowhere. The driver replays
 the queue. A beat offered in the first cycle after the synchronized reset ends
-is either taken under this rule or refused by ``s_axis_tready``.
+is either taken under this rule or refused by ``s_axis_tready``. Note that the
+first segment after every ``rst_n`` therefore leaves with ``m_axis_error``,
+even when no segment was cut.
 
 ``ring_rst_n`` resets the ring node's ``ring_clk`` side. While it is asserted
 ``ring_out_valid`` is low and arriving words are dropped. The ``clk`` domain
 keeps running. A request held by the node when either reset is asserted is
-dropped, never executed and never executed twice; one dropped by
-``ring_rst_n`` is counted in ``RING_DROPPED``. Each domain sees the other's
+dropped, never executed and never executed twice. One dropped by ``rst_n`` is
+answered with an error response, and one dropped by ``ring_rst_n`` gets no
+answer and is counted in ``RING_DROPPED``. Each domain sees the other's
 reset through a synchronizer and holds its side of the crossing idle while
 either is asserted, so after both resets end the node serves the next request.
 
