@@ -1,7 +1,9 @@
 // Register moved by a variable number of zero bytes, forward or back.
 // The amount is taken in groups of GROUP_BITS bits, lowest group first. Each
 // group forms every constant product of its input in parallel and the group's
-// amount bits select one, so the amount only drives mux selects.
+// amount bits select one, so the amount only drives mux selects. Seven amount
+// bits should use GROUP_BITS = 4, because groups of 3, 3 and 1 add a third
+// XOR tree and mux to the path.
 
 module crc32c_shift #(
   parameter int AMOUNT_BITS = 6,

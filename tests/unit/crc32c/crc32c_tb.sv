@@ -150,21 +150,42 @@ module crc32c_tb;
     .shifted(backward_forward)
   );
 
-  // Seven amount bits in groups of three and of two
+  // Seven amount bits in groups of four, three and two
   logic [6:0] wide_amount;
   logic [31:0] wide_forward;
+  logic [31:0] wide_forward_back;
   logic [31:0] wide_backward;
+  logic [31:0] narrow_forward;
+  logic [31:0] narrow_backward;
 
-  crc32c_shift #(.AMOUNT_BITS(7), .BACKWARD(0), .GROUP_BITS(3)) u_wide_forward (
+  crc32c_shift #(.AMOUNT_BITS(7), .BACKWARD(0), .GROUP_BITS(4)) u_wide_forward (
     .value(shift_value),
     .amount(wide_amount),
     .shifted(wide_forward)
   );
 
-  crc32c_shift #(.AMOUNT_BITS(7), .BACKWARD(1), .GROUP_BITS(2)) u_wide_backward (
+  crc32c_shift #(.AMOUNT_BITS(7), .BACKWARD(1), .GROUP_BITS(4)) u_wide_forward_back (
+    .value(wide_forward),
+    .amount(wide_amount),
+    .shifted(wide_forward_back)
+  );
+
+  crc32c_shift #(.AMOUNT_BITS(7), .BACKWARD(1), .GROUP_BITS(4)) u_wide_backward (
     .value(shift_value),
     .amount(wide_amount),
     .shifted(wide_backward)
+  );
+
+  crc32c_shift #(.AMOUNT_BITS(7), .BACKWARD(0), .GROUP_BITS(3)) u_narrow_forward (
+    .value(shift_value),
+    .amount(wide_amount),
+    .shifted(narrow_forward)
+  );
+
+  crc32c_shift #(.AMOUNT_BITS(7), .BACKWARD(1), .GROUP_BITS(2)) u_narrow_backward (
+    .value(shift_value),
+    .amount(wide_amount),
+    .shifted(narrow_backward)
   );
 
   // Region end alignment
@@ -231,6 +252,9 @@ module crc32c_tb;
       check("backward then forward", backward_forward, shift_value);
       check("wide forward", wide_forward, serial_zeros(shift_value, int'(wide_amount)));
       check("wide backward", serial_zeros(wide_backward, int'(wide_amount)), shift_value);
+      check("wide forward then backward", wide_forward_back, shift_value);
+      check("narrow groups forward", narrow_forward, wide_forward);
+      check("narrow groups backward", narrow_backward, wide_backward);
     end
 
     // A full beat from any state
