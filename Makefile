@@ -1,0 +1,69 @@
+# nvme_tx_digest build: synthesis, equivalence, layout and models
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := synth
+
+DESIGN := nvme_tx_digest
+BUILD := build
+THREADS ?= 8
+
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# Content stamps
+# A stage runs again only when its command or the content of its inputs changes, whatever
+# their dates. $(1) is the stamp, $(2) the inputs, $(3) the command and $(4) the outputs.
+# The stamp holds the command and a hash of each input, and is written only after success.
+define content_stage
+	@mkdir -p $(dir $(1))
+	@{ echo '$(subst ','\'',$(3))'; sha256sum $(2); } > $(1).new
+	@if cmp -s $(1).new $(1) && ls $(4) > /dev/null 2>&1; then \
+		rm $(1).new; echo "$(1): inputs unchanged"; \
+	else \
+		rm -f $(1); echo "$(1): running"; \
+		$(3) && mv $(1).new $(1); \
+	fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+include tools/tools.mk
+
+# Synthesis
+SYNTH_DIR := $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).v
+SYNTH_SDC := constraints/func.sdc
+SYNTH_INPUTS = $(RTL_FILES) $(SYNTH_SDC) $(SYNTH_SCRIPT) /opt/signoff/sdc.tcl $(SYNTH_LIBS)
+
+.PHONY: synth
+synth: $(SYNTH_NETLIST) $(SYNTH_DIR)/modules/cells_by_module.rpt
+	@grep -h 'FLOW-040' $(SYNTH_DIR)/synth.log || true
+	@cat $(SYNTH_DIR)/flavours.rpt
+
+$(SYNTH_NETLIST): FORCE
+	$(call content_stage,$(SYNTH_DIR)/synth.stamp,$(SYNTH_INPUTS),$(SYNTH_CMD),$@ $(SYNTH_DIR)/stages)
+
+$(SYNTH_DIR)/modules/cells_by_module.rpt: FORCE
+	$(call content_stage,$(SYNTH_DIR)/modules/synth.stamp,$(SYNTH_INPUTS),$(SYNTH_MODULES_CMD),$@)
+
+# Equivalence of the netlist with the RTL
+EQCHECK_DIR := $(BUILD)/eqcheck
+EQCHECK_INPUTS = $(RTL_FILES) $(SYNTH_NETLIST) $(SYNTH_LIBS)
+
+.PHONY: eqcheck
+eqcheck: $(SYNTH_NETLIST)
+	$(call content_stage,$(EQCHECK_DIR)/eqcheck.stamp,$(EQCHECK_INPUTS),$(EQCHECK_STEPS),$(EQCHECK_DIR)/report.json)
+
+EQCHECK_STEPS = rm -rf $(EQCHECK_DIR)/in && mkdir -p $(EQCHECK_DIR)/in \
+	&& $(EQCHECK_REF_CMD) \
+	&& $(EQCHECK_NETLIST_CMD) \
+	&& cp -r $(SYNTH_DIR)/stages $(EQCHECK_DIR)/in/stages \
+	&& $(EQCHECK_JOB_CMD) \
+	&& $(EQCHECK_CMD)
+
+.PHONY: clean
+clean:
+	rm -rf $(SYNTH_DIR) $(EQCHECK_DIR)
+
+-include flow/flow.mk
+-include model/murphi/model.mk

@@ -1,0 +1,103 @@
+# nvme_tx_digest, functional mode (ps, fF)
+
+# Clocks
+create_clock -name clk -period 1000 [get_ports clk]
+create_clock -name ring_clk -period 5000 [get_ports ring_clk]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# Derates
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# The macro Liberty has a typical corner only, so its delays carry twice the margin of the cells.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
+
+# Test pins
+# Both are tied low on the chip outside test, which keeps the reset bypass and the clock gate
+# test enables out of the functional paths.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_mode]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 10 [all_outputs]
+set_load 4 [get_ports s_axis_tready]
+
+# Budgets count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set main_clock [at_mean_arrival clk]
+set ring_clock [at_mean_arrival ring_clk]
+
+# Input stream (west)
+set stream_in [get_ports {
+    s_axis_tdata[*] s_axis_tkeep[*] s_axis_tlast s_axis_tvalid s_axis_queue[*] s_axis_seq[*]
+    s_axis_replay
+}]
+set_input_delay {*}$main_clock -max 400 $stream_in
+set_input_delay {*}$main_clock -min 0 $stream_in
+set_output_delay {*}$main_clock -max 400 [get_ports s_axis_tready]
+set_output_delay {*}$main_clock -min 0 [get_ports s_axis_tready]
+
+# Output stream (east)
+set stream_out [get_ports {
+    m_axis_tdata[*] m_axis_tkeep[*] m_axis_tlast m_axis_tvalid m_axis_queue[*] m_axis_seq[*]
+    m_axis_error
+}]
+set_output_delay {*}$main_clock -max 500 $stream_out
+set_output_delay {*}$main_clock -min 0 $stream_out
+set_input_delay {*}$main_clock -max 500 [get_ports m_axis_tready]
+set_input_delay {*}$main_clock -min 0 [get_ports m_axis_tready]
+
+# Register ring (south)
+set ring_in [get_ports {ring_in_valid ring_in_data[*]}]
+set ring_out [get_ports {ring_out_valid ring_out_data[*]}]
+set_input_delay {*}$ring_clock -max 2200 $ring_in
+set_input_delay {*}$ring_clock -min 0 $ring_in
+set_output_delay {*}$ring_clock -max 2200 $ring_out
+set_output_delay {*}$ring_clock -min 0 $ring_out
+
+# Scan chains, 15 on clk and the last on ring_clk
+set scan_in_main [get_ports {
+    scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]
+    scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]
+}]
+set scan_out_main [get_ports {
+    scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]
+    scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13]
+    scan_out[14]
+}]
+set_input_delay {*}$main_clock -max 500 $scan_in_main
+set_input_delay {*}$main_clock -min 0 $scan_in_main
+set_output_delay {*}$main_clock -max 500 $scan_out_main
+set_output_delay {*}$main_clock -min 0 $scan_out_main
+set_input_delay {*}$ring_clock -max 500 [get_ports {scan_in[15]}]
+set_input_delay {*}$ring_clock -min 0 [get_ports {scan_in[15]}]
+set_output_delay {*}$ring_clock -max 500 [get_ports {scan_out[15]}]
+set_output_delay {*}$ring_clock -min 0 [get_ports {scan_out[15]}]
+
+# Raw resets
+# rst_n reaches only the first stage of its reset synchronizer, which samples it asynchronously,
+# so it gets a bound of one clk period instead of a budget.
+set_max_delay -ignore_clock_latency 1000 -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+# ring_rst_n likewise reaches only its own synchronizer, and gets one ring_clk period.
+set_max_delay -ignore_clock_latency 5000 -from [get_ports ring_rst_n]
+set_false_path -hold -from [get_ports ring_rst_n]
+
+# Node address strap
+# ring_node_id is tied at the chip level and never changes while the ring runs, so it is bounded
+# by one ring_clk period rather than timed to a clock.
+set_max_delay -ignore_clock_latency 5000 -from [get_ports {ring_node_id[*]}]
+set_false_path -hold -from [get_ports {ring_node_id[*]}]
+
+# Ring crossing
+# clk and ring_clk are asynchronous. A request enters clk through the two-flop synchronizers,
+# and its word is held until the synchronized handshake captures it, so the delay is bounded by
+# one clk period and there is no hold check.
+set_max_delay -ignore_clock_latency 1000 -from [get_clocks ring_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+# The answer and the reset crossing the other way follow the same rule, bounded by one ring_clk
+# period.
+set_max_delay -ignore_clock_latency 5000 -from [get_clocks clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
