@@ -1,0 +1,110 @@
+# Layout settings of nvme_tx_digest, by stage
+
+set design_name nvme_tx_digest
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+
+# Runs repeat exactly only with a fixed thread count.
+set thread_count 4
+if {[info exists ::env(FLOW_THREADS)]} {
+  set thread_count $::env(FLOW_THREADS)
+}
+
+# Libraries
+set threshold_flavors {L SL}
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*}
+set macro_master fakeram_256x64
+
+# Floorplan
+set aspect_ratio 1.25
+set target_utilization 0.56
+set utilization_band {0.52 0.64}
+set core_margin 2.16
+set macro_halo 1.0
+set pair_gap 0.0
+set min_channel_width 8.0
+
+# Core sizing area in um2: standard cells with every flop taken as its
+# scan twin, from the first synthesis of the real RTL. It is frozen with
+# the outline at RTL freeze. Empty means the netlist being read.
+set sizing_cell_area {}
+
+# Macro slots from west to east in each row. Each pair is a mirrored
+# macro and an unmirrored one with the pin channel between them.
+set macro_slots {
+  north {
+    {0 framing_lo MY} {0 framing_hi R0}
+    {0 residue MY}    {1 residue R0}
+    {1 framing_lo MY} {1 framing_hi R0}
+  }
+  south {
+    {2 framing_lo MY} {2 framing_hi R0}
+    {2 residue MY}    {3 residue R0}
+    {3 framing_lo MY} {3 framing_hi R0}
+  }
+}
+
+# Instance names of the wrappers, matched case-insensitively: the bank
+# number comes from the first capture group, the role from the list.
+set macro_bank_pattern {bank[^0-9]*([0-3])}
+set macro_role_patterns {
+  framing_lo {(framing|frame)[^.]*(_lo|low|\[0\]|_0)}
+  framing_hi {(framing|frame)[^.]*(_hi|high|\[1\]|_1)}
+  residue    {resid}
+}
+
+# Pins
+set pin_ports {
+  west  {s_axis_*}
+  east  {m_axis_*}
+  south {ring_*}
+  north {clk rst_n scan_*}
+}
+set pin_layers {
+  west  {M4 M6}
+  east  {M4 M6}
+  south {M5 M7}
+  north {M5 M7}
+}
+set pin_length 0.192
+
+# Routing layers
+set min_routing_layer M2
+set max_routing_layer M7
+set min_clock_layer M4
+
+# Taps
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# Power grid: width, spacing, pitch and offset of each strap layer in um
+set rail_width 0.018
+set strap_layers {
+  M5 {0.120 0.072 2.160 1.500}
+  M6 {0.288 0.096 4.320 1.504}
+  M7 {0.544 0.160 10.800 2.700}
+  M8 {1.600 1.000 10.800 2.700}
+  M9 {1.600 1.000 10.800 5.400}
+}
+# M5 straps over a macro keep clear of its edges, where its pins are.
+set macro_strap_offset 0.650
+set cut_pitch_m6_m7 {0.078 0.078}
+set cut_pitch_m8_m9 {0.114 0.114}
+
+# Placement
+set place_density 0.62
+set fold_lane_density 45
+
+# Global route: share of each layer's tracks held back for pin access
+set global_route_adjustment 0.25
+
+# Scan
+set clk_chain_count 15
+set ring_chain_count 1
+set scan_flop_map {
+  DFFHQNx1 SDFHx1
+  DFFHQNx2 SDFHx2
+  DFFHQNx3 SDFHx3
+  DFFLQNx1 SDFLx1
+  DFFLQNx2 SDFLx2
+  DFFLQNx3 SDFLx3
+}
