@@ -25,15 +25,43 @@ foreach clock {clk ring_clk} {
   set total 0.0
   set failing 0
   foreach path [find_timing_paths -path_delay max -to [get_clocks $clock] -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
-    set slack [get_property $path slack]
-    set total [expr {$total + $slack}]
+    set total [expr {$total + [get_property $path slack]}]
     incr failing
   }
   foreach path [find_timing_paths -path_delay max -to [get_clocks $clock]] {
     set worst [get_property $path slack]
   }
-  puts [format "%-8s setup WNS %s ps, TNS %.1f ps over %d endpoints" $clock $worst $total $failing]
+  puts [format "%-8s setup WNS %.1f ps, TNS %.1f ps over %d endpoints" $clock $worst $total $failing]
 }
+
+# Functional mode as sign-off sees it, with scan_en held low
+set_case_analysis 0 [get_ports scan_en]
+check_setup -verbose > $report_dir/place_check_setup.rpt
+unset_case_analysis [get_ports scan_en]
+
+# The scan_en tree
+set net [[$block findBTerm scan_en] getNet]
+set buffers 0
+set widest 0
+set pending [list $net]
+while {[llength $pending] > 0} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    incr loads
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] ne "" && [string match BUF* [[$inst getMaster] getName]]} {
+      incr buffers
+      lappend pending [[$inst findITerm Y] getNet]
+    }
+  }
+  set widest [expr {max($widest, $loads)}]
+}
+puts "scan_en tree: $buffers buffers, at most $widest loads on one net"
 
 # One global route for the overflow
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $global_route_adjustment
