@@ -133,23 +133,27 @@ module ring_server (
                               : 2'(ring_echo_raise && pending) + 2'(ring_dropped_seen && !dropped_echo);
 
   // Counters
+  // The saturated sums come from the counter alone, so the late count pulses
+  // only pick one of them.
   assign increment[0] = {1'b0, count_seq_mismatch};
   assign increment[1] = {1'b0, count_bad_header};
   assign increment[2] = {1'b0, count_out_of_step};
   assign increment[3] = count_ring_dropped;
 
   for (genvar index = 0; index < 4; index++) begin : gen_counter
-    logic [32:0] sum;
+    logic [31:0] plus_one;
+    logic [31:0] plus_two;
 
-    assign sum = {1'b0, counter[index]} + {31'd0, increment[index]};
+    assign plus_one = counter[index] == '1 ? '1 : counter[index] + 32'd1;
+    assign plus_two = counter[index][31:1] == '1 ? '1 : counter[index] + 32'd2;
 
     always_ff @(posedge clk) begin
       if (rst) begin
         counter[index] <= '0;
-      end else if (sum[32]) begin
-        counter[index] <= '1;
-      end else begin
-        counter[index] <= sum[31:0];
+      end else if (increment[index] == 2'd1) begin
+        counter[index] <= plus_one;
+      end else if (increment[index] == 2'd2) begin
+        counter[index] <= plus_two;
       end
     end
   end
