@@ -1,0 +1,291 @@
+// Queue context store: four banks of two framing macros and one residue
+// macro, with a read register and a one-entry write buffer per bank. A read
+// always wins the bank; a buffered write drains in the next cycle the bank is
+// idle, and a write-back arriving at an idle bank with an empty buffer goes
+// straight in. Every write that reaches a macro is a commit, which also loads
+// a read register holding that address and is broadcast to the pipeline.
+// Stage 3 takes the youngest copy of its queue's context from the later
+// stages, the bank's write buffer or the read register.
+
+module context_store
+  import digest_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         scan_en,
+
+  input  logic         read_valid,
+  input  logic [9:0]   read_queue,
+
+  input  logic         write_valid,
+  input  logic [9:0]   write_queue,
+  input  framing_t     write_framing,
+  input  logic [31:0]  write_residue,
+  input  logic         write_header_phase,
+
+  input  logic         load_valid,
+  input  logic [9:0]   load_queue,
+  input  logic [31:0]  load_seq,
+  input  logic         pipeline_empty,
+  output logic         load_done,
+  output logic         buffers_empty,
+
+  input  logic [9:0]   context_queue,
+  input  logic [4:0]   stage_match,
+  input  framing_t     stage_framing [5],
+  input  logic [31:0]  stage_residue,
+  output framing_t     context_framing,
+  output logic [31:0]  context_residue,
+
+  input  logic [9:0]   lookup_queue,
+  output logic         lookup_hit,
+  output logic [31:0]  lookup_residue,
+
+  output logic         commit_valid,
+  output logic [9:0]   commit_queue,
+  output logic [31:0]  commit_residue
+);
+
+  logic         load_write;
+  logic         load_once;
+  logic [127:0] load_framing;
+  framing_t     load_fields;
+
+  logic [3:0]         buffer_valid;
+  logic [7:0]         buffer_address [4];
+  logic [127:0]       buffer_framing [4];
+  logic [63:0]        buffer_residue [4];
+  logic [7:0]         read_address [4];
+  logic [3:0]         read_capture;
+  logic [127:0]       read_framing [4];
+  logic [63:0]        read_residue [4];
+  logic [3:0]         bank_commit;
+  logic [7:0]         bank_address [4];
+  logic [191:0]       bank_word [4];
+
+  logic [63:0] write_word_residue;
+
+  assign write_word_residue = write_header_phase ? {32'd0, write_residue} : {write_residue, 32'd0};
+
+  // Ring context load
+  // It waits for an empty pipeline and empty buffers, so no read, drain or
+  // write-back can meet it in the bank. load_done is given once per load.
+  always_comb begin
+    load_fields = '0;
+    load_fields.in_step = 1'b1;
+    load_fields.expected = load_seq;
+  end
+
+  assign load_framing = 128'(load_fields);
+  assign buffers_empty = buffer_valid == 4'd0;
+  assign load_write = load_valid && !load_once && pipeline_empty && buffers_empty && !rst;
+  assign load_done = load_write;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      load_once <= 1'b0;
+    end else begin
+      load_once <= load_write;
+    end
+  end
+
+  for (genvar bank = 0; bank < 4; bank++) begin : g_bank
+    logic         read_here;
+    logic         write_here;
+    logic         load_here;
+    logic         chip_enable;
+    logic         write_enable;
+    logic [7:0]   address;
+    logic [191:0] write_data;
+    logic [191:0] read_data;
+    logic         buffer_take;
+    logic         commit_hits_read;
+    logic         gated_buffer;
+    logic         gated_read;
+    logic [7:0]   held_address;
+    logic [127:0] held_framing;
+    logic [63:0]  held_residue;
+    logic [127:0] read_word_framing;
+    logic [63:0]  read_word_residue;
+
+    assign read_here = read_valid && read_queue[9:8] == 2'(bank);
+    assign write_here = write_valid && write_queue[9:8] == 2'(bank);
+    assign load_here = load_write && load_queue[9:8] == 2'(bank);
+
+    // Port arbitration
+    always_comb begin
+      chip_enable = 1'b1;
+      write_enable = 1'b1;
+      address = buffer_address[bank];
+      write_data = {buffer_residue[bank], buffer_framing[bank]};
+      if (read_here) begin
+        write_enable = 1'b0;
+        address = read_queue[7:0];
+      end else if (buffer_valid[bank]) begin
+      end else if (write_here) begin
+        address = write_queue[7:0];
+        write_data = {write_word_residue, 128'(write_framing)};
+      end else if (load_here) begin
+        address = load_queue[7:0];
+        write_data = {64'd0, load_framing};
+      end else begin
+        chip_enable = 1'b0;
+        write_enable = 1'b0;
+      end
+    end
+
+    assign bank_commit[bank] = chip_enable && write_enable;
+    assign bank_address[bank] = address;
+    assign bank_word[bank] = write_data;
+
+    sram_256x64 u_framing_low (
+      .clk   (clk),
+      .ce    (chip_enable),
+      .we    (write_enable),
+      .addr  (address),
+      .wdata (write_data[63:0]),
+      .rdata (read_data[63:0])
+    );
+
+    sram_256x64 u_framing_high (
+      .clk   (clk),
+      .ce    (chip_enable),
+      .we    (write_enable),
+      .addr  (address),
+      .wdata (write_data[127:64]),
+      .rdata (read_data[127:64])
+    );
+
+    sram_256x64 u_residue (
+      .clk   (clk),
+      .ce    (chip_enable),
+      .we    (write_enable),
+      .addr  (address),
+      .wdata (write_data[191:128]),
+      .rdata (read_data[191:128])
+    );
+
+    // Write buffer
+    // A write-back that meets a read or a full buffer waits here. The buffer
+    // can never be full and read when a second write-back arrives, because
+    // reads never fall on two edges in a row.
+    assign buffer_take = write_here && (read_here || buffer_valid[bank]);
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        buffer_valid[bank] <= 1'b0;
+      end else if (buffer_take) begin
+        buffer_valid[bank] <= 1'b1;
+      end else if (!read_here) begin
+        buffer_valid[bank] <= 1'b0;
+      end
+    end
+
+    clock_gate u_gate_buffer (
+      .clk         (clk),
+      .enable      (buffer_take),
+      .test_enable (scan_en),
+      .gated_clk   (gated_buffer)
+    );
+
+    always_ff @(posedge gated_buffer) begin
+      held_address <= write_queue[7:0];
+      held_framing <= 128'(write_framing);
+      held_residue <= write_word_residue;
+    end
+
+    assign buffer_address[bank] = held_address;
+    assign buffer_framing[bank] = held_framing;
+    assign buffer_residue[bank] = held_residue;
+
+    // Read register
+    // It takes the macro output in the cycle after the read, whatever the
+    // stall does, because the macro does not hold it. A commit to the address
+    // it holds replaces it, since that commit is newer than the read.
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        read_capture[bank] <= 1'b0;
+      end else begin
+        read_capture[bank] <= read_here;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (read_here) begin
+        read_address[bank] <= read_queue[7:0];
+      end
+    end
+
+    assign commit_hits_read = bank_commit[bank] && bank_address[bank] == read_address[bank];
+
+    clock_gate u_gate_read (
+      .clk         (clk),
+      .enable      (read_capture[bank] || commit_hits_read),
+      .test_enable (scan_en),
+      .gated_clk   (gated_read)
+    );
+
+    always_ff @(posedge gated_read) begin
+      if (commit_hits_read) begin
+        read_word_framing <= bank_word[bank][127:0];
+        read_word_residue <= bank_word[bank][191:128];
+      end else begin
+        read_word_framing <= read_data[127:0];
+        read_word_residue <= read_data[191:128];
+      end
+    end
+
+    assign read_framing[bank] = read_word_framing;
+    assign read_residue[bank] = read_word_residue;
+  end
+
+  // Commit broadcast
+  // Only one bank can commit a queue's context, and a queue's bank follows
+  // from its number, so the banks' commits are merged by bank.
+  always_comb begin
+    commit_valid = 1'b0;
+    commit_queue = 10'd0;
+    commit_residue = 32'd0;
+    for (int bank = 0; bank < 4; bank++) begin
+      if (bank_commit[bank] && !load_write) begin
+        commit_valid = 1'b1;
+        commit_queue = {2'(bank), bank_address[bank]};
+        commit_residue = bank_word[bank][159:128] | bank_word[bank][191:160];
+      end
+    end
+  end
+
+  // Stage 3 context
+  // The youngest matching stage wins; after them the bank's write buffer,
+  // then its read register.
+  logic [1:0] context_bank;
+  logic       buffer_match;
+
+  assign context_bank = context_queue[9:8];
+  assign buffer_match = buffer_valid[context_bank] && buffer_address[context_bank] == context_queue[7:0];
+
+  always_comb begin
+    context_framing = framing_t'(read_framing[context_bank]);
+    context_residue = read_residue[context_bank][31:0] | read_residue[context_bank][63:32];
+    if (buffer_match) begin
+      context_framing = framing_t'(buffer_framing[context_bank]);
+      context_residue = buffer_residue[context_bank][31:0] | buffer_residue[context_bank][63:32];
+    end
+    for (int stage = 4; stage >= 0; stage--) begin
+      if (stage_match[stage]) begin
+        context_framing = stage_framing[stage];
+        if (stage == 4) begin
+          context_residue = stage_residue;
+        end
+      end
+    end
+  end
+
+  // Stage 7 lookup of the write buffers
+  logic [1:0] lookup_bank;
+
+  assign lookup_bank = lookup_queue[9:8];
+  assign lookup_hit = buffer_valid[lookup_bank] && buffer_address[lookup_bank] == lookup_queue[7:0];
+  assign lookup_residue = buffer_residue[lookup_bank][31:0] | buffer_residue[lookup_bank][63:32];
+
+endmodule

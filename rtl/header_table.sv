@@ -1,0 +1,190 @@
+// Stage 3 start table of the locator. For every byte position j of the beat
+// we assume a PDU starts there, read its common header from the beat's own
+// bytes, and work out where the next PDU would start and what regions it
+// opens. Because a valid PDU is at least 24 bytes long, a chain of starts has
+// at most three members, and the table is composed once so that the stage 4
+// loop needs a single lookup at the first start.
+
+module header_table (
+  input  logic [511:0]                  data,
+  input  logic [6:0]                    count,
+
+  output logic [63:0][5:0]              next_pos,
+  output logic [63:0]                   next_in,
+  output logic [15:0][5:0]              second_pos,
+  output logic [15:0]                   second_in,
+  output logic [63:0][2:0]              chain_regions,
+  output logic [63:0]                   chain_open,
+  output logic [63:0][1:0]              chain_bad,
+  output logic [63:0]                   fast_small,
+  output logic [63:0][5:0]              fast_pos
+);
+
+  import digest_pkg::*;
+
+  localparam int SHORTEST = 24;
+
+  logic [575:0] padded;
+  logic [63:0]  bad;
+  logic [63:0]  open;
+  logic [63:0][1:0] regions;
+
+  assign padded = {64'd0, data};
+
+  // Per-position header
+  for (genvar position = 0; position < 64; position++) begin : g_position
+    header_t    header;
+    logic       flags_seen;
+    logic       hlen_seen;
+    logic       full;
+    logic       valid;
+    logic       flag_h;
+    logic       flag_d;
+    logic       plen_small;
+    logic [7:0] next_sum;
+    logic [8:0] header_end;
+    logic [8:0] data_start;
+    logic       data_in;
+    logic [8:0] data_end;
+    logic       data_open;
+    logic [8:0] distance;
+    logic [2:0] cut_seen;
+    logic [7:0] cut_distance;
+    logic       cut_small;
+
+    assign header = padded[8*position +: 64];
+    assign flags_seen = position + 1 < count;
+    assign hlen_seen = position + 2 < count;
+    assign full = position + 8 <= count;
+    assign valid = header_valid(header);
+    assign bad[position] = full && !valid;
+    assign flag_h = flags_seen && header.flags[0];
+    assign flag_d = flags_seen && header.flags[1];
+
+    // Next start
+    assign plen_small = header.plen[31:7] == 25'd0;
+    assign next_sum = 8'(position) + {1'b0, header.plen[6:0]};
+    assign next_in[position] = full && valid && plen_small && next_sum < {1'b0, count};
+    assign next_pos[position] = next_sum[5:0];
+
+    // Regions of this PDU that reach into the beat
+    // The header region counts as soon as the flags byte is in the beat. A
+    // start at the last valid byte opens nothing here, because its flags are
+    // still unknown, and its first byte reaches the next beat another way.
+    assign header_end = 9'(position) + {1'b0, header.hlen};
+    assign data_start = 9'(position) + {1'b0, header.pdo};
+    assign data_in = full && flag_d && header.pdo != 8'd0 && data_start < {2'b0, count};
+    assign data_end = 9'(position) + {1'b0, header.plen[7:0]} - {6'd0, flag_d, 2'd0};
+    assign data_open = !plen_small || header.plen[7] || data_end > {2'b0, count};
+    assign regions[position] = bad[position] ? 2'd0 : {1'b0, flag_h} + {1'b0, data_in};
+    assign open[position] = !bad[position]
+                            && ((flag_h && !(hlen_seen && header_end <= {2'b0, count})) || (data_in && data_open));
+
+    // Start of the next PDU in the next beat, if this PDU is the last one
+    // With five to seven header bytes in the beat, the low PLEN bytes are
+    // known and the next beat adds the rest, which must then be zero.
+    assign distance = {1'b0, next_sum} - {2'b0, count};
+    assign cut_seen = 3'(count - 7'(position));
+    assign cut_distance = header.plen[7:0] - {5'd0, cut_seen};
+    assign cut_small = !cut_distance[7] && !cut_distance[6]
+                       && (cut_seen < 3'd6 || header.plen[15:8] == 8'd0)
+                       && (cut_seen < 3'd7 || header.plen[23:16] == 8'd0);
+
+    always_comb begin
+      if (full) begin
+        fast_small[position] = plen_small && !distance[8] && distance[7:6] == 2'b00;
+        fast_pos[position] = distance[5:0];
+      end else if (position + 5 <= count && position + 7 >= count) begin
+        fast_small[position] = cut_small;
+        fast_pos[position] = cut_distance[5:0];
+      end else begin
+        fast_small[position] = 1'b0;
+        fast_pos[position] = 6'd0;
+      end
+    end
+  end
+
+  // Chain composition
+  // A valid PLEN is at least 24, so the next start from j lies at j+24 or
+  // later and only the candidates from there are looked at.
+  for (genvar position = 0; position < 64; position++) begin : g_chain
+    logic [1:0] first_regions;
+    logic       first_bad;
+    logic       first_open;
+    logic       first_next_in;
+    logic [5:0] first_next_pos;
+    logic [1:0] second_regions;
+    logic       second_bad;
+    logic       second_open;
+    logic       has_second;
+    logic [5:0] second_target;
+
+    always_comb begin
+      first_regions = 2'd0;
+      first_bad = 1'b0;
+      first_open = 1'b0;
+      first_next_in = 1'b0;
+      first_next_pos = 6'd0;
+      for (int target = position + SHORTEST; target < 64; target++) begin
+        if (next_pos[position] == 6'(target)) begin
+          first_regions = regions[target];
+          first_bad = bad[target];
+          first_open = open[target];
+          first_next_in = next_in[target];
+          first_next_pos = next_pos[target];
+        end
+      end
+    end
+
+    // Only starts below 16 can reach a third start inside the beat.
+    assign has_second = position < 16 && next_in[position] && first_next_in;
+    assign second_target = first_next_pos;
+
+    always_comb begin
+      second_regions = 2'd0;
+      second_bad = 1'b0;
+      second_open = 1'b0;
+      for (int target = position + 2 * SHORTEST; target < 64; target++) begin
+        if (second_target == 6'(target)) begin
+          second_regions = regions[target];
+          second_bad = bad[target];
+          second_open = open[target];
+        end
+      end
+    end
+
+    if (position < 16) begin : g_second
+      assign second_pos[position] = second_target;
+      assign second_in[position] = has_second;
+    end
+
+    always_comb begin
+      if (bad[position]) begin
+        chain_bad[position] = 2'd0;
+        chain_regions[position] = 3'd0;
+        chain_open[position] = 1'b0;
+      end else if (!next_in[position]) begin
+        chain_bad[position] = 2'd3;
+        chain_regions[position] = {1'b0, regions[position]};
+        chain_open[position] = open[position];
+      end else if (first_bad) begin
+        chain_bad[position] = 2'd1;
+        chain_regions[position] = {1'b0, regions[position]};
+        chain_open[position] = 1'b0;
+      end else if (!has_second) begin
+        chain_bad[position] = 2'd3;
+        chain_regions[position] = {1'b0, regions[position]} + {1'b0, first_regions};
+        chain_open[position] = first_open;
+      end else if (second_bad) begin
+        chain_bad[position] = 2'd2;
+        chain_regions[position] = {1'b0, regions[position]} + {1'b0, first_regions};
+        chain_open[position] = 1'b0;
+      end else begin
+        chain_bad[position] = 2'd3;
+        chain_regions[position] = {1'b0, regions[position]} + {1'b0, first_regions} + {1'b0, second_regions};
+        chain_open[position] = second_open;
+      end
+    end
+  end
+
+endmodule

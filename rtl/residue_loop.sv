@@ -1,0 +1,237 @@
+// Residue loop (stage 7) and finish (stage 8). Stage 7 carries the open CRC
+// of a queue from beat to beat: the residue in, moved by one beat of zero
+// bytes unless the misalignment wrapped, plus the moved beat fold. The residue
+// in is the loop register when the previous beat was of the same queue, or else
+// the newest copy of the queue's context. Stage 8 aligns every ending region to
+// its last byte, aligns the residue for write-back and forwarding, and keeps
+// the value of a digest whose bytes run past the beat.
+
+module residue_loop
+  import digest_pkg::*;
+#(
+  parameter int FOLD_LANES = 2
+) (
+  input  logic                       clk,
+  input  logic                       rst,
+  input  logic                       gated_clk,
+  input  logic                       stall,
+
+  input  pass_t                      s6_pass,
+  input  unit_t [FOLD_LANES:0]       s6_units,
+  input  logic [FOLD_LANES:0][31:0]  s6_values,
+  input  logic [31:0]                s6_fold,
+  input  logic [31:0]                s6_moved,
+  input  logic                       s8_valid,
+  input  pass_t                      s8_pass,
+
+  input  logic                       s7_valid,
+  input  pass_t                      s7_pass,
+  input  logic [31:0]                s7_residue,
+  output logic [9:0]                 lookup_queue,
+  input  logic                       lookup_hit,
+  input  logic [31:0]                lookup_residue,
+
+  output unit_t [FOLD_LANES:0]       s9_units,
+  output logic [FOLD_LANES:0][31:0]  s9_digests,
+  output logic [31:0]                s9_pending,
+  output logic [31:0]                s9_residue
+);
+
+  import crc32c_pkg::*;
+
+  localparam int UNITS = FOLD_LANES + 1;
+  localparam matrix_t ONE_BYTE = power(1);
+
+  // One byte from the initial value, for a header of which only the type
+  // byte has been seen
+  function automatic logic [31:0] type_state(input logic [7:0] kind);
+    logic [31:0] state;
+    state = INIT ^ {24'd0, kind};
+    for (int step = 0; step < 8; step++) begin
+      state = state_step(state);
+    end
+    return state;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Stage 6 to 7
+  unit_t [UNITS-1:0]       s7_units;
+  logic  [UNITS-1:0][31:0] s7_values;
+  logic  [31:0]            s7_fold;
+  logic  [31:0]            s7_moved;
+  logic                    s7_from_stage;
+  logic  [31:0]            s9_beat_residue;
+
+  always_ff @(posedge gated_clk) begin
+    s7_units <= s6_units;
+    s7_values <= s6_values;
+    s7_fold <= s6_fold;
+    s7_moved <= s6_moved;
+    s7_from_stage <= s8_valid && s8_pass.owner && s8_pass.write_back && s8_pass.queue == s6_pass.queue;
+  end
+
+  // ------------------------------------------------------------------
+  // Stage 7: residue loop
+  logic [31:0] loop_residue;
+  logic [31:0] context_in;
+  logic [31:0] residue_in;
+  logic [31:0] product;
+  logic [31:0] carried;
+  logic [31:0] residue_next;
+
+  assign lookup_queue = s7_pass.queue;
+  assign context_in = s7_from_stage ? s9_beat_residue : (lookup_hit ? lookup_residue : s7_residue);
+  assign residue_in = s7_pass.from_loop ? loop_residue : context_in;
+
+  crc32c_mul64 u_beat (
+    .value   (residue_in),
+    .product (product)
+  );
+
+  assign carried = (s7_pass.skew_wrap ? residue_in : product) ^ s7_moved;
+
+  always_comb begin
+    case (s7_pass.carry)
+      CARRY_UNIT: begin
+        residue_next = s7_pass.carry_unit == 2'd0 && s7_pass.continuing ? carried : s7_values[s7_pass.carry_unit];
+      end
+      CARRY_TYPE: begin
+        residue_next = type_state(s7_pass.type_byte);
+      end
+      CARRY_PASS: begin
+        residue_next = residue_in;
+      end
+      default: begin
+        residue_next = 32'd0;
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (!stall && s7_valid && s7_pass.owner) begin
+      loop_residue <= residue_next;
+    end
+  end
+
+  // Ending regions aligned to their last byte, off the loop
+  logic [UNITS-1:0][31:0] aligned_end;
+
+  for (genvar unit = 0; unit < UNITS; unit++) begin : g_align
+    logic [31:0] source;
+
+    if (unit == 0) begin : g_beat
+      assign source = s7_pass.continuing ? s7_fold : s7_values[0];
+    end else begin : g_lane
+      assign source = s7_values[unit];
+    end
+
+    crc32c_shift #(
+      .AMOUNT_BITS (6),
+      .BACKWARD    (1'b1),
+      .GROUP_BITS  (3)
+    ) u_align (
+      .value   (source),
+      .amount  (6'd63 - s7_units[unit].high),
+      .shifted (aligned_end[unit])
+    );
+  end
+
+  // ------------------------------------------------------------------
+  // Stage 7 to 8
+  unit_t [UNITS-1:0]       s8_units;
+  logic  [UNITS-1:0][31:0] s8_aligned_end;
+  logic  [31:0]            s8_residue;
+  logic  [31:0]            s8_context;
+
+  always_ff @(posedge gated_clk) begin
+    s8_units <= s7_units;
+    s8_aligned_end <= aligned_end;
+    s8_residue <= residue_next;
+    s8_context <= context_in;
+  end
+
+  // ------------------------------------------------------------------
+  // Stage 8: finish
+  // The previous beat's context is the aligned residue it left, or the
+  // digest it left pending, from the loop when it was of the same queue.
+  logic [31:0] output_loop;
+  logic [31:0] previous;
+  logic [31:0] residue_aligned;
+  logic [31:0] previous_moved;
+  logic [31:0] previous_step;
+  logic [UNITS-1:0][31:0] digest;
+  logic [31:0] pending_out;
+  logic [31:0] residue_out;
+
+  assign previous = s8_pass.from_loop ? output_loop : s8_context;
+
+  crc32c_shift #(
+    .AMOUNT_BITS (7),
+    .BACKWARD    (1'b1),
+    .GROUP_BITS  (4)
+  ) u_write_align (
+    .value   (s8_residue),
+    .amount  ({s8_pass.skew_out_wrap, s8_pass.skew_out}),
+    .shifted (residue_aligned)
+  );
+
+  // The continuing region ends at byte high, which is high+1 bytes after the
+  // end of the previous beat.
+  crc32c_shift #(
+    .AMOUNT_BITS (6),
+    .BACKWARD    (1'b0),
+    .GROUP_BITS  (3)
+  ) u_continue (
+    .value   (previous),
+    .amount  (s8_units[0].high),
+    .shifted (previous_moved)
+  );
+
+  for (genvar row = 0; row < 32; row++) begin : g_step
+    assign previous_step[row] = ^(previous_moved & ONE_BYTE[row]);
+  end
+
+  for (genvar unit = 0; unit < UNITS; unit++) begin : g_digest
+    if (unit == 0) begin : g_beat
+      assign digest[unit] = (s8_pass.continuing ? previous_step : 32'd0) ^ s8_aligned_end[unit] ^ INIT;
+    end else begin : g_lane
+      assign digest[unit] = s8_aligned_end[unit] ^ INIT;
+    end
+  end
+
+  assign pending_out = s8_pass.spill ? digest[s8_pass.spill_unit] : previous;
+
+  always_comb begin
+    if (s8_pass.carry == CARRY_PASS) begin
+      residue_out = previous;
+    end else if (s8_pass.spill || s8_pass.pending_stays) begin
+      residue_out = pending_out;
+    end else begin
+      residue_out = residue_aligned;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!stall && s8_valid && s8_pass.owner) begin
+      output_loop <= residue_out;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Stage 8 to 9
+  // The residue of a beat stays while the extra passes of its charge go by.
+  always_ff @(posedge gated_clk) begin
+    s9_units <= s8_units;
+    s9_digests <= digest;
+    s9_pending <= previous;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!stall && s8_valid && s8_pass.beat) begin
+      s9_beat_residue <= residue_out;
+    end
+  end
+
+  assign s9_residue = s9_beat_residue;
+
+endmodule
