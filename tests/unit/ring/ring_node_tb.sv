@@ -14,6 +14,7 @@ module ring_node_tb;
   int ring_ps = 5000;
   int seed = 1;
   int watchdog_us = 20000;
+  int slow_ps;
   time settle_time;
 
   // Clocks and resets
@@ -394,7 +395,8 @@ module ring_node_tb;
     previous_frozen = next_frozen;
     previous_capture_load = 1'b0;
 
-    if (next_capture) begin
+    // Nothing is judged before the power-up resets have acted.
+    if (checking && next_capture) begin
       tag = int'(next_word[45:32]);
       check(tag < next_tag && (outcome[tag] == OPEN || outcome[tag] == LOST) && !dropped_on_arrival[tag],
             $sformatf("captured tag %0d was sent and taken", tag));
@@ -405,13 +407,13 @@ module ring_node_tb;
       previous_capture_load = !next_word[56];
     end
 
-    if (next_load_execute) begin
+    if (checking && next_load_execute) begin
       executed[current_tag]++;
       check(kind_of[current_tag] == 0, "a load executes a load request");
       check(executed[current_tag] == 1, $sformatf("tag %0d executed once", current_tag));
     end
 
-    if (next_read_execute) begin
+    if (checking && next_read_execute) begin
       executed[current_tag]++;
       check(kind_of[current_tag] == 1, "a counter sample executes a read request");
       check(executed[current_tag] == 1, $sformatf("tag %0d executed once", current_tag));
@@ -564,16 +566,19 @@ module ring_node_tb;
     void'($urandom(seed));
     ring_node_id = 6'($urandom_range(62) + 1);
     settle_time = 12 * (clk_ps + ring_ps);
+    slow_ps = clk_ps > ring_ps ? clk_ps : ring_ps;
     $display("ring_node_tb: clk %0d ps, ring_clk %0d ps, seed %0d, node %0d", clk_ps, ring_ps, seed, ring_node_id);
 
     // Power-up with both resets, released in random order
+    // Each side's registers are unknown until its own reset acts, so both
+    // resets are held for some cycles of the slower clock.
     fork
       begin
-        #(20 * clk_ps + ($urandom % (20 * ring_ps)));
+        #(20 * slow_ps + ($urandom % (20 * ring_ps)));
         rst_n = 1'b1;
       end
       begin
-        #(20 * ring_ps + ($urandom % (20 * clk_ps)));
+        #(20 * slow_ps + ($urandom % (20 * clk_ps)));
         ring_rst_n = 1'b1;
       end
     join

@@ -81,13 +81,16 @@ execute() {
 if build tests/unit/ring/wrappers.f wrappers_tb "$work/verilate_wrappers"; then
   execute "$work/verilate_wrappers/Vwrappers_tb" verilate_wrappers
 fi
+# Every register starts at random here, and at all ones with the last seed.
 for list in files files_late; do
   if build "tests/unit/ring/$list.f" ring_node_tb "$work/verilate_$list"; then
     for pair in "${pairs[@]}"; do
       read -r clk_ps ring_ps <<< "$pair"
       for seed in $(seq 1 "$seeds"); do
+        start=2
+        [ "$seed" -eq "$seeds" ] && start=1
         execute "$work/verilate_$list/Vring_node_tb" "verilate_${list}_${clk_ps}_${ring_ps}_$seed" \
-          +seed="$seed" +clk_ps="$clk_ps" +ring_ps="$ring_ps"
+          +verilator+rand+reset+"$start" +verilator+seed+"$seed" +seed="$seed" +clk_ps="$clk_ps" +ring_ps="$ring_ps"
       done
     done
   fi
