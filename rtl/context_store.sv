@@ -41,9 +41,9 @@ module context_store
   output logic         lookup_hit,
   output logic [31:0]  lookup_residue,
 
-  output logic         commit_valid,
-  output logic [9:0]   commit_queue,
-  output logic [31:0]  commit_residue
+  output logic [3:0]        commit_valid,
+  output logic [3:0][7:0]   commit_address,
+  output logic [3:0][31:0]  commit_residue
 );
 
   logic         load_write;
@@ -240,18 +240,13 @@ module context_store
   end
 
   // Commit broadcast
-  // Only one bank can commit a queue's context, and a queue's bank follows
-  // from its number, so the banks' commits are merged by bank.
+  // Banks commit independently, so each has its own channel and a holder of
+  // a queue's copy watches the channel of that queue's bank.
   always_comb begin
-    commit_valid = 1'b0;
-    commit_queue = 10'd0;
-    commit_residue = 32'd0;
     for (int bank = 0; bank < 4; bank++) begin
-      if (bank_commit[bank] && !load_write) begin
-        commit_valid = 1'b1;
-        commit_queue = {2'(bank), bank_address[bank]};
-        commit_residue = bank_word[bank][159:128] | bank_word[bank][191:160];
-      end
+      commit_valid[bank] = bank_commit[bank] && !load_write;
+      commit_address[bank] = bank_address[bank];
+      commit_residue[bank] = bank_word[bank][159:128] | bank_word[bank][191:160];
     end
   end
 

@@ -137,9 +137,9 @@ module nvme_tx_digest
   logic [9:0]           s3_queue;
   framing_t             context_framing;
   logic [31:0]          context_residue;
-  logic                 commit_valid;
-  logic [9:0]           commit_queue;
-  logic [31:0]          commit_residue;
+  logic [3:0]           commit_valid;
+  logic [3:0][7:0]      commit_address;
+  logic [3:0][31:0]     commit_residue;
   logic                 s5_valid;
   pass_t                s5_pass;
   logic [511:0]         s5_data;
@@ -171,7 +171,7 @@ module nvme_tx_digest
     .context_framing    (context_framing),
     .context_residue    (context_residue),
     .commit_valid       (commit_valid),
-    .commit_queue       (commit_queue),
+    .commit_address     (commit_address),
     .commit_residue     (commit_residue),
     .load_clear         (load_done),
     .s5_valid           (s5_valid),
@@ -218,7 +218,7 @@ module nvme_tx_digest
     .s5_data        (s5_data),
     .s5_residue     (s5_residue),
     .commit_valid   (commit_valid),
-    .commit_queue   (commit_queue),
+    .commit_address (commit_address),
     .commit_residue (commit_residue),
     .s6_valid       (s6_valid),
     .s6_pass        (s6_pass),
@@ -381,7 +381,7 @@ module nvme_tx_digest
     .lookup_hit         (lookup_hit),
     .lookup_residue     (lookup_residue),
     .commit_valid       (commit_valid),
-    .commit_queue       (commit_queue),
+    .commit_address     (commit_address),
     .commit_residue     (commit_residue)
   );
 

@@ -15,9 +15,9 @@ module pass_pipe
   input  logic [511:0] s5_data,
   input  logic [31:0]  s5_residue,
 
-  input  logic         commit_valid,
-  input  logic [9:0]   commit_queue,
-  input  logic [31:0]  commit_residue,
+  input  logic [3:0]        commit_valid,
+  input  logic [3:0][7:0]   commit_address,
+  input  logic [3:0][31:0]  commit_residue,
 
   output logic         s6_valid,
   output pass_t        s6_pass,
@@ -55,16 +55,20 @@ module pass_pipe
   end
 
   // Context residue
+  function automatic logic commit_hit(input logic [9:0] queue);
+    return commit_valid[queue[9:8]] && commit_address[queue[9:8]] == queue[7:0];
+  endfunction
+
   always_ff @(posedge clk) begin
     if (!stall) begin
-      s6_residue <= commit_valid && commit_queue == s5_pass.queue ? commit_residue : s5_residue;
-      s7_residue <= commit_valid && commit_queue == s6_pass.queue ? commit_residue : s6_residue;
+      s6_residue <= commit_hit(s5_pass.queue) ? commit_residue[s5_pass.queue[9:8]] : s5_residue;
+      s7_residue <= commit_hit(s6_pass.queue) ? commit_residue[s6_pass.queue[9:8]] : s6_residue;
     end else begin
-      if (commit_valid && commit_queue == s6_pass.queue) begin
-        s6_residue <= commit_residue;
+      if (commit_hit(s6_pass.queue)) begin
+        s6_residue <= commit_residue[s6_pass.queue[9:8]];
       end
-      if (commit_valid && commit_queue == s7_pass.queue) begin
-        s7_residue <= commit_residue;
+      if (commit_hit(s7_pass.queue)) begin
+        s7_residue <= commit_residue[s7_pass.queue[9:8]];
       end
     end
   end

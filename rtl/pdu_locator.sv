@@ -36,9 +36,9 @@ module pdu_locator
   input  framing_t              context_framing,
   input  logic [31:0]           context_residue,
 
-  input  logic                  commit_valid,
-  input  logic [9:0]            commit_queue,
-  input  logic [31:0]           commit_residue,
+  input  logic [3:0]            commit_valid,
+  input  logic [3:0][7:0]       commit_address,
+  input  logic [3:0][31:0]      commit_residue,
   input  logic                  load_clear,
 
   output logic                  s5_valid,
@@ -290,8 +290,15 @@ module pdu_locator
   assign s3_equal_unprocessed = s3_seq == (predecessor_in_stage ? s4_expected_in : carry.expected);
   assign s3_context_fast = context_fast(context_framing);
 
+  // A commit to the queue of a held copy replaces the copy.
+  function automatic logic commit_hit(input logic [3:0] valid, input logic [3:0][7:0] address,
+                                      input logic [9:0] queue);
+    return valid[queue[9:8]] && address[queue[9:8]] == queue[7:0];
+  endfunction
+
   // A write that commits as the beat moves in is the newest copy.
-  assign s3_residue = commit_valid && commit_queue == s3_queue ? commit_residue : context_residue;
+  assign s3_residue = commit_hit(commit_valid, commit_address, s3_queue) ? commit_residue[s3_queue[9:8]]
+                                                                          : context_residue;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -339,8 +346,8 @@ module pdu_locator
   always_ff @(posedge clk) begin
     if (advance) begin
       s4_residue <= s3_residue;
-    end else if (commit_valid && commit_queue == s4_queue) begin
-      s4_residue <= commit_residue;
+    end else if (commit_hit(commit_valid, commit_address, s4_queue)) begin
+      s4_residue <= commit_residue[s4_queue[9:8]];
     end
   end
 
@@ -517,11 +524,11 @@ module pdu_locator
   logic pending_header;
   logic pending_data;
 
-  assign current_header = live && !current_bad && count != 7'd0 && flag_h && header_end > 0;
+  assign current_header = live && !current_bad && count != 7'd0 && flag_h && (!hlen_known || header_end > 0);
   assign current_header_ends = hlen_known && header_end <= $signed({4'd0, count});
   assign current_data = live && !current_bad && count != 7'd0 && current_complete && flag_d && current.pdo != 8'd0
                         && data_start < $signed({4'd0, count}) && data_end_positive;
-  assign current_data_continues = data_start <= 0;
+  assign current_data_continues = data_start < 0;
 
   assign pending_header = live && !current_bad && current_complete && flag_h && header_end <= 0 && digest_end > 0;
   assign pending_data = live && !current_bad && current_complete && flag_d && current.pdo != 8'd0
@@ -967,9 +974,10 @@ module pdu_locator
 
   always_ff @(posedge clk) begin
     if (!stall && s4_valid) begin
-      s5_residue <= commit_valid && commit_queue == s4_queue ? commit_residue : s4_residue;
-    end else if (commit_valid && commit_queue == s5_pass.queue) begin
-      s5_residue <= commit_residue;
+      s5_residue <= commit_hit(commit_valid, commit_address, s4_queue) ? commit_residue[s4_queue[9:8]]
+                                                                        : s4_residue;
+    end else if (commit_hit(commit_valid, commit_address, s5_pass.queue)) begin
+      s5_residue <= commit_residue[s5_pass.queue[9:8]];
     end
   end
 
