@@ -11,12 +11,13 @@ proc find_context_macros {block} {
       continue
     }
     set name [$inst getName]
-    if {![regexp -nocase -- $macro_bank_pattern $name -> bank]} {
+    set plain [string map {\\ {}} $name]
+    if {![regexp -nocase -- $macro_bank_pattern $plain -> bank]} {
       error "macro $name: no bank number in its name"
     }
     set matched {}
     dict for {role pattern} $macro_role_patterns {
-      if {[regexp -nocase -- $pattern $name]} {
+      if {[regexp -nocase -- $pattern $plain]} {
         lappend matched $role
       }
     }
