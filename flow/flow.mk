@@ -30,8 +30,8 @@ $(FLOW_DIR)/reports/place_paths.rpt: $(FLOW_DIR)/detail_place.odb FORCE
 FLOW_PICTURE_CMD = QT_QPA_PLATFORM=offscreen FLOW_PICTURE_DEF=$(FLOW_DIR)/detail_place.def \
 	openroad -no_init -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 \
 	|| { tail -n 20 $(FLOW_DIR)/picture.log; exit 1; }
-$(FLOW_DIR)/place.png: $(FLOW_DIR)/detail_place.odb FORCE
-	$(call content_stage,$(FLOW_DIR)/picture.stamp,flow/picture.tcl flow/settings.tcl $(FLOW_DIR)/detail_place.def,$(FLOW_PICTURE_CMD),$@ $(FLOW_DIR)/place_congestion.png)
+$(FLOW_DIR)/place.png: $(FLOW_DIR)/detail_place.odb $(FLOW_DIR)/reports/place_paths.rpt FORCE
+	$(call content_stage,$(FLOW_DIR)/picture.stamp,flow/picture.tcl flow/settings.tcl $(FLOW_DIR)/detail_place.def $(FLOW_DIR)/reports/congestion.rpt,$(FLOW_PICTURE_CMD),$@ $(FLOW_DIR)/place_congestion.png)
 
 .PHONY: floorplan place place-report place-picture check-floorplan
 floorplan: $(FLOW_DIR)/pins.odb
