@@ -113,29 +113,34 @@ module context_store
     assign load_here = load_write && load_queue[9:8] == 2'(bank);
 
     // Port arbitration
+    // The read decision comes late in the cycle, from the stage 4 hold, so
+    // it only switches the address and the write enable. The write data and
+    // the commit match are settled without it.
+    logic         write_pending;
+    logic [7:0]   write_address;
+
     always_comb begin
-      chip_enable = 1'b1;
-      write_enable = 1'b1;
-      address = buffer_address[bank];
+      write_pending = 1'b1;
+      write_address = buffer_address[bank];
       write_data = {buffer_residue[bank], buffer_framing[bank]};
-      if (read_here) begin
-        write_enable = 1'b0;
-        address = read_queue[7:0];
-      end else if (buffer_valid[bank]) begin
+      if (buffer_valid[bank]) begin
       end else if (write_here) begin
-        address = write_queue[7:0];
+        write_address = write_queue[7:0];
         write_data = {write_word_residue, 128'(write_framing)};
       end else if (load_here) begin
-        address = load_queue[7:0];
+        write_address = load_queue[7:0];
         write_data = {64'd0, load_framing};
       end else begin
-        chip_enable = 1'b0;
-        write_enable = 1'b0;
+        write_pending = 1'b0;
       end
     end
 
-    assign bank_commit[bank] = chip_enable && write_enable;
-    assign bank_address[bank] = address;
+    assign chip_enable = read_here || write_pending;
+    assign write_enable = !read_here && write_pending;
+    assign address = read_here ? read_queue[7:0] : write_address;
+
+    assign bank_commit[bank] = write_enable;
+    assign bank_address[bank] = write_address;
     assign bank_word[bank] = write_data;
 
     sram_256x64 u_framing_low (
@@ -216,7 +221,7 @@ module context_store
       end
     end
 
-    assign commit_hits_read = bank_commit[bank] && bank_address[bank] == read_address[bank];
+    assign commit_hits_read = !read_here && write_pending && write_address == read_address[bank];
 
     clock_gate u_gate_read (
       .clk         (clk),

@@ -31,13 +31,16 @@ package digest_pkg;
   } header_t;
 
   // One fold unit's region in a pass: first and last byte, whether the
-  // region starts in this beat (init term) and whether it ends here (digest)
+  // region starts in this beat (init term) and whether it ends here (digest),
+  // and the zero bytes to take back to align its value: those after its last
+  // byte, or the empty bytes of the beat for a region that stays open
   typedef struct packed {
     logic       active;
     logic [5:0] low;
     logic [5:0] high;
     logic       starts;
     logic       ends;
+    logic [5:0] align;
   } unit_t;
 
   // Residue carried to the next beat of the queue

@@ -1,11 +1,14 @@
 // One fold lane, stages 5 and 6: the masked XOR reduction of one CRC region of
 // the beat, in two halves registered between the stages. The value out is the
 // region's register contribution at byte 63, plus its initial value when the
-// region starts in this beat.
+// region starts in this beat. Its alignment to the region's last byte starts
+// here with the low three bits of the amount; stage 7 does the rest.
 
 module fold_lane
   import digest_pkg::*;
-(
+#(
+  parameter bit ALIGN = 1'b1
+) (
   input  logic         gated_clk,
 
   input  logic [511:0] data,
@@ -13,10 +16,13 @@ module fold_lane
 
   output unit_t        stage_unit,
   output logic [31:0]  fold,
-  output logic [31:0]  value
+  output logic [31:0]  value,
+  output logic [31:0]  aligned_low
 );
 
   logic [63:0] enable;
+  logic [63:0] from_low;
+  logic [63:0] to_high;
   logic [31:0] half_low;
   logic [31:0] half_high;
   logic [31:0] fold_low;
@@ -24,9 +30,6 @@ module fold_lane
   logic [31:0] init_term;
 
   // Stage 5: byte mask and the two halves
-  logic [63:0] from_low;
-  logic [63:0] to_high;
-
   assign from_low = ~64'd0 << unit.low;
   assign to_high = ~64'd0 >> (6'd63 - unit.high);
   assign enable = unit.active ? from_low & to_high : 64'd0;
@@ -63,5 +66,19 @@ module fold_lane
 
   assign fold = fold_low ^ fold_high;
   assign value = stage_unit.starts ? fold ^ init_term : fold;
+
+  if (ALIGN) begin : g_align
+    crc32c_shift #(
+      .AMOUNT_BITS (6),
+      .BACKWARD    (1'b1),
+      .GROUP_BITS  (3)
+    ) u_align_low (
+      .value   (value),
+      .amount  ({3'd0, stage_unit.align[2:0]}),
+      .shifted (aligned_low)
+    );
+  end else begin : g_no_align
+    assign aligned_low = value;
+  end
 
 endmodule

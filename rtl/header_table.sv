@@ -14,10 +14,9 @@ module header_table (
   output logic [15:0][5:0]              second_pos,
   output logic [15:0]                   second_in,
   output logic [63:0][2:0]              chain_regions,
-  output logic [63:0]                   chain_open,
   output logic [63:0][1:0]              chain_bad,
-  output logic [63:0]                   fast_small,
-  output logic [63:0][5:0]              fast_pos
+  output logic [63:0]                   near,
+  output logic [63:0][6:0]              near_pos
 );
 
   import digest_pkg::*;
@@ -26,7 +25,6 @@ module header_table (
 
   logic [575:0] padded;
   logic [63:0]  bad;
-  logic [63:0]  open;
   logic [63:0][1:0] regions;
 
   assign padded = {64'd0, data};
@@ -42,12 +40,9 @@ module header_table (
     logic       flag_d;
     logic       plen_small;
     logic [7:0] next_sum;
-    logic [8:0] header_end;
     logic [8:0] data_start;
     logic       data_in;
-    logic [8:0] data_end;
-    logic       data_open;
-    logic [8:0] distance;
+    logic [9:0] distance;
     logic [2:0] cut_seen;
     logic [7:0] cut_distance;
     logic       cut_small;
@@ -71,35 +66,30 @@ module header_table (
     // The header region counts as soon as the flags byte is in the beat. A
     // start at the last valid byte opens nothing here, because its flags are
     // still unknown, and its first byte reaches the next beat another way.
-    assign header_end = 9'(position) + {1'b0, header.hlen};
     assign data_start = 9'(position) + {1'b0, header.pdo};
     assign data_in = full && flag_d && header.pdo != 8'd0 && data_start < {2'b0, count};
-    assign data_end = 9'(position) + {1'b0, header.plen[7:0]} - {6'd0, flag_d, 2'd0};
-    assign data_open = !plen_small || header.plen[7] || data_end > {2'b0, count};
     assign regions[position] = bad[position] ? 2'd0 : {1'b0, flag_h} + {1'b0, data_in};
-    assign open[position] = !bad[position]
-                            && ((flag_h && !(hlen_seen && header_end <= {2'b0, count})) || (data_in && data_open));
 
     // Start of the next PDU in the next beat, if this PDU is the last one
     // With five to seven header bytes in the beat, the low PLEN bytes are
     // known and the next beat adds the rest, which must then be zero.
-    assign distance = {1'b0, next_sum} - {2'b0, count};
+    assign distance = 10'(position) + {2'b0, header.plen[7:0]} - {3'b0, count};
     assign cut_seen = 3'(count - 7'(position));
     assign cut_distance = header.plen[7:0] - {5'd0, cut_seen};
-    assign cut_small = !cut_distance[7] && !cut_distance[6]
+    assign cut_small = !cut_distance[7]
                        && (cut_seen < 3'd6 || header.plen[15:8] == 8'd0)
                        && (cut_seen < 3'd7 || header.plen[23:16] == 8'd0);
 
     always_comb begin
       if (full) begin
-        fast_small[position] = plen_small && !distance[8] && distance[7:6] == 2'b00;
-        fast_pos[position] = distance[5:0];
+        near[position] = header.plen[31:8] == 24'd0 && distance[9:7] == 3'd0;
+        near_pos[position] = distance[6:0];
       end else if (position + 5 <= count && position + 7 >= count) begin
-        fast_small[position] = cut_small;
-        fast_pos[position] = cut_distance[5:0];
+        near[position] = cut_small;
+        near_pos[position] = cut_distance[6:0];
       end else begin
-        fast_small[position] = 1'b0;
-        fast_pos[position] = 6'd0;
+        near[position] = 1'b0;
+        near_pos[position] = 7'd0;
       end
     end
   end
@@ -110,28 +100,27 @@ module header_table (
   for (genvar position = 0; position < 64; position++) begin : g_chain
     logic [1:0] first_regions;
     logic       first_bad;
-    logic       first_open;
     logic       first_next_in;
     logic [5:0] first_next_pos;
     logic [1:0] second_regions;
     logic       second_bad;
-    logic       second_open;
     logic       has_second;
     logic [5:0] second_target;
 
+    // Only a next start below 40 can be followed by a third in the beat.
     always_comb begin
       first_regions = 2'd0;
       first_bad = 1'b0;
-      first_open = 1'b0;
       first_next_in = 1'b0;
       first_next_pos = 6'd0;
       for (int target = position + SHORTEST; target < 64; target++) begin
         if (next_pos[position] == 6'(target)) begin
           first_regions = regions[target];
           first_bad = bad[target];
-          first_open = open[target];
-          first_next_in = next_in[target];
-          first_next_pos = next_pos[target];
+          if (target < 64 - SHORTEST) begin
+            first_next_in = next_in[target];
+            first_next_pos = next_pos[target];
+          end
         end
       end
     end
@@ -143,12 +132,10 @@ module header_table (
     always_comb begin
       second_regions = 2'd0;
       second_bad = 1'b0;
-      second_open = 1'b0;
       for (int target = position + 2 * SHORTEST; target < 64; target++) begin
         if (second_target == 6'(target)) begin
           second_regions = regions[target];
           second_bad = bad[target];
-          second_open = open[target];
         end
       end
     end
@@ -162,27 +149,21 @@ module header_table (
       if (bad[position]) begin
         chain_bad[position] = 2'd0;
         chain_regions[position] = 3'd0;
-        chain_open[position] = 1'b0;
       end else if (!next_in[position]) begin
         chain_bad[position] = 2'd3;
         chain_regions[position] = {1'b0, regions[position]};
-        chain_open[position] = open[position];
       end else if (first_bad) begin
         chain_bad[position] = 2'd1;
         chain_regions[position] = {1'b0, regions[position]};
-        chain_open[position] = 1'b0;
       end else if (!has_second) begin
         chain_bad[position] = 2'd3;
         chain_regions[position] = {1'b0, regions[position]} + {1'b0, first_regions};
-        chain_open[position] = first_open;
       end else if (second_bad) begin
         chain_bad[position] = 2'd2;
         chain_regions[position] = {1'b0, regions[position]} + {1'b0, first_regions};
-        chain_open[position] = 1'b0;
       end else begin
         chain_bad[position] = 2'd3;
         chain_regions[position] = {1'b0, regions[position]} + {1'b0, first_regions} + {1'b0, second_regions};
-        chain_open[position] = second_open;
       end
     end
   end

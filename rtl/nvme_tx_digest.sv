@@ -198,8 +198,8 @@ module nvme_tx_digest
   logic [511:0]             s8_data;
   unit_t [UNITS-1:0]        s6_units;
   logic [UNITS-1:0][31:0]   s6_values;
-  logic [31:0]              s6_fold;
-  logic [31:0]              s6_moved;
+  logic [UNITS-1:0][31:0]   s6_aligned_low;
+  logic [31:0]              s6_moved_low;
 
   clock_gate u_gate_back (
     .clk         (clk),
@@ -208,13 +208,16 @@ module nvme_tx_digest
     .gated_clk   (gated_back)
   );
 
-  pass_pipe u_pipe (
+  pass_pipe #(
+    .FOLD_LANES (FOLD_LANES)
+  ) u_pipe (
     .clk            (clk),
     .rst            (rst),
     .gated_clk      (gated_back),
     .stall          (stall),
     .s5_valid       (s5_valid),
     .s5_pass        (s5_pass),
+    .s5_units       (s5_units),
     .s5_data        (s5_data),
     .s5_residue     (s5_residue),
     .commit_valid   (commit_valid),
@@ -237,19 +240,21 @@ module nvme_tx_digest
     .unit       (s5_units[0]),
     .skew       (s6_pass.skew),
     .stage_unit (s6_units[0]),
-    .fold       (s6_fold),
     .value      (s6_values[0]),
-    .moved      (s6_moved)
+    .moved_low  (s6_moved_low)
   );
+
+  assign s6_aligned_low[0] = s6_values[0];
 
   for (genvar lane = 1; lane < UNITS; lane++) begin : g_lane
     fold_lane u_lane (
-      .gated_clk  (gated_back),
-      .data       (s5_data),
-      .unit       (s5_units[lane]),
-      .stage_unit (s6_units[lane]),
-      .fold       (),
-      .value      (s6_values[lane])
+      .gated_clk   (gated_back),
+      .data        (s5_data),
+      .unit        (s5_units[lane]),
+      .stage_unit  (s6_units[lane]),
+      .fold        (),
+      .value       (s6_values[lane]),
+      .aligned_low (s6_aligned_low[lane])
     );
   end
 
@@ -265,14 +270,13 @@ module nvme_tx_digest
     .FOLD_LANES (FOLD_LANES)
   ) u_residue (
     .clk            (clk),
-    .rst            (rst),
     .gated_clk      (gated_back),
     .stall          (stall),
     .s6_pass        (s6_pass),
     .s6_units       (s6_units),
     .s6_values      (s6_values),
-    .s6_fold        (s6_fold),
-    .s6_moved       (s6_moved),
+    .s6_aligned_low (s6_aligned_low),
+    .s6_moved_low   (s6_moved_low),
     .s8_valid       (s8_valid),
     .s8_pass        (s8_pass),
     .s7_valid       (s7_valid),

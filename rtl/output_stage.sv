@@ -1,7 +1,7 @@
 // Stage 10 and the output buffer. m_axis_tready is registered here, and when
 // it was low at an edge no stage moves at the next one. The beat that stage 9
-// hands over while that stall takes effect waits in the second entry, and the
-// older of the two entries is always the one shown.
+// hands over while that stall takes effect waits in the spare entry, and the
+// older beat is always in the shown entry, which drives m_axis directly.
 
 module output_stage (
   input  logic         clk,
@@ -40,12 +40,16 @@ module output_stage (
   logic  ready_seen;
   logic  move;
   logic  take;
-  logic  stage_valid;
+  logic  arriving;
+  logic  keep_shown;
+  logic  shown_valid;
   logic  spare_valid;
-  beat_t stage_beat;
+  beat_t shown_beat;
   beat_t spare_beat;
+  beat_t incoming;
+  logic  shown_load;
   logic  spare_load;
-  logic  gated_stage;
+  logic  gated_shown;
   logic  gated_spare;
 
   always_ff @(posedge clk) begin
@@ -54,35 +58,40 @@ module output_stage (
 
   assign stall = !ready_seen;
   assign move = ready_seen;
-  assign take = m_axis_tvalid && m_axis_tready;
+  assign take = shown_valid && m_axis_tready;
+  assign arriving = move && in_valid;
+  assign keep_shown = shown_valid && !take;
 
-  // The stage 10 beat moves to the spare entry when the pipeline moves and
-  // it is not taken, or when the spare entry is taken at that edge.
-  assign spare_load = move && stage_valid && (spare_valid || !take);
+  assign incoming = '{
+    data:  in_data,
+    keep:  in_keep,
+    last:  in_last,
+    queue: in_queue,
+    seq:   in_seq,
+    error: in_error
+  };
+
+  // The shown entry keeps its beat until taken, then takes the spare one or
+  // the arriving one. The spare entry takes the arriving beat when the shown
+  // one stays or the spare moves up.
+  assign shown_load = !keep_shown && (spare_valid || arriving);
+  assign spare_load = arriving && (keep_shown || spare_valid);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      stage_valid <= 1'b0;
+      shown_valid <= 1'b0;
       spare_valid <= 1'b0;
     end else begin
-      if (move) begin
-        stage_valid <= in_valid;
-      end else if (take && !spare_valid) begin
-        stage_valid <= 1'b0;
-      end
-      if (spare_load) begin
-        spare_valid <= 1'b1;
-      end else if (take) begin
-        spare_valid <= 1'b0;
-      end
+      shown_valid <= keep_shown || spare_valid || arriving;
+      spare_valid <= (keep_shown && spare_valid) || spare_load;
     end
   end
 
-  clock_gate u_gate_stage (
+  clock_gate u_gate_shown (
     .clk         (clk),
-    .enable      (move && in_valid),
+    .enable      (shown_load),
     .test_enable (scan_en),
-    .gated_clk   (gated_stage)
+    .gated_clk   (gated_shown)
   );
 
   clock_gate u_gate_spare (
@@ -92,28 +101,21 @@ module output_stage (
     .gated_clk   (gated_spare)
   );
 
-  always_ff @(posedge gated_stage) begin
-    stage_beat <= '{
-      data:  in_data,
-      keep:  in_keep,
-      last:  in_last,
-      queue: in_queue,
-      seq:   in_seq,
-      error: in_error
-    };
+  always_ff @(posedge gated_shown) begin
+    shown_beat <= spare_valid ? spare_beat : incoming;
   end
 
   always_ff @(posedge gated_spare) begin
-    spare_beat <= stage_beat;
+    spare_beat <= incoming;
   end
 
   // Outputs
-  assign m_axis_tvalid = stage_valid || spare_valid;
-  assign m_axis_tdata = spare_valid ? spare_beat.data : stage_beat.data;
-  assign m_axis_tkeep = spare_valid ? spare_beat.keep : stage_beat.keep;
-  assign m_axis_tlast = spare_valid ? spare_beat.last : stage_beat.last;
-  assign m_axis_queue = spare_valid ? spare_beat.queue : stage_beat.queue;
-  assign m_axis_seq = spare_valid ? spare_beat.seq : stage_beat.seq;
-  assign m_axis_error = spare_valid ? spare_beat.error : stage_beat.error;
+  assign m_axis_tvalid = shown_valid;
+  assign m_axis_tdata = shown_beat.data;
+  assign m_axis_tkeep = shown_beat.keep;
+  assign m_axis_tlast = shown_beat.last;
+  assign m_axis_queue = shown_beat.queue;
+  assign m_axis_seq = shown_beat.seq;
+  assign m_axis_error = shown_beat.error;
 
 endmodule

@@ -4,7 +4,9 @@
 
 module pass_pipe
   import digest_pkg::*;
-(
+#(
+  parameter int FOLD_LANES = 2
+) (
   input  logic         clk,
   input  logic         rst,
   input  logic         gated_clk,
@@ -12,6 +14,7 @@ module pass_pipe
 
   input  logic         s5_valid,
   input  pass_t        s5_pass,
+  input  unit_t [FOLD_LANES:0] s5_units,
   input  logic [511:0] s5_data,
   input  logic [31:0]  s5_residue,
 
@@ -32,6 +35,43 @@ module pass_pipe
 
   logic [511:0] s6_data;
   logic [511:0] s7_data;
+  pass_t        s5_marked;
+
+  // A digest cut at the end of the beat belongs to the last region that
+  // ends there, which is always in the beat pass. The unit whose region stays
+  // open carries the residue, and with none the carry is empty. The residue
+  // slot to write follows from the framing left by the beat.
+  always_comb begin
+    logic [6:0] last_high;
+    logic       found;
+    logic       open;
+    s5_marked = s5_pass;
+    open = 1'b0;
+    s5_marked.carry_unit = 2'd0;
+    for (int unit = 0; unit <= FOLD_LANES; unit++) begin
+      if (s5_units[unit].active && !s5_units[unit].ends) begin
+        open = 1'b1;
+        s5_marked.carry_unit = 2'(unit);
+      end
+    end
+    if (s5_pass.carry == CARRY_UNIT && !open) begin
+      s5_marked.carry = CARRY_NONE;
+    end
+    s5_marked.header_phase = s5_pass.framing.missing != 3'd0
+                             || (s5_pass.framing.flag_h
+                                 && {1'b0, s5_pass.framing.offset} < 33'(s5_pass.framing.hlen) + 33'd4);
+    last_high = 7'd0;
+    found = 1'b0;
+    s5_marked.spill_unit = 2'd0;
+    for (int unit = 0; unit <= FOLD_LANES; unit++) begin
+      if (s5_units[unit].active && s5_units[unit].ends && (!found || {1'b0, s5_units[unit].high} > last_high)) begin
+        last_high = {1'b0, s5_units[unit].high};
+        s5_marked.spill_unit = 2'(unit);
+        found = 1'b1;
+      end
+    end
+    s5_marked.spill = found && s5_pass.beat && last_high + 7'd5 > s5_pass.count;
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -46,7 +86,7 @@ module pass_pipe
   end
 
   always_ff @(posedge gated_clk) begin
-    s6_pass <= s5_pass;
+    s6_pass <= s5_marked;
     s6_data <= s5_data;
     s7_pass <= s6_pass;
     s7_data <= s6_data;

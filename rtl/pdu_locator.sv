@@ -1,10 +1,10 @@
 // PDU boundary locator, stages 1 to 4, and the stage 4 to 5 boundary.
-// Stage 3 builds the start table of the beat and picks up the queue framing_in;
+// Stage 3 builds the start table of the beat and picks up the queue context;
 // stage 4 closes the framing loop with one lookup at the first PDU start,
 // lists the CRC regions that touch the beat and hands them to the fold units,
 // in one pass or, when a charge is due, in extra passes that fold one inner
 // region each while stages 1 to 4 hold. The framing carried from beat to beat
-// of a queue sits in the loop register and is also the framing_in written back.
+// of a queue sits in the loop register and is also the context written back.
 
 module pdu_locator
   import digest_pkg::*;
@@ -88,7 +88,7 @@ module pdu_locator
     end
   end
 
-  // The framing_in is read as the first beat of a segment leaves stage 1.
+  // The context is read as the first beat of a segment leaves stage 1.
   assign read_valid = advance && s1_valid && s1_first && !s1_cut;
   assign read_queue = s1_queue;
 
@@ -170,10 +170,9 @@ module pdu_locator
   logic [15:0][5:0] table_second_pos;
   logic [15:0]      table_second_in;
   logic [63:0][2:0] table_regions;
-  logic [63:0]      table_open;
   logic [63:0][1:0] table_bad;
-  logic [63:0]      table_fast_small;
-  logic [63:0][5:0] table_fast_pos;
+  logic [63:0]      table_near;
+  logic [63:0][6:0] table_near_pos;
 
   header_table u_table (
     .data          (s3_data),
@@ -183,17 +182,16 @@ module pdu_locator
     .second_pos    (table_second_pos),
     .second_in     (table_second_in),
     .chain_regions (table_regions),
-    .chain_open    (table_open),
     .chain_bad     (table_bad),
-    .fast_small    (table_fast_small),
-    .fast_pos      (table_fast_pos)
+    .near          (table_near),
+    .near_pos      (table_near_pos)
   );
 
   // First start after a common header cut before this beat
   // With one to four header bytes seen, PLEN lies wholly in this beat. With
-  // five to seven, its high bytes here must be zero for a start in the beat.
-  logic [4:1]       cut_small;
-  logic [4:1][5:0]  cut_pos;
+  // five to seven, its high bytes here must be zero for a start nearby.
+  logic [4:1]       cut_near;
+  logic [4:1][6:0]  cut_pos;
   logic [7:5]       cut_high_zero;
 
   for (genvar seen = 1; seen <= 4; seen++) begin : g_cut_low
@@ -202,8 +200,8 @@ module pdu_locator
 
     assign plen = s3_data[8*(4-seen) +: 32];
     assign distance = {1'b0, plen} - 33'(seen);
-    assign cut_small[seen] = !distance[32] && distance[31:6] == 26'd0 && s3_count >= 7'(8 - seen);
-    assign cut_pos[seen] = distance[5:0];
+    assign cut_near[seen] = !distance[32] && distance[31:7] == 25'd0 && s3_count >= 7'(8 - seen);
+    assign cut_pos[seen] = distance[6:0];
   end
 
   for (genvar seen = 5; seen <= 7; seen++) begin : g_cut_high
@@ -211,10 +209,14 @@ module pdu_locator
   end
 
   // ------------------------------------------------------------------
-  // Loop register and the framing_in of the beat entering stage 4
+  // Loop register and the context of the beat entering stage 4
+  // Besides the framing word, both carry where the current PDU started and
+  // where the next one starts, relative to the beat, so that stage 4 works
+  // with small sums only.
   framing_t    carry;
-  logic        carry_small;
-  logic [5:0]  carry_pos;
+  logic [9:0]  carry_bias;
+  logic        carry_near;
+  logic [6:0]  carry_pos;
   logic        carry_processed;
   logic        owner_valid;
   logic [9:0]  owner_queue;
@@ -233,8 +235,9 @@ module pdu_locator
   logic         s4_drop;
   logic         s4_from_loop;
   framing_t     s4_context;
-  logic         s4_context_small;
-  logic [5:0]   s4_context_pos;
+  logic [9:0]   s4_context_bias;
+  logic         s4_context_near;
+  logic [6:0]   s4_context_pos;
   logic         s4_equal_context;
   logic         s4_equal_processed;
   logic         s4_equal_unprocessed;
@@ -245,16 +248,20 @@ module pdu_locator
   logic [15:0][5:0] s4_second_pos;
   logic [15:0]      s4_second_in;
   logic [63:0][2:0] s4_regions;
-  logic [63:0]      s4_open;
   logic [63:0][1:0] s4_bad;
-  logic [63:0]      s4_fast_small;
-  logic [63:0][5:0] s4_fast_pos;
-  logic [4:1]       s4_cut_small;
-  logic [4:1][5:0]  s4_cut_pos;
+  logic [63:0]      s4_near;
+  logic [63:0][6:0] s4_near_pos;
+  logic [4:1]       s4_cut_near;
+  logic [4:1][6:0]  s4_cut_pos;
   logic [7:5]       s4_cut_high_zero;
 
-  // Context fast path: where the next PDU starts, relative to this beat
-  function automatic logic [6:0] context_fast(input framing_t framing);
+  // Start of the current PDU relative to the beat, -offset clamped at -512
+  function automatic logic [9:0] start_bias(input logic [31:0] offset);
+    return offset[31:9] != 23'd0 ? 10'h200 : 10'd0 - {1'b0, offset[8:0]};
+  endfunction
+
+  // Start of the next PDU relative to the beat, when it is below 128
+  function automatic logic [7:0] next_near(input framing_t framing);
     logic [32:0] distance;
     logic [2:0]  seen;
     logic [7:0]  cut_distance;
@@ -262,25 +269,31 @@ module pdu_locator
     seen = 3'(4'd8 - {1'b0, framing.missing});
     cut_distance = framing.plen[7:0] - {5'd0, seen};
     if (framing.missing == 3'd0) begin
-      return {!distance[32] && distance[31:6] == 26'd0, distance[5:0]};
+      return {!distance[32] && distance[31:7] == 25'd0, distance[6:0]};
     end
     if (framing.missing <= 3'd3) begin
-      return {!cut_distance[7] && !cut_distance[6]
+      return {!cut_distance[7]
               && (seen < 3'd6 || framing.plen[15:8] == 8'd0)
-              && (seen < 3'd7 || framing.plen[23:16] == 8'd0), cut_distance[5:0]};
+              && (seen < 3'd7 || framing.plen[23:16] == 8'd0), cut_distance[6:0]};
     end
-    return 7'd0;
+    return 8'd0;
+  endfunction
+
+  // A commit to the queue of a held copy replaces the copy.
+  function automatic logic commit_hit(input logic [3:0] valid, input logic [3:0][7:0] address,
+                                      input logic [9:0] queue);
+    return valid[queue[9:8]] && address[queue[9:8]] == queue[7:0];
   endfunction
 
   // The predecessor is the beat now in stage 4, or the owner of the loop
   // register when stage 4 holds a bubble. A beat of the same queue there
-  // means the framing_in comes from the loop register.
+  // means the context comes from the loop register.
   logic        predecessor_in_stage;
   logic        s3_from_loop;
   logic        s3_equal_processed;
   logic        s3_equal_unprocessed;
   logic [31:0] s4_expected_in;
-  logic [6:0]  s3_context_fast;
+  logic [7:0]  s3_context_near;
   logic [31:0] s3_residue;
 
   assign predecessor_in_stage = s4_valid && !s4_cut;
@@ -288,13 +301,7 @@ module pdu_locator
   assign s3_from_loop = predecessor_in_stage ? s4_queue == s3_queue : owner_valid && owner_queue == s3_queue;
   assign s3_equal_processed = s3_seq == (predecessor_in_stage ? s4_seq_end : carry.expected);
   assign s3_equal_unprocessed = s3_seq == (predecessor_in_stage ? s4_expected_in : carry.expected);
-  assign s3_context_fast = context_fast(context_framing);
-
-  // A commit to the queue of a held copy replaces the copy.
-  function automatic logic commit_hit(input logic [3:0] valid, input logic [3:0][7:0] address,
-                                      input logic [9:0] queue);
-    return valid[queue[9:8]] && address[queue[9:8]] == queue[7:0];
-  endfunction
+  assign s3_context_near = next_near(context_framing);
 
   // A write that commits as the beat moves in is the newest copy.
   assign s3_residue = commit_hit(commit_valid, commit_address, s3_queue) ? commit_residue[s3_queue[9:8]]
@@ -322,8 +329,9 @@ module pdu_locator
     s4_drop <= s3_drop;
     s4_from_loop <= s3_from_loop;
     s4_context <= context_framing;
-    s4_context_small <= s3_context_fast[6];
-    s4_context_pos <= s3_context_fast[5:0];
+    s4_context_bias <= start_bias(context_framing.offset);
+    s4_context_near <= s3_context_near[7];
+    s4_context_pos <= s3_context_near[6:0];
     s4_equal_context <= s3_seq == context_framing.expected;
     s4_equal_processed <= s3_equal_processed;
     s4_equal_unprocessed <= s3_equal_unprocessed;
@@ -333,11 +341,10 @@ module pdu_locator
     s4_second_pos <= table_second_pos;
     s4_second_in <= table_second_in;
     s4_regions <= table_regions;
-    s4_open <= table_open;
     s4_bad <= table_bad;
-    s4_fast_small <= table_fast_small;
-    s4_fast_pos <= table_fast_pos;
-    s4_cut_small <= cut_small;
+    s4_near <= table_near;
+    s4_near_pos <= table_near_pos;
+    s4_cut_near <= cut_near;
     s4_cut_pos <= cut_pos;
     s4_cut_high_zero <= cut_high_zero;
   end
@@ -353,20 +360,22 @@ module pdu_locator
 
   // ------------------------------------------------------------------
   // Stage 4: segment decision
-  framing_t framing_in;
-  logic     framing_in_small;
-  logic [5:0] framing_in_pos;
-  logic     seq_equal;
-  logic     live;
-  logic     restart;
-  logic     processed;
-  logic     beat_error;
-  logic     bad_found;
-  logic     leave;
+  framing_t   framing_in;
+  logic [9:0] bias_in;
+  logic       near_in;
+  logic [6:0] near_pos_in;
+  logic       seq_equal;
+  logic       live;
+  logic       restart;
+  logic       processed;
+  logic       beat_error;
+  logic       bad_found;
+  logic       leave;
 
   assign framing_in = s4_from_loop ? carry : s4_context;
-  assign framing_in_small = s4_from_loop ? carry_small : s4_context_small;
-  assign framing_in_pos = s4_from_loop ? carry_pos : s4_context_pos;
+  assign bias_in = s4_from_loop ? carry_bias : s4_context_bias;
+  assign near_in = s4_from_loop ? carry_near : s4_context_near;
+  assign near_pos_in = s4_from_loop ? carry_pos : s4_context_pos;
   assign seq_equal = s4_from_loop ? (carry_processed ? s4_equal_processed : s4_equal_unprocessed) : s4_equal_context;
 
   segment_tracker u_tracker (
@@ -391,18 +400,15 @@ module pdu_locator
 
   // ------------------------------------------------------------------
   // Stage 4: the PDU that the beat starts in
-  // On a restart the beat stands at a PDU start with nothing open.
+  // Its header may have been cut before this beat, with the rest here. A
+  // restart drops it: the beat then stands at a PDU start.
   logic [6:0]  count;
   logic        cut;
   logic [3:0]  seen;
   logic [7:0]  beat_byte [7];
   header_t     current;
-  logic        current_term;
   logic        current_known;
-  logic        current_complete;
   logic        current_bad;
-  logic [31:0] offset;
-  logic [9:0]  offset_low;
   logic        flags_known;
   logic        hlen_known;
   logic        flag_h;
@@ -410,23 +416,20 @@ module pdu_locator
   logic signed [10:0] header_end;
   logic signed [10:0] digest_end;
   logic signed [10:0] data_start;
-  logic [32:0] next_start;
-  logic [32:0] data_end;
-  logic        next_negative;
-  logic        data_end_positive;
-  logic        data_end_inside;
-  logic        next_inside;
+  logic        next_near_here;
+  logic [6:0]  next_pos_here;
+  logic signed [8:0] data_end;
 
   assign count = s4_count;
-  assign cut = !restart && framing_in.missing != 3'd0;
-  assign seen = restart ? 4'd8 : 4'd8 - {1'b0, framing_in.missing};
+  assign cut = framing_in.missing != 3'd0;
+  assign seen = 4'd8 - {1'b0, framing_in.missing};
 
   for (genvar index = 0; index < 7; index++) begin : g_beat_byte
     assign beat_byte[index] = s4_data[8*index +: 8];
   end
 
   always_comb begin
-    current.kind = {7'd0, framing_in.term};
+    current.kind = {6'd0, framing_in.term, 1'b0};
     current.flags = {6'd0, framing_in.flag_d, framing_in.flag_h};
     current.hlen = framing_in.hlen;
     current.pdo = framing_in.pdo;
@@ -447,72 +450,56 @@ module pdu_locator
         end
       end
     end
-    if (restart) begin
-      current = '0;
-    end
   end
 
-  // Term class is kept as a bit, so the check sees 02h for it.
-  assign current_term = framing_in.term && !restart;
+  // The term class is kept as a bit, so the check sees type 02h for it.
   assign current_known = !cut || {3'd0, seen} + count >= 7'd8;
-  assign current_complete = !cut || current_known;
-  assign current_bad = live && cut && current_known
-                       && !header_valid('{plen: current.plen, pdo: current.pdo, hlen: current.hlen,
-                                          flags: current.flags, kind: current_term ? 8'h02 : 8'h00});
-  assign offset = restart ? 32'd0 : (cut ? 32'(seen) : framing_in.offset);
-  assign offset_low = offset[31:9] != 23'd0 ? 10'd511 : {1'b0, offset[8:0]};
+  assign current_bad = cut && current_known && !header_valid(current);
   assign flags_known = !cut || seen >= 4'd2 || count >= 7'd1;
   assign hlen_known = !cut || seen >= 4'd3 || count >= 7'(4'd3 - seen);
   assign flag_h = flags_known && current.flags[0];
   assign flag_d = flags_known && current.flags[1];
 
-  assign header_end = $signed({3'd0, current.hlen}) - $signed({1'b0, offset_low});
+  assign header_end = $signed({3'd0, current.hlen}) + $signed({bias_in[9], bias_in});
   assign digest_end = header_end + $signed({8'd0, flag_h, 2'd0});
-  assign data_start = $signed({3'd0, current.pdo}) - $signed({1'b0, offset_low});
-  assign next_start = {1'b0, current.plen} - {1'b0, offset};
-  assign data_end = next_start - {30'd0, flag_d, 2'd0};
-  assign next_negative = next_start[32];
-  assign data_end_positive = !data_end[32] && data_end != 33'd0;
-  assign data_end_inside = !data_end[32] && data_end <= 33'(count);
-  assign next_inside = !next_start[32] && next_start <= 33'(count);
+  assign data_start = $signed({3'd0, current.pdo}) + $signed({bias_in[9], bias_in});
+
+  always_comb begin
+    if (!cut) begin
+      next_near_here = near_in;
+      next_pos_here = near_pos_in;
+    end else if (seen <= 4'd4) begin
+      next_near_here = s4_cut_near[3'(seen)];
+      next_pos_here = s4_cut_pos[3'(seen)];
+    end else begin
+      next_near_here = near_in && s4_cut_high_zero[3'(seen)];
+      next_pos_here = near_pos_in;
+    end
+  end
+
+  assign data_end = $signed({2'd0, next_pos_here}) - $signed({6'd0, flag_d, 2'd0});
 
   // ------------------------------------------------------------------
   // Stage 4: loop lookup at the first start of the beat
-  logic       start_small;
-  logic [5:0] start_pos;
   logic       start_in;
+  logic [5:0] start_pos;
   logic [5:0] second;
   logic       second_in;
   logic [5:0] third;
   logic       third_in;
   logic [5:0] terminal;
   logic [2:0] chain_regions;
-  logic       chain_open;
   logic [1:0] chain_bad;
+  logic       current_live;
 
-  always_comb begin
-    if (restart) begin
-      start_small = 1'b1;
-      start_pos = 6'd0;
-    end else if (!cut) begin
-      start_small = framing_in_small;
-      start_pos = framing_in_pos;
-    end else if (seen <= 4'd4) begin
-      start_small = s4_cut_small[3'(seen)];
-      start_pos = s4_cut_pos[3'(seen)];
-    end else begin
-      start_small = framing_in_small && s4_cut_high_zero[3'(seen)];
-      start_pos = framing_in_pos;
-    end
-  end
-
-  assign start_in = live && !current_bad && start_small && {1'b0, start_pos} < count;
+  assign current_live = live && !restart && !current_bad;
+  assign start_pos = restart ? 6'd0 : next_pos_here[5:0];
+  assign start_in = live && (restart || (!current_bad && next_near_here && next_pos_here < count));
   assign second = s4_next_pos[start_pos];
   assign second_in = s4_next_in[start_pos];
   assign third = s4_second_pos[start_pos[3:0]];
   assign third_in = !start_pos[5] && !start_pos[4] && s4_second_in[start_pos[3:0]];
   assign chain_regions = s4_regions[start_pos];
-  assign chain_open = s4_open[start_pos];
   assign chain_bad = s4_bad[start_pos];
 
   // ------------------------------------------------------------------
@@ -521,22 +508,24 @@ module pdu_locator
   logic current_header_ends;
   logic current_data;
   logic current_data_continues;
+  logic current_data_ends;
   logic pending_header;
   logic pending_data;
 
-  assign current_header = live && !current_bad && count != 7'd0 && flag_h && (!hlen_known || header_end > 0);
+  assign current_header = current_live && count != 7'd0 && flag_h && (!hlen_known || header_end > 0);
   assign current_header_ends = hlen_known && header_end <= $signed({4'd0, count});
-  assign current_data = live && !current_bad && count != 7'd0 && current_complete && flag_d && current.pdo != 8'd0
-                        && data_start < $signed({4'd0, count}) && data_end_positive;
+  assign current_data = current_live && count != 7'd0 && current_known && flag_d && current.pdo != 8'd0
+                        && data_start < $signed({4'd0, count}) && (!next_near_here || data_end > 0);
   assign current_data_continues = data_start < 0;
+  assign current_data_ends = next_near_here && data_end <= $signed({2'd0, count});
 
-  assign pending_header = live && !current_bad && current_complete && flag_h && header_end <= 0 && digest_end > 0;
-  assign pending_data = live && !current_bad && current_complete && flag_d && current.pdo != 8'd0
-                        && (data_end[32] || data_end == 33'd0) && !next_negative && next_start != 33'd0;
+  assign pending_header = current_live && current_known && flag_h && header_end <= 0 && digest_end > 0;
+  assign pending_data = current_live && current_known && flag_d && current.pdo != 8'd0 && next_near_here
+                        && data_end <= 0 && next_pos_here != 7'd0;
 
   // ------------------------------------------------------------------
   // Stage 4: headers of the PDUs that start in the beat
-  header_t start_header [3];
+  header_t    start_header [3];
   logic [5:0] start_at [3];
   logic       start_exists [3];
 
@@ -582,9 +571,9 @@ module pdu_locator
 
     exists[HEADER_DATA] = current_data;
     starts_here[HEADER_DATA] = !current_data_continues;
-    ends_here[HEADER_DATA] = data_end_inside;
+    ends_here[HEADER_DATA] = current_data_ends;
     low[HEADER_DATA] = current_data_continues ? 6'd0 : 6'(data_start);
-    high[HEADER_DATA] = data_end_inside ? 6'(data_end - 33'd1) : 6'(count - 7'd1);
+    high[HEADER_DATA] = current_data_ends ? 6'(data_end - 1) : 6'(count - 7'd1);
 
     for (int member = 0; member < 3; member++) begin
       logic [8:0] member_header_end;
@@ -667,6 +656,9 @@ module pdu_locator
   unit_t [UNITS-1:0] units;
   logic  [2:0]       wanted [UNITS];
   logic  [UNITS-1:0] wanted_valid;
+  logic  [6:0]       empty_bytes;
+
+  assign empty_bytes = 7'd64 - count;
 
   always_comb begin
     for (int unit = 0; unit < UNITS; unit++) begin
@@ -696,6 +688,7 @@ module pdu_locator
           units[unit].high = high[index];
           units[unit].starts = starts_here[index];
           units[unit].ends = ends_here[index];
+          units[unit].align = ends_here[index] ? 6'd63 - high[index] : empty_bytes[5:0];
         end
       end
     end
@@ -705,57 +698,52 @@ module pdu_locator
   // Stage 4: what the next beat of the queue inherits
   // A start at the last valid byte shows only its type byte: its header
   // region opens from a one-byte CRC rather than from a fold unit.
-  logic [2:0]  last_member;
+  logic [1:0]  last_member;
   header_t     terminal_header;
   logic [6:0]  terminal_seen;
   logic        type_only;
-  logic        carry_open;
-  logic [1:0]  carry_unit_index;
+  logic        continuing_open;
   carry_t      carry_kind;
 
-  assign last_member = start_exists[2] ? 3'd2 : (start_exists[1] ? 3'd1 : 3'd0);
-  assign terminal = start_at[last_member[1:0]];
-  assign terminal_header = start_header[last_member[1:0]];
+  assign last_member = start_exists[2] ? 2'd2 : (start_exists[1] ? 2'd1 : 2'd0);
+  assign terminal = start_at[last_member];
+  assign terminal_header = start_header[last_member];
   assign terminal_seen = count - {1'b0, terminal};
   assign type_only = start_in && chain_bad == 2'd3 && terminal_seen == 7'd1;
+  assign continuing_open = (current_header && !current_header_ends)
+                           || (current_data && current_data_continues && !current_data_ends);
 
-  always_comb begin
-    carry_open = 1'b0;
-    carry_unit_index = 2'd0;
-    for (int unit = 0; unit < UNITS; unit++) begin
-      if (units[unit].active && !units[unit].ends && pass_index == 3'd0) begin
-        carry_open = 1'b1;
-        carry_unit_index = 2'(unit);
-      end
-    end
-  end
-
+  // Which unit holds the region left open is settled in stage 5.
   always_comb begin
     if (!live) begin
       carry_kind = s4_cut ? CARRY_NONE : CARRY_PASS;
     end else if (type_only) begin
       carry_kind = CARRY_TYPE;
-    end else if (carry_open) begin
-      carry_kind = CARRY_UNIT;
     end else begin
-      carry_kind = CARRY_NONE;
+      carry_kind = CARRY_UNIT;
     end
   end
 
   // Framing after the beat
-  framing_t   carry_next;
-  logic [6:0] fast_next;
+  // A restart on a beat with no valid bytes leaves the next beat at a PDU
+  // start, which reads as a finished header of PLEN 0.
+  framing_t    carry_next;
+  logic [9:0]  bias_next;
+  logic [7:0]  near_next;
   logic [32:0] next_after;
   logic [3:0]  seen_after;
   logic [7:0]  cut_after;
+  logic [10:0] bias_after;
 
-  assign next_after = next_start - 33'(count);
+  assign next_after = {1'b0, current.plen} - {1'b0, framing_in.offset} - 33'(count);
   assign seen_after = 4'(seen + count[3:0]);
   assign cut_after = current.plen[7:0] - {4'd0, seen_after};
+  assign bias_after = {bias_in[9], bias_in} - {4'd0, count};
 
   always_comb begin
     carry_next = framing_in;
-    fast_next = {framing_in_small, framing_in_pos};
+    bias_next = bias_in;
+    near_next = {near_in, near_pos_in};
     if (live) begin
       carry_next.in_step = !bad_found;
       carry_next.expected = s4_seq_end;
@@ -771,9 +759,9 @@ module pdu_locator
         end
         carry_next.offset = 32'(terminal_seen);
         carry_next.missing = terminal_seen >= 7'd8 ? 3'd0 : 3'(7'd8 - terminal_seen);
-        fast_next = {s4_fast_small[terminal], s4_fast_pos[terminal]};
+        bias_next = 10'd0 - {3'd0, terminal_seen};
+        near_next = terminal_seen == 7'd0 ? 8'h80 : {s4_near[terminal], s4_near_pos[terminal]};
       end else if (!current_known) begin
-        carry_next.term = current_term;
         carry_next.flag_h = seen_after >= 4'd2 && current.flags[0];
         carry_next.flag_d = seen_after >= 4'd2 && current.flags[1];
         carry_next.hlen = seen_after >= 4'd3 ? current.hlen : 8'd0;
@@ -783,58 +771,41 @@ module pdu_locator
         end
         carry_next.offset = 32'(seen_after);
         carry_next.missing = 3'(4'd8 - seen_after);
-        fast_next = {!cut_after[7] && !cut_after[6]
+        bias_next = 10'd0 - {6'd0, seen_after};
+        near_next = {!cut_after[7]
                      && (seen_after < 4'd6 || current.plen[15:8] == 8'd0)
-                     && (seen_after < 4'd7 || current.plen[23:16] == 8'd0), cut_after[5:0]};
+                     && (seen_after < 4'd7 || current.plen[23:16] == 8'd0), cut_after[6:0]};
       end else begin
-        carry_next.term = current_term;
         carry_next.flag_h = current.flags[0];
         carry_next.flag_d = current.flags[1];
         carry_next.hlen = current.hlen;
         carry_next.pdo = current.pdo;
         carry_next.plen = current.plen;
-        carry_next.offset = offset + 32'(count);
+        carry_next.offset = framing_in.offset + 32'(count);
         carry_next.missing = 3'd0;
-        fast_next = {!next_after[32] && next_after[31:6] == 26'd0, next_after[5:0]};
+        bias_next = bias_after[10] && bias_after[9] == 1'b0 ? 10'h200 : bias_after[9:0];
+        near_next = {!next_after[32] && next_after[31:7] == 25'd0, next_after[6:0]};
       end
     end
   end
 
   // Invalid headers: the chain's own, or the current PDU's completed here
-  assign bad_found = live && (current_bad || (start_in && chain_bad != 2'd3));
+  assign bad_found = (live && !restart && current_bad) || (start_in && chain_bad != 2'd3);
 
-  // Digest positions
-  // A digest cut at the end of the beat belongs to the last region that
-  // ends here, which is always in the beat pass.
-  logic       spill;
-  logic [1:0] spill_unit;
+  // Digest bytes left over from before the beat
   logic [6:0] pending_end;
   logic       pending_stays;
   logic [1:0] pending_index;
 
   always_comb begin
-    logic [6:0] last_high;
-    spill = 1'b0;
-    spill_unit = 2'd0;
-    last_high = 7'd0;
-    for (int unit = 0; unit < UNITS; unit++) begin
-      if (units[unit].active && units[unit].ends && (!spill || {1'b0, units[unit].high} > last_high)) begin
-        last_high = {1'b0, units[unit].high};
-        spill_unit = 2'(unit);
-        spill = 1'b1;
-      end
-    end
-    spill = spill && pass_index == 3'd0 && last_high + 7'd5 > count;
-  end
-
-  always_comb begin
-    pending_index = pending_header ? 2'(-header_end) : 2'(-data_end[1:0]);
     if (pending_header) begin
+      pending_index = 2'(-header_end);
       pending_stays = digest_end > $signed({4'd0, count});
       pending_end = pending_stays ? count : 7'(digest_end);
     end else begin
-      pending_stays = next_start > 33'(count);
-      pending_end = pending_stays ? count : 7'(next_start);
+      pending_index = 2'(-data_end);
+      pending_stays = next_pos_here > count;
+      pending_end = pending_stays ? count : next_pos_here;
     end
   end
 
@@ -849,7 +820,6 @@ module pdu_locator
   logic       wrap_in;
   logic [5:0] skew_out;
   logic       wrap_out;
-  logic [6:0] empty_bytes;
   logic [6:0] skew_sum;
   logic       beat_pass;
 
@@ -857,28 +827,22 @@ module pdu_locator
   assign from_loop = tail_valid && !s4_cut && tail_queue == s4_queue;
   assign skew_in = from_loop ? tail_skew : 6'd0;
   assign wrap_in = from_loop && tail_wrap;
-  assign empty_bytes = 7'd64 - count;
   assign skew_sum = {1'b0, skew_in} + empty_bytes;
 
+  // A region opened in this beat is misaligned by the empty bytes alone,
+  // and when nothing stays open the value is not used.
   always_comb begin
-    skew_out = 6'd0;
+    skew_out = empty_bytes[5:0];
     wrap_out = 1'b0;
-    case (carry_kind)
-      CARRY_PASS: begin
-        skew_out = skew_in;
-        wrap_out = wrap_in;
-      end
-      CARRY_UNIT: begin
-        if (carry_unit_index == 2'd0 && continuing) begin
-          skew_out = skew_sum[5:0];
-          wrap_out = skew_sum[6];
-        end else begin
-          skew_out = empty_bytes[5:0];
-        end
-      end
-      default: begin
-      end
-    endcase
+    if (!live) begin
+      skew_out = skew_in;
+      wrap_out = wrap_in;
+    end else if (type_only) begin
+      skew_out = 6'd0;
+    end else if (continuing_open) begin
+      skew_out = skew_sum[5:0];
+      wrap_out = skew_sum[6];
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -886,6 +850,11 @@ module pdu_locator
       tail_valid <= 1'b0;
     end else if (beat_pass && !s4_cut) begin
       tail_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (beat_pass && !s4_cut) begin
       tail_queue <= s4_queue;
       tail_skew <= skew_out;
       tail_wrap <= wrap_out;
@@ -906,8 +875,9 @@ module pdu_locator
     if (s4_valid && leave && !s4_cut) begin
       owner_queue <= s4_queue;
       carry <= carry_next;
-      carry_small <= fast_next[6];
-      carry_pos <= fast_next[5:0];
+      carry_bias <= bias_next;
+      carry_near <= near_next[7];
+      carry_pos <= near_next[6:0];
       carry_processed <= processed;
     end
   end
@@ -933,7 +903,6 @@ module pdu_locator
     pass.count = count;
     pass.continuing = continuing && pass_index == 3'd0;
     pass.carry = carry_kind;
-    pass.carry_unit = carry_unit_index;
     pass.type_byte = terminal_header.kind;
     pass.from_loop = from_loop;
     pass.skew = skew_in;
@@ -944,10 +913,6 @@ module pdu_locator
     pass.pending_index = pending_index;
     pass.pending_end = pending_end;
     pass.pending_stays = (pending_header || pending_data) && pending_stays;
-    pass.spill = spill;
-    pass.spill_unit = spill_unit;
-    pass.header_phase = carry_next.missing != 3'd0
-                        || (carry_next.flag_h && {1'b0, carry_next.offset} < 33'(carry_next.hlen) + 33'd4);
     pass.framing = carry_next;
   end
 

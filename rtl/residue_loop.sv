@@ -2,9 +2,9 @@
 // of a queue from beat to beat: the residue in, moved by one beat of zero
 // bytes unless the misalignment wrapped, plus the moved beat fold. The residue
 // in is the loop register when the previous beat was of the same queue, or else
-// the newest copy of the queue's context. Stage 8 aligns every ending region to
-// its last byte, aligns the residue for write-back and forwarding, and keeps
-// the value of a digest whose bytes run past the beat.
+// the newest copy of the queue's context. Stage 8 takes the beat fold's region
+// back to its last byte, or to the beat's last valid byte while it stays open,
+// which also undoes the misalignment; the lanes arrive there aligned already.
 
 module residue_loop
   import digest_pkg::*;
@@ -12,15 +12,14 @@ module residue_loop
   parameter int FOLD_LANES = 2
 ) (
   input  logic                       clk,
-  input  logic                       rst,
   input  logic                       gated_clk,
   input  logic                       stall,
 
   input  pass_t                      s6_pass,
   input  unit_t [FOLD_LANES:0]       s6_units,
   input  logic [FOLD_LANES:0][31:0]  s6_values,
-  input  logic [31:0]                s6_fold,
-  input  logic [31:0]                s6_moved,
+  input  logic [FOLD_LANES:0][31:0]  s6_aligned_low,
+  input  logic [31:0]                s6_moved_low,
   input  logic                       s8_valid,
   input  pass_t                      s8_pass,
 
@@ -40,7 +39,6 @@ module residue_loop
   import crc32c_pkg::*;
 
   localparam int UNITS = FOLD_LANES + 1;
-  localparam matrix_t ONE_BYTE = power(1);
 
   // One byte from the initial value, for a header of which only the type
   // byte has been seen
@@ -57,25 +55,28 @@ module residue_loop
   // Stage 6 to 7
   unit_t [UNITS-1:0]       s7_units;
   logic  [UNITS-1:0][31:0] s7_values;
-  logic  [31:0]            s7_fold;
-  logic  [31:0]            s7_moved;
+  logic  [UNITS-1:0][31:0] s7_aligned_low;
+  logic  [31:0]            s7_moved_low;
   logic                    s7_from_stage;
   logic  [31:0]            s9_beat_residue;
 
   always_ff @(posedge gated_clk) begin
     s7_units <= s6_units;
     s7_values <= s6_values;
-    s7_fold <= s6_fold;
-    s7_moved <= s6_moved;
+    s7_aligned_low <= s6_aligned_low;
+    s7_moved_low <= s6_moved_low;
     s7_from_stage <= s8_valid && s8_pass.owner && s8_pass.write_back && s8_pass.queue == s6_pass.queue;
   end
 
   // ------------------------------------------------------------------
   // Stage 7: residue loop
+  // The high bits of the fold's move run beside the beat product, which
+  // they meet only at the last XOR.
   logic [31:0] loop_residue;
   logic [31:0] context_in;
   logic [31:0] residue_in;
   logic [31:0] product;
+  logic [31:0] moved;
   logic [31:0] carried;
   logic [31:0] residue_next;
 
@@ -88,7 +89,17 @@ module residue_loop
     .product (product)
   );
 
-  assign carried = (s7_pass.skew_wrap ? residue_in : product) ^ s7_moved;
+  crc32c_shift #(
+    .AMOUNT_BITS (6),
+    .BACKWARD    (1'b0),
+    .GROUP_BITS  (3)
+  ) u_skew_high (
+    .value   (s7_moved_low),
+    .amount  ({s7_pass.skew[5:3], 3'd0}),
+    .shifted (moved)
+  );
+
+  assign carried = (s7_pass.skew_wrap ? residue_in : product) ^ moved;
 
   always_comb begin
     case (s7_pass.carry)
@@ -113,41 +124,47 @@ module residue_loop
     end
   end
 
-  // Ending regions aligned to their last byte, off the loop
-  logic [UNITS-1:0][31:0] aligned_end;
+  // Lanes: high bits of the alignment
+  logic [UNITS-1:0][31:0] aligned;
 
-  for (genvar unit = 0; unit < UNITS; unit++) begin : g_align
-    logic [31:0] source;
+  assign aligned[0] = 32'd0;
 
-    if (unit == 0) begin : g_beat
-      assign source = s7_pass.continuing ? s7_fold : s7_values[0];
-    end else begin : g_lane
-      assign source = s7_values[unit];
-    end
-
+  for (genvar unit = 1; unit < UNITS; unit++) begin : g_align
     crc32c_shift #(
       .AMOUNT_BITS (6),
       .BACKWARD    (1'b1),
       .GROUP_BITS  (3)
-    ) u_align (
-      .value   (source),
-      .amount  (6'd63 - s7_units[unit].high),
-      .shifted (aligned_end[unit])
+    ) u_align_high (
+      .value   (s7_aligned_low[unit]),
+      .amount  ({s7_units[unit].align[5:3], 3'd0}),
+      .shifted (aligned[unit])
     );
   end
+
+  // The beat fold's value for stage 8: the loop sum of a continuing region,
+  // which still holds the misalignment, or the value of a region it started
+  logic [31:0] beat_value;
+  logic [6:0]  beat_amount;
+
+  assign beat_value = s7_pass.continuing ? carried : s7_values[0];
+  assign beat_amount = {1'b0, s7_units[0].align} + (s7_pass.continuing ? {1'b0, s7_pass.skew} : 7'd0);
 
   // ------------------------------------------------------------------
   // Stage 7 to 8
   unit_t [UNITS-1:0]       s8_units;
-  logic  [UNITS-1:0][31:0] s8_aligned_end;
+  logic  [UNITS-1:0][31:0] s8_aligned;
   logic  [31:0]            s8_residue;
   logic  [31:0]            s8_context;
+  logic  [31:0]            s8_beat_value;
+  logic  [6:0]             s8_beat_amount;
 
   always_ff @(posedge gated_clk) begin
     s8_units <= s7_units;
-    s8_aligned_end <= aligned_end;
+    s8_aligned <= aligned;
     s8_residue <= residue_next;
     s8_context <= context_in;
+    s8_beat_value <= beat_value;
+    s8_beat_amount <= beat_amount;
   end
 
   // ------------------------------------------------------------------
@@ -156,9 +173,8 @@ module residue_loop
   // digest it left pending, from the loop when it was of the same queue.
   logic [31:0] output_loop;
   logic [31:0] previous;
-  logic [31:0] residue_aligned;
-  logic [31:0] previous_moved;
-  logic [31:0] previous_step;
+  logic [31:0] beat_aligned;
+  logic [UNITS-1:0][31:0] ended;
   logic [UNITS-1:0][31:0] digest;
   logic [31:0] pending_out;
   logic [31:0] residue_out;
@@ -169,34 +185,19 @@ module residue_loop
     .AMOUNT_BITS (7),
     .BACKWARD    (1'b1),
     .GROUP_BITS  (4)
-  ) u_write_align (
-    .value   (s8_residue),
-    .amount  ({s8_pass.skew_out_wrap, s8_pass.skew_out}),
-    .shifted (residue_aligned)
+  ) u_beat_align (
+    .value   (s8_beat_value),
+    .amount  (s8_beat_amount),
+    .shifted (beat_aligned)
   );
-
-  // The continuing region ends at byte high, which is high+1 bytes after the
-  // end of the previous beat.
-  crc32c_shift #(
-    .AMOUNT_BITS (6),
-    .BACKWARD    (1'b0),
-    .GROUP_BITS  (3)
-  ) u_continue (
-    .value   (previous),
-    .amount  (s8_units[0].high),
-    .shifted (previous_moved)
-  );
-
-  for (genvar row = 0; row < 32; row++) begin : g_step
-    assign previous_step[row] = ^(previous_moved & ONE_BYTE[row]);
-  end
 
   for (genvar unit = 0; unit < UNITS; unit++) begin : g_digest
     if (unit == 0) begin : g_beat
-      assign digest[unit] = (s8_pass.continuing ? previous_step : 32'd0) ^ s8_aligned_end[unit] ^ INIT;
+      assign ended[unit] = beat_aligned;
     end else begin : g_lane
-      assign digest[unit] = s8_aligned_end[unit] ^ INIT;
+      assign ended[unit] = s8_aligned[unit];
     end
+    assign digest[unit] = ended[unit] ^ INIT;
   end
 
   assign pending_out = s8_pass.spill ? digest[s8_pass.spill_unit] : previous;
@@ -206,8 +207,10 @@ module residue_loop
       residue_out = previous;
     end else if (s8_pass.spill || s8_pass.pending_stays) begin
       residue_out = pending_out;
+    end else if (s8_pass.carry == CARRY_UNIT) begin
+      residue_out = ended[s8_pass.carry_unit];
     end else begin
-      residue_out = residue_aligned;
+      residue_out = s8_residue;
     end
   end
 

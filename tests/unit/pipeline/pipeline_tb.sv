@@ -18,6 +18,8 @@ module pipeline_tb;
   int min_data = 1;
   bit check_latency = 1'b0;
   int corrupt = 0;
+  int retransmit_pct = 0;
+  int wrong_pct = 0;
   int pushed = 0;
 
   // Clocks and resets
@@ -226,7 +228,7 @@ module pipeline_tb;
     s_axis_tvalid <= 1'b0;
   endtask
 
-  task automatic send_segment(input int queue, input int first, input int count);
+  task automatic send_segment(input int queue, input int first, input int count, input bit replay = 1'b0);
     int beats;
     logic [511:0] data;
     logic [511:0] want;
@@ -254,11 +256,16 @@ module pipeline_tb;
       s_axis_tlast <= beat_index == beats - 1;
       s_axis_queue <= 10'(queue_id(queue));
       s_axis_seq <= base_seq[queue] + 32'(first);
-      s_axis_replay <= 1'b0;
+      s_axis_replay <= replay;
       s_axis_tvalid <= 1'b1;
       @(posedge clk);
       while (!s_axis_tready) begin
         @(posedge clk);
+      end
+      if (replay) begin
+        void'(stage_entry(cycle, beat_index == beats - 1));
+        s_axis_tvalid <= 1'b0;
+        continue;
       end
       pushed++;
       if (pushed == corrupt) begin
@@ -273,6 +280,62 @@ module pipeline_tb;
       beat.taken = stage_entry(cycle, beat_index == beats - 1);
       expected.push_back(beat);
       s_axis_tvalid <= 1'b0;
+    end
+  endtask
+
+  // A segment with a sequence number the queue does not expect leaves
+  // unchanged with an error and leaves the context alone.
+  task automatic send_wrong(input int queue);
+    logic [511:0] data;
+    int beats;
+    beats = $urandom_range(1, 2);
+    for (int beat_index = 0; beat_index < beats; beat_index++) begin
+      for (int lane = 0; lane < 16; lane++) begin
+        data[32*lane +: 32] = $urandom;
+      end
+      send_beat(data, beat_index == beats - 1 ? 64'h0000_FFFF_FFFF_FFFF : '1, beat_index == beats - 1,
+                10'(queue_id(queue)), base_seq[queue] + 32'h4000_0000, 1'b0, 1'b1, 1'b1);
+    end
+  endtask
+
+  // Retransmission: replay from an earlier PDU start up to a point, which
+  // restarts the framing there, then send the rest again as normal segments.
+  // At a PDU start the replay is a single beat with no valid bytes.
+  task automatic retransmit(input int queue, input int cursor);
+    int candidates [$];
+    int start;
+    int middle;
+    int position;
+    int count;
+    for (int index = 0; index < pdu_start[queue].size(); index++) begin
+      if (pdu_start[queue][index] < cursor && pdu_start[queue][index] + 600 > cursor) begin
+        candidates.push_back(pdu_start[queue][index]);
+      end
+    end
+    if (candidates.size() == 0) begin
+      return;
+    end
+    start = candidates[$urandom_range(0, candidates.size() - 1)];
+    middle = $urandom_range(start, cursor);
+    if (middle == start) begin
+      send_segment(queue, start, 0, 1'b1);
+    end
+    position = start;
+    while (position < middle) begin
+      count = $urandom_range(1, max_segment);
+      if (count > middle - position) begin
+        count = middle - position;
+      end
+      send_segment(queue, position, count, 1'b1);
+      position += count;
+    end
+    while (position < cursor) begin
+      count = $urandom_range(1, max_segment);
+      if (count > cursor - position) begin
+        count = cursor - position;
+      end
+      send_segment(queue, position, count);
+      position += count;
     end
   endtask
 
@@ -373,6 +436,8 @@ module pipeline_tb;
     void'($value$plusargs("min_data=%d", min_data));
     check_latency = $test$plusargs("latency");
     void'($value$plusargs("corrupt=%d", corrupt));
+    void'($value$plusargs("retransmit=%d", retransmit_pct));
+    void'($value$plusargs("wrong=%d", wrong_pct));
     void'($urandom(seed));
 
     for (int queue = 0; queue < QUEUES; queue++) begin
@@ -407,6 +472,12 @@ module pipeline_tb;
       queue = $urandom_range(0, QUEUES - 1);
       while (cursor[queue] >= sent[queue].size()) begin
         queue = (queue + 1) % QUEUES;
+      end
+      if ($urandom_range(0, 99) < wrong_pct) begin
+        send_wrong(queue);
+      end
+      if ($urandom_range(0, 99) < retransmit_pct) begin
+        retransmit(queue, cursor[queue]);
       end
       count = $urandom_range(min_segment, max_segment);
       if (count > sent[queue].size() - cursor[queue]) begin

@@ -16,12 +16,14 @@ summary_ok() {
 
 status=0
 
-# Mixed traffic, short segments with back-pressure, and long segments with
-# the ten-cycle latency checked
+# Mixed traffic, short segments with back-pressure, retransmissions and
+# segments out of sequence, and long segments with the ten-cycle latency
+# checked
 runs=(
   "+pdus=60 +gap=10"
   "+pdus=60 +gap=0 +segment=8 +stall=10"
   "+pdus=60 +gap=0 +segment=30 +stall=30"
+  "+pdus=60 +gap=0 +segment=40 +stall=10 +retransmit=15 +wrong=5"
   "+pdus=60 +gap=0 +min_segment=128 +segment=400 +min_data=200 +latency"
 )
 
