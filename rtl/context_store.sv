@@ -28,7 +28,6 @@ module context_store
   input  logic [31:0]  load_seq,
   input  logic         pipeline_empty,
   output logic         load_done,
-  output logic         buffers_empty,
 
   input  logic [9:0]   context_queue,
   input  logic [4:0]   stage_match,
@@ -47,17 +46,17 @@ module context_store
 );
 
   logic         load_write;
+  logic         buffers_empty;
   logic         load_once;
-  logic [127:0] load_framing;
-  framing_t     load_fields;
+  framing_t     load_framing;
 
   logic [3:0]         buffer_valid;
   logic [7:0]         buffer_address [4];
-  logic [127:0]       buffer_framing [4];
+  framing_t           buffer_framing [4];
   logic [63:0]        buffer_residue [4];
   logic [7:0]         read_address [4];
   logic [3:0]         read_capture;
-  logic [127:0]       read_framing [4];
+  framing_t           read_framing [4];
   logic [63:0]        read_residue [4];
   logic [3:0]         bank_commit;
   logic [7:0]         bank_address [4];
@@ -71,12 +70,10 @@ module context_store
   // It waits for an empty pipeline and empty buffers, so no read, drain or
   // write-back can meet it in the bank. load_done is given once per load.
   always_comb begin
-    load_fields = '0;
-    load_fields.in_step = 1'b1;
-    load_fields.expected = load_seq;
+    load_framing = '0;
+    load_framing.in_step = 1'b1;
+    load_framing.expected = load_seq;
   end
-
-  assign load_framing = 128'(load_fields);
   assign buffers_empty = buffer_valid == 4'd0;
   assign load_write = load_valid && !load_once && pipeline_empty && buffers_empty && !rst;
   assign load_done = load_write;
@@ -103,9 +100,9 @@ module context_store
     logic         gated_buffer;
     logic         gated_read;
     logic [7:0]   held_address;
-    logic [127:0] held_framing;
+    framing_t     held_framing;
     logic [63:0]  held_residue;
-    logic [127:0] read_word_framing;
+    framing_t     read_word_framing;
     logic [63:0]  read_word_residue;
 
     assign read_here = read_valid && read_queue[9:8] == 2'(bank);
@@ -122,14 +119,14 @@ module context_store
     always_comb begin
       write_pending = 1'b1;
       write_address = buffer_address[bank];
-      write_data = {buffer_residue[bank], buffer_framing[bank]};
+      write_data = {buffer_residue[bank], 9'd0, buffer_framing[bank]};
       if (buffer_valid[bank]) begin
       end else if (write_here) begin
         write_address = write_queue[7:0];
-        write_data = {write_word_residue, 128'(write_framing)};
+        write_data = {write_word_residue, 9'd0, write_framing};
       end else if (load_here) begin
         write_address = load_queue[7:0];
-        write_data = {64'd0, load_framing};
+        write_data = {64'd0, 9'd0, load_framing};
       end else begin
         write_pending = 1'b0;
       end
@@ -195,7 +192,7 @@ module context_store
 
     always_ff @(posedge gated_buffer) begin
       held_address <= write_queue[7:0];
-      held_framing <= 128'(write_framing);
+      held_framing <= write_framing;
       held_residue <= write_word_residue;
     end
 
@@ -232,10 +229,10 @@ module context_store
 
     always_ff @(posedge gated_read) begin
       if (commit_hits_read) begin
-        read_word_framing <= bank_word[bank][127:0];
+        read_word_framing <= bank_word[bank][118:0];
         read_word_residue <= bank_word[bank][191:128];
       end else begin
-        read_word_framing <= read_data[127:0];
+        read_word_framing <= read_data[118:0];
         read_word_residue <= read_data[191:128];
       end
     end
@@ -265,10 +262,10 @@ module context_store
   assign buffer_match = buffer_valid[context_bank] && buffer_address[context_bank] == context_queue[7:0];
 
   always_comb begin
-    context_framing = framing_t'(read_framing[context_bank]);
+    context_framing = read_framing[context_bank];
     context_residue = read_residue[context_bank][31:0] | read_residue[context_bank][63:32];
     if (buffer_match) begin
-      context_framing = framing_t'(buffer_framing[context_bank]);
+      context_framing = buffer_framing[context_bank];
       context_residue = buffer_residue[context_bank][31:0] | buffer_residue[context_bank][63:32];
     end
     for (int stage = 4; stage >= 0; stage--) begin

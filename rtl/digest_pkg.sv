@@ -2,13 +2,10 @@
 
 package digest_pkg;
 
-  localparam int BEAT_BYTES = 64;
-
-  // Framing word, bits 127:0 over the two framing macros of a bank
-  // A PDU whose common header is cut keeps the bytes seen so far in its
-  // fields, and offset then equals the number of those bytes.
+  // Framing word, bits 118:0 of the two framing macros of a bank; bits 127:119
+  // are written as zero. A PDU whose common header is cut keeps the bytes seen
+  // so far in its fields, and offset then equals the number of those bytes.
   typedef struct packed {
-    logic [8:0]  spare;
     logic [2:0]  missing;
     logic [31:0] plen;
     logic [7:0]  pdo;

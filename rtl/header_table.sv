@@ -13,7 +13,7 @@ module header_table (
   output logic [63:0]                   next_in,
   output logic [15:0][5:0]              second_pos,
   output logic [15:0]                   second_in,
-  output logic [63:0][2:0]              chain_regions,
+  output logic [63:0][4:0]              chain_regions,
   output logic [63:0][1:0]              chain_bad,
   output logic [63:0]                   near,
   output logic [63:0][6:0]              near_pos
@@ -26,6 +26,7 @@ module header_table (
   logic [575:0] padded;
   logic [63:0]  bad;
   logic [63:0][1:0] regions;
+  logic [63:0]  opens_header;
 
   assign padded = {64'd0, data};
 
@@ -33,7 +34,6 @@ module header_table (
   for (genvar position = 0; position < 64; position++) begin : g_position
     header_t    header;
     logic       flags_seen;
-    logic       hlen_seen;
     logic       full;
     logic       valid;
     logic       flag_h;
@@ -49,7 +49,6 @@ module header_table (
 
     assign header = padded[8*position +: 64];
     assign flags_seen = position + 1 < count;
-    assign hlen_seen = position + 2 < count;
     assign full = position + 8 <= count;
     assign valid = header_valid(header);
     assign bad[position] = full && !valid;
@@ -68,7 +67,8 @@ module header_table (
     // still unknown, and its first byte reaches the next beat another way.
     assign data_start = 9'(position) + {1'b0, header.pdo};
     assign data_in = full && flag_d && header.pdo != 8'd0 && data_start < {2'b0, count};
-    assign regions[position] = bad[position] ? 2'd0 : {1'b0, flag_h} + {1'b0, data_in};
+    assign regions[position] = bad[position] ? 2'd0 : {flag_h, data_in};
+    assign opens_header[position] = !bad[position] && flag_h;
 
     // Start of the next PDU in the next beat, if this PDU is the last one
     // With five to seven header bytes in the beat, the low PLEN bytes are
@@ -102,7 +102,7 @@ module header_table (
     logic       first_bad;
     logic       first_next_in;
     logic [5:0] first_next_pos;
-    logic [1:0] second_regions;
+    logic       second_header;
     logic       second_bad;
     logic       has_second;
     logic [5:0] second_target;
@@ -129,12 +129,13 @@ module header_table (
     assign has_second = position < 16 && next_in[position] && first_next_in;
     assign second_target = first_next_pos;
 
+    // A third start lies at 48 or later, where no data region can start.
     always_comb begin
-      second_regions = 2'd0;
+      second_header = 1'b0;
       second_bad = 1'b0;
       for (int target = position + 2 * SHORTEST; target < 64; target++) begin
         if (second_target == 6'(target)) begin
-          second_regions = regions[target];
+          second_header = opens_header[target];
           second_bad = bad[target];
         end
       end
@@ -145,25 +146,27 @@ module header_table (
       assign second_in[position] = has_second;
     end
 
+    // Regions of the chain in byte order: first start's header and data,
+    // second start's header and data, third start's header
     always_comb begin
       if (bad[position]) begin
         chain_bad[position] = 2'd0;
-        chain_regions[position] = 3'd0;
+        chain_regions[position] = 5'd0;
       end else if (!next_in[position]) begin
         chain_bad[position] = 2'd3;
-        chain_regions[position] = {1'b0, regions[position]};
+        chain_regions[position] = {regions[position], 3'd0};
       end else if (first_bad) begin
         chain_bad[position] = 2'd1;
-        chain_regions[position] = {1'b0, regions[position]};
+        chain_regions[position] = {regions[position], 3'd0};
       end else if (!has_second) begin
         chain_bad[position] = 2'd3;
-        chain_regions[position] = {1'b0, regions[position]} + {1'b0, first_regions};
+        chain_regions[position] = {regions[position], first_regions, 1'b0};
       end else if (second_bad) begin
         chain_bad[position] = 2'd2;
-        chain_regions[position] = {1'b0, regions[position]} + {1'b0, first_regions};
+        chain_regions[position] = {regions[position], first_regions, 1'b0};
       end else begin
         chain_bad[position] = 2'd3;
-        chain_regions[position] = {1'b0, regions[position]} + {1'b0, first_regions} + {1'b0, second_regions};
+        chain_regions[position] = {regions[position], first_regions, second_header};
       end
     end
   end

@@ -189,7 +189,6 @@ module nvme_tx_digest
   logic                     gated_back;
   logic                     s6_valid;
   pass_t                    s6_pass;
-  logic [31:0]              s6_residue;
   logic                     s7_valid;
   pass_t                    s7_pass;
   logic [31:0]              s7_residue;
@@ -198,7 +197,7 @@ module nvme_tx_digest
   logic [511:0]             s8_data;
   unit_t [UNITS-1:0]        s6_units;
   logic [UNITS-1:0][31:0]   s6_values;
-  logic [UNITS-1:0][31:0]   s6_aligned_low;
+  logic [UNITS-1:1][31:0]   s6_aligned_low;
   logic [31:0]              s6_moved_low;
 
   clock_gate u_gate_back (
@@ -225,7 +224,6 @@ module nvme_tx_digest
     .commit_residue (commit_residue),
     .s6_valid       (s6_valid),
     .s6_pass        (s6_pass),
-    .s6_residue     (s6_residue),
     .s7_valid       (s7_valid),
     .s7_pass        (s7_pass),
     .s7_residue     (s7_residue),
@@ -243,8 +241,6 @@ module nvme_tx_digest
     .value      (s6_values[0]),
     .moved_low  (s6_moved_low)
   );
-
-  assign s6_aligned_low[0] = s6_values[0];
 
   for (genvar lane = 1; lane < UNITS; lane++) begin : g_lane
     fold_lane u_lane (
@@ -341,7 +337,6 @@ module nvme_tx_digest
   // Stage 3 looks for its queue's context in the later stages, youngest first.
   logic [4:0] stage_match;
   framing_t   stage_framing [5];
-  logic       buffers_empty;
   logic       pipeline_empty;
 
   assign stage_match[0] = s5_valid && s5_pass.owner && s5_pass.write_back && s5_pass.queue == s3_queue;
@@ -374,7 +369,6 @@ module nvme_tx_digest
     .load_seq           (load_seq),
     .pipeline_empty     (pipeline_empty),
     .load_done          (load_done),
-    .buffers_empty      (buffers_empty),
     .context_queue      (s3_queue),
     .stage_match        (stage_match),
     .stage_framing      (stage_framing),

@@ -24,7 +24,6 @@ module pass_pipe
 
   output logic         s6_valid,
   output pass_t        s6_pass,
-  output logic [31:0]  s6_residue,
   output logic         s7_valid,
   output pass_t        s7_pass,
   output logic [31:0]  s7_residue,
@@ -35,6 +34,7 @@ module pass_pipe
 
   logic [511:0] s6_data;
   logic [511:0] s7_data;
+  logic [31:0]  s6_residue;
   pass_t        s5_marked;
 
   // A digest cut at the end of the beat belongs to the last region that

@@ -60,9 +60,6 @@ module pdu_locator
   localparam int HEADER_DATA = 1;
   localparam int FIRST_HEADER = 2;
   localparam int FIRST_DATA = 3;
-  localparam int SECOND_HEADER = 4;
-  localparam int SECOND_DATA = 5;
-  localparam int THIRD_HEADER = 6;
 
   // ------------------------------------------------------------------
   // Stage 1: valid bytes and the sequence number after the beat
@@ -169,7 +166,7 @@ module pdu_locator
   logic [63:0]      table_next_in;
   logic [15:0][5:0] table_second_pos;
   logic [15:0]      table_second_in;
-  logic [63:0][2:0] table_regions;
+  logic [63:0][4:0] table_regions;
   logic [63:0][1:0] table_bad;
   logic [63:0]      table_near;
   logic [63:0][6:0] table_near_pos;
@@ -217,7 +214,6 @@ module pdu_locator
   logic [9:0]  carry_bias;
   logic        carry_near;
   logic [6:0]  carry_pos;
-  logic        carry_processed;
   logic        owner_valid;
   logic [9:0]  owner_queue;
 
@@ -233,21 +229,18 @@ module pdu_locator
   logic         s4_replay;
   logic         s4_cut;
   logic         s4_drop;
-  logic         s4_from_loop;
   framing_t     s4_context;
   logic [9:0]   s4_context_bias;
   logic         s4_context_near;
   logic [6:0]   s4_context_pos;
-  logic         s4_equal_context;
-  logic         s4_equal_processed;
-  logic         s4_equal_unprocessed;
+  logic         s4_seq_equal;
   logic [31:0]  s4_residue;
 
   logic [63:0][5:0] s4_next_pos;
   logic [63:0]      s4_next_in;
   logic [15:0][5:0] s4_second_pos;
   logic [15:0]      s4_second_in;
-  logic [63:0][2:0] s4_regions;
+  logic [63:0][4:0] s4_regions;
   logic [63:0][1:0] s4_bad;
   logic [63:0]      s4_near;
   logic [63:0][6:0] s4_near_pos;
@@ -287,21 +280,42 @@ module pdu_locator
 
   // The predecessor is the beat now in stage 4, or the owner of the loop
   // register when stage 4 holds a bubble. A beat of the same queue there
-  // means the context comes from the loop register.
+  // means the context comes from the loop: from what stage 4 works out in
+  // this cycle, or from the loop register. The choice is made here, so stage
+  // 4 starts from a register.
+  framing_t    carry_next;
+  logic [9:0]  bias_next;
+  logic [7:0]  near_next;
+  logic        processed;
   logic        predecessor_in_stage;
   logic        s3_from_loop;
-  logic        s3_equal_processed;
-  logic        s3_equal_unprocessed;
-  logic [31:0] s4_expected_in;
+  logic        s3_seq_equal;
+  framing_t    s3_context;
+  logic [9:0]  s3_context_bias;
   logic [7:0]  s3_context_near;
   logic [31:0] s3_residue;
 
   assign predecessor_in_stage = s4_valid && !s4_cut;
-  assign s4_expected_in = s4_from_loop ? carry.expected : s4_context.expected;
   assign s3_from_loop = predecessor_in_stage ? s4_queue == s3_queue : owner_valid && owner_queue == s3_queue;
-  assign s3_equal_processed = s3_seq == (predecessor_in_stage ? s4_seq_end : carry.expected);
-  assign s3_equal_unprocessed = s3_seq == (predecessor_in_stage ? s4_expected_in : carry.expected);
-  assign s3_context_near = next_near(context_framing);
+
+  always_comb begin
+    if (!s3_from_loop) begin
+      s3_context = context_framing;
+      s3_context_bias = start_bias(context_framing.offset);
+      s3_context_near = next_near(context_framing);
+      s3_seq_equal = s3_seq == context_framing.expected;
+    end else if (predecessor_in_stage) begin
+      s3_context = carry_next;
+      s3_context_bias = bias_next;
+      s3_context_near = near_next;
+      s3_seq_equal = s3_seq == (processed ? s4_seq_end : s4_context.expected);
+    end else begin
+      s3_context = carry;
+      s3_context_bias = carry_bias;
+      s3_context_near = {carry_near, carry_pos};
+      s3_seq_equal = s3_seq == carry.expected;
+    end
+  end
 
   // A write that commits as the beat moves in is the newest copy.
   assign s3_residue = commit_hit(commit_valid, commit_address, s3_queue) ? commit_residue[s3_queue[9:8]]
@@ -327,14 +341,11 @@ module pdu_locator
     s4_replay <= s3_replay;
     s4_cut <= s3_cut;
     s4_drop <= s3_drop;
-    s4_from_loop <= s3_from_loop;
-    s4_context <= context_framing;
-    s4_context_bias <= start_bias(context_framing.offset);
+    s4_context <= s3_context;
+    s4_context_bias <= s3_context_bias;
     s4_context_near <= s3_context_near[7];
     s4_context_pos <= s3_context_near[6:0];
-    s4_equal_context <= s3_seq == context_framing.expected;
-    s4_equal_processed <= s3_equal_processed;
-    s4_equal_unprocessed <= s3_equal_unprocessed;
+    s4_seq_equal <= s3_seq_equal;
 
     s4_next_pos <= table_next_pos;
     s4_next_in <= table_next_in;
@@ -364,19 +375,16 @@ module pdu_locator
   logic [9:0] bias_in;
   logic       near_in;
   logic [6:0] near_pos_in;
-  logic       seq_equal;
   logic       live;
   logic       restart;
-  logic       processed;
   logic       beat_error;
   logic       bad_found;
   logic       leave;
 
-  assign framing_in = s4_from_loop ? carry : s4_context;
-  assign bias_in = s4_from_loop ? carry_bias : s4_context_bias;
-  assign near_in = s4_from_loop ? carry_near : s4_context_near;
-  assign near_pos_in = s4_from_loop ? carry_pos : s4_context_pos;
-  assign seq_equal = s4_from_loop ? (carry_processed ? s4_equal_processed : s4_equal_unprocessed) : s4_equal_context;
+  assign framing_in = s4_context;
+  assign bias_in = s4_context_bias;
+  assign near_in = s4_context_near;
+  assign near_pos_in = s4_context_pos;
 
   segment_tracker u_tracker (
     .clk                (clk),
@@ -386,7 +394,7 @@ module pdu_locator
     .replay             (s4_replay),
     .cut                (s4_cut),
     .in_step            (framing_in.in_step),
-    .seq_equal          (seq_equal),
+    .seq_equal          (s4_seq_equal),
     .bad_found          (bad_found),
     .leave              (leave),
     .live               (live),
@@ -488,7 +496,7 @@ module pdu_locator
   logic [5:0] third;
   logic       third_in;
   logic [5:0] terminal;
-  logic [2:0] chain_regions;
+  logic [4:0] chain_regions;
   logic [1:0] chain_bad;
   logic       current_live;
 
@@ -536,19 +544,17 @@ module pdu_locator
   assign start_exists[1] = start_in && second_in && chain_bad != 2'd0;
   assign start_exists[2] = start_in && second_in && third_in && chain_bad != 2'd0 && chain_bad != 2'd1;
 
+  // Region flags of the chain, from the composed table
+  logic [4:0] chain_flags;
+
+  assign chain_flags = start_in ? chain_regions : 5'd0;
+
   for (genvar member = 0; member < 3; member++) begin : g_member
     logic [575:0] shifted;
 
     assign shifted = {64'd0, s4_data} >> {start_at[member], 3'd0};
     assign start_header[member] = shifted[63:0];
   end
-
-  // A member counts up to the first invalid header of the chain.
-  logic [2:0] member_live;
-
-  assign member_live[0] = start_exists[0] && chain_bad != 2'd0;
-  assign member_live[1] = start_exists[1] && chain_bad != 2'd1;
-  assign member_live[2] = start_exists[2] && chain_bad != 2'd2;
 
   logic [CANDIDATES-1:0] exists;
   logic [CANDIDATES-1:0] starts_here;
@@ -579,21 +585,17 @@ module pdu_locator
       logic [8:0] member_header_end;
       logic [8:0] member_data_start;
       logic [8:0] member_data_end;
-      logic       member_flags_seen;
       logic       member_hlen_seen;
-      logic       member_full;
       logic       member_plen_small;
 
-      member_flags_seen = {3'd0, start_at[member]} + 9'd1 < {2'd0, count};
       member_hlen_seen = {3'd0, start_at[member]} + 9'd2 < {2'd0, count};
-      member_full = {3'd0, start_at[member]} + 9'd8 <= {2'd0, count};
       member_plen_small = start_header[member].plen[31:8] == 24'd0;
       member_header_end = {3'd0, start_at[member]} + {1'b0, start_header[member].hlen};
       member_data_start = {3'd0, start_at[member]} + {1'b0, start_header[member].pdo};
       member_data_end = {3'd0, start_at[member]} + {1'b0, start_header[member].plen[7:0]}
                         - {6'd0, start_header[member].flags[1], 2'd0};
 
-      exists[FIRST_HEADER + 2*member] = member_live[member] && member_flags_seen && start_header[member].flags[0];
+      exists[FIRST_HEADER + 2*member] = chain_flags[4 - 2*member];
       starts_here[FIRST_HEADER + 2*member] = 1'b1;
       ends_here[FIRST_HEADER + 2*member] = member_hlen_seen && member_header_end <= {2'd0, count};
       low[FIRST_HEADER + 2*member] = start_at[member];
@@ -601,9 +603,7 @@ module pdu_locator
                                                                         : 6'(count - 7'd1);
 
       if (member < 2) begin
-        exists[FIRST_DATA + 2*member] = member_live[member] && member_full && start_header[member].flags[1]
-                                        && start_header[member].pdo != 8'd0
-                                        && member_data_start < {2'd0, count};
+        exists[FIRST_DATA + 2*member] = chain_flags[3 - 2*member];
         starts_here[FIRST_DATA + 2*member] = 1'b1;
         ends_here[FIRST_DATA + 2*member] = member_plen_small && member_data_end <= {2'd0, count};
         low[FIRST_DATA + 2*member] = 6'(member_data_start);
@@ -623,7 +623,8 @@ module pdu_locator
   logic       continuing;
   logic       charging;
 
-  assign region_count = 3'(current_header) + 3'(current_data) + (start_in ? chain_regions : 3'd0);
+  assign region_count = 3'(current_header) + 3'(current_data) + 3'(chain_flags[4]) + 3'(chain_flags[3])
+                        + 3'(chain_flags[2]) + 3'(chain_flags[1]) + 3'(chain_flags[0]);
   assign charge = region_count > 3'(UNITS) ? region_count - 3'(UNITS) : 3'd0;
   assign charging = s4_valid && pass_index < charge;
   assign hold = stall || charging;
@@ -710,6 +711,14 @@ module pdu_locator
   assign terminal_header = start_header[last_member];
   assign terminal_seen = count - {1'b0, terminal};
   assign type_only = start_in && chain_bad == 2'd3 && terminal_seen == 7'd1;
+
+  // Where the PDU after each member starts, looked up for all three so the
+  // choice of the last member comes after the lookups
+  logic [7:0] member_near [3];
+
+  for (genvar member = 0; member < 3; member++) begin : g_member_near
+    assign member_near[member] = {s4_near[start_at[member]], s4_near_pos[start_at[member]]};
+  end
   assign continuing_open = (current_header && !current_header_ends)
                            || (current_data && current_data_continues && !current_data_ends);
 
@@ -727,9 +736,6 @@ module pdu_locator
   // Framing after the beat
   // A restart on a beat with no valid bytes leaves the next beat at a PDU
   // start, which reads as a finished header of PLEN 0.
-  framing_t    carry_next;
-  logic [9:0]  bias_next;
-  logic [7:0]  near_next;
   logic [32:0] next_after;
   logic [3:0]  seen_after;
   logic [7:0]  cut_after;
@@ -747,7 +753,6 @@ module pdu_locator
     if (live) begin
       carry_next.in_step = !bad_found;
       carry_next.expected = s4_seq_end;
-      carry_next.spare = '0;
       if (start_in) begin
         carry_next.term = is_term(terminal_header.kind);
         carry_next.flag_h = terminal_seen >= 7'd2 && terminal_header.flags[0];
@@ -760,7 +765,7 @@ module pdu_locator
         carry_next.offset = 32'(terminal_seen);
         carry_next.missing = terminal_seen >= 7'd8 ? 3'd0 : 3'(7'd8 - terminal_seen);
         bias_next = 10'd0 - {3'd0, terminal_seen};
-        near_next = terminal_seen == 7'd0 ? 8'h80 : {s4_near[terminal], s4_near_pos[terminal]};
+        near_next = terminal_seen == 7'd0 ? 8'h80 : member_near[last_member];
       end else if (!current_known) begin
         carry_next.flag_h = seen_after >= 4'd2 && current.flags[0];
         carry_next.flag_d = seen_after >= 4'd2 && current.flags[1];
@@ -878,7 +883,6 @@ module pdu_locator
       carry_bias <= bias_next;
       carry_near <= near_next[7];
       carry_pos <= near_next[6:0];
-      carry_processed <= processed;
     end
   end
 

@@ -18,7 +18,7 @@ module residue_loop
   input  pass_t                      s6_pass,
   input  unit_t [FOLD_LANES:0]       s6_units,
   input  logic [FOLD_LANES:0][31:0]  s6_values,
-  input  logic [FOLD_LANES:0][31:0]  s6_aligned_low,
+  input  logic [FOLD_LANES:1][31:0]  s6_aligned_low,
   input  logic [31:0]                s6_moved_low,
   input  logic                       s8_valid,
   input  pass_t                      s8_pass,
@@ -55,7 +55,7 @@ module residue_loop
   // Stage 6 to 7
   unit_t [UNITS-1:0]       s7_units;
   logic  [UNITS-1:0][31:0] s7_values;
-  logic  [UNITS-1:0][31:0] s7_aligned_low;
+  logic  [UNITS-1:1][31:0] s7_aligned_low;
   logic  [31:0]            s7_moved_low;
   logic                    s7_from_stage;
   logic  [31:0]            s9_beat_residue;
@@ -125,9 +125,7 @@ module residue_loop
   end
 
   // Lanes: high bits of the alignment
-  logic [UNITS-1:0][31:0] aligned;
-
-  assign aligned[0] = 32'd0;
+  logic [UNITS-1:1][31:0] aligned;
 
   for (genvar unit = 1; unit < UNITS; unit++) begin : g_align
     crc32c_shift #(
@@ -152,7 +150,7 @@ module residue_loop
   // ------------------------------------------------------------------
   // Stage 7 to 8
   unit_t [UNITS-1:0]       s8_units;
-  logic  [UNITS-1:0][31:0] s8_aligned;
+  logic  [UNITS-1:1][31:0] s8_aligned;
   logic  [31:0]            s8_residue;
   logic  [31:0]            s8_context;
   logic  [31:0]            s8_beat_value;
