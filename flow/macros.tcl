@@ -42,8 +42,10 @@ dict for {name key} $roles {
 set band_ly [expr {$core_ly + $macro_height + $macro_halo}]
 set band_uy [expr {$core_uy - $macro_height - $macro_halo}]
 set core_width [expr {$core_ux - $core_lx}]
-create_blockage \
-  -region [list [expr {$core_lx + $core_width / 3.0}] $band_ly [expr {$core_lx + 2.0 * $core_width / 3.0}] $band_uy] \
-  -max_density $fold_lane_density
+if {$fold_lane_density > 0} {
+  create_blockage \
+    -region [list [expr {$core_lx + $core_width / 3.0}] $band_ly [expr {$core_lx + 2.0 * $core_width / 3.0}] $band_uy] \
+    -max_density $fold_lane_density
+}
 
 save_stage macros

@@ -24,9 +24,10 @@ set pair_gap 0.0
 set min_channel_width 8.0
 
 # Core sizing area in um2: standard cells with every flop taken as its
-# scan twin, from the first synthesis of the real RTL. It is frozen with
-# the outline at RTL freeze. Empty means the netlist being read.
-set sizing_cell_area {}
+# scan twin, from the first synthesis of the real RTL (92,351 cells, 13,886
+# flops). It stays fixed with the outline; empty would size the core from
+# the netlist being read.
+set sizing_cell_area 13901.0
 
 # Macro slots from west to east in each row. Each pair is a mirrored
 # macro and an unmirrored one with the pin channel between them.
@@ -90,9 +91,10 @@ set macro_strap_offset 0.650
 set cut_pitch_m6_m7 {0.078 0.078}
 set cut_pitch_m8_m9 {0.114 0.114}
 
-# Placement
+# Placement: target density, and the cap in percent on the middle third
+# of the band, where the fold lanes go (0 for none)
 set place_density 0.62
-set fold_lane_density 45
+set fold_lane_density 55
 
 # Global route: share of each layer's tracks held back for pin access
 set global_route_adjustment 0.25
