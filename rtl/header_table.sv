@@ -9,11 +9,13 @@ module header_table (
   input  logic [511:0]                  data,
   input  logic [6:0]                    count,
 
-  output logic [63:0][5:0]              next_pos,
-  output logic [63:0]                   next_in,
+  output logic [39:0][5:0]              next_pos,
+  output logic [39:0]                   next_in,
   output logic [15:0][5:0]              second_pos,
   output logic [15:0]                   second_in,
-  output logic [63:0][4:0]              chain_regions,
+  output logic [63:0][1:0]              first_regions,
+  output logic [39:0][1:0]              second_regions,
+  output logic [15:0]                   third_header,
   output logic [63:0][1:0]              chain_bad,
   output logic [63:0]                   near,
   output logic [63:0][6:0]              near_pos
@@ -27,6 +29,8 @@ module header_table (
   logic [63:0]  bad;
   logic [63:0][1:0] regions;
   logic [63:0]  opens_header;
+  logic [63:0][5:0] next_all;
+  logic [63:0]  next_in_all;
 
   assign padded = {64'd0, data};
 
@@ -58,8 +62,15 @@ module header_table (
     // Next start
     assign plen_small = header.plen[31:7] == 25'd0;
     assign next_sum = 8'(position) + {1'b0, header.plen[6:0]};
-    assign next_in[position] = full && valid && plen_small && next_sum < {1'b0, count};
-    assign next_pos[position] = next_sum[5:0];
+    assign next_in_all[position] = full && valid && plen_small && next_sum < {1'b0, count};
+    assign next_all[position] = next_sum[5:0];
+
+    // A valid PDU is 24 bytes or more, so only starts below 40 can have a
+    // next start in the beat.
+    if (position < 64 - SHORTEST) begin : g_next
+      assign next_in[position] = next_in_all[position];
+      assign next_pos[position] = next_all[position];
+    end
 
     // Regions of this PDU that reach into the beat
     // The header region counts as soon as the flags byte is in the beat. A
@@ -98,7 +109,7 @@ module header_table (
   // A valid PLEN is at least 24, so the next start from j lies at j+24 or
   // later and only the candidates from there are looked at.
   for (genvar position = 0; position < 64; position++) begin : g_chain
-    logic [1:0] first_regions;
+    logic [1:0] member_regions;
     logic       first_bad;
     logic       first_next_in;
     logic [5:0] first_next_pos;
@@ -109,24 +120,24 @@ module header_table (
 
     // Only a next start below 40 can be followed by a third in the beat.
     always_comb begin
-      first_regions = 2'd0;
+      member_regions = 2'd0;
       first_bad = 1'b0;
       first_next_in = 1'b0;
       first_next_pos = 6'd0;
       for (int target = position + SHORTEST; target < 64; target++) begin
-        if (next_pos[position] == 6'(target)) begin
-          first_regions = regions[target];
+        if (next_all[position] == 6'(target)) begin
+          member_regions = regions[target];
           first_bad = bad[target];
           if (target < 64 - SHORTEST) begin
-            first_next_in = next_in[target];
-            first_next_pos = next_pos[target];
+            first_next_in = next_in_all[target];
+            first_next_pos = next_all[target];
           end
         end
       end
     end
 
     // Only starts below 16 can reach a third start inside the beat.
-    assign has_second = position < 16 && next_in[position] && first_next_in;
+    assign has_second = position < 16 && next_in_all[position] && first_next_in;
     assign second_target = first_next_pos;
 
     // A third start lies at 48 or later, where no data region can start.
@@ -148,26 +159,38 @@ module header_table (
 
     // Regions of the chain in byte order: first start's header and data,
     // second start's header and data, third start's header
+    logic [4:0] chain;
+
     always_comb begin
       if (bad[position]) begin
         chain_bad[position] = 2'd0;
-        chain_regions[position] = 5'd0;
-      end else if (!next_in[position]) begin
+        chain = 5'd0;
+      end else if (!next_in_all[position]) begin
         chain_bad[position] = 2'd3;
-        chain_regions[position] = {regions[position], 3'd0};
+        chain = {regions[position], 3'd0};
       end else if (first_bad) begin
         chain_bad[position] = 2'd1;
-        chain_regions[position] = {regions[position], 3'd0};
+        chain = {regions[position], 3'd0};
       end else if (!has_second) begin
         chain_bad[position] = 2'd3;
-        chain_regions[position] = {regions[position], first_regions, 1'b0};
+        chain = {regions[position], member_regions, 1'b0};
       end else if (second_bad) begin
         chain_bad[position] = 2'd2;
-        chain_regions[position] = {regions[position], first_regions, 1'b0};
+        chain = {regions[position], member_regions, 1'b0};
       end else begin
         chain_bad[position] = 2'd3;
-        chain_regions[position] = {regions[position], first_regions, second_header};
+        chain = {regions[position], member_regions, second_header};
       end
+    end
+
+    assign first_regions[position] = chain[4:3];
+
+    if (position < 64 - SHORTEST) begin : g_second_regions
+      assign second_regions[position] = chain[2:1];
+    end
+
+    if (position < 64 - 2 * SHORTEST) begin : g_third_header
+      assign third_header[position] = chain[0];
     end
   end
 

@@ -162,11 +162,13 @@ module pdu_locator
 
   // ------------------------------------------------------------------
   // Stage 3: start table of the beat
-  logic [63:0][5:0] table_next_pos;
-  logic [63:0]      table_next_in;
+  logic [39:0][5:0] table_next_pos;
+  logic [39:0]      table_next_in;
   logic [15:0][5:0] table_second_pos;
   logic [15:0]      table_second_in;
-  logic [63:0][4:0] table_regions;
+  logic [63:0][1:0] table_first_regions;
+  logic [39:0][1:0] table_second_regions;
+  logic [15:0]      table_third_header;
   logic [63:0][1:0] table_bad;
   logic [63:0]      table_near;
   logic [63:0][6:0] table_near_pos;
@@ -178,7 +180,9 @@ module pdu_locator
     .next_in       (table_next_in),
     .second_pos    (table_second_pos),
     .second_in     (table_second_in),
-    .chain_regions (table_regions),
+    .first_regions  (table_first_regions),
+    .second_regions (table_second_regions),
+    .third_header   (table_third_header),
     .chain_bad     (table_bad),
     .near          (table_near),
     .near_pos      (table_near_pos)
@@ -236,11 +240,13 @@ module pdu_locator
   logic         s4_seq_equal;
   logic [31:0]  s4_residue;
 
-  logic [63:0][5:0] s4_next_pos;
-  logic [63:0]      s4_next_in;
+  logic [39:0][5:0] s4_next_pos;
+  logic [39:0]      s4_next_in;
   logic [15:0][5:0] s4_second_pos;
   logic [15:0]      s4_second_in;
-  logic [63:0][4:0] s4_regions;
+  logic [63:0][1:0] s4_first_regions;
+  logic [39:0][1:0] s4_second_regions;
+  logic [15:0]      s4_third_header;
   logic [63:0][1:0] s4_bad;
   logic [63:0]      s4_near;
   logic [63:0][6:0] s4_near_pos;
@@ -351,7 +357,9 @@ module pdu_locator
     s4_next_in <= table_next_in;
     s4_second_pos <= table_second_pos;
     s4_second_in <= table_second_in;
-    s4_regions <= table_regions;
+    s4_first_regions <= table_first_regions;
+    s4_second_regions <= table_second_regions;
+    s4_third_header <= table_third_header;
     s4_bad <= table_bad;
     s4_near <= table_near;
     s4_near_pos <= table_near_pos;
@@ -380,6 +388,7 @@ module pdu_locator
   logic       beat_error;
   logic       bad_found;
   logic       leave;
+  logic       beat_pass;
 
   assign framing_in = s4_context;
   assign bias_in = s4_context_bias;
@@ -397,6 +406,7 @@ module pdu_locator
     .seq_equal          (s4_seq_equal),
     .bad_found          (bad_found),
     .leave              (leave),
+    .beat_pass          (beat_pass),
     .live               (live),
     .restart            (restart),
     .processed          (processed),
@@ -497,17 +507,20 @@ module pdu_locator
   logic       third_in;
   logic [5:0] terminal;
   logic [4:0] chain_regions;
+  logic       early;
   logic [1:0] chain_bad;
   logic       current_live;
 
   assign current_live = live && !restart && !current_bad;
   assign start_pos = restart ? 6'd0 : next_pos_here[5:0];
   assign start_in = live && (restart || (!current_bad && next_near_here && next_pos_here < count));
-  assign second = s4_next_pos[start_pos];
-  assign second_in = s4_next_in[start_pos];
+  assign early = start_pos < 6'd40;
+  assign second = early ? s4_next_pos[start_pos] : 6'd0;
+  assign second_in = early && s4_next_in[start_pos];
   assign third = s4_second_pos[start_pos[3:0]];
   assign third_in = !start_pos[5] && !start_pos[4] && s4_second_in[start_pos[3:0]];
-  assign chain_regions = s4_regions[start_pos];
+  assign chain_regions = {s4_first_regions[start_pos], early ? s4_second_regions[start_pos] : 2'd0,
+                          !start_pos[5] && !start_pos[4] && s4_third_header[start_pos[3:0]]};
   assign chain_bad = s4_bad[start_pos];
 
   // ------------------------------------------------------------------
@@ -826,7 +839,6 @@ module pdu_locator
   logic [5:0] skew_out;
   logic       wrap_out;
   logic [6:0] skew_sum;
-  logic       beat_pass;
 
   assign beat_pass = s4_valid && !stall && pass_index == 3'd0;
   assign from_loop = tail_valid && !s4_cut && tail_queue == s4_queue;

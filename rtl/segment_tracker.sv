@@ -2,7 +2,7 @@
 // sequence number with the queue's expected one and applies the replay rule;
 // later beats inherit the outcome. An invalid header found in a processed
 // segment puts every later beat of that segment in error. Counter pulses leave
-// at the edge the first beat (or the beat with the invalid header) leaves.
+// at the edge the beat's first pass goes on to stage 5.
 
 module segment_tracker (
   input  logic clk,
@@ -16,6 +16,7 @@ module segment_tracker (
   input  logic seq_equal,
   input  logic bad_found,
   input  logic leave,
+  input  logic beat_pass,
 
   output logic live,
   output logic restart,
@@ -56,9 +57,9 @@ module segment_tracker (
       count_bad_header <= 1'b0;
       count_out_of_step <= 1'b0;
     end else begin
-      count_seq_mismatch <= valid && leave && !cut && first && !replay && in_step && !seq_equal;
-      count_bad_header <= valid && leave && live && bad_found;
-      count_out_of_step <= valid && leave && !cut && first && !replay && !in_step;
+      count_seq_mismatch <= beat_pass && !cut && first && !replay && in_step && !seq_equal;
+      count_bad_header <= beat_pass && live && bad_found;
+      count_out_of_step <= beat_pass && !cut && first && !replay && !in_step;
     end
   end
 

@@ -113,13 +113,18 @@ module pipeline_tb;
     bit hdgst;
     bit ddgst;
     bit with_data;
+    bit term;
     int start;
     logic [31:0] crc;
-    hdgst = $urandom_range(0, 3) != 0;
-    ddgst = $urandom_range(0, 3) != 0;
-    with_data = min_data > 1 || $urandom_range(0, 2) != 0;
-    hlen = 24 + 8 * $urandom_range(0, 6);
-    if (with_data) begin
+    term = min_data == 1 && $urandom_range(0, 9) == 0;
+    hdgst = !term && $urandom_range(0, 3) != 0;
+    ddgst = !term && $urandom_range(0, 3) != 0;
+    with_data = !term && (min_data > 1 || $urandom_range(0, 2) != 0);
+    hlen = term ? 24 : 24 + 8 * $urandom_range(0, 6);
+    if (term) begin
+      pdo = 0;
+      plen = $urandom_range(24, 152);
+    end else if (with_data) begin
       pdo = hlen + 4 * hdgst + 4 * $urandom_range(0, 2);
       data_bytes = $urandom_range(0, 3) == 0 ? $urandom_range(min_data, min_data + 8) : $urandom_range(min_data, 300);
       plen = pdo + data_bytes + 4 * ddgst;
@@ -133,7 +138,7 @@ module pipeline_tb;
     for (int index = 0; index < plen; index++) begin
       sent[queue].push_back(8'($urandom));
     end
-    sent[queue][start] = 8'($urandom_range(4, 9));
+    sent[queue][start] = term ? 8'($urandom_range(2, 3)) : 8'($urandom_range(4, 9));
     sent[queue][start + 1] = {6'd0, ddgst, hdgst};
     sent[queue][start + 2] = 8'(hlen);
     sent[queue][start + 3] = 8'(pdo);
