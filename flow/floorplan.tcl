@@ -1,4 +1,4 @@
-# Floorplan: outline from the cell area, rows and tracks
+# Floorplan: outline, rows and tracks
 
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
 source $flow_dir/queries.tcl
@@ -43,10 +43,12 @@ set row_macro_width [expr {6 * $macro_width}]
 set row_cover [expr {($row_macro_width + 6 * $macro_halo) * ($macro_height + $macro_halo)}]
 set halo_area [expr {2 * ($row_cover - $row_macro_width * $macro_height)}]
 
-# Taps: one every tap distance in every other row, plus two row ends
-# in each row of the band and of the channels.
-set site [$db findMaster $tap_master]
-set tap_area [expr {[dbu_to_um [$site getWidth]] * [dbu_to_um [$site getHeight]]}]
+# Taps: a band row holds one for every two tap distances and one at each
+# end, a channel row only its two ends.
+set tap [$db findMaster $tap_master]
+set tap_area [expr {[dbu_to_um [$tap getWidth]] * [dbu_to_um [$tap getHeight]]}]
+
+# ASAP7 site
 set row_height 0.27
 set site_width 0.054
 

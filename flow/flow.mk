@@ -33,7 +33,7 @@ FLOW_PICTURE_CMD = QT_QPA_PLATFORM=offscreen FLOW_PICTURE_DEF=$(FLOW_DIR)/detail
 $(FLOW_DIR)/place.png: $(FLOW_DIR)/detail_place.odb $(FLOW_DIR)/reports/place_paths.rpt FORCE
 	$(call content_stage,$(FLOW_DIR)/picture.stamp,flow/picture.tcl flow/settings.tcl $(FLOW_DIR)/detail_place.def $(FLOW_DIR)/reports/congestion.rpt,$(FLOW_PICTURE_CMD),$@ $(FLOW_DIR)/place_congestion.png)
 
-.PHONY: floorplan place place-report place-picture check-floorplan
+.PHONY: floorplan place place-report place-picture check-floorplan check-early
 floorplan: $(FLOW_DIR)/pins.odb
 place: $(FLOW_DIR)/detail_place.odb $(FLOW_DIR)/reports/place_paths.rpt $(FLOW_DIR)/place.png
 place-report: $(FLOW_DIR)/reports/place_paths.rpt
@@ -42,3 +42,7 @@ place-picture: $(FLOW_DIR)/place.png
 # Floorplan and scan targets on the placed design
 check-floorplan: $(FLOW_DIR)/detail_place.odb
 	FLOW_CHECK_DEF=$(FLOW_DIR)/detail_place.def openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+# Constraints and taps of the placed design, by the sign-off command
+check-early: $(FLOW_DIR)/detail_place.odb
+	signoff run signoff/$(DESIGN).toml --early $(FLOW_DIR)/detail_place.def

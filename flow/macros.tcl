@@ -1,4 +1,4 @@
-# Macro placement: twelve macros in pairs along the north and south edges
+# Macro placement
 
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
 source $flow_dir/queries.tcl

@@ -1,4 +1,4 @@
-# Pictures of the placed design: cells, and the gcells over capacity at global route
+# Pictures of the placed design
 
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl

@@ -1,5 +1,4 @@
-# Pin placement: streams on the west and east edges, ring on the south,
-# clock and test on the north
+# Pin placement by edge
 
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
 load_stage pdn

@@ -1,4 +1,4 @@
-# Timing and congestion of the placed design, at the slow corner
+# Timing and congestion of the placed design
 
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
 load_stage detail_place

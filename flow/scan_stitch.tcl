@@ -1,4 +1,4 @@
-# Scan stitching by location: 15 chains on clk, one on ring_clk
+# Scan stitching by location
 
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
 source $flow_dir/queries.tcl

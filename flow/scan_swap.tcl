@@ -1,4 +1,4 @@
-# Scan flop swap: every flop becomes its scan twin, with SE on scan_en
+# Scan flop swap
 
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
 load_stage floorplan
