@@ -1,5 +1,4 @@
-# Floorplan and scan targets of the placed design, from its DEF and the
-# layout settings
+# Floorplan and scan targets of the placed design
 
 set flow_dir [file normalize [file join [file dirname [info script]] .. flow]]
 source $flow_dir/settings.tcl
