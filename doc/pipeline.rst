@@ -142,10 +142,12 @@ at byte 3 and its digest takes bytes 4 to 7. The data runs from byte 8, and
 with the near start at 30 it ends at byte 25, its digest takes bytes 26 to 29
 and the next PDU starts at byte 30.
 
-A start at the last valid byte of a beat shows only its type byte. Its header
-region is not counted in that beat, because the flags are not known yet. The
-beat instead hands on the CRC register of that one byte, and the next beat,
-once it sees the flags, continues the header region from it.
+A start at the last valid byte of a beat shows only its type byte. No fold
+unit takes its header region in that beat, because the flags are not known
+yet. The beat instead hands on the CRC register of that one byte, and the next
+beat, once it sees the flags, continues the header region from it. For the
+charge the start counts as a region left open, which is the reading that does
+not depend on bytes still to come.
 
 Regions, fold units and charges
 -------------------------------
@@ -158,8 +160,9 @@ the continuing region, or when there is none the last region. The lanes take
 the others in order.
 
 A beat with R regions costs R - (``FOLD_LANES`` + 1) more cycles when R is
-larger. This is the specification's rule, since the capacity there is
-``FOLD_LANES``, plus one when no region is open at the end. The count comes
+larger, with a start at the last valid byte counted as one more. This is the
+specification's rule, since the capacity there is ``FOLD_LANES``, plus one
+when no region is open at the end. The count comes
 from the composed table, so the hold for the charge is known early in the
 cycle.
 
@@ -397,7 +400,8 @@ The RTL settles these, and the reference model has to follow the same rules.
   beat enters stage 1".
 * A header region counts as open, for the capacity, once the PDU's flags byte
   is in the beat, even if the header later proves invalid. A PDU whose type
-  byte is the last valid byte of the beat opens no region there.
+  byte is the last valid byte of the beat counts as an open region there,
+  because its flags are not known yet.
 * In a beat that holds an invalid header, regions of the PDUs before it count
   and regions of that PDU and after it do not.
 * A cut segment of one beat after a reset is charged like any segment of one

@@ -638,7 +638,14 @@ module pdu_locator
 
   assign region_count = 3'(current_header) + 3'(current_data) + 3'(chain_flags[4]) + 3'(chain_flags[3])
                         + 3'(chain_flags[2]) + 3'(chain_flags[1]) + 3'(chain_flags[0]);
-  assign charge = region_count > 3'(UNITS) ? region_count - 3'(UNITS) : 3'd0;
+
+  // A start at the last valid byte counts as an open region for the charge,
+  // since its flags are not known at the end of the beat, though it needs no
+  // fold unit here.
+  logic [3:0] charged_count;
+
+  assign charged_count = {1'b0, region_count} + 4'(type_only);
+  assign charge = charged_count > 4'(UNITS) ? 3'(charged_count - 4'(UNITS)) : 3'd0;
   assign charging = s4_valid && pass_index < charge;
   assign hold = stall || charging;
   assign leave = !stall && !charging;
@@ -735,10 +742,18 @@ module pdu_locator
   assign continuing_open = (current_header && !current_header_ends)
                            || (current_data && current_data_continues && !current_data_ends);
 
-  // Which unit holds the region left open is settled in stage 5.
+  // Which unit holds the region left open is settled in stage 5. A replay
+  // beat with no valid bytes that continues the stream hands the residue on
+  // as it came.
+  logic passes_through;
+
+  assign passes_through = !live || (count == 7'd0 && !restart);
+
   always_comb begin
     if (!live) begin
       carry_kind = s4_cut ? CARRY_NONE : CARRY_PASS;
+    end else if (passes_through) begin
+      carry_kind = CARRY_PASS;
     end else if (type_only) begin
       carry_kind = CARRY_TYPE;
     end else begin
@@ -851,7 +866,7 @@ module pdu_locator
   always_comb begin
     skew_out = empty_bytes[5:0];
     wrap_out = 1'b0;
-    if (!live) begin
+    if (passes_through) begin
       skew_out = skew_in;
       wrap_out = wrap_in;
     end else if (type_only) begin

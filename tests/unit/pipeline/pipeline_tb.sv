@@ -20,6 +20,7 @@ module pipeline_tb;
   int corrupt = 0;
   int retransmit_pct = 0;
   int wrong_pct = 0;
+  int expected_replay_pct = 0;
   int pushed = 0;
 
   // Clocks and resets
@@ -443,6 +444,7 @@ module pipeline_tb;
     void'($value$plusargs("corrupt=%d", corrupt));
     void'($value$plusargs("retransmit=%d", retransmit_pct));
     void'($value$plusargs("wrong=%d", wrong_pct));
+    void'($value$plusargs("expected_replay=%d", expected_replay_pct));
     void'($urandom(seed));
 
     for (int queue = 0; queue < QUEUES; queue++) begin
@@ -488,7 +490,15 @@ module pipeline_tb;
       if (count > sent[queue].size() - cursor[queue]) begin
         count = sent[queue].size() - cursor[queue];
       end
-      send_segment(queue, cursor[queue], count);
+      // A replay that the queue expects continues the stream and is dropped.
+      if ($urandom_range(0, 99) < expected_replay_pct) begin
+        if ($urandom_range(0, 3) == 0) begin
+          send_segment(queue, cursor[queue], 0, 1'b1);
+        end
+        send_segment(queue, cursor[queue], count, 1'b1);
+      end else begin
+        send_segment(queue, cursor[queue], count);
+      end
       cursor[queue] += count;
       total -= count;
     end

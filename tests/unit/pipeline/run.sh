@@ -23,7 +23,7 @@ runs=(
   "+pdus=60 +gap=10"
   "+pdus=60 +gap=0 +segment=8 +stall=10"
   "+pdus=60 +gap=0 +segment=30 +stall=30"
-  "+pdus=60 +gap=0 +segment=40 +stall=10 +retransmit=15 +wrong=5"
+  "+pdus=60 +gap=0 +segment=40 +stall=10 +retransmit=15 +wrong=5 +expected_replay=10"
   "+pdus=60 +gap=0 +min_segment=128 +segment=400 +min_data=200 +latency"
 )
 
