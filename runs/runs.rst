@@ -90,6 +90,16 @@ layer held back. Area is the standard cells and taps.
      - not routed
      - 14,716
      - `place-fold-lane-cap`_
+   * - place-8
+     - RTL with stages 4, 6, 7 and 8 shortened (86,397 cells)
+     - detailed placement, global route
+     - -28.5
+     - -0.4
+     - -9.1
+     - 129
+     - not routed
+     - 13,773
+     - none: the frozen outline holds it at 55.0%; the worst paths end in the residue loop (``u_residue.s9_beat_residue``, ``output_loop``)
 
 .. _place-first-synthesis: place-first-synthesis.rst
 .. _place-fold-lane-cap: place-fold-lane-cap.rst
