@@ -631,6 +631,7 @@ module pdu_locator
   // The count for the charge comes from the composed table, so the hold is
   // known early in the cycle. It must agree with the list above.
   logic [2:0] region_count;
+  logic       type_only;
   logic [2:0] charge;
   logic [2:0] pass_index;
   logic       continuing;
@@ -722,7 +723,6 @@ module pdu_locator
   logic [1:0]  last_member;
   header_t     terminal_header;
   logic [6:0]  terminal_seen;
-  logic        type_only;
   logic        continuing_open;
   carry_t      carry_kind;
 
