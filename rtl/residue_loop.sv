@@ -174,7 +174,6 @@ module residue_loop
   logic [31:0] beat_aligned;
   logic [UNITS-1:0][31:0] ended;
   logic [UNITS-1:0][31:0] digest;
-  logic [31:0] pending_out;
   logic [31:0] residue_out;
 
   assign previous = s8_pass.from_loop ? output_loop : s8_context;
@@ -198,19 +197,52 @@ module residue_loop
     assign digest[unit] = ended[unit] ^ INIT;
   end
 
-  assign pending_out = s8_pass.spill ? digest[s8_pass.spill_unit] : previous;
+  // Residue to keep: the context passed on, the digest left pending, or the
+  // open region's aligned register. The beat fold's aligned value arrives last,
+  // so its choice is made from the pass alone and it meets one select.
+  logic        beat_kept;
+  logic        beat_as_digest;
+  logic [31:0] other_kept;
+
+  always_comb begin
+    beat_kept = 1'b0;
+    beat_as_digest = 1'b0;
+    if (s8_pass.carry != CARRY_PASS) begin
+      if (s8_pass.spill) begin
+        beat_kept = s8_pass.spill_unit == 2'd0;
+        beat_as_digest = 1'b1;
+      end else if (!s8_pass.pending_stays) begin
+        beat_kept = s8_pass.carry == CARRY_UNIT && s8_pass.carry_unit == 2'd0;
+      end
+    end
+  end
+
+  // The lanes' values only, so that no path from the beat fold runs here
+  logic [UNITS-1:0][31:0] lane_ended;
+  logic [UNITS-1:0][31:0] lane_digest;
+
+  always_comb begin
+    lane_ended = ended;
+    lane_digest = digest;
+    lane_ended[0] = 32'd0;
+    lane_digest[0] = 32'd0;
+  end
 
   always_comb begin
     if (s8_pass.carry == CARRY_PASS) begin
-      residue_out = previous;
-    end else if (s8_pass.spill || s8_pass.pending_stays) begin
-      residue_out = pending_out;
+      other_kept = previous;
+    end else if (s8_pass.spill) begin
+      other_kept = lane_digest[s8_pass.spill_unit];
+    end else if (s8_pass.pending_stays) begin
+      other_kept = previous;
     end else if (s8_pass.carry == CARRY_UNIT) begin
-      residue_out = ended[s8_pass.carry_unit];
+      other_kept = lane_ended[s8_pass.carry_unit];
     end else begin
-      residue_out = s8_residue;
+      other_kept = s8_residue;
     end
   end
+
+  assign residue_out = beat_kept ? beat_aligned ^ (beat_as_digest ? INIT : 32'd0) : other_kept;
 
   always_ff @(posedge clk) begin
     if (!stall && s8_valid && s8_pass.owner) begin
