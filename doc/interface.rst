@@ -314,14 +314,18 @@ ring load sets it in step.
 Costs and latency
 -----------------
 
-The pipeline has ten stages and ``FOLD_LANES`` fold lanes (2 in this block). A
-*digest end* is the last byte of a header or data region whose digest flag is
-set, in a processed segment. A region is *open* at the end of a beat when its
-first byte is in that beat or earlier and its last byte is later.
+The pipeline has ten stages and ``FOLD_LANES`` fold lanes (1 in this block,
+chosen from the first synthesis). A *digest end* is the last byte of a header
+or data region whose digest flag is set, in a processed segment. A region is
+*open* at the end of a beat when its first byte is in that beat or earlier and
+its last byte is later. A header whose flags byte has not arrived by the end
+of the beat counts as open, because its flags are not known yet. In a beat
+that holds an invalid header, only the regions before that header count.
 
 * A beat costs one cycle.
-* A segment of one beat costs one more cycle: in the cycle after its beat
-  enters stage 1, no beat enters stage 1.
+* A segment of one beat costs one more cycle: at the edge at which its beat
+  leaves stage 1, no beat enters stage 1. Without a stall that is the edge
+  after the beat entered stage 1.
 * A beat with more digest ends than its capacity costs one more cycle for each
   further end. The capacity is ``FOLD_LANES``, plus one when no region is open
   at the end of the beat. The charge is taken when the beat is in stage 4:

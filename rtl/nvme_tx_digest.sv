@@ -3,7 +3,7 @@
 module nvme_tx_digest
   import digest_pkg::*;
 #(
-  parameter int FOLD_LANES = 2
+  parameter int FOLD_LANES = 1
 ) (
   input  logic         clk,
   input  logic         rst_n,
