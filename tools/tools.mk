@@ -67,3 +67,9 @@ LAYOUT_CMD = laypnr -no_init -no_splash -threads $(LAYOUT_THREADS) -log $(2) -ex
 SIMULATE_CMD = poppy sim -f $(1) --top $(2) --seed $(3)
 # The same bench built by Verilator: $(1) the file list, $(2) the top, $(3) the build folder
 VERILATE_CMD = poppy verilate --binary --timing --top-module $(2) -Mdir $(3) -j 4 -f $(1)
+
+# Own checks on netlists and RTL: $(1) the file lists, $(2) the top
+# Four states from X, with the kit's cell models and their specify blocks left out; $(3) the seed
+CHECK_SIMULATE_CMD = poppy sim -nospecify $(addprefix -f ,$(1)) --top $(2) --seed $(3)
+# The Verilator build, in two states; $(3) the build folder, which holds the binary V$(2)
+CHECK_VERILATE_CMD = poppy verilate --binary --timing --top-module $(2) -Mdir $(3) -j 4 $(addprefix -f ,$(1))
