@@ -67,3 +67,4 @@ clean:
 
 -include flow/flow.mk
 -include model/murphi/model.mk
+-include scripts/checks.mk
