@@ -36,6 +36,33 @@
     end
   endtask
 
+  // A counter read arriving delay ring cycles after rst_n, ring_rst_n or both
+  // end, after the other domain had time to see the reset. Only the ring
+  // reset's own synchronizer may drop it, in its first two cycles; the node
+  // answers every other request, with an error while it still sees rst_n.
+  task automatic probe_after_reset(bit main, bit ring, int delay);
+    int handle;
+    @(ring_step_done);
+    if (main) begin
+      assert_main_reset();
+    end
+    if (ring) begin
+      ring_rst_n = 0;
+    end
+    ring_cycles(12);
+    if (ring) begin
+      ring_rst_n = 1;
+    end
+    if (main) begin
+      release_main_reset();
+    end
+    handle = ring_send(read_word(delay % 3), delay, 0, 0, main, ring && delay < 2);
+    ring_wait(handle, 300);
+    note($sformatf("request %0d ring cycles after the reset: %s", delay,
+                   !requests[handle].answered ? "dropped" : served(handle) ? "served" : "refused"));
+    wait_idle();
+  endtask
+
   // Load a queue with a fresh sequence number; its stream restarts there when
   // the load is served.
   task automatic reload(int queue, bit allow_error = 0, bit allow_drop = 0, int idle_before = 0);
@@ -808,6 +835,14 @@
     plan.segment(plan.streams[queues[5]], 300);
     wait_idle();
 
+    // ring requests in each of the first ring cycles after ring_rst_n ends,
+    // alone and together with rst_n
+    note("ring requests in each of the first ring cycles after ring_rst_n ends");
+    for (int delay = 0; delay < 7; delay++) begin
+      probe_after_reset(0, 1, delay);
+      probe_after_reset(1, 1, delay);
+    end
+
     // a request in the first ring cycle after the reset, then a plain one
     note("a request in the first ring cycle after the reset, then a plain one");
     ring_rst_n = 0;
@@ -946,6 +981,12 @@
       traffic = plain_traffic(20, 1, 300);
       plan_traffic(traffic, watched);
       wait_idle();
+    end
+
+    // ring requests in each of the first ring cycles after rst_n ends
+    note("ring requests in each of the first ring cycles after rst_n ends");
+    for (int delay = 0; delay < 7; delay++) begin
+      probe_after_reset(1, 0, delay);
     end
 
     // a ring request in the first cycle after rst_n ends
