@@ -1,0 +1,4 @@
+scripts/reset_x_tb.sv
+build/checks/cells/asap7sc7p5t_L.v
+build/checks/cells/asap7sc7p5t_SL.v
+tb/cells/fakeram_256x64.sv
