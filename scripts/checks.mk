@@ -1,0 +1,133 @@
+# Own checks of what the sign-off command does not measure, included by the Makefile
+
+CHECK_DIR := $(BUILD)/checks
+CHECK_FLOW_DIR ?= $(BUILD)/flow
+CASE_DIR := $(CHECK_DIR)/cases
+ASAP7_DIR := $(FLOW_HOME)/platforms/asap7
+CHECK_LEFS := $(foreach flavor,L SL R,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
+	$(ASAP7_DIR)/lef/fakeram_256x64.lef
+
+# Layout stage under check: the last one built, unless CHECK_STAGE names one
+CHECK_STAGES := detail_place cts cts_repair global_route detail_route final
+CHECK_STAGE ?= $(lastword $(foreach stage,$(CHECK_STAGES),$(if $(wildcard $(CHECK_FLOW_DIR)/$(stage).odb),$(stage))))
+PLACED_STAGE := detail_place
+
+# A stage's netlist is the flow's own if it wrote one, else one written here from its database.
+stage_netlist = $(if $(wildcard $(CHECK_FLOW_DIR)/$(1).v),$(CHECK_FLOW_DIR)/$(1).v,$(CHECK_DIR)/netlists/$(1).v)
+
+$(CHECK_DIR)/netlists/%.v: FORCE
+	@mkdir -p $(dir $@)
+	@test -f $(CHECK_FLOW_DIR)/$*.odb || { echo "FAIL netlist: no database $(CHECK_FLOW_DIR)/$*.odb"; exit 1; }
+	@CHECK_DB=$(CHECK_FLOW_DIR)/$*.odb CHECK_NETLIST=$@ $(call LAYOUT_CMD,scripts/write_netlist.tcl,$(CHECK_DIR)/netlists/$*.log) > /dev/null \
+		|| { tail -n 20 $(CHECK_DIR)/netlists/$*.log; echo "FAIL netlist: $@ was not written"; exit 1; }
+
+# The kit's cell models carry RVT names, so each flavour of ours gets a renamed copy.
+CELL_MODELS := $(wildcard $(ASAP7_DIR)/verilog/stdcell/asap7sc7p5t_*.v)
+$(CHECK_DIR)/cells/asap7sc7p5t_%.v: FORCE
+	@mkdir -p $(dir $@)
+	@test -n "$(CELL_MODELS)" || { echo "FAIL cells: no cell models in $(ASAP7_DIR)/verilog/stdcell"; exit 1; }
+	@sed 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' $(CELL_MODELS) > $@
+
+.PHONY: own-check-cells
+own-check-cells: $(CHECK_DIR)/cells/asap7sc7p5t_L.v $(CHECK_DIR)/cells/asap7sc7p5t_SL.v
+
+# Scan shift: $(1) the netlist, $(2) the work folder. The Verilator build runs
+# a make of its own, which must not inherit the goals and flags of this one.
+scan_shift_check = mkdir -p $(2) && echo $(1) > $(2)/netlist.f && python3 scripts/check_scan_shift.py \
+	--netlist $(1) --lef $(CHECK_LEFS) --log $(2)/shift.log \
+	--simulate 'MAKEFLAGS= $(call CHECK_VERILATE_CMD,tests/checks/scan_shift.f $(2)/netlist.f,scan_shift_tb,$(2)/obj) > $(2)/build.log 2>&1 && $(2)/obj/Vscan_shift_tb'
+
+# Reset in four states: $(1) the file list of the RTL, $(2) the work folder, $(3) the netlist or nothing
+reset_x_check = mkdir -p $(2) && python3 scripts/check_reset_x.py --require $(3) \
+	--run rtl '$(call CHECK_SIMULATE_CMD,tests/checks/reset_x_rtl.f $(1),reset_x_tb,1)' $(2)/rtl.log \
+	$(if $(3),--run synthesis '$(call CHECK_SIMULATE_CMD,tests/checks/reset_x_gates.f $(2)/netlist.f,reset_x_tb,1)' $(2)/synthesis.log)
+
+# SLVT share: $(1) the DEF
+slvt_share_check = python3 scripts/check_slvt_share.py $(1)
+
+# Clock skew: $(1) the database, $(2) its netlist, $(3) the work folder
+skew_check = mkdir -p $(3) && python3 scripts/check_clock_skew.py --database $(1) --netlist $(2) --lef $(CHECK_LEFS) \
+	--arrivals $(3)/arrivals.txt --log $(3)/timing.out \
+	--time 'CHECK_DB=$(1) CHECK_SDC=constraints/func.sdc CHECK_ARRIVALS=$(3)/arrivals.txt $(call LAYOUT_CMD,scripts/clock_arrivals.tcl,$(3)/timing.log)'
+
+.PHONY: own-checks own-check-scan own-check-reset-x own-check-slvt own-check-skew own-check-stage
+own-check-stage:
+	@test -n "$(CHECK_STAGE)" || { echo "FAIL stage: no layout database in $(CHECK_FLOW_DIR)"; exit 1; }
+	@echo "layout stage under check: $(CHECK_STAGE)"
+
+own-check-scan: own-check-stage own-check-cells $(call stage_netlist,$(CHECK_STAGE))
+	@$(call scan_shift_check,$(call stage_netlist,$(CHECK_STAGE)),$(CHECK_DIR)/scan)
+
+own-check-reset-x: own-check-cells
+	@mkdir -p $(CHECK_DIR)/reset_x
+	@printf '%s\n' $(RTL_FILES) > $(CHECK_DIR)/reset_x/rtl.f
+	@echo $(SYNTH_NETLIST) > $(CHECK_DIR)/reset_x/netlist.f
+	@$(call reset_x_check,$(CHECK_DIR)/reset_x/rtl.f,$(CHECK_DIR)/reset_x,$(SYNTH_NETLIST))
+
+own-check-slvt: own-check-stage
+	@$(call slvt_share_check,$(CHECK_FLOW_DIR)/$(CHECK_STAGE).def)
+
+own-check-skew: own-check-stage $(call stage_netlist,$(CHECK_STAGE))
+	@$(call skew_check,$(CHECK_FLOW_DIR)/$(CHECK_STAGE).odb,$(call stage_netlist,$(CHECK_STAGE)),$(CHECK_DIR)/skew)
+
+# Every check runs, and the target fails if any of them did.
+OWN_CHECKS := scan reset-x slvt skew
+own-checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+		echo "== own-check-$$check"; \
+		$(MAKE) --no-print-directory own-check-$$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
+	echo "own checks passed"
+
+# Self-test: each check on its bad input from tests/cases must fail, with the
+# reason that the case names. $(1) the case, $(2) the check's command.
+expect_failure = mkdir -p $(CASE_DIR) && { $(2); } > $(CASE_DIR)/$(1).log 2>&1; status=$$?; \
+	cat $(CASE_DIR)/$(1).log; python3 scripts/bad_case.py judge tests/cases/$(1).case $(CASE_DIR)/$(1).log $$status
+
+.PHONY: own-checks-selftest $(addprefix own-selftest-,scan-cut scan-swap scan-enable reset-x slvt skew skew-port)
+own-selftest-scan-cut: own-check-stage own-check-cells $(call stage_netlist,$(CHECK_STAGE))
+	@python3 scripts/bad_case.py make tests/cases/scan_cut_scan_in.case $(call stage_netlist,$(CHECK_STAGE)) \
+		$(CASE_DIR)/scan_cut_scan_in.v --lef $(CHECK_LEFS)
+	@$(call expect_failure,scan_cut_scan_in,$(call scan_shift_check,$(CASE_DIR)/scan_cut_scan_in.v,$(CASE_DIR)/scan_cut_scan_in))
+
+own-selftest-scan-swap: own-check-stage own-check-cells $(call stage_netlist,$(CHECK_STAGE))
+	@python3 scripts/bad_case.py make tests/cases/scan_swapped_flops.case $(call stage_netlist,$(CHECK_STAGE)) \
+		$(CASE_DIR)/scan_swapped_flops.v --lef $(CHECK_LEFS)
+	@$(call expect_failure,scan_swapped_flops,$(call scan_shift_check,$(CASE_DIR)/scan_swapped_flops.v,$(CASE_DIR)/scan_swapped_flops))
+
+own-selftest-scan-enable: own-check-stage own-check-cells $(call stage_netlist,$(CHECK_STAGE))
+	@python3 scripts/bad_case.py make tests/cases/scan_enable_tied.case $(call stage_netlist,$(CHECK_STAGE)) \
+		$(CASE_DIR)/scan_enable_tied.v --lef $(CHECK_LEFS)
+	@$(call expect_failure,scan_enable_tied,$(call scan_shift_check,$(CASE_DIR)/scan_enable_tied.v,$(CASE_DIR)/scan_enable_tied))
+
+own-selftest-reset-x: own-check-cells
+	@python3 scripts/bad_case.py make tests/cases/reset_x_ready_reset.case design.json $(CASE_DIR)/reset_x_ready_reset
+	@$(call expect_failure,reset_x_ready_reset,$(call reset_x_check,$(CASE_DIR)/reset_x_ready_reset/rtl.f,$(CASE_DIR)/reset_x_ready_reset,))
+
+own-selftest-slvt: own-check-stage
+	@python3 scripts/bad_case.py make tests/cases/slvt_all_cells.case $(CHECK_FLOW_DIR)/$(CHECK_STAGE).def $(CASE_DIR)/slvt_all_cells.def
+	@$(call expect_failure,slvt_all_cells,$(call slvt_share_check,$(CASE_DIR)/slvt_all_cells.def))
+
+# The placed database has no clock tree yet, so it stays a bad input for the skew check.
+own-selftest-skew: $(call stage_netlist,$(PLACED_STAGE))
+	@$(call expect_failure,skew_before_tree,$(call skew_check,$(CHECK_FLOW_DIR)/$(PLACED_STAGE).odb,$(call stage_netlist,$(PLACED_STAGE)),$(CASE_DIR)/skew_before_tree))
+
+# A port register clocked from the port, which needs a stage with a tree
+own-selftest-skew-port: own-check-stage $(call stage_netlist,$(CHECK_STAGE))
+	@python3 scripts/bad_case.py make tests/cases/skew_port_register.case $(call stage_netlist,$(CHECK_STAGE)) \
+		$(CASE_DIR)/skew_port_register --lef $(CHECK_LEFS) --database $(CHECK_FLOW_DIR)/$(CHECK_STAGE).odb
+	@$(call LAYOUT_CMD,$(CASE_DIR)/skew_port_register/edit.tcl,$(CASE_DIR)/skew_port_register/edit.log) > /dev/null \
+		|| { tail -n 20 $(CASE_DIR)/skew_port_register/edit.log; echo "FAIL selftest skew_port_register: the edit failed"; exit 1; }
+	@$(call expect_failure,skew_port_register,$(call skew_check,$(CASE_DIR)/skew_port_register/$(CHECK_STAGE).odb,$(CASE_DIR)/skew_port_register/$(CHECK_STAGE).v,$(CASE_DIR)/skew_port_register))
+
+OWN_SELFTESTS := scan-cut scan-swap scan-enable reset-x slvt skew $(if $(filter-out $(PLACED_STAGE),$(CHECK_STAGE)),skew-port)
+own-checks-selftest:
+	@failed=""; \
+	for test in $(OWN_SELFTESTS); do \
+		echo "== own-selftest-$$test"; \
+		$(MAKE) --no-print-directory own-selftest-$$test || failed="$$failed $$test"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "self-tests failed:$$failed"; exit 1; fi; \
+	echo "every own check failed on its bad input"
