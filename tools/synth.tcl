@@ -27,6 +27,10 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# Port budgets count from the mean clock arrival at the registers, so the clock tree's depth
+# must not shift them. Without this an output of the east stream lost about 150 ps.
+set_layout_estimate -figures {latency 0}
+
 # The modules view keeps every module apart, only to count its cells.
 # Its netlist is larger than the flat one and is not written.
 if {$view eq "modules"} {
@@ -43,6 +47,23 @@ set_dont_touch [get_cells -hierarchical *u_icg]
 if {$view eq "modules"} {
     synthesize
     report_cell_usage > $out_dir/cells_by_module.rpt
+
+    # One line a module: name, cells and area, largest first
+    set modules {}
+    set usage [open $out_dir/cells_by_module.rpt]
+    while {[gets $usage line] >= 0} {
+        if {[regexp {^=== (\S+) ===$} $line -> module]} continue
+        if {[info exists module] && [scan $line "%d %f %s" count area word] == 3 && $word eq "cells"} {
+            lappend modules [list $module $count $area]
+            unset module
+        }
+    }
+    close $usage
+    set summary [open $out_dir/modules.rpt w]
+    foreach entry [lsort -integer -decreasing -index 1 $modules] {
+        puts $summary [format "%-36s %7d %10.1f" {*}$entry]
+    }
+    close $summary
 } else {
     synthesize -stages $out_dir/stages
 
