@@ -1,0 +1,62 @@
+# Murphi models of the segment protocol and of the context store pipeline.
+# Each design model must pass, and each changed rule or planted fault must
+# fail on the property named after it.
+
+MODEL_DIR ?= model/murphi
+MODEL_BUILD ?= build/murphi
+MODEL_THREADS ?= 4
+MODEL_TIME_LIMIT ?= 300
+MODEL_CHECK = MODEL_BUILD=$(MODEL_BUILD) MODEL_THREADS=$(MODEL_THREADS) \
+  MODEL_TIME_LIMIT=$(MODEL_TIME_LIMIT) sh $(MODEL_DIR)/check.sh
+SEGMENTS_MODEL = $(MODEL_DIR)/segments.m
+PIPELINE_MODEL = $(MODEL_DIR)/pipeline.m
+
+.PHONY: model
+model:
+	@mkdir -p $(MODEL_BUILD)
+	@rm -f $(MODEL_BUILD)/summary.txt
+
+	# message model
+	-$(MODEL_CHECK) segments $(SEGMENTS_MODEL) pass
+	-$(MODEL_CHECK) segments-error-response $(SEGMENTS_MODEL) \
+	  "error response for a load that was written" ERROR_MEANS_UNKNOWN=false
+	-$(MODEL_CHECK) segments-tail-unknown $(SEGMENTS_MODEL) \
+	  "driver counts on a segment discarded as a cut tail" DRIVER_KNOWS_CUT=false
+	-$(MODEL_CHECK) segments-short-reset $(SEGMENTS_MODEL) \
+	  "ring load written twice|a written load is never counted as dropped" \
+	  RING_SEES_RST_N=false
+	-$(MODEL_CHECK) segments-load-waits-tail $(SEGMENTS_MODEL) \
+	  deadlock LOAD_PASSES_TAIL=false
+	-$(MODEL_CHECK) segments-fault-tail $(SEGMENTS_MODEL) \
+	  "outcome differs from the driver's|continuation beat with no segment open" \
+	  FAULT=1
+	-$(MODEL_CHECK) segments-fault-load $(SEGMENTS_MODEL) \
+	  "outcome differs from the driver's|context differs from the driver's" \
+	  FAULT=2
+	-$(MODEL_CHECK) segments-fault-replay $(SEGMENTS_MODEL) \
+	  "digest computed over the wrong PDU|engine and stream disagree on the position" \
+	  FAULT=3
+
+	# pipeline model
+	-$(MODEL_CHECK) pipeline $(PIPELINE_MODEL) pass
+	-$(MODEL_CHECK) pipeline-bubble-in-time $(PIPELINE_MODEL) \
+	  "stage 4 used the framing of another queue" BUBBLE_IN_STAGE_2=false
+	-$(MODEL_CHECK) pipeline-read-while-held $(PIPELINE_MODEL) \
+	  "stage 4 used the framing of another queue" READ_ONLY_ON_ADVANCE=false
+	-$(MODEL_CHECK) pipeline-last-commit $(PIPELINE_MODEL) \
+	  "stage 7 used a stale residue" SNOOP_ON_COMMIT=false \
+	  FORWARD_LAST_COMMIT=true MAX_BEATS=1
+	-$(MODEL_CHECK) pipeline-load-starved $(PIPELINE_MODEL) \
+	  "ring load starved" LOAD_WAIT_LIMIT=16
+	-$(MODEL_CHECK) pipeline-fault-register $(PIPELINE_MODEL) \
+	  "stage 4 used a stale framing|stage 7 used a stale residue" FAULT=1
+	-$(MODEL_CHECK) pipeline-fault-port $(PIPELINE_MODEL) \
+	  "stage 4 used the framing of another queue|stage 7 used the residue of another queue" \
+	  FAULT=2
+	-$(MODEL_CHECK) pipeline-fault-load $(PIPELINE_MODEL) \
+	  "an older context was written over a newer one|every write reached its macro" \
+	  FAULT=3
+
+	@echo
+	@cat $(MODEL_BUILD)/summary.txt
+	@! grep -v ': PASS' $(MODEL_BUILD)/summary.txt
