@@ -53,6 +53,7 @@ module nvme_tx_digest_tb;
   bit   ring_clk;
   logic rst_n;
   logic ring_rst_n;
+  logic scan_mode;
 
   task automatic run_clocks();
     fork
@@ -121,7 +122,7 @@ module nvme_tx_digest_tb;
     .ring_out_data  (ring_out_data),
     .ring_node_id   (NODE_ID),
     .scan_en        (1'b0),
-    .scan_mode      (1'b0),
+    .scan_mode      (scan_mode),
     .scan_in        (16'd0),
     .scan_out       (scan_out)
   );
@@ -335,7 +336,7 @@ module nvme_tx_digest_tb;
     if (!rst_n) begin
       reset_low_cycles++;
       reset_high_cycles = 0;
-      if (reset_low_cycles > RESET_SETTLE) begin
+      if (reset_low_cycles > (scan_mode ? 1 : RESET_SETTLE)) begin
         if (s_axis_tready !== 1'b0) begin
           mismatch("s_axis_tready is not low while rst_n is asserted");
         end
@@ -349,7 +350,7 @@ module nvme_tx_digest_tb;
       if (!ready_seen_after_reset) begin
         if (design_ready) begin
           ready_seen_after_reset = 1;
-        end else if (reset_high_cycles > READY_AFTER_RESET) begin
+        end else if (reset_high_cycles > (scan_mode ? 2 : READY_AFTER_RESET)) begin
           mismatch($sformatf("s_axis_tready still low %0d cycles after rst_n ended", reset_high_cycles));
           ready_seen_after_reset = 1;
         end
@@ -528,7 +529,7 @@ module nvme_tx_digest_tb;
     if (!ring_rst_n) begin
       ring_reset_cycles++;
       ring_expect.delete();
-      if (ring_reset_cycles > RESET_SETTLE && ring_out_valid !== 1'b0) begin
+      if (ring_reset_cycles > (scan_mode ? 1 : RESET_SETTLE) && ring_out_valid !== 1'b0) begin
         mismatch("ring_out_valid is not low while ring_rst_n is asserted");
       end
     end else begin
@@ -565,8 +566,12 @@ module nvme_tx_digest_tb;
         place_ring_word(item.word);
       end
     end else if (ring_background && random.chance(ring_background_percent)) begin
+      // answers of this node coming round the ring are forwarded too
       logic [63:0] word;
       word = random.next();
+      if (random.chance(30)) begin
+        word[63:58] = NODE_ID;
+      end
       if (request_for_node(word)) begin
         word[57:56] = 2'd2 + random.range(0, 1);
       end
@@ -1025,6 +1030,7 @@ module nvme_tx_digest_tb;
     end
     rst_n = 0;
     ring_rst_n = 0;
+    scan_mode = 0;
     s_axis_tvalid = 0;
     m_axis_tready = 1;
     ring_in_valid = 0;

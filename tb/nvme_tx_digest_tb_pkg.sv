@@ -320,8 +320,16 @@ package nvme_tx_digest_tb_pkg;
             add_header_only(PDU_CAPSULE_RESP, 24, flag(1));
           end else if (choice < 84) begin
             add_header_only(PDU_R2T, 24, flag(1));
-          end else if (choice < 92) begin
+          end else if (choice < 88) begin
             add_drawn_data(PDU_C2H_DATA, 24, 1, 1, 2, 1, 40);
+          end else if (choice < 92) begin
+            int header_length;
+            header_length = random.range(24, 200);
+            if (random.chance(50)) begin
+              add_header_only(PDU_CAPSULE_RESP, header_length, flag(1));
+            end else begin
+              add_drawn_data(PDU_C2H_DATA, header_length, 1, 1, 2, 1, 200);
+            end
           end else if (choice < 96) begin
             add_term(PDU_C2H_TERM, random.range(24, 152));
           end else begin

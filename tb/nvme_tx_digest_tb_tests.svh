@@ -40,8 +40,11 @@
   // end, after the other domain had time to see the reset. Only the ring
   // reset's own synchronizer may drop it, in its first two cycles; the node
   // answers every other request, with an error while it still sees rst_n.
-  task automatic probe_after_reset(bit main, bit ring, int delay);
-    int handle;
+  // With both resets, stagger ring cycles part their ends: ring_rst_n ends
+  // first when it is positive, rst_n first when negative.
+  task automatic probe_after_reset(bit main, bit ring, int delay, int stagger = 0);
+    int  handle;
+    bit  ring_last;
     @(ring_step_done);
     if (main) begin
       assert_main_reset();
@@ -50,13 +53,22 @@
       ring_rst_n = 0;
     end
     ring_cycles(12);
-    if (ring) begin
+    if (ring && stagger > 0) begin
+      ring_rst_n = 1;
+      ring_cycles(stagger);
+    end
+    if (main && stagger < 0) begin
+      release_main_reset();
+      ring_cycles(-stagger);
+    end
+    if (ring && stagger <= 0) begin
       ring_rst_n = 1;
     end
-    if (main) begin
+    if (main && stagger >= 0) begin
       release_main_reset();
     end
-    handle = ring_send(read_word(delay % 3), delay, 0, 0, main, ring && delay < 2);
+    ring_last = ring && stagger <= 0;
+    handle = ring_send(read_word(delay % 3), delay, 0, 0, main, ring_last && delay < 2);
     ring_wait(handle, 300);
     note($sformatf("request %0d ring cycles after the reset: %s", delay,
                    !requests[handle].answered ? "dropped" : served(handle) ? "served" : "refused"));
@@ -178,6 +190,12 @@
     end
     for (int index = 0; index < 40; index++) begin
       first.add_header_only(PDU_CAPSULE_RESP, 24, 1);
+    end
+
+    for (int index = 0; index < 150; index++) begin
+      int term_length;
+      term_length = random.range(24, 152);
+      first.add_term(random.chance(50) ? PDU_H2C_TERM : PDU_C2H_TERM, term_length);
     end
 
     // cut each header at one of its common-header bytes in turn
@@ -404,6 +422,21 @@
     plan_traffic(traffic, same_bank);
     traffic = plain_traffic(150, 1, 64);
     plan_traffic(traffic, queues);
+    wait_idle();
+
+    // the shortest PDUs, up to three starting in a beat, with and without
+    // each digest, in segments of every length
+    stream = plan.streams[queues[3]];
+    for (int index = 0; index < 400; index++) begin
+      if (random.chance(40)) begin
+        stream.add_header_only(random.chance(50) ? PDU_CAPSULE_RESP : PDU_R2T, 24, random.chance(50));
+      end else begin
+        stream.add_drawn_data(PDU_C2H_DATA, 24, 1, 1, 1, 1, 6);
+      end
+    end
+    while (stream.sent < stream.length()) begin
+      plan.segment(stream, random.range(1, 600));
+    end
     wait_idle();
 
     // mixed, with empty replays between
@@ -662,6 +695,18 @@
     end
     wait_idle();
 
+    // the same with nothing behind the segment, so the load finds its last
+    // beat alone at each stage and in the write buffer
+    for (int step = 0; step < 20; step++) begin
+      wait_idle();
+      plan.segment(plan.streams[target], random.range(65, 192));
+      wait_beats(target, 1);
+      cycles(step % 14);
+      reload(target);
+      plan.segment(plan.streams[target], random.range(1, 300));
+    end
+    wait_idle();
+
     // case 3: a load while its bank carries back-to-back traffic
     note("case 3: a load while its bank carries back-to-back traffic");
     target = queue_in_bank(2, queues);
@@ -842,6 +887,10 @@
       probe_after_reset(0, 1, delay);
       probe_after_reset(1, 1, delay);
     end
+    for (int stagger = -6; stagger <= 6; stagger += 3) begin
+      probe_after_reset(1, 1, 0, stagger);
+      probe_after_reset(1, 1, 3, stagger);
+    end
 
     // a request in the first ring cycle after the reset, then a plain one
     note("a request in the first ring cycle after the reset, then a plain one");
@@ -982,6 +1031,26 @@
       plan_traffic(traffic, watched);
       wait_idle();
     end
+
+    // scan_mode high: both synchronized resets follow their ports at once
+    note("scan_mode high: the resets follow their ports");
+    scan_mode = 1;
+    traffic = plain_traffic(30, 1, 400);
+    plan_traffic(traffic, queues);
+    cycles(40);
+    assert_main_reset();
+    cycles(6);
+    release_main_reset();
+    traffic = plain_traffic(30, 1, 400);
+    plan_traffic(traffic, queues);
+    wait_idle();
+    probe_after_reset(0, 1, 0);
+    probe_after_reset(1, 0, 0);
+    traffic = plain_traffic(20, 1, 400);
+    plan_traffic(traffic, queues);
+    wait_idle();
+    scan_mode = 0;
+    cycles(10);
 
     // ring requests in each of the first ring cycles after rst_n ends
     note("ring requests in each of the first ring cycles after rst_n ends");
