@@ -411,7 +411,9 @@ the request is sampled; an increment at that edge is counted in later reads.
 A context load waits for the traffic in flight. Once the load is seen in the
 ``clk`` domain, stage 1 takes no beat that starts a new segment, the segment in
 progress is taken to its end, and the load is written when stages 1 to 9 and
-the write buffers are empty. Stage 1 takes beats again in the next cycle. The
+the write buffers are empty. The rest of a segment cut by ``rst_n`` does not
+count as a segment in progress, so a load issued after a reset is written
+while the input is idle. Stage 1 takes beats again in the next cycle. The
 input buffer still takes beats until it is full. Segments taken after the load
 use the loaded context.
 
@@ -429,14 +431,23 @@ has ``replay`` set), change no context and count nowhere. The driver replays
 the queue. A beat offered in the first cycle after the synchronized reset ends
 is either taken under this rule or refused by ``s_axis_tready``. Note that the
 first segment after every ``rst_n`` therefore leaves with ``m_axis_error``,
-even when no segment was cut.
+even when no segment was cut. After a reset the driver first sends a replay
+segment of one beat with ``tkeep`` all zero, which ends the cut segment and
+changes nothing, before any segment that matters.
+
+``rst_n`` must stay asserted for at least four ``ring_clk`` cycles, so that the
+ring side sees it. At power-up both resets are asserted together for that
+long.
 
 ``ring_rst_n`` resets the ring node's ``ring_clk`` side. While it is asserted
 ``ring_out_valid`` is low and arriving words are dropped. The ``clk`` domain
 keeps running. A request held by the node when either reset is asserted is
 dropped, never executed and never executed twice. One dropped by ``rst_n`` is
 answered with an error response, and one dropped by ``ring_rst_n`` gets no
-answer and is counted in ``RING_DROPPED``. Each domain sees the other's
+answer and is counted in ``RING_DROPPED``. An error answer to a context load
+does not prove that the load was not written, because the write can land just
+before ``rst_n``: the ring master repeats a load that got an error answer or
+no answer. Each domain sees the other's
 reset through a synchronizer and holds its side of the crossing idle while
 either is asserted, so after both resets end the node serves the next request.
 
