@@ -19,17 +19,32 @@ file mkdir $build_dir
 
 set_thread_count $thread_count
 
-# Slow corner Liberty, flops in the base flavour only
-set liberty_dir $platform_dir/lib/NLDM
-foreach flavor $threshold_flavors {
-  set vt [dict get {L LVT SL SLVT R RVT} $flavor]
-  read_liberty $liberty_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
-  read_liberty $liberty_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
-  read_liberty $liberty_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
-  read_liberty $liberty_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
+# Liberty, flops in the base flavour only. A stage may set timing_corners
+# (name and process of each) before it sources this file; the default is
+# the slow corner alone. The macro has one typical view for every corner.
+if {![info exists timing_corners]} {
+  set timing_corners {slow SS}
 }
-read_liberty $liberty_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
-read_liberty $liberty_dir/$macro_master.lib
+set corner_names [dict keys $timing_corners]
+if {[llength $corner_names] > 1} {
+  define_corners {*}$corner_names
+}
+set liberty_dir $platform_dir/lib/NLDM
+dict for {corner process} $timing_corners {
+  set corner_option {}
+  if {[llength $corner_names] > 1} {
+    set corner_option [list -corner $corner]
+  }
+  foreach flavor $threshold_flavors {
+    set vt [dict get {L LVT SL SLVT R RVT} $flavor]
+    read_liberty {*}$corner_option $liberty_dir/asap7sc7p5t_AO_${vt}_${process}_nldm_211120.lib.gz
+    read_liberty {*}$corner_option $liberty_dir/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz
+    read_liberty {*}$corner_option $liberty_dir/asap7sc7p5t_OA_${vt}_${process}_nldm_211120.lib.gz
+    read_liberty {*}$corner_option $liberty_dir/asap7sc7p5t_SIMPLE_${vt}_${process}_nldm_211120.lib.gz
+  }
+  read_liberty {*}$corner_option $liberty_dir/asap7sc7p5t_SEQ_LVT_${process}_nldm_220123.lib
+  read_liberty {*}$corner_option $liberty_dir/$macro_master.lib
+}
 
 proc read_physical_libraries {} {
   global platform_dir threshold_flavors macro_master
