@@ -21,6 +21,23 @@ $(eval $(call layout_stage,global_place,pins))
 $(eval $(call layout_stage,scan_stitch,global_place))
 $(eval $(call layout_stage,detail_place,scan_stitch))
 
+# Clock tree, repair, routing and fill. The stages after placement time
+# two corners, and detailed routing takes more threads.
+ROUTE_THREADS ?= 8
+FLOW_TIMING := flow/timing.tcl
+$(eval $(call layout_stage,cts,detail_place,$(FLOW_TIMING)))
+$(eval $(call layout_stage,cts_repair,cts,$(FLOW_TIMING)))
+$(eval $(call layout_stage,global_route,cts_repair,$(FLOW_TIMING)))
+$(eval $(call layout_stage,detail_route,global_route,$(FLOW_TIMING)))
+$(eval $(call layout_stage,final,detail_route,$(FLOW_TIMING)))
+$(FLOW_DIR)/detail_route.odb: private LAYOUT_THREADS = $(ROUTE_THREADS)
+
+# GDS: the final DEF merged with the cells' layout by KLayout
+FLOW_GDS_CMD = $(PYTHON_EXE) flow/gds.py $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds > $(FLOW_DIR)/gds.log 2>&1 \
+	|| { tail -n 20 $(FLOW_DIR)/gds.log; exit 1; }
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb FORCE
+	$(call content_stage,$(FLOW_DIR)/gds.stamp,flow/gds.py $(FLOW_DIR)/final.def,$(FLOW_GDS_CMD),$@)
+
 # Timing and congestion of the placed design
 FLOW_REPORT_INPUTS = flow/place_report.tcl $(FLOW_COMMON) $(FLOW_DIR)/detail_place.odb
 $(FLOW_DIR)/reports/place_paths.rpt: $(FLOW_DIR)/detail_place.odb FORCE
@@ -32,6 +49,51 @@ FLOW_PICTURE_CMD = QT_QPA_PLATFORM=offscreen FLOW_PICTURE_DEF=$(FLOW_DIR)/detail
 	|| { tail -n 20 $(FLOW_DIR)/picture.log; exit 1; }
 $(FLOW_DIR)/place.png: $(FLOW_DIR)/detail_place.odb $(FLOW_DIR)/reports/place_paths.rpt FORCE
 	$(call content_stage,$(FLOW_DIR)/picture.stamp,flow/picture.tcl flow/settings.tcl $(FLOW_DIR)/detail_place.def $(FLOW_DIR)/reports/congestion.rpt,$(FLOW_PICTURE_CMD),$@ $(FLOW_DIR)/place_congestion.png)
+
+# Picture of the routed block
+FLOW_ROUTED_PICTURE_CMD = QT_QPA_PLATFORM=offscreen FLOW_PICTURE_DEF=$(FLOW_DIR)/final.def FLOW_PICTURE_NAME=routed \
+	FLOW_PICTURE_CONGESTION=$(FLOW_DIR)/reports/route_congestion.rpt \
+	openroad -no_init -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/routed_picture.log 2>&1 \
+	|| { tail -n 20 $(FLOW_DIR)/routed_picture.log; exit 1; }
+$(FLOW_DIR)/routed.png: $(FLOW_DIR)/final.odb FORCE
+	$(call content_stage,$(FLOW_DIR)/routed_picture.stamp,flow/picture.tcl flow/settings.tcl $(FLOW_DIR)/final.def $(FLOW_DIR)/reports/route_congestion.rpt,$(FLOW_ROUTED_PICTURE_CMD),$@)
+
+# Hand-off views: abstract, timing view and parasitics per corner,
+# constraints per mode, netlist and GDS
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_MODES := func shift
+HANDOFF_SDC := $(HANDOFF_DIR)/func_views.sdc
+HANDOFF_INPUTS = $(FLOW_COMMON) flow/handoff_corner.tcl flow/handoff_mode.tcl constraints/shift.sdc \
+	$(FLOW_DIR)/final.odb $(FLOW_DIR)/final.spef $(FLOW_DIR)/final.v $(FLOW_DIR)/final.gds
+HANDOFF_CMD = mkdir -p $(HANDOFF_DIR) \
+	&& grep -v '^set_driving_cell' $(FLOW_SDC) > $(HANDOFF_SDC) \
+	&& $(foreach corner,$(HANDOFF_CORNERS),HANDOFF_CORNER=$(corner) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SDC=$(HANDOFF_SDC) \
+		$(FLOW_ENV) $(call LAYOUT_CMD,flow/handoff_corner.tcl,$(HANDOFF_DIR)/$(corner).log) > /dev/null \
+		|| { tail -n 30 $(HANDOFF_DIR)/$(corner).log; exit 1; } &&) \
+	$(foreach mode,$(HANDOFF_MODES),HANDOFF_MODE=$(mode) HANDOFF_DIR=$(HANDOFF_DIR) \
+		$(FLOW_ENV) $(call LAYOUT_CMD,flow/handoff_mode.tcl,$(HANDOFF_DIR)/$(mode).log) > /dev/null \
+		|| { tail -n 30 $(HANDOFF_DIR)/$(mode).log; exit 1; } &&) \
+	cp $(FLOW_DIR)/final.v $(HANDOFF_DIR)/$(DESIGN).v \
+	&& cp $(FLOW_DIR)/final.gds $(HANDOFF_DIR)/$(DESIGN).gds
+HANDOFF_OUTPUTS = $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_DIR)/$(DESIGN).gds \
+	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(corner).lib $(HANDOFF_DIR)/$(DESIGN)_$(corner).spef) \
+	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(DESIGN)_$(mode).sdc)
+
+.PHONY: handoff
+handoff: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds
+	$(call content_stage,$(HANDOFF_DIR)/handoff.stamp,$(HANDOFF_INPUTS),$(HANDOFF_CMD),$(HANDOFF_OUTPUTS))
+
+# Full sign-off of the layout, then the project's own sign-off scripts
+# where their target exists. Both run even if the first fails.
+.PHONY: layout signoff
+layout: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds $(FLOW_DIR)/routed.png
+signoff: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds
+	status=0; \
+	signoff run signoff/$(DESIGN).toml || status=1; \
+	if $(MAKE) -n own-checks > /dev/null 2>&1; then $(MAKE) own-checks || status=1; \
+	else echo "no own-checks target: only the sign-off command ran"; fi; \
+	exit $$status
 
 .PHONY: floorplan place place-report place-picture check-floorplan check-early
 floorplan: $(FLOW_DIR)/pins.odb

@@ -110,3 +110,42 @@ set scan_flop_map {
   DFFLQNx2 SDFLx2
   DFFLQNx3 SDFLx3
 }
+
+# Clock tree: buffers, the layer whose RC the tree's wires are estimated
+# with (the platform's default clock wire is M1-like), the slew aim at the
+# slow corner in ps (sign-off allows 60 at typical), and how far in ps a
+# port register may lie from its clock's mean arrival (sign-off allows 30)
+set clock_buffers {BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_wire_layer M5
+set clock_max_slew 50
+set port_register_window 30
+set macro_clock_pin clk
+# Window in ps around the registers' mean arrival for the macros' clocks
+set macro_clock_window {-120 20}
+
+# Hold repair: margins in ps at the fast corner on the tree and on the
+# global routes, and the delay cells that it may use besides buffers.
+# These are barred elsewhere with the other small sizes. Freed for hold
+# alone they need far fewer cells than buffers, and they routed clean.
+set hold_margin_tree 2
+set hold_margin_route 5
+set hold_cells {*/HB*_ASAP7_75t_L}
+
+# Global route: capacity held back on each layer. The congestion map of
+# the first routes spread its few overflows over M2, M4 and M6 alike, so
+# no layer is held back more than the others.
+set route_adjustments {
+  M2 0.25
+  M3 0.25
+  M4 0.25
+  M5 0.25
+  M6 0.25
+  M7 0.25
+}
+
+# Finish
+set filler_masters {
+  FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+}
