@@ -52,9 +52,35 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "nvme_tx_digest_tb",
+    "files": [
+      "model/nvme_tx_digest_model_pkg.sv",
+      "tb/nvme_tx_digest_tb_pkg.sv",
+      "tb/nvme_tx_digest_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [],
+    "seconds": 5,
+    "plusargs": [
+      "+test=workload",
+      "+test=pdu_types",
+      "+test=replay_errors",
+      "+test=small_pdus",
+      "+test=backpressure",
+      "+test=gap_sweep",
+      "+test=cut_lengths",
+      "+test=ring",
+      "+test=ring_reset",
+      "+test=main_reset",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
+  },
   "spec": "doc/interface.rst",
-  "model": null,
+  "model": "model/nvme_tx_digest_model_pkg.sv",
   "macros": [
     "fakeram_256x64"
   ],
