@@ -33,6 +33,7 @@ module nvme_tx_digest_tb;
     bit          prompt;
     bit          allow_error;
     bit          allow_drop;
+    bit          unchecked;
     bit          answered;
     logic [63:0] answer;
     logic [31:0] lower;
@@ -652,7 +653,7 @@ module nvme_tx_digest_tb;
       end
       if (request.word[57:56] == 2'd0) begin
         model.load(request.word[55:46], request.word[31:0]);
-      end else begin
+      end else if (!request.unchecked) begin
         int          counter_index;
         logic [31:0] upper;
         counter_index = request.word[47:46];
@@ -681,9 +682,11 @@ module nvme_tx_digest_tb;
   endfunction
 
   // expect_error: only an error response is right; prompt: it must come at
-  // once; allow_error and allow_drop: either is as good as a served request
+  // once; allow_error and allow_drop: either is as good as a served request;
+  // unchecked: the caller judges the counter value
   function automatic int ring_send(logic [63:0] word, int idle_before = 0, bit expect_error = 0,
-                                   bit prompt = 0, bit allow_error = 0, bit allow_drop = 0);
+                                   bit prompt = 0, bit allow_error = 0, bit allow_drop = 0,
+                                   bit unchecked = 0);
     ring_request_t request;
     ring_item_t    item;
     int            handle;
@@ -695,6 +698,7 @@ module nvme_tx_digest_tb;
     request.prompt = prompt;
     request.allow_error = allow_error;
     request.allow_drop = allow_drop;
+    request.unchecked = unchecked;
     request.answered = 0;
     request.answer = 0;
     request.lower = 0;

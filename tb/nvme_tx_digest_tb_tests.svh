@@ -11,6 +11,7 @@
       "cut_lengths": test_cut_lengths();
       "ring": test_ring();
       "ring_reset": test_ring_reset();
+      "ring_race": test_ring_race();
       "main_reset": test_main_reset();
       "random": test_random();
       default: begin
@@ -429,7 +430,9 @@
     stream = plan.streams[queues[3]];
     for (int index = 0; index < 400; index++) begin
       if (random.chance(40)) begin
-        stream.add_header_only(random.chance(50) ? PDU_CAPSULE_RESP : PDU_R2T, 24, random.chance(50));
+        logic [7:0] pdu_type;
+        pdu_type = random.chance(50) ? PDU_CAPSULE_RESP : PDU_R2T;
+        stream.add_header_only(pdu_type, 24, random.chance(50));
       end else begin
         stream.add_drawn_data(PDU_C2H_DATA, 24, 1, 1, 1, 1, 6);
       end
@@ -697,9 +700,9 @@
 
     // the same with nothing behind the segment, so the load finds its last
     // beat alone at each stage and in the write buffer
-    for (int step = 0; step < 20; step++) begin
+    for (int step = 0; step < 28; step++) begin
       wait_idle();
-      plan.segment(plan.streams[target], random.range(65, 192));
+      plan.segment(plan.streams[target], (step % 2 == 0) ? random.range(1, 64) : random.range(65, 192));
       wait_beats(target, 1);
       cycles(step % 14);
       reload(target);
@@ -1076,6 +1079,81 @@
     wait_idle();
   endtask
 
+  // ring_rst_n from 0 to 8 ring cycles after a request arrives, with an idle
+  // pipeline: a request that gets no answer was dropped, is counted in
+  // RING_DROPPED and was never executed (review case R7)
+  task automatic test_ring_race();
+    int queues [$];
+    int handle;
+    plan.pick_queues(4, queues);
+    start_run(queues, PROFILE_MIXED);
+    plan.segment(plan.streams[queues[1]], 300);
+    wait_idle();
+
+    note("ring_rst_n in the ring cycles after a request arrives");
+    for (int delay = 0; delay <= 8; delay++) begin
+      for (int kind = 0; kind < 2; kind++) begin
+        int          probe_queue;
+        logic [31:0] seq;
+        bit          dropped;
+        probe_queue = queues[1];
+        seq = random.next();
+        wait_idle();
+        ring_cycles(4);
+        if (kind == 0) begin
+          handle = ring_send(read_word(delay % 3), 0, 0, 0, 0, 1);
+        end else begin
+          handle = ring_send(load_word(probe_queue, seq), 0, 0, 0, 0, 1);
+        end
+        ring_cycles(1 + delay);
+        ring_rst_n = 0;
+        ring_cycles(6);
+        ring_rst_n = 1;
+        ring_wait(handle, 100);
+        note($sformatf("%016h %0d ring cycles before ring_rst_n: %s", requests[handle].word, delay,
+                       !requests[handle].answered ? "dropped" : served(handle) ? "served" : "refused"));
+        dropped = !requests[handle].answered;
+        if (dropped && delay > 0) begin
+          model.count(COUNT_RING_DROPPED);
+        end else if (kind == 1 && served(handle)) begin
+          pdu_stream stream;
+          stream = new(probe_queue, seq, PROFILE_MIXED, random);
+          plan.streams[probe_queue] = stream;
+        end
+
+        // a request that meets ring_rst_n at its port in the same cycle may
+        // count as held or as arriving during the reset
+        ring_cycles(RING_SETTLE);
+        handle = ring_send(read_word(COUNT_RING_DROPPED), 0, 0, 0, 0, 0, 1);
+        ring_wait(handle);
+        if (requests[handle].answered) begin
+          logic [31:0] value;
+          value = requests[handle].answer[31:0];
+          if (dropped && delay == 0 && value == model.counters[COUNT_RING_DROPPED] + 1) begin
+            model.count(COUNT_RING_DROPPED);
+          end
+          if (value !== model.counters[COUNT_RING_DROPPED]) begin
+            mismatch($sformatf("RING_DROPPED reads %0d after ring_rst_n %0d ring cycles behind request %016h, expected %0d",
+                               value, delay, requests[handle - 1].word, model.counters[COUNT_RING_DROPPED]));
+            // take the design's count, so the next case is judged alone
+            model.counters[COUNT_RING_DROPPED] = value;
+          end
+        end
+        if (dropped && kind == 1) begin
+          note($sformatf("queue %0d goes on at %08h, as before the dropped load", probe_queue,
+                         plan.streams[probe_queue].seq_at(plan.streams[probe_queue].sent)));
+        end
+        plan.segment(plan.streams[probe_queue], random.range(1, 200));
+
+        // a fresh load, so that the next case starts from a known context
+        wait_idle();
+        reload(probe_queue);
+      end
+    end
+    wait_idle();
+
+  endtask
+
   // Wait until only the last planned segment of a queue remains to offer
   task automatic wait_planned_to(int queue);
     while (plan.beats.size() > 0 && plan.beats[0].beat.queue != queue) begin
@@ -1090,7 +1168,7 @@
     traffic_t traffic;
     plan.pick_queues(16, queues);
     start_run(queues, PROFILE_MIXED);
-    for (int phase = 0; phase < 6; phase++) begin
+    for (int phase = 0; phase < 12; phase++) begin
       case (phase % 3)
         0: ready_mode = READY_ALWAYS;
         1: begin
