@@ -10,6 +10,7 @@ module nvme_tx_digest_tb;
   localparam int RESET_SETTLE = 4;
   localparam int READY_AFTER_RESET = 6;
   localparam int RING_SETTLE = 20;
+  localparam int MAIN_RESET_RING_CYCLES = 5;
   localparam int COUNTER_LAG = 40;
   localparam int STUCK_LIMIT = 4000;
   localparam int MISMATCH_PRINT_LIMIT = 40;
@@ -153,6 +154,7 @@ module nvme_tx_digest_tb;
   bit          reset_window;
   bit          predict_on_ready;
   int          reset_low_cycles;
+  longint      reset_start_ring;
   int          reset_high_cycles;
   bit          ready_seen_after_reset;
   int          stuck_cycles;
@@ -845,9 +847,10 @@ module nvme_tx_digest_tb;
   task automatic start_run(int queues [$], int profile);
     rst_n = 0;
     ring_rst_n = 0;
+    reset_start_ring = ring_cycle;
     reset_window = 1;
     offers_enabled = 1;
-    cycles(12);
+    ring_cycles(MAIN_RESET_RING_CYCLES + 1);
     @(ring_step_done);
     ring_rst_n = 1;
     @(step_done);
@@ -865,10 +868,14 @@ module nvme_tx_digest_tb;
     resume_prediction();
   endtask
 
-  // rst_n back high: the model flushes and follows the design until it takes
-  // beats again. The first segment after a reset is cut, so an empty replay
-  // is spent on it when nothing of a cut segment is left to offer.
-  task automatic release_main_reset();
+  // rst_n back high, after at least four ring_clk cycles low: the model
+  // flushes and follows the design until it takes beats again. The first
+  // segment after a reset is cut, so an empty replay is spent on it when
+  // nothing of a cut segment is left to offer.
+  task automatic release_main_reset(bit flush = 1);
+    while (ring_cycle - reset_start_ring < MAIN_RESET_RING_CYCLES) begin
+      @(step_done);
+    end
     rst_n = 1;
     model.reset();
     reset_window = 0;
@@ -876,7 +883,7 @@ module nvme_tx_digest_tb;
     reset_high_cycles = 0;
     predict_on_ready = 1;
     driver_in_segment = 0;
-    if (!offering && plan.beats.size() == 0) begin
+    if (flush && !offering && plan.beats.size() == 0) begin
       pdu_stream flush;
       flush = new(0, 0, PROFILE_MIXED, random);
       plan.push(flush, 0, 1, 0, 0, INTENT_REPLAY);
@@ -888,6 +895,7 @@ module nvme_tx_digest_tb;
     reset_window = 1;
     trim_for_reset();
     rst_n = 0;
+    reset_start_ring = ring_cycle;
   endtask
 
   // Keep only the segment that the reset cuts; everything planned after it is
@@ -1024,6 +1032,7 @@ module nvme_tx_digest_tb;
     beats_taken = 0;
     next_request = 0;
     ring_reset_cycles = 0;
+    reset_start_ring = 0;
     ring_release_request = 0;
     driver_in_segment = 0;
     ring_background = 0;

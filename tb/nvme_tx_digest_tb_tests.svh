@@ -895,6 +895,28 @@
       probe_after_reset(1, 1, 3, stagger);
     end
 
+    // short ring_rst_n pulses, alone and back to back, then a load that must
+    // be served
+    note("short ring_rst_n pulses");
+    for (int width = 1; width <= 3; width++) begin
+      for (int gap = 0; gap <= 4; gap += 2) begin
+        @(ring_step_done);
+        ring_rst_n = 0;
+        ring_cycles(width);
+        ring_rst_n = 1;
+        if (gap > 0) begin
+          ring_cycles(gap);
+          ring_rst_n = 0;
+          ring_cycles(width);
+          ring_rst_n = 1;
+        end
+        ring_cycles(RING_SETTLE);
+        reload(queues[8]);
+        plan.segment(plan.streams[queues[8]], random.range(1, 300));
+        wait_idle();
+      end
+    end
+
     // a request in the first ring cycle after the reset, then a plain one
     note("a request in the first ring cycle after the reset, then a plain one");
     ring_rst_n = 0;
@@ -1061,10 +1083,12 @@
       probe_after_reset(1, 0, delay);
     end
 
-    // a ring request in the first cycle after rst_n ends
+    // a ring request in the first cycle after rst_n ends; a load that is
+    // refused is repeated, since a refusal does not prove that it was not
+    // written
     note("a ring request in the first cycle after rst_n ends");
     assert_main_reset();
-    cycles(10);
+    ring_cycles(MAIN_RESET_RING_CYCLES + 1);
     @(ring_step_done);
     cycles(4);
     handle = ring_send(load_word(queues[6], 32'h0f1e_5700), 0, 0, 0, 1);
@@ -1073,7 +1097,30 @@
     if (served(handle)) begin
       stream = new(queues[6], 32'h0f1e_5700, PROFILE_MIXED, random);
       plan.streams[queues[6]] = stream;
+    end else begin
+      ring_cycles(RING_SETTLE);
+      reload(queues[6]);
     end
+
+    // a load while the rest of a cut segment is never sent is written with
+    // the input idle, and an empty replay then ends the cut segment
+    note("a load after a reset that cut a segment whose rest never comes");
+    stream = plan.streams[queues[7]];
+    plan.segment(stream, 100);
+    wait_idle();
+    plan.segment(stream, 400);
+    wait_beats(queues[7], 2);
+    offers_enabled = 0;
+    assert_main_reset();
+    plan.beats.delete();
+    offering = 0;
+    release_main_reset(0);
+    offers_enabled = 1;
+    ring_cycles(RING_SETTLE);
+    reload(queues[7]);
+    plan.push(stream, 0, 1, 0, 0, INTENT_REPLAY);
+    plan.segment(plan.streams[queues[7]], 300);
+    wait_idle();
     traffic = plain_traffic(60, 1, 300);
     plan_traffic(traffic, queues);
     wait_idle();
