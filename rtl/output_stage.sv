@@ -37,20 +37,26 @@ module output_stage (
     logic         error;
   } beat_t;
 
-  logic  ready_seen;
-  logic  move;
-  logic  take;
-  logic  arriving;
-  logic  keep_shown;
-  logic  shown_valid;
-  logic  spare_valid;
-  beat_t shown_beat;
-  beat_t spare_beat;
-  beat_t incoming;
-  logic  shown_load;
-  logic  spare_load;
-  logic  gated_shown;
-  logic  gated_spare;
+  logic         ready_seen;
+  logic         move;
+  logic         take;
+  logic         arriving;
+  logic         keep_shown;
+  logic         shown_valid;
+  logic         spare_valid;
+  beat_t        spare_beat;
+  beat_t        incoming;
+  beat_t        shown_next;
+  logic         shown_load;
+  logic         spare_load;
+  logic         gated_shown;
+  logic         gated_spare;
+  logic [511:0] shown_data;
+  logic [63:0]  shown_keep;
+  logic [9:0]   shown_queue;
+  logic [31:0]  shown_seq;
+  logic         shown_last;
+  logic         shown_error;
 
   always_ff @(posedge clk) begin
     ready_seen <= m_axis_tready;
@@ -101,21 +107,38 @@ module output_stage (
     .gated_clk   (gated_spare)
   );
 
+  assign shown_next = spare_valid ? spare_beat : incoming;
+
   always_ff @(posedge gated_shown) begin
-    shown_beat <= spare_valid ? spare_beat : incoming;
+    shown_data <= shown_next.data;
+    shown_keep <= shown_next.keep;
+    shown_queue <= shown_next.queue;
+    shown_seq <= shown_next.seq;
   end
 
   always_ff @(posedge gated_spare) begin
     spare_beat <= incoming;
   end
 
+  // The shown beat's data has no reset, so tlast and error are kept apart
+  // with one. They must be known while the block is idle after reset.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      shown_last <= 1'b0;
+      shown_error <= 1'b0;
+    end else if (shown_load) begin
+      shown_last <= shown_next.last;
+      shown_error <= shown_next.error;
+    end
+  end
+
   // Outputs
   assign m_axis_tvalid = shown_valid;
-  assign m_axis_tdata = shown_beat.data;
-  assign m_axis_tkeep = shown_beat.keep;
-  assign m_axis_tlast = shown_beat.last;
-  assign m_axis_queue = shown_beat.queue;
-  assign m_axis_seq = shown_beat.seq;
-  assign m_axis_error = shown_beat.error;
+  assign m_axis_tdata = shown_data;
+  assign m_axis_tkeep = shown_keep;
+  assign m_axis_tlast = shown_last;
+  assign m_axis_queue = shown_queue;
+  assign m_axis_seq = shown_seq;
+  assign m_axis_error = shown_error;
 
 endmodule
