@@ -156,7 +156,9 @@ module input_stage (
     end
   end
 
-  assign segment_open = !next_first;
+  // The rest of a segment cut by the reset is not a segment in progress for
+  // a ring load, which would otherwise wait for a tlast that may never come.
+  assign segment_open = !next_first && !in_cut;
 
   // Stage 1 register
   always_ff @(posedge clk) begin
