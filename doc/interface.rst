@@ -444,7 +444,12 @@ long.
 keeps running. A request held by the node when either reset is asserted is
 dropped, never executed and never executed twice. One dropped by ``rst_n`` is
 answered with an error response, and one dropped by ``ring_rst_n`` gets no
-answer and is counted in ``RING_DROPPED``. An error answer to a context load
+answer and is counted in ``RING_DROPPED``. The ``clk`` domain sees
+``ring_rst_n`` through a synchronizer, so a request that it has already
+executed when the reset arrives (a request that arrived up to three
+``ring_clk`` cycles before ``ring_rst_n`` fell) takes effect, gets no answer
+and is not counted. Either outcome leaves the context whole: the load is
+written completely or not at all. An error answer to a context load
 does not prove that the load was not written, because the write can land just
 before ``rst_n``: the ring master repeats a load that got an error answer or
 no answer. Each domain sees the other's
