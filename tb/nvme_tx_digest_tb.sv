@@ -878,6 +878,9 @@ module nvme_tx_digest_tb;
     end
     rst_n = 1;
     model.reset();
+    for (int index = 0; index < 4; index++) begin
+      last_read[index] = 0;
+    end
     reset_window = 0;
     ready_seen_after_reset = 0;
     reset_high_cycles = 0;

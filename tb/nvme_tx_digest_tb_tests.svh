@@ -854,6 +854,7 @@
     if (requests[handle].answered) begin
       mismatch("a load that arrived during ring_rst_n was answered");
     end
+    check_counters();
     plan.segment(plan.streams[queues[4]], 300);
     wait_idle();
 
@@ -880,6 +881,8 @@
     end
     model.count(COUNT_RING_DROPPED);
     wait_idle();
+    ring_cycles(RING_SETTLE);
+    check_counters();
     plan.segment(plan.streams[queues[5]], 300);
     wait_idle();
 
