@@ -698,15 +698,25 @@
     end
     wait_idle();
 
-    // the same with nothing behind the segment, so the load finds its last
-    // beat alone at each stage and in the write buffer
-    for (int step = 0; step < 28; step++) begin
+    // the same with nothing behind a one-beat segment, placed against the
+    // ring clock so that the load finds the beat alone at every stage and in
+    // the write buffer
+    for (int ring_delay = 0; ring_delay < 4; ring_delay++) begin
+      for (int phase = 0; phase < 5; phase++) begin
+        wait_idle();
+        @(ring_step_done);
+        cycles(phase);
+        plan.segment(plan.streams[target], random.range(1, 64));
+        reload(target, 0, 0, ring_delay);
+        plan.segment(plan.streams[target], random.range(1, 300));
+      end
+    end
+    for (int step = 0; step < 8; step++) begin
       wait_idle();
-      plan.segment(plan.streams[target], (step % 2 == 0) ? random.range(1, 64) : random.range(65, 192));
+      plan.segment(plan.streams[target], random.range(65, 192));
       wait_beats(target, 1);
-      cycles(step % 14);
+      cycles(step);
       reload(target);
-      plan.segment(plan.streams[target], random.range(1, 300));
     end
     wait_idle();
 
