@@ -379,6 +379,7 @@ A node forwards every word that is not a request for it to ``ring_out`` one
 address) is consumed, and the node sends the answer with its own address, the
 request's kind field replaced by 2 or 3, and the other fields as in the
 request, except bits 31..0 of a counter read's answer, which hold the counter.
+An error answer carries bits 55..0 of the request unchanged.
 An answer leaves in the first cycle in which no word arrives to be forwarded.
 
 A node holds one request at a time. A request that arrives while another is
@@ -454,7 +455,9 @@ does not prove that the load was not written, because the write can land just
 before ``rst_n``: the ring master repeats a load that got an error answer or
 no answer. Each domain sees the other's
 reset through a synchronizer and holds its side of the crossing idle while
-either is asserted, so after both resets end the node serves the next request.
+either is asserted. The two sides agree that both resets have ended about
+five ``ring_clk`` cycles after the later one ends. A request that arrives
+before then gets an error answer, and every request after it is served.
 
 Test
 ----
