@@ -16,25 +16,28 @@ SYNTH_LIBS := \
 	$(ASAP7_LIB_DIR)/fakeram_256x64.lib
 
 # Synthesis
+# Each command is one group that prints the end of its log and fails when its tool fails.
 SYNTH_SCRIPT := tools/synth.tcl
-SYNTH_CMD = SYNTH_LIBS="$(SYNTH_LIBS)" \
+SYNTH_CMD = { SYNTH_LIBS="$(SYNTH_LIBS)" \
 	gatesyn $(SYNTH_SCRIPT) $(SYNTH_DIR) $(THREADS) $(SYNTH_SDC) flat $(RTL_FILES) \
-	> $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
-SYNTH_MODULES_CMD = SYNTH_LIBS="$(SYNTH_LIBS)" \
+	> $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }; }
+SYNTH_MODULES_CMD = { SYNTH_LIBS="$(SYNTH_LIBS)" \
 	gatesyn $(SYNTH_SCRIPT) $(SYNTH_DIR)/modules $(THREADS) $(SYNTH_SDC) modules $(RTL_FILES) \
-	> $(SYNTH_DIR)/modules/synth.log 2>&1 || { tail -n 30 $(SYNTH_DIR)/modules/synth.log; exit 1; }
+	> $(SYNTH_DIR)/modules/synth.log 2>&1 || { tail -n 30 $(SYNTH_DIR)/modules/synth.log; exit 1; }; }
 
 # Equivalence of the synthesized netlist with the RTL
 # eqcheck refuses a path through a link and inputs in its own folder, so it runs in the
 # physical folder (cd -P) with its inputs in in/. The scan outputs are tied low in the RTL
 # and rewired by the stitch, so they leave the reference and a copy of the netlist.
+# Where the reference holds an x (a read past the end of an array, say), the netlist may
+# take any value there, so the job then lets an x of the reference match either value.
 comma := ,
 space := $() $()
 EQCHECK_THREADS ?= 4
 EQCHECK_WALL_S ?= 3600
-EQCHECK_REF_CMD = gatesyn ref --top $(DESIGN) $(addprefix --lib ,$(SYNTH_LIBS)) --remove-port scan_out \
+EQCHECK_REF_CMD = { gatesyn ref --top $(DESIGN) $(addprefix --lib ,$(SYNTH_LIBS)) --remove-port scan_out \
 	--findings $(EQCHECK_DIR)/in/ref.findings -o $(EQCHECK_DIR)/in/ref.v $(RTL_FILES) \
-	> $(EQCHECK_DIR)/ref.log 2>&1 || { tail -n 30 $(EQCHECK_DIR)/ref.log; exit 1; }
+	> $(EQCHECK_DIR)/ref.log 2>&1 || { tail -n 30 $(EQCHECK_DIR)/ref.log; exit 1; }; }
 EQCHECK_NETLIST_CMD = perl -0pe 's/,\s*scan_out\s*\)/)/; s/output \[15:0\] scan_out;/wire [15:0] scan_out;/' \
 	$(SYNTH_NETLIST) > $(EQCHECK_DIR)/in/netlist.v
 EQCHECK_JOB_CMD = printf '%s\n' \
@@ -45,7 +48,7 @@ EQCHECK_JOB_CMD = printf '%s\n' \
 	"verilog_design2_top: $(DESIGN)" \
 	"liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(SYNTH_LIBS)))]" \
 	"mode: replace" \
-	"golden_x: free" \
+	"golden_x: $$(grep -Eqs '^(x|undriven|full_case|parallel_case) ' $(EQCHECK_DIR)/in/ref.findings && echo dont_care || echo free)" \
 	"coarse_cells: true" \
 	"clock: [clk, ring_clk]" \
 	"control_rule: off" \
@@ -56,8 +59,8 @@ EQCHECK_JOB_CMD = printf '%s\n' \
 	"report_json: report.json" \
 	"log_file: eqcheck.log" \
 	> $(EQCHECK_DIR)/job.yaml
-EQCHECK_CMD = { (cd -P $(EQCHECK_DIR) && eqcheck --config job.yaml > run.log 2>&1) \
-	&& grep -h 'Verdict' $(EQCHECK_DIR)/run.log; } || { tail -n 20 $(EQCHECK_DIR)/run.log; exit 1; }
+EQCHECK_CMD = { { (cd -P $(EQCHECK_DIR) && eqcheck --config job.yaml > run.log 2>&1) \
+	&& grep -h 'Verdict' $(EQCHECK_DIR)/run.log; } || { tail -n 20 $(EQCHECK_DIR)/run.log; exit 1; }; }
 
 # Layout: one stage script in one session, $(1) the script and $(2) the log
 LAYOUT_THREADS ?= 4
