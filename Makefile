@@ -54,7 +54,10 @@ EQCHECK_INPUTS = $(RTL_FILES) $(SYNTH_NETLIST) $(SYNTH_LIBS)
 eqcheck: $(SYNTH_NETLIST)
 	$(call content_stage,$(EQCHECK_DIR)/eqcheck.stamp,$(EQCHECK_INPUTS),$(EQCHECK_STEPS),$(EQCHECK_DIR)/report.json)
 
-EQCHECK_STEPS = rm -rf $(EQCHECK_DIR)/in && mkdir -p $(EQCHECK_DIR)/in \
+# The reference is built from the RTL as it is now, so the netlist must come from the same
+# content: the hashes in the synthesis stamp are checked again first.
+EQCHECK_STEPS = grep -E '^[0-9a-f]{64}  ' $(SYNTH_DIR)/synth.stamp | sha256sum --check --quiet \
+	&& rm -rf $(EQCHECK_DIR)/in && mkdir -p $(EQCHECK_DIR)/in \
 	&& $(EQCHECK_REF_CMD) \
 	&& $(EQCHECK_NETLIST_CMD) \
 	&& cp -r $(SYNTH_DIR)/stages $(EQCHECK_DIR)/in/stages \
