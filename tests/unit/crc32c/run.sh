@@ -9,6 +9,11 @@ work=${CRC_UNIT_BUILD:-$root/build/crc/unit}
 mkdir -p "$work"
 cd "$root"
 
+# The simulator command lines live in tools/tools.mk.
+tool_command() {
+  make -s --no-print-directory -f tools/tools.mk --eval "show: ; @echo \$(call $1,$2,$3,$4)" show
+}
+
 # A run passes only with exit 0 and a summary that reports no failure.
 summary_ok() {
   grep -Eq '^[0-9]+ passed, 0 failed$' "$1"
@@ -16,25 +21,24 @@ summary_ok() {
 
 status=0
 
-echo "== poppy sim, seed $seed"
-if poppy sim -f tests/unit/crc32c/files.f --top crc32c_tb --seed "$seed" > "$work/sim.log" 2>&1 \
+echo "== event simulator, seed $seed"
+if $(tool_command SIMULATE_CMD tests/unit/crc32c/files.f crc32c_tb "$seed") > "$work/sim.log" 2>&1 \
     && summary_ok "$work/sim.log"; then
   grep -E 'passed, [0-9]+ failed' "$work/sim.log"
 else
   tail -n 20 "$work/sim.log"
-  echo "poppy sim: FAILED"
+  echo "event simulator: FAILED"
   status=1
 fi
 
-echo "== poppy verilate, seed $seed"
-if poppy verilate --binary --timing -Wall --top-module crc32c_tb -Mdir "$work/verilate" -j 4 \
-      -f tests/unit/crc32c/files.f > "$work/verilate.log" 2>&1 \
+echo "== Verilator build, seed $seed"
+if $(tool_command VERILATE_CMD tests/unit/crc32c/files.f crc32c_tb "$work/verilate") > "$work/verilate.log" 2>&1 \
     && "$work/verilate/Vcrc32c_tb" +verilator+seed+"$seed" > "$work/verilate_run.log" 2>&1 \
     && summary_ok "$work/verilate_run.log"; then
   grep -E 'passed, [0-9]+ failed' "$work/verilate_run.log"
 else
   tail -n 20 "$work/verilate.log" "$work/verilate_run.log" 2>/dev/null || true
-  echo "poppy verilate: FAILED"
+  echo "Verilator build: FAILED"
   status=1
 fi
 
