@@ -71,3 +71,46 @@ clean:
 -include flow/flow.mk
 -include model/murphi/model.mk
 -include scripts/checks.mk
+
+# Equivalence of the placed netlist, with the scan chains stitched, with the RTL.
+# The placed netlist comes from the database by the own checks' netlist rule.
+PLACED_NETLIST := $(BUILD)/checks/netlists/detail_place.v
+EQCHECK_PLACED_DIR := $(BUILD)/eqcheck_placed
+
+.PHONY: eqcheck-placed
+eqcheck-placed: EQCHECK_DIR := $(EQCHECK_PLACED_DIR)
+eqcheck-placed: SYNTH_NETLIST := $(PLACED_NETLIST)
+eqcheck-placed: $(PLACED_NETLIST)
+	$(call content_stage,$(EQCHECK_DIR)/eqcheck.stamp,$(RTL_FILES) $(PLACED_NETLIST) $(SYNTH_LIBS),$(EQCHECK_STEPS),$(EQCHECK_DIR)/report.json)
+
+# Continuous integration: function checks, the flow through placement,
+# equivalence of its netlist, the early sign-off checks and the floorplan check.
+# Each step runs even when an earlier one failed, and the summary counts them.
+CI_DIR := $(BUILD)/ci
+CI_STEPS := function units place eqcheck-placed early floorplan
+
+.PHONY: ci $(addprefix ci-,$(CI_STEPS))
+ci:
+	@mkdir -p $(CI_DIR); passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+		echo "== ci step $$step"; \
+		if $(MAKE) --no-print-directory ci-$$step; then passed=$$((passed+1)); echo "ci step $$step: PASS"; \
+		else failed=$$((failed+1)); echo "ci step $$step: FAIL"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-function:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out $(CI_DIR)/function
+
+ci-units:
+	tests/unit/crc32c/run.sh 1 && tests/unit/ring/run.sh 1 && tests/unit/pipeline/run.sh 1
+
+ci-place: place
+
+ci-eqcheck-placed: eqcheck-placed
+
+ci-early:
+	signoff run signoff/$(DESIGN).toml --early $(FLOW_DIR)/detail_place.def --out $(CI_DIR)/early
+
+ci-floorplan: check-floorplan
