@@ -10,6 +10,9 @@ module nvme_tx_digest_tb;
   localparam int RESET_SETTLE = 4;
   localparam int READY_AFTER_RESET = 6;
   localparam int RING_SETTLE = 20;
+  localparam int REFUSED_AFTER_RESET = 3;
+  localparam int SERVED_AFTER_RESET = 8;
+  localparam int RACE_WINDOW = 3;
   localparam int MAIN_RESET_RING_CYCLES = 5;
   localparam int COUNTER_LAG = 40;
   localparam int STUCK_LIMIT = 4000;
@@ -36,6 +39,7 @@ module nvme_tx_digest_tb;
     bit          allow_drop;
     bit          unchecked;
     bit          answered;
+    bit          answered_in_reset;
     logic [63:0] answer;
     logic [31:0] lower;
   } ring_request_t;
@@ -526,6 +530,10 @@ module nvme_tx_digest_tb;
     return word[63:58] == NODE_ID && word[57:56] <= 2'd1;
   endfunction
 
+  function automatic bit is_node_answer(logic [63:0] word);
+    return word[63:58] == NODE_ID && word[57:56] >= 2'd2;
+  endfunction
+
   function automatic void ring_step();
     ring_cycle++;
 
@@ -534,6 +542,11 @@ module nvme_tx_digest_tb;
       ring_expect.delete();
       if (ring_reset_cycles > (scan_mode ? 1 : RESET_SETTLE) && ring_out_valid !== 1'b0) begin
         mismatch("ring_out_valid is not low while ring_rst_n is asserted");
+      end else if (ring_out_valid === 1'b1 && is_node_answer(ring_out_data)) begin
+        // An answer can still leave while the node's synchronizer has not
+        // seen the reset. The reset takes it off the ring, but it is judged
+        // all the same and tells that its request was executed.
+        ring_answer(ring_out_data);
       end
     end else begin
       ring_reset_cycles = 0;
@@ -637,8 +650,13 @@ module nvme_tx_digest_tb;
       request_order.delete(found);
       request = requests[handle];
       requests[handle].answered = 1;
+      requests[handle].answered_in_reset = !ring_rst_n;
       requests[handle].answer = word;
       if (word[57:56] == 2'd3) begin
+        if (word[55:0] !== request.word[55:0]) begin
+          mismatch($sformatf("error response %016h does not carry bits 55..0 of request %016h", word,
+                             request.word));
+        end
         if (!request.expect_error && !request.allow_error) begin
           mismatch($sformatf("error response %016h to request %016h", word, request.word));
         end
@@ -679,8 +697,12 @@ module nvme_tx_digest_tb;
     return {NODE_ID, 2'd0, queue[9:0], 14'd0, seq};
   endfunction
 
+  // Bits 55..48 of a read are not used by the node but come back in its
+  // answer, so they are drawn at random.
   function automatic logic [63:0] read_word(int index);
-    return {NODE_ID, 2'd1, 8'd0, index[1:0], 14'd0, 32'd0};
+    logic [7:0] unused;
+    unused = random.octet();
+    return {NODE_ID, 2'd1, unused, index[1:0], 14'd0, 32'd0};
   endfunction
 
   // expect_error: only an error response is right; prompt: it must come at
@@ -702,6 +724,7 @@ module nvme_tx_digest_tb;
     request.allow_drop = allow_drop;
     request.unchecked = unchecked;
     request.answered = 0;
+    request.answered_in_reset = 0;
     request.answer = 0;
     request.lower = 0;
     requests[handle] = request;

@@ -38,14 +38,19 @@
   endtask
 
   // A counter read arriving delay ring cycles after rst_n, ring_rst_n or both
-  // end, after the other domain had time to see the reset. Only the ring
-  // reset's own synchronizer may drop it, in its first two cycles; the node
-  // answers every other request, with an error while it still sees rst_n.
-  // With both resets, stagger ring cycles part their ends: ring_rst_n ends
-  // first when it is positive, rst_n first when negative.
-  task automatic probe_after_reset(bit main, bit ring, int delay, int stagger = 0);
-    int  handle;
-    bit  ring_last;
+  // end, after the other domain had time to see the reset. With both resets,
+  // stagger ring cycles part their ends: ring_rst_n ends first when it is
+  // positive, rst_n first when negative. The request is sampled delay + 1
+  // ring cycles after the first ring_clk edge that sees the later reset
+  // ended. Only the ring reset's own synchronizer may drop it, in its first
+  // two cycles, and every other request is answered. A request sampled within
+  // three cycles after rst_n ends is refused, one sampled eight or more
+  // cycles after the later reset is served, and between them either is right.
+  task automatic probe_after_reset(bit main, bit ring, int delay, int stagger, output bit was_served);
+    int handle;
+    bit ring_last;
+    bit refuse;
+    bit serve;
     @(ring_step_done);
     if (main) begin
       assert_main_reset();
@@ -69,11 +74,36 @@
       release_main_reset();
     end
     ring_last = ring && stagger <= 0;
-    handle = ring_send(read_word(delay % 3), delay, 0, 0, main, ring_last && delay < 2);
+    refuse = main && stagger >= 0 && delay + 1 <= REFUSED_AFTER_RESET;
+    serve = delay + 1 >= SERVED_AFTER_RESET;
+    handle = ring_send(read_word(delay % 3), delay, refuse, 0, !serve, ring_last && delay < 2);
     ring_wait(handle, 300);
-    note($sformatf("request %0d ring cycles after the reset: %s", delay,
-                   !requests[handle].answered ? "dropped" : served(handle) ? "served" : "refused"));
+    was_served = served(handle);
+    if (!requests[handle].answered) begin
+      note($sformatf("request %0d ring cycles after the reset: dropped", delay + 1));
+    end else if (was_served) begin
+      note($sformatf("request %0d ring cycles after the reset: served", delay + 1));
+    end else begin
+      note($sformatf("request %0d ring cycles after the reset: refused", delay + 1));
+    end
     wait_idle();
+  endtask
+
+  // Probes after the same kind of reset: once the node serves one, it serves
+  // every later one.
+  task automatic probe_sweep(bit main, bit ring, int stagger, int delays [$]);
+    int served_from;
+    served_from = -1;
+    foreach (delays[index]) begin
+      bit was_served;
+      probe_after_reset(main, ring, delays[index], stagger, was_served);
+      if (was_served && served_from < 0) begin
+        served_from = delays[index];
+      end else if (!was_served && served_from >= 0) begin
+        mismatch($sformatf("a request %0d ring cycles after the reset was not served, one %0d cycles after was",
+                           delays[index] + 1, served_from + 1));
+      end
+    end
   endtask
 
   // Load a queue with a fresh sequence number; its stream restarts there when
@@ -899,13 +929,10 @@
     // ring requests in each of the first ring cycles after ring_rst_n ends,
     // alone and together with rst_n
     note("ring requests in each of the first ring cycles after ring_rst_n ends");
-    for (int delay = 0; delay < 7; delay++) begin
-      probe_after_reset(0, 1, delay);
-      probe_after_reset(1, 1, delay);
-    end
+    probe_sweep(0, 1, 0, '{0, 1, 2, 3, 4, 5, 6, 7, 8});
+    probe_sweep(1, 1, 0, '{0, 1, 2, 3, 4, 5, 6, 7, 8});
     for (int stagger = -6; stagger <= 6; stagger += 3) begin
-      probe_after_reset(1, 1, 0, stagger);
-      probe_after_reset(1, 1, 3, stagger);
+      probe_sweep(1, 1, stagger, '{0, 3, 7});
     end
 
     // short ring_rst_n pulses, alone and back to back, then a load that must
@@ -1082,8 +1109,8 @@
     traffic = plain_traffic(30, 1, 400);
     plan_traffic(traffic, queues);
     wait_idle();
-    probe_after_reset(0, 1, 0);
-    probe_after_reset(1, 0, 0);
+    probe_sweep(0, 1, 0, '{0, 7});
+    probe_sweep(1, 0, 0, '{0, 7});
     traffic = plain_traffic(20, 1, 400);
     plan_traffic(traffic, queues);
     wait_idle();
@@ -1092,9 +1119,7 @@
 
     // ring requests in each of the first ring cycles after rst_n ends
     note("ring requests in each of the first ring cycles after rst_n ends");
-    for (int delay = 0; delay < 7; delay++) begin
-      probe_after_reset(1, 0, delay);
-    end
+    probe_sweep(1, 0, 0, '{0, 1, 2, 3, 4, 5, 6, 7, 8});
 
     // a ring request in the first cycle after rst_n ends; a load that is
     // refused is repeated, since a refusal does not prove that it was not
@@ -1139,12 +1164,11 @@
     wait_idle();
   endtask
 
-  // ring_rst_n from 0 to 8 ring cycles after a request arrives, with an idle
-  // pipeline: a request that gets no answer was dropped, is counted in
-  // RING_DROPPED and was never executed (review case R7)
+  // ring_rst_n from 0 to 8 ring cycles after a request arrives, with the
+  // pipeline idle, then while a load waits behind a stalled pipeline (review
+  // case R7)
   task automatic test_ring_race();
     int queues [$];
-    int handle;
     plan.pick_queues(4, queues);
     start_run(queues, PROFILE_MIXED);
     plan.segment(plan.streams[queues[1]], 300);
@@ -1152,66 +1176,132 @@
 
     note("ring_rst_n in the ring cycles after a request arrives");
     for (int delay = 0; delay <= 8; delay++) begin
-      for (int kind = 0; kind < 2; kind++) begin
-        int          probe_queue;
-        logic [31:0] seq;
-        bit          dropped;
-        probe_queue = queues[1];
-        seq = random.next();
-        wait_idle();
-        ring_cycles(4);
-        if (kind == 0) begin
-          handle = ring_send(read_word(delay % 3), 0, 0, 0, 0, 1);
-        end else begin
-          handle = ring_send(load_word(probe_queue, seq), 0, 0, 0, 0, 1);
-        end
-        ring_cycles(1 + delay);
-        ring_rst_n = 0;
-        ring_cycles(6);
-        ring_rst_n = 1;
-        ring_wait(handle, 100);
-        note($sformatf("%016h %0d ring cycles before ring_rst_n: %s", requests[handle].word, delay,
-                       !requests[handle].answered ? "dropped" : served(handle) ? "served" : "refused"));
-        dropped = !requests[handle].answered;
-        if (dropped && delay > 0) begin
-          model.count(COUNT_RING_DROPPED);
-        end else if (kind == 1 && served(handle)) begin
-          pdu_stream stream;
-          stream = new(probe_queue, seq, PROFILE_MIXED, random);
-          plan.streams[probe_queue] = stream;
-        end
+      race_request(queues[1], delay, 0);
+      race_request(queues[1], delay, 1);
+    end
 
-        // a request that meets ring_rst_n at its port in the same cycle may
-        // count as held or as arriving during the reset
-        ring_cycles(RING_SETTLE);
-        handle = ring_send(read_word(COUNT_RING_DROPPED), 0, 0, 0, 0, 0, 1);
-        ring_wait(handle);
-        if (requests[handle].answered) begin
-          logic [31:0] value;
-          value = requests[handle].answer[31:0];
-          if (dropped && delay == 0 && value == model.counters[COUNT_RING_DROPPED] + 1) begin
-            model.count(COUNT_RING_DROPPED);
-          end
-          if (value !== model.counters[COUNT_RING_DROPPED]) begin
-            mismatch($sformatf("RING_DROPPED reads %0d after ring_rst_n %0d ring cycles behind request %016h, expected %0d",
-                               value, delay, requests[handle - 1].word, model.counters[COUNT_RING_DROPPED]));
-            // take the design's count, so the next case is judged alone
-            model.counters[COUNT_RING_DROPPED] = value;
-          end
-        end
-        if (dropped && kind == 1) begin
-          note($sformatf("queue %0d goes on at %08h, as before the dropped load", probe_queue,
-                         plan.streams[probe_queue].seq_at(plan.streams[probe_queue].sent)));
-        end
-        plan.segment(plan.streams[probe_queue], random.range(1, 200));
-
-        // a fresh load, so that the next case starts from a known context
-        wait_idle();
-        reload(probe_queue);
-      end
+    note("ring_rst_n while a load waits behind a stalled pipeline");
+    for (int delay = 0; delay <= 8; delay += 2) begin
+      race_held_load(queues, queues[2], delay);
     end
     wait_idle();
+  endtask
 
+  // The request is sampled delay ring_clk edges before the first edge that
+  // sees ring_rst_n low. Within the race window the clk side may have
+  // executed it before the reset reaches it: then it takes effect whole and
+  // is neither answered nor counted. Otherwise it is dropped, changes
+  // nothing and is counted. RING_DROPPED tells the two apart, and a segment
+  // of the queue then shows whether the load took effect. An answer that
+  // leaves after ring_rst_n has fallen is lost with the reset, so its request
+  // counts as executed. An earlier request is answered as usual.
+  task automatic race_request(int queue, int delay, bit load);
+    logic [31:0] seq;
+    logic [31:0] value;
+    int          handle;
+    int          read;
+    bit          window;
+    bit          executed;
+    string       outcome;
+    window = delay <= RACE_WINDOW;
+    seq = random.next();
+    wait_idle();
+    ring_cycles(4);
+    if (load) begin
+      handle = ring_send(load_word(queue, seq), 0, 0, 0, 0, window);
+    end else begin
+      handle = ring_send(read_word(delay % 3), 0, 0, 0, 0, window);
+    end
+    ring_cycles(1 + delay);
+    ring_rst_n = 0;
+    ring_cycles(6);
+    ring_rst_n = 1;
+    ring_wait(handle, 100);
+    if (window && requests[handle].answered && !requests[handle].answered_in_reset) begin
+      mismatch($sformatf("request %016h, %0d ring cycles before ring_rst_n, was answered (%016h)",
+                         requests[handle].word, delay, requests[handle].answer));
+    end
+
+    ring_cycles(RING_SETTLE);
+    read = ring_send(read_word(COUNT_RING_DROPPED), 0, 0, 0, 0, 0, 1);
+    ring_wait(read);
+    if (!requests[read].answered) begin
+      return;
+    end
+    value = requests[read].answer[31:0];
+    executed = served(handle);
+    if (!requests[handle].answered) begin
+      executed = 1;
+      if (window && value == model.counters[COUNT_RING_DROPPED] + 1) begin
+        model.count(COUNT_RING_DROPPED);
+        executed = 0;
+      end
+    end
+    if (value !== model.counters[COUNT_RING_DROPPED]) begin
+      mismatch($sformatf("RING_DROPPED reads %0d after ring_rst_n %0d ring cycles behind request %016h, expected %0d",
+                         value, delay, requests[handle].word, model.counters[COUNT_RING_DROPPED]));
+      model.counters[COUNT_RING_DROPPED] = value;
+    end
+    if (requests[handle].answered_in_reset) begin
+      outcome = "served, the answer lost in the reset";
+    end else if (served(handle)) begin
+      outcome = "served";
+    end else if (requests[handle].answered) begin
+      outcome = "refused";
+    end else if (executed) begin
+      outcome = "executed without an answer";
+    end else begin
+      outcome = "dropped and counted";
+    end
+    note($sformatf("%016h %0d ring cycles before ring_rst_n: %s", requests[handle].word, delay, outcome));
+
+    if (load && executed) begin
+      pdu_stream stream;
+      if (!requests[handle].answered) begin
+        model.load(queue, seq);
+      end
+      stream = new(queue, seq, PROFILE_MIXED, random);
+      plan.streams[queue] = stream;
+    end
+    plan.segment(plan.streams[queue], random.range(1, 200));
+
+    // a fresh load, so that the next case starts from a known context
+    wait_idle();
+    reload(queue);
+  endtask
+
+  // A load that cannot be written because the output is stalled is dropped
+  // and counted, whenever it arrived, and its queue goes on as before.
+  task automatic race_held_load(int queues [$], int target, int delay);
+    int       others [$];
+    int       handle;
+    traffic_t traffic;
+    model.track();
+    others = queues;
+    without(others, target);
+    traffic = plain_traffic(20, 65, 300);
+    plan_traffic(traffic, others);
+    cycles(5);
+    repeat (500) ready_script.push_back(0);
+    cycles(30);
+    handle = ring_send(load_word(target, random.next()), 0, 0, 0, 0, 1);
+    ring_cycles(2 + delay);
+    ring_rst_n = 0;
+    ring_cycles(6);
+    ring_rst_n = 1;
+    ring_cycles(4);
+    ready_script.delete();
+    ring_wait(handle, 600);
+    if (requests[handle].answered) begin
+      mismatch($sformatf("load %016h held behind a stalled pipeline was answered (%016h)", requests[handle].word,
+                         requests[handle].answer));
+    end
+    model.count(COUNT_RING_DROPPED);
+    wait_idle();
+    ring_cycles(RING_SETTLE);
+    check_counters();
+    plan.segment(plan.streams[target], random.range(1, 300));
+    resume_prediction();
   endtask
 
   // Wait until only the last planned segment of a queue remains to offer
