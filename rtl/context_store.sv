@@ -2,8 +2,7 @@
 // macro, with a read register and a one-entry write buffer per bank. A read
 // always wins the bank; a buffered write drains in the next cycle the bank is
 // idle, and a write-back arriving at an idle bank with an empty buffer goes
-// straight in. Every write that reaches a macro is a commit, which also loads
-// a read register holding that address and is broadcast to the pipeline.
+// straight in. A write-back also loads a read register holding its address.
 // Stage 3 takes the youngest copy of its queue's context from the later
 // stages, the bank's write buffer or the read register.
 
@@ -34,15 +33,7 @@ module context_store
   input  framing_t     stage_framing [5],
   input  logic [31:0]  stage_residue,
   output framing_t     context_framing,
-  output logic [31:0]  context_residue,
-
-  input  logic [9:0]   lookup_queue,
-  output logic         lookup_hit,
-  output logic [31:0]  lookup_residue,
-
-  output logic [3:0]        commit_valid,
-  output logic [3:0][7:0]   commit_address,
-  output logic [3:0][31:0]  commit_residue
+  output logic [31:0]  context_residue
 );
 
   logic         load_write;
@@ -58,11 +49,13 @@ module context_store
   logic [3:0]         read_capture;
   framing_t           read_framing [4];
   logic [63:0]        read_residue [4];
-  logic [3:0]         bank_commit;
-  logic [7:0]         bank_address [4];
-  logic [191:0]       bank_word [4];
 
   logic [63:0] write_word_residue;
+  logic [7:0]  read_queue_before;
+
+  always_ff @(posedge clk) begin
+    read_queue_before <= read_queue[7:0];
+  end
 
   assign write_word_residue = write_header_phase ? {32'd0, write_residue} : {write_residue, 32'd0};
 
@@ -96,7 +89,7 @@ module context_store
     logic [191:0] write_data;
     logic [191:0] read_data;
     logic         buffer_take;
-    logic         commit_hits_read;
+    logic         back_hits_read;
     logic         gated_buffer;
     logic         gated_read;
     logic [7:0]   held_address;
@@ -110,35 +103,31 @@ module context_store
     assign load_here = load_write && load_queue[9:8] == 2'(bank);
 
     // Port arbitration
-    // The read decision comes late in the cycle, from the stage 4 hold, so
-    // it only switches the address and the write enable. The write data and
-    // the commit match are settled without it.
+    // The read decision comes late in the cycle from the stage 4 hold, and
+    // the load decision from the reset, so they only switch the enables and
+    // the address. The write data and the read register match are settled
+    // without them.
+    logic         back_pending;
     logic         write_pending;
     logic [7:0]   write_address;
 
     always_comb begin
-      write_pending = 1'b1;
-      write_address = buffer_address[bank];
-      write_data = {buffer_residue[bank], 9'd0, buffer_framing[bank]};
+      write_address = load_queue[7:0];
+      write_data = {64'd0, 9'd0, load_framing};
       if (buffer_valid[bank]) begin
+        write_address = buffer_address[bank];
+        write_data = {buffer_residue[bank], 9'd0, buffer_framing[bank]};
       end else if (write_here) begin
         write_address = write_queue[7:0];
         write_data = {write_word_residue, 9'd0, write_framing};
-      end else if (load_here) begin
-        write_address = load_queue[7:0];
-        write_data = {64'd0, 9'd0, load_framing};
-      end else begin
-        write_pending = 1'b0;
       end
     end
 
+    assign back_pending = buffer_valid[bank] || write_here;
+    assign write_pending = back_pending || load_here;
     assign chip_enable = read_here || write_pending;
     assign write_enable = !read_here && write_pending;
     assign address = read_here ? read_queue[7:0] : write_address;
-
-    assign bank_commit[bank] = write_enable;
-    assign bank_address[bank] = write_address;
-    assign bank_word[bank] = write_data;
 
     sram_256x64 u_framing_low (
       .clk   (clk),
@@ -202,8 +191,12 @@ module context_store
 
     // Read register
     // It takes the macro output in the cycle after the read, whatever the
-    // stall does, because the macro does not hold it. A commit to the address
-    // it holds replaces it, since that commit is newer than the read.
+    // stall does, because the macro does not hold it. A write-back to the
+    // address it holds replaces it, since it is newer than the read. At an
+    // edge that reads the bank the write-back is only buffered, and the
+    // register takes it early, which is harmless: the beat that used the
+    // register has moved on, and the new read data arrives at the next edge.
+    // A ring load needs no update, because stages 1 to 9 are empty then.
     always_ff @(posedge clk) begin
       if (rst) begin
         read_capture[bank] <= 1'b0;
@@ -212,25 +205,31 @@ module context_store
       end
     end
 
+    // The address is taken over at the capture from the stage 1 queue of the
+    // edge before, so that the read decision, which comes late, reaches no
+    // register here but the capture flag and the buffer state.
+    logic [7:0] match_address;
+
     always_ff @(posedge clk) begin
-      if (read_here) begin
-        read_address[bank] <= read_queue[7:0];
+      if (read_capture[bank]) begin
+        read_address[bank] <= read_queue_before;
       end
     end
 
-    assign commit_hits_read = !read_here && write_pending && write_address == read_address[bank];
+    assign match_address = read_capture[bank] ? read_queue_before : read_address[bank];
+    assign back_hits_read = back_pending && write_address == match_address;
 
     clock_gate u_gate_read (
       .clk         (clk),
-      .enable      (read_capture[bank] || commit_hits_read),
+      .enable      (read_capture[bank] || back_hits_read),
       .test_enable (scan_en),
       .gated_clk   (gated_read)
     );
 
     always_ff @(posedge gated_read) begin
-      if (commit_hits_read) begin
-        read_word_framing <= bank_word[bank][118:0];
-        read_word_residue <= bank_word[bank][191:128];
+      if (back_hits_read) begin
+        read_word_framing <= write_data[118:0];
+        read_word_residue <= write_data[191:128];
       end else begin
         read_word_framing <= read_data[118:0];
         read_word_residue <= read_data[191:128];
@@ -239,17 +238,6 @@ module context_store
 
     assign read_framing[bank] = read_word_framing;
     assign read_residue[bank] = read_word_residue;
-  end
-
-  // Commit broadcast
-  // Banks commit independently, so each has its own channel and a holder of
-  // a queue's copy watches the channel of that queue's bank.
-  always_comb begin
-    for (int bank = 0; bank < 4; bank++) begin
-      commit_valid[bank] = bank_commit[bank] && !load_write;
-      commit_address[bank] = bank_address[bank];
-      commit_residue[bank] = bank_word[bank][159:128] | bank_word[bank][191:160];
-    end
   end
 
   // Stage 3 context
@@ -277,12 +265,5 @@ module context_store
       end
     end
   end
-
-  // Stage 7 lookup of the write buffers
-  logic [1:0] lookup_bank;
-
-  assign lookup_bank = lookup_queue[9:8];
-  assign lookup_hit = buffer_valid[lookup_bank] && buffer_address[lookup_bank] == lookup_queue[7:0];
-  assign lookup_residue = buffer_residue[lookup_bank][31:0] | buffer_residue[lookup_bank][63:32];
 
 endmodule

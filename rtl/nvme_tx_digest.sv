@@ -137,15 +137,18 @@ module nvme_tx_digest
   logic [9:0]           s3_queue;
   framing_t             context_framing;
   logic [31:0]          context_residue;
-  logic [3:0]           commit_valid;
-  logic [3:0][7:0]      commit_address;
-  logic [3:0][31:0]     commit_residue;
   logic                 s5_valid;
   pass_t                s5_pass;
   logic [511:0]         s5_data;
   unit_t [UNITS-1:0]    s5_units;
   logic [31:0]          s5_residue;
   logic                 front_empty;
+
+  // The write-back leaving stage 9 updates every residue copy of its queue
+  // in stages 3 to 7.
+  logic                 write_valid;
+  logic [9:0]           write_queue;
+  logic [31:0]          write_residue;
 
   pdu_locator #(
     .FOLD_LANES (FOLD_LANES)
@@ -170,9 +173,9 @@ module nvme_tx_digest
     .s3_queue           (s3_queue),
     .context_framing    (context_framing),
     .context_residue    (context_residue),
-    .commit_valid       (commit_valid),
-    .commit_address     (commit_address),
-    .commit_residue     (commit_residue),
+    .back_valid         (write_valid),
+    .back_queue         (write_queue),
+    .back_residue       (write_residue),
     .load_clear         (load_done),
     .s5_valid           (s5_valid),
     .s5_pass            (s5_pass),
@@ -219,9 +222,9 @@ module nvme_tx_digest
     .s5_units       (s5_units),
     .s5_data        (s5_data),
     .s5_residue     (s5_residue),
-    .commit_valid   (commit_valid),
-    .commit_address (commit_address),
-    .commit_residue (commit_residue),
+    .back_valid     (write_valid),
+    .back_queue     (write_queue),
+    .back_residue   (write_residue),
     .s6_valid       (s6_valid),
     .s6_pass        (s6_pass),
     .s7_valid       (s7_valid),
@@ -254,9 +257,6 @@ module nvme_tx_digest
     );
   end
 
-  logic [9:0]              lookup_queue;
-  logic                    lookup_hit;
-  logic [31:0]             lookup_residue;
   unit_t [UNITS-1:0]       s9_units;
   logic [UNITS-1:0][31:0]  s9_digests;
   logic [31:0]             s9_pending;
@@ -278,9 +278,6 @@ module nvme_tx_digest
     .s7_valid       (s7_valid),
     .s7_pass        (s7_pass),
     .s7_residue     (s7_residue),
-    .lookup_queue   (lookup_queue),
-    .lookup_hit     (lookup_hit),
-    .lookup_residue (lookup_residue),
     .s9_units       (s9_units),
     .s9_digests     (s9_digests),
     .s9_pending     (s9_pending),
@@ -290,10 +287,7 @@ module nvme_tx_digest
   // Stage 9
   logic         s9_valid;
   pass_t        s9_pass;
-  logic         write_valid;
-  logic [9:0]   write_queue;
   framing_t     write_framing;
-  logic [31:0]  write_residue;
   logic         write_header_phase;
   logic         out_valid;
   logic [511:0] out_data;
@@ -374,13 +368,7 @@ module nvme_tx_digest
     .stage_framing      (stage_framing),
     .stage_residue      (s9_residue),
     .context_framing    (context_framing),
-    .context_residue    (context_residue),
-    .lookup_queue       (lookup_queue),
-    .lookup_hit         (lookup_hit),
-    .lookup_residue     (lookup_residue),
-    .commit_valid       (commit_valid),
-    .commit_address     (commit_address),
-    .commit_residue     (commit_residue)
+    .context_residue    (context_residue)
   );
 
   // Stage 10

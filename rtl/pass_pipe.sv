@@ -1,6 +1,6 @@
 // Stages 6 to 8 of the pass records and beat data, which all move together
 // unless the output stalls. The context residue of a segment's first beat
-// follows every commit to its queue until stage 7 uses it.
+// follows every write-back of its queue until stage 7 uses it.
 
 module pass_pipe
   import digest_pkg::*;
@@ -18,9 +18,9 @@ module pass_pipe
   input  logic [511:0] s5_data,
   input  logic [31:0]  s5_residue,
 
-  input  logic [3:0]        commit_valid,
-  input  logic [3:0][7:0]   commit_address,
-  input  logic [3:0][31:0]  commit_residue,
+  input  logic         back_valid,
+  input  logic [9:0]   back_queue,
+  input  logic [31:0]  back_residue,
 
   output logic         s6_valid,
   output pass_t        s6_pass,
@@ -95,20 +95,20 @@ module pass_pipe
   end
 
   // Context residue
-  function automatic logic commit_hit(input logic [9:0] queue);
-    return commit_valid[queue[9:8]] && commit_address[queue[9:8]] == queue[7:0];
+  function automatic logic back_hit(input logic [9:0] queue);
+    return back_valid && back_queue == queue;
   endfunction
 
   always_ff @(posedge clk) begin
     if (!stall) begin
-      s6_residue <= commit_hit(s5_pass.queue) ? commit_residue[s5_pass.queue[9:8]] : s5_residue;
-      s7_residue <= commit_hit(s6_pass.queue) ? commit_residue[s6_pass.queue[9:8]] : s6_residue;
+      s6_residue <= back_hit(s5_pass.queue) ? back_residue : s5_residue;
+      s7_residue <= back_hit(s6_pass.queue) ? back_residue : s6_residue;
     end else begin
-      if (commit_hit(s6_pass.queue)) begin
-        s6_residue <= commit_residue[s6_pass.queue[9:8]];
+      if (back_hit(s6_pass.queue)) begin
+        s6_residue <= back_residue;
       end
-      if (commit_hit(s7_pass.queue)) begin
-        s7_residue <= commit_residue[s7_pass.queue[9:8]];
+      if (back_hit(s7_pass.queue)) begin
+        s7_residue <= back_residue;
       end
     end
   end

@@ -36,9 +36,9 @@ module pdu_locator
   input  framing_t              context_framing,
   input  logic [31:0]           context_residue,
 
-  input  logic [3:0]            commit_valid,
-  input  logic [3:0][7:0]       commit_address,
-  input  logic [3:0][31:0]      commit_residue,
+  input  logic                  back_valid,
+  input  logic [9:0]            back_queue,
+  input  logic [31:0]           back_residue,
   input  logic                  load_clear,
 
   output logic                  s5_valid,
@@ -278,10 +278,9 @@ module pdu_locator
     return 8'd0;
   endfunction
 
-  // A commit to the queue of a held copy replaces the copy.
-  function automatic logic commit_hit(input logic [3:0] valid, input logic [3:0][7:0] address,
-                                      input logic [9:0] queue);
-    return valid[queue[9:8]] && address[queue[9:8]] == queue[7:0];
+  // A write-back of the queue of a held copy replaces the copy.
+  function automatic logic back_hit(input logic [9:0] queue);
+    return back_valid && back_queue == queue;
   endfunction
 
   // The predecessor is the beat now in stage 4, or the owner of the loop
@@ -323,9 +322,8 @@ module pdu_locator
     end
   end
 
-  // A write that commits as the beat moves in is the newest copy.
-  assign s3_residue = commit_hit(commit_valid, commit_address, s3_queue) ? commit_residue[s3_queue[9:8]]
-                                                                          : context_residue;
+  // A write-back as the beat moves in is the newest copy.
+  assign s3_residue = back_hit(s3_queue) ? back_residue : context_residue;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -368,12 +366,12 @@ module pdu_locator
     s4_cut_high_zero <= cut_high_zero;
   end
 
-  // The carried residue follows every commit to its queue, held or not.
+  // The carried residue follows every write-back of its queue, held or not.
   always_ff @(posedge clk) begin
     if (advance) begin
       s4_residue <= s3_residue;
-    end else if (commit_hit(commit_valid, commit_address, s4_queue)) begin
-      s4_residue <= commit_residue[s4_queue[9:8]];
+    end else if (back_hit(s4_queue)) begin
+      s4_residue <= back_residue;
     end
   end
 
@@ -970,10 +968,9 @@ module pdu_locator
 
   always_ff @(posedge clk) begin
     if (!stall && s4_valid) begin
-      s5_residue <= commit_hit(commit_valid, commit_address, s4_queue) ? commit_residue[s4_queue[9:8]]
-                                                                        : s4_residue;
-    end else if (commit_hit(commit_valid, commit_address, s5_pass.queue)) begin
-      s5_residue <= commit_residue[s5_pass.queue[9:8]];
+      s5_residue <= back_hit(s4_queue) ? back_residue : s4_residue;
+    end else if (back_hit(s5_pass.queue)) begin
+      s5_residue <= back_residue;
     end
   end
 

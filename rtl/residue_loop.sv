@@ -26,9 +26,6 @@ module residue_loop
   input  logic                       s7_valid,
   input  pass_t                      s7_pass,
   input  logic [31:0]                s7_residue,
-  output logic [9:0]                 lookup_queue,
-  input  logic                       lookup_hit,
-  input  logic [31:0]                lookup_residue,
 
   output unit_t [FOLD_LANES:0]       s9_units,
   output logic [FOLD_LANES:0][31:0]  s9_digests,
@@ -80,8 +77,7 @@ module residue_loop
   logic [31:0] carried;
   logic [31:0] residue_next;
 
-  assign lookup_queue = s7_pass.queue;
-  assign context_in = s7_from_stage ? s9_beat_residue : (lookup_hit ? lookup_residue : s7_residue);
+  assign context_in = s7_from_stage ? s9_beat_residue : s7_residue;
   assign residue_in = s7_pass.from_loop ? loop_residue : context_in;
 
   crc32c_mul64 u_beat (
