@@ -62,10 +62,8 @@ module pdu_locator
   localparam int FIRST_DATA = 3;
 
   // ------------------------------------------------------------------
-  // Stage 1: valid bytes and the sequence number after the beat
+  // Stage 1: valid bytes
   logic [6:0]  s1_count;
-  logic [31:0] s1_seq_end;
-  logic [31:0] running_end;
   logic        advance;
 
   assign advance = !hold;
@@ -74,14 +72,6 @@ module pdu_locator
     s1_count = 7'd0;
     for (int index = 0; index < 64; index++) begin
       s1_count = s1_count + 7'(s1_keep[index]);
-    end
-  end
-
-  assign s1_seq_end = (s1_first ? s1_seq : running_end) + 32'(s1_count);
-
-  always_ff @(posedge clk) begin
-    if (advance && s1_valid) begin
-      running_end <= s1_seq_end;
     end
   end
 
@@ -100,10 +90,11 @@ module pdu_locator
   logic         s2_first;
   logic [9:0]   s2_queue;
   logic [31:0]  s2_seq;
-  logic [31:0]  s2_seq_end;
   logic         s2_replay;
   logic         s2_cut;
   logic         s2_drop;
+  logic [31:0]  s2_seq_end;
+  logic [31:0]  running_end;
 
   logic         s3_valid;
   logic [511:0] s3_data;
@@ -142,7 +133,6 @@ module pdu_locator
     s2_first <= s1_first;
     s2_queue <= s1_queue;
     s2_seq <= s1_seq;
-    s2_seq_end <= s1_seq_end;
     s2_replay <= s1_replay;
     s2_cut <= s1_cut;
     s2_drop <= s1_drop;
@@ -160,8 +150,20 @@ module pdu_locator
     s3_drop <= s2_drop;
   end
 
+  // Sequence number after the beat
+  // The next beat of a segment starts from it, so the sum closes a loop. It
+  // is taken in stage 2, where the byte count of stage 1 arrives from a
+  // register, and not in stage 1 behind the count.
+  assign s2_seq_end = (s2_first ? s2_seq : running_end) + 32'(s2_count);
+
+  always_ff @(posedge clk) begin
+    if (advance && s2_valid) begin
+      running_end <= s2_seq_end;
+    end
+  end
+
   // ------------------------------------------------------------------
-  // Stage 3: start table of the beat
+  // Stages 2 and 3: start table of the beat
   logic [39:0][5:0] table_next_pos;
   logic [39:0]      table_next_in;
   logic [15:0][5:0] table_second_pos;
@@ -170,22 +172,27 @@ module pdu_locator
   logic [39:0][1:0] table_second_regions;
   logic [15:0]      table_third_header;
   logic [63:0][1:0] table_bad;
+  logic [63:0]      table_type_end;
   logic [63:0]      table_near;
   logic [63:0][6:0] table_near_pos;
 
   header_table u_table (
-    .data          (s3_data),
-    .count         (s3_count),
-    .next_pos      (table_next_pos),
-    .next_in       (table_next_in),
-    .second_pos    (table_second_pos),
-    .second_in     (table_second_in),
+    .gated_clk      (gated_front),
+    .scan_data      (s2_data),
+    .scan_count     (s2_count),
+    .data           (s3_data),
+    .count          (s3_count),
+    .next_pos       (table_next_pos),
+    .next_in        (table_next_in),
+    .second_pos     (table_second_pos),
+    .second_in      (table_second_in),
     .first_regions  (table_first_regions),
     .second_regions (table_second_regions),
     .third_header   (table_third_header),
-    .chain_bad     (table_bad),
-    .near          (table_near),
-    .near_pos      (table_near_pos)
+    .chain_bad      (table_bad),
+    .type_end       (table_type_end),
+    .near           (table_near),
+    .near_pos       (table_near_pos)
   );
 
   // First start after a common header cut before this beat
@@ -248,6 +255,7 @@ module pdu_locator
   logic [39:0][1:0] s4_second_regions;
   logic [15:0]      s4_third_header;
   logic [63:0][1:0] s4_bad;
+  logic [63:0]      s4_type_end;
   logic [63:0]      s4_near;
   logic [63:0][6:0] s4_near_pos;
   logic [4:1]       s4_cut_near;
@@ -359,6 +367,7 @@ module pdu_locator
     s4_second_regions <= table_second_regions;
     s4_third_header <= table_third_header;
     s4_bad <= table_bad;
+    s4_type_end <= table_type_end;
     s4_near <= table_near;
     s4_near_pos <= table_near_pos;
     s4_cut_near <= cut_near;
@@ -630,6 +639,7 @@ module pdu_locator
   // known early in the cycle. It must agree with the list above.
   logic [2:0] region_count;
   logic       type_only;
+  logic [3:0] charged_count;
   logic [2:0] charge;
   logic [2:0] pass_index;
   logic       continuing;
@@ -641,9 +651,7 @@ module pdu_locator
   // A start at the last valid byte counts as an open region for the charge,
   // since its flags are not known at the end of the beat, though it needs no
   // fold unit here.
-  logic [3:0] charged_count;
-
-  assign charged_count = {1'b0, region_count} + 4'(type_only);
+  assign charged_count = {1'b0, region_count} + 4'(start_in && s4_type_end[start_pos]);
   assign charge = charged_count > 4'(UNITS) ? 3'(charged_count - 4'(UNITS)) : 3'd0;
   assign charging = s4_valid && pass_index < charge;
   assign hold = stall || charging;
@@ -728,7 +736,7 @@ module pdu_locator
   assign terminal = start_at[last_member];
   assign terminal_header = start_header[last_member];
   assign terminal_seen = count - {1'b0, terminal};
-  assign type_only = start_in && chain_bad == 2'd3 && terminal_seen == 7'd1;
+  assign type_only = start_in && s4_type_end[start_pos];
 
   // Where the PDU after each member starts, looked up for all three so the
   // choice of the last member comes after the lookups
