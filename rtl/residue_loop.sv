@@ -53,7 +53,7 @@ module residue_loop
   unit_t [UNITS-1:0]       s7_units;
   logic  [UNITS-1:0][31:0] s7_values;
   logic  [UNITS-1:1][31:0] s7_aligned_low;
-  logic  [31:0]            s7_moved_low;
+  logic  [3:0][31:0]       s7_moved_low;
   logic                    s7_from_stage;
   logic  [31:0]            s9_beat_residue;
 
@@ -61,18 +61,21 @@ module residue_loop
     s7_units <= s6_units;
     s7_values <= s6_values;
     s7_aligned_low <= s6_aligned_low;
-    s7_moved_low <= s6_moved_low;
+    s7_moved_low <= {4{s6_moved_low}};
     s7_from_stage <= s8_valid && s8_pass.owner && s8_pass.write_back && s8_pass.queue == s6_pass.queue;
   end
 
   // ------------------------------------------------------------------
   // Stage 7: residue loop
   // The high bits of the fold's move run beside the beat product, which
-  // they meet only at the last XOR.
+  // they meet only at the last XOR. The moved fold is held four times, each
+  // copy feeding two of the eight constant products, because one register
+  // driving all eight was the slowest start of the stage.
   logic [31:0] loop_residue;
   logic [31:0] context_in;
   logic [31:0] residue_in;
   logic [31:0] product;
+  logic [3:0][31:0] moved_quarter;
   logic [31:0] moved;
   logic [31:0] carried;
   logic [31:0] residue_next;
@@ -85,16 +88,19 @@ module residue_loop
     .product (product)
   );
 
-  crc32c_shift #(
-    .AMOUNT_BITS (6),
-    .BACKWARD    (1'b0),
-    .GROUP_BITS  (3)
-  ) u_skew_high (
-    .value   (s7_moved_low),
-    .amount  ({s7_pass.skew[5:3], 3'd0}),
-    .shifted (moved)
-  );
+  for (genvar quarter = 0; quarter < 4; quarter++) begin : g_skew_quarter
+    crc32c_shift #(
+      .AMOUNT_BITS (6),
+      .BACKWARD    (1'b0),
+      .GROUP_BITS  (3)
+    ) u_skew_high (
+      .value   (s7_moved_low[quarter]),
+      .amount  ({2'(quarter), s7_pass.skew[3], 3'd0}),
+      .shifted (moved_quarter[quarter])
+    );
+  end
 
+  assign moved = moved_quarter[s7_pass.skew[5:4]];
   assign carried = (s7_pass.skew_wrap ? residue_in : product) ^ moved;
 
   always_comb begin
@@ -136,12 +142,18 @@ module residue_loop
   end
 
   // The beat fold's value for stage 8: the loop sum of a continuing region,
-  // which still holds the misalignment, or the value of a region it started
+  // which still holds the misalignment, or the value of a region it started.
+  // Its move back is decoded here into one-hot selects for the three high and
+  // the four low bits, so that stage 8 starts from registered selects.
   logic [31:0] beat_value;
   logic [6:0]  beat_amount;
+  logic [15:0] beat_low_select;
+  logic [7:0]  beat_high_select;
 
   assign beat_value = s7_pass.continuing ? carried : s7_values[0];
   assign beat_amount = {1'b0, s7_units[0].align} + (s7_pass.continuing ? {1'b0, s7_pass.skew} : 7'd0);
+  assign beat_low_select = 16'd1 << beat_amount[3:0];
+  assign beat_high_select = 8'd1 << beat_amount[6:4];
 
   // ------------------------------------------------------------------
   // Stage 7 to 8
@@ -150,7 +162,8 @@ module residue_loop
   logic  [31:0]            s8_residue;
   logic  [31:0]            s8_context;
   logic  [31:0]            s8_beat_value;
-  logic  [6:0]             s8_beat_amount;
+  logic  [3:0][7:0]        s8_high_select;
+  logic  [15:0]            s8_low_select;
 
   always_ff @(posedge gated_clk) begin
     s8_units <= s7_units;
@@ -158,7 +171,8 @@ module residue_loop
     s8_residue <= residue_next;
     s8_context <= context_in;
     s8_beat_value <= beat_value;
-    s8_beat_amount <= beat_amount;
+    s8_high_select <= {4{beat_high_select}};
+    s8_low_select <= beat_low_select;
   end
 
   // ------------------------------------------------------------------
@@ -174,15 +188,45 @@ module residue_loop
 
   assign previous = s8_pass.from_loop ? output_loop : s8_context;
 
-  crc32c_shift #(
-    .AMOUNT_BITS (7),
-    .BACKWARD    (1'b1),
-    .GROUP_BITS  (4)
-  ) u_beat_align (
-    .value   (s8_beat_value),
-    .amount  (s8_beat_amount),
-    .shifted (beat_aligned)
-  );
+  // Beat fold alignment: back by the three high amount bits, then by the
+  // four low ones, each a set of constant products and a one-hot select.
+  // The first select is needed early in every row, so it is held four times,
+  // one copy for each eight rows.
+  logic [7:0][31:0]  high_products;
+  logic [15:0][31:0] low_products;
+  logic [31:0]       high_moved;
+
+  for (genvar choice = 0; choice < 8; choice++) begin : g_high_choice
+    localparam crc32c_pkg::matrix_t ROWS = crc32c_pkg::power(-16 * choice);
+
+    for (genvar row = 0; row < 32; row++) begin : g_row
+      assign high_products[choice][row] = ^(s8_beat_value & ROWS[row]);
+    end
+  end
+
+  always_comb begin
+    high_moved = 32'd0;
+    for (int row = 0; row < 32; row++) begin
+      for (int choice = 0; choice < 8; choice++) begin
+        high_moved[row] = high_moved[row] | (high_products[choice][row] & s8_high_select[row / 8][choice]);
+      end
+    end
+  end
+
+  for (genvar choice = 0; choice < 16; choice++) begin : g_low_choice
+    localparam crc32c_pkg::matrix_t ROWS = crc32c_pkg::power(-choice);
+
+    for (genvar row = 0; row < 32; row++) begin : g_row
+      assign low_products[choice][row] = ^(high_moved & ROWS[row]);
+    end
+  end
+
+  always_comb begin
+    beat_aligned = 32'd0;
+    for (int choice = 0; choice < 16; choice++) begin
+      beat_aligned = beat_aligned | (low_products[choice] & {32{s8_low_select[choice]}});
+    end
+  end
 
   for (genvar unit = 0; unit < UNITS; unit++) begin : g_digest
     if (unit == 0) begin : g_beat
