@@ -31,13 +31,13 @@ Stages
      - takes the oldest beat; single-beat rule, ring load pause, cut segment
        after reset; the context address goes to the macros
    * - 2
-     - ``pdu_locator``
-     - beat, valid bytes, sequence number after the beat
-     - macro read
+     - ``pdu_locator``, ``header_table``
+     - beat and its count of valid bytes
+     - macro read, sequence number after the beat, header at every position
    * - 3
-     - ``pdu_locator``, ``context_store``
-     - beat, one read register per bank
-     - start table of the beat; choice of the context; sequence compare
+     - ``pdu_locator``, ``header_table``, ``context_store``
+     - beat, headers read at every position, one read register per bank
+     - chains of the start table; choice of the context; sequence compare
    * - 4
      - ``pdu_locator``, ``segment_tracker``
      - beat, start table, context, loop register
@@ -96,30 +96,37 @@ edges, which the write buffer needs (see `Write buffer`_).
 The sideband of a segment is taken from its first beat. After every reset the
 beats up to the first ``tlast`` are marked as a cut segment: they read and
 write no context, carry no framing and leave with ``m_axis_error`` (or are
-dropped when the first of them has ``replay``).
+dropped when the first of them has ``replay``). A cut segment is not a segment
+in progress for a ring load, so a load issued after a reset is written while
+the driver holds the rest of the cut segment back.
+
+The next beat of a segment starts from the sequence number after the beat,
+so that sum closes a loop. Stage 1 counts the valid bytes, and stage 2 adds
+the registered count, which keeps the 64-bit count out of the loop.
 
 Finding the PDUs
 ----------------
 
 A beat can hold the tail of the PDU it starts in, which we call the current
 PDU, and up to three PDUs that start in it, because a valid PDU is at least 24
-bytes long. Stage 3 builds a start table over the 64 byte positions. For each
-position j it assumes that a PDU starts there and reads that header from the
-beat's own bytes:
+bytes long. Stages 2 and 3 build a start table over the 64 byte positions.
+For each position j stage 2 assumes that a PDU starts there and reads that
+header from the beat's own bytes:
 
 * whether the header is valid, when all eight common header bytes are in the
   beat;
 * where the next PDU would start, when that is inside the beat;
-* where the next PDU would start relative to the next beat, when that is
-  below 128 (the near start);
 * which header and data regions the PDU opens in the beat.
 
-The table is then composed: for each j it gives the second and third start of
-the chain that begins at j, the region flags of the whole chain (header and
-data of the first two starts, header of the third) and the first invalid
-header in it. The chain stops at an invalid header, and nothing after it
-counts. Composition is cheap because the next start from j can only lie at
-j+24 or later.
+Stage 3 adds where the next PDU would start relative to the next beat, when
+that is below 128 (the near start), and composes the table: for each j it
+gives the second and third start of the chain that begins at j, the region
+flags of the whole chain (header and data of the first two starts, header of
+the third), the first invalid header in it, and whether the chain ends with a
+start at the last valid byte. The chain stops at an invalid header, and
+nothing after it counts. Composition is cheap because the next start from j
+can only lie at j+24 or later. Reading the headers in stage 2 costs about 490
+flops, and leaves stage 3 with the two chain lookups only.
 
 Stage 4 knows where the first start lies from the context: the near start
 carried from the previous beat, or, when the current PDU's common header was
@@ -155,16 +162,18 @@ Regions, fold units and charges
 The regions that touch a beat are listed in byte order: the current PDU's
 header and data, then the header and data of each member of the chain. At most
 one of them continues from the previous beat, and at most one stays open at
-the end. There are ``FOLD_LANES`` + 1 fold units. Unit 0 (``beat_fold``) takes
-the continuing region, or when there is none the last region. The lanes take
-the others in order.
+the end. There are ``FOLD_LANES`` + 1 fold units, two in this block. Unit 0
+(``beat_fold``) takes the continuing region, or when there is none the last
+region. The lanes take the others in order.
 
 A beat with R regions costs R - (``FOLD_LANES`` + 1) more cycles when R is
 larger, with a start at the last valid byte counted as one more. This is the
 specification's rule, since the capacity there is ``FOLD_LANES``, plus one
-when no region is open at the end. The count comes
-from the composed table, so the hold for the charge is known early in the
-cycle.
+when no region is open at the end. With one lane a beat that ends a header
+digest and a data digest and leaves a third region open costs one cycle more.
+The count comes from the composed table, which also flags every chain that
+ends with a start at the last valid byte, so the hold for the charge needs no
+walk along the chain in stage 4.
 
 A charged beat leaves stage 4 as a first pass that carries the beat, followed
 by one extra pass per charge cycle, each folding one more inner region in lane
@@ -190,6 +199,8 @@ misalignment p (0 to 63) and a wrap flag. The next beat of the queue computes
 R' = M R xor Z^p F, with M = Z^64, or the identity when the wrap flag is set,
 so the loop is a constant matrix, an XOR and the select of its input. Z^p F
 is prepared off the loop, half in stage 6 and half beside the loop in stage 7.
+In stage 7 the moved fold is held in four registers, one for each quarter of
+the amounts, so that each drives two of the eight constant products.
 When p plus the new empty bytes reaches 64, 64 is taken off and the wrap flag
 is set for the next beat.
 
@@ -281,11 +292,17 @@ takes the macro output at the next edge whatever the stall does. Nothing else
 reads that bank before the beat has left stage 3, because a second read needs
 a new first beat to leave stage 1, which in turn needs this beat to move on.
 
-A write that reaches a macro is a commit. A commit to the address held in the
-bank's read register loads that register too, stalled or not, because it is
-newer than the read. Each bank broadcasts its commit, and every register that
-holds a copy of a queue's residue in stages 3 to 7 takes the commit of its
-queue.
+A write-back leaves stage 9 with a segment's last beat. When its address is
+the one held in the bank's read register, it loads that register too, stalled
+or not, because it is newer than the read. At the same edge every register
+that holds a copy of a queue's residue in stages 3 to 7 takes the write-back
+of its queue. Both happen whether the write goes to the macros at once or
+waits in the buffer, so neither depends on the read decision, which comes
+late from the stage 4 hold, nor on the ring load, which the reset gates. The
+copies therefore take the write-backs of their queue in the order the segments
+left stage 9. While a write-back waits in the buffer, stage 3 finds it there,
+and the read register takes it again when it drains. A ring load
+updates no copy, since nothing is in flight when it is written.
 
 Write buffer
 ~~~~~~~~~~~~
@@ -302,8 +319,14 @@ each buffered write finds an idle edge before the next write to its bank.
 
 A ring load waits until stages 1 to 9 and all buffers are empty and no segment
 is in progress at the input, then writes the three macros of the bank in one
-cycle and raises ``load_done``. The loop registers are cleared at that edge,
-so the next segment of that queue reads the new context.
+cycle and raises ``load_done``. The rest of a segment cut by a reset does not
+count as in progress. The loop registers are cleared at that edge, so the next
+segment of that queue reads the new context.
+
+The read decision reaches the macros late, because the hold that stops stage 1
+comes from the charge count in stage 4. The worst path into the macros runs
+from the stage 4 context register through the hold to the address pins, with
+little to spare (see `Timing`_).
 
 Forwarding
 ----------
@@ -324,8 +347,8 @@ copy.
        to 9, the bank's write buffer, the read register
    * - residue
      - stage 7
-     - the loop register (same queue ahead), stage 9, the write buffer, the
-       copy carried from stage 3
+     - the loop register (same queue ahead), stage 9, the copy carried from
+       stage 3
    * - leftover digest
      - stages 8 and 9
      - the previous beat's kept residue (same queue ahead), the residue taken
@@ -336,6 +359,10 @@ and extra passes aside, belongs to the same queue. That is always so for the
 beats of one segment after the first. It is decided a stage early and
 registered, so each loop gains one select only. The loop registers hold
 through bubbles and are cleared by reset and by a ring load.
+
+The copy carried from stage 3 needs no look into the write buffer in stage 7.
+It took the buffer's entry in stage 3 if the write-back was there already, and
+every write-back of its queue since then at the edge it left stage 9.
 
 A segment in error passes its context on unchanged: its framing is the
 context it read, and its residue is the residue it took, with its
@@ -352,13 +379,13 @@ Hazards
    * - framing of a segment still in stages 4 to 9
      - forwarded in stage 3 from the loop or the stage registers
    * - residue not yet computed when the next segment is in stage 3
-     - taken again in stage 7 from the loop, stage 9 or the write buffer
-   * - commit after the next segment's read
-     - the commit loads the read register and every carried residue copy
+     - taken again in stage 7 from the loop or stage 9, or taken by the
+       carried copy from the write-back
+   * - write-back after the next segment's read
+     - the write-back loads the read register and every carried residue copy
    * - write buffer draining while the next segment reads
-     - the buffer is a forwarding source in stages 3 and 7
-   * - two banks committing at one edge
-     - one commit channel per bank
+     - the buffer is a forwarding source in stage 3, and the read register
+       takes the entry when it drains
    * - misaligned residue of a partial last beat
      - misalignment carried with it, aligned in stage 8 before write-back
    * - digest cut by a beat or segment break
@@ -387,14 +414,149 @@ Output
 ``m_axis_tready`` is registered, and no stage moves at the edge after it was
 low. The beat that stage 9 hands over while the stall takes effect goes to the
 spare entry, and the older beat stays in the shown entry, which drives
-``m_axis`` from registers.
+``m_axis`` from registers. The shown ``tlast`` and error flag are reset, so
+that every control output is known after reset. The data, ``tkeep``, queue and
+sequence number are not.
+
+Timing
+------
+
+Every stage is sized for 1.0 GHz at the slow corner, and the placed block
+meets it within a few picoseconds (place-18 in the runs table). These are the
+path groups closest to the clock there, by the placement estimate with ideal
+clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - slack (ps)
+   * - stage 4 charge, through the stage 1 hold, to the write buffer flags and
+       the macro addresses
+     - -0.2 and 13.9
+   * - framing loop, stage 4 back into the start position
+     - 24.9
+   * - lane alignment, stage 6
+     - 51.6
+   * - regions to the fold units, stage 4
+     - 53.0
+   * - sequence sum, stage 2
+     - 53.3
+   * - finish and residue to keep, stage 8
+     - 56.1
+   * - residue loop, stage 7
+     - 72.6
+
+The charge decides the hold late in the cycle. Only the enables and the
+address of the macros, the write buffer flags and the read register's capture
+flag depend on whether a bank is read at an edge: the residue copies take the
+write-back rather than the commit, and the read register takes its address at
+the capture. The sequence sum and the header reading of the start table run in
+stage 2, clear of the 64-bit byte count and of the chain lookups. In stage 8
+the beat fold's move back takes one-hot selects decoded in stage 7, the three
+high amount bits first, and the select of that first half is held four times,
+one copy for each eight rows, because one register could not reach all 32
+rows early enough.
+
+Smoke test
+----------
+
+``tests/unit/pipeline/run.sh`` drives the block through its ports in the
+simulator and in the Verilator build, with queues 0 and 1 (bank 0) and 256
+(bank 1). Every beat that leaves is compared with the beat sent, its digests
+computed by a byte-serial CRC32C. Where nothing stalls, the edge at which each
+beat is taken downstream is checked too, by the cost rule:
+
+* a beat enters stage 1 at the edge it is taken, one edge after the beat
+  before, or two edges after a one-beat segment, whichever is latest, and
+  never at an edge at which stages 1 to 4 hold;
+* a beat whose digest ends exceed its capacity holds stages 1 to 4 for one
+  edge per further end, starting at the edge after it enters stage 4;
+* a beat is taken downstream six edges after the edge at which it leaves
+  stage 4.
+
+Without holds a beat therefore leaves ten edges after it entered stage 1. A
+beat with two digest ends and a region left open costs one cycle with one
+lane, and the beats behind it leave one edge later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - traffic
+     - exit edges checked
+   * - ``+gap=10``
+     - mixed PDUs, segments of 1 to 200 bytes, gaps in 10% of the cycles
+     - yes
+   * - ``+segment=8 +stall=10``, ``+segment=30 +stall=30``
+     - short segments, ``m_axis_tready`` low in 10% and 30% of the cycles
+     - no
+   * - ``+retransmit=15 +wrong=5 +expected_replay=10``
+     - retransmissions, unexpected sequence numbers, replays that the queue
+       expects
+     - no
+   * - ``+min_segment=128 +min_data=200``
+     - long segments of long PDUs
+     - yes
+   * - ``+min_segment=64 +segment=300`` with 120 PDUs a queue
+     - small PDUs back to back, about 30 charged beats
+     - yes
+   * - ``+scenario=p1`` to ``p7``
+     - the cases P1 to P7 of the context store model
+     - no
+
+Each directed case offers its segments at the edges the model's trace lists,
+counted from the edge at which the first of them enters stage 1, and checks
+that the case came about as listed: the edges at which the first beats enter
+stage 1, the charge hold, and the edge at which the ring load is seen, which
+the run aims with the crossing delay that its first load measured. Then it
+checks the digests of the case and of the segments that follow it. Two cases
+also run in a second form, because as listed they do not reach the read
+register. In P4 the loop register still holds queue 0 when its second segment
+reads, so a one-beat segment of queue 256 goes in between. In P5 the write-back
+of queue 0's segment from edge 0 loads the read register again at edge 9, so
+a segment of queue 256 takes its place.
+
+The script then runs broken copies of the RTL, each made by a substitution in
+one file, and passes only if every one of them fails its run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - copy
+     - change
+     - run that must fail
+   * - ``latency``
+     - one hold edge more for each charged beat
+     - small PDUs with exit edges
+   * - ``p1``
+     - no bubble behind a one-beat segment
+     - P1
+   * - ``p2``
+     - the bank read at an edge at which stage 1 holds
+     - P2
+   * - ``p3``
+     - no carried residue takes a write-back
+     - P3
+   * - ``p4``
+     - the read register takes no write-back
+     - P4
+   * - ``p5``
+     - a buffered write drains at an edge that reads its bank
+     - P5
+   * - ``p6``
+     - the ring load does not wait for stages 1 to 9
+     - P6
+   * - ``p7``
+     - the ring load also waits for stage 10
+     - P7
 
 Size
 ----
 
 The table gives the cells of each unit from a synthesis at the slow corner
-that keeps every module apart, with ``FOLD_LANES`` 2. Kept borders add a
-little, so the flat netlist differs (86,868 cells, 13,761 of them flops).
+that keeps every module apart, with ``FOLD_LANES`` 1. Kept borders add a
+little, so the flat netlist differs (76,488 cells, 14,165 of them flops).
 
 .. list-table::
    :header-rows: 1
@@ -402,49 +564,43 @@ little, so the flat netlist differs (86,868 cells, 13,761 of them flops).
    * - unit
      - cells
    * - locator: start table
-     - 13,992
+     - 14,880
    * - locator: stages 1 to 4, loop, regions, passes
-     - 15,850
+     - 15,609
    * - context store (without the macros)
-     - 6,283
+     - 5,449
    * - input skid and stage 1
-     - 5,195
+     - 5,320
    * - stages 6 to 8 records and data
-     - 5,649
+     - 5,087
    * - digest writer and stage 9
-     - 5,150
+     - 4,504
    * - output stage
-     - 3,117
-   * - beat fold with its misalignment move
-     - 6,900
-   * - each fold lane with its alignment
-     - 6,900
-   * - residue loop and the stage 8 alignment
-     - 6,570
+     - 3,125
+   * - fold units: byte masks, folds and initial values of both
+     - 7,589
+   * - moves of stages 6 and 7: the beat fold's misalignment, the lane's
+       alignment
+     - 5,959
+   * - residue loop, beat product and the stage 8 alignment
+     - 6,698
    * - ring node
-     - 2,040
+     - 2,099
 
-One more lane adds about 7,000 cells and one lane fewer saves as much, so
-``FOLD_LANES`` 1 comes to about 78,000 cells and 3 to about 92,000. The start
-table and the flops of the ten stages are most of the rest: a beat is 620 bits
-in every stage, and the start table adds about 1,400 flops in stage 4.
+A second lane would add a fold unit and its alignment, about 7,000 cells. The
+start table and the flops of the ten stages are most of the rest: a beat is
+620 bits in every stage, and the start table holds about 490 flops in stage 3
+and 1,400 in stage 4.
 
 Points the specification leaves open
 ------------------------------------
 
 The RTL settles these, and the reference model has to follow the same rules.
 
-* The single-beat charge takes effect at the edge the one-beat segment's beat
-  leaves stage 1. With a hold right after the beat entered, the next beat
-  enters one edge later than the literal reading of "in the cycle after its
-  beat enters stage 1".
 * A header region counts as open, for the capacity, once the PDU's flags byte
-  is in the beat, even if the header later proves invalid. A PDU whose type
-  byte is the last valid byte of the beat counts as an open region there,
-  because its flags are not known yet.
-* In a beat that holds an invalid header, regions of the PDUs before it count
-  and regions of that PDU and after it do not.
+  is in the beat with HDGSTF set, even if the header later proves invalid.
 * A cut segment of one beat after a reset is charged like any segment of one
   beat.
 * A ring load also waits for the segment in progress at the input to end, even
-  when a gap in that segment leaves stages 1 to 9 empty.
+  when a gap in that segment leaves stages 1 to 9 empty. The rest of a segment
+  cut by a reset is the exception, as the specification requires.
