@@ -100,6 +100,107 @@ layer held back. Area is the standard cells and taps.
      - not routed
      - 13,773
      - none: the frozen outline holds it at 55.0%; the worst paths end in the residue loop (``u_residue.s9_beat_residue``, ``output_loop``)
+   * - place-9
+     - RTL with ``FOLD_LANES`` 1 (76,818 cells)
+     - detailed placement, global route
+     - -17.1
+     - -0.04
+     - -5.4
+     - 36
+     - not routed
+     - 12,294
+     - `place-one-lane-paths`_
+   * - place-10
+     - sequence sum with a carry select (76,680 cells)
+     - detailed placement, global route
+     - -11.2
+     - -0.02
+     - -5.1
+     - 27
+     - not routed
+     - 12,299
+     - `place-one-lane-paths`_
+   * - place-11
+     - residue copies from the write-back (76,075 cells)
+     - detailed placement, global route
+     - -3.6
+     - -0.004
+     - -5.5
+     - 63
+     - not routed
+     - 12,205
+     - `place-one-lane-paths`_
+   * - place-12
+     - moved fold held twice (76,513 cells)
+     - detailed placement, global route
+     - -50.7
+     - -1.5
+     - -9.6
+     - 180
+     - not routed
+     - 12,321
+     - `place-one-lane-paths`_
+   * - place-13
+     - sequence sum in stage 2 (76,593 cells)
+     - detailed placement, global route
+     - -60.9
+     - -1.8
+     - -8.2
+     - 25
+     - not routed
+     - 12,268
+     - `place-one-lane-paths`_
+   * - place-14
+     - stage 8 one-hot selects (77,182 cells)
+     - detailed placement, global route
+     - -36.3
+     - -0.07
+     - -5.2
+     - 65
+     - not routed
+     - 12,351
+     - `place-one-lane-paths`_
+   * - place-15
+     - chain cost table (79,426 cells)
+     - detailed placement, global route
+     - -23.9
+     - -0.15
+     - -5.5
+     - 115
+     - not routed
+     - 12,694
+     - `place-one-lane-paths`_
+   * - place-16
+     - type-only flag, no stage 7 buffer lookup (77,562 cells)
+     - detailed placement, global route
+     - -36.7
+     - -0.34
+     - -7.9
+     - 47
+     - not routed
+     - 12,435
+     - `place-one-lane-paths`_
+   * - place-17
+     - start table scan in stage 2 (76,236 cells)
+     - detailed placement, global route
+     - -3.0
+     - -0.003
+     - -5.3
+     - 11
+     - not routed
+     - 12,369
+     - `place-one-lane-paths`_
+   * - place-18
+     - moved fold held four times (76,488 cells)
+     - detailed placement, global route
+     - -0.2
+     - -0.0002
+     - -7.5
+     - 54
+     - not routed
+     - 12,396
+     - `place-one-lane-paths`_
 
 .. _place-first-synthesis: place-first-synthesis.rst
 .. _place-fold-lane-cap: place-fold-lane-cap.rst
+.. _place-one-lane-paths: place-one-lane-paths.rst
