@@ -7,6 +7,11 @@ load_stage detail_place
 set block [ord::get_db_block]
 set_clock_wires
 
+# A buffer at every port that switches, as sign-off asks. Later repairs
+# keep them, and on inputs they give part of the hold that ports need.
+buffer_ports
+detailed_placement
+
 # The macros stay on clk while the tree is built. This tree builder takes
 # them as sinks of the register tree and balances them with the registers,
 # which the macro check below holds it to.

@@ -3,7 +3,7 @@
 set timing_corners {slow SS fast FF}
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
 source $flow_dir/timing.tcl
-load_stage cts_repair
+load_stage shift_repair
 set block [ord::get_db_block]
 set report_dir $build_dir/reports
 file mkdir $report_dir
