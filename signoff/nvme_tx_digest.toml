@@ -28,3 +28,50 @@ sdc = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+
+# Clock-domain crossings of the ring node. Every control bit crosses through
+# a two-flop synchronizer; the request and answer words are held until the
+# other side has captured them.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.u_link.main_echo", "u_ring.u_link.request_toggle", "u_ring.u_link.ring_down", "u_ring.u_link.ring_dropped", "u_ring.u_server.acknowledge_toggle", "u_ring.u_server.dropped_echo", "u_ring.u_server.main_down", "u_ring.u_server.ring_echo"]
+reason = "request and acknowledge toggles, the reset levels of each side and their echoes, each into a sync_2ff"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_link.request_word"]
+to = ["u_ring.u_server.load_queue", "u_ring.u_server.load_seq", "u_ring.u_server.load_valid", "u_ring.u_server.read_valid"]
+reason = "the request word is held from the toggle until the acknowledge returns, and is captured when the synchronized toggle is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_server.answer_value"]
+to = ["u_ring.u_link.answer_word", "u_ring.u_link.ring_out_data"]
+reason = "the answer value is held from the acknowledge toggle until the next request, and is taken when the synchronized acknowledge is seen"
+
+[[crossing]]
+scheme = "static"
+from = ["ring_node_id"]
+reason = "the node address is strapped at the chip level and never changes while the ring runs"
+
+# Reset ports. In shift mode scan_mode passes each reset port straight to
+# its domain, and the tester holds both resets.
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["rst_n", "ring_rst_n"]
+reason = "in shift mode scan_mode bypasses the reset synchronizers and the tester holds both resets inactive"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n"]
+to = ["u_reset_main.u_sync.first_stage"]
+reason = "rst_n is asynchronous and reaches only the clk reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["ring_rst_n"]
+to = ["u_reset_ring.u_sync.first_stage"]
+reason = "ring_rst_n is asynchronous and reaches only the ring_clk reset synchronizer"
