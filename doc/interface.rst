@@ -423,9 +423,12 @@ Resets
 
 ``rst_n`` resets the ``clk`` domain: the pipeline, the input and output
 buffers, the counters and the main side of the ring crossing. The context
-memories are not cleared. While it is asserted ``s_axis_tready`` and
-``m_axis_tvalid`` are low, and the ring node answers every request for it with
-an error response. After it ends, beats up to and including the first beat
+memories are not cleared. The reset passes through a two-flop synchronizer,
+so it acts at the third ``clk`` edge after ``rst_n`` falls and ends at the
+third edge after it rises. From then on while it is asserted
+``s_axis_tready`` and ``m_axis_tvalid`` are low, and the ring node answers
+every request for it with an error response. Outputs are undefined before
+the reset first acts. After it ends, beats up to and including the first beat
 with ``tlast`` are taken as the rest of a segment that was cut by the reset:
 they leave unchanged with ``m_axis_error`` (or are dropped if the first of them
 has ``replay`` set), change no context and count nowhere. The driver replays
