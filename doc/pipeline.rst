@@ -504,6 +504,10 @@ lane, and the beats behind it leave one edge later.
    * - ``+scenario=p1`` to ``p7``
      - the cases P1 to P7 of the context store model
      - no
+   * - ``+scenario=type_end``
+     - for each byte position, a one-beat segment that ends with the type
+       byte of a PDU, which the next segment continues
+     - no
 
 Each directed case offers its segments at the edges the model's trace lists,
 counted from the edge at which the first of them enters stage 1, and checks
@@ -550,6 +554,9 @@ one file, and passes only if every one of them fails its run.
    * - ``p7``
      - the ring load also waits for stage 10
      - P7
+   * - ``type_end``
+     - the start table misses a start at the last valid byte at byte 52
+     - ``type_end``
 
 Size
 ----

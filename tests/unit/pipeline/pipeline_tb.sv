@@ -835,6 +835,31 @@ module pipeline_tb;
     run_offers(offers);
   endtask
 
+  // A start at the last valid byte, at every position of a beat: a one-beat
+  // segment ends with the type byte of a PDU whose header digest the next
+  // segment finishes. The start counts as open for the charge, and the next
+  // beat continues its header from the type byte's CRC.
+  task automatic case_type_end();
+    offer_t offers [$];
+    int     start;
+    int     upto;
+    for (int queue = 0; queue < QUEUES; queue++) begin
+      repeat (160) add_pdu(queue);
+    end
+    for (int position = 0; position < 64; position++) begin
+      for (int queue = 0; queue < QUEUES; queue++) begin
+        start = next_pdu_start(queue, cursor[queue] + position + 1);
+        upto = start - position;
+        if (start >= sent[queue].size() - 64) begin
+          fail_case($sformatf("stream of queue %0d too short at position %0d", queue, position));
+          return;
+        end
+        offers = '{'{0, queue, upto - cursor[queue]}, '{0, queue, position + 1}, '{0, queue, 40}};
+        run_offers(offers);
+      end
+    end
+  endtask
+
   // Random traffic
   task automatic random_traffic();
     int total;
@@ -933,6 +958,7 @@ module pipeline_tb;
       "p5": case_p5();
       "p6": case_p6();
       "p7": case_p7();
+      "type_end": case_type_end();
       default: fail_case("no such case");
     endcase
 

@@ -26,7 +26,8 @@ status=0
 # Mixed traffic with exit cycles checked against the cost rule, short
 # segments with back-pressure, retransmissions and segments out of sequence,
 # long segments and small PDUs with exit cycles checked, then the directed
-# cases of the context store model
+# cases of the context store model and a start at the last valid byte at
+# every position
 runs=(
   "+pdus=60 +gap=10 +latency"
   "+pdus=60 +gap=0 +segment=8 +stall=10"
@@ -41,6 +42,7 @@ runs=(
   "+scenario=p5"
   "+scenario=p6"
   "+scenario=p7"
+  "+scenario=type_end"
 )
 
 simulate=$(tool_command SIMULATE_CMD tests/unit/pipeline/files.f pipeline_tb "$seed")
@@ -79,7 +81,8 @@ fi
 # charge (exit cycles), no one-beat bubble (P1), a read at a held edge (P2),
 # carried residues deaf to commits (P3), a commit that misses the read
 # register (P4), a buffer that drains over a read (P5), a load that does not
-# wait for the pipeline (P6) and a load that also waits for stage 10 (P7).
+# wait for the pipeline (P6), a load that also waits for stage 10 (P7) and a
+# start at the last valid byte that goes unseen at byte 52.
 mutants=(
   "latency#pdu_locator.sv#s/pass_index < charge;/pass_index < charge + 3'(charge != 3'd0);/#+pdus=120 +gap=0 +min_segment=64 +segment=300 +latency"
   "p1#input_stage.sv#s/assign block = \(s1_valid && s1_first && s1_last\) \|\| /assign block = /#+scenario=p1"
@@ -89,6 +92,7 @@ mutants=(
   "p5#context_store.sv#s/assign write_enable = !read_here && write_pending;/assign write_enable = write_pending;/; s/assign address = read_here \? read_queue\[7:0\] : write_address;/assign address = write_pending ? write_address : read_queue[7:0];/#+scenario=p5"
   "p6#context_store.sv#s/!load_once && pipeline_empty && /!load_once && /#+scenario=p6"
   "p7#nvme_tx_digest.sv#s/&& !segment_open;/&& !segment_open && !m_axis_tvalid;/#+scenario=p7"
+  "type_end#header_table.sv#s/assign type_end\[position\] = /assign type_end[position] = (position == 52) ? 1'b0 : /#+scenario=type_end"
 )
 
 for mutant in "${mutants[@]}"; do
