@@ -74,9 +74,9 @@
       "+test=cut_lengths",
       "+test=ring",
       "+test=ring_reset",
+      "+test=ring_race",
       "+test=main_reset",
-      "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random"
     ]
   },
   "spec": "doc/interface.rst",
