@@ -24,10 +24,10 @@ set pair_gap 0.0
 set min_channel_width 8.0
 
 # Core sizing area in um2: standard cells with every flop taken as its
-# scan twin, from the first synthesis of the real RTL (92,351 cells, 13,886
+# scan twin, from the synthesis with FOLD_LANES 1 (76,488 cells, 14,165
 # flops). It stays fixed with the outline; empty would size the core from
 # the netlist being read.
-set sizing_cell_area 13901.0
+set sizing_cell_area 11941.4
 
 # Macro slots from west to east in each row. Each pair is a mirrored
 # macro and an unmirrored one with the pin channel between them.
