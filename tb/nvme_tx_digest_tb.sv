@@ -13,7 +13,7 @@ module nvme_tx_digest_tb;
   localparam int REFUSED_AFTER_RESET = 3;
   localparam int SERVED_AFTER_RESET = 8;
   localparam int RACE_WINDOW = 3;
-  localparam int MAIN_RESET_RING_CYCLES = 5;
+  localparam int MAIN_RESET_RING_CYCLES = 4;
   localparam int COUNTER_LAG = 40;
   localparam int STUCK_LIMIT = 4000;
   localparam int MISMATCH_PRINT_LIMIT = 40;
@@ -43,6 +43,13 @@ module nvme_tx_digest_tb;
     logic [63:0] answer;
     logic [31:0] lower;
   } ring_request_t;
+
+  typedef struct {
+    int main_start;
+    int main_end;
+    int ring_start;
+    int ring_end;
+  } reset_plan_t;
 
   typedef enum {
     READY_ALWAYS,
@@ -844,12 +851,16 @@ module nvme_tx_digest_tb;
         plan.retransmit(stream, idle);
         idle = 0;
       end else if (random.chance(traffic.expected_replay_percent) && model.known(stream.queue)) begin
+        // a replay that the queue expects, kept clear of an invalid header
+        // still to come, which it would hide from the generator
         longint replay_count;
         replay_count = random.range(1, 150);
         stream.extend(stream.sent, replay_count);
-        plan.push(stream, stream.seq_at(stream.sent), 1, stream.sent, replay_count, INTENT_REPLAY, idle);
-        stream.sent += replay_count;
-        idle = 0;
+        if (stream.checked(stream.sent, replay_count)) begin
+          plan.push(stream, stream.seq_at(stream.sent), 1, stream.sent, replay_count, INTENT_REPLAY, idle);
+          stream.sent += replay_count;
+          idle = 0;
+        end
       end
 
       if (random.chance(traffic.wrong_seq_percent)) begin

@@ -155,7 +155,8 @@ package nvme_tx_digest_tb_pkg;
     endfunction
 
     // Append one PDU. A header that the generator means to be invalid gets
-    // total bytes in the stream and no golden output.
+    // total bytes in the stream and no golden output. A valid PDU with fewer
+    // than PLEN bytes is the last of its stream, and has no DDGST in it.
     function void add_pdu(logic [7:0] pdu_type, logic [7:0] flags, int header_length, int data_offset,
                           longint pdu_length, bit valid = 1, longint total = -1);
       longint start;
@@ -197,7 +198,7 @@ package nvme_tx_digest_tb_pkg;
         header_digest_at.push_back(start + header_length);
       end
 
-      if (flags[1] && data_offset != 0) begin
+      if (flags[1] && data_offset != 0 && total == pdu_length) begin
         crc = 32'hffffffff;
         for (longint index = data_offset; index < pdu_length - 4; index++) begin
           crc = crc32c_update(crc, data[start + index]);
@@ -229,6 +230,20 @@ package nvme_tx_digest_tb_pkg;
       flags = {4'd0, success, last_pdu, data_digest, header_digest};
       data_offset = header_length + 4 * header_digest + pad;
       add_pdu(pdu_type, flags, header_length, data_offset, data_offset + data_length + 4 * data_digest);
+    endfunction
+
+    // A data PDU of which only the first count bytes are sent
+    function void add_open_pdu(logic [7:0] pdu_type, int header_length, bit header_digest, int pad,
+                               longint pdu_length, longint count);
+      logic [7:0] flags;
+      flags = {6'd0, 1'b1, header_digest};
+      add_pdu(pdu_type, flags, header_length, header_length + 4 * header_digest + pad, pdu_length, 1, count);
+    endfunction
+
+    // A header-only PDU without digest that puts the next PDU at the given
+    // byte lane of a beat, counted from the stream's end
+    function void add_filler(int lane);
+      add_header_only(PDU_CAPSULE_RESP, 24 + (lane + 40) % 64, 0);
     endfunction
 
     function void add_ic_req();

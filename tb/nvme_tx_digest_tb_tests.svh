@@ -37,46 +37,76 @@
     end
   endtask
 
-  // A counter read arriving delay ring cycles after rst_n, ring_rst_n or both
-  // end, after the other domain had time to see the reset. With both resets,
-  // stagger ring cycles part their ends: ring_rst_n ends first when it is
-  // positive, rst_n first when negative. The request is sampled delay + 1
-  // ring cycles after the first ring_clk edge that sees the later reset
-  // ended. Only the ring reset's own synchronizer may drop it, in its first
-  // two cycles, and every other request is answered. A request sampled within
-  // three cycles after rst_n ends is refused, one sampled eight or more
-  // cycles after the later reset is served, and between them either is right.
-  task automatic probe_after_reset(bit main, bit ring, int delay, int stagger, output bit was_served);
+  // A reset schedule in ring cycles from the start of a probe. A reset with
+  // a negative start is not asserted.
+  function automatic reset_plan_t reset_plan(int main_start, int main_end, int ring_start, int ring_end);
+    reset_plan_t resets;
+    resets.main_start = main_start;
+    resets.main_end = main_end;
+    resets.ring_start = ring_start;
+    resets.ring_end = ring_end;
+    return resets;
+  endfunction
+
+  // Both resets from the same cycle; ring_rst_n ends stagger ring cycles
+  // before rst_n when stagger is positive, after it when negative
+  function automatic reset_plan_t staggered(bit main, bit ring, int stagger);
+    int main_end;
+    int ring_end;
+    main_end = (stagger > 0) ? 12 + stagger : 12;
+    ring_end = (stagger < 0) ? 12 - stagger : 12;
+    return reset_plan(main ? 0 : -1, main_end, ring ? 0 : -1, ring_end);
+  endfunction
+
+  // A counter read sampled delay + 1 ring cycles after the first ring_clk
+  // edge that sees the later reset ended. Only the ring reset's own
+  // synchronizer may drop it, in its first two cycles, and every other
+  // request is answered. A request sampled within three cycles after rst_n
+  // ends is refused, one sampled eight or more cycles after the later reset
+  // is served, and between them either is right.
+  task automatic probe_after_reset(reset_plan_t resets, int delay, output bit was_served);
     int handle;
-    bit ring_last;
+    int finish;
+    int main_since;
+    int ring_since;
+    bit main;
+    bit ring;
     bit refuse;
     bit serve;
+    main = resets.main_start >= 0;
+    ring = resets.ring_start >= 0;
+    finish = 0;
+    if (main && resets.main_end > finish) begin
+      finish = resets.main_end;
+    end
+    if (ring && resets.ring_end > finish) begin
+      finish = resets.ring_end;
+    end
+
     @(ring_step_done);
-    if (main) begin
-      assert_main_reset();
+    for (int step = 0; step <= finish; step++) begin
+      if (main && step == resets.main_start) begin
+        assert_main_reset();
+      end
+      if (ring && step == resets.ring_start) begin
+        ring_rst_n = 0;
+      end
+      if (ring && step == resets.ring_end) begin
+        ring_rst_n = 1;
+      end
+      if (main && step == resets.main_end) begin
+        release_main_reset();
+      end
+      if (step < finish) begin
+        ring_cycles(1);
+      end
     end
-    if (ring) begin
-      ring_rst_n = 0;
-    end
-    ring_cycles(12);
-    if (ring && stagger > 0) begin
-      ring_rst_n = 1;
-      ring_cycles(stagger);
-    end
-    if (main && stagger < 0) begin
-      release_main_reset();
-      ring_cycles(-stagger);
-    end
-    if (ring && stagger <= 0) begin
-      ring_rst_n = 1;
-    end
-    if (main && stagger >= 0) begin
-      release_main_reset();
-    end
-    ring_last = ring && stagger <= 0;
-    refuse = main && stagger >= 0 && delay + 1 <= REFUSED_AFTER_RESET;
+
+    main_since = finish - resets.main_end + delay + 1;
+    ring_since = finish - resets.ring_end + delay + 1;
+    refuse = main && main_since <= REFUSED_AFTER_RESET;
     serve = delay + 1 >= SERVED_AFTER_RESET;
-    handle = ring_send(read_word(delay % 3), delay, refuse, 0, !serve, ring_last && delay < 2);
+    handle = ring_send(read_word(delay % 3), delay, refuse, 0, !serve, ring && ring_since <= 2);
     ring_wait(handle, 300);
     was_served = served(handle);
     if (!requests[handle].answered) begin
@@ -89,14 +119,14 @@
     wait_idle();
   endtask
 
-  // Probes after the same kind of reset: once the node serves one, it serves
-  // every later one.
-  task automatic probe_sweep(bit main, bit ring, int stagger, int delays [$]);
+  // Probes after the same reset schedule: once the node serves one, it
+  // serves every later one.
+  task automatic probe_sweep(reset_plan_t resets, int delays [$]);
     int served_from;
     served_from = -1;
     foreach (delays[index]) begin
       bit was_served;
-      probe_after_reset(main, ring, delays[index], stagger, was_served);
+      probe_after_reset(resets, delays[index], was_served);
       if (was_served && served_from < 0) begin
         served_from = delays[index];
       end else if (!was_served && served_from >= 0) begin
@@ -187,7 +217,7 @@
     longint    invalid_start;
     longint    boundary;
     int        term_lengths [$];
-    plan.pick_queues(2, queues);
+    plan.pick_queues(3, queues);
     start_run(queues, PROFILE_MIXED);
     first = plan.streams[queues[0]];
     second = plan.streams[queues[1]];
@@ -281,6 +311,73 @@
     plan.segment(first, first.length() - first.sent);
     plan.segment(second, 300);
     wait_idle();
+
+    // every kind of header at every byte lane of a beat, whole or cut
+    note("every kind of header at every byte lane of a beat, whole or cut");
+    for (int lane = 0; lane < 64; lane++) begin
+      for (int kind = 0; kind < 7; kind++) begin
+        header_at_lane(plan.streams[queues[2]], lane, kind, 0);
+        header_at_lane(plan.streams[queues[2]], lane, kind, random.range(1, 40));
+      end
+    end
+    wait_idle();
+  endtask
+
+  // One segment from the stream's end with a PDU of the given kind starting
+  // at the given lane, cut after its first cut bytes when cut is not zero.
+  // Kinds: 0 a termination request, 1 one with a rule broken, 2 a long
+  // header with HDGST, 3 a data PDU with wide padding, 4 another header with
+  // a rule broken, 5 a 28-byte response, 6 a data PDU of a few bytes with
+  // both digests. A broken header is followed by a replay that sets the
+  // queue in step again.
+  task automatic header_at_lane(pdu_stream stream, int lane, int kind, int cut);
+    longint header;
+    int     header_length;
+    int     length;
+    plan.segment(stream, stream.length() - stream.sent);
+    stream.add_filler(lane);
+    header = stream.length();
+    case (kind)
+      0: stream.add_term(random.chance(50) ? PDU_H2C_TERM : PDU_C2H_TERM, random.range(24, 152));
+      1: begin
+        case (random.range(0, 4))
+          0: stream.add_pdu(PDU_H2C_TERM, 8'h00, 25, 0, 96, 0, 96);
+          1: stream.add_pdu(PDU_C2H_TERM, 8'h00, 24, random.range(1, 255), 96, 0, 96);
+          2: stream.add_pdu(PDU_H2C_TERM, random.chance(50) ? 8'h01 : 8'h02, 24, 0, 96, 0, 96);
+          3: begin
+            length = random.range(153, 255);
+            stream.add_pdu(PDU_C2H_TERM, 8'h00, 24, 0, length, 0, length);
+          end
+          default: stream.add_pdu(PDU_H2C_TERM, 8'h00, 24, 0, random.range(0, 23), 0, 24);
+        endcase
+      end
+      2: stream.add_header_only(PDU_CAPSULE_RESP, random.range(128, 255), 1);
+      3: begin
+        header_length = random.range(24, 120);
+        stream.add_data_pdu(PDU_C2H_DATA, header_length, 1, 1, random.range(0, 251 - header_length),
+                            random.range(1, 100));
+      end
+      5: stream.add_header_only(PDU_CAPSULE_RESP, 24, 1);
+      6: stream.add_data_pdu(PDU_C2H_DATA, 24, 1, 1, 0, random.range(1, 12));
+      default: begin
+        case (random.range(0, 5))
+          0: stream.add_pdu(PDU_CAPSULE_RESP, 8'h01, 24, 0, 24, 0, 24);
+          1: stream.add_pdu(PDU_R2T, 8'h00, random.range(0, 23), 0, 24, 0, 24);
+          2: stream.add_pdu(PDU_C2H_DATA, 8'h02, 24, 0, 28, 0, 28);
+          3: stream.add_pdu(PDU_H2C_DATA, 8'h01, 24, random.range(1, 27), 100, 0, 100);
+          4: stream.add_pdu(PDU_H2C_DATA, 8'h02, 24, 60, random.range(61, 64), 0, 64);
+          default: stream.add_pdu(PDU_CAPSULE_CMD, 8'h00, 72, 0, random.range(73, 255), 0, 72);
+        endcase
+      end
+    endcase
+    stream.add_header_only(PDU_R2T, 24, 1);
+    if (cut > 0 && header + cut < stream.length()) begin
+      plan.segment(stream, header + cut - stream.sent);
+    end
+    plan.segment(stream, stream.length() - stream.sent);
+    if (kind == 1 || kind == 4) begin
+      plan.resync(stream);
+    end
   endtask
 
   // Replays, sequence errors and invalid headers (review case 1 of the second
@@ -292,7 +389,8 @@
     pdu_stream other;
     longint    pdu_length;
     longint    head;
-    plan.pick_queues(4, queues);
+    plan.pick_queues(5, queues);
+    queues[4] = queues[3] ^ 1;
     start_run(queues, PROFILE_MIXED);
     long_stream = plan.streams[queues[0]];
     bad = plan.streams[queues[1]];
@@ -411,6 +509,71 @@
     bad.add_data_pdu(PDU_C2H_DATA, 255, 0, 1, 0, 5);
     while (bad.sent < bad.length()) begin
       plan.segment(bad, (bad.length() - bad.sent < 90) ? bad.length() - bad.sent : random.range(1, 90));
+    end
+    wait_idle();
+
+    // a segment cut inside a digest field, refused segments of the queue,
+    // then the rest, which alone takes the digest's remaining bytes
+    note("a digest field cut, refused segments, then the rest");
+    for (int variant = 0; variant < 12; variant++) begin
+      longint start;
+      longint cut;
+      int     data_length;
+      plan.segment(other, other.length() - other.sent);
+      data_length = random.range(20, 300);
+      pdu_length = 28 + data_length + 4;
+      start = other.length();
+      other.add_data_pdu(PDU_H2C_DATA, 24, 1, 1, 0, data_length);
+      cut = (variant % 6 < 3) ? start + 25 + variant % 6 : start + pdu_length - 6 + variant % 6;
+      plan.segment(other, cut - other.sent);
+      for (int index = 0; index <= variant / 6; index++) begin
+        plan.wrong_seq(other);
+      end
+      plan.segment(other, start + pdu_length - other.sent);
+    end
+    wait_idle();
+
+    // PDUs far longer than the bytes sent. PLEN is 2^k plus a little, so a
+    // length that lost bit k would end the PDU inside the bytes sent. The
+    // first cut falls in the common header after the byte that holds bit k,
+    // or leaves more than 2^k bytes to come. The segments are apart by idle
+    // beats or by a segment of another queue of the same or another bank.
+    // After each PDU the queue restarts at a new sequence number with an
+    // empty replay.
+    note("PDUs longer than the bytes sent, with PLEN up to 2^31");
+    for (int power = 12; power < 32; power++) begin
+      for (int gap = 0; gap < 4; gap++) begin
+        pdu_stream open;
+        longint    length;
+        longint    count;
+        longint    rest;
+        open = new(queues[3], random.next(), PROFILE_MIXED, random);
+        plan.streams[queues[3]] = open;
+        plan.push(open, open.seq_at(0), 1, 0, 0, INTENT_REPLAY);
+        rest = random.range(40, 400);
+        length = (longint'(1) << power) + rest;
+        count = rest + random.range(64, 300);
+        open.add_open_pdu(random.chance(50) ? PDU_H2C_DATA : PDU_C2H_DATA, 24, random.chance(50),
+                          random.range(0, 8), length, count);
+        if (gap % 2 == 0) begin
+          plan.segment(open, random.range(5 + power / 8, 8));
+        end else begin
+          plan.segment(open, random.range(9, int'(rest - 1)));
+        end
+        for (int piece = 0; piece < 2; piece++) begin
+          case (gap)
+            1: plan.segment(plan.streams[queues[4]], random.range(1, 300));
+            2: plan.segment(other, random.range(1, 300));
+            default: begin
+            end
+          endcase
+          if (piece == 0) begin
+            plan.segment(open, random.range(1, int'(count - open.sent - 1)), (gap == 3) ? random.range(1, 12) : 0);
+          end else begin
+            plan.segment(open, count - open.sent, (gap == 3) ? random.range(1, 12) : 0);
+          end
+        end
+      end
     end
     wait_idle();
   endtask
@@ -929,11 +1092,23 @@
     // ring requests in each of the first ring cycles after ring_rst_n ends,
     // alone and together with rst_n
     note("ring requests in each of the first ring cycles after ring_rst_n ends");
-    probe_sweep(0, 1, 0, '{0, 1, 2, 3, 4, 5, 6, 7, 8});
-    probe_sweep(1, 1, 0, '{0, 1, 2, 3, 4, 5, 6, 7, 8});
+    probe_sweep(staggered(0, 1, 0), '{0, 1, 2, 3, 4, 5, 6, 7, 8});
+    probe_sweep(staggered(1, 1, 0), '{0, 1, 2, 3, 4, 5, 6, 7, 8});
     for (int stagger = -6; stagger <= 6; stagger += 3) begin
-      probe_sweep(1, 1, stagger, '{0, 3, 7});
+      probe_sweep(staggered(1, 1, stagger), '{0, 3, 7});
     end
+
+    // one reset inside the other, overlapping and back to back, with rst_n
+    // as short as allowed
+    note("ring requests after overlapping and nearby resets");
+    probe_sweep(reset_plan(4, 10, 0, 16), '{0, 2, 7});
+    probe_sweep(reset_plan(0, 16, 4, 10), '{0, 2, 7});
+    probe_sweep(reset_plan(0, 8, 4, 14), '{0, 2, 7});
+    probe_sweep(reset_plan(4, 14, 0, 8), '{0, 2, 7});
+    probe_sweep(reset_plan(0, 4, 6, 12), '{0, 2, 7});
+    probe_sweep(reset_plan(0, 6, 8, 12), '{0, 2, 7});
+    probe_sweep(reset_plan(8, 12, 0, 6), '{0, 2, 7});
+    probe_sweep(reset_plan(0, 4, -1, 0), '{0, 1, 2, 3, 4, 5, 6, 7, 8});
 
     // short ring_rst_n pulses, alone and back to back, then a load that must
     // be served
@@ -1109,8 +1284,8 @@
     traffic = plain_traffic(30, 1, 400);
     plan_traffic(traffic, queues);
     wait_idle();
-    probe_sweep(0, 1, 0, '{0, 7});
-    probe_sweep(1, 0, 0, '{0, 7});
+    probe_sweep(staggered(0, 1, 0), '{0, 7});
+    probe_sweep(staggered(1, 0, 0), '{0, 7});
     traffic = plain_traffic(20, 1, 400);
     plan_traffic(traffic, queues);
     wait_idle();
@@ -1119,7 +1294,7 @@
 
     // ring requests in each of the first ring cycles after rst_n ends
     note("ring requests in each of the first ring cycles after rst_n ends");
-    probe_sweep(1, 0, 0, '{0, 1, 2, 3, 4, 5, 6, 7, 8});
+    probe_sweep(staggered(1, 0, 0), '{0, 1, 2, 3, 4, 5, 6, 7, 8});
 
     // a ring request in the first cycle after rst_n ends; a load that is
     // refused is repeated, since a refusal does not prove that it was not
