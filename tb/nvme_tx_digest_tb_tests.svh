@@ -315,7 +315,7 @@
     // every kind of header at every byte lane of a beat, whole or cut
     note("every kind of header at every byte lane of a beat, whole or cut");
     for (int lane = 0; lane < 64; lane++) begin
-      for (int kind = 0; kind < 7; kind++) begin
+      for (int kind = 0; kind < 9; kind++) begin
         header_at_lane(plan.streams[queues[2]], lane, kind, 0);
         header_at_lane(plan.streams[queues[2]], lane, kind, random.range(1, 40));
       end
@@ -328,8 +328,9 @@
   // Kinds: 0 a termination request, 1 one with a rule broken, 2 a long
   // header with HDGST, 3 a data PDU with wide padding, 4 another header with
   // a rule broken, 5 a 28-byte response, 6 a data PDU of a few bytes with
-  // both digests. A broken header is followed by a replay that sets the
-  // queue in step again.
+  // both digests, 7 two broken headers back to back, 8 a 28-byte response
+  // and a broken header behind it. A broken header is followed by a replay
+  // that sets the queue in step again.
   task automatic header_at_lane(pdu_stream stream, int lane, int kind, int cut);
     longint header;
     int     header_length;
@@ -359,6 +360,14 @@
       end
       5: stream.add_header_only(PDU_CAPSULE_RESP, 24, 1);
       6: stream.add_data_pdu(PDU_C2H_DATA, 24, 1, 1, 0, random.range(1, 12));
+      7: begin
+        stream.add_pdu(PDU_CAPSULE_RESP, 8'h01, 24, 0, 24, 0, 24);
+        stream.add_pdu(PDU_H2C_TERM, 8'h00, 24, 0, 153, 0, 24);
+      end
+      8: begin
+        stream.add_header_only(PDU_CAPSULE_RESP, 24, 1);
+        stream.add_pdu(PDU_C2H_DATA, 8'h02, 24, 0, 28, 0, 28);
+      end
       default: begin
         case (random.range(0, 5))
           0: stream.add_pdu(PDU_CAPSULE_RESP, 8'h01, 24, 0, 24, 0, 24);
@@ -375,7 +384,7 @@
       plan.segment(stream, header + cut - stream.sent);
     end
     plan.segment(stream, stream.length() - stream.sent);
-    if (kind == 1 || kind == 4) begin
+    if (kind == 1 || kind == 4 || kind == 7 || kind == 8) begin
       plan.resync(stream);
     end
   endtask
@@ -493,6 +502,30 @@
       plan.segment(bad, random.range(1, 100));
       plan.resync(bad, 0, random.range(1, 2));
       plan.segment(bad, bad.length() - bad.sent);
+    end
+    wait_idle();
+
+    // short refused and processed segments of three queues back to back,
+    // so that refusals of different segments meet in the counters
+    note("short refused segments of three queues back to back");
+    for (int index = 0; index < 300; index++) begin
+      pdu_stream target;
+      case (random.range(0, 2))
+        0: target = other;
+        1: target = plan.streams[queues[3]];
+        default: target = plan.streams[queues[4]];
+      endcase
+      if (random.chance(50)) begin
+        plan.wrong_seq(target);
+      end else if (random.chance(10) && !target.out_of_step) begin
+        target.extend(target.sent, 1);
+        plan.bad_header(target);
+        plan.segment(target, target.length() - target.sent);
+      end else if (target.out_of_step && random.chance(30)) begin
+        plan.resync(target);
+      end else begin
+        plan.segment(target, random.range(1, 128));
+      end
     end
     wait_idle();
 
@@ -702,24 +735,27 @@
   endtask
 
   // Two segments of one queue apart by 0 to 12 beats of idle, of another queue
-  // of the same bank or of another bank, broken in the data, inside each
-  // digest field and inside the header (review case R3)
+  // of the same bank or of another bank, or by as many one-beat segments of
+  // the same bank, broken in the data, inside each digest field and inside
+  // the header (review case R3)
   task automatic test_gap_sweep();
     int        queues [$];
     int        combination;
     pdu_stream target;
-    pdu_stream fillers [2];
-    plan.pick_queues(5, queues);
+    pdu_stream fillers [3];
+    plan.pick_queues(6, queues);
     queues[4] = queues[0] ^ 1;
+    queues[5] = queues[0] ^ 2;
     start_run(queues, PROFILE_MIXED);
     target = plan.streams[queues[0]];
     fillers[0] = plan.streams[queues[4]];
     fillers[1] = plan.streams[queues[1]];
+    fillers[2] = plan.streams[queues[5]];
 
     combination = 0;
     for (int kind = 0; kind < 12; kind++) begin
       for (int gap = 0; gap <= 12; gap++) begin
-        for (int filler = 0; filler < 3; filler++) begin
+        for (int filler = 0; filler < 4; filler++) begin
           longint start;
           longint data_length;
           longint pdu_length;
@@ -748,6 +784,13 @@
           if (gap > 0) begin
             if (filler == 0) begin
               plan.segment(target, start + pdu_length - target.sent, gap);
+            end else if (filler == 3) begin
+              // one-beat segments of two queues of the same bank, which
+              // keep its memories busy with reads and write-backs
+              for (int index = 0; index < gap; index++) begin
+                plan.segment(fillers[2 * (index % 2)], random.range(1, 64));
+              end
+              plan.segment(target, start + pdu_length - target.sent);
             end else begin
               plan.segment(fillers[filler - 1], 64 * gap);
               plan.segment(target, start + pdu_length - target.sent);
@@ -868,6 +911,32 @@
     ring_wait(second);
     plan.segment(plan.streams[target], 300);
     plan.segment(plan.streams[queues[4]], 300);
+    wait_idle();
+
+    // a second request in each ring cycle around the answer to the first:
+    // refused while the first is held, served once it has been answered
+    note("a second request in each ring cycle around the answer to the first");
+    for (int spacing = 0; spacing < 8; spacing++) begin
+      for (int first_kind = 0; first_kind < 2; first_kind++) begin
+        logic [31:0] seq;
+        seq = random.next();
+        if (first_kind == 0) begin
+          handle = ring_send(read_word(random.range(0, 3)));
+        end else begin
+          handle = ring_send(load_word(target, seq));
+        end
+        second = ring_send(read_word(random.range(0, 3)), spacing, 0, 0, 1);
+        ring_wait(handle);
+        ring_wait(second);
+        if (first_kind == 1 && served(handle)) begin
+          pdu_stream stream;
+          stream = new(target, seq, PROFILE_MIXED, random);
+          plan.streams[target] = stream;
+        end
+        wait_idle();
+      end
+    end
+    plan.segment(plan.streams[target], 300);
     wait_idle();
 
     // R4: loads swept across the write-back of the queue's last segment,
