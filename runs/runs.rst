@@ -7,6 +7,10 @@ estimate with ideal clocks, so hold is only indicative until the clock tree
 is built. Overflow is the global route's total, in tracks, with 25% of every
 layer held back. Area is the standard cells and taps.
 
+Routed runs give setup at SS and hold at FF (0.77 V, 0 C) on extracted
+wires with the tree's clocks, and the overflow after repair on the global
+routes. Their DRC count is the router's checker on the filled block.
+
 .. list-table::
    :header-rows: 1
 
@@ -100,6 +104,16 @@ layer held back. Area is the standard cells and taps.
      - not routed
      - 13,773
      - none: the frozen outline holds it at 55.0%; the worst paths end in the residue loop (``u_residue.s9_beat_residue``, ``output_loop``)
+   * - route-1
+     - first synthesis
+     - filled and routed
+     - -159.5
+     - -40.8
+     - 4.5
+     - 12
+     - 0
+     - 15,678
+     - `route-first-pass`_
    * - place-9
      - RTL with ``FOLD_LANES`` 1 (76,818 cells)
      - detailed placement, global route
@@ -203,4 +217,5 @@ layer held back. Area is the standard cells and taps.
 
 .. _place-first-synthesis: place-first-synthesis.rst
 .. _place-fold-lane-cap: place-fold-lane-cap.rst
+.. _route-first-pass: route-first-pass.rst
 .. _place-one-lane-paths: place-one-lane-paths.rst
