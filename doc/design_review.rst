@@ -7,7 +7,8 @@ is a fault shown with a failing case. The plan and the interface
 specification were changed as the row says, and the last column names the
 testbench run, model or flow run that covers it. Rows R1 to R11 come from the
 first review, and rows S1 to S4 from a second reading of the revised plan.
-Runs marked *planned* are not yet in the test plan.
+The testbench runs are those of the test plan, and the last column names
+the run by its ``+test`` name.
 
 .. list-table::
    :header-rows: 1
@@ -27,10 +28,8 @@ Runs marked *planned* are not yet in the test plan.
      - Header validity depends on whether the PDU has data, as in the
        interface specification, section *PDU format*. A digest is never
        written outside its own PDU.
-     - Directed run of ICReq, a read capsule, a write capsule with in-capsule
-       data, H2CData, a response and R2T, then PLEN = HLEN with HDGSTF set
-       followed by a valid PDU. The random generator gives PDO 0 to PDUs
-       without data. *Planned.*
+     - ``pdu_types``. The ``random`` run's generator gives PDO 0 to PDUs
+       without data.
    * - R2
      - high
      - An H2CData PDU cut into 1,460-byte segments. The last beat of each
@@ -39,9 +38,7 @@ Runs marked *planned* are not yet in the test plan.
      - The residue carries a misalignment count, the fold output is shifted
        off the loop, and the residue is aligned before write-back and at
        each digest end. Only a segment's last beat may be partial.
-     - Run cutting PDUs at every segment length modulo 64, back to back and
-       far apart, checked against the testbench's byte-serial CRC32C and the
-       published check values. *Planned.*
+     - ``cut_lengths``.
    * - R3
      - high
      - Queue 1 sends a segment, 1 to 8 beats of another queue follow, then
@@ -55,10 +52,8 @@ Runs marked *planned* are not yet in the test plan.
        the write buffer and the last committed write. A write to the address
        in a bank's read register also loads that register. A region whose
        digest is cut stays open.
-     - Gap sweep: two segments of one queue 0 to 12 beats apart, idle or
-       other queues between, same and other bank, breaks inside data and each
-       digest field, a back-pressure pulse at every offset. Murphi pipeline
-       model at the same distances. *Planned.*
+     - ``gap_sweep``, and the stall offsets in ``backpressure``. Murphi
+       pipeline model at the same distances (``make model``).
    * - R4
      - high
      - A ring load issued one cycle after the last write-back of its queue
@@ -66,9 +61,7 @@ Runs marked *planned* are not yet in the test plan.
        drained the old context over it.
      - A load waits for empty write buffers, and since S3 also for an empty
        pipeline.
-     - Run with a load one cycle after a buffered write-back of the same
-       queue, with traffic on that queue. Both Murphi models include the
-       load. *Planned.*
+     - ``ring``. Both Murphi models include the load.
    * - R5
      - high
      - The stage 4 locator loop chained three 64-entry lookups, about 1.2 ns
@@ -76,9 +69,8 @@ Runs marked *planned* are not yet in the test plan.
        SLVT.
      - The chaining depends only on the beat's bytes, so the table is
        composed in stages 2 and 3 and the loop makes one lookup.
-     - Placed timing at SS through the locator position register. Run of
-       back-to-back 24-byte PDUs across beats of one queue, and a header cut
-       by a segment break. *Planned.*
+     - ``pdu_types``. Placed and routed timing at SS through ``u_locator``
+       (``runs/``).
    * - R6
      - high
      - With two lanes, a beat with three digest ends is found in stage 4
@@ -90,10 +82,7 @@ Runs marked *planned* are not yet in the test plan.
        input buffer. The beat fold takes an ending region when none is open.
        The delay behind a charge is specified, and the model takes every
        charge as the RTL does.
-     - Run of 28-byte responses, and of a three-end beat followed by
-       back-to-back beats, with each beat's latency compared with the model.
-       The sustained workload's full-rate phase takes no charge and prints
-       ``FIGURE latency_cycles`` 10. *Planned.*
+     - ``small_pdus``, and ``workload`` for the figures.
    * - R7
      - high
      - After an odd number of ring requests, ``ring_rst_n`` alone returned
@@ -104,10 +93,7 @@ Runs marked *planned* are not yet in the test plan.
        Each domain takes the other's reset through a synchronizer and holds
        its side idle while either is asserted. A request caught by a reset is
        dropped and counted.
-     - Runs of ``ring_rst_n`` alone after an even and an odd number of
-       requests and during a waiting load, with traffic, the same for
-       ``rst_n`` alone, and an access in the first cycle after each reset.
-       *Planned.*
+     - ``ring_reset``, ``ring_race`` and ``main_reset``.
    * - R8
      - medium
      - With the macros counted in the 56%, the core came to 141 x 177 um with
@@ -116,8 +102,8 @@ Runs marked *planned* are not yet in the test plan.
      - Utilization counts standard cells and taps over the core left after
        macros and halos, which gives about 130 x 162 um at 7,000 um² of
        cells. A script of the project reports it.
-     - Floorplan check in CI, reporting this utilization and the macro share
-       on the placed design. *Planned.*
+     - Floorplan check in CI (``make check-floorplan``), which prints this
+       utilization and the macro share.
    * - R9
      - medium
      - The size model left out about 4,000 flops (read registers, write
@@ -128,16 +114,15 @@ Runs marked *planned* are not yet in the test plan.
        the first synthesis, one lane if need be. The macros are clocked early
        against their input registers, whose paths have time to spare, and
        hold buffers are budgeted in the channels.
-     - First synthesis, with cell and flop counts by module against the
-       estimate, recorded in ``runs/``. Hold report at the macro pins at FF
-       after the clock tree. *Planned.*
+     - Cell counts by module in the plan, section *Size*, and the routed runs
+       in ``runs/``.
    * - R10
      - medium
      - A retransmission that starts exactly at a PDU boundary has no earlier
        bytes to replay, so it mismatched.
      - A replay segment of one beat with ``tkeep`` all zero sets the queue at
        a PDU start at its sequence number.
-     - Directed run of a retransmission at a PDU boundary. *Planned.*
+     - ``pdu_types``.
    * - R11
      - medium
      - ``s_axis_tready`` derived from the raw ``rst_n`` rose while the
@@ -145,8 +130,7 @@ Runs marked *planned* are not yet in the test plan.
        cycle after reset was lost.
      - ``s_axis_tready`` is a register output that follows the synchronized
        reset.
-     - Run with a beat offered in the first cycle after ``rst_n`` ends, and a
-       ring request in the first cycle after ``ring_rst_n`` ends. *Planned.*
+     - ``ring_reset`` and ``main_reset``.
    * - S1
      - high
      - A 32 KB data PDU at sequence 10000 goes out in 8 KB segments, and the
@@ -157,9 +141,7 @@ Runs marked *planned* are not yet in the test plan.
      - A replay segment that the in-step queue expects continues the current
        PDU. Only an unexpected one restarts at a PDU start (interface
        specification, sections *Queue context* and *Replay*).
-     - Runs replaying a PDU's earlier bytes as two and as three replay
-       segments before the retransmission, with breaks in the header, the
-       data and the DDGST. *Planned.*
+     - ``replay_errors``.
    * - S2
      - high
      - Queue 5 expects 1000. A four-beat segment at 1000 is cut by ``rst_n``
@@ -171,10 +153,7 @@ Runs marked *planned* are not yet in the test plan.
        are the remainder of a cut segment. They leave unchanged with
        ``m_axis_error`` (dropped if replay), change no context and count
        nowhere, and the driver replays the queue (section *Resets*).
-     - Runs asserting ``rst_n`` after each beat of a four-beat segment while
-       the DMA engine holds the next beat, the same for a replay segment, and
-       a reset between segments, whose next whole segment is also taken as a
-       remainder. *Planned.*
+     - ``main_reset``.
    * - S3
      - high
      - 200 queues share bank 0 under continuous traffic. A load for queue 200
@@ -185,9 +164,8 @@ Runs marked *planned* are not yet in the test plan.
      - A pending load stops stage 1 after the current segment's last beat.
        Stages 1 to 9 and the write buffers drain, the load is written, and
        stage 1 resumes in the next cycle (section *Ring node*).
-     - Runs with a load under continuous traffic on its bank, and with a load
-       arriving while a segment of the same queue pauses mid-segment. Murphi
-       pipeline model, deadlock and data checks. *Planned.*
+     - ``ring``, with a load under traffic on its bank and one while a segment
+       of its queue pauses. Murphi pipeline model, deadlock and data checks.
    * - S4
      - medium
      - An H2CTermReq (HLEN 24, PDO 0, no digests) carrying a 72-byte
@@ -197,9 +175,7 @@ Runs marked *planned* are not yet in the test plan.
      - Termination requests have a rule of their own: HLEN 24, PDO 0, both
        flags clear and PLEN from 24 to 152, with the data passed unchanged
        (section *PDU format*).
-     - Run of H2CTermReq and C2HTermReq at PLEN 24, 96 and 152, each followed
-       by a command capsule and a data PDU, then one at PLEN 153 and one with
-       a digest flag set, which put the queue out of step. *Planned.*
+     - ``pdu_types`` and ``replay_errors``.
 
 Static IR drop was not worked in either review, because the grid needs the
 technology LEF. The first full sign-off run covers it.

@@ -37,7 +37,7 @@ Units
        the region masks and digest byte positions, also where a header or a
        digest is cut by a segment break
    * - fold lanes
-     - ``FOLD_LANES`` lanes (two planned, one to three allowed), each folding
+     - ``FOLD_LANES`` lanes (two planned, one to three allowed, one built), each folding
        one CRC region that ends in the beat, with any first and last byte
    * - beat fold
      - the same fold for the region still open at the end of the beat
@@ -404,62 +404,105 @@ comes from the sustained workload run on the final netlist.
 Size
 ----
 
+The estimate below was made before the RTL. The last column is the first
+synthesis of the RTL as it stands, with ``FOLD_LANES`` set to 1, counted by
+module from a hierarchical run of the same script (76,515 cells, against
+76,488 for the flat netlist, which merges a few cells across modules). Flops
+are counted before the scan swap.
+
 .. list-table::
    :header-rows: 1
 
    * - unit
      - cells (estimate)
-     - area um² (estimate)
-     - first synthesis
-   * - fold lanes (two) and beat fold
-     - 22,500
-     - 2,800
-     - to be measured
-   * - end alignment (two lanes)
-     - 5,000
-     - 500
-     - to be measured
-   * - residue loop and finish
-     - 3,000
-     - 300
-     - to be measured
-   * - pipeline registers (ten stages)
+     - modules at first synthesis
+     - cells (flops) at first synthesis
+   * - fold lanes and beat fold
+     - 22,500 (two lanes)
+     - ``fold_lane``, ``beat_fold``
+     - 10,264 (170)
+   * - end alignment, residue loop and finish
+     - 8,000 (two lanes)
+     - ``residue_loop``
+     - 9,967 (650)
+   * - pipeline registers
      - 6,500
-     - 2,400
-     - to be measured
+     - ``pass_pipe``
+     - 5,087 (2,421)
    * - read registers, write buffers, input and output buffers, context to
        write-back
      - 4,000
-     - 1,450
-     - to be measured
-   * - locator, tracker, writer, context logic
+     - ``context_store``, ``input_stage``, ``output_stage``
+     - 13,980 (4,701)
+   * - locator, tracker and writer
      - 7,000
-     - 600
-     - to be measured
+     - ``pdu_locator`` (of which ``header_table`` 14,880), ``digest_writer``
+     - 34,991 (5,800)
    * - ring node and crossing
      - 1,500
-     - 150
-     - to be measured
-   * - clock gates and hold buffers
+     - ``ring_node``
+     - 2,113 (419)
+   * - clock gates, reset synchronizers and top level
      - 1,000
-     - 100
-     - to be measured
+     - ``clock_gate``, ``reset_sync``, top
+     - 126 (4)
    * - total
      - 50,500
-     - 8,300
-     - to be measured
+     - 
+     - 76,515 (14,165)
 
-Registers dominate the area, because every one of the roughly 10,500 is a
-scan flop (0.36 um² each). The figures are placed cells, so they include the
-hold buffers at the macro inputs (about 800 pins need them at FF) but not
-taps or buffers from timing repair.
+The estimate fell short in the locator. Its header table keeps, for each of
+the 64 byte positions, where the next PDU would start, and the composed table
+that stage 3 builds from it, so that the stage 4 loop makes a single lookup
+(review row R5). That costs about 30,000 cells where the estimate had 7,000
+for the locator, tracker, writer and context logic together. The stages also
+carry more side state than the 620-bit estimate (14,165 flops against about
+10,500).
 
-``FOLD_LANES`` moves the size most. The first synthesis counts cells by
-module, and ``FOLD_LANES`` is then set between 1 and 3 to the value whose
-placed count comes nearest 50,000, even if that is one lane. The throughput
-at small PDUs follows through the cost rule. The outline is derived from that
-synthesis and fixed at RTL freeze. SLVT cells are at most 35% of the total,
-and LVT is the base.
+``FOLD_LANES`` moves the size by about 5,100 cells a lane plus its end
+alignment. The first synthesis of the whole RTL had two lanes and 92,351
+cells (``runs/``, place-first-synthesis). With one lane the netlist has
+76,488 cells, the smallest that the allowed range of one to three lanes
+gives, so ``FOLD_LANES`` is 1. Nothing was cut from any unit to come nearer
+the 50,000 of the requirements' estimate, and the block misses that
+estimate by about half again. The placed count is in the README.
+
+With one lane, a beat takes two digest ends without a charge (one in the
+lane, one in the beat fold when no region stays open), and each further end
+costs a cycle. The sustained workload's full-rate phase (segments of two
+beats or more, no beat with more ends than one lane takes) still runs at one
+beat per cycle. Runs of PDUs shorter than a beat, such as 28-byte responses,
+pay a charge in most beats.
+
+Registers take much of the area, because every one of the 14,165 flops
+becomes a scan flop (0.36 um² each). SLVT cells are at most 35% of the
+total, and LVT is the base.
+
+Outline
+~~~~~~~
+
+The outline follows the formula of the floorplan section with the one-lane
+netlist's cell area, 11,941 um² with every flop counted as its scan twin,
+in place of the planning figure of 7,000 um².
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - cells and taps, *C*
+     - 11,941 um²
+   * - core, *W* by height
+     - 156.7 x 196.0 um
+   * - utilization after placement, as defined above
+     - 57.5%
+   * - macro share of the core
+     - 27.4%
+
+The macros take 27% of the core rather than the planned 40%, because the
+cell area is 1.7 times the planning figure. Each pair's channel keeps the
+width that the pin escape sets, and the extra width goes into the gaps
+between pairs.
 
 Timing budgets
 --------------
