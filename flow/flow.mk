@@ -55,9 +55,10 @@ $(FLOW_DIR)/place.png: $(FLOW_DIR)/detail_place.odb $(FLOW_DIR)/reports/place_pa
 FLOW_ROUTED_PICTURE_CMD = QT_QPA_PLATFORM=offscreen FLOW_PICTURE_DEF=$(FLOW_DIR)/final.def FLOW_PICTURE_NAME=routed \
 	FLOW_PICTURE_CONGESTION=$(FLOW_DIR)/reports/route_congestion.rpt \
 	openroad -no_init -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/routed_picture.log 2>&1 \
+	&& convert $(FLOW_DIR)/routed.png -resize 28% $(FLOW_DIR)/routed_small.png \
 	|| { tail -n 20 $(FLOW_DIR)/routed_picture.log; exit 1; }
 $(FLOW_DIR)/routed.png: $(FLOW_DIR)/final.odb FORCE
-	$(call content_stage,$(FLOW_DIR)/routed_picture.stamp,flow/picture.tcl flow/settings.tcl $(FLOW_DIR)/final.def $(FLOW_DIR)/reports/route_congestion.rpt,$(FLOW_ROUTED_PICTURE_CMD),$@)
+	$(call content_stage,$(FLOW_DIR)/routed_picture.stamp,flow/picture.tcl flow/settings.tcl $(FLOW_DIR)/final.def $(FLOW_DIR)/reports/route_congestion.rpt,$(FLOW_ROUTED_PICTURE_CMD),$@ $(FLOW_DIR)/routed_wires.png $(FLOW_DIR)/routed_small.png)
 
 # Hand-off views: abstract, timing view and parasitics per corner,
 # constraints per mode, netlist and GDS
@@ -109,3 +110,10 @@ check-floorplan: $(FLOW_DIR)/detail_place.odb
 # Constraints and taps of the placed design, by the sign-off command
 check-early: $(FLOW_DIR)/detail_place.odb
 	signoff run signoff/$(DESIGN).toml --early $(FLOW_DIR)/detail_place.def
+
+# Pictures kept in the documents, made from the routed block's pictures
+.PHONY: doc-pictures
+doc-pictures: $(FLOW_DIR)/routed.png
+	mkdir -p doc/pictures
+	cp $(FLOW_DIR)/routed_small.png doc/pictures/routed_cells.png
+	convert $(FLOW_DIR)/routed_wires.png -resize 45% doc/pictures/routed_wires.png

@@ -61,6 +61,13 @@ proc draw_pictures {picture_dir picture_name} {
     gui::highlight_inst $name 0
   }
   save_image -resolution 0.1 $picture_dir/${picture_name}_congestion.png
+  gui::clear_highlights -1
+
+  # Signal wires over the cells
+  gui::set_display_controls "Nets/*" visible true
+  gui::set_display_controls "Nets/Power" visible false
+  gui::set_display_controls "Nets/Ground" visible false
+  save_image -resolution 0.1 $picture_dir/${picture_name}_wires.png
 }
 
 # The display controls work only inside the GUI, which runs here without
