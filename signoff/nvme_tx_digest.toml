@@ -54,14 +54,8 @@ scheme = "static"
 from = ["ring_node_id"]
 reason = "the node address is strapped at the chip level and never changes while the ring runs"
 
-# Reset ports. In shift mode scan_mode passes each reset port straight to
-# its domain, and the tester holds both resets.
-[[crossing]]
-scheme = "other"
-modes = ["shift"]
-from = ["rst_n", "ring_rst_n"]
-reason = "in shift mode scan_mode bypasses the reset synchronizers and the tester holds both resets inactive"
-
+# Reset ports. The shift mode only shifts the chains, and sign-off searches
+# it for no crossing.
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
