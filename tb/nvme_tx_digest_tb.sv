@@ -59,14 +59,16 @@ module nvme_tx_digest_tb;
 
   // Clocks and resets
 
-  real  clk_period;
-  real  ring_period;
-  real  ring_phase;
-  bit   clk;
-  bit   ring_clk;
-  logic rst_n;
-  logic ring_rst_n;
-  logic scan_mode;
+  // Every testbench variable has an initial value, because a netlist run
+  // fills the uninitialised ones with random values or all ones.
+  real  clk_period = 1.0;
+  real  ring_period = 5.0;
+  real  ring_phase = 0.5;
+  bit   clk = 0;
+  bit   ring_clk = 0;
+  logic rst_n = 0;
+  logic ring_rst_n = 0;
+  logic scan_mode = 0;
 
   task automatic run_clocks();
     fork
@@ -86,24 +88,24 @@ module nvme_tx_digest_tb;
 
   // Design
 
-  logic [511:0] s_axis_tdata;
-  logic [63:0]  s_axis_tkeep;
-  logic         s_axis_tlast;
-  logic         s_axis_tvalid;
+  logic [511:0] s_axis_tdata = 0;
+  logic [63:0]  s_axis_tkeep = 0;
+  logic         s_axis_tlast = 0;
+  logic         s_axis_tvalid = 0;
   logic         s_axis_tready;
-  logic [9:0]   s_axis_queue;
-  logic [31:0]  s_axis_seq;
-  logic         s_axis_replay;
+  logic [9:0]   s_axis_queue = 0;
+  logic [31:0]  s_axis_seq = 0;
+  logic         s_axis_replay = 0;
   logic [511:0] m_axis_tdata;
   logic [63:0]  m_axis_tkeep;
   logic         m_axis_tlast;
   logic         m_axis_tvalid;
-  logic         m_axis_tready;
+  logic         m_axis_tready = 1;
   logic [9:0]   m_axis_queue;
   logic [31:0]  m_axis_seq;
   logic         m_axis_error;
-  logic         ring_in_valid;
-  logic [63:0]  ring_in_data;
+  logic         ring_in_valid = 0;
+  logic [63:0]  ring_in_data = 0;
   logic         ring_out_valid;
   logic [63:0]  ring_out_data;
   logic [15:0]  scan_out;
@@ -142,68 +144,67 @@ module nvme_tx_digest_tb;
 
   // Run state
 
-  string                test_name;
-  int                   seed;
+  string                test_name = "workload";
+  int                   seed = 1;
   random_source         random;
   nvme_tx_digest_model  model;
   traffic_plan          plan;
 
-  longint cycle;
-  longint ring_cycle;
-  longint trace_from;
-  longint trace_to;
-  int     mismatches;
-  string  first_mismatch;
-  int     model_disagreements;
+  longint cycle = 0;
+  longint ring_cycle = 0;
+  longint trace_from = -1;
+  longint trace_to = -1;
+  int     mismatches = 0;
+  string  first_mismatch = "";
+  int     model_disagreements = 0;
   event   step_done;
   event   ring_step_done;
 
   // Stream driver
-  bench_beat_t current;
-  bit          offering;
-  bit          offers_enabled;
-  bit          reset_window;
-  bit          predict_on_ready;
-  int          reset_low_cycles;
-  longint      reset_start_ring;
-  int          reset_high_cycles;
-  bit          ready_seen_after_reset;
-  int          stuck_cycles;
-  bit          driver_in_segment;
+  bench_beat_t current = '{beat: '{default: 0}, intent: INTENT_NORMAL, gold: 0, idle_before: 0};
+  bit          offering = 0;
+  bit          offers_enabled = 1;
+  bit          reset_window = 1;
+  bit          predict_on_ready = 0;
+  int          reset_low_cycles = 0;
+  longint      reset_start_ring = 0;
+  int          reset_high_cycles = 0;
+  bit          ready_seen_after_reset = 1;
+  bit          main_reset_acted = 0;
+  int          stuck_cycles = 0;
   int          taken_beats_of [int];
-  bench_beat_t last_taken;
 
   // Output side
-  ready_mode_t ready_mode;
-  int          ready_low_percent;
+  ready_mode_t ready_mode = READY_ALWAYS;
+  int          ready_low_percent = 0;
   bit          ready_script [$];
-  int          burst_left;
-  bit          burst_level;
+  int          burst_left = 0;
+  bit          burst_level = 0;
 
   // Figures
-  bit     measure_active;
-  longint measure_first_id;
-  longint measure_last_id;
-  longint measure_first_take;
-  longint measure_last_take;
-  longint measure_beats;
-  longint latency_max;
-  longint latency_min;
-  longint beats_delivered;
-  longint beats_taken;
-  longint take_cycle_of [longint];
+  bit     measure_active = 0;
+  longint measure_first_id = -1;
+  longint measure_last_id = -1;
+  longint measure_first_take = 0;
+  longint measure_last_take = -1;
+  longint measure_beats = 0;
+  longint latency_max = 0;
+  longint latency_min = 1000000;
+  longint beats_delivered = 0;
+  longint beats_taken = 0;
 
   // Ring side
   ring_item_t     ring_queue [$];
   ring_forward_t  ring_expect [$];
   ring_request_t  requests [int];
   int             request_order [$];
-  int             next_request;
-  int             ring_reset_cycles;
-  bit             ring_release_request;
-  bit             ring_background;
-  int             ring_background_percent;
-  logic [31:0]    last_read [4];
+  int             next_request = 0;
+  int             ring_reset_cycles = 0;
+  bit             ring_reset_acted = 0;
+  bit             ring_release_request = 0;
+  bit             ring_background = 0;
+  int             ring_background_percent = 0;
+  logic [31:0]    last_read [4] = '{default: 0};
   logic [31:0]    counter_history [4][$];
 
   // Mismatch reporting
@@ -343,13 +344,20 @@ module nvme_tx_digest_tb;
     in_beat_t beat;
 
     cycle++;
-    design_ready = (s_axis_tready === 1'b1);
-    design_valid = (m_axis_tvalid === 1'b1);
 
-    // Reset behaviour at the ports
+    // Reset behaviour at the ports. The outputs mean nothing until the
+    // synchronized reset has acted once, so they are read as idle until then.
     if (!rst_n) begin
       reset_low_cycles++;
       reset_high_cycles = 0;
+      if (reset_low_cycles > (scan_mode ? 1 : RESET_SETTLE)) begin
+        main_reset_acted = 1;
+      end
+    end
+    design_ready = main_reset_acted && s_axis_tready === 1'b1;
+    design_valid = main_reset_acted && m_axis_tvalid === 1'b1;
+
+    if (!rst_n) begin
       if (reset_low_cycles > (scan_mode ? 1 : RESET_SETTLE)) begin
         if (s_axis_tready !== 1'b0) begin
           mismatch("s_axis_tready is not low while rst_n is asserted");
@@ -358,7 +366,7 @@ module nvme_tx_digest_tb;
           mismatch("m_axis_tvalid is not low while rst_n is asserted");
         end
       end
-    end else begin
+    end else if (main_reset_acted) begin
       reset_low_cycles = 0;
       reset_high_cycles++;
       if (!ready_seen_after_reset) begin
@@ -468,8 +476,6 @@ module nvme_tx_digest_tb;
     end
     if (design_take) begin
       beats_taken++;
-      last_taken = current;
-      driver_in_segment = !current.beat.last;
       if (taken_beats_of.exists(current.beat.queue)) begin
         taken_beats_of[current.beat.queue]++;
       end else begin
@@ -547,15 +553,18 @@ module nvme_tx_digest_tb;
     if (!ring_rst_n) begin
       ring_reset_cycles++;
       ring_expect.delete();
-      if (ring_reset_cycles > (scan_mode ? 1 : RESET_SETTLE) && ring_out_valid !== 1'b0) begin
-        mismatch("ring_out_valid is not low while ring_rst_n is asserted");
-      end else if (ring_out_valid === 1'b1 && is_node_answer(ring_out_data)) begin
+      if (ring_reset_cycles > (scan_mode ? 1 : RESET_SETTLE)) begin
+        ring_reset_acted = 1;
+        if (ring_out_valid !== 1'b0) begin
+          mismatch("ring_out_valid is not low while ring_rst_n is asserted");
+        end
+      end else if (ring_reset_acted && ring_out_valid === 1'b1 && is_node_answer(ring_out_data)) begin
         // An answer can still leave while the node's synchronizer has not
         // seen the reset. The reset takes it off the ring, but it is judged
         // all the same and tells that its request was executed.
         ring_answer(ring_out_data);
       end
-    end else begin
+    end else if (ring_reset_acted) begin
       ring_reset_cycles = 0;
       if (ring_expect.size() > 0 && ring_expect[0].due == ring_cycle) begin
         if (ring_out_valid !== 1'b1 || ring_out_data !== ring_expect[0].word) begin
@@ -919,7 +928,6 @@ module nvme_tx_digest_tb;
     ready_seen_after_reset = 0;
     reset_high_cycles = 0;
     predict_on_ready = 1;
-    driver_in_segment = 0;
     if (flush && !offering && plan.beats.size() == 0) begin
       pdu_stream flush;
       flush = new(0, 0, PROFILE_MIXED, random);
@@ -1020,71 +1028,20 @@ module nvme_tx_digest_tb;
 `include "nvme_tx_digest_tb_tests.svh"
 
   initial begin
-    if (!$value$plusargs("test=%s", test_name)) begin
-      test_name = "workload";
-    end
-    if (!$value$plusargs("seed=%d", seed)) begin
-      seed = 1;
-    end
-    if (!$value$plusargs("trace_from=%d", trace_from)) begin
-      trace_from = -1;
-    end
-    if (!$value$plusargs("trace_to=%d", trace_to)) begin
-      trace_to = -1;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("trace_from=%d", trace_from));
+    void'($value$plusargs("trace_to=%d", trace_to));
+    if ($value$plusargs("period_ns=%f", clk_period) && clk_period <= 0.0) begin
+      clk_period = 1.0;
     end
     random = new(seed * 1000003 + test_name.len() * 7919 + test_name[0]);
     model = new();
     plan = new(random, model);
-    clk_period = 1.0;
-    if ($value$plusargs("period_ns=%f", clk_period)) begin
-      if (clk_period <= 0.0) begin
-        clk_period = 1.0;
-      end
-    end
-    ring_period = 5.0;
     ring_phase = 0.2 + 0.6 * random.range(0, 1000) / 1000.0;
-    clk = 0;
-    ring_clk = 0;
-    cycle = 0;
-    ring_cycle = 0;
-    mismatches = 0;
-    model_disagreements = 0;
-    offering = 0;
-    offers_enabled = 1;
-    reset_window = 1;
-    predict_on_ready = 0;
-    ready_seen_after_reset = 1;
-    stuck_cycles = 0;
-    ready_mode = READY_ALWAYS;
-    ready_low_percent = 0;
-    burst_left = 0;
-    burst_level = 0;
-    measure_active = 0;
-    measure_first_id = -1;
-    measure_last_id = -1;
-    measure_beats = 0;
-    latency_max = 0;
-    latency_min = 1000000;
-    beats_delivered = 0;
-    beats_taken = 0;
-    next_request = 0;
-    ring_reset_cycles = 0;
-    reset_start_ring = 0;
-    ring_release_request = 0;
-    driver_in_segment = 0;
-    ring_background = 0;
-    ring_background_percent = 0;
     for (int index = 0; index < 4; index++) begin
-      last_read[index] = 0;
       counter_history[index].push_front(0);
     end
-    rst_n = 0;
-    ring_rst_n = 0;
-    scan_mode = 0;
-    s_axis_tvalid = 0;
-    m_axis_tready = 1;
-    ring_in_valid = 0;
-    ring_in_data = 0;
 
     if (crc32c_text("123456789") !== 32'he3069283) begin
       mismatch($sformatf("byte-serial CRC32C of \"123456789\" is %08h, not E3069283",
