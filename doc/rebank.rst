@@ -1,8 +1,8 @@
 NVMe/TCP transmit digest engine: rebank note
 ============================================
 
-*Draft. The instance names are provisional until the context store RTL is
-written, and the slacks come from the signed-off run.*
+*Draft. The slacks are estimates from the routed run route-one-lane, which
+has not yet signed off.*
 
 The memory release withdrew the ``fakeram_256x128`` macro. The block used four
 of them to hold the 128-bit framing word of each queue, one per bank, with the
@@ -24,60 +24,80 @@ Mapping
 
 The read path runs from the macro's clock pin through ``rd_out`` to the read
 register at the mouth of the pair's channel. Its slack is the worst setup
-slack at the SS corner over the 64 bits of the macro.
+slack at the SS corner over the 64 bits of the macro. The input slack is the
+worst over the address, data and enable pins. Both come from the routed run route-one-lane
+(``make macro-paths``), on the flow's extracted wires with the 5% derate
+and the macros' 10%, and both are estimates.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 10 32 16 26
+   :widths: 14 8 36 18 12 12
 
    * - withdrawn ``fakeram_256x128``
      - bits
-     - replacement ``fakeram_256x64`` (instance, provisional)
+     - replacement ``fakeram_256x64``
      - place (row, pair, orientation)
-     - read path slack
+     - read path slack (ps)
+     - input slack (ps)
    * - bank 0 framing
      - 63:0
-     - ``u_context_store/u_framing_0_low/u_macro``
-     - north, west, ``MY``
-     - from the signed-off run: not yet measured
+     - ``u_context.g_bank[0].u_framing_low.u_macro``
+     - north, west pair, ``MY``
+     - 563.4
+     - 46.0
    * -
      - 127:64
-     - ``u_context_store/u_framing_0_high/u_macro``
-     - north, west, ``R0``
-     - from the signed-off run: not yet measured
+     - ``u_context.g_bank[0].u_framing_high.u_macro``
+     - north, west pair, ``R0``
+     - 513.2
+     - 46.5
    * - bank 1 framing
      - 63:0
-     - ``u_context_store/u_framing_1_low/u_macro``
-     - north, east, ``MY``
-     - from the signed-off run: not yet measured
+     - ``u_context.g_bank[1].u_framing_low.u_macro``
+     - north, east pair, ``MY``
+     - 476.7
+     - 47.4
    * -
      - 127:64
-     - ``u_context_store/u_framing_1_high/u_macro``
-     - north, east, ``R0``
-     - from the signed-off run: not yet measured
+     - ``u_context.g_bank[1].u_framing_high.u_macro``
+     - north, east pair, ``R0``
+     - 537.3
+     - 46.3
    * - bank 2 framing
      - 63:0
-     - ``u_context_store/u_framing_2_low/u_macro``
-     - south, west, ``MY``
-     - from the signed-off run: not yet measured
+     - ``u_context.g_bank[2].u_framing_low.u_macro``
+     - south, west pair, ``MY``
+     - 582.0
+     - 30.6
    * -
      - 127:64
-     - ``u_context_store/u_framing_2_high/u_macro``
-     - south, west, ``R0``
-     - from the signed-off run: not yet measured
+     - ``u_context.g_bank[2].u_framing_high.u_macro``
+     - south, west pair, ``R0``
+     - 551.7
+     - 32.0
    * - bank 3 framing
      - 63:0
-     - ``u_context_store/u_framing_3_low/u_macro``
-     - south, east, ``MY``
-     - from the signed-off run: not yet measured
+     - ``u_context.g_bank[3].u_framing_low.u_macro``
+     - south, east pair, ``MY``
+     - 592.4
+     - 38.3
    * -
      - 127:64
-     - ``u_context_store/u_framing_3_high/u_macro``
-     - south, east, ``R0``
-     - from the signed-off run: not yet measured
+     - ``u_context.g_bank[3].u_framing_high.u_macro``
+     - south, east pair, ``R0``
+     - 589.3
+     - 48.3
 
 The residue macros of banks 0 and 1 form the middle pair of the north row,
-and those of banks 2 and 3 the middle pair of the south row.
+and those of banks 2 and 3 the middle pair of the south row. Their read
+paths have 629.5 and 641.2 ps (north) and 586.5 and 587.3 ps (south).
+
+The read paths keep about half the period in hand, because each read
+register sits at the mouth of its channel. The input paths are the tight
+side of every macro, with 31 to 57 ps. The macros are clocked within 8 ps
+of the registers' mean arrival, so each input carries the delay that the
+macro's 50 ps hold requirement asks for at the fast corner. The block's worst setup slack at sign-off's
+SS corner, +24.1 ps, lies in the locator and not on a macro path.
 
 Estimates
 ---------
