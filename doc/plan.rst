@@ -562,12 +562,18 @@ one about 110 um away, within the 515 ps. We expect the port buffer and its wire
 to meet hold at the ports.
 
 The read path is short in distance because the read register sits at the
-channel mouth. The address and write paths into the macros have far more time
-than they need, so we clock the macros early against their input registers.
-That covers most of the 55 ps macro hold without buffers and gives the read
-path the same amount again. The rest of the hold is budgeted as buffers in the
-channels. Both macro rows of the table rest on the typical-only Liberty and
-its derate, so they are estimates.
+channel mouth. We planned to clock the macros early against their input
+registers, so that the early clock would cover most of the 55 ps macro
+hold. The first routed runs showed that no branch of the gated register
+tree arrives early enough for every bank (``runs/``, route-first-pass), and
+the macro inputs turned out to be the tight side rather than the read: the
+address and enable logic behind the bank select leaves 31 to 57 ps at SS,
+against about 500 ps on the read paths. The macros are therefore sinks of
+the register tree, balanced with the registers (within 8 ps of their mean
+arrival), and their hold is met by delay cells in the channels. The flow's
+clock tree stage checks that every macro lies within 120 ps before and
+20 ps after the registers' mean arrival. Both macro rows of the table rest
+on the typical-only Liberty and its derate, so they are estimates.
 
 Verification
 ------------
