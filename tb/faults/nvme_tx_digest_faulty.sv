@@ -1,5 +1,5 @@
-// Stand-in of the block for the testbench's self-test: the real block, its top renamed
-// nvme_tx_digest_core, with one fault on the ring output chosen by +standin=NAME
+// Fault wrapper for the testbench's self-test: the real block, its top renamed
+// nvme_tx_digest_core, with one fault on the ring output chosen by +fault=NAME
 module nvme_tx_digest #(parameter FOLD_LANES = 1) (
   input  logic         clk,
   input  logic         rst_n,
@@ -76,10 +76,10 @@ module nvme_tx_digest #(parameter FOLD_LANES = 1) (
   );
 
   initial begin
-    if (!$value$plusargs("standin=%s", fault)) begin
+    if (!$value$plusargs("fault=%s", fault)) begin
       fault = "none";
     end
-    $display("stand-in fault: %s", fault);
+    $display("injected fault: %s", fault);
     since_load = 100;
     since_main = 100;
     since_ring = 100;
