@@ -79,3 +79,44 @@ port buffers and clock tree brought 6,095, the tree's repair 6,134 (5,965
 hold buffers at 3,373 ends, and 1,018 setup buffers for 887 removed) and the
 repair at global route 2,635. Only ``FOLD_LANES`` could move the count within the specification, and one lane
 is the least it allows.
+
+Sign-off (signoff-1)
+--------------------
+
+The full sign-off run read the routed DEF, the GDS and the synthesized
+netlist of this run, with the testbench as it stood in the working tree
+while it was being changed, and took about 50 minutes. Its verdict:
+
+::
+
+   PASS  size, structure, placement, design, grid, equiv, macros, parasitics,
+         electrical, mutants, slack (36 of 36), corners, lvs, gatesim (24 of 24),
+         power, drc, routing, ir, rtl, exceptions, clocks, constrained, sdc
+   FAIL  bench        0 of 12 items passed
+         fail run/test=workload: BENCH FAIL, after: MISMATCH cycle 38: s_axis_tready
+         still low 7 cycles after rst_n ended (the same in every run)
+   ERROR coverage     1 of 2 items passed (the same testbench failure)
+   FAIL  crossings    8 of 9 items passed
+         fail other/rst_n: ring_rst_n: matches no crossing that an earlier entry
+         has not taken
+   ERROR goals        0 of 2 items passed (no bench figures)
+   ERROR record       0 of 1 items passed (no recorded run)
+   figures: synth_cells=76476 core_area_um2=30707 cell_area_um2=13200
+            power_mw=110.95 setup_slack_ns=0.024143 hold_slack_ns=0.004736
+   SIGNOFF FAIL nvme_tx_digest (not signed off): 24 passed; failed: bench,
+            coverage, crossings, goals, record
+
+Setup slack at SS was +24.1 ps in the functional mode, and hold slack at FF
++5.7 ps in the functional mode and +4.7 ps in the shift mode. The static
+drop was 0.51% (3.6 mV) over the M9 pins, at 111 mW, of which the twelve
+macros take 70 mW. DRC found no violation in the 72 windows that it drew,
+beyond 84,886 markers in the 14 rules that stock blocks break too.
+
+The testbench failure came from a change in progress in the working tree,
+and the committed testbench is judged again in the next run. The crossings
+entry named the reset ports for the shift mode, which the check does not
+search; it was removed, and the check then passed alone (8 of 8). The
+project's own checks passed on the routed block: scan shift through every
+chain, the four-state reset simulation, the SLVT share and the clock skew at
+the port registers (spread 10.9 ps on ``clk`` at FF against a bar of 50 ps)
+and macros.

@@ -214,8 +214,30 @@ routes. Their DRC count is the router's checker on the filled block.
      - not routed
      - 12,396
      - `place-one-lane-paths`_
+   * - place-19
+     - RTL with ``FOLD_LANES`` 1 (76,488 cells), outline from one lane
+     - detailed placement, global route
+     - +23.6
+     - 0.0
+     - not judged
+     - 71
+     - not routed
+     - 12,395
+     - `outline-one-lane`_
+   * - route-one-lane
+     - RTL with ``FOLD_LANES`` 1 (76,488 cells), commit e54c668
+     - filled and routed, GDS, full sign-off (signoff-1)
+     - +15.0 (sign-off +24.1)
+     - 0.0
+     - +5.9 (sign-off +4.7)
+     - 4
+     - 0
+     - 13,200
+     - `route-one-lane`_
 
 .. _place-first-synthesis: place-first-synthesis.rst
 .. _place-fold-lane-cap: place-fold-lane-cap.rst
 .. _route-first-pass: route-first-pass.rst
 .. _place-one-lane-paths: place-one-lane-paths.rst
+.. _outline-one-lane: outline-one-lane.rst
+.. _route-one-lane: route-one-lane.rst
