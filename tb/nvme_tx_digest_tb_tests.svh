@@ -117,6 +117,16 @@
       note($sformatf("request %0d ring cycles after the reset: refused", delay + 1));
     end
     wait_idle();
+
+    // No request was held when a reset came, so RING_DROPPED must not move
+    ring_cycles(RING_SETTLE);
+    handle = ring_send(read_word(COUNT_RING_DROPPED), 0, 0, 0, 0, 0, 1);
+    ring_wait(handle);
+    if (served(handle) && requests[handle].answer[31:0] !== model.counters[COUNT_RING_DROPPED]) begin
+      mismatch($sformatf("RING_DROPPED reads %0d after resets that caught no request, expected %0d",
+                         requests[handle].answer[31:0], model.counters[COUNT_RING_DROPPED]));
+      model.counters[COUNT_RING_DROPPED] = requests[handle].answer[31:0];
+    end
   endtask
 
   // Probes after the same reset schedule: once the node serves one, it
@@ -319,6 +329,26 @@
         header_at_lane(plan.streams[queues[2]], lane, kind, 0);
         header_at_lane(plan.streams[queues[2]], lane, kind, random.range(1, 40));
       end
+    end
+    wait_idle();
+
+    // a segment that ends on the type byte of a PDU at each lane, behind a
+    // PDU that began in the beat before
+    note("a segment that ends on the type byte of a PDU at each lane");
+    for (int lane = 0; lane < 64; lane++) begin
+      pdu_stream stream;
+      longint    start;
+      stream = plan.streams[queues[2]];
+      plan.segment(stream, stream.length() - stream.sent);
+      stream.add_header_only(PDU_CAPSULE_RESP, 64 + lane - 4 * (lane % 2), lane % 2);
+      start = stream.length();
+      case (lane % 3)
+        0: stream.add_header_only(PDU_CAPSULE_RESP, 24, 1);
+        1: stream.add_data_pdu(PDU_C2H_DATA, 24, 1, 1, 0, random.range(1, 100));
+        default: stream.add_term(PDU_C2H_TERM, random.range(24, 152));
+      endcase
+      plan.segment(stream, start + 1 - stream.sent);
+      plan.segment(stream, stream.length() - stream.sent);
     end
     wait_idle();
   endtask
@@ -1179,6 +1209,13 @@
     probe_sweep(reset_plan(8, 12, 0, 6), '{0, 2, 7});
     probe_sweep(reset_plan(0, 4, -1, 0), '{0, 1, 2, 3, 4, 5, 6, 7, 8});
 
+    // ring_rst_n falling from two ring cycles before rst_n ends to two
+    // after, while the main side leaves its reset handshake
+    note("ring_rst_n falling as rst_n ends");
+    for (int offset = -2; offset <= 2; offset++) begin
+      probe_sweep(reset_plan(0, 6, 6 + offset, 12 + offset), '{0, 7});
+    end
+
     // short ring_rst_n pulses, alone and back to back, then a load that must
     // be served
     note("short ring_rst_n pulses");
@@ -1409,7 +1446,8 @@
   endtask
 
   // ring_rst_n from 0 to 8 ring cycles after a request arrives, with the
-  // pipeline idle, then while a load waits behind a stalled pipeline (review
+  // pipeline idle, then while a load waits behind a stalled pipeline, then
+  // while a load waits for the node to leave an earlier ring reset (review
   // case R7)
   task automatic test_ring_race();
     int queues [$];
@@ -1427,6 +1465,13 @@
     note("ring_rst_n while a load waits behind a stalled pipeline");
     for (int delay = 0; delay <= 8; delay += 2) begin
       race_held_load(queues, queues[2], delay);
+    end
+
+    note("ring_rst_n again while a load waits for the node to leave a ring reset");
+    for (int delay = 0; delay <= 2; delay++) begin
+      for (int gap = delay + 1; gap <= delay + 4; gap++) begin
+        race_second_reset(queues[3], delay, gap);
+      end
     end
     wait_idle();
   endtask
@@ -1546,6 +1591,81 @@
     check_counters();
     plan.segment(plan.streams[target], random.range(1, 300));
     resume_prediction();
+  endtask
+
+  // A load that arrives while the node leaves a ring reset, and ring_rst_n
+  // again a few ring cycles later. The node may refuse the load at once or
+  // hold it until both sides have left the reset. The second reset drops a
+  // load that is still held there, counts it and leaves the context alone,
+  // unless the clk side has already executed it, which then takes effect
+  // whole without an answer or a count. The load arrives from the third ring
+  // cycle after the first reset, when the node's own synchronizer no longer
+  // drops arriving words.
+  task automatic race_second_reset(int queue, int delay, int gap);
+    logic [31:0] seq;
+    logic [31:0] value;
+    int          handle;
+    int          read;
+    bit          executed;
+    string       outcome;
+    seq = random.next();
+    wait_idle();
+    @(ring_step_done);
+    ring_rst_n = 0;
+    ring_cycles(6);
+    ring_rst_n = 1;
+    handle = ring_send(load_word(queue, seq), 1 + delay, 0, 0, 1, 1);
+    ring_cycles(gap);
+    ring_rst_n = 0;
+    ring_cycles(6);
+    ring_rst_n = 1;
+    ring_wait(handle, 200);
+
+    ring_cycles(RING_SETTLE);
+    read = ring_send(read_word(COUNT_RING_DROPPED), 0, 0, 0, 0, 0, 1);
+    ring_wait(read);
+    if (!requests[read].answered) begin
+      return;
+    end
+    value = requests[read].answer[31:0];
+    executed = served(handle);
+    if (!requests[handle].answered) begin
+      executed = 1;
+      if (value == model.counters[COUNT_RING_DROPPED] + 1) begin
+        model.count(COUNT_RING_DROPPED);
+        executed = 0;
+      end
+    end
+    if (value !== model.counters[COUNT_RING_DROPPED]) begin
+      mismatch($sformatf("RING_DROPPED reads %0d after a second ring_rst_n %0d ring cycles behind load %016h, expected %0d",
+                         value, gap, requests[handle].word, model.counters[COUNT_RING_DROPPED]));
+      model.counters[COUNT_RING_DROPPED] = value;
+    end
+    if (requests[handle].answered_in_reset) begin
+      outcome = "served, the answer lost in the reset";
+    end else if (served(handle)) begin
+      outcome = "served";
+    end else if (requests[handle].answered) begin
+      outcome = "refused";
+    end else if (executed) begin
+      outcome = "executed without an answer";
+    end else begin
+      outcome = "dropped and counted";
+    end
+    note($sformatf("load %0d ring cycles after ring_rst_n, another reset %0d cycles after the first: %s", delay + 3,
+                   gap, outcome));
+
+    if (executed) begin
+      pdu_stream stream;
+      if (!requests[handle].answered) begin
+        model.load(queue, seq);
+      end
+      stream = new(queue, seq, PROFILE_MIXED, random);
+      plan.streams[queue] = stream;
+    end
+    plan.segment(plan.streams[queue], random.range(1, 200));
+    wait_idle();
+    reload(queue);
   endtask
 
   // Wait until only the last planned segment of a queue remains to offer
