@@ -88,11 +88,12 @@ handoff: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds
 
 # Full sign-off of the layout, then the project's own sign-off scripts
 # where their target exists. Both run even if the first fails.
+# SIGNOFF_ARGS=--record renews the recorded figures in runs/signoff.csv.
 .PHONY: layout signoff
 layout: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds $(FLOW_DIR)/routed.png
 signoff: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds
 	status=0; \
-	signoff run signoff/$(DESIGN).toml || status=1; \
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) || status=1; \
 	if $(MAKE) -n own-checks > /dev/null 2>&1; then $(MAKE) own-checks || status=1; \
 	else echo "no own-checks target: only the sign-off command ran"; fi; \
 	exit $$status
