@@ -101,7 +101,7 @@ ci:
 	test $$failed -eq 0
 
 ci-function:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out $(CI_DIR)/function
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage --out $(CI_DIR)/function
 
 ci-units:
 	tests/unit/crc32c/run.sh 1 && tests/unit/ring/run.sh 1 && tests/unit/pipeline/run.sh 1

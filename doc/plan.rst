@@ -504,6 +504,17 @@ cell area is 1.7 times the planning figure. Each pair's channel keeps the
 width that the pin escape sets, and the extra width goes into the gaps
 between pairs.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL was frozen at commit a513bca, the last change to ``rtl/``, once the
+testbench reached 99.3% of the lines and 98.3% of the branches of the RTL
+across its twelve runs (sign-off coverage check). The outline is fixed with
+it: a core of 156.7 x 196.0 um (die 161.0 x 200.3 um), 1.25 times as tall as
+it is wide, sized from 11,941 um² of cells at 56% utilization. After the
+freeze an RTL change needs a reason from a report, a review or a failing
+test, given in its commit.
+
 Timing budgets
 --------------
 
