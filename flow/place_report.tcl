@@ -34,10 +34,38 @@ foreach clock {clk ring_clk} {
   puts [format "%-8s setup WNS %.1f ps, TNS %.1f ps over %d endpoints" $clock $worst $total $failing]
 }
 
-# Functional mode as sign-off sees it, with scan_en held low
+# Constraints that match nothing: the SDC once more, with its messages kept
+sta::redirect_string_begin
+read_sdc $sdc_file
+set sdc_messages [sta::redirect_string_end]
+unset_case_analysis [get_ports scan_en]
+set unmatched [regexp -all -line {^\[WARNING STA-[0-9]+\] .*(not found|does nothing)} $sdc_messages]
+
+# Functional mode as sign-off sees it, with scan_en held low. The reset
+# synchronizers' first stages take the asynchronous reset ports, which have
+# no input delay, so they are the only endpoints allowed without one.
 set_case_analysis 0 [get_ports scan_en]
 check_setup -verbose > $report_dir/place_check_setup.rpt
+sta::redirect_string_begin
+check_setup -verbose -unconstrained_endpoints
+set setup_messages [sta::redirect_string_end]
 unset_case_analysis [get_ports scan_en]
+set unconstrained {}
+foreach line [split $setup_messages "\n"] {
+  set endpoint [string trim $line]
+  if {[string match "* *" $endpoint] || $endpoint eq ""} {
+    continue
+  }
+  if {![regexp {^u_reset_(main|ring)\.u_sync\.first_stage[^/]*/D$} $endpoint]} {
+    lappend unconstrained $endpoint
+  }
+}
+puts "constraints: $unmatched that match nothing, [llength $unconstrained] unconstrained endpoints"
+if {$unmatched > 0 || [llength $unconstrained] > 0} {
+  puts $sdc_messages
+  puts [join [lrange $unconstrained 0 19] "\n"]
+  error "the constraints match nothing in $unmatched places or leave [llength $unconstrained] endpoints unconstrained"
+}
 
 # The scan_en tree
 set net [[$block findBTerm scan_en] getNet]
