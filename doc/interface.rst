@@ -458,9 +458,26 @@ does not prove that the load was not written, because the write can land just
 before ``rst_n``: the ring master repeats a load that got an error answer or
 no answer. Each domain sees the other's
 reset through a synchronizer and holds its side of the crossing idle while
-either is asserted. The two sides agree that both resets have ended about
-five ``ring_clk`` cycles after the later one ends. A request that arrives
-before then gets an error answer, and every request after it is served.
+either is asserted. The two sides agree that both resets have ended four to
+seven ``ring_clk`` cycles after the later one ends, depending on when the
+synchronizers resolve.
+
+.. list-table::
+   :header-rows: 1
+
+   * - request arrives, in ``ring_clk`` cycles after the reset ends
+     - outcome
+   * - 1 to 3 after ``rst_n``
+     - error answer
+   * - 1 or 2 after ``ring_rst_n``
+     - dropped without an answer and not counted, because the node's own
+       synchronized reset can still be asserted; otherwise as below
+   * - 4 to 7 after the later reset
+     - either an error answer, or held and served once the sides agree; the
+       outcome is free, but the request is never executed without an answer
+       and never twice
+   * - 8 or more after the later reset
+     - served
 
 Test
 ----
