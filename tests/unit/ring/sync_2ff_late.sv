@@ -1,4 +1,4 @@
-// Stand-in for sync_2ff in our own runs: a first stage that samples a bit
+// Model of sync_2ff for our own runs: a first stage that samples a bit
 // changing since the last edge may resolve to the old value for one cycle.
 module sync_2ff #(
   parameter int WIDTH = 1
