@@ -1,8 +1,8 @@
 NVMe/TCP transmit digest engine: rebank note
 ============================================
 
-*Draft. The slacks are estimates from the routed run route-one-lane, which
-has not yet signed off.*
+The slacks come from the routed layout that signed off (run route-one-lane,
+sign-off run signoff-2), and are estimates.
 
 The memory release withdrew the ``fakeram_256x128`` macro. The block used four
 of them to hold the 128-bit framing word of each queue, one per bank, with the

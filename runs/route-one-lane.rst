@@ -4,7 +4,9 @@ route-one-lane: the one-lane netlist routed on its own outline
 This run took the one-lane netlist (76,488 cells, RTL of commit e54c668) on
 the outline of outline-one-lane through every stage of the flow to GDS,
 and then through the full sign-off. It is the first routed layout of the
-RTL as it stands, and the figures in the README come from it.
+RTL as it stands. A clean checkout of commit 5155bab rebuilt it with the
+same figures and signed it off (signoff-2, below), and the figures in the
+README come from that run.
 
 Layout
 ------
@@ -120,3 +122,29 @@ project's own checks passed on the routed block: scan shift through every
 chain, the four-state reset simulation, the SLVT share and the clock skew at
 the port registers (spread 10.9 ps on ``clk`` at FF against a bar of 50 ps)
 and macros.
+
+Sign-off (signoff-2)
+--------------------
+
+``make signoff SIGNOFF_ARGS=--record`` on a clean checkout of commit
+5155bab rebuilt every stage from synthesis to GDS, with the same final
+figures as above, and ran the whole sign-off and the project's own checks
+in about 80 minutes:
+
+::
+
+   PASS  lock, size, placement, structure, design, grid, bench (16 of 16),
+         macros, crossings (8 of 8), coverage, equiv, parasitics, electrical,
+         slack (36 of 36), corners, lvs, gatesim (24 of 24), mutants, power,
+         drc, rtl, routing, ir, exceptions, constrained, clocks, sdc, goals
+   N/A   frozen, rebuilt, antenna, levels, faults, record (16 figures written)
+   figures: bench_latency_cycles=10 bench_full_rate_pct=100 bench_cycles=8499
+            synth_cells=76476 core_area_um2=30707 cell_area_um2=13200
+            power_mw=110.95 setup_slack_ns=0.024143 hold_slack_ns=0.004736
+   SIGNOFF PASS nvme_tx_digest: 28 passed; not applicable: frozen, antenna,
+            rebuilt, levels, faults, record
+   PASS scan_shift, reset_x, slvt_share, clock_skew (own checks)
+
+Mutants reached 28 of 30 and 18 of 20 in control logic, and coverage
+99.3% of the lines and 98.3% of the branches. The figures went into
+``runs/signoff.csv``, which later runs are compared with.

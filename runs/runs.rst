@@ -11,6 +11,10 @@ Routed runs give setup at SS and hold at FF (0.77 V, 0 C) on extracted
 wires with the tree's clocks, and the overflow after repair on the global
 routes. Their DRC count is the router's checker on the filled block.
 
+``runs/signoff.csv`` holds the figures of the last recorded sign-off run. It
+is written by the sign-off command, through
+``make signoff SIGNOFF_ARGS=--record``, and is not edited by hand.
+
 .. list-table::
    :header-rows: 1
 
@@ -226,7 +230,7 @@ routes. Their DRC count is the router's checker on the filled block.
      - `outline-one-lane`_
    * - route-one-lane
      - RTL with ``FOLD_LANES`` 1 (76,488 cells), commit e54c668
-     - filled and routed, GDS, full sign-off (signoff-1)
+     - filled and routed, GDS, full sign-off (signoff-1, and signoff-2 on a clean checkout: SIGNOFF PASS)
      - +15.0 (sign-off +24.1)
      - 0.0
      - +5.9 (sign-off +4.7)

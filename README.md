@@ -23,47 +23,59 @@ signal wires.
 
 ## Targets and results
 
-Every figure comes from the routed run route-one-lane, which was built from
-commit e54c668 (RTL, constraints and flow; later commits changed only
-documents, the testbench, the picture script and the sign-off
-configuration), and from its full sign-off run, signoff-1, unless the row
-names another run. runs/ has the records.
+The block is **signed off**: the full sign-off run signoff-2 ended with
+SIGNOFF PASS (28 checks passed, the rest not applicable), and the project's
+own checks passed with it. signoff-2 ran `make signoff SIGNOFF_ARGS=--record`
+from a clean checkout of commit 5155bab, which rebuilt every stage from
+synthesis to GDS. Its layout is the routed run route-one-lane, rebuilt with
+the same figures. runs/ has the records, and runs/signoff.csv the recorded
+figures.
 
 | target | required | measured | run | state |
 |---|---|---|---|---|
-| main clock at SS, 0.63 V, 100 C | 1.0 GHz, 30 ps setup uncertainty, 5% OCV | setup slack +24.1 ps | signoff-1 | met |
-| hold, 8 ps uncertainty, at every corner | ≥ 0 | +4.7 ps (FF, shift), +5.7 ps (FF, func) | signoff-1 | met |
-| ring clock | 200 MHz, asynchronous | met in both modes; crossings through two-flop synchronizers | signoff-1 | met |
-| scan shift | 100 MHz | setup slack +7.2 ns, hold +4.7 ps | signoff-1 | met |
-| port budgets | 400 ps in, 500 ps out, 2.2 ns ring | met at every corner | signoff-1 | met |
-| latency, beat in to beat out | ≤ 10 cycles | 10 cycles | bench, workload run | met |
-| throughput, segments of two beats or more | one beat per cycle | 100% | bench, workload run | met |
-| placed cells | about 50,000 (estimate), at most 100,000 | 91,352 | route-one-lane | over the estimate, within the limit |
-| SRAMs | twelve 256x64 | twelve `fakeram_256x64` | signoff-1 | met |
-| SLVT share | ≤ 35% of cells | 4.4% | route-one-lane | met |
+| main clock at SS, 0.63 V, 100 C | 1.0 GHz, 30 ps setup uncertainty, 5% OCV | setup slack +24.1 ps | signoff-2 | met |
+| hold, 8 ps uncertainty | met at every corner, FF included | +5.7 ps (FF, func), +4.7 ps (FF, shift) | signoff-2 | met |
+| ring clock | 200 MHz, asynchronous to the main clock | met; every crossing through a two-flop synchronizer or held data | signoff-2 | met |
+| scan shift | 100 MHz | setup slack +7.2 ns, hold +4.7 ps | signoff-2 | met |
+| port budgets | 400 ps input stream, 500 ps output stream, 2.2 ns ring | met at every corner, port registers within 10.3 ps of the mean clock arrival | signoff-2 | met |
+| latency, beat in to beat out | at most 10 cycles | 10 cycles | signoff-2, testbench workload run | met |
+| throughput, segments of two beats or more | one beat per cycle | 100% | signoff-2, testbench workload run | met |
+| placed cells | about 50,000 (estimate), at most 100,000 | 91,352 | signoff-2 | within the limit, over the estimate (plan, section *Size*) |
+| SRAMs | twelve 256x64 | twelve `fakeram_256x64` | signoff-2 | met |
+| SLVT share | at most 35% of cells | 4.4% | signoff-2, own check | met |
 | utilization at the start | 56% of the core less macros and halos | 57.5% after placement | outline-one-lane | met |
-| outline | 1.25 times as tall as wide | 156.7 x 196.0 um core (1.251) | route-one-lane | met |
-| edges | input west, output east, ring south | as required | floorplan check | met |
-| layers | signals M1 to M7, power M8 and M9 | as required | signoff-1 | met |
-| static IR drop, each rail | ≤ 3% | 0.51% (3.6 mV) at 111 mW | signoff-1 | met |
-| DRC, LVS | no class of error beyond a stock block's | 0 violations; LVS clean (no ASAP7 deck, traced metal) | signoff-1 | met |
-| mutants | 26 of 30, 14 of 20 in control | 90%, 85% | signoff-1 | met |
-| coverage | 90% of lines and branches | not measured on the committed testbench yet | | open |
+| outline | 1.25 times as tall as wide | core 156.7 x 196.0 um (1.251) | signoff-2 | met |
+| edges | input stream west, output stream east, ring south | as required | floorplan check | met |
+| layers | signals on M1 to M7, power on M8 and M9 | as required | signoff-2 | met |
+| static IR drop | at most 3% on each rail | 0.51% (3.6 mV), at 111 mW with 3 mW a macro | signoff-2 | met |
+| DRC | no class of error beyond a stock block's | 0 violations | signoff-2 | met |
+| LVS | clean | clean (ASAP7 has no LVS deck: metal traced to the cell pins) | signoff-2 | met |
+| mutants | 26 of 30, and 14 of 20 in control logic | 93% and 90% | signoff-2 | met |
+| coverage | 90% of lines and of branches | 99.3% of lines, 98.3% of branches | signoff-2 | met |
+
+Figures that rest on the macro's typical-only Liberty (every path through a
+macro pin, the macros' power and so the IR drop) are estimates. The block is
+one level, so there is no timing across a hierarchy to check.
 
 ## State
 
-The design is **not signed off**. The full sign-off run signoff-1 passed 24
-checks, among them timing in both modes at every corner, electrical rules,
-equivalence, gate-level simulation, power, IR drop, routing, DRC and LVS. It
-failed the testbench, coverage and goals checks, because the testbench was
-being changed while it ran, the crossings check, on an entry for the shift
-mode that the check does not search (since removed), and the record check,
-which needs a recorded run. signoff/pending lists what is still open, with
-its figure. The project's own checks (scan shift through every chain,
-four-state reset simulation, SLVT share, clock skew at the port registers
-and macros) passed on the routed block.
+Signed off at commit 5155bab. signoff/pending and tb/pending are empty. The
+RTL is frozen at commit a513bca, with a core outline of 156.7 x 196.0 um
+(the plan, section *Size*). Later commits changed documents, a CI check of
+the placement report and a comment in a unit test, and nothing that the
+layout or the sign-off reads.
 
-The RTL is not frozen yet.
+Open points, none of which fails a check:
+
+- The block has 91,352 placed cells against the requirements' estimate of
+  about 50,000. One fold lane is the least the specification allows, and
+  the locator's header table alone is about 15,000 cells (plan, section
+  *Size*). The clock tree's repair added 5,965 hold buffers (run
+  route-one-lane).
+- DRC ran on 72 of the die's 357 windows, as the sign-off command draws them.
+- Three mutants survive that no port can observe, and one needs a 4 MiB PDU
+  (test plan, section *Not checked*).
+- CI takes about 35 minutes, over its aim of 20, mostly in the mutant run.
 
 ## Use
 
@@ -71,7 +83,7 @@ The test command, which CI runs from a clean checkout, is
 
     make ci
 
-It runs the sign-off command's lock, design, testbench and mutant checks,
+It runs the sign-off command's lock, design, testbench, mutant and coverage checks,
 the unit tests, the flow through placement, the equivalence of the placed
 netlist with the RTL, the sign-off command's early checks on the placed
 design, and the floorplan check, and prints how many passed.
