@@ -139,44 +139,42 @@ after placement.
 
 ``scan_en`` selects shift and also opens every clock gate inside, and
 ``scan_mode`` is static and makes each internal reset follow its reset port.
-Both are low in functional mode. Chain lengths are known only after stitching
-and are recorded with the signed-off run.
+Both are low in functional mode. In the signed-off layout the 15 chains on
+``clk`` hold 930 or 931 flops each and the chain on ``ring_clk`` holds 204.
 
 Hand-off views
 --------------
 
-``make`` builds every view from a clean checkout. The Liberty and SPEF views
-rest on the macros' typical-only Liberty with sign-off's 10% derate, so their
-timing through macro pins is an estimate.
+``make handoff`` builds every view from a clean checkout into
+``build/handoff/``, through the routed block. Each corner's timing view is
+written in a session of its own, so that no corner's delays leak into
+another's, and from constraints without the ``set_driving_cell`` lines, so
+that the chip's own drivers count. The Liberty and SPEF views rest on the
+macros' typical-only Liberty with sign-off's 10% derate, so their timing
+through macro pins is an estimate. One set of extraction rules serves all
+three corners.
 
 .. list-table::
    :header-rows: 1
 
    * - view
      - corners or modes
-     - make target
-     - path
+     - file in ``build/handoff/``
    * - layout (GDS)
      -
-     - to be confirmed
-     - to be confirmed
-   * - abstract (LEF)
+     - ``nvme_tx_digest.gds``
+   * - abstract (LEF), 160.974 x 200.34 um
      -
-     - to be confirmed
-     - to be confirmed
+     - ``nvme_tx_digest.lef``
    * - timing model (Liberty)
-     - SS, TT, FF
-     - to be confirmed
-     - to be confirmed
-   * - gate-level netlist
+     - slow (SS), typical (TT), fast (FF)
+     - ``nvme_tx_digest_slow.lib``, ``_typical.lib``, ``_fast.lib``
+   * - gate-level netlist, fill and taps left out
      -
-     - to be confirmed
-     - to be confirmed
+     - ``nvme_tx_digest.v``
    * - parasitics (SPEF)
-     -
-     - to be confirmed
-     - to be confirmed
-   * - constraints (SDC)
+     - slow, typical, fast
+     - ``nvme_tx_digest_slow.spef``, ``_typical.spef``, ``_fast.spef``
+   * - constraints (SDC) as they stand on the routed block
      - ``func``, ``shift``
-     - to be confirmed
-     - to be confirmed
+     - ``nvme_tx_digest_func.sdc``, ``nvme_tx_digest_shift.sdc``
