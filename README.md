@@ -59,7 +59,8 @@ one level, so there is no timing across a hierarchy to check.
 
 ## State
 
-Signed off at commit 5155bab. signoff/pending and tb/pending are empty. The
+Signed off at commit 5155bab. tb/pending, the one list of open items that
+the sign-off command reads, is empty. The
 RTL is frozen at commit a513bca, with a core outline of 156.7 x 196.0 um
 (the plan, section *Size*). Later commits changed documents, a CI check of
 the placement report and a comment in a unit test, and nothing that the
