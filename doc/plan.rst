@@ -641,4 +641,5 @@ out is written beside them, and every counterexample becomes a testbench run.
      - ``make signoff``, a script of the project
 
 The block is flat, so there is no timing across a hierarchy to check. Until
-the design signs off, each miss stands in ``signoff/pending`` with its figure.
+the design signs off, each miss stands in ``tb/pending``, the one list of
+open items that the sign-off command reads, with its figure.

@@ -116,12 +116,12 @@ merge, Verilator, and the ASAP7 kit with its `fakeram_256x64` macro.
 |---|---|
 | rtl/ | the SystemVerilog RTL, one module per file |
 | model/ | the cycle-by-cycle reference model, and the Murphi models in model/murphi |
-| tb/ | the self-checking testbench, its test plan, and tb/pending |
+| tb/ | the self-checking testbench, its test plan, and tb/pending, the list of open items |
 | tests/ | unit tests, inputs of the own checks (tests/cases) |
 | constraints/ | constraints of the `func` and `shift` modes |
 | flow/ | the layout scripts by stage, settings and pictures |
 | scripts/ | the project's own checks |
-| signoff/ | the sign-off configuration, the locked limits and signoff/pending |
+| signoff/ | the sign-off configuration and the locked limits |
 | doc/ | the plan (specification, floorplan, clocking), the interface specification, the micro-architecture, the design review table, integration notes and the rebank note |
 | runs/ | the table of layout runs and a record of each run that decided something |
 
