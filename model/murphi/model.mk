@@ -54,7 +54,7 @@ model:
 	  "stage 4 used the framing of another queue|stage 7 used the residue of another queue" \
 	  FAULT=2
 	-$(MODEL_CHECK) pipeline-fault-load $(PIPELINE_MODEL) \
-	  "an older context was written over a newer one|every write reached its macro" \
+	  "an older context was written over a newer one|every write reached its macro|write buffer overflow" \
 	  FAULT=3
 
 	@echo

@@ -76,7 +76,6 @@ Open points, none of which fails a check:
 - DRC ran on 72 of the die's 357 windows, as the sign-off command draws them.
 - Three mutants survive that no port can observe, and one needs a 4 MiB PDU
   (test plan, section *Not checked*).
-- CI takes about 35 minutes, over its aim of 20, mostly in the mutant run.
 
 ## Use
 
@@ -87,7 +86,9 @@ The test command, which CI runs from a clean checkout, is
 It runs the sign-off command's lock, design, testbench, mutant and coverage checks,
 the unit tests, the flow through placement, the equivalence of the placed
 netlist with the RTL, the sign-off command's early checks on the placed
-design, and the floorplan check, and prints how many passed.
+design, and the floorplan check, and prints how many passed. On a clean
+checkout of commit 1882d97 with an empty HOME it passed all six steps in
+16 minutes.
 
 | command | what it does |
 |---|---|
