@@ -60,11 +60,10 @@ one level, so there is no timing across a hierarchy to check.
 ## State
 
 Signed off at commit 5155bab. tb/pending, the one list of open items that
-the sign-off command reads, is empty. The
-RTL is frozen at commit a513bca, with a core outline of 156.7 x 196.0 um
-(the plan, section *Size*). Later commits changed documents, a CI check of
-the placement report and a comment in a unit test, and nothing that the
-layout or the sign-off reads.
+the sign-off command reads, is empty. The RTL is frozen at commit a513bca, with a core outline of 156.7 x 196.0 um
+(the plan, section *Size*). Later commits changed documents, the placement
+report's check of the constraints, the self-check of the Murphi models and a
+comment in a unit test, none of which the layout or the sign-off reads.
 
 Open points, none of which fails a check:
 
@@ -109,7 +108,9 @@ The sign-off is the machine's `signoff` command, configured in signoff/; only
 its SIGNOFF PASS counts as signed off. tools/ names the synthesis, layout,
 simulation and equivalence tools, their versions and which one runs each
 step. The rest are open tools: OpenROAD and KLayout for pictures and the GDS
-merge, Verilator, and the ASAP7 kit with its `fakeram_256x64` macro.
+merge, Verilator, ImageMagick's `convert` for the small pictures, Debian's
+`rumur` for the Murphi models, and the ASAP7 kit with its `fakeram_256x64`
+macro.
 
 ## Contents
 
@@ -125,5 +126,3 @@ merge, Verilator, and the ASAP7 kit with its `fakeram_256x64` macro.
 | signoff/ | the sign-off configuration and the locked limits |
 | doc/ | the plan (specification, floorplan, clocking), the interface specification, the micro-architecture, the design review table, integration notes and the rebank note |
 | runs/ | the table of layout runs and a record of each run that decided something |
-
-The block is one level, so there is no timing across a hierarchy to check.
