@@ -148,3 +148,9 @@ in about 80 minutes:
 Mutants reached 28 of 30 and 18 of 20 in control logic, and coverage
 99.3% of the lines and 98.3% of the branches. The figures went into
 ``runs/signoff.csv``, which later runs are compared with.
+
+The DRC check draws 72 of the die's 357 windows. Two more runs of that
+check alone on the same layout, with ``--seed 2`` and ``--seed 3``, drew
+other windows and passed as well (81,973 and 81,723 markers in the rules
+that stock blocks break too). The windows of the three draws may overlap,
+so the die is not covered in full.

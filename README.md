@@ -72,7 +72,9 @@ Open points, none of which fails a check:
   the locator's header table alone is about 15,000 cells (plan, section
   *Size*). The clock tree's repair added 5,965 hold buffers (run
   route-one-lane).
-- DRC ran on 72 of the die's 357 windows, as the sign-off command draws them.
+- DRC ran on 72 of the die's 357 windows, as the sign-off command draws
+  them. Two more draws (seeds 2 and 3) also passed, which still leaves part
+  of the die unchecked (run route-one-lane).
 - Three mutants survive that no port can observe, and one needs a 4 MiB PDU
   (test plan, section *Not checked*).
 
