@@ -85,3 +85,8 @@ max = 10
 [[goal]]
 figure = "bench_full_rate_pct"
 min = 100
+
+# outline fixed at RTL freeze: 56% utilization, 1.25 times as tall as wide
+[[goal]]
+figure = "die_area_um2"
+max = 32250
