@@ -33,14 +33,14 @@ SYNTH_MODULES_CMD = { SYNTH_LIBS="$(SYNTH_LIBS)" \
 # take any value there, so the job then lets an x of the reference match either value.
 comma := ,
 space := $() $()
-EQCHECK_THREADS ?= 4
-EQCHECK_WALL_S ?= 3600
-EQCHECK_REF_CMD = { gatesyn ref --top $(DESIGN) $(addprefix --lib ,$(SYNTH_LIBS)) --remove-port scan_out \
-	--findings $(EQCHECK_DIR)/in/ref.findings -o $(EQCHECK_DIR)/in/ref.v $(RTL_FILES) \
-	> $(EQCHECK_DIR)/ref.log 2>&1 || { tail -n 30 $(EQCHECK_DIR)/ref.log; exit 1; }; }
-EQCHECK_NETLIST_CMD = perl -0pe 's/,\s*scan_out\s*\)/)/; s/output \[15:0\] scan_out;/wire [15:0] scan_out;/' \
-	$(SYNTH_NETLIST) > $(EQCHECK_DIR)/in/netlist.v
-EQCHECK_JOB_CMD = printf '%s\n' \
+EQUIVALENCE_THREADS ?= 4
+EQUIVALENCE_WALL_S ?= 3600
+EQUIVALENCE_REF_CMD = { gatesyn ref --top $(DESIGN) $(addprefix --lib ,$(SYNTH_LIBS)) --remove-port scan_out \
+	--findings $(EQUIVALENCE_DIR)/in/ref.findings -o $(EQUIVALENCE_DIR)/in/ref.v $(RTL_FILES) \
+	> $(EQUIVALENCE_DIR)/ref.log 2>&1 || { tail -n 30 $(EQUIVALENCE_DIR)/ref.log; exit 1; }; }
+EQUIVALENCE_NETLIST_CMD = perl -0pe 's/,\s*scan_out\s*\)/)/; s/output \[15:0\] scan_out;/wire [15:0] scan_out;/' \
+	$(SYNTH_NETLIST) > $(EQUIVALENCE_DIR)/in/netlist.v
+EQUIVALENCE_JOB_CMD = printf '%s\n' \
 	"input_paths:" \
 	"  - ['in/ref.v', 'in/ref.v.boxes']" \
 	"  - ['in/netlist.v', 'in/ref.v.boxes']" \
@@ -48,19 +48,19 @@ EQCHECK_JOB_CMD = printf '%s\n' \
 	"verilog_design2_top: $(DESIGN)" \
 	"liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(SYNTH_LIBS)))]" \
 	"mode: replace" \
-	"golden_x: $$(grep -Eqs '^(x|undriven|full_case|parallel_case) ' $(EQCHECK_DIR)/in/ref.findings && echo dont_care || echo free)" \
+	"golden_x: $$(grep -Eqs '^(x|undriven|full_case|parallel_case) ' $(EQUIVALENCE_DIR)/in/ref.findings && echo dont_care || echo free)" \
 	"coarse_cells: true" \
 	"clock: [clk, ring_clk]" \
 	"control_rule: off" \
 	"constants: {scan_en: 0}" \
 	"hints: ['in/stages']" \
-	"threads: $(EQCHECK_THREADS)" \
-	"budget_wall_s: $(EQCHECK_WALL_S)" \
+	"threads: $(EQUIVALENCE_THREADS)" \
+	"budget_wall_s: $(EQUIVALENCE_WALL_S)" \
 	"report_json: report.json" \
 	"log_file: eqcheck.log" \
-	> $(EQCHECK_DIR)/job.yaml
-EQCHECK_CMD = { { (cd -P $(EQCHECK_DIR) && eqcheck --config job.yaml > run.log 2>&1) \
-	&& grep -h 'Verdict' $(EQCHECK_DIR)/run.log; } || { tail -n 20 $(EQCHECK_DIR)/run.log; exit 1; }; }
+	> $(EQUIVALENCE_DIR)/job.yaml
+EQUIVALENCE_CMD = { { (cd -P $(EQUIVALENCE_DIR) && eqcheck --config job.yaml > run.log 2>&1) \
+	&& grep -h 'Verdict' $(EQUIVALENCE_DIR)/run.log; } || { tail -n 20 $(EQUIVALENCE_DIR)/run.log; exit 1; }; }
 
 # Layout: one stage script in one session, $(1) the script and $(2) the log
 LAYOUT_THREADS ?= 4
