@@ -47,26 +47,26 @@ $(SYNTH_DIR)/modules/cells_by_module.rpt: FORCE
 	$(call content_stage,$(SYNTH_DIR)/modules/synth.stamp,$(SYNTH_INPUTS),$(SYNTH_MODULES_CMD),$@)
 
 # Equivalence of the netlist with the RTL
-EQCHECK_DIR := $(BUILD)/eqcheck
-EQCHECK_INPUTS = $(RTL_FILES) $(SYNTH_NETLIST) $(SYNTH_LIBS)
+EQUIVALENCE_DIR := $(BUILD)/equivalence
+EQUIVALENCE_INPUTS = $(RTL_FILES) $(SYNTH_NETLIST) $(SYNTH_LIBS)
 
-.PHONY: eqcheck
-eqcheck: $(SYNTH_NETLIST)
-	$(call content_stage,$(EQCHECK_DIR)/eqcheck.stamp,$(EQCHECK_INPUTS),$(EQCHECK_STEPS),$(EQCHECK_DIR)/report.json)
+.PHONY: equivalence
+equivalence: $(SYNTH_NETLIST)
+	$(call content_stage,$(EQUIVALENCE_DIR)/equivalence.stamp,$(EQUIVALENCE_INPUTS),$(EQUIVALENCE_STEPS),$(EQUIVALENCE_DIR)/report.json)
 
 # The reference is built from the RTL as it is now, so the netlist must come from the same
 # content: the hashes in the synthesis stamp are checked again first.
-EQCHECK_STEPS = grep -E '^[0-9a-f]{64}  ' $(SYNTH_DIR)/synth.stamp | sha256sum --check --quiet \
-	&& rm -rf $(EQCHECK_DIR)/in && mkdir -p $(EQCHECK_DIR)/in \
-	&& $(EQCHECK_REF_CMD) \
-	&& $(EQCHECK_NETLIST_CMD) \
-	&& cp -r $(SYNTH_DIR)/stages $(EQCHECK_DIR)/in/stages \
-	&& $(EQCHECK_JOB_CMD) \
-	&& $(EQCHECK_CMD)
+EQUIVALENCE_STEPS = grep -E '^[0-9a-f]{64}  ' $(SYNTH_DIR)/synth.stamp | sha256sum --check --quiet \
+	&& rm -rf $(EQUIVALENCE_DIR)/in && mkdir -p $(EQUIVALENCE_DIR)/in \
+	&& $(EQUIVALENCE_REF_CMD) \
+	&& $(EQUIVALENCE_NETLIST_CMD) \
+	&& cp -r $(SYNTH_DIR)/stages $(EQUIVALENCE_DIR)/in/stages \
+	&& $(EQUIVALENCE_JOB_CMD) \
+	&& $(EQUIVALENCE_CMD)
 
 .PHONY: clean
 clean:
-	rm -rf $(SYNTH_DIR) $(EQCHECK_DIR)
+	rm -rf $(SYNTH_DIR) $(EQUIVALENCE_DIR)
 
 -include flow/flow.mk
 -include model/murphi/model.mk
@@ -75,19 +75,19 @@ clean:
 # Equivalence of the placed netlist, with the scan chains stitched, with the RTL.
 # The placed netlist comes from the database by the own checks' netlist rule.
 PLACED_NETLIST := $(BUILD)/checks/netlists/detail_place.v
-EQCHECK_PLACED_DIR := $(BUILD)/eqcheck_placed
+EQUIVALENCE_PLACED_DIR := $(BUILD)/equivalence_placed
 
-.PHONY: eqcheck-placed
-eqcheck-placed: EQCHECK_DIR := $(EQCHECK_PLACED_DIR)
-eqcheck-placed: SYNTH_NETLIST := $(PLACED_NETLIST)
-eqcheck-placed: $(PLACED_NETLIST)
-	$(call content_stage,$(EQCHECK_DIR)/eqcheck.stamp,$(RTL_FILES) $(PLACED_NETLIST) $(SYNTH_LIBS),$(EQCHECK_STEPS),$(EQCHECK_DIR)/report.json)
+.PHONY: equivalence-placed
+equivalence-placed: EQUIVALENCE_DIR := $(EQUIVALENCE_PLACED_DIR)
+equivalence-placed: SYNTH_NETLIST := $(PLACED_NETLIST)
+equivalence-placed: $(PLACED_NETLIST)
+	$(call content_stage,$(EQUIVALENCE_DIR)/equivalence.stamp,$(RTL_FILES) $(PLACED_NETLIST) $(SYNTH_LIBS),$(EQUIVALENCE_STEPS),$(EQUIVALENCE_DIR)/report.json)
 
 # Continuous integration: function checks, the flow through placement,
 # equivalence of its netlist, the early sign-off checks and the floorplan check.
 # Each step runs even when an earlier one failed, and the summary counts them.
 CI_DIR := $(BUILD)/ci
-CI_STEPS := function units place eqcheck-placed early floorplan
+CI_STEPS := function units place equivalence-placed early floorplan
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 ci:
@@ -108,7 +108,7 @@ ci-units:
 
 ci-place: place
 
-ci-eqcheck-placed: eqcheck-placed
+ci-equivalence-placed: equivalence-placed
 
 ci-early:
 	signoff run signoff/$(DESIGN).toml --early $(FLOW_DIR)/detail_place.def --out $(CI_DIR)/early
