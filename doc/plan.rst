@@ -10,11 +10,19 @@ between the transmit DMA engine and the TCP checksum and MAC pipeline, and the
 NIC carries two instances, one per port.
 
 The block is ``nvme_tx_digest``, laid out flat on ASAP7 at 1.0 GHz with twelve
-``fakeram_256x64`` macros and about 50,000 cells. Everything seen at the ports
-(stream format, PDU rules, segment outcomes, the cost rule, the ring words and
-the resets) is specified exactly in the interface specification. This plan
-describes the structure behind it, the floorplan, clocking and budgets, and
-how we verify the block.
+``fakeram_256x64`` macros. The frozen RTL synthesizes flat to 76,488 cells,
+and the signed-off layout has 91,352 placed cells (run signoff-2), within the
+specification's limit of 100,000. The requirements estimated about 50,000
+cells before the RTL was written. The synthesized block is larger mainly
+because of the locator's header table (about 15,000 cells) and because one
+fold lane is the fewest the specification allows. The clock tree, port
+buffers, taps and repair then add 14,864 cells, among them 5,965 hold
+buffers on the clock tree (section *Size*).
+
+Everything seen at the ports (stream format, PDU rules, segment outcomes, the
+cost rule, the ring words and the resets) is specified exactly in the
+interface specification. This plan describes the structure behind it, the
+floorplan, clocking and budgets, and how we verify the block.
 
 Units
 -----
@@ -397,9 +405,23 @@ The grid has followpin rails on M1 and M2 and straps on M5 and M6, which also
 reach the macros' M4 supply pins. Above them come M7, M8 and M9, and the
 block's supply pins are its M9 straps. The static drop is at most 3% of the
 supply on each rail (21 mV at the typical 0.70 V), measured from those pins.
-The block is flat, so no other level shares that budget. For the analysis each
-macro draws 3 mW at full access rate (36 mW for twelve), and the logic power
-comes from the sustained workload run on the final netlist.
+The budget covers the block from those pins, and the chip's own drop up to
+the pins comes on top of it (integration notes, section *Power*).
+
+The sign-off command takes the power from the sustained workload, run on the
+final netlist at the typical corner. The specification's limits then add
+3 mW to each macro on top of the macro's own power from that run, which is
+about 2.8 mW and mostly its clock pin's internal power in Liberty. The
+twelve macros therefore count 70 mW in the analysis, not 36 mW. In run
+signoff-2 the block drew 111 mW, of which the macros 70 mW, and the drop was
+0.51% (3.6 mV) on VDD and 0.49% (3.4 mV) on VSS. The macros' Liberty is
+typical only, so these figures are estimates.
+
+The layout flow reports a drop of its own after fill, about 8% on the same
+layout. It uses the slow corner at 0.63 V and the tool's default activity,
+which piles its power into the residue loop, so it is not the block's drop
+and no limit applies to it. The run record power-grid-drop compares the two
+analyses.
 
 Size
 ----
@@ -464,8 +486,8 @@ alignment. The first synthesis of the whole RTL had two lanes and 92,351
 cells (``runs/``, place-first-synthesis). With one lane the netlist has
 76,488 cells, the smallest that the allowed range of one to three lanes
 gives, so ``FOLD_LANES`` is 1. Nothing was cut from any unit to come nearer
-the 50,000 of the requirements' estimate, and the block misses that
-estimate by about half again. The placed count is in the README.
+the requirements' estimate of about 50,000 cells, and the synthesized block
+exceeds that estimate by about half again.
 
 With one lane, a beat takes two digest ends without a charge (one in the
 lane, one in the beat fold when no region stays open), and each further end
@@ -477,6 +499,38 @@ pay a charge in most beats.
 Registers take much of the area, because every one of the 14,165 flops
 becomes a scan flop (0.36 um² each). SLVT cells are at most 35% of the
 total, and LVT is the base.
+
+The layout adds 14,864 cells to the synthesized netlist. The scan swap adds
+none, because each flop is replaced by its scan twin, but the chains need
+hold buffers wherever a scan input is fed straight from the previous flop
+(run record route-first-pass), and the shift mode has a hold repair of its
+own. The steps below are those of run signoff-2, which rebuilt the layout of
+run route-one-lane with the same counts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cells added
+     - cells after the step
+   * - synthesis, one fold lane
+     -
+     - 76,488
+   * - taps, port buffers and clock tree
+     - 6,095
+     - 82,583
+   * - repair on the clock tree, of which 5,965 hold buffers
+     - 6,134
+     - 88,717
+   * - hold repair in the shift mode
+     - 381
+     - 89,098
+   * - repair at global route
+     - 2,254
+     - 91,352
+
+The signed-off block has 91,352 placed cells against the specification's
+limit of 100,000, and about 1.8 times the requirements' estimate.
 
 Outline
 ~~~~~~~
