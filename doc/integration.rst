@@ -4,9 +4,66 @@ NVMe/TCP transmit digest engine: integration notes
 The NIC carries two instances of ``nvme_tx_digest``, one in the transmit path
 of each 400 Gb/s port. Each instance takes its port's stream from the transmit
 DMA engine on its west edge and passes it to the TCP checksum and MAC pipeline
-on its east edge. What the block does at
-its ports is specified in the interface specification, and these notes cover
-what the chip needs to place, connect and time it.
+on its east edge. What the block does at its ports is specified in the
+interface specification, and these notes cover what the chip needs to place,
+connect and time it.
+
+Figures that depend on the layout name the run they come from. All of them
+are from run signoff-2, the signed-off layout, until the block is rebuilt.
+
+Outline and pins
+----------------
+
+The die is 160.974 x 200.34 um and holds twelve macros and 91,352 placed
+cells (signoff-2). Signal pins sit on the die edge, each 0.192 um long, and
+along each edge the pins alternate between the edge's two layers. Positions
+are in um from the lower left corner of the die (signoff-2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 16 8 14 17 36
+
+   * - edge
+     - ports
+     - pins
+     - layers
+     - span along the edge
+     - order along the edge
+   * - west
+     - ``s_axis_*``
+     - 622
+     - M4 (311), M6 (311)
+     - y 45.18 to 155.15
+     - from the south: ``s_axis_tdata[255:0]``, the sideband (y 90.59 to
+       109.74, ``s_axis_tready`` included), ``s_axis_tdata[511:256]``
+   * - east
+     - ``m_axis_*``
+     - 622
+     - M4 (311), M6 (311)
+     - y 45.18 to 155.15
+     - as on the west edge, with ``m_axis_tready`` in the sideband
+   * - south
+     - ``ring_*``
+     - 138
+     - M5 (69), M7 (69)
+     - x 41.34 to 119.63
+     - from the west: ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``,
+       ``ring_in_data``, ``ring_node_id``, ``ring_out_valid``,
+       ``ring_out_data``
+   * - north
+     - ``clk``, ``rst_n``, ``scan_*``
+     - 36
+     - M5 (18), M7 (18)
+     - x 2.17 to 158.80
+     - each chain's ``scan_in`` and ``scan_out`` above the strip of the core
+       it is stitched in, chain 0 at the west. ``clk``, ``rst_n``,
+       ``scan_en`` and ``scan_mode`` sit in the middle (x 75.8 to 85.2).
+
+The stream pins are spread over the middle band of the west and east edges,
+between the two macro rows. The DMA engine should sit against the west edge,
+since the input budget assumes an adjacent neighbour. Signals use M1 to M7
+inside the block, and M8 and M9 carry only its power grid, so chip signals
+should not be routed over the block.
 
 Clocks and resets
 -----------------
@@ -54,15 +111,26 @@ request for this node leaves one ``ring_clk`` cycle after it arrives. The word
 format, the counters and the order of answers are in the interface
 specification, section *Ring node*.
 
-``ring_node_id`` is the node address, strapped at chip level and never changed
-while the ring runs. The two instances need different addresses, and neither
-may equal the address of another node on the ring. The driver loads each
-queue's context with a ring context load at connection set-up. The load
-pauses the instance's input for about a dozen cycles, so loads should not be
-issued in a tight loop on a port that carries traffic.
+The driver loads each queue's context with a ring context load at connection
+set-up. The load pauses the instance's input for about a dozen cycles, so
+loads should not be issued in a tight loop on a port that carries traffic.
 
-Port timing and placement
--------------------------
+Node address
+~~~~~~~~~~~~
+
+``ring_node_id[5:0]`` is the node address, which the block compares with
+bits 63..58 of each ring word. It is strapped at chip level, to tie cells or
+to the supplies, and must never change while the ring runs. The two
+instances need different addresses, and neither may equal the address of
+another node on the ring. Its six pins lie on the south edge between
+``ring_in_data`` and ``ring_out_data`` (x 78.8 to 82.4 um, signoff-2).
+
+The block's constraints take the address as static. Its paths into the block
+are bounded by one ``ring_clk`` period (5 ns) and have no hold check, so the
+strap needs no timing at chip level.
+
+Port timing
+-----------
 
 Port budgets are the delays outside the block, counted from the mean clock
 arrival at the block's port registers. Every stream and ring port goes
@@ -73,74 +141,173 @@ straight to or from a register inside.
 
    * - interface
      - ports
-     - edge
-     - layers
      - outside delay, inputs and outputs
      - driver and load assumed
    * - input stream
      - ``s_axis_*``, including ``s_axis_tready`` (out)
-     - west
-     - M4, M6
      - 400 ps
      - ``BUFx4_ASAP7_75t_L``, 4 fF
    * - output stream
      - ``m_axis_*``, including ``m_axis_tready`` (in)
-     - east
-     - M4, M6
      - 500 ps
      - ``BUFx4_ASAP7_75t_L``, 10 fF
    * - ring
      - ``ring_*``
-     - south
-     - M5, M7
      - 2.2 ns on ``ring_clk``
      - ``BUFx4_ASAP7_75t_L``, 10 fF
    * - clock, reset and test
      - ``clk``, ``rst_n``, ``scan_*``
-     - north
-     - M5, M7
      - 0.5 ns in ``func``, 2.0 ns in ``shift``
      - ``BUFx4_ASAP7_75t_L``, 10 fF
-
-The stream pins are spread over the middle band of the west and east edges,
-between the two macro rows. The DMA engine should sit against the west edge,
-since the input budget assumes an adjacent neighbour. Signals use M1 to M7
-inside the block, and M8 and M9 carry only its power grid, so chip signals
-should not be routed over the block.
 
 Power
 -----
 
-The block's supply pins are its M9 straps (``VDD`` and ``VSS``). Inside the
-block the static IR drop is held to 3% of the supply on each rail, measured
-from those pins at the typical corner. That budget belongs to the block alone,
-so the drop of the chip's grid up to the M9 pins must be budgeted at chip
-level on top of it. The analysis takes 3 mW for each of the twelve macros at
-full access rate, and the logic power comes from the sustained workload.
-
-Scan
-----
-
-Every register is on a scan chain. There are 16 chains, stitched by location
-after placement.
+The block's supply pins are its M9 straps, which run from south to north
+over the whole core.
 
 .. list-table::
    :header-rows: 1
 
-   * - chains
+   * - net
+     - straps on M9
+     - width
+     - strap centres
+     - extent
+   * - ``VDD``
+     - 14
+     - 1.6 um
+     - x 10.16 to 150.56 um, every 10.8 um
+     - y 2.151 to 198.189 um
+   * - ``VSS``
+     - 15
+     - 1.6 um
+     - x 7.56 to 158.76 um, every 10.8 um
+     - y 2.151 to 198.189 um
+
+The specification holds the static drop inside the block to 3% of the
+supply on each rail (21 mV at 0.70 V), measured from the M9 pins at the
+typical corner by the sign-off command. The chip's own drop up to those pins
+adds to it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - drop inside the block, from the M9 pins (signoff-2)
+     - share of the 3%
+   * - ``VDD``
+     - 3.56 mV, 0.51%
+     - 17%
+   * - ``VSS``
+     - 3.42 mV, 0.49%
+     - 16%
+
+For example, a chip that holds every cell to 3% of the supply can let its
+own grid drop by up to 17.4 mV on ``VDD`` and 17.6 mV on ``VSS`` at the
+block's pins. The analysis holds every strap at the supply over its whole
+length, so the chip's grid must reach each strap along its length and not
+only at one end.
+
+The drop comes from 111 mW (signoff-2), the power of the sustained workload
+on the final netlist at the typical corner. The twelve macros count 70 mW of
+it, because the specification's limits add 3 mW to each macro on top of its
+own 2.8 mW from the workload. The macros' Liberty is typical only, so the
+power and the drop are estimates. The layout flow reports a drop of its own,
+about 8%, from another corner and activity, and that figure is not the
+block's drop (run record power-grid-drop).
+
+Scan
+----
+
+Every register is on a scan chain, and no chain crosses a clock domain. The
+chains are stitched by location after placement, so their lengths change
+whenever the layout is rebuilt. The table below is the one place where they
+are kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
      - ports
      - clock
-   * - 0 to 14
-     - ``scan_in[14:0]``, ``scan_out[14:0]``
+     - flops (signoff-2)
+   * - 0
+     - ``scan_in[0]``, ``scan_out[0]``
      - ``clk``
+     - 930
+   * - 1
+     - ``scan_in[1]``, ``scan_out[1]``
+     - ``clk``
+     - 931
+   * - 2
+     - ``scan_in[2]``, ``scan_out[2]``
+     - ``clk``
+     - 931
+   * - 3
+     - ``scan_in[3]``, ``scan_out[3]``
+     - ``clk``
+     - 930
+   * - 4
+     - ``scan_in[4]``, ``scan_out[4]``
+     - ``clk``
+     - 931
+   * - 5
+     - ``scan_in[5]``, ``scan_out[5]``
+     - ``clk``
+     - 931
+   * - 6
+     - ``scan_in[6]``, ``scan_out[6]``
+     - ``clk``
+     - 931
+   * - 7
+     - ``scan_in[7]``, ``scan_out[7]``
+     - ``clk``
+     - 930
+   * - 8
+     - ``scan_in[8]``, ``scan_out[8]``
+     - ``clk``
+     - 931
+   * - 9
+     - ``scan_in[9]``, ``scan_out[9]``
+     - ``clk``
+     - 931
+   * - 10
+     - ``scan_in[10]``, ``scan_out[10]``
+     - ``clk``
+     - 931
+   * - 11
+     - ``scan_in[11]``, ``scan_out[11]``
+     - ``clk``
+     - 930
+   * - 12
+     - ``scan_in[12]``, ``scan_out[12]``
+     - ``clk``
+     - 931
+   * - 13
+     - ``scan_in[13]``, ``scan_out[13]``
+     - ``clk``
+     - 931
+   * - 14
+     - ``scan_in[14]``, ``scan_out[14]``
+     - ``clk``
+     - 931
    * - 15
      - ``scan_in[15]``, ``scan_out[15]``
      - ``ring_clk``
+     - 204
+   * - all
+     -
+     -
+     - 14,165
 
-``scan_en`` selects shift and also opens every clock gate inside, and
-``scan_mode`` is static and makes each internal reset follow its reset port.
-Both are low in functional mode. In the signed-off layout the 15 chains on
-``clk`` hold 930 or 931 flops each and the chain on ``ring_clk`` holds 204.
+The kit's scan flops shift through their inverting output, so a chain of odd
+length delivers the complement of the bits shifted into it, as the scan shift
+simulation of signoff-2 showed. ``scan_en``
+selects shift and also opens every clock gate inside, and ``scan_mode`` is
+static and makes each internal reset follow its reset port. Both are high in
+the ``shift`` mode, where both clocks run at 100 MHz, and low in functional
+mode.
 
 Hand-off views
 --------------
@@ -163,7 +330,7 @@ three corners.
    * - layout (GDS)
      -
      - ``nvme_tx_digest.gds``
-   * - abstract (LEF), 160.974 x 200.34 um
+   * - abstract (LEF), 160.974 x 200.34 um (signoff-2)
      -
      - ``nvme_tx_digest.lef``
    * - timing model (Liberty)
