@@ -126,3 +126,16 @@ $(FLOW_DIR)/reports/macro_paths.rpt: $(FLOW_DIR)/final.odb FORCE
 .PHONY: macro-paths
 macro-paths: $(FLOW_DIR)/reports/macro_paths.rpt
 	@cat $<
+
+# Hold ends at FF by class before repair on the tree, and the routed block's
+# hold cells by the class of the end they serve
+HOLD_CLASS_RUNS := scan_order:func scan_order:shift final:func final:shift
+HOLD_CLASS_CMD = $(foreach run,$(HOLD_CLASS_RUNS),HOLD_STAGE=$(word 1,$(subst :, ,$(run))) HOLD_MODE=$(word 2,$(subst :, ,$(run))) \
+	$(FLOW_ENV) $(call LAYOUT_CMD,flow/hold_classes.tcl,$(FLOW_DIR)/hold_classes_$(subst :,_,$(run)).log) > /dev/null \
+	|| { tail -n 30 $(FLOW_DIR)/hold_classes_$(subst :,_,$(run)).log; exit 1; } &&) true
+$(FLOW_DIR)/reports/hold_classes_final_func.rpt: $(FLOW_DIR)/final.odb FORCE
+	$(call content_stage,$(FLOW_DIR)/hold_classes.stamp,flow/hold_classes.tcl $(FLOW_COMMON) $(FLOW_TIMING) constraints/shift.sdc $(FLOW_DIR)/scan_order.odb $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.spef,$(HOLD_CLASS_CMD),$@)
+
+.PHONY: hold-classes
+hold-classes: $(FLOW_DIR)/reports/hold_classes_final_func.rpt
+	@cat $(FLOW_DIR)/reports/hold_classes_*.rpt
