@@ -3,7 +3,7 @@
 set timing_corners {slow SS fast FF}
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
 source $flow_dir/timing.tcl
-load_stage cts
+load_stage scan_order
 set block [ord::get_db_block]
 set_clock_wires
 estimate_parasitics -placement

@@ -26,7 +26,8 @@ $(eval $(call layout_stage,detail_place,scan_stitch))
 ROUTE_THREADS ?= 8
 FLOW_TIMING := flow/timing.tcl
 $(eval $(call layout_stage,cts,detail_place,$(FLOW_TIMING)))
-$(eval $(call layout_stage,cts_repair,cts,$(FLOW_TIMING)))
+$(eval $(call layout_stage,scan_order,cts))
+$(eval $(call layout_stage,cts_repair,scan_order,$(FLOW_TIMING)))
 $(eval $(call layout_stage,shift_repair,cts_repair,$(FLOW_TIMING) constraints/shift.sdc))
 $(eval $(call layout_stage,global_route,shift_repair,$(FLOW_TIMING)))
 $(eval $(call layout_stage,detail_route,global_route,$(FLOW_TIMING)))

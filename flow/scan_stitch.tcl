@@ -20,41 +20,6 @@ proc strip_order {flops} {
   return $order
 }
 
-# Puts each synchronizer's second stage right behind its first stage, so
-# that a first stage drives nothing but its own second stage.
-proc attach_second_stages {chains} {
-  global block
-  set partners [dict create]
-  foreach chain $chains {
-    foreach inst $chain {
-      set name [$inst getName]
-      if {[string match *first_stage* $name]} {
-        set partner [$block findInst [string map {first_stage second_stage} $name]]
-        if {$partner eq "NULL"} {
-          error "synchronizer flop $name has no second stage"
-        }
-        dict set partners $inst $partner
-      }
-    }
-  }
-  set second_stages [dict values $partners]
-  set result {}
-  foreach chain $chains {
-    set ordered {}
-    foreach inst $chain {
-      if {$inst in $second_stages} {
-        continue
-      }
-      lappend ordered $inst
-      if {[dict exists $partners $inst]} {
-        lappend ordered [dict get $partners $inst]
-      }
-    }
-    lappend result $ordered
-  }
-  return $result
-}
-
 # Removes cells left without loads once a port has a new driver, such as
 # the buffer and tie cell that held scan_out low
 proc remove_unloaded_drivers {net} {
