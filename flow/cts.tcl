@@ -7,9 +7,15 @@ load_stage detail_place
 set block [ord::get_db_block]
 set_clock_wires
 
-# A buffer at every port that switches, as sign-off asks. Later repairs
-# keep them, and on inputs they give part of the hold that ports need.
-buffer_ports
+# A buffer at every port that switches, as sign-off asks. An input port's
+# minimum delay of 0 counts from the mean arrival, so at FF its register
+# misses hold by up to 28 ps once the derates and uncertainty are counted.
+# The input buffers are therefore delay cells, which give most of that
+# where a plain buffer would need a hold cell behind it.
+unset_dont_use [get_lib_cells */$input_port_buffer]
+buffer_ports -inputs -buffer_cell $input_port_buffer
+set_dont_use [get_lib_cells */$input_port_buffer]
+buffer_ports -outputs
 detailed_placement
 
 # The macros stay on clk while the tree is built. This tree builder takes
@@ -38,6 +44,51 @@ foreach clock {clk ring_clk} {
 if {$strays > 0} {
   error "port registers lie over $port_register_window ps from their clock's mean arrival"
 }
+
+# Macros that miss hold at FF on their inputs are clocked early where
+# their input setup allows. Each macro has a leaf buffer of its own, and
+# taking the macro's clock pin to that buffer's input moves its clock about
+# 30 ps earlier at SS, which the read path (about 500 ps of slack) easily
+# gives. The bypassed buffer then drives nothing and is removed.
+set macros [lsearch -all -inline -not [lmap inst [$block getInsts] {expr {[is_macro $inst] ? $inst : ""}}] {}]
+foreach inst $macros {
+  set name [$inst getName]
+  set clock_iterm [$inst findITerm $macro_clock_pin]
+  set leaf_net [$clock_iterm getNet]
+  set loads 0
+  foreach iterm [$leaf_net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads != 1} {
+    puts "macro $name shares its leaf net, so it stays on it"
+    continue
+  }
+  set leaf_buffer ""
+  foreach iterm [$leaf_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set leaf_buffer [$iterm getInst]
+    }
+  }
+  set data_pins [lsearch -all -inline -not [get_pins $name/*] [get_pins $name/$macro_clock_pin]]
+  set hold [worst_slack [find_timing_paths -path_delay min -scene fast -to $data_pins]]
+  set setup [worst_slack [find_timing_paths -path_delay max -scene slow -to $data_pins]]
+  set gain [expr {[get_property [get_pins $name/$macro_clock_pin] arrival_max_rise]
+    - [get_property [get_pins [$leaf_buffer getName]/A] arrival_max_rise]}]
+  set verdict "stays on its leaf"
+  if {$hold < 0 && $setup - $gain >= $macro_early_setup_margin} {
+    set parent_net [[$leaf_buffer findITerm A] getNet]
+    $clock_iterm disconnect
+    $clock_iterm connect $parent_net
+    odb::dbInst_destroy $leaf_buffer
+    odb::dbNet_destroy $leaf_net
+    set verdict "clocked early"
+  }
+  puts [format "macro %s: hold %.1f ps at FF, setup %.1f ps at SS, bypass gains %.1f ps: %s" \
+    $name $hold $setup $gain $verdict]
+}
+estimate_parasitics -placement
 
 # Macro clocks against the mean arrival at the registers of clk. A macro
 # clocked later than the window needs far more hold buffers on its 75

@@ -123,6 +123,9 @@ set port_register_window 30
 set macro_clock_pin clk
 # Window in ps around the registers' mean arrival for the macros' clocks
 set macro_clock_window {-120 20}
+# Setup slack in ps at SS that a macro's inputs must keep when its own leaf
+# buffer is bypassed to clock it early for hold
+set macro_early_setup_margin 10
 
 # Hold repair: margins in ps at the fast corner on the tree and on the
 # global routes, and the delay cells that it may use besides buffers.
@@ -131,6 +134,8 @@ set macro_clock_window {-120 20}
 set hold_margin_tree 2
 set hold_margin_route 5
 set hold_cells {*/HB*_ASAP7_75t_L}
+# Buffer on each input port, about 18 ps slower than BUFx2 at FF
+set input_port_buffer HB4xp67_ASAP7_75t_L
 
 # Global route: capacity held back on each layer. The congestion map of
 # the first routes spread its few overflows over M2, M4 and M6 alike, so

@@ -86,6 +86,17 @@ proc port_register_offset {clock} {
   return [list $worst $furthest]
 }
 
+proc worst_slack {paths} {
+  set worst ""
+  foreach path $paths {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
 # Worst slack and total negative slack of one corner and side
 proc corner_slack {corner side} {
   set worst ""
