@@ -131,3 +131,143 @@ own-checks-selftest:
 	done; \
 	if [ -n "$$failed" ]; then echo "self-tests failed:$$failed"; exit 1; fi; \
 	echo "every own check failed on its bad input"
+
+# Hand-off views, each read by the kind of tool that consumes it. The views'
+# folder and the routed layout's folder can point at a copy of either.
+HANDOFF_VIEWS ?= $(HANDOFF_DIR)
+HANDOFF_LAYOUT ?= $(CHECK_FLOW_DIR)
+HANDOFF_CHECK_DIR ?= $(CHECK_DIR)/handoff
+HANDOFF_CASE_DIR = $(HANDOFF_CHECK_DIR)/cases
+HANDOFF_NETLIST = $(HANDOFF_VIEWS)/$(DESIGN).v
+HANDOFF_VIEW_FILES = $(HANDOFF_VIEWS)/func_views.sdc \
+	$(patsubst $(HANDOFF_DIR)/%,$(HANDOFF_VIEWS)/%,$(HANDOFF_OUTPUTS))
+# Largest difference in ps of a port's figure between a timing view and the routed block
+HANDOFF_TIMING_TOLERANCE := 2
+
+# One session of the layout tool: $(1) the variables, $(2) the script,
+# $(3) the log. Only the verdict lines are shown, or the end of the output.
+handoff_session = ( HANDOFF_VIEWS=$(HANDOFF_VIEWS) $(1) $(call LAYOUT_CMD,$(2),$(3)) > $(3:.log=.out) 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL) |: (PASS|FAIL)' $(3:.log=.out) || tail -n 20 $(3:.log=.out); exit $$status )
+
+# Abstract: $(1) the LEF, $(2) the work folder
+handoff_abstract_check = mkdir -p $(2) && $(call handoff_session,HANDOFF_LEF=$(1) HANDOFF_DEF=$(HANDOFF_LAYOUT)/final.def,scripts/handoff_abstract.tcl,$(2)/abstract.log)
+
+# Timing of the routed block and of a timing view: $(1) the side, flat or
+# model, $(2) the corner, $(3) the work folder, $(4) further variables
+handoff_timing_session = $(call handoff_session,HANDOFF_SIDE=$(1) HANDOFF_CORNER=$(2) HANDOFF_FIGURES=$(3)/$(1)_$(2).tsv $(4),scripts/handoff_timing.tcl,$(3)/$(1)_$(2).log)
+handoff_timing_compare = python3 scripts/handoff_timing.py --figures $(1) --corners $(2) \
+	--tolerance $(HANDOFF_TIMING_TOLERANCE) --table $(1)/table.tsv
+
+# Constraints of a mode: $(1) the mode, $(2) the corner, $(3) the work folder, $(4) further variables
+handoff_constraints_session = $(call handoff_session,HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) $(4),scripts/handoff_constraints.tcl,$(3)/$(1)_$(2).log)
+
+# GDS: $(1) the GDS
+handoff_gds_check = $(PYTHON_EXE) scripts/handoff_gds.py --gds $(1) --lef $(HANDOFF_VIEWS)/$(DESIGN).lef \
+	--def $(HANDOFF_LAYOUT)/final.def --top $(DESIGN)
+
+.PHONY: handoff-check $(addprefix handoff-check-,files abstract netlist timing constraints gds)
+handoff-check-files:
+	@missing=0; for file in $(HANDOFF_VIEW_FILES) $(HANDOFF_LAYOUT)/final.def; do \
+		test -s $$file || { echo "FAIL  files        $$file is missing or empty"; missing=1; }; \
+	done; \
+	test $$missing -eq 0 && echo "PASS  files        $(words $(HANDOFF_VIEW_FILES)) views in $(HANDOFF_VIEWS) and the DEF in $(HANDOFF_LAYOUT)"
+
+handoff-check-abstract:
+	@$(call handoff_abstract_check,$(HANDOFF_VIEWS)/$(DESIGN).lef,$(HANDOFF_CHECK_DIR))
+
+# Netlist against the RTL, by the same steps as the placed netlist. The
+# hand-off netlist carries no fill, tap or decap cells, which would stop the proof.
+handoff-check-netlist: EQUIVALENCE_DIR = $(HANDOFF_CHECK_DIR)/equivalence
+handoff-check-netlist: SYNTH_NETLIST = $(HANDOFF_NETLIST)
+handoff-check-netlist:
+	@test -f $(HANDOFF_NETLIST) || { echo "FAIL netlist: no $(HANDOFF_NETLIST)"; exit 1; }
+	@physical=$$(grep -Ec '^\s*(FILLER|TAPCELL|DECAP)\w*_ASAP7' $(HANDOFF_NETLIST)); \
+		test "$$physical" -eq 0 || { echo "FAIL netlist: $$physical fill, tap or decap cells in $(HANDOFF_NETLIST)"; exit 1; }
+	$(call content_stage,$(EQUIVALENCE_DIR)/equivalence.stamp,$(RTL_FILES) $(HANDOFF_NETLIST) $(SYNTH_LIBS),$(EQUIVALENCE_STEPS),$(EQUIVALENCE_DIR)/report.json)
+	@grep -h 'Verdict' $(EQUIVALENCE_DIR)/run.log
+
+handoff-check-timing:
+	@mkdir -p $(HANDOFF_CHECK_DIR)/timing; failed=0; \
+	for corner in $(HANDOFF_CORNERS); do \
+		for side in flat model; do \
+			$(call handoff_timing_session,$${side},$${corner},$(HANDOFF_CHECK_DIR)/timing) || failed=1; \
+		done; \
+	done; \
+	$(call handoff_timing_compare,$(HANDOFF_CHECK_DIR)/timing,$(HANDOFF_CORNERS)) || failed=1; \
+	exit $$failed
+
+handoff-check-constraints:
+	@mkdir -p $(HANDOFF_CHECK_DIR)/constraints; failed=0; \
+	for mode in $(HANDOFF_MODES); do \
+		for corner in slow fast; do \
+			$(call handoff_constraints_session,$${mode},$${corner},$(HANDOFF_CHECK_DIR)/constraints) || failed=1; \
+		done; \
+	done; \
+	exit $$failed
+
+handoff-check-gds:
+	@$(call handoff_gds_check,$(HANDOFF_VIEWS)/$(DESIGN).gds)
+
+# Every check runs, and the target fails if any of them did.
+HANDOFF_CHECKS := files abstract netlist timing constraints gds
+handoff-check:
+	@failed=""; \
+	for check in $(HANDOFF_CHECKS); do \
+		echo "== handoff-check-$$check"; \
+		$(MAKE) --no-print-directory handoff-check-$$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "hand-off checks failed:$$failed"; exit 1; fi; \
+	echo "hand-off checks passed"
+
+# Self-test: each check on a bad copy of a view must fail, and show the
+# line that names the fault. $(1) the case, $(2) that line, $(3) the check.
+handoff_expect_failure = mkdir -p $(HANDOFF_CASE_DIR) && { $(3); } > $(HANDOFF_CASE_DIR)/$(1).txt 2>&1; status=$$?; \
+	cat $(HANDOFF_CASE_DIR)/$(1).txt; \
+	if [ $$status -ne 0 ] && grep -Eq '$(2)' $(HANDOFF_CASE_DIR)/$(1).txt; then echo "self-test $(1): failed as it must"; \
+	else echo "self-test $(1): FAIL, exit $$status without a line matching '$(2)'"; exit 1; fi
+
+HANDOFF_BAD_PIN := s_axis_tdata[0]
+.PHONY: handoff-check-selftest $(addprefix handoff-selftest-,abstract timing spef constraints gds)
+handoff-selftest-abstract:
+	@mkdir -p $(HANDOFF_CASE_DIR)
+	@python3 scripts/handoff_bad_views.py lef --pin '$(HANDOFF_BAD_PIN)' $(HANDOFF_VIEWS)/$(DESIGN).lef $(HANDOFF_CASE_DIR)/pin_moved.lef
+	@$(call handoff_expect_failure,pin_moved,^FAIL  pins .*s_axis_tdata\[0\] on M[46] at .*expected the west edge,$(call handoff_abstract_check,$(HANDOFF_CASE_DIR)/pin_moved.lef,$(HANDOFF_CASE_DIR)/pin_moved))
+
+# The slow view standing in for the fast one, as a view written with both corners loaded would
+handoff-selftest-timing:
+	@mkdir -p $(HANDOFF_CASE_DIR)/slow_view_as_fast
+	@$(call handoff_expect_failure,slow_view_as_fast,^FAIL  fast view,\
+		$(call handoff_timing_session,flat,slow,$(HANDOFF_CASE_DIR)/slow_view_as_fast) \
+		&& $(call handoff_timing_session,model,slow,$(HANDOFF_CASE_DIR)/slow_view_as_fast) \
+		&& $(call handoff_timing_session,flat,fast,$(HANDOFF_CASE_DIR)/slow_view_as_fast) \
+		&& $(call handoff_timing_session,model,fast,$(HANDOFF_CASE_DIR)/slow_view_as_fast,HANDOFF_LIB=$(HANDOFF_VIEWS)/$(DESIGN)_slow.lib) \
+		&& $(call handoff_timing_compare,$(HANDOFF_CASE_DIR)/slow_view_as_fast,slow fast))
+
+handoff-selftest-spef:
+	@mkdir -p $(HANDOFF_CASE_DIR)/net_dropped
+	@python3 scripts/handoff_bad_views.py spef $(HANDOFF_VIEWS)/$(DESIGN)_slow.spef $(HANDOFF_CASE_DIR)/net_dropped.spef
+	@$(call handoff_expect_failure,net_dropped,^FAIL  spef .*on a net,\
+		$(call handoff_timing_session,flat,slow,$(HANDOFF_CASE_DIR)/net_dropped,HANDOFF_SPEF=$(HANDOFF_CASE_DIR)/net_dropped.spef))
+	@rm -f $(HANDOFF_CASE_DIR)/net_dropped.spef
+
+handoff-selftest-constraints:
+	@mkdir -p $(HANDOFF_CASE_DIR)/period_changed
+	@python3 scripts/handoff_bad_views.py sdc --clock clk --period 900 $(HANDOFF_VIEWS)/$(DESIGN)_func.sdc $(HANDOFF_CASE_DIR)/period_changed.sdc
+	@$(call handoff_expect_failure,period_changed,^FAIL  project ,\
+		$(call handoff_constraints_session,func,slow,$(HANDOFF_CASE_DIR)/period_changed,HANDOFF_MODE_SDC=$(HANDOFF_CASE_DIR)/period_changed.sdc))
+
+handoff-selftest-gds:
+	@mkdir -p $(HANDOFF_CASE_DIR)
+	@$(PYTHON_EXE) scripts/handoff_bad_views.py gds --pin '$(HANDOFF_BAD_PIN)' $(HANDOFF_VIEWS)/$(DESIGN).gds $(HANDOFF_CASE_DIR)/pin_shape_dropped.gds
+	@$(call handoff_expect_failure,pin_shape_dropped,^FAIL  pins .*pin shapes differ,$(call handoff_gds_check,$(HANDOFF_CASE_DIR)/pin_shape_dropped.gds))
+	@rm -f $(HANDOFF_CASE_DIR)/pin_shape_dropped.gds
+
+HANDOFF_SELFTESTS := abstract timing spef constraints gds
+handoff-check-selftest:
+	@failed=""; \
+	for test in $(HANDOFF_SELFTESTS); do \
+		echo "== handoff-selftest-$$test"; \
+		$(MAKE) --no-print-directory handoff-selftest-$$test || failed="$$failed $$test"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "hand-off self-tests failed:$$failed"; exit 1; fi; \
+	echo "every hand-off check failed on its bad input"

@@ -1,0 +1,111 @@
+#!/usr/bin/env python3
+"""Bad copies of hand-off views, on which the hand-off checks must fail."""
+
+import argparse
+import re
+import sys
+
+
+def move_lef_pin(arguments):
+    """Mirrors one pin to the opposite edge of the block, on the same layer."""
+    text = open(arguments.input).read()
+    width = float(re.search(r"^\s*SIZE ([\d.]+) BY ([\d.]+) ;", text, re.M).group(1))
+    start = text.index(f"  PIN {arguments.pin}\n")
+    end = text.index(f"  END {arguments.pin}\n", start)
+
+    def mirror(match):
+        left, bottom, right, top = (float(value) for value in match.group(1).split())
+        return f"RECT  {width - right:.3f} {bottom:.3f} {width - left:.3f} {top:.3f} ;"
+
+    pin, count = re.subn(r"RECT\s+([\d.\s]+?)\s*;", mirror, text[start:end])
+    if count == 0:
+        sys.exit(f"{arguments.pin} has no shape in {arguments.input}")
+    open(arguments.output, "w").write(text[:start] + pin + text[end:])
+    print(f"moved {count} shapes of {arguments.pin} to the opposite edge")
+
+
+def drop_spef_net(arguments):
+    """Leaves out the parasitics of the first net that has a driver and a load."""
+    dropped = None
+    with open(arguments.input) as source, open(arguments.output, "w") as target:
+        section = []
+        for line in source:
+            if section:
+                section.append(line)
+                if line.startswith("*END"):
+                    connections = sum(1 for entry in section if re.match(r"\*[IP] ", entry))
+                    if dropped is None and connections >= 2:
+                        dropped = section[0].split()[1]
+                    else:
+                        target.writelines(section)
+                    section = []
+            elif line.startswith("*D_NET"):
+                section = [line]
+            else:
+                target.write(line)
+    if dropped is None:
+        sys.exit(f"no net with a driver and a load in {arguments.input}")
+    print(f"left out the parasitics of net {dropped}")
+
+
+def change_sdc_period(arguments):
+    """Gives one clock another period."""
+    text = open(arguments.input).read()
+    pattern = rf"(create_clock -name {arguments.clock} -period )([\d.]+)"
+    match = re.search(pattern, text)
+    if not match:
+        sys.exit(f"no create_clock of {arguments.clock} in {arguments.input}")
+    text = re.sub(pattern, rf"\g<1>{arguments.period}", text, count=1)
+    open(arguments.output, "w").write(text)
+    print(f"period of {arguments.clock} changed from {match.group(2)} to {arguments.period}")
+
+
+def drop_gds_pin(arguments):
+    """Deletes the pin shape under one pin's label in the top cell."""
+    import klayout.db as db
+
+    layout = db.Layout()
+    layout.read(arguments.input)
+    top = layout.top_cell()
+    deleted = 0
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        for text in top.shapes(index).each(db.Shapes.STexts):
+            if text.text_string != arguments.pin:
+                continue
+            pin_index = layout.find_layer(info.layer, arguments.pin_datatype)
+            point = text.text_pos
+            for shape in list(top.shapes(pin_index).each_overlapping(db.Box(point, point))):
+                top.shapes(pin_index).erase(shape)
+                deleted += 1
+    if deleted == 0:
+        sys.exit(f"no pin shape of {arguments.pin} in {arguments.input}")
+    layout.write(arguments.output)
+    print(f"deleted {deleted} pin shapes of {arguments.pin}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    commands = parser.add_subparsers(dest="command", required=True)
+    lef = commands.add_parser("lef", help=move_lef_pin.__doc__)
+    lef.add_argument("--pin", required=True)
+    lef.set_defaults(run=move_lef_pin)
+    spef = commands.add_parser("spef", help=drop_spef_net.__doc__)
+    spef.set_defaults(run=drop_spef_net)
+    sdc = commands.add_parser("sdc", help=change_sdc_period.__doc__)
+    sdc.add_argument("--clock", required=True)
+    sdc.add_argument("--period", required=True)
+    sdc.set_defaults(run=change_sdc_period)
+    gds = commands.add_parser("gds", help=drop_gds_pin.__doc__)
+    gds.add_argument("--pin", required=True)
+    gds.add_argument("--pin-datatype", type=int, default=251)
+    gds.set_defaults(run=drop_gds_pin)
+    for command in (lef, spef, sdc, gds):
+        command.add_argument("input")
+        command.add_argument("output")
+    arguments = parser.parse_args()
+    arguments.run(arguments)
+
+
+if __name__ == "__main__":
+    main()
