@@ -839,10 +839,12 @@
     wait_idle();
   endtask
 
-  // PDUs cut at every segment length mod 64, back to back and far apart
-  // (review case R2)
+  // PDUs cut at every segment length mod 64, back to back and far apart,
+  // and one PDU of over 4 MiB (review case R2)
   task automatic test_cut_lengths();
-    int queues [$];
+    int        queues [$];
+    pdu_stream stream;
+    longint    start;
     plan.pick_queues(8, queues);
     start_run(queues, PROFILE_LARGE);
     foreach (queues[index]) begin
@@ -872,6 +874,25 @@
       end
       wait_idle();
     end
+
+    // PDU offset past 2^22
+    // The first segment ends 64 bytes after offset 2^22, so that bit 22 of
+    // the offset is set before and after its last beat. That needs 65,537
+    // beats, since a ring load always starts a queue at a PDU start. A
+    // segment of another queue and a few idle cycles follow, so that the
+    // second segment reads the context written back rather than the framing
+    // loop, which keeps its queue through idle cycles. The second segment
+    // ends the PDU with its DDGST and sends one more PDU.
+    note("a PDU of 4 MiB and 200 bytes, cut 64 bytes after offset 2^22");
+    stream = plan.streams[queues[0]];
+    plan.segment(stream, stream.length() - stream.sent);
+    start = stream.length();
+    stream.add_data_pdu(PDU_H2C_DATA, 24, 1, 1, 0, (longint'(1) << 22) + 168);
+    stream.add_data_pdu(PDU_C2H_DATA, 24, 1, 1, 0, 100);
+    plan.segment(stream, start + (longint'(1) << 22) + 64 - stream.sent);
+    plan.segment(plan.streams[queues[1]], 64);
+    plan.segment(stream, stream.length() - stream.sent, 12);
+    wait_idle();
   endtask
 
   // Ring: forwarding, answers in free cycles, a request while one is held, a
