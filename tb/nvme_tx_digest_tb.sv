@@ -192,6 +192,9 @@ module nvme_tx_digest_tb;
   longint latency_min = 1000000;
   longint beats_delivered = 0;
   longint beats_taken = 0;
+  bit     log_deliveries = 0;
+  longint delivery_cycle [$];
+  bit     delivery_charged [$];
 
   // Ring side
   ring_item_t     ring_queue [$];
@@ -446,6 +449,10 @@ module nvme_tx_digest_tb;
         expected = model.pending[0];
         check_output(expected, "taken downstream");
         beats_delivered++;
+        if (log_deliveries) begin
+          delivery_cycle.push_back(model.cycle);
+          delivery_charged.push_back(expected.ends == 2 && expected.open);
+        end
         if (measure_first_id >= 0 && expected.id >= measure_first_id
             && (measure_last_id < 0 || expected.id <= measure_last_id)) begin
           longint latency;

@@ -712,6 +712,57 @@
       plan.segment(target, random.range(1, 300));
     end
     wait_idle();
+
+    charged_rate(plan.streams[queues[5]]);
+  endtask
+
+  // Beat rate on charged beats
+  // 64-byte PDUs with both digests start at the same lane of every beat, from
+  // lane 5 to 35. Each full beat then ends a DDGST and the next HDGST and
+  // leaves the next data region open, which with one lane costs one cycle
+  // more. The rate is taken at the output, between beats of this kind that
+  // leave in a row, because the input buffer lets the takes run ahead of the
+  // charges for a few beats at the start of each segment.
+  task automatic charged_rate(pdu_stream stream);
+    longint beats;
+    longint spent;
+    int     first;
+    note("64-byte PDUs with both digests at lanes 5 to 35");
+    plan.segment(stream, stream.length() - stream.sent);
+    wait_idle();
+    delivery_cycle.delete();
+    delivery_charged.delete();
+    log_deliveries = 1;
+    for (int lane = 5; lane <= 35; lane += 3) begin
+      stream.add_filler(lane);
+      for (int index = 0; index < 24; index++) begin
+        stream.add_data_pdu(PDU_C2H_DATA, 24, 1, 1, 0, 32);
+      end
+      plan.segment(stream, stream.length() - stream.sent);
+    end
+    wait_idle();
+    log_deliveries = 0;
+
+    beats = 0;
+    spent = 0;
+    first = -1;
+    for (int index = 0; index <= delivery_cycle.size(); index++) begin
+      if (index < delivery_cycle.size() && delivery_charged[index]) begin
+        if (first < 0) begin
+          first = index;
+        end
+      end else if (first >= 0) begin
+        beats += index - 1 - first;
+        spent += delivery_cycle[index - 1] - delivery_cycle[first];
+        first = -1;
+      end
+    end
+    if (beats < 200 || spent == 0) begin
+      mismatch($sformatf("only %0d beats with two digest ends and a region open left in a row", beats));
+    end else begin
+      $display("FIGURE charged_rate_pct %0d", beats * 100 / spent);
+      $display("charged phase: %0d beats in %0d cycles", beats, spent);
+    end
   endtask
 
   // m_axis_tready low for one or more cycles at every offset, random and long
