@@ -192,6 +192,12 @@ module nvme_tx_digest_tb;
   longint latency_min = 1000000;
   longint beats_delivered = 0;
   longint beats_taken = 0;
+  longint model_first_take = 0;
+  longint model_last_take = -1;
+  longint model_beats = 0;
+  longint model_latency_max = 0;
+  longint model_latency_min = 1000000;
+  longint model_take_of [longint];
   bit     log_deliveries = 0;
   longint delivery_cycle [$];
   bit     delivery_charged [$];
@@ -500,6 +506,29 @@ module nvme_tx_digest_tb;
         measure_beats++;
       end
       offering = 0;
+    end
+
+    // The model's own takes and deliveries, while it predicts
+    if (!model.follow) begin
+      if (model.taken && measure_active) begin
+        if (model_beats == 0) begin
+          model_first_take = model.cycle - 1;
+        end
+        model_last_take = model.cycle - 1;
+        model_beats++;
+        model_take_of[model.taken_id] = model.cycle - 1;
+      end
+      if (model.delivered && model_take_of.exists(model.delivered_id)) begin
+        longint latency;
+        latency = model.cycle - 1 - model_take_of[model.delivered_id];
+        model_take_of.delete(model.delivered_id);
+        if (latency > model_latency_max) begin
+          model_latency_max = latency;
+        end
+        if (latency < model_latency_min) begin
+          model_latency_min = latency;
+        end
+      end
     end
 
     while (model.problems.size() > 0) begin

@@ -215,6 +215,17 @@
       $display("FIGURE full_rate_pct %0d", measure_beats * 100 / (measure_last_take - measure_first_take + 1));
     end
     $display("full-rate phase: %0d beats in %0d cycles", measure_beats, measure_last_take - measure_first_take + 1);
+
+    // The model's own prediction of the same phase. Cycle checks hold the
+    // design to it, so the two differ only in a run that fails.
+    if (model_beats > 0 && model_latency_min <= model_latency_max) begin
+      $display("FIGURE model_latency_cycles %0d", model_latency_max);
+      $display("FIGURE model_full_rate_pct %0d", model_beats * 100 / (model_last_take - model_first_take + 1));
+      $display("model's full-rate phase: %0d beats in %0d cycles, latency %0d to %0d cycles", model_beats,
+               model_last_take - model_first_take + 1, model_latency_min, model_latency_max);
+    end else begin
+      mismatch("the model predicted no beat of the full-rate phase");
+    end
   endtask
 
   // Every PDU type, header cuts, 24-byte PDUs, an invalid header and a
