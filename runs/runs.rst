@@ -238,6 +238,26 @@ is written by the sign-off command, through
      - 0
      - 13,200
      - `route-one-lane`_
+   * - hold-a
+     - frozen RTL, scan chains ordered by the tree's leaves, three macros clocked early
+     - filled and routed, GDS
+     - +24.1
+     - 0.0
+     - +6.8
+     - 4
+     - 0
+     - 12,922
+     - `hold-by-class`_
+   * - hold-b
+     - as hold-a, with delay cells as the input port buffers
+     - filled and routed, GDS
+     - +19.4
+     - 0.0
+     - +7.1
+     - 5
+     - 0
+     - 12,880
+     - `hold-by-class`_
 
 .. _place-first-synthesis: place-first-synthesis.rst
 .. _place-fold-lane-cap: place-fold-lane-cap.rst
@@ -245,3 +265,4 @@ is written by the sign-off command, through
 .. _place-one-lane-paths: place-one-lane-paths.rst
 .. _outline-one-lane: outline-one-lane.rst
 .. _route-one-lane: route-one-lane.rst
+.. _hold-by-class: hold-by-class.rst
