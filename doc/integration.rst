@@ -221,9 +221,10 @@ Scan
 ----
 
 Every register is on a scan chain, and no chain crosses a clock domain. The
-chains are stitched by location after placement, so their lengths change
-whenever the layout is rebuilt. The table below is the one place where they
-are kept.
+chains are stitched by location after placement and ordered again by the
+leaves of the clock tree once it is built, so that neighbours in a chain
+share a leaf. Their lengths can change whenever the layout is rebuilt, and
+the table below is the one place where they are kept.
 
 .. list-table::
    :header-rows: 1

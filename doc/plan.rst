@@ -11,13 +11,13 @@ NIC carries two instances, one per port.
 
 The block is ``nvme_tx_digest``, laid out flat on ASAP7 at 1.0 GHz with twelve
 ``fakeram_256x64`` macros. The frozen RTL synthesizes flat to 76,488 cells,
-and the signed-off layout has 91,352 placed cells (run signoff-2), within the
+and the signed-off layout has 86,287 placed cells (run signoff-3), within the
 specification's limit of 100,000. The requirements estimated about 50,000
 cells before the RTL was written. The synthesized block is larger mainly
 because of the locator's header table (about 15,000 cells) and because one
 fold lane is the fewest the specification allows. The clock tree, port
-buffers, taps and repair then add 14,864 cells, among them 5,965 hold
-buffers on the clock tree (section *Size*).
+buffers, taps and repair then add 9,799 cells, among them 3,224 hold cells
+(section *Size*).
 
 Everything seen at the ports (stream format, PDU rules, segment outcomes, the
 cost rule, the ring words and the resets) is specified exactly in the
@@ -286,8 +286,10 @@ never executed twice.
 
 Every register is on a scan chain. There are 15 chains on ``clk`` and one on
 ``ring_clk`` (bit 15 of ``scan_in`` and ``scan_out``), so no chain crosses a
-domain. The chains are stitched by location after placement, and ``scan_out``
-is tied low in the RTL until then. Clock gates are the kit's
+domain. The chains are stitched by location after placement, and ordered again by
+the clock tree's leaves once it is built, so that neighbours in a chain share
+a leaf and their shift paths need few hold cells. ``scan_out`` is tied low in
+the RTL until the first stitch. Clock gates are the kit's
 ``ICGx1_ASAP7_75t_L`` inside the ``clock_gate`` wrapper, with the test enable
 driven by ``scan_en`` so that every gate is open during shift.
 
@@ -500,12 +502,15 @@ Registers take much of the area, because every one of the 14,165 flops
 becomes a scan flop (0.36 um² each). SLVT cells are at most 35% of the
 total, and LVT is the base.
 
-The layout adds 14,864 cells to the synthesized netlist. The scan swap adds
-none, because each flop is replaced by its scan twin, but the chains need
-hold buffers wherever a scan input is fed straight from the previous flop
-(run record route-first-pass), and the shift mode has a hold repair of its
-own. The steps below are those of run signoff-2, which rebuilt the layout of
-run route-one-lane with the same counts.
+The layout adds 9,799 cells to the synthesized netlist. The scan swap adds
+none, because each flop is replaced by its scan twin. Hold repair adds most
+of the rest: the input ports need about 25 ps at FF because their minimum
+delay of 0 counts from the registers' mean arrival, and pass-through
+pipeline registers on different leaves need a few ps each. The chains are
+ordered by the tree's leaves, so a scan input fed straight from the previous
+flop seldom needs a hold cell, and the input ports' own buffers are delay
+cells (run record hold-by-class). The steps below are those of run
+signoff-3.
 
 .. list-table::
    :header-rows: 1
@@ -517,20 +522,22 @@ run route-one-lane with the same counts.
      -
      - 76,488
    * - taps, port buffers and clock tree
-     - 6,095
-     - 82,583
-   * - repair on the clock tree, of which 5,965 hold buffers
-     - 6,134
-     - 88,717
+     - 6,099
+     - 82,587
+   * - repair on the clock tree, of which 712 hold cells
+     - 1,204
+     - 83,791
    * - hold repair in the shift mode
-     - 381
-     - 89,098
-   * - repair at global route
-     - 2,254
-     - 91,352
+     - 308
+     - 84,099
+   * - repair at global route, of which 2,204 hold cells
+     - 2,188
+     - 86,287
 
-The signed-off block has 91,352 placed cells against the specification's
-limit of 100,000, and about 1.8 times the requirements' estimate.
+The signed-off block has 86,287 placed cells against the specification's
+limit of 100,000, and about 1.7 times the requirements' estimate. Before the
+chains were ordered by the tree (run signoff-2) it had 91,352, of which
+8,649 hold cells.
 
 Outline
 ~~~~~~~
@@ -624,7 +631,9 @@ budgets are spent on the port buffer and the wire. The longest input path is
 the queue number. When the input buffer is empty it goes from the west pins
 to the copies of the stage 1 address register at the channel mouths, the far
 one about 110 um away, within the 515 ps. We expect the port buffer and its wire
-to meet hold at the ports.
+to meet hold at the ports. They do not: with 8 ps of uncertainty and the
+derates, an input's register misses hold by up to 28 ps at FF, so the port
+buffer on every input is a delay cell (HB4xp67) that gives most of it.
 
 The read path is short in distance because the read register sits at the
 channel mouth. We planned to clock the macros early against their input
@@ -634,8 +643,11 @@ tree arrives early enough for every bank (``runs/``, route-first-pass), and
 the macro inputs turned out to be the tight side rather than the read: the
 address and enable logic behind the bank select leaves 31 to 57 ps at SS,
 against about 500 ps on the read paths. The macros are therefore sinks of
-the register tree, balanced with the registers (within 8 ps of their mean
-arrival), and their hold is met by delay cells in the channels. The flow's
+the register tree, balanced with the registers, and their hold is met by
+delay cells in the channels. Where a macro's inputs miss hold on the built
+tree and its input setup keeps 10 ps, its own leaf buffer is bypassed, which
+clocks it earlier. In run signoff-3 that took the three residue macros of
+banks 0, 2 and 3 (run record hold-by-class). The flow's
 clock tree stage checks that every macro lies within 120 ps before and
 20 ps after the registers' mean arrival. Both macro rows of the table rest
 on the typical-only Liberty and its derate, so they are estimates.
