@@ -76,3 +76,61 @@ VERILATE_CMD = poppy verilate --binary --timing --top-module $(2) -Mdir $(3) -j 
 CHECK_SIMULATE_CMD = poppy sim -nospecify $(addprefix -f ,$(1)) --top $(2) --seed $(3)
 # The Verilator build, in two states; $(3) the build folder, which holds the binary V$(2)
 CHECK_VERILATE_CMD = poppy verilate --binary --timing --top-module $(2) -Mdir $(3) -j 4 $(addprefix -f ,$(1))
+
+# Equivalence of a mutant with the RTL
+# $(1) is the folder to run in, $(2) the output folder, $(3) the top, $(4) the sources below $(1)
+# and $(5) more options of the reference. The block goes through the synthesis script with its
+# constraints, and the ring node views, which have neither, through plain flags.
+MUTANT_THREADS ?= 2
+MUTANT_WALL_S ?= 1800
+MUTANT_REF_CMD = { (cd $(1) && gatesyn ref --top $(3) $(addprefix --lib ,$(SYNTH_LIBS)) $(5) --threads $(MUTANT_THREADS) \
+	--findings $(2)/ref.findings -o $(2)/ref.v $(4)) > $(2)/ref.log 2>&1 || { tail -n 30 $(2)/ref.log; exit 1; }; }
+MUTANT_SYNTH_CMD_chip = { (cd $(1) && SYNTH_LIBS="$(SYNTH_LIBS)" gatesyn $(CURDIR)/$(SYNTH_SCRIPT) $(2) $(MUTANT_THREADS) \
+	$(CURDIR)/$(SYNTH_SDC) flat $(4)) > $(2)/synth.log 2>&1 || { tail -n 30 $(2)/synth.log; exit 1; }; }
+MUTANT_SYNTH_CMD_ring = { (cd $(1) && gatesyn --top $(3) $(addprefix --lib ,$(SYNTH_LIBS)) --threads $(MUTANT_THREADS) \
+	--same-polarity --period 1000 --stages $(2)/stages -o $(2)/$(3).v $(4)) > $(2)/synth.log 2>&1 \
+	|| { tail -n 30 $(2)/synth.log; exit 1; }; }
+MUTANT_SYNTH_CMD_paced = $(MUTANT_SYNTH_CMD_ring)
+
+# Jobs: $(1) the job folder, which holds in/ref.v, in/netlist.v and in/stages, $(2) the top,
+# $(3) synthesis or mutant, $(4) the clocks and $(5) the reset rounds. The synthesis job proves
+# the mutant's netlist against the mutant's own RTL, as the equivalence step does. The mutant
+# job compares the RTL with that netlist after a reset of $(5) rounds of all clocks. eqcheck
+# counts reset cycles only where one clock drives every register, hence settle_on: each_clock,
+# beside which it takes only golden_x: free outside mode replace. The block's test inputs are
+# held low as in functional mode.
+MUTANT_JOB_CMD = printf '%s\n' \
+	"input_paths:" \
+	"  - ['in/ref.v', 'in/ref.v.boxes']" \
+	"  - ['in/netlist.v', 'in/ref.v.boxes']" \
+	"verilog_design1_top: $(2)" \
+	"verilog_design2_top: $(2)" \
+	"liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(SYNTH_LIBS)))]" \
+	$(if $(filter synthesis,$(3)), \
+		"mode: replace" \
+		"golden_x: $$(grep -Eqs '^(x|undriven|full_case|parallel_case) ' $(1)/in/ref.findings && echo dont_care || echo free)", \
+		"mode: reset" \
+		"reset: {rst_n: 0$(comma) ring_rst_n: 0}" \
+		"reset_cycles: $(5)" \
+		"settle_on: each_clock" \
+		"golden_x: free") \
+	"coarse_cells: true" \
+	"clock: [$(subst $(space),$(comma)$(space),$(strip $(4)))]" \
+	"control_rule: off" \
+	$(if $(filter $(DESIGN),$(2)),"constants: {scan_en: 0$(if $(filter mutant,$(3)),$(comma) scan_mode: 0)}") \
+	"hints: ['in/stages']" \
+	"threads: $(MUTANT_THREADS)" \
+	"budget_wall_s: $(MUTANT_WALL_S)" \
+	"report_json: report.json" \
+	"log_file: eqcheck.log" \
+	"trace_vcd: difference.vcd" \
+	> $(1)/job.yaml
+
+# A run writes its verdict (equal, different, undecided or failed) and its wall time to
+# $(1)/verdict, and fails unless the designs are equal. Exit 1 is a difference and 2 no answer.
+MUTANT_EQUIVALENCE_CMD = { (cd -P $(1) && eqcheck --config job.yaml > run.log 2>&1); status=$$?; \
+	case $$status in 0) verdict=equal;; 1) verdict=different;; 2) verdict=undecided;; *) verdict=failed;; esac; \
+	seconds=$$(python3 -c 'import json, sys; print(round(json.load(open(sys.argv[1]))["resources"]["wall_s"]))' \
+		$(1)/report.json 2> /dev/null || echo unknown); \
+	echo "$$verdict $$seconds" > $(1)/verdict; \
+	grep -h 'Verdict' $(1)/run.log || tail -n 20 $(1)/run.log; test $$status -eq 0; }
