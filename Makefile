@@ -83,6 +83,85 @@ equivalence-placed: SYNTH_NETLIST := $(PLACED_NETLIST)
 equivalence-placed: $(PLACED_NETLIST)
 	$(call content_stage,$(EQUIVALENCE_DIR)/equivalence.stamp,$(RTL_FILES) $(PLACED_NETLIST) $(SYNTH_LIBS),$(EQUIVALENCE_STEPS),$(EQUIVALENCE_DIR)/report.json)
 
+# Equivalence of mutants with the RTL
+# Each case in tests/cases/mutants is a patch against rtl/, applied to a copy in the build
+# folder. Its line "Scopes:" names where the mutant is compared with the RTL: chip, the block,
+# ring, the ring node in the surroundings that the specification gives it, or paced, the same
+# with ring_clk made from clk at the specified ratio. The mutant is synthesized, its netlist is
+# proved against its own RTL, and then compared with the RTL.
+# The synthesis job takes the mutant's reference and the mutant job the RTL's. A case passes
+# only when the mutant is proved equal, so a difference or an undecided comparison fails it.
+MUTANT_CASES := tests/cases/mutants
+MUTANTS ?= lane_ends_high link_echo_raise server_load_queue
+MUTANT_DIR ?= $(BUILD)/mutant_equivalence
+MUTANT_SCOPES ?= chip ring paced
+
+# Scopes
+# In the paced view a reset of four ring_clk cycles takes up to 24 rounds of clk.
+MUTANT_TOP_chip := $(DESIGN)
+MUTANT_FILES_chip := $(patsubst rtl/sram_256x64.sv,$(MUTANT_CASES)/sram_view.sv,$(RTL_FILES))
+MUTANT_REMOVE_chip := --remove-port scan_out
+MUTANT_CLOCKS_chip := clk ring_clk
+MUTANT_ROUNDS_chip := 4
+MUTANT_TOP_ring := ring_node_view
+MUTANT_FILES_ring := rtl/sync_2ff.sv rtl/reset_sync.sv rtl/ring_link.sv rtl/ring_server.sv rtl/ring_node.sv \
+	$(MUTANT_CASES)/ring_node_view.sv
+MUTANT_CLOCKS_ring := clk ring_clk
+MUTANT_ROUNDS_ring := 4
+MUTANT_TOP_paced := ring_node_paced
+MUTANT_FILES_paced := $(MUTANT_FILES_ring) $(MUTANT_CASES)/ring_node_paced.sv
+MUTANT_CLOCKS_paced := clk
+MUTANT_ROUNDS_paced := 24
+
+.PHONY: mutant-equivalence mutant-equivalence-case
+mutant-equivalence:
+	@mkdir -p $(MUTANT_DIR); rm -f $(MUTANT_DIR)/summary.txt; failed=0; \
+	for name in $(MUTANTS); do \
+		scopes=$$(sed -n 's/^Scopes: //p' $(MUTANT_CASES)/$$name.patch); \
+		if [ -z "$$scopes" ]; then echo "$$name: no patch or no Scopes line"; failed=$$((failed+1)); fi; \
+		for scope in $$scopes; do \
+			case " $(MUTANT_SCOPES) " in *" $$scope "*) ;; *) continue;; esac; \
+			echo "== mutant $$name, $$scope"; \
+			$(MAKE) --no-print-directory mutant-equivalence-case NAME=$$name SCOPE=$$scope || failed=$$((failed+1)); \
+			echo "$$name $$scope $$(cat $(MUTANT_DIR)/$$name/$$scope/mutant/verdict 2> /dev/null || echo failed)" \
+				>> $(MUTANT_DIR)/summary.txt; \
+		done; \
+	done; \
+	echo "mutant scope verdict seconds"; cat $(MUTANT_DIR)/summary.txt; test $$failed -eq 0
+
+MUTANT_CASE_DIR = $(abspath $(MUTANT_DIR)/$(NAME)/$(SCOPE))
+MUTANT_GOLDEN_DIR = $(abspath $(MUTANT_DIR)/golden/$(SCOPE))
+MUTANT_TOP = $(MUTANT_TOP_$(SCOPE))
+MUTANT_FILES = $(MUTANT_FILES_$(SCOPE))
+
+mutant-equivalence-case:
+	test -f $(MUTANT_CASES)/$(NAME).patch && test -n "$(MUTANT_TOP)"
+	rm -rf $(MUTANT_CASE_DIR) $(MUTANT_GOLDEN_DIR)
+	mkdir -p $(MUTANT_CASE_DIR)/src/$(MUTANT_CASES) $(MUTANT_CASE_DIR)/ref $(MUTANT_CASE_DIR)/synth $(MUTANT_GOLDEN_DIR)
+	cp -r rtl $(MUTANT_CASE_DIR)/src/rtl
+	cp $(MUTANT_CASES)/*.sv $(MUTANT_CASE_DIR)/src/$(MUTANT_CASES)/
+	patch -p1 -s -d $(MUTANT_CASE_DIR)/src < $(MUTANT_CASES)/$(NAME).patch
+
+	$(call MUTANT_REF_CMD,$(CURDIR),$(MUTANT_GOLDEN_DIR),$(MUTANT_TOP),$(MUTANT_FILES),$(MUTANT_REMOVE_$(SCOPE)))
+	$(call MUTANT_REF_CMD,$(MUTANT_CASE_DIR)/src,$(MUTANT_CASE_DIR)/ref,$(MUTANT_TOP),$(MUTANT_FILES),$(MUTANT_REMOVE_$(SCOPE)))
+	$(call MUTANT_SYNTH_CMD_$(SCOPE),$(MUTANT_CASE_DIR)/src,$(MUTANT_CASE_DIR)/synth,$(MUTANT_TOP),$(MUTANT_FILES))
+
+	mkdir -p $(MUTANT_CASE_DIR)/synthesis/in $(MUTANT_CASE_DIR)/mutant/in
+	cp $(MUTANT_CASE_DIR)/ref/ref.v $(MUTANT_CASE_DIR)/ref/ref.v.boxes $(MUTANT_CASE_DIR)/ref/ref.findings \
+		$(MUTANT_CASE_DIR)/synthesis/in/
+	cp $(MUTANT_GOLDEN_DIR)/ref.v $(MUTANT_GOLDEN_DIR)/ref.v.boxes $(MUTANT_GOLDEN_DIR)/ref.findings \
+		$(MUTANT_CASE_DIR)/mutant/in/
+	for job in synthesis mutant; do \
+		perl -0pe 's/,\s*scan_out\s*\)/)/; s/output \[15:0\] scan_out;/wire [15:0] scan_out;/' \
+			$(MUTANT_CASE_DIR)/synth/$(MUTANT_TOP).v > $(MUTANT_CASE_DIR)/$$job/in/netlist.v \
+			&& cp -r $(MUTANT_CASE_DIR)/synth/stages $(MUTANT_CASE_DIR)/$$job/in/stages || exit 1; \
+	done
+	$(call MUTANT_JOB_CMD,$(MUTANT_CASE_DIR)/synthesis,$(MUTANT_TOP),synthesis,$(MUTANT_CLOCKS_$(SCOPE)))
+	$(call MUTANT_JOB_CMD,$(MUTANT_CASE_DIR)/mutant,$(MUTANT_TOP),mutant,$(MUTANT_CLOCKS_$(SCOPE)),$(MUTANT_ROUNDS_$(SCOPE)))
+
+	$(call MUTANT_EQUIVALENCE_CMD,$(MUTANT_CASE_DIR)/synthesis)
+	$(call MUTANT_EQUIVALENCE_CMD,$(MUTANT_CASE_DIR)/mutant)
+
 # Continuous integration: function checks, the flow through placement,
 # equivalence of its netlist, the early sign-off checks and the floorplan check.
 # Each step runs even when an earlier one failed, and the summary counts them.
