@@ -1,17 +1,20 @@
 name,figure,value
+nvme_tx_digest,bench_charged_rate_pct,50
 nvme_tx_digest,bench_cycles,8499
 nvme_tx_digest,bench_full_rate_pct,100
 nvme_tx_digest,bench_latency_cycles,10
-nvme_tx_digest,cell_area_um2,13200.3
+nvme_tx_digest,bench_model_full_rate_pct,100
+nvme_tx_digest,bench_model_latency_cycles,10
+nvme_tx_digest,cell_area_um2,12889.7
 nvme_tx_digest,core_area_um2,30707.3
 nvme_tx_digest,die_area_um2,32249.5
 nvme_tx_digest,excepted_endpoints,1232
 nvme_tx_digest,exceptions,20
-nvme_tx_digest,hold_slack_ns,0.004736
+nvme_tx_digest,hold_slack_ns,0.002507
 nvme_tx_digest,max_delays_ns,16
 nvme_tx_digest,period_ns,1
-nvme_tx_digest,power_mw,110.952
-nvme_tx_digest,setup_slack_ns,0.024143
+nvme_tx_digest,power_mw,109.863
+nvme_tx_digest,setup_slack_ns,0.028714
 nvme_tx_digest,synth_cells,76476
 nvme_tx_digest,timed_endpoints,59782
-nvme_tx_digest,wire_length_um,847146
+nvme_tx_digest,wire_length_um,794447
