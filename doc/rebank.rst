@@ -1,8 +1,8 @@
 NVMe/TCP transmit digest engine: rebank note
 ============================================
 
-The slacks come from the routed layout that signed off (run route-one-lane,
-sign-off run signoff-2), and are estimates.
+The slacks come from the routed layout of release 1.0 (release run
+release-1.0, whose layout is that of signoff-3), and are estimates.
 
 The memory release withdrew the ``fakeram_256x128`` macro. The block used four
 of them to hold the 128-bit framing word of each queue, one per bank, with the
@@ -25,9 +25,9 @@ Mapping
 The read path runs from the macro's clock pin through ``rd_out`` to the read
 register at the mouth of the pair's channel. Its slack is the worst setup
 slack at the SS corner over the 64 bits of the macro. The input slack is the
-worst over the address, data and enable pins. Both come from the routed run route-one-lane
-(``make macro-paths``), on the flow's extracted wires with the 5% derate
-and the macros' 10%, and both are estimates.
+worst over the address, data and enable pins. Both come from the routed block
+of release-1.0 (``make macro-paths``), on the flow's extracted wires with the
+5% derate and the macros' 10%, and both are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -43,61 +43,67 @@ and the macros' 10%, and both are estimates.
      - 63:0
      - ``u_context.g_bank[0].u_framing_low.u_macro``
      - north, west pair, ``MY``
-     - 563.4
-     - 46.0
+     - 570.0
+     - 53.5
    * -
      - 127:64
      - ``u_context.g_bank[0].u_framing_high.u_macro``
      - north, west pair, ``R0``
-     - 513.2
-     - 46.5
+     - 522.7
+     - 61.4
    * - bank 1 framing
      - 63:0
      - ``u_context.g_bank[1].u_framing_low.u_macro``
      - north, east pair, ``MY``
-     - 476.7
-     - 47.4
+     - 492.5
+     - 49.7
    * -
      - 127:64
      - ``u_context.g_bank[1].u_framing_high.u_macro``
      - north, east pair, ``R0``
-     - 537.3
-     - 46.3
+     - 534.2
+     - 48.5
    * - bank 2 framing
      - 63:0
      - ``u_context.g_bank[2].u_framing_low.u_macro``
      - south, west pair, ``MY``
-     - 582.0
-     - 30.6
+     - 558.8
+     - 58.5
    * -
      - 127:64
      - ``u_context.g_bank[2].u_framing_high.u_macro``
      - south, west pair, ``R0``
-     - 551.7
-     - 32.0
+     - 547.7
+     - 60.0
    * - bank 3 framing
      - 63:0
      - ``u_context.g_bank[3].u_framing_low.u_macro``
      - south, east pair, ``MY``
-     - 592.4
-     - 38.3
+     - 545.8
+     - 49.4
    * -
      - 127:64
      - ``u_context.g_bank[3].u_framing_high.u_macro``
      - south, east pair, ``R0``
-     - 589.3
-     - 48.3
+     - 568.4
+     - 51.8
 
 The residue macros of banks 0 and 1 form the middle pair of the north row,
 and those of banks 2 and 3 the middle pair of the south row. Their read
-paths have 629.5 and 641.2 ps (north) and 586.5 and 587.3 ps (south).
+paths have 645.4 and 646.2 ps (north) and 575.2 and 573.9 ps (south), and
+their inputs 49.9, 52.8, 53.0 and 39.8 ps.
 
 The read paths keep about half the period in hand, because each read
 register sits at the mouth of its channel. The input paths are the tight
-side of every macro, with 31 to 57 ps. The macros are clocked within 8 ps
-of the registers' mean arrival, so each input carries the delay that the
-macro's 50 ps hold requirement asks for at the fast corner. The block's worst setup slack at sign-off's
-SS corner, +24.1 ps, lies in the locator and not on a macro path.
+side of every macro, with 39.8 to 61.4 ps. The framing macros are clocked
+between 8 ps after and 7 ps before their input registers at SS, so each
+input carries the delay that the macro's 50 ps hold requirement asks for at
+the fast corner. The residue macros of banks 0, 2 and 3 missed hold on the
+built tree with setup to spare, so their own leaf buffers were bypassed and
+they are clocked 10 to 17 ps before their input registers, which spends a
+little of the read slack on hold. The bank 1 residue macro stays on its leaf
+(run record hold-by-class). The block's worst setup slack at sign-off's SS
+corner, +28.7 ps, lies off the macro paths.
 
 Estimates
 ---------

@@ -77,20 +77,20 @@ puts an HB4xp67 (about 18 ps slower than BUFx2 at FF) on each input, and a
 hold cell behind it is needed only where more is missing. Input-port ends
 that miss hold before repair fell from 1,574 to 0, and their hold cells
 from 1,124 to 182. Sign-off's electrical check takes the delay cells as the
-ports' buffers (run signoff-3).
+ports' buffers (runs signoff-3 and release-1.0).
 
 *Macro inputs.* Each macro has a leaf buffer of its own. Where a macro
 misses hold at FF on its inputs and its input setup at SS keeps 10 ps after
 the bypass, the tree stage moves its clock pin to that buffer's input net and
-removes the buffer. The placement estimate gave 31 to 34 ps for the
-bypass; after routing the three residue macros that qualified (banks 0, 2
-and 3) are clocked 1 to 10 ps before the registers' mean at SS, against
-2 to 9 ps after it for the others, because the parent net's wire to the
-macro is long. The read paths keep 492 to 646 ps and the macro inputs 39.8
-to 61.4 ps of setup at SS (flow timing on the typical-only macro model, so
-an estimate). Macro hold cells fell only from 287 to 244, so a finer step
-(a leaf buffer placed at the macro's pin channel, clocked from higher up)
-is left open.
+removes the buffer. The placement estimate put the gain at 31 to 34 ps at
+SS, but the parent net's wire to the macro is long, so after routing the
+three residue macros that qualified (banks 0, 2 and 3) are clocked only 10
+to 17 ps before their input registers at SS. The other macros lie between
+8 ps after and 7 ps before theirs (own clock-skew check of signoff-3). The read paths keep 492 to 646 ps and the macro
+inputs 39.8 to 61.4 ps of setup at SS (flow timing on the typical-only macro
+model, so an estimate). Macro hold cells fell only from 287 to 244. A finer
+step, a leaf buffer of its own for each macro placed at the pin channel and
+fed from higher up the tree, is left open.
 
 *Flop to flop.* This class grew from 2,138 to 2,503 cells and is now the
 largest. Before repair it has almost no misses (1 end, 75 ends below 5 ps);
