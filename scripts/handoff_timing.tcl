@@ -56,8 +56,9 @@ if {$side eq "flat"} {
       lappend missing "$name (not found)"
       continue
     }
+    # A pin with no net at all comes back as NULL here
     set net [get_nets -quiet -of_objects $pin]
-    if {$net eq "" || ([llength [get_pins -quiet -of_objects $net]] == 1 && [get_ports -quiet -of_objects $net] eq "")} {
+    if {$net in {"" NULL} || ([llength [get_pins -quiet -of_objects $net]] == 1 && [get_ports -quiet -of_objects $net] eq "")} {
       incr unloaded
     } else {
       lappend missing $name
