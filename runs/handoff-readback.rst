@@ -225,3 +225,19 @@ The abstract has no antenna values, as the kit's cell LEFs have none, so a
 chip's antenna check cannot see the block's gates. The constraints were
 read at slow and fast only. There is no timing view of the ``shift`` mode,
 so shift timing at the boundary was read only from the flat netlist.
+
+Release layout
+--------------
+
+``make handoff handoff-check`` was run again on the layout of signoff-3,
+which release-1.0 rebuilt with the same ``final.def``. The abstract (1,418
+signal pins, west 622, east 622, south 138, north 36, 14 ``VDD`` and 15
+``VSS`` straps on M9), the netlist's proof (EQUIVALENT, exit 0), the
+constraints and the GDS (394,669 placements of 183 masters) all passed at
+once. The parasitics failed at first on one driver: a full adder's ``SN``
+output that has no net at all, which the timing tool gives back as
+``NULL`` rather than as an empty list, so the check took it for a loaded
+pin. With that read as driving nothing, all 2,135 drivers without
+parasitics drive nothing, and the timing views agree with the flat routed
+block to within 0.6 ps a port at every corner. The self-tests still fail
+on each bad input, the dropped net among them.
