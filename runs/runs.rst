@@ -258,6 +258,16 @@ is written by the sign-off command, through
      - 0
      - 12,880
      - `hold-by-class`_
+   * - signoff-3, release-1.0
+     - as hold-b, clean checkouts of eccfe38 and 29d3ec1
+     - filled and routed, GDS, full sign-off (signoff-3 with --record, release-1.0 with --release: SIGNOFF PASS)
+     - +19.4 (sign-off +28.7)
+     - 0.0
+     - +7.1 (sign-off +2.5)
+     - 5
+     - 0
+     - 12,890
+     - `release-1.0`_
 
 .. _place-first-synthesis: place-first-synthesis.rst
 .. _place-fold-lane-cap: place-fold-lane-cap.rst
@@ -266,3 +276,4 @@ is written by the sign-off command, through
 .. _outline-one-lane: outline-one-lane.rst
 .. _route-one-lane: route-one-lane.rst
 .. _hold-by-class: hold-by-class.rst
+.. _release-1.0: release-1.0.rst
