@@ -95,8 +95,10 @@ The hold slack in the shift mode at FF fell from +4.7 to +2.5 ps, because
 the repair on the global routes keeps 5 ps by the flow's own timing and
 sign-off's extraction reads a little less. The port registers now lie up to
 19.8 ps from the mean arrival in the functional mode, against 10.3 ps
-before, because the delay cells at the inputs moved the port registers'
-placement and so their leaves. Both are within their bars.
+before. The tree was built again on the placement that the new port buffers
+gave, and the furthest register is ``u_input.next_first``, which the tree
+stage's own check (30 ps) also passed. The cause within the tree was not
+looked into. Both figures are within their bars.
 
 Not checked
 -----------
