@@ -16,7 +16,7 @@ specification's limit of 100,000. The requirements estimated about 50,000
 cells before the RTL was written. The synthesized block is larger mainly
 because of the locator's header table (about 15,000 cells) and because one
 fold lane is the fewest the specification allows. The clock tree, port
-buffers, taps and repair then add 9,799 cells, among them 3,224 hold cells
+buffers, taps and repair then add 9,799 cells, among them 3,223 hold cells
 (section *Size*).
 
 Everything seen at the ports (stream format, PDU rules, segment outcomes, the
