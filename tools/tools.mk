@@ -98,7 +98,8 @@ MUTANT_SYNTH_CMD_paced = $(MUTANT_SYNTH_CMD_ring)
 # job compares the RTL with that netlist after a reset of $(5) rounds of all clocks. eqcheck
 # counts reset cycles only where one clock drives every register, hence settle_on: each_clock,
 # beside which it takes only golden_x: free outside mode replace. The block's test inputs are
-# held low as in functional mode.
+# held low as in functional mode. MUTANT_UNSET, empty by default, names another rule for the
+# registers that no reset sets, such as chosen_after_reset, which the pass line then names.
 MUTANT_JOB_CMD = printf '%s\n' \
 	"input_paths:" \
 	"  - ['in/ref.v', 'in/ref.v.boxes']" \
@@ -113,7 +114,8 @@ MUTANT_JOB_CMD = printf '%s\n' \
 		"reset: {rst_n: 0$(comma) ring_rst_n: 0}" \
 		"reset_cycles: $(5)" \
 		"settle_on: each_clock" \
-		"golden_x: free") \
+		"golden_x: free" \
+		$(if $(MUTANT_UNSET),"unset_registers: $(MUTANT_UNSET)")) \
 	"coarse_cells: true" \
 	"clock: [$(subst $(space),$(comma)$(space),$(strip $(4)))]" \
 	"control_rule: off" \
