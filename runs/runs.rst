@@ -15,6 +15,12 @@ routes. Their DRC count is the router's checker on the filled block.
 is written by the sign-off command, through
 ``make signoff SIGNOFF_ARGS=--record``, and is not edited by hand.
 
+Records of runs that read or checked a layout without building one:
+`power-grid-drop`_ (the flow's and sign-off's drop side by side),
+`handoff-readback`_ (every hand-off view read back), `drc-coverage`_
+(further DRC draws over the macro abutments and channel mouths) and
+`mutant-equivalence`_ (the mutant survivors against the RTL).
+
 .. list-table::
    :header-rows: 1
 
@@ -277,3 +283,7 @@ is written by the sign-off command, through
 .. _route-one-lane: route-one-lane.rst
 .. _hold-by-class: hold-by-class.rst
 .. _release-1.0: release-1.0.rst
+.. _power-grid-drop: power-grid-drop.rst
+.. _handoff-readback: handoff-readback.rst
+.. _drc-coverage: drc-coverage.rst
+.. _mutant-equivalence: mutant-equivalence.rst
