@@ -69,7 +69,8 @@ records, the test plan, the read-back of the hand-off views and the mutant
 equivalence step. None of them changes the RTL, the testbench, the
 constraints or the layout scripts, but the make include in tools/ is an
 input of every layout stage, so a rebuild from a later commit reruns the
-layout and gives the same `final.def`.
+layout. signoff-3 and release-1.0, on either side of such a change, rebuilt
+the same `final.def`.
 
 Closed since signoff-2: the hold repair was broken down by class and fixed
 at its causes (scan chains ordered by the clock tree's leaves, delay cells as
