@@ -9,15 +9,15 @@ interface specification, and these notes cover what the chip needs to place,
 connect and time it.
 
 Figures that depend on the layout name the run they come from. All of them
-are from run signoff-2, the signed-off layout, until the block is rebuilt.
+are from run release-1.0, the signed-off layout of release 1.0.
 
 Outline and pins
 ----------------
 
-The die is 160.974 x 200.34 um and holds twelve macros and 91,352 placed
-cells (signoff-2). Signal pins sit on the die edge, each 0.192 um long, and
+The die is 160.974 x 200.34 um and holds twelve macros and 86,287 placed
+cells (release-1.0). Signal pins sit on the die edge, each 0.192 um long, and
 along each edge the pins alternate between the edge's two layers. Positions
-are in um from the lower left corner of the die (signoff-2).
+are in um from the lower left corner of the die (release-1.0).
 
 .. list-table::
    :header-rows: 1
@@ -123,7 +123,7 @@ bits 63..58 of each ring word. It is strapped at chip level, to tie cells or
 to the supplies, and must never change while the ring runs. The two
 instances need different addresses, and neither may equal the address of
 another node on the ring. Its six pins lie on the south edge between
-``ring_in_data`` and ``ring_out_data`` (x 78.8 to 82.4 um, signoff-2).
+``ring_in_data`` and ``ring_out_data`` (x 78.8 to 82.4 um, release-1.0).
 
 The block's constraints take the address as static. Its paths into the block
 are bounded by one ``ring_clk`` period (5 ns) and have no hold check, so the
@@ -194,7 +194,7 @@ adds to it.
    :header-rows: 1
 
    * - rail
-     - drop inside the block, from the M9 pins (signoff-2)
+     - drop inside the block, from the M9 pins (release-1.0)
      - share of the 3%
    * - ``VDD``
      - 3.56 mV, 0.51%
@@ -209,7 +209,7 @@ block's pins. The analysis holds every strap at the supply over its whole
 length, so the chip's grid must reach each strap along its length and not
 only at one end.
 
-The drop comes from 111 mW (signoff-2), the power of the sustained workload
+The drop comes from 110 mW (release-1.0), the power of the sustained workload
 on the final netlist at the typical corner. The twelve macros count 70 mW of
 it, because the specification's limits add 3 mW to each macro on top of its
 own 2.8 mW from the workload. The macros' Liberty is typical only, so the
@@ -232,7 +232,7 @@ the table below is the one place where they are kept.
    * - chain
      - ports
      - clock
-     - flops (signoff-2)
+     - flops (release-1.0)
    * - 0
      - ``scan_in[0]``, ``scan_out[0]``
      - ``clk``
@@ -304,7 +304,7 @@ the table below is the one place where they are kept.
 
 The kit's scan flops shift through their inverting output, so a chain of odd
 length delivers the complement of the bits shifted into it, as the scan shift
-simulation of signoff-2 showed. ``scan_en``
+simulation of release-1.0 showed. ``scan_en``
 selects shift and also opens every clock gate inside, and ``scan_mode`` is
 static and makes each internal reset follow its reset port. Both are high in
 the ``shift`` mode, where both clocks run at 100 MHz, and low in functional
@@ -322,6 +322,15 @@ macros' typical-only Liberty with sign-off's 10% derate, so their timing
 through macro pins is an estimate. One set of extraction rules serves all
 three corners.
 
+The timing views count from the ``clk`` and ``ring_clk`` pins and include
+the block's insertion delay. Their setup and hold checks already hold the
+block's 5% derate, while their delays take the chip's own. Each view gives
+the routed block's port timing to within 0.6 ps, and ``make handoff-check``
+reads every view back (run record handoff-readback). The GDS holds the SRAM
+macro as the empty cell ``fakeram_256x64``, since the kit has no layout for
+it. The abstract obstructs M1 to M9 over the whole block, so the chip joins
+the block's supply only at its M9 pins and routes no wire across it.
+
 .. list-table::
    :header-rows: 1
 
@@ -331,7 +340,7 @@ three corners.
    * - layout (GDS)
      -
      - ``nvme_tx_digest.gds``
-   * - abstract (LEF), 160.974 x 200.34 um (signoff-2)
+   * - abstract (LEF), 160.974 x 200.34 um (release-1.0)
      -
      - ``nvme_tx_digest.lef``
    * - timing model (Liberty)
