@@ -71,6 +71,7 @@ clean:
 -include flow/flow.mk
 -include model/murphi/model.mk
 -include scripts/checks.mk
+-include eco/eco.mk
 
 # Equivalence of the placed netlist, with the scan chains stitched, with the RTL.
 # The placed netlist comes from the database by the own checks' netlist rule.
