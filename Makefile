@@ -163,11 +163,12 @@ mutant-equivalence-case:
 	$(call MUTANT_EQUIVALENCE_CMD,$(MUTANT_CASE_DIR)/synthesis)
 	$(call MUTANT_EQUIVALENCE_CMD,$(MUTANT_CASE_DIR)/mutant)
 
-# Continuous integration: function checks, the flow through placement,
-# equivalence of its netlist, the early sign-off checks and the floorplan check.
+# Continuous integration: function checks of the released design (release 1.1, the
+# patched copy) and the lock, design and bench of release 1.0, the flow through
+# placement, equivalence of its netlist, the early sign-off checks and the floorplan check.
 # Each step runs even when an earlier one failed, and the summary counts them.
 CI_DIR := $(BUILD)/ci
-CI_STEPS := function units place equivalence-placed early floorplan
+CI_STEPS := function function-1.0 units place equivalence-placed early floorplan
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 ci:
@@ -180,8 +181,11 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-ci-function:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage --out $(CI_DIR)/function
+ci-function: eco-source
+	signoff run signoff/$(DESIGN)_eco.toml --only lock,design,bench,mutants,coverage --out $(CI_DIR)/function
+
+ci-function-1.0:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench --out $(CI_DIR)/function-1.0
 
 ci-units:
 	tests/unit/crc32c/run.sh 1 && tests/unit/ring/run.sh 1 && tests/unit/pipeline/run.sh 1

@@ -439,9 +439,9 @@ even when no segment was cut. After a reset the driver first sends a replay
 segment of one beat with ``tkeep`` all zero, which ends the cut segment and
 changes nothing, before any segment that matters.
 
-``rst_n`` must stay asserted for at least four ``ring_clk`` cycles, so that the
-ring side sees it. At power-up both resets are asserted together for that
-long.
+``rst_n`` must stay asserted for at least four cycles of the slower of the two
+clocks, so that both sides see it. At power-up both resets are asserted
+together for that long.
 
 ``ring_rst_n`` resets the ring node's ``ring_clk`` side. While it is asserted
 ``ring_out_valid`` is low and arriving words are dropped. The ``clk`` domain
@@ -458,9 +458,39 @@ does not prove that the load was not written, because the write can land just
 before ``rst_n``: the ring master repeats a load that got an error answer or
 no answer. Each domain sees the other's
 reset through a synchronizer and holds its side of the crossing idle while
-either is asserted. The two sides agree that both resets have ended four to
-seven ``ring_clk`` cycles after the later one ends, depending on when the
-synchronizers resolve.
+either is asserted. At the specified clocks the two sides agree that both
+resets have ended four to seven ``ring_clk`` cycles after the later one ends,
+depending on when the synchronizers resolve. A ``ring_rst_n`` that comes
+within about three ``ring_clk`` cycles after the sides agreed on an earlier
+one is passed to the ``clk`` side only once that agreement is seen to end,
+which adds up to three cycles.
+
+A request held when ``rst_n`` falls gets its error answer at the fourth rising
+edge of ``ring_clk`` after the third rising edge of ``clk`` that follows the
+fall, or at the first later ``ring_clk`` edge at which no word arrives to be
+forwarded. Two of those edges are the synchronizer's, one confirms the level
+and one sends the answer. A synchronizer that resolves late adds one edge.
+
+The crossing does not rely on the ratio of the two clocks. ``clk`` may run
+faster or slower than ``ring_clk`` (slower during bring-up or test, for
+example), and either reset may come at any time. The windows above, given in
+``ring_clk`` cycles, hold at the specified clocks. At any ratio these rules
+hold:
+
+* A context load that is written takes the queue and sequence number of one
+  request for this node, and is written at most once. The request word is
+  held from the moment its request is handed to the ``clk`` side until the
+  ``clk`` side acknowledges it.
+* A load answered with a response was written. A request refused at once,
+  because another is held, is never executed.
+* A request dropped by ``ring_rst_n`` is never executed and is counted once in
+  ``RING_DROPPED``. One that the ``clk`` side executed before it saw the ring
+  reset takes effect, gets no answer and is not counted. So every request
+  gets exactly one of an answer, a count, or (for a load) a write without an
+  answer.
+* No request gets two answers, and no answer names a request that was not
+  sent.
+* Once both resets have ended and the sides agree, every request is served.
 
 .. list-table::
    :header-rows: 1

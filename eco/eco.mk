@@ -44,3 +44,25 @@ eco-equivalence: SYNTH_NETLIST := $(ECO_SYNTH_NETLIST)
 eco-equivalence: RTL_FILES := $(ECO_RTL_FILES)
 eco-equivalence: $(ECO_SYNTH_NETLIST)
 	$(call content_stage,$(EQUIVALENCE_DIR)/equivalence.stamp,$(RTL_FILES) $(SYNTH_NETLIST) $(SYNTH_LIBS),$(EQUIVALENCE_STEPS),$(EQUIVALENCE_DIR)/report.json)
+
+# The project's own checks on the ECO database: scan shift through every chain, the
+# restitched ring chain included, reset in four states on the patched RTL and its netlist,
+# SLVT share and clock skew.
+.PHONY: eco-own-checks
+eco-own-checks: $(ECO_SYNTH_NETLIST)
+	$(MAKE) --no-print-directory own-checks CHECK_FLOW_DIR=$(ECO_DIR)/flow CHECK_DIR=$(ECO_DIR)/checks \
+		RTL_FILES="$(ECO_RTL_FILES)" SYNTH_NETLIST=$(ECO_SYNTH_NETLIST)
+
+# Sign-off of release 1.1: the ECO database under its own configuration, then its own checks
+.PHONY: signoff-eco
+signoff-eco: eco-layout
+	status=0; \
+	signoff run signoff/$(DESIGN)_eco.toml $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory eco-own-checks || status=1; \
+	exit $$status
+
+# Read-back of the hand-off views built from the ECO database, against the patched RTL
+.PHONY: eco-handoff-check
+eco-handoff-check:
+	$(MAKE) --no-print-directory handoff-check HANDOFF_VIEWS=$(ECO_DIR)/handoff CHECK_FLOW_DIR=$(ECO_DIR)/flow \
+		CHECK_DIR=$(ECO_DIR)/checks RTL_FILES="$(ECO_RTL_FILES)"

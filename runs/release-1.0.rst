@@ -60,7 +60,7 @@ Both runs gave the same figures.
    * - port registers from the mean clock arrival
      - 10.3 ps
      - 19.8 ps (func), 22.1 ps (shift), bar 50 ps
-   * - placed cells / synthesized
+   * - placed cells / synthesized (without the twelve macros)
      - 91,352 / 76,476
      - 86,287 / 76,476
    * - cell area
@@ -107,3 +107,17 @@ DRC draws windows, so the release run checked 72 of the 357 windows. The
 further draws and the places they covered are in run record drc-coverage.
 Every path through a macro pin rests on the typical-only Liberty, so its
 slack is an estimate.
+
+The sign-off command counts 76,476 synthesized cells. Synthesis's own report
+counts 76,488, which includes the twelve macros, and the plan and the README
+use that count.
+
+The ``rtl`` check, which compares the routed netlist with the RTL, is not a
+full proof. Its note reads ``not a full proof: 166 of 44082 compare points rest
+on 20000 random cycles (g_lane[1].u_lane.fold_high[0], ...)``. Those points are
+the registered high half of the fold in lane 1, which the checker did not
+prove, and they rest on 64 random runs of 20,000 cycles with no difference.
+The ``equiv`` check proves every register of the routed netlist equal to the
+synthesized netlist, and the CI step ``equivalence-placed`` proves the placed
+netlist equal to the RTL in the equivalence checker, but no single proof
+takes the routed netlist to the RTL.

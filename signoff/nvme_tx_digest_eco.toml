@@ -1,0 +1,78 @@
+# Release 1.1: the ring node ECO on release 1.0's routed database. The RTL and the bench
+# are the patched copy that make builds from eco/, and the limits are release 1.0's.
+include = "signoff/nvme_tx_digest.limits.toml"
+design = "build/eco/source/eco_design.json"
+
+[files]
+synth = "build/eco/synth/nvme_tx_digest.v"
+def = "build/eco/flow/final.def"
+gds = "build/eco/flow/final.gds"
+
+# Drop is measured from the block's M9 supply pins, in the main mode
+[power]
+mode = "func"
+
+# The chains are stitched in the layout, which rewires scan_in and scan_out
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by location after placement"
+
+[[macro]]
+name = "fakeram_256x64"
+
+# Functional mode first: it is the main mode
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Clock-domain crossings of the ring node. Every control bit crosses through
+# a two-flop synchronizer; the request and answer words are held until the
+# other side has captured them.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.u_link.main_echo", "u_ring.u_link.request_toggle", "u_ring.u_link.ring_down", "u_ring.u_link.ring_dropped", "u_ring.u_server.acknowledge_toggle", "u_ring.u_server.dropped_echo", "u_ring.u_server.main_down", "u_ring.u_server.ring_echo"]
+reason = "request and acknowledge toggles, the reset levels of each side and their echoes, each into a sync_2ff; ring_down rises only while the echo is seen low, so every echo that ring_link sees while ring_down is up answers that handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_link.request_word"]
+to = ["u_ring.u_server.load_queue", "u_ring.u_server.load_seq", "u_ring.u_server.load_valid", "u_ring.u_server.read_valid"]
+reason = "ring_link writes the request word only while request_toggle equals the synchronized acknowledge, so the word holds from the toggle until the acknowledge returns at any clock ratio and under either reset; ring_server captures it when it sees the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_server.answer_value"]
+to = ["u_ring.u_link.answer_word", "u_ring.u_link.ring_out_data"]
+reason = "the answer value is held from the acknowledge toggle until the next request, and is taken when the synchronized acknowledge is seen"
+
+[[crossing]]
+scheme = "static"
+from = ["ring_node_id"]
+reason = "the node address is strapped at the chip level and never changes while the ring runs"
+
+# Reset ports. The shift mode only shifts the chains, and sign-off searches
+# it for no crossing.
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n"]
+to = ["u_reset_main.u_sync.first_stage"]
+reason = "rst_n is asynchronous and reaches only the clk reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["ring_rst_n"]
+to = ["u_reset_ring.u_sync.first_stage"]
+reason = "ring_rst_n is asynchronous and reaches only the ring_clk reset synchronizer"
+
+# Against release 1.0's routed database, as make rebuilds it
+[frozen]
+start = "build/flow/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
