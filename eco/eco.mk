@@ -14,7 +14,7 @@ ECO_SOURCE_INPUTS = $(ECO_PATCHES) eco/source_json.py $(shell find $(ECO_COPIED)
 ECO_SOURCE_CMD = rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE) \
 	&& cp -r $(ECO_COPIED) $(ECO_SOURCE)/ \
 	&& for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SOURCE) < $$patch || exit 1; done \
-	&& python3 eco/source_json.py design.json $(ECO_SOURCE) > $(ECO_SOURCE)/eco_design.json
+	&& python3 eco/source_json.py $(ECO_SOURCE)/design.json $(ECO_SOURCE) > $(ECO_SOURCE)/eco_design.json
 
 .PHONY: eco-source
 eco-source: $(ECO_SOURCE)/eco_design.json
