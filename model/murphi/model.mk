@@ -1,4 +1,5 @@
-# Murphi models of the segment protocol and of the context store pipeline.
+# Murphi models of the segment protocol, the context store pipeline and the
+# ring node crossing.
 # Each design model must pass, and each changed rule or planted fault must
 # fail on the property named after it.
 
@@ -10,6 +11,7 @@ MODEL_CHECK = MODEL_BUILD=$(MODEL_BUILD) MODEL_THREADS=$(MODEL_THREADS) \
   MODEL_TIME_LIMIT=$(MODEL_TIME_LIMIT) sh $(MODEL_DIR)/check.sh
 SEGMENTS_MODEL = $(MODEL_DIR)/segments.m
 PIPELINE_MODEL = $(MODEL_DIR)/pipeline.m
+RING_LINK_MODEL = $(MODEL_DIR)/ring_link.m
 
 .PHONY: model
 model:
@@ -56,6 +58,17 @@ model:
 	-$(MODEL_CHECK) pipeline-fault-load $(PIPELINE_MODEL) \
 	  "an older context was written over a newer one|every write reached its macro|write buffer overflow" \
 	  FAULT=3
+
+	# ring node crossing
+	-$(MODEL_CHECK) ring-link $(RING_LINK_MODEL) pass
+	-$(MODEL_CHECK) ring-link-bounded $(RING_LINK_MODEL) pass BOUNDED=true
+	-$(MODEL_CHECK) ring-link-release $(RING_LINK_MODEL) \
+	  "RING_DROPPED counted a request that was not dropped|a request was executed after its answer|executed the word of another request than its phase|a response for a request that was not executed" \
+	  RELEASE_RULES=true
+	-$(MODEL_CHECK) ring-link-fault-down-due $(RING_LINK_MODEL) \
+	  "RING_DROPPED counted a request that was not dropped|a request was executed after its answer|executed the word of another request than its phase|a response for a request that was not executed" \
+	  FAULT=1
+	-$(MODEL_CHECK) ring-link-server-fix $(RING_LINK_MODEL) pass SERVER_FIX=true
 
 	@echo
 	@cat $(MODEL_BUILD)/summary.txt
