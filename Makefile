@@ -194,3 +194,4 @@ ci-early:
 	signoff run signoff/$(DESIGN).toml --early $(FLOW_DIR)/detail_place.def --out $(CI_DIR)/early
 
 ci-floorplan: check-floorplan
+-include flow/eco.mk
