@@ -69,6 +69,12 @@ model:
 	  "RING_DROPPED counted a request that was not dropped|a request was executed after its answer|executed the word of another request than its phase|a response for a request that was not executed" \
 	  FAULT=1
 	-$(MODEL_CHECK) ring-link-server-fix $(RING_LINK_MODEL) pass SERVER_FIX=true
+	-$(MODEL_CHECK) ring-link-exact $(RING_LINK_MODEL) pass LATE_RESOLUTION=false
+	-$(MODEL_CHECK) ring-link-release-exact $(RING_LINK_MODEL) \
+	  "executed after the clk side saw the ring reset that dropped it|RING_DROPPED counted a request that was not dropped|a request was executed after its answer|executed the word of another request than its phase|a response for a request that was not executed" \
+	  RELEASE_RULES=true LATE_RESOLUTION=false
+	-$(MODEL_CHECK) ring-link-server-fix-exact $(RING_LINK_MODEL) pass \
+	  SERVER_FIX=true SERVER_RELEASE_FIX=true LATE_RESOLUTION=false
 
 	@echo
 	@cat $(MODEL_BUILD)/summary.txt

@@ -11,8 +11,14 @@ const
 
   -- Proposed ring_server change: rst leaves ring_echo alone, and main_down
   -- rises only while main_echo is seen low (main_due waits, as down_due,
-  -- and also holds the RING_DROPPED count).
+  -- and also holds the RING_DROPPED count). With SERVER_RELEASE_FIX it is
+  -- also released only once the cleared request toggle is seen.
   SERVER_FIX : false;
+  SERVER_RELEASE_FIX : false;
+
+  -- A synchronizer's first flop may resolve to the old value after a change
+  -- when true. When false every crossing takes exactly the RTL's two edges.
+  LATE_RESOLUTION : true;
 
   -- Bounded clock ratio, load delay and wait, for the liveness run. With
   -- BOUNDED false the clocks run at any ratio and loads take any time.
@@ -262,10 +268,10 @@ rule "ring_clk edge"
   & (input != MINE | next_request <= REQUESTS)
   & (input = MINE | kind = LOAD)
   & (input != FOREIGN | FOREIGN_WORDS & !(BOUNDED & last_foreign))
-  & (resolve_acknowledge -> acknowledge_sync.fresh)
-  & (resolve_main_down -> main_down_sync.fresh)
-  & (resolve_ring_echo -> ring_echo_sync.fresh)
-  & (resolve_dropped_echo -> dropped_echo_sync.fresh)
+  & (resolve_acknowledge -> LATE_RESOLUTION & acknowledge_sync.fresh)
+  & (resolve_main_down -> LATE_RESOLUTION & main_down_sync.fresh)
+  & (resolve_ring_echo -> LATE_RESOLUTION & ring_echo_sync.fresh)
+  & (resolve_dropped_echo -> LATE_RESOLUTION & dropped_echo_sync.fresh)
 ==>
 var
   id : Word;
@@ -522,10 +528,10 @@ rule "clk edge"
   may_run(false)
   & (load_done -> load_valid)
   & (BOUNDED & load_valid & load_wait = MAX_LOAD_WAIT -> load_done)
-  & (resolve_request -> request_sync.fresh)
-  & (resolve_ring_down -> ring_down_sync.fresh)
-  & (resolve_ring_dropped -> ring_dropped_sync.fresh)
-  & (resolve_main_echo -> main_echo_sync.fresh)
+  & (resolve_request -> LATE_RESOLUTION & request_sync.fresh)
+  & (resolve_ring_down -> LATE_RESOLUTION & ring_down_sync.fresh)
+  & (resolve_ring_dropped -> LATE_RESOLUTION & ring_dropped_sync.fresh)
+  & (resolve_main_echo -> LATE_RESOLUTION & main_echo_sync.fresh)
 ==>
 var
   request_seen : boolean;
@@ -646,7 +652,8 @@ begin
   if SERVER_FIX then
     if (rst | main_due) & !main_echo_seen then
       main_down_next := true;
-    elsif main_down & !rst & main_echo_seen & !acknowledge_toggle then
+    elsif main_down & !rst & main_echo_seen & !acknowledge_toggle
+          & !(SERVER_RELEASE_FIX & request_seen) then
       main_down_next := false;
     else
       main_down_next := main_down;
