@@ -115,6 +115,22 @@ The driver loads each queue's context with a ring context load at connection
 set-up. The load pauses the instance's input for about a dozen cycles, so
 loads should not be issued in a tight loop on a port that carries traffic.
 
+Release 1.1 changes the ring node's ``ring_clk`` side by an ECO, so that the
+crossing holds at any ratio of ``clk`` to ``ring_clk``. In release 1.0, with
+``clk`` about as fast as ``ring_clk`` or slower (during bring-up or test), a
+short ``ring_rst_n`` right after an earlier ring reset could let a second
+request rewrite the held request word while the ``clk`` side was capturing
+the first, and a load could then be written with the wrong queue. Release
+1.1 writes the request word only while no request is open, and holds back a
+ring reset that comes while the echo of the last one is still seen. At the
+specified clocks nothing changes at the ports, except that a ring reset that
+follows another within about three ``ring_clk`` cycles freezes the node up to
+three cycles longer, and a request that arrives while a dropped request is
+still open gets an error answer at once. ``rst_n`` must now stay asserted
+for four cycles of the slower clock, which at the specified clocks is the
+same four ``ring_clk`` cycles as before. Ports, pins, outline and every cell
+outside the ring node are those of release 1.0.
+
 Node address
 ~~~~~~~~~~~~
 

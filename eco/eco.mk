@@ -55,7 +55,7 @@ eco-own-checks: $(ECO_SYNTH_NETLIST)
 
 # Sign-off of release 1.1: the ECO database under its own configuration, then its own checks
 .PHONY: signoff-eco
-signoff-eco: eco-layout
+signoff-eco: eco-layout $(ECO_FROZEN_EXCEPT)
 	status=0; \
 	signoff run signoff/$(DESIGN)_eco.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory eco-own-checks || status=1; \
@@ -66,3 +66,8 @@ signoff-eco: eco-layout
 eco-handoff-check:
 	$(MAKE) --no-print-directory handoff-check HANDOFF_VIEWS=$(ECO_DIR)/handoff CHECK_FLOW_DIR=$(ECO_DIR)/flow \
 		CHECK_DIR=$(ECO_DIR)/checks RTL_FILES="$(ECO_RTL_FILES)"
+
+# Cells that the ECO removed, as [frozen] exceptions of its sign-off
+ECO_FROZEN_EXCEPT := $(ECO_DIR)/flow/frozen_except.toml
+$(ECO_FROZEN_EXCEPT): eco-layout
+	python3 eco/frozen_except.py $(ECO_DIR)/flow/reports/eco_summary.rpt $@

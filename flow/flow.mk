@@ -87,12 +87,21 @@ HANDOFF_OUTPUTS = $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN).v $(HAND
 handoff: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds
 	$(call content_stage,$(HANDOFF_DIR)/handoff.stamp,$(HANDOFF_INPUTS),$(HANDOFF_CMD),$(HANDOFF_OUTPUTS))
 
-# Full sign-off of the layout, then the project's own sign-off scripts
-# where their target exists. Both run even if the first fails.
-# SIGNOFF_ARGS=--record renews the recorded figures in runs/signoff.csv.
-.PHONY: layout signoff
+# Full sign-off of release 1.1 (the ECO on release 1.0's database, eco/eco.mk) and of
+# release 1.0, each followed by the project's own sign-off scripts. Every step runs even
+# if an earlier one fails. SIGNOFF_ARGS=--record renews the recorded figures in
+# runs/signoff.csv, and SIGNOFF_LEVELS=eco signs off release 1.1 alone.
+SIGNOFF_LEVELS ?= eco release-1.0
+.PHONY: layout signoff signoff-release-1.0
 layout: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds $(FLOW_DIR)/routed.png
 signoff: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds
+	status=0; \
+	for level in $(SIGNOFF_LEVELS); do \
+		$(MAKE) --no-print-directory signoff-$$level SIGNOFF_ARGS='$(SIGNOFF_ARGS)' || status=1; \
+	done; \
+	exit $$status
+
+signoff-release-1.0: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds
 	status=0; \
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) || status=1; \
 	if $(MAKE) -n own-checks > /dev/null 2>&1; then $(MAKE) own-checks || status=1; \

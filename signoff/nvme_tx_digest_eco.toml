@@ -1,6 +1,6 @@
 # Release 1.1: the ring node ECO on release 1.0's routed database. The RTL and the bench
 # are the patched copy that make builds from eco/, and the limits are release 1.0's.
-include = "signoff/nvme_tx_digest.limits.toml"
+include = ["signoff/nvme_tx_digest.limits.toml", "signoff/nvme_tx_digest_eco_frozen.toml"]
 design = "build/eco/source/eco_design.json"
 
 [files]
@@ -72,7 +72,35 @@ from = ["ring_rst_n"]
 to = ["u_reset_ring.u_sync.first_stage"]
 reason = "ring_rst_n is asynchronous and reaches only the ring_clk reset synchronizer"
 
-# Against release 1.0's routed database, as make rebuilds it
+# Against release 1.0's routed database, as make rebuilds it. The cells that the ECO
+# removed are listed in signoff/nvme_tx_digest_eco_frozen.toml, which the ECO stage
+# writes again on every run and which must equal the committed copy.
+[[rebuilt]]
+committed = "signoff/nvme_tx_digest_eco_frozen.toml"
+built = "build/eco/flow/frozen_except.toml"
+
 [frozen]
 start = "build/flow/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
+
+# Size of the ECO: the ring node's ring_link logic is about 850 cells, so a change that
+# reaches beyond it shows here. No cell of release 1.0 may move or change size.
+[[goal]]
+figure = "cells_added"
+max = 1000
+
+[[goal]]
+figure = "cells_removed"
+max = 1000
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 2500
