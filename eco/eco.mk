@@ -71,3 +71,23 @@ eco-handoff-check:
 ECO_FROZEN_EXCEPT := $(ECO_DIR)/flow/frozen_except.toml
 $(ECO_FROZEN_EXCEPT): eco-layout
 	python3 eco/frozen_except.py $(ECO_DIR)/flow/reports/eco_summary.rpt $@
+
+# The release 1.1 bench on release 1.0's RTL: the bench patch alone, applied to a copy, and the
+# ring_ratio runs in the simulator. They are expected to fail on release 1.0 (see the ECO's run
+# record), so the target prints each run's verdict and fails when any run fails.
+ECO_RELEASE_BENCH := $(ECO_DIR)/bench_on_release
+ECO_RATIO_RUNS := 1.0 5.0 10.0
+
+.PHONY: eco-bench-on-release
+eco-bench-on-release:
+	rm -rf $(ECO_RELEASE_BENCH) && mkdir -p $(ECO_RELEASE_BENCH)/logs && cp -r $(ECO_COPIED) $(ECO_RELEASE_BENCH)/
+	patch -s -p1 -d $(ECO_RELEASE_BENCH) < eco/bench.patch
+	cd $(ECO_RELEASE_BENCH) && python3 -c 'import json; d = json.load(open("design.json")); \
+		print("\n".join(["-Itb", "-Imodel", "--timescale 1ns/1ps", "tb/cells/fakeram_256x64.sv", "tb/cells/ICGx1_ASAP7_75t_L.sv"] + d["files"] + d["bench"]["files"]))' > files.f
+	cd $(ECO_RELEASE_BENCH) && $(call VERILATE_CMD,files.f,nvme_tx_digest_tb,obj) > logs/build.log 2>&1 || { tail -n 20 $(ECO_RELEASE_BENCH)/logs/build.log; exit 1; }
+	@failed=0; for period in $(ECO_RATIO_RUNS); do \
+		log=$(ECO_RELEASE_BENCH)/logs/ring_ratio_$$period.log; \
+		(cd $(ECO_RELEASE_BENCH) && obj/Vnvme_tx_digest_tb +test=ring_ratio +period_ns=$$period) > $$log 2>&1 || failed=1; \
+		echo "ring_ratio, clk period $$period ns: $$(grep -c '^MISMATCH' $$log) mismatches, $$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -n 1)"; \
+		grep -m 3 '^MISMATCH' $$log || true; \
+	done; exit $$failed
