@@ -381,6 +381,9 @@ request's kind field replaced by 2 or 3, and the other fields as in the
 request, except bits 31..0 of a counter read's answer, which hold the counter.
 An error answer carries bits 55..0 of the request unchanged.
 An answer leaves in the first cycle in which no word arrives to be forwarded.
+With a word to forward in every cycle an answer can wait without bound, and
+an answer still waiting when ``ring_rst_n`` is asserted is lost: its request
+gets no answer and no count, and a load may already have been written.
 
 A node holds one request at a time. A request that arrives while another is
 held is answered at once with an error response. A context load is answered
@@ -469,7 +472,9 @@ A request held when ``rst_n`` falls gets its error answer at the fourth rising
 edge of ``ring_clk`` after the third rising edge of ``clk`` that follows the
 fall, or at the first later ``ring_clk`` edge at which no word arrives to be
 forwarded. Two of those edges are the synchronizer's, one confirms the level
-and one sends the answer. A synchronizer that resolves late adds one edge.
+and one sends the answer. Each of the two synchronizers on that path (the
+reset's on ``clk`` and the ring side's view of the main reset on
+``ring_clk``) adds one edge of its own clock when it resolves late.
 
 The crossing does not rely on the ratio of the two clocks. ``clk`` may run
 faster or slower than ``ring_clk`` (slower during bring-up or test, for
@@ -499,9 +504,10 @@ hold:
      - outcome
    * - 1 to 3 after ``rst_n``
      - error answer
-   * - 1 or 2 after ``ring_rst_n``
+   * - 1 to 3 after ``ring_rst_n``
      - dropped without an answer and not counted, because the node's own
-       synchronized reset can still be asserted; otherwise as below
+       synchronized reset can still be asserted (the third cycle only when
+       its synchronizer resolves late); otherwise as below
    * - 4 to 7 after the later reset
      - either an error answer, or held and served once the sides agree; the
        outcome is free, but the request is never executed without an answer

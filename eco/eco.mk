@@ -49,9 +49,17 @@ eco-equivalence: $(ECO_SYNTH_NETLIST)
 # restitched ring chain included, reset in four states on the patched RTL and its netlist,
 # SLVT share and clock skew.
 .PHONY: eco-own-checks
+# The checks' file lists name the cell models in the release's check folder, so they are
+# made there first.
 eco-own-checks: $(ECO_SYNTH_NETLIST)
+	$(MAKE) --no-print-directory own-check-cells
 	$(MAKE) --no-print-directory own-checks CHECK_FLOW_DIR=$(ECO_DIR)/flow CHECK_DIR=$(ECO_DIR)/checks \
 		RTL_FILES="$(ECO_RTL_FILES)" SYNTH_NETLIST=$(ECO_SYNTH_NETLIST)
+
+# Cells that the ECO removed, as [frozen] exceptions of its sign-off
+ECO_FROZEN_EXCEPT := $(ECO_DIR)/flow/frozen_except.toml
+$(ECO_FROZEN_EXCEPT): eco-layout
+	python3 eco/frozen_except.py $(ECO_DIR)/flow/reports/eco_summary.rpt $@
 
 # Sign-off of release 1.1: the ECO database under its own configuration, then its own checks
 .PHONY: signoff-eco
@@ -64,13 +72,8 @@ signoff-eco: eco-layout $(ECO_FROZEN_EXCEPT)
 # Read-back of the hand-off views built from the ECO database, against the patched RTL
 .PHONY: eco-handoff-check
 eco-handoff-check:
-	$(MAKE) --no-print-directory handoff-check HANDOFF_VIEWS=$(ECO_DIR)/handoff CHECK_FLOW_DIR=$(ECO_DIR)/flow \
+	$(MAKE) --no-print-directory handoff-check HANDOFF_VIEWS=$(ECO_DIR)/handoff CHECK_FLOW_DIR=$(ECO_DIR)/flow SYNTH_DIR=$(ECO_SYNTH_DIR) \
 		CHECK_DIR=$(ECO_DIR)/checks RTL_FILES="$(ECO_RTL_FILES)"
-
-# Cells that the ECO removed, as [frozen] exceptions of its sign-off
-ECO_FROZEN_EXCEPT := $(ECO_DIR)/flow/frozen_except.toml
-$(ECO_FROZEN_EXCEPT): eco-layout
-	python3 eco/frozen_except.py $(ECO_DIR)/flow/reports/eco_summary.rpt $@
 
 # The release 1.1 bench on release 1.0's RTL: the bench patch alone, applied to a copy, and the
 # ring_ratio runs in the simulator. They are expected to fail on release 1.0 (see the ECO's run
