@@ -179,3 +179,79 @@ the run by its ``+test`` name.
 
 Static IR drop was not worked in either review, because the grid needs the
 technology LEF. The first full sign-off run covers it.
+
+Release 1.1: the ring link change
+---------------------------------
+
+The change to the ring node's crossing in release 1.1 was reviewed in the
+same way by a reviewer who had no part in it, given the interface
+specification's sections *Ring node* and *Resets*, the RTL of the ring node
+and the change. The cases were worked by hand and then simulated with both
+versions of the RTL, with synchronizers that may resolve one edge late,
+random power-up values in every flop and clock ratios from 1:10 to 10:1.
+Rows E1 and E2 are also the Murphi link model's counterexamples L1 and L2
+(``model/murphi``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - E1
+     - high
+     - With ``clk`` about as fast as ``ring_clk`` or slower, a short
+       ``ring_rst_n`` right after a finished ring reset handshake lets
+       ``ring_down`` fall on the echo of that earlier handshake. The ``clk``
+       side may miss the pulse or catch it late. A load taken after it was
+       then answered with a response but not written (release RTL, 198 of 400
+       random runs near 1:1 and slower ``clk``).
+     - Release 1.1: ``ring_down`` rises only while the echo is seen low (a
+       ring reset that finds the old echo waits in ``down_due``), and the
+       request word is written only while the phase is idle. The review found
+       no failing case on the ring side of the changed RTL.
+     - ``ring_ratio`` (fails on release 1.0 at ``clk`` 5 and 10 ns, passes on
+       release 1.1), ``make eco-bench-on-release``, link model
+       ``ring-link-release``.
+   * - E2
+     - high
+     - The ``clk`` side has the same hole. ``main_down`` is released on a
+       ``main_echo`` left over from the previous ``rst_n`` handshake, when
+       ``rst_n`` is asserted twice close together with the clocks near 1:1
+       and a synchronizer resolving late. A load is then written after its
+       error answer, a request can run twice, and a later load can be
+       answered without being written (3 to 5 of 40 runs near 1:1, none at
+       5:1 or with no late synchronizer). Release 1.0 has it too.
+     - None in release 1.1. A ``ring_server`` change that mirrors the ring
+       side and releases ``main_down`` only once the cleared toggle is seen
+       passes the link model with exact two-edge synchronizers, but not with
+       late ones, and failed the ring node's unit testbench, so it was not
+       taken. Listed as open.
+     - Link model ``ring-link`` and ``ring-link-exact``, listed misses. No
+       testbench run reaches it.
+   * - E3
+     - low
+     - An error answer waiting behind forwarded words is lost when
+       ``ring_rst_n`` comes, with no answer and no count, beyond the three
+       cycles that the specification gave for a request taking effect
+       without an answer. Release 1.0 has it too.
+     - The interface specification, section *Ring node*, now says that an
+       answer can wait without bound and is lost with a ring reset.
+     - Review only.
+   * - E4
+     - low
+     - A ``ring_rst_n`` synchronizer that resolves late drops a request in
+       the third cycle after the reset ends, where the specification said
+       the first two. Two synchronizers lie on the path of the error answer
+       after ``rst_n``, so two late ones add an edge of each clock.
+     - Both corrected in the interface specification, section *Resets*.
+     - ``ring_reset_answer`` checks the answer's edge with synchronizers
+       that resolve at their first edge.
+
+At the product's clocks the review found no case that the change makes
+worse. Requests refused because the phase was not idle rose from 241 to 258
+in about 44,000 taken requests, and a ring reset that finds the last echo
+still seen freezes the node up to about three cycles longer.

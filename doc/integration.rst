@@ -131,6 +131,14 @@ for four cycles of the slower clock, which at the specified clocks is the
 same four ``ring_clk`` cycles as before. Ports, pins, outline and every cell
 outside the ring node are those of release 1.0.
 
+One hazard of the same kind remains on the ``clk`` side in both releases.
+With the clocks at about the same rate, ``rst_n`` asserted twice in quick
+succession and a synchronizer resolving late, a load can be written after
+its error answer (interface specification, section *Resets*). No rule of
+use has been shown to avoid it, so a chip that runs ``clk`` near the ring's
+rate should treat loads issued around a main reset as uncertain and load
+those queues again once the reset has ended.
+
 Node address
 ~~~~~~~~~~~~
 

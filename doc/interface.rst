@@ -497,6 +497,14 @@ hold:
   sent.
 * Once both resets have ended and the sides agree, every request is served.
 
+One case is not covered yet. When ``rst_n`` is asserted again shortly after
+an earlier main reset, with the two clocks at about the same rate and a
+synchronizer that resolves a cycle late, the ``clk`` side can end its reset
+on the ring side's answer to the earlier one. A load taken in between can
+then be written after its error answer, or a later load answered without
+being written. At the specified clocks, and with ``clk`` at least twice as
+fast or twice as slow as ``ring_clk``, no such case has been found.
+
 .. list-table::
    :header-rows: 1
 

@@ -34,8 +34,44 @@ $(ECO_SYNTH_NETLIST): $(ECO_SOURCE)/eco_design.json FORCE
 	@mkdir -p $(ECO_SYNTH_DIR)
 	$(call content_stage,$(ECO_SYNTH_DIR)/synth.stamp,$(ECO_RTL_FILES) $(SYNTH_SDC) $(SYNTH_SCRIPT) /opt/signoff/sdc.tcl $(SYNTH_LIBS),$(SYNTH_CMD),$@ $(ECO_SYNTH_DIR)/stages)
 
-# Equivalence of that netlist with the patched RTL
+# The netlist that the ECO stage patches into the layout, as a synthesized netlist: release
+# 1.0's synthesis with the changed registers' cones taken from the new synthesis and the old
+# cones swept. It is what the sign-off compares the ECO's layout with, register by register,
+# because a full synthesis of the patched RTL shares no gates with release 1.0's.
+ECO_PATCHED_DIR := $(ECO_DIR)/synth_patched
+ECO_RELEASE_NETLIST := $(SYNTH_NETLIST)
+ECO_PATCHED_NETLIST := $(ECO_PATCHED_DIR)/$(DESIGN).v
+ECO_PATCHED_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_L_1x_220121a.lef \
+	asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef)
+ECO_PATCHED_CMD = mkdir -p $(ECO_PATCHED_DIR) && python3 flow/eco_cones.py --new $(ECO_SYNTH_NETLIST) --old $(ECO_RELEASE_NETLIST) \
+	--scope u_ring.u_link. $(addprefix --lef ,$(ECO_PATCHED_LEFS)) --output $(ECO_PATCHED_DIR)/edits.tcl \
+	--patched-netlist $(ECO_PATCHED_NETLIST) > $(ECO_PATCHED_DIR)/patch.log 2>&1 || { tail -n 20 $(ECO_PATCHED_DIR)/patch.log; exit 1; }
+
+.PHONY: eco-synth-patched
+eco-synth-patched: $(ECO_PATCHED_NETLIST)
+$(ECO_PATCHED_NETLIST): $(ECO_SYNTH_NETLIST) $(ECO_RELEASE_NETLIST) FORCE
+	$(call content_stage,$(ECO_PATCHED_DIR)/patch.stamp,flow/eco_cones.py $(ECO_SYNTH_NETLIST) $(ECO_RELEASE_NETLIST) $(ECO_PATCHED_LEFS),$(ECO_PATCHED_CMD),$@)
+
+# Equivalence of that netlist with the patched RTL. The hints are release 1.0's synthesis
+# stages, whose registers and gates the patched netlist keeps outside the ring link.
 ECO_EQUIVALENCE_DIR := $(ECO_DIR)/equivalence
+ECO_EQUIVALENCE_STEPS = rm -rf $(EQUIVALENCE_DIR)/in && mkdir -p $(EQUIVALENCE_DIR)/in \
+	&& $(EQUIVALENCE_REF_CMD) \
+	&& $(EQUIVALENCE_NETLIST_CMD) \
+	&& cp -r $(SYNTH_DIR)/stages $(EQUIVALENCE_DIR)/in/stages \
+	&& $(EQUIVALENCE_JOB_CMD) \
+	&& $(EQUIVALENCE_CMD)
+
+# The settings of the run go to a target without prerequisites, since make hands a target's
+# own settings on to the targets that it builds first.
+.PHONY: eco-equivalence-patched eco-equivalence-patched-run
+eco-equivalence-patched: $(ECO_PATCHED_NETLIST)
+	$(MAKE) --no-print-directory eco-equivalence-patched-run
+eco-equivalence-patched-run: EQUIVALENCE_DIR := $(ECO_DIR)/equivalence_patched
+eco-equivalence-patched-run: SYNTH_NETLIST := $(ECO_PATCHED_NETLIST)
+eco-equivalence-patched-run: RTL_FILES := $(ECO_RTL_FILES)
+eco-equivalence-patched-run:
+	$(call content_stage,$(EQUIVALENCE_DIR)/equivalence.stamp,$(RTL_FILES) $(SYNTH_NETLIST) $(SYNTH_DIR)/stages/* $(SYNTH_LIBS),$(ECO_EQUIVALENCE_STEPS),$(EQUIVALENCE_DIR)/report.json)
 
 .PHONY: eco-equivalence
 eco-equivalence: EQUIVALENCE_DIR := $(ECO_EQUIVALENCE_DIR)
@@ -63,7 +99,7 @@ $(ECO_FROZEN_EXCEPT): eco-layout
 
 # Sign-off of release 1.1: the ECO database under its own configuration, then its own checks
 .PHONY: signoff-eco
-signoff-eco: eco-layout $(ECO_FROZEN_EXCEPT)
+signoff-eco: eco-layout $(ECO_FROZEN_EXCEPT) $(ECO_PATCHED_NETLIST)
 	status=0; \
 	signoff run signoff/$(DESIGN)_eco.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory eco-own-checks || status=1; \

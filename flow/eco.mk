@@ -26,7 +26,7 @@ $(ECO_EDITS): $(ECO_SYNTH_NETLIST) $(FLOW_NETLIST) FORCE
 # Patch, placement and routing of the new cones
 $(ECO_FLOW_DIR)/eco_patch.odb: private LAYOUT_THREADS = $(ECO_THREADS)
 $(ECO_FLOW_DIR)/eco_patch.odb: $(ECO_START) $(ECO_EDITS) FORCE
-	$(call content_stage,$(ECO_FLOW_DIR)/eco_patch.stamp,flow/eco_patch.tcl flow/queries.tcl $(ECO_COMMON) $(ECO_START) $(ECO_EDITS),$(call ECO_LAYOUT,ECO_START=$(ECO_START) ECO_EDITS=$(ECO_EDITS),eco_patch,eco_patch),$@ $(ECO_FLOW_DIR)/eco_endpoints.txt)
+	$(call content_stage,$(ECO_FLOW_DIR)/eco_patch.stamp,flow/eco_patch.tcl flow/queries.tcl $(ECO_COMMON) $(ECO_START) $(ECO_EDITS),$(call ECO_LAYOUT,ECO_START=$(ECO_START) ECO_EDITS=$(ECO_EDITS),eco_patch,eco_patch),$@ $(ECO_FLOW_DIR)/eco_endpoints.txt $(ECO_FLOW_DIR)/eco_nets.txt $(ECO_FLOW_DIR)/eco_cells.txt)
 
 # Slack of the ECO's endpoints, each mode in a session of its own
 ECO_MODES := func shift
@@ -44,7 +44,7 @@ $(eval $(call eco_timing,final))
 ECO_HOLD_MARGIN ?=
 $(ECO_FLOW_DIR)/eco_repair.odb: private LAYOUT_THREADS = $(ECO_THREADS)
 $(ECO_FLOW_DIR)/eco_repair.odb: $(ECO_FLOW_DIR)/reports/eco_patch_func.slack FORCE
-	$(call content_stage,$(ECO_FLOW_DIR)/eco_repair.stamp,flow/eco_repair.tcl $(ECO_COMMON) $(ECO_FLOW_DIR)/eco_patch.odb $(foreach mode,$(ECO_MODES),$(ECO_FLOW_DIR)/reports/eco_patch_$(mode).slack),$(call ECO_LAYOUT,ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN),eco_repair,eco_repair),$@)
+	$(call content_stage,$(ECO_FLOW_DIR)/eco_repair.stamp,flow/eco_repair.tcl $(ECO_COMMON) $(ECO_FLOW_DIR)/eco_patch.odb $(ECO_FLOW_DIR)/eco_nets.txt $(ECO_FLOW_DIR)/eco_cells.txt $(foreach mode,$(ECO_MODES),$(ECO_FLOW_DIR)/reports/eco_patch_$(mode).slack),$(call ECO_LAYOUT,ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN),eco_repair,eco_repair),$@)
 
 # Fill and the final views
 $(ECO_FLOW_DIR)/final.odb: private LAYOUT_THREADS = $(ECO_THREADS)

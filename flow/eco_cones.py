@@ -71,6 +71,7 @@ def main():
     parser.add_argument("--scope", action="append", required=True, help="register name prefix whose cones are replaced")
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--output", required=True)
+    parser.add_argument("--patched-netlist", help="write the old netlist with the new cones here")
     args = parser.parse_args()
 
     outputs, classes = read_lef_pins(args.lef)
@@ -183,6 +184,138 @@ def main():
 
     print(f"{len(changed)} registers ({len(added)} new, {len(removed)} removed), "
           f"{len(cone)} cone cells, {len(leaves)} leaves")
+
+    if args.patched_netlist:
+        patch_netlist(args, cells, old_cells, registers, old_registers, changed, added, cone, leaves,
+                      net_names, outputs, classes)
+
+
+def verilog_name(name):
+    """A name as Verilog writes it, escaped where it needs to be"""
+    if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_$]*", name):
+        return name
+    if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_$]*\[\d+\]", name):
+        return name
+    return "\\" + name + " "
+
+
+def patch_netlist(args, cells, old_cells, registers, old_registers, changed, added, cone, leaves,
+                  net_names, outputs, classes):
+    """The old netlist with the changed registers fed by the new cones and the old cones swept.
+
+    It is what synthesis of the changed RTL gives for those registers, on top of the old
+    synthesis for the rest, so the routed ECO can be compared with it register by register.
+    """
+    with open(args.old) as handle:
+        text = handle.read()
+    header_end = text.index(");") + 2
+    body = text[header_end:]
+
+    # Outputs of new registers get names of their own
+    register_nets = {}
+
+    def old_net(net):
+        leaf = leaves[net]
+        if leaf[0] == "port":
+            return net
+        if leaf[0] == "register":
+            if leaf[1] not in old_registers:
+                return register_nets.setdefault(net, f"eco_register_net_{len(register_nets)}")
+            return old_cells[old_registers[leaf[1]]][1][leaf[2]]
+        return old_cells[leaf[1]][1][leaf[2]]
+
+    def mapped(net):
+        if net in leaves:
+            return old_net(net)
+        if net in net_names:
+            return net_names[net]
+        sys.exit(f"net {net} of the new cones has no name in the patched netlist")
+
+    # Loads of every old net, to sweep what the old cones leave without one
+    loads = {}
+    drivers = {}
+    for name, (master, connections) in old_cells.items():
+        for pin, net in connections.items():
+            if pin in outputs[master]:
+                drivers.setdefault(net, []).append(name)
+            else:
+                loads[net] = loads.get(net, 0) + 1
+    port_outputs = set()
+    for high, low, name in re.findall(r"^\s*output\s+(?:\[(\d+):(\d+)\]\s+)?([A-Za-z_][A-Za-z0-9_]*)\s*;", body, re.M):
+        if high:
+            for bit in range(min(int(high), int(low)), max(int(high), int(low)) + 1):
+                port_outputs.add(f"{name}[{bit}]")
+        else:
+            port_outputs.add(name)
+
+    new_inputs = {}
+    removed = set()
+    pending = []
+    for base in changed:
+        if base not in old_registers:
+            continue
+        name = old_registers[base]
+        old_input = old_cells[name][1]["D"]
+        new_inputs[name] = mapped(cells[registers[base]][1]["D"])
+        loads[old_input] -= 1
+        pending.append(old_input)
+    while pending:
+        net = pending.pop()
+        if loads.get(net, 0) > 0 or net in port_outputs:
+            continue
+        for name in drivers.get(net, []):
+            master, connections = old_cells[name]
+            if name in removed or classes.get(master) == "BLOCK" or "CLK" in connections:
+                continue
+            if any(loads.get(output, 0) > 0 or output in port_outputs
+                   for pin, output in connections.items() if pin in outputs[master]):
+                continue
+            removed.add(name)
+            for pin, input_net in connections.items():
+                if pin not in outputs[master]:
+                    loads[input_net] -= 1
+                    pending.append(input_net)
+
+    # The body again, instance by instance
+    pieces = []
+    position = 0
+    for match in INSTANCE.finditer(body):
+        master, name = match.group(1), plain(match.group(2))
+        if master in ("module", "input", "output", "wire"):
+            continue
+        pieces.append(body[position:match.start()])
+        position = match.end()
+        if name in removed:
+            continue
+        instance = match.group(0)
+        if name in new_inputs:
+            instance = re.sub(r"\.D\(\s*[^()]*?\s*\)", lambda _: f".D({verilog_name(new_inputs[name])})", instance)
+        pieces.append(instance)
+    tail = body[position:]
+    end = tail.rindex("endmodule")
+
+    instances = []
+    for index, name in enumerate(sorted(cone, key=lambda item: (len(item), item))):
+        master, connections = cells[name]
+        pins = ", ".join(f".{pin}({verilog_name(mapped(net))})" for pin, net in sorted(connections.items()))
+        instances.append(f"  {master} eco_cell_{index} ({pins});\n")
+    for base in added:
+        master, connections = cells[registers[base]]
+        pins = ", ".join(f".{pin}({verilog_name(mapped(net) if pin != 'CLK' else net)})"
+                         for pin, net in sorted(connections.items()))
+        instances.append(f"  {master} {verilog_name(registers[base])} ({pins});\n")
+    # The new wires are declared ahead of the first instance, which may already use them.
+    wires = [f"  wire {net};\n" for net in sorted(set(net_names.values()) | set(register_nets.values()))]
+
+    with open(args.patched_netlist, "w") as out:
+        out.write(text[:header_end])
+        out.write(pieces[0])
+        out.write("".join(wires))
+        out.write("".join(pieces[1:]))
+        out.write(tail[:end])
+        out.write("".join(instances))
+        out.write(tail[end:])
+    print(f"patched netlist: {len(removed)} cells swept, {len(cone)} cone cells and {len(added)} registers added")
 
 
 if __name__ == "__main__":

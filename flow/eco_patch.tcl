@@ -422,6 +422,14 @@ set channel [open $build_dir/eco_endpoints.txt w]
 puts $channel [join [lsort -unique $endpoints] "\n"]
 close $channel
 
+# The ECO's nets and cells, which the repair stage alone may change
+set channel [open $build_dir/eco_nets.txt w]
+puts $channel [join [lsort [dict keys $touched_nets]] "\n"]
+close $channel
+set channel [open $build_dir/eco_cells.txt w]
+puts $channel [join [lsort [lmap inst $added_cells {$inst getName}]] "\n"]
+close $channel
+
 global_connect
 save_stage eco_patch
 if {$violations > 0} {

@@ -48,9 +48,61 @@ write_spef $build_dir/eco_repair_start.spef
 read_spef $build_dir/eco_repair_start.spef
 read_constraints_on_tree
 
+# Electrical repair of the ECO's nets alone. The synthesized cones come
+# unbuffered, and the port buffers now drive them directly, so slew and
+# capacitance limits break there. Every other net and every cell of the start
+# database is held with dont_touch, so repair can only buffer the ECO's nets
+# and size its cells. The margin of 10% covers the wires that the new buffers
+# add before they are routed.
+proc read_names {path} {
+  set channel [open $path]
+  set names [dict create]
+  foreach name [split [string trim [read $channel]] "\n"] {
+    dict set names $name 1
+  }
+  close $channel
+  return $names
+}
+set eco_nets [read_names $build_dir/eco_nets.txt]
+set eco_cells [read_names $build_dir/eco_cells.txt]
+set held_insts {}
+foreach inst [$block getInsts] {
+  if {![dict exists $eco_cells [$inst getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend held_insts $inst
+  }
+}
+set held_nets {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && ![dict exists $eco_nets [$net getName]] && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+}
+repair_design -slew_margin 10 -cap_margin 10
+foreach inst $held_insts {
+  $inst setDoNotTouch 0
+}
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
+set added {}
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    lappend added $inst
+    foreach iterm [signal_pins $inst] {
+      touch_net [$iterm getNet]
+    }
+  }
+}
+puts "electrical repair: [llength $added] buffers on the ECO's nets"
+
 set delay_cell [lindex [get_lib_cells */HB1xp67_ASAP7_75t_L] 0]
 unset_dont_use $delay_cell
-set added {}
 dict for {pin need} $needs {
   set start [dict get [endpoint_slacks [list $pin] fast min] $pin]
   set gained 0.0

@@ -3,8 +3,11 @@
 include = ["signoff/nvme_tx_digest.limits.toml", "signoff/nvme_tx_digest_eco_frozen.toml"]
 design = "build/eco/source/eco_design.json"
 
+# The synthesized netlist is release 1.0's with the ring link's changed cones from the
+# synthesis of the patched RTL (make eco-synth-patched), which the ECO stage patches into the
+# layout; make eco-equivalence-patched proves it equal to the patched RTL.
 [files]
-synth = "build/eco/synth/nvme_tx_digest.v"
+synth = "build/eco/synth_patched/nvme_tx_digest.v"
 def = "build/eco/flow/final.def"
 gds = "build/eco/flow/final.gds"
 
