@@ -187,8 +187,9 @@ ci-function: eco-source
 ci-function-1.0:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench --out $(CI_DIR)/function-1.0
 
-ci-units:
-	tests/unit/crc32c/run.sh 1 && tests/unit/ring/run.sh 1 && tests/unit/pipeline/run.sh 1
+ci-units: eco-source
+	tests/unit/crc32c/run.sh 1 && tests/unit/ring/run.sh 1 && tests/unit/pipeline/run.sh 1 \
+		&& RING_UNIT_RTL=$(CURDIR)/$(ECO_SOURCE)/rtl RING_UNIT_BUILD=$(CURDIR)/$(BUILD)/ring/unit_eco tests/unit/ring/run.sh 1
 
 ci-place: place
 

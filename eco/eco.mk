@@ -105,10 +105,12 @@ signoff-eco: eco-layout $(ECO_FROZEN_EXCEPT) $(ECO_PATCHED_NETLIST)
 	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	exit $$status
 
-# Read-back of the hand-off views built from the ECO database, against the patched RTL
+# Read-back of the hand-off views built from the ECO database, against the patched RTL. The
+# netlist is compared with the hints of release 1.0's synthesis, whose gates the layout keeps
+# outside the ring link.
 .PHONY: eco-handoff-check
 eco-handoff-check:
-	$(MAKE) --no-print-directory handoff-check HANDOFF_VIEWS=$(ECO_DIR)/handoff CHECK_FLOW_DIR=$(ECO_DIR)/flow SYNTH_DIR=$(ECO_SYNTH_DIR) \
+	$(MAKE) --no-print-directory handoff-check HANDOFF_VIEWS=$(ECO_DIR)/handoff CHECK_FLOW_DIR=$(ECO_DIR)/flow \
 		CHECK_DIR=$(ECO_DIR)/checks RTL_FILES="$(ECO_RTL_FILES)"
 
 # The release 1.1 bench on release 1.0's RTL: the bench patch alone, applied to a copy, and the

@@ -30,6 +30,18 @@ record() {
   fi
 }
 
+# RING_UNIT_RTL names another folder of the ring node's RTL, such as the
+# patched copy of release 1.1: the file lists are copied with rtl/ pointing
+# there.
+if [ -n "${RING_UNIT_RTL:-}" ]; then
+  for list in files files_late wrappers; do
+    sed "s|^rtl/|$RING_UNIT_RTL/|" "tests/unit/ring/$list.f" > "$work/$list.f"
+  done
+  lists=$work
+else
+  lists=tests/unit/ring
+fi
+
 # Clock periods in ps, clk then ring_clk: the product's 1 to 5, other ratios
 # both ways, and equal periods.
 pairs=("1000 5000" "1000 3300" "1000 1700" "1000 12700" "2000 2000" "1300 1000" "3700 1100" "5000 1000")
@@ -45,12 +57,12 @@ simulate() {
   record "$name" "$status" "$log"
 }
 
-simulate tests/unit/ring/wrappers.f wrappers_tb 1 sim_wrappers
+simulate "$lists/wrappers.f" wrappers_tb 1 sim_wrappers
 for pair in "${pairs[@]}"; do
   read -r clk_ps ring_ps <<< "$pair"
   for seed in $(seq 1 "$seeds"); do
     for list in files files_late; do
-      simulate "tests/unit/ring/$list.f" ring_node_tb "$seed" "sim_${list}_${clk_ps}_${ring_ps}_$seed" \
+      simulate "$lists/$list.f" ring_node_tb "$seed" "sim_${list}_${clk_ps}_${ring_ps}_$seed" \
         +seed="$seed" +clk_ps="$clk_ps" +ring_ps="$ring_ps"
     done
   done
@@ -78,12 +90,12 @@ execute() {
   record "$name" "$status" "$log"
 }
 
-if build tests/unit/ring/wrappers.f wrappers_tb "$work/verilate_wrappers"; then
+if build "$lists/wrappers.f" wrappers_tb "$work/verilate_wrappers"; then
   execute "$work/verilate_wrappers/Vwrappers_tb" verilate_wrappers
 fi
 # Every register starts at random here, and at all ones with the last seed.
 for list in files files_late; do
-  if build "tests/unit/ring/$list.f" ring_node_tb "$work/verilate_$list"; then
+  if build "$lists/$list.f" ring_node_tb "$work/verilate_$list"; then
     for pair in "${pairs[@]}"; do
       read -r clk_ps ring_ps <<< "$pair"
       for seed in $(seq 1 "$seeds"); do
