@@ -132,3 +132,14 @@ eco-bench-on-release:
 		echo "ring_ratio, clk period $$period ns: $$(grep -c '^MISMATCH' $$log) mismatches, $$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -n 1)"; \
 		grep -m 3 '^MISMATCH' $$log || true; \
 	done; exit $$failed
+
+# Pictures of the ECO's routed block for the documents, as doc-pictures makes release 1.0's
+.PHONY: eco-doc-pictures
+eco-doc-pictures: eco-layout
+	QT_QPA_PLATFORM=offscreen FLOW_PICTURE_DEF=$(ECO_DIR)/flow/final.def FLOW_PICTURE_NAME=routed \
+		FLOW_PICTURE_CONGESTION=$(ECO_DIR)/flow/reports/eco_patch_congestion.rpt \
+		openroad -no_init -no_splash -exit flow/picture.tcl > $(ECO_DIR)/flow/routed_picture.log 2>&1 \
+		|| { tail -n 20 $(ECO_DIR)/flow/routed_picture.log; exit 1; }
+	mkdir -p doc/pictures
+	convert $(ECO_DIR)/flow/routed.png -resize 28% doc/pictures/routed_cells.png
+	convert $(ECO_DIR)/flow/routed_wires.png -resize 45% doc/pictures/routed_wires.png
