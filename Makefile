@@ -96,6 +96,9 @@ MUTANT_CASES := tests/cases/mutants
 MUTANTS ?= lane_ends_high link_echo_raise server_load_queue
 MUTANT_DIR ?= $(BUILD)/mutant_equivalence
 MUTANT_SCOPES ?= chip ring paced
+# Patches applied to the RTL before the mutant, for both sides of the comparison
+# (eco/ring_link.patch compares a mutant with release 1.1's RTL)
+MUTANT_BASE_PATCHES ?=
 
 # Scopes
 # In the paced view a reset of four ring_clk cycles takes up to 24 rounds of clk.
@@ -138,12 +141,14 @@ MUTANT_FILES = $(MUTANT_FILES_$(SCOPE))
 mutant-equivalence-case:
 	test -f $(MUTANT_CASES)/$(NAME).patch && test -n "$(MUTANT_TOP)"
 	rm -rf $(MUTANT_CASE_DIR) $(MUTANT_GOLDEN_DIR)
-	mkdir -p $(MUTANT_CASE_DIR)/src/$(MUTANT_CASES) $(MUTANT_CASE_DIR)/ref $(MUTANT_CASE_DIR)/synth $(MUTANT_GOLDEN_DIR)
-	cp -r rtl $(MUTANT_CASE_DIR)/src/rtl
-	cp $(MUTANT_CASES)/*.sv $(MUTANT_CASE_DIR)/src/$(MUTANT_CASES)/
+	mkdir -p $(MUTANT_CASE_DIR)/base/$(MUTANT_CASES) $(MUTANT_CASE_DIR)/ref $(MUTANT_CASE_DIR)/synth $(MUTANT_GOLDEN_DIR)
+	cp -r rtl $(MUTANT_CASE_DIR)/base/rtl
+	cp $(MUTANT_CASES)/*.sv $(MUTANT_CASE_DIR)/base/$(MUTANT_CASES)/
+	for base in $(MUTANT_BASE_PATCHES); do patch -p1 -s -d $(MUTANT_CASE_DIR)/base < $$base || exit 1; done
+	cp -r $(MUTANT_CASE_DIR)/base $(MUTANT_CASE_DIR)/src
 	patch -p1 -s -d $(MUTANT_CASE_DIR)/src < $(MUTANT_CASES)/$(NAME).patch
 
-	$(call MUTANT_REF_CMD,$(CURDIR),$(MUTANT_GOLDEN_DIR),$(MUTANT_TOP),$(MUTANT_FILES),$(MUTANT_REMOVE_$(SCOPE)))
+	$(call MUTANT_REF_CMD,$(MUTANT_CASE_DIR)/base,$(MUTANT_GOLDEN_DIR),$(MUTANT_TOP),$(MUTANT_FILES),$(MUTANT_REMOVE_$(SCOPE)))
 	$(call MUTANT_REF_CMD,$(MUTANT_CASE_DIR)/src,$(MUTANT_CASE_DIR)/ref,$(MUTANT_TOP),$(MUTANT_FILES),$(MUTANT_REMOVE_$(SCOPE)))
 	$(call MUTANT_SYNTH_CMD_$(SCOPE),$(MUTANT_CASE_DIR)/src,$(MUTANT_CASE_DIR)/synth,$(MUTANT_TOP),$(MUTANT_FILES))
 
