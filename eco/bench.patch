@@ -8,7 +8,7 @@
 -      "+test=replay_errors",
 -      "+test=small_pdus",
 -      "+test=backpressure",
-+      "+test=pdu_types,replay_errors",
++      "+test=pdu_types,replay_errors,next_header",
 +      "+test=small_pdus,backpressure",
        "+test=gap_sweep",
        "+test=cut_lengths",
@@ -36,7 +36,7 @@
 -    "+test=replay_errors",
 -    "+test=small_pdus",
 -    "+test=backpressure",
-+    "+test=pdu_types,replay_errors",
++    "+test=pdu_types,replay_errors,next_header",
 +    "+test=small_pdus,backpressure",
      "+test=gap_sweep",
      "+test=cut_lengths",
@@ -224,16 +224,17 @@
    class random_source;
 --- a/tb/nvme_tx_digest_tb_tests.svh
 +++ b/tb/nvme_tx_digest_tb_tests.svh
-@@ -14,6 +14,8 @@
+@@ -14,6 +14,9 @@
        "ring_race": test_ring_race();
        "main_reset": test_main_reset();
        "random": test_random();
 +      "ring_ratio": test_ring_ratio();
 +      "ring_reset_answer": test_ring_reset_answer();
++      "next_header": test_next_header();
        default: begin
          mismatch($sformatf("unknown run %s", name));
          finish_run();
-@@ -1787,3 +1789,433 @@
+@@ -1787,3 +1790,514 @@
      end
      wait_idle();
    endtask
@@ -667,3 +668,84 @@
 +    end
 +    return text;
 +  endfunction
++
++
++  // A PDU that begins in one beat and ends at lane 31 of the next, so that
++  // the beat's first start is at lane 31, followed by a PDU whose PLEN of 24
++  // to 32 puts the next header at lanes 55 to 63 of the same beat. The next
++  // header is valid or broken, and the segment runs through, or is cut
++  // before or after that beat. Two queues take turns.
++  task automatic test_next_header();
++    int queues [$];
++    plan.pick_queues(2, queues);
++    start_run(queues, PROFILE_MIXED);
++    for (int length = 24; length <= 32; length++) begin
++      note($sformatf("PLEN %0d, next header at lane %0d", length, 31 + length));
++      for (int kind = 0; kind < 2; kind++) begin
++        for (int broken = 0; broken < 2; broken++) begin
++          for (int cut = 0; cut < 3; cut++) begin
++            header_after_lane_31(plan.streams[queues[(broken + cut) % 2]], length, kind, broken, cut);
++          end
++        end
++      end
++      wait_idle();
++    end
++  endtask
++
++  // Kinds of the PDU at lane 31: 0 a termination request, 1 a response or a
++  // data PDU of a few bytes. cut 1 ends a segment before the beat and cut 2
++  // after it. A broken next header breaks one of five rules in turn, and a
++  // replay sets the queue in step again.
++  task automatic header_after_lane_31(pdu_stream stream, int length, int kind, int broken, int cut);
++    longint start;
++    int     rule;
++    plan.segment(stream, stream.length() - stream.sent);
++    start = stream.length();
++
++    // 95 bytes up to lane 31 of the second beat
++    if (kind == 0) begin
++      stream.add_header_only(PDU_CAPSULE_RESP, 91, 1);
++    end else begin
++      stream.add_data_pdu(PDU_C2H_DATA, 24, 1, 1, 0, 95 - 32);
++    end
++
++    // PDU at lane 31
++    if (kind == 0) begin
++      stream.add_term(length % 2 ? PDU_H2C_TERM : PDU_C2H_TERM, length);
++    end else if (length == 24) begin
++      stream.add_header_only(PDU_CAPSULE_RESP, 24, 0);
++    end else if (length == 28) begin
++      stream.add_header_only(PDU_CAPSULE_RESP, 24, 1);
++    end else if (length < 28) begin
++      stream.add_data_pdu(PDU_C2H_DATA, 24, 0, 0, 0, length - 24);
++    end else begin
++      stream.add_data_pdu(PDU_C2H_DATA, 24, 0, 1, 0, length - 28);
++    end
++
++    // next header at lane 31 + length
++    rule = (length + 2 * kind + cut) % 5;
++    if (!broken) begin
++      if (kind == 0) begin
++        stream.add_header_only(PDU_R2T, 24, 1);
++      end else begin
++        stream.add_data_pdu(PDU_H2C_DATA, 24, 1, 1, 0, random.range(1, 12));
++      end
++    end else begin
++      case (rule)
++        0: stream.add_pdu(PDU_CAPSULE_RESP, 8'h01, 24, 0, 24, 0, 24);
++        1: stream.add_pdu(PDU_R2T, 8'h00, random.range(8, 23), 0, 24, 0, 24);
++        2: stream.add_pdu(PDU_H2C_TERM, 8'h00, 24, 0, random.range(153, 255), 0, 24);
++        3: stream.add_pdu(PDU_C2H_DATA, 8'h02, 24, 0, 28, 0, 28);
++        default: stream.add_pdu(PDU_H2C_DATA, 8'h01, 24, random.range(1, 27), 100, 0, 100);
++      endcase
++    end
++    stream.add_header_only(PDU_R2T, 24, 1);
++
++    if (cut > 0) begin
++      plan.segment(stream, start + 64 * cut - stream.sent);
++    end
++    plan.segment(stream, stream.length() - stream.sent);
++    if (broken) begin
++      plan.resync(stream);
++    end
++  endtask
