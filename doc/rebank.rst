@@ -1,8 +1,10 @@
 NVMe/TCP transmit digest engine: rebank note
 ============================================
 
-The slacks come from the routed layout of release 1.0 (release run
-release-1.0, whose layout is that of signoff-3), and are estimates.
+The slacks come from the routed layout of release 1.1, the ECO database of
+the release run release-1.1 (``make eco-macro-paths``), and are estimates.
+The ECO changed only the ring node, and every figure below is the same to
+0.1 ps as on release 1.0's layout (run release-1.0, ``make macro-paths``).
 
 The memory release withdrew the ``fakeram_256x128`` macro. The block used four
 of them to hold the 128-bit framing word of each queue, one per bank, with the
@@ -26,8 +28,8 @@ The read path runs from the macro's clock pin through ``rd_out`` to the read
 register at the mouth of the pair's channel. Its slack is the worst setup
 slack at the SS corner over the 64 bits of the macro. The input slack is the
 worst over the address, data and enable pins. Both come from the routed block
-of release-1.0 (``make macro-paths``), on the flow's extracted wires with the
-5% derate and the macros' 10%, and both are estimates.
+of release 1.1 (``make eco-macro-paths``), on the flow's extracted wires with
+the 5% derate and the macros' 10%, and both are estimates.
 
 .. list-table::
    :header-rows: 1

@@ -143,3 +143,12 @@ eco-doc-pictures: eco-layout
 	mkdir -p doc/pictures
 	convert $(ECO_DIR)/flow/routed.png -resize 28% doc/pictures/routed_cells.png
 	convert $(ECO_DIR)/flow/routed_wires.png -resize 45% doc/pictures/routed_wires.png
+
+# Each macro's read and input slack on the ECO's routed block, as make macro-paths gives
+# release 1.0's
+.PHONY: eco-macro-paths
+eco-macro-paths: eco-layout
+	FLOW_BUILD_DIR=$(ECO_DIR)/flow FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) FLOW_THREADS=$(LAYOUT_THREADS) \
+		$(call LAYOUT_CMD,flow/macro_paths.tcl,$(ECO_DIR)/flow/macro_paths.log) > /dev/null \
+		|| { tail -n 30 $(ECO_DIR)/flow/macro_paths.log; exit 1; }
+	@cat $(ECO_DIR)/flow/reports/macro_paths.rpt

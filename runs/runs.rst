@@ -274,6 +274,26 @@ Records of runs that read or checked a layout without building one:
      - 0
      - 12,890
      - `release-1.0`_
+   * - eco-1
+     - release 1.0's layout with the ring link ECO, before electrical repair of the ECO's nets
+     - filled and routed, GDS, full sign-off (first attempt, stopped: electrical failed, 128 registers undecided in equiv)
+     - +19.4 (sign-off +28.7)
+     - 0.0
+     - +7.1
+     - not judged
+     - 0
+     - 12,889
+     - `eco-ring-link`_
+   * - signoff-4, release-1.1
+     - release 1.1: the ECO with electrical repair on its nets, clean checkouts of b396c00 and bbec50e
+     - filled and routed, GDS, full sign-off of the ECO's configuration (signoff-4 with --record: SIGNOFF PASS; release-1.1 with --release)
+     - +19.4 (sign-off +28.7)
+     - 0.0
+     - +7.1 (sign-off +6.0)
+     - not judged
+     - 0
+     - 12,889
+     - `eco-ring-link`_
 
 .. _place-first-synthesis: place-first-synthesis.rst
 .. _place-fold-lane-cap: place-fold-lane-cap.rst
@@ -287,3 +307,4 @@ Records of runs that read or checked a layout without building one:
 .. _handoff-readback: handoff-readback.rst
 .. _drc-coverage: drc-coverage.rst
 .. _mutant-equivalence: mutant-equivalence.rst
+.. _eco-ring-link: eco-ring-link.rst
