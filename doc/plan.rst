@@ -282,7 +282,13 @@ instances, and the request word is captured in ``clk``-domain registers when
 the request is seen. Each domain also takes the other's reset through a
 synchronizer and holds its side of the handshake idle while either reset is
 asserted. A request caught by a reset is then dropped, never executed and
-never executed twice.
+never executed twice. The crossing may not rely on the ratio of the two
+clocks, because ``clk`` can run slow during bring-up. Release 1.1 therefore
+writes the request word only while no request is open, and raises the ring
+side's reset handshake only once the echo of the last one is seen low (run
+record eco-ring-link). The ``clk`` side still releases its own handshake on
+any echo that it sees, which leaves one case open with the clocks near 1:1
+(design review, row E2).
 
 Every register is on a scan chain. There are 15 chains on ``clk`` and one on
 ``ring_clk`` (bit 15 of ``scan_in`` and ``scan_out``), so no chain crosses a
