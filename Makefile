@@ -171,28 +171,40 @@ mutant-equivalence-case:
 # Continuous integration: function checks of the released design (release 1.1, the
 # patched copy) and the lock, design and bench of release 1.0, the flow through
 # placement, equivalence of its netlist, the early sign-off checks and the floorplan check.
-# Each step runs even when an earlier one failed, and the summary counts them.
+# Each step runs even when an earlier one failed, and the summary counts them. The
+# function steps and the layout steps run side by side, each group in its order, with
+# each step's output in its own log that is shown when the step ends.
 CI_DIR := $(BUILD)/ci
-CI_STEPS := function function-1.0 units place equivalence-placed early floorplan
+CI_FUNCTION_STEPS := function function-1.0 units
+CI_LAYOUT_STEPS := place equivalence-placed early floorplan
+CI_STEPS := $(CI_FUNCTION_STEPS) $(CI_LAYOUT_STEPS)
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
-ci:
-	@mkdir -p $(CI_DIR); passed=0; failed=0; \
+ci: eco-source
+	@mkdir -p $(CI_DIR); rm -f $(CI_DIR)/*.verdict; \
+	run_steps() { \
+		for step in "$$@"; do \
+			start=$$(date +%s); \
+			if $(MAKE) --no-print-directory ci-$$step > $(CI_DIR)/$$step.log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
+			echo "$$verdict $$(( $$(date +%s) - start ))" > $(CI_DIR)/$$step.verdict; \
+			echo "== ci step $$step"; tail -n 25 $(CI_DIR)/$$step.log; echo "ci step $$step: $$verdict ($$(( $$(date +%s) - start )) s)"; \
+		done; \
+	}; \
+	run_steps $(CI_FUNCTION_STEPS) & run_steps $(CI_LAYOUT_STEPS) & wait; \
+	passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
-		echo "== ci step $$step"; \
-		if $(MAKE) --no-print-directory ci-$$step; then passed=$$((passed+1)); echo "ci step $$step: PASS"; \
-		else failed=$$((failed+1)); echo "ci step $$step: FAIL"; fi; \
+		if grep -qs '^PASS' $(CI_DIR)/$$step.verdict; then passed=$$((passed+1)); else failed=$$((failed+1)); echo "failed: $$step"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-ci-function: eco-source
+ci-function:
 	signoff run signoff/$(DESIGN)_eco.toml --only lock,design,bench,mutants,coverage --out $(CI_DIR)/function
 
 ci-function-1.0:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench --out $(CI_DIR)/function-1.0
 
-ci-units: eco-source
+ci-units:
 	tests/unit/crc32c/run.sh 1 && tests/unit/ring/run.sh 1 && tests/unit/pipeline/run.sh 1 \
 		&& RING_UNIT_RTL=$(CURDIR)/$(ECO_SOURCE)/rtl RING_UNIT_BUILD=$(CURDIR)/$(BUILD)/ring/unit_eco tests/unit/ring/run.sh 1
 
