@@ -9,15 +9,18 @@ interface specification, and these notes cover what the chip needs to place,
 connect and time it.
 
 Figures that depend on the layout name the run they come from. All of them
-are from run release-1.0, the signed-off layout of release 1.0.
+are from run release-1.1, the signed-off layout of release 1.1, which is
+release 1.0's layout with the ring node changed by an ECO (run record
+eco-ring-link). Where a figure of release 1.0 differs, both are given.
 
 Outline and pins
 ----------------
 
-The die is 160.974 x 200.34 um and holds twelve macros and 86,287 placed
-cells (release-1.0). Signal pins sit on the die edge, each 0.192 um long, and
-along each edge the pins alternate between the edge's two layers. Positions
-are in um from the lower left corner of the die (release-1.0).
+The die is 160.974 x 200.34 um and holds twelve macros and 86,326 placed
+cells (release-1.1; 86,287 in release 1.0). Signal pins sit on the die edge,
+each 0.192 um long, and along each edge the pins alternate between the
+edge's two layers. Positions are in um from the lower left corner of the die,
+and the ECO left every pin where release 1.0 had it.
 
 .. list-table::
    :header-rows: 1
@@ -147,7 +150,7 @@ bits 63..58 of each ring word. It is strapped at chip level, to tie cells or
 to the supplies, and must never change while the ring runs. The two
 instances need different addresses, and neither may equal the address of
 another node on the ring. Its six pins lie on the south edge between
-``ring_in_data`` and ``ring_out_data`` (x 78.8 to 82.4 um, release-1.0).
+``ring_in_data`` and ``ring_out_data`` (x 78.8 to 82.4 um).
 
 The block's constraints take the address as static. Its paths into the block
 are bounded by one ``ring_clk`` period (5 ns) and have no hold check, so the
@@ -218,7 +221,7 @@ adds to it.
    :header-rows: 1
 
    * - rail
-     - drop inside the block, from the M9 pins (release-1.0)
+     - drop inside the block, from the M9 pins (release-1.1)
      - share of the 3%
    * - ``VDD``
      - 3.56 mV, 0.51%
@@ -233,7 +236,7 @@ block's pins. The analysis holds every strap at the supply over its whole
 length, so the chip's grid must reach each strap along its length and not
 only at one end.
 
-The drop comes from 110 mW (release-1.0), the power of the sustained workload
+The drop comes from 110 mW (release-1.1), the power of the sustained workload
 on the final netlist at the typical corner. The twelve macros count 70 mW of
 it, because the specification's limits add 3 mW to each macro on top of its
 own 2.8 mW from the workload. The macros' Liberty is typical only, so the
@@ -256,7 +259,7 @@ the table below is the one place where they are kept.
    * - chain
      - ports
      - clock
-     - flops (release-1.0)
+     - flops (release-1.1)
    * - 0
      - ``scan_in[0]``, ``scan_out[0]``
      - ``clk``
@@ -320,15 +323,16 @@ the table below is the one place where they are kept.
    * - 15
      - ``scan_in[15]``, ``scan_out[15]``
      - ``ring_clk``
-     - 204
+     - 205 (204 in release 1.0)
    * - all
      -
      -
-     - 14,165
+     - 14,166
 
 The kit's scan flops shift through their inverting output, so a chain of odd
 length delivers the complement of the bits shifted into it, as the scan shift
-simulation of release-1.0 showed. ``scan_en``
+simulation of release-1.1 showed. The ECO's new flop made the ``ring_clk``
+chain odd, so its patterns change polarity from release 1.0. ``scan_en``
 selects shift and also opens every clock gate inside, and ``scan_mode`` is
 static and makes each internal reset follow its reset port. Both are high in
 the ``shift`` mode, where both clocks run at 100 MHz, and low in functional
@@ -337,8 +341,10 @@ mode.
 Hand-off views
 --------------
 
-``make handoff`` builds every view from a clean checkout into
-``build/handoff/``, through the routed block. Each corner's timing view is
+``make eco-handoff`` builds every view of release 1.1 from a clean checkout
+into ``build/eco/handoff/``, through release 1.0's routed block and the ECO
+(``make handoff`` builds release 1.0's into ``build/handoff/``, with the same
+file names). Each corner's timing view is
 written in a session of its own, so that no corner's delays leak into
 another's, and from constraints without the ``set_driving_cell`` lines, so
 that the chip's own drivers count. The Liberty and SPEF views rest on the
@@ -348,9 +354,13 @@ three corners.
 
 The timing views count from the ``clk`` and ``ring_clk`` pins and include
 the block's insertion delay. Their setup and hold checks already hold the
-block's 5% derate, while their delays take the chip's own. Each view gives
-the routed block's port timing to within 0.6 ps, and ``make handoff-check``
-reads every view back (run record handoff-readback). The GDS holds the SRAM
+block's 5% derate, while their delays take the chip's own. Each view of
+release 1.0 gives the routed block's port timing to within 0.6 ps, and
+``make handoff-check`` reads every view back (run record handoff-readback).
+``make eco-handoff-check`` did the same for release 1.1's views: every port
+within 0.6 ps at every corner, and abstract, constraints and GDS as the
+routed block, while the proof of the netlist against the patched RTL ended
+undecided (run record eco-ring-link). The GDS holds the SRAM
 macro as the empty cell ``fakeram_256x64``, since the kit has no layout for
 it. The abstract obstructs M1 to M9 over the whole block, so the chip joins
 the block's supply only at its M9 pins and routes no wire across it.
@@ -360,11 +370,11 @@ the block's supply only at its M9 pins and routes no wire across it.
 
    * - view
      - corners or modes
-     - file in ``build/handoff/``
+     - file in ``build/eco/handoff/`` (release 1.1)
    * - layout (GDS)
      -
      - ``nvme_tx_digest.gds``
-   * - abstract (LEF), 160.974 x 200.34 um (release-1.0)
+   * - abstract (LEF), 160.974 x 200.34 um (release-1.1)
      -
      - ``nvme_tx_digest.lef``
    * - timing model (Liberty)
