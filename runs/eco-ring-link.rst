@@ -216,6 +216,27 @@ the ring view, in which release 1.0 differed after 33 s, found no difference
 and no proof within 1,345 s, and the paced view none within 868 s. The
 visible control mutant was found different in both views (3 s and 84 s).
 
+Hand-off views
+--------------
+
+``make eco-handoff`` wrote release 1.1's views from the ECO database, each
+corner's timing view in a session of its own, and ``make eco-handoff-check``
+read them back. The abstract (size, 1,418 pins on their edges and layers,
+supply straps, obstructions), the timing views against the flat routed block
+(every port within 0.6 ps at SS, TT and FF), the SPEF, both modes'
+constraints at the slow and fast corners, and the GDS all passed. The proof
+of the hand-off netlist against the patched RTL ended undecided::
+
+  Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found
+
+The same netlist, written by the sign-off command from the DEF, passed
+``equiv`` against the patched synthesized netlist and ``rtl`` against the
+patched RTL. Release 1.0's hand-off netlist was proved with the same hints
+(run record handoff-readback). The cause of the undecided run was not looked into. A first read-back, on the ECO database before its
+electrical repair, failed the fast corner's constraint check by 1.39 ps
+against an allowance of 0.66 ps; on the repaired database it passed, and
+the allowance was not changed.
+
 Not checked
 -----------
 
