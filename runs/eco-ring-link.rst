@@ -143,6 +143,27 @@ took 54 minutes. Its verdict lines::
    PASS  rtl          7 of 7 items passed, 1944 s
    SIGNOFF PASS nvme_tx_digest_eco: 30 passed; not applicable: antenna, levels, faults, record
 
+The release run release-1.1 ran ``make signoff SIGNOFF_ARGS=--release
+SIGNOFF_LEVELS=eco`` on a clean checkout of commit bbec50e (the bench with
+``next_header`` added), with an empty build folder and an empty HOME, in 51
+minutes. It ended in SIGNOFF PASS with the release bars, 31 checks passed
+(record 21 of 21 within 2% of signoff-4's figures; antenna, levels and
+faults not applicable), and the project's own checks passed after it. Its
+start database and its ECO database had the same SHA-256 as signoff-4's
+(``2b9d3b04…`` and ``326f9bfb…``), and its figures are those in the table
+below, but for the control mutants: 19 of 20, because ``next_header`` kills
+survivor 104::
+
+   PASS  mutants      2 of 2 items passed, 716 s
+           note: survivor 14 (all): .../eco/source/rtl/fold_lane.sv:55: g_lane[1].u_lane.stage_unit[6] stuck at 1
+           note: survivor 109 (control): .../eco/source/rtl/ring_server.sv:78: u_ring.u_server.capture inverted as the condition of 'if (capture) begin', in the logic of u_ring.u_server.load_queue
+   PASS  goals        9 of 9 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS nvme_tx_digest_eco: 31 passed; not applicable: antenna, levels, faults
+
+Release 1.0's configuration was not signed off again in that run: its
+database is the release run release-1.0's to the byte.
+
 The ``[frozen]`` table held ports, pins, pin order, outline and the place of
 every cell of release 1.0 but the 839 that the ECO removed, which
 ``eco/frozen_except.py`` writes from the ECO stage's summary and the

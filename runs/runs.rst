@@ -286,7 +286,7 @@ Records of runs that read or checked a layout without building one:
      - `eco-ring-link`_
    * - signoff-4, release-1.1
      - release 1.1: the ECO with electrical repair on its nets, clean checkouts of b396c00 and bbec50e
-     - filled and routed, GDS, full sign-off of the ECO's configuration (signoff-4 with --record: SIGNOFF PASS; release-1.1 with --release)
+     - filled and routed, GDS, full sign-off of the ECO's configuration (signoff-4 with --record and release-1.1 with --release: SIGNOFF PASS)
      - +19.4 (sign-off +28.7)
      - 0.0
      - +7.1 (sign-off +6.0)

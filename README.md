@@ -24,17 +24,18 @@ signal wires.
 
 ## Targets and results
 
-This is **release 1.1**, at commit @@COMMIT@@, and the block is **signed
+This is **release 1.1**, at commit bbec50e, and the block is **signed
 off**. Release 1.1 is release 1.0's routed database with a functional ECO of
 the ring node (run record eco-ring-link): the patches in eco/ change the ring
 link's RTL and testbench in a copy of the sources, and a layout stage
 replaces the changed logic on release 1.0's database while every other cell
 keeps its place. The release run release-1.1 ran `make signoff
 SIGNOFF_ARGS=--release SIGNOFF_LEVELS=eco` from a clean checkout of that
-commit: it rebuilt release 1.0's database from synthesis, applied the ECO,
-and signed off the ECO's configuration (signoff/nvme_tx_digest_eco.toml,
-with the locked limits unchanged) with SIGNOFF PASS, and the project's own
-checks passed with it. Every figure below comes from that run unless the
+commit with an empty HOME: it rebuilt release 1.0's database from
+synthesis, applied the ECO, and signed off the ECO's configuration
+(signoff/nvme_tx_digest_eco.toml, with the locked limits unchanged) with
+SIGNOFF PASS, 31 checks passed with the release bars and nothing open, and
+the project's own checks passed with it, in 51 minutes. Every figure below comes from that run unless the
 table says otherwise. The run signoff-4, on a clean checkout of commit
 b396c00, recorded the figures in runs/signoff.csv, and release-1.1 held to
 them.
@@ -59,7 +60,7 @@ them.
 | static IR drop | at most 3% on each rail | 0.51% (3.56 mV) VDD and 0.49% (3.42 mV) VSS at 110 mW, of which the twelve macros count 70 mW (3 mW each added to their own 2.8 mW from the workload) | release-1.1 | met |
 | DRC | no class of error beyond a stock block's | 0 violations on the 72 of 357 windows drawn | release-1.1, drc-coverage for release 1.0 | met on the windows drawn |
 | LVS | clean | clean (ASAP7 has no LVS deck: metal traced to the cell pins) | release-1.1 | met |
-| mutants | 26 of 30, and 14 of 20 in control logic | @@MUTANTS@@ | release-1.1 | met |
+| mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30 and 19 of 20; survivor 101 of release 1.0 and survivor 104 of signoff-4 are killed, and the two left were compared with the RTL by the equivalence checker (run records mutant-equivalence and eco-ring-link) | release-1.1 | met |
 | coverage | 90% of lines and of branches | 99.3% of lines, 98.3% of branches | release-1.1 | met |
 | ECO | ports, pins, outline and every cell outside the ring node as in release 1.0 | `[frozen]` held; 878 cells added, 839 removed, none moved or resized, 2,192 nets rerouted by the sign-off's count | release-1.1 | met |
 
@@ -75,7 +76,11 @@ eco-equivalence-patched`).
 
 ## State
 
-Release 1.1 at commit @@COMMIT@@, signed off by run release-1.1. Release
+Release 1.1 at commit bbec50e, signed off by run release-1.1. Its routed
+database (`build/eco/flow/final.def`, SHA-256 `326f9bfb…`) was the same in
+signoff-4 and release-1.1. Documents and run records were finished in later
+commits, none of which changes the patches, the scripts or the
+configurations that the run read. Release
 1.0's RTL (frozen at commit a513bca), testbench and layout scripts are
 unchanged, so `make layout` still rebuilds its routed database, and `make
 signoff SIGNOFF_LEVELS=release-1.0` signs it off under its own
