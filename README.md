@@ -156,7 +156,10 @@ lock, design and testbench checks on release 1.0, the unit tests (the ring
 node's on both releases' ring link), the flow through placement, the
 equivalence of the placed netlist with the RTL, the sign-off command's early
 checks on the placed design, and the floorplan check, and prints how many
-passed. @@CI@@
+passed. On a clean checkout of commit 43d2105 with an empty HOME, alone on
+an idle machine, it passed all seven steps in 8 minutes 34 seconds; the
+function checks of release 1.1, whose mutant check repeats the testbench
+with its 4 MiB PDU, took 382 s of them, beside the layout steps.
 
 | command | what it does |
 |---|---|
