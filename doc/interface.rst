@@ -443,8 +443,15 @@ segment of one beat with ``tkeep`` all zero, which ends the cut segment and
 changes nothing, before any segment that matters.
 
 ``rst_n`` must stay asserted for at least four cycles of the slower of the two
-clocks, so that both sides see it. At power-up both resets are asserted
-together for that long.
+clocks, so that both sides see it. ``ring_rst_n`` alone may be as short as one
+``ring_clk`` cycle. When the two resets are asserted at the same time, as at
+power-up, both must stay asserted until they have been asserted together for
+at least sixteen cycles of the slower clock. Such a shared reset is the only
+event that clears the echoes of the two reset handshakes, and the sixteen
+cycles let each side see the other's reset and the cleared echo before either
+side leaves its reset. It is also what defines the crossing at power-up. A
+reset of one side alone never clears an echo, so an echo always answers the
+latest reset handshake of the other side.
 
 ``ring_rst_n`` resets the ring node's ``ring_clk`` side. While it is asserted
 ``ring_out_valid`` is low and arriving words are dropped. The ``clk`` domain
@@ -466,12 +473,15 @@ resets have ended four to seven ``ring_clk`` cycles after the later one ends,
 depending on when the synchronizers resolve. A ``ring_rst_n`` that comes
 within about three ``ring_clk`` cycles after the sides agreed on an earlier
 one is passed to the ``clk`` side only once that agreement is seen to end,
-which adds up to three cycles.
+which adds up to three cycles. In the same way an ``rst_n`` that comes while
+the ``clk`` side still sees the ring side's answer to an earlier main reset is
+passed to the ring side once that answer is seen to end, which delays its
+error answers by up to four ``ring_clk`` cycles at the specified clocks.
 
 A request held when ``rst_n`` falls gets its error answer at the fourth rising
 edge of ``ring_clk`` after the third rising edge of ``clk`` that follows the
 fall, or at the first later ``ring_clk`` edge at which no word arrives to be
-forwarded. Two of those edges are the synchronizer's, one confirms the level
+forwarded, unless the ``rst_n`` is delayed as described above. Two of those edges are the synchronizer's, one confirms the level
 and one sends the answer. Each of the two synchronizers on that path (the
 reset's on ``clk`` and the ring side's view of the main reset on
 ``ring_clk``) adds one edge of its own clock when it resolves late.
@@ -496,14 +506,6 @@ hold:
 * No request gets two answers, and no answer names a request that was not
   sent.
 * Once both resets have ended and the sides agree, every request is served.
-
-One case is not covered yet. When ``rst_n`` is asserted again shortly after
-an earlier main reset, with the two clocks at about the same rate and a
-synchronizer that resolves a cycle late, the ``clk`` side can end its reset
-on the ring side's answer to the earlier one. A load taken in between can
-then be written after its error answer, or a later load answered without
-being written. At the specified clocks, and with ``clk`` at least twice as
-fast or twice as slow as ``ring_clk``, no such case has been found.
 
 .. list-table::
    :header-rows: 1

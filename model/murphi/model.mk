@@ -5,13 +5,14 @@
 
 MODEL_DIR ?= model/murphi
 MODEL_BUILD ?= build/murphi
-MODEL_THREADS ?= 4
+MODEL_THREADS ?= 8
 MODEL_TIME_LIMIT ?= 300
 MODEL_CHECK = MODEL_BUILD=$(MODEL_BUILD) MODEL_THREADS=$(MODEL_THREADS) \
   MODEL_TIME_LIMIT=$(MODEL_TIME_LIMIT) sh $(MODEL_DIR)/check.sh
 SEGMENTS_MODEL = $(MODEL_DIR)/segments.m
 PIPELINE_MODEL = $(MODEL_DIR)/pipeline.m
 RING_LINK_MODEL = $(MODEL_DIR)/ring_link.m
+RING_LINK_FAILURES = RING_DROPPED counted a request that was not dropped|a request was executed after its answer|executed the word of another request than its phase|a response for a request that was not executed|executed after the clk side saw the ring reset that dropped it|a request was executed twice|a request got two answers
 
 .PHONY: model
 model:
@@ -59,23 +60,30 @@ model:
 	  "an older context was written over a newer one|every write reached its macro|write buffer overflow" \
 	  FAULT=3
 
-	# ring node crossing
-	-$(MODEL_CHECK) ring-link $(RING_LINK_MODEL) pass
-	-$(MODEL_CHECK) ring-link-bounded $(RING_LINK_MODEL) pass BOUNDED=true
-	-$(MODEL_CHECK) ring-link-release $(RING_LINK_MODEL) \
-	  "RING_DROPPED counted a request that was not dropped|a request was executed after its answer|executed the word of another request than its phase|a response for a request that was not executed" \
-	  RELEASE_RULES=true
-	-$(MODEL_CHECK) ring-link-fault-down-due $(RING_LINK_MODEL) \
-	  "RING_DROPPED counted a request that was not dropped|a request was executed after its answer|executed the word of another request than its phase|a response for a request that was not executed" \
-	  FAULT=1
-	-$(MODEL_CHECK) ring-link-server-fix $(RING_LINK_MODEL) pass SERVER_FIX=true
+	# ring node crossing: release 1.2's rules, cut down to run in five minutes
+	-$(MODEL_CHECK) ring-link $(RING_LINK_MODEL) pass REQUESTS=1 RING_RESETS=1
 	-$(MODEL_CHECK) ring-link-exact $(RING_LINK_MODEL) pass LATE_RESOLUTION=false
-	-$(MODEL_CHECK) ring-link-release-exact $(RING_LINK_MODEL) \
-	  "executed after the clk side saw the ring reset that dropped it|RING_DROPPED counted a request that was not dropped|a request was executed after its answer|executed the word of another request than its phase|a response for a request that was not executed" \
-	  RELEASE_RULES=true LATE_RESOLUTION=false
-	-$(MODEL_CHECK) ring-link-server-fix-exact $(RING_LINK_MODEL) pass \
-	  SERVER_FIX=true SERVER_RELEASE_FIX=true LATE_RESOLUTION=false
+	-$(MODEL_CHECK) ring-link-no-overlap $(RING_LINK_MODEL) \
+	  "$(RING_LINK_FAILURES)" OVERLAP_RULE=false LATE_RESOLUTION=false
+	-$(MODEL_CHECK) ring-link-release $(RING_LINK_MODEL) "$(RING_LINK_FAILURES)" RULES=0 REQUESTS=1
+	-$(MODEL_CHECK) ring-link-release-1.1 $(RING_LINK_MODEL) "$(RING_LINK_FAILURES)" RULES=1 REQUESTS=1
+	-$(MODEL_CHECK) ring-link-fault-down-due $(RING_LINK_MODEL) "$(RING_LINK_FAILURES)" FAULT=1 REQUESTS=1
+	-$(MODEL_CHECK) ring-link-fault-echo-reset $(RING_LINK_MODEL) "$(RING_LINK_FAILURES)" FAULT=2 REQUESTS=1
+	-$(MODEL_CHECK) ring-link-fault-main-due $(RING_LINK_MODEL) "$(RING_LINK_FAILURES)" FAULT=4 REQUESTS=1
 
 	@echo
+	@cat $(MODEL_BUILD)/summary.txt
+	@! grep -v ': PASS' $(MODEL_BUILD)/summary.txt
+
+# The ring link model at full size: two requests, two ring resets and late
+# synchronizers. It runs far past five minutes, so make model runs the cut-down
+# forms above and this one is run on its own.
+.PHONY: model-full
+model-full: MODEL_TIME_LIMIT = 3600
+model-full: MODEL_THREADS = 12
+model-full:
+	@mkdir -p $(MODEL_BUILD)
+	@rm -f $(MODEL_BUILD)/summary.txt
+	-$(MODEL_CHECK) ring-link-full $(RING_LINK_MODEL) pass
 	@cat $(MODEL_BUILD)/summary.txt
 	@! grep -v ': PASS' $(MODEL_BUILD)/summary.txt

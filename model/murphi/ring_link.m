@@ -6,15 +6,14 @@ const
   MAIN_RESETS : 1;
   FOREIGN_WORDS : true;
 
-  -- ring_link rules: the release's when true, the ECO's when false
-  RELEASE_RULES : false;
+  -- Link rules: 0 those of release 1.0, 1 of release 1.1 (ring_link
+  -- changed, ring_server as released), 2 of release 1.2.
+  RULES : 2;
 
-  -- Proposed ring_server change: rst leaves ring_echo alone, and main_down
-  -- rises only while main_echo is seen low (main_due waits, as down_due,
-  -- and also holds the RING_DROPPED count). With SERVER_RELEASE_FIX it is
-  -- also released only once the cleared request toggle is seen.
-  SERVER_FIX : false;
-  SERVER_RELEASE_FIX : false;
+  -- Resets that overlap stay asserted together until each side has seen
+  -- both and every crossing has settled, as release 1.2 asks. When false
+  -- any overlap is allowed.
+  OVERLAP_RULE : true;
 
   -- A synchronizer's first flop may resolve to the old value after a change
   -- when true. When false every crossing takes exactly the RTL's two edges.
@@ -28,7 +27,10 @@ const
   MAX_BUSY : 60;
 
   -- Deliberate fault for the self-check, 0 for none. 1: down_due is left
-  -- out of frozen_own.
+  -- out of frozen_own. 2: each echo is cleared by its own side's reset, as
+  -- released. 3: a shared reset is told from three views of the other
+  -- reset instead of four. 4: main_down rises with rst whatever echo is
+  -- seen, so main_due is never set.
   FAULT : 0;
 
 type
@@ -66,6 +68,9 @@ var
   rst_ring_edges : 0..4;
   ring_resets_left : 0..RING_RESETS;
   main_resets_left : 0..MAIN_RESETS;
+  -- edges of each clock with both resets asserted, for the overlap rule
+  overlap_clk : 0..4;
+  overlap_ring : 0..4;
 
   -- clock fairness and wait bounds, liveness run only
   last_ring : boolean;
@@ -87,6 +92,10 @@ var
   answer_valid : boolean;
   answer_id : Word;
   answer_error : boolean;
+  -- shared_history: rst seen in the last three cycles of ring_rst
+  rst_hist1 : boolean;
+  rst_hist2 : boolean;
+  rst_hist3 : boolean;
 
   -- ring_server
   acknowledge_toggle : boolean;
@@ -95,6 +104,10 @@ var
   dropped_echo : boolean;
   ring_down_history : boolean;
   main_due : boolean;
+  -- shared_history: ring_rst seen in the last three cycles of rst
+  ring_rst_hist1 : boolean;
+  ring_rst_hist2 : boolean;
+  ring_rst_hist3 : boolean;
   load_valid : boolean;
   read_valid : boolean;
   load_queue : Word;
@@ -109,6 +122,8 @@ var
   main_down_sync : Crossing;
   ring_echo_sync : Crossing;
   dropped_echo_sync : Crossing;
+  rst_sync : Crossing;
+  ring_rst_sync : Crossing;
 
   -- Phase tags. Each value of request_toggle carries the request whose
   -- phase it opened (0 for none), and the request flops carry the tag of
@@ -211,6 +226,7 @@ begin
     & request_toggle = acknowledge_toggle
     & main_down_history = main_down & ring_down_history = ring_down
     & !main_due
+    & settled(rst_sync, rst) & settled(ring_rst_sync, ring_rst)
     & settled(request_sync, request_toggle)
     & settled(ring_down_sync, ring_down)
     & settled(ring_dropped_sync, ring_dropped)
@@ -219,6 +235,22 @@ begin
     & settled(main_down_sync, main_down)
     & settled(ring_echo_sync, ring_echo)
     & settled(dropped_echo_sync, dropped_echo);
+end;
+
+function settled_all() : boolean;
+begin
+  return settled(request_sync, request_toggle)
+    & settled(ring_down_sync, ring_down)
+    & settled(ring_dropped_sync, ring_dropped)
+    & settled(main_echo_sync, main_echo)
+    & settled(acknowledge_sync, acknowledge_toggle)
+    & settled(main_down_sync, main_down)
+    & settled(ring_echo_sync, ring_echo)
+    & settled(dropped_echo_sync, dropped_echo)
+    & settled(rst_sync, rst) & settled(ring_rst_sync, ring_rst)
+    & main_down_history = main_down & ring_down_history = ring_down
+    & rst_hist1 = (rst & ring_rst) & rst_hist2 = (rst & ring_rst) & rst_hist3 = (rst & ring_rst)
+    & ring_rst_hist1 = (rst & ring_rst) & ring_rst_hist2 = (rst & ring_rst) & ring_rst_hist3 = (rst & ring_rst);
 end;
 
 function calm() : boolean;
@@ -262,7 +294,7 @@ end;
 
 ruleset input : Input; kind : Kind; resolve_acknowledge : boolean;
         resolve_main_down : boolean; resolve_ring_echo : boolean;
-        resolve_dropped_echo : boolean do
+        resolve_dropped_echo : boolean; resolve_rst : boolean do
 rule "ring_clk edge"
   may_run(true)
   & (input != MINE | next_request <= REQUESTS)
@@ -272,6 +304,7 @@ rule "ring_clk edge"
   & (resolve_main_down -> LATE_RESOLUTION & main_down_sync.fresh)
   & (resolve_ring_echo -> LATE_RESOLUTION & ring_echo_sync.fresh)
   & (resolve_dropped_echo -> LATE_RESOLUTION & dropped_echo_sync.fresh)
+  & (resolve_rst -> RULES = 2 & LATE_RESOLUTION & rst_sync.fresh)
 ==>
 var
   id : Word;
@@ -281,6 +314,7 @@ var
   main_down_seen : boolean;
   ring_echo_seen : boolean;
   dropped_echo_seen : boolean;
+  rst_seen : boolean;
   main_echo_raise : boolean;
   ring_down_raise : boolean;
   ring_down_release : boolean;
@@ -313,10 +347,12 @@ begin
   main_down_seen := main_down_sync.seen;
   ring_echo_seen := ring_echo_sync.seen;
   dropped_echo_seen := dropped_echo_sync.seen;
+  rst_seen := rst_sync.seen;
 
   -- handshakes
   main_echo_raise := !ring_rst & !main_echo & main_down_seen & main_down_history;
-  if RELEASE_RULES then
+
+  if RULES = 0 then
     ring_down_raise := ring_rst;
   else
     ring_down_raise := (ring_rst | down_due) & !ring_echo_seen;
@@ -325,11 +361,11 @@ begin
 
   -- phase state
   frozen_own := ring_rst | ring_down | ring_echo_seen
-                | (!RELEASE_RULES & FAULT != 1 & down_due);
+                | (RULES != 0 & FAULT != 1 & down_due);
   frozen_main := main_down_seen | main_echo;
   phase_idle := request_toggle = acknowledge_seen;
   closure := held & opened & phase_idle;
-  if RELEASE_RULES then
+  if RULES = 0 then
     accept := request_here & !ring_rst & !frozen_main & !held
               & (frozen_own
                  ? (phase_idle | ring_echo_seen) & !ring_dropped & !dropped_echo_seen
@@ -437,7 +473,7 @@ begin
   else
     ring_down_next := ring_down;
   endif;
-  if !RELEASE_RULES then
+  if RULES != 0 then
     if ring_rst then
       down_due := !ring_down & ring_echo_seen;
     elsif !ring_echo_seen then
@@ -469,9 +505,9 @@ begin
   endif;
   ring_dropped := ring_dropped_next;
 
-  if ring_rst then
+  if ring_rst & (RULES != 2 | (rst_seen & rst_hist1 & rst_hist2 & (rst_hist3 | FAULT = 3)) | FAULT = 2) then
     main_echo_next := false;
-  elsif main_down_seen & main_down_history then
+  elsif main_echo_raise | (main_echo & main_down_seen & main_down_history) then
     main_echo_next := true;
   elsif !main_down_seen & !main_down_history then
     main_echo_next := false;
@@ -483,6 +519,14 @@ begin
   endif;
   main_echo := main_echo_next;
   main_down_history := main_down_seen;
+  if RULES = 2 then
+    rst_hist3 := ring_rst & rst_hist2;
+    rst_hist2 := ring_rst & rst_hist1;
+    rst_hist1 := ring_rst & rst_seen;
+    if ring_rst & rst & overlap_ring < 4 then
+      overlap_ring := overlap_ring + 1;
+    endif;
+  endif;
 
   if ring_rst | closure | (main_echo_raise & held) then
     held := false;
@@ -501,6 +545,7 @@ begin
   sync_edge(main_down_sync, main_down, resolve_main_down);
   sync_edge(ring_echo_sync, ring_echo, resolve_ring_echo);
   sync_edge(dropped_echo_sync, dropped_echo, resolve_dropped_echo);
+  sync_edge(rst_sync, rst, resolve_rst);
 
   -- reset lengths
   if ring_rst then
@@ -523,7 +568,7 @@ end;
 
 ruleset load_done : boolean; resolve_request : boolean;
         resolve_ring_down : boolean; resolve_ring_dropped : boolean;
-        resolve_main_echo : boolean do
+        resolve_main_echo : boolean; resolve_ring_rst : boolean do
 rule "clk edge"
   may_run(false)
   & (load_done -> load_valid)
@@ -532,12 +577,14 @@ rule "clk edge"
   & (resolve_ring_down -> LATE_RESOLUTION & ring_down_sync.fresh)
   & (resolve_ring_dropped -> LATE_RESOLUTION & ring_dropped_sync.fresh)
   & (resolve_main_echo -> LATE_RESOLUTION & main_echo_sync.fresh)
+  & (resolve_ring_rst -> RULES = 2 & LATE_RESOLUTION & ring_rst_sync.fresh)
 ==>
 var
   request_seen : boolean;
   ring_down_seen : boolean;
   ring_dropped_seen : boolean;
   main_echo_seen : boolean;
+  ring_rst_seen : boolean;
   ring_echo_raise : boolean;
   frozen : boolean;
   pending : boolean;
@@ -555,10 +602,13 @@ begin
   ring_down_seen := ring_down_sync.seen;
   ring_dropped_seen := ring_dropped_sync.seen;
   main_echo_seen := main_echo_sync.seen;
+  ring_rst_seen := ring_rst_sync.seen;
 
   ring_echo_raise := !rst & !ring_echo & ring_down_seen & ring_down_history;
+
   frozen := rst | main_down | main_echo_seen | ring_down_seen | ring_echo
-            | (SERVER_FIX & main_due);
+            | (RULES = 2 & main_due);
+
   pending := request_seen != acknowledge_toggle;
   capture := !frozen & pending & !load_valid & !read_valid;
   close := (load_valid & load_done) | (read_valid & !frozen);
@@ -584,7 +634,7 @@ begin
   -- RING_DROPPED
   -- rst clears the counter at this edge, so its increment is lost
   counted := 0;
-  if !rst & !main_down & !(SERVER_FIX & main_due) then
+  if !rst & !main_down then
     if ring_echo_raise & pending then
       counted := counted + 1;
     endif;
@@ -599,7 +649,7 @@ begin
     waivable := waivable - (counted - uncounted);
     uncounted := 0;
   endif;
-  if rst | main_down | (SERVER_FIX & main_due) then
+  if rst | main_down then
     -- The counter is cleared or its increments are held, so a drop still
     -- due need not be counted. Its count may still come later.
     for r : Request do
@@ -649,17 +699,16 @@ begin
   endif;
   acknowledge_toggle := acknowledge_next;
 
-  if SERVER_FIX then
-    if (rst | main_due) & !main_echo_seen then
+  if RULES = 2 then
+    if (rst | main_due) & !main_echo_seen & FAULT != 4 | rst & FAULT = 4 then
       main_down_next := true;
-    elsif main_down & !rst & main_echo_seen & !acknowledge_toggle
-          & !(SERVER_RELEASE_FIX & request_seen) then
+    elsif main_down & !rst & main_echo_seen & !acknowledge_toggle then
       main_down_next := false;
     else
       main_down_next := main_down;
     endif;
     if rst then
-      main_due := !main_down & main_echo_seen;
+      main_due := !main_down & main_echo_seen & FAULT != 4;
     elsif !main_echo_seen then
       main_due := false;
     endif;
@@ -675,9 +724,9 @@ begin
   endif;
   main_down := main_down_next;
 
-  if rst & !SERVER_FIX then
+  if rst & (RULES != 2 | (ring_rst_seen & ring_rst_hist1 & ring_rst_hist2 & (ring_rst_hist3 | FAULT = 3)) | FAULT = 2) then
     ring_echo_next := false;
-  elsif ring_down_seen & ring_down_history then
+  elsif ring_echo_raise | (ring_echo & ring_down_seen & ring_down_history) then
     ring_echo_next := true;
   elsif !ring_down_seen & !ring_down_history then
     ring_echo_next := false;
@@ -689,6 +738,14 @@ begin
   endif;
   ring_echo := ring_echo_next;
   ring_down_history := ring_down_seen;
+  if RULES = 2 then
+    ring_rst_hist3 := rst & ring_rst_hist2;
+    ring_rst_hist2 := rst & ring_rst_hist1;
+    ring_rst_hist1 := rst & ring_rst_seen;
+    if ring_rst & rst & overlap_clk < 4 then
+      overlap_clk := overlap_clk + 1;
+    endif;
+  endif;
 
   if rst then
     dropped_echo_next := false;
@@ -714,6 +771,7 @@ begin
   sync_edge(ring_down_sync, ring_down, resolve_ring_down);
   sync_edge(ring_dropped_sync, ring_dropped, resolve_ring_dropped);
   sync_edge(main_echo_sync, main_echo, resolve_main_echo);
+  sync_edge(ring_rst_sync, ring_rst, resolve_ring_rst);
 
   if rst & rst_clk_edges < 4 then
     rst_clk_edges := rst_clk_edges + 1;
@@ -733,15 +791,24 @@ rule "ring_rst asserted"
 begin
   ring_resets_left := ring_resets_left - 1;
   ring_rst := true;
+  source_changed(ring_rst_sync);
+  overlap_clk := 0;
+  overlap_ring := 0;
   ring_rst_edges := 0;
   busy := 0;
 end;
 
+-- A reset that overlaps the other ends only once both have been asserted
+-- together for four edges of each clock, every crossing has settled and
+-- both echoes are cleared: the sixteen cycles of the slower clock that the
+-- specification asks for, at any fixed ratio.
 rule "ring_rst released"
   ring_rst & ring_rst_edges = 1
+  & (RULES != 2 | !OVERLAP_RULE | !rst | overlap_clk = 4 & overlap_ring = 4 & settled_all() & !main_echo & !ring_echo)
 ==>
 begin
   ring_rst := false;
+  source_changed(ring_rst_sync);
 end;
 
 rule "rst asserted"
@@ -750,6 +817,9 @@ rule "rst asserted"
 begin
   main_resets_left := main_resets_left - 1;
   rst := true;
+  source_changed(rst_sync);
+  overlap_clk := 0;
+  overlap_ring := 0;
   rst_clk_edges := 0;
   rst_ring_edges := 0;
   busy := 0;
@@ -757,9 +827,11 @@ end;
 
 rule "rst released"
   rst & rst_clk_edges = 4 & rst_ring_edges = 4
+  & (RULES != 2 | !OVERLAP_RULE | !ring_rst | overlap_clk = 4 & overlap_ring = 4 & settled_all() & !main_echo & !ring_echo)
 ==>
 begin
   rst := false;
+  source_changed(rst_sync);
 end;
 
 -- The liveness run needs a point after which no reset comes.
@@ -811,6 +883,14 @@ begin
   dropped_echo := false;
   ring_down_history := true;
   main_due := false;
+  rst_hist1 := true;
+  rst_hist2 := true;
+  rst_hist3 := true;
+  ring_rst_hist1 := true;
+  ring_rst_hist2 := true;
+  ring_rst_hist3 := true;
+  overlap_clk := 4;
+  overlap_ring := 4;
   load_valid := false;
   read_valid := false;
   load_queue := 0;
@@ -824,6 +904,8 @@ begin
   start_crossing(main_down_sync, true);
   start_crossing(ring_echo_sync, false);
   start_crossing(dropped_echo_sync, false);
+  start_crossing(rst_sync, true);
+  start_crossing(ring_rst_sync, true);
 
   toggle_phase := 0;
   previous_phase := 0;
