@@ -97,7 +97,7 @@ MUTANTS ?= lane_ends_high link_echo_raise server_load_queue
 MUTANT_DIR ?= $(BUILD)/mutant_equivalence
 MUTANT_SCOPES ?= chip ring paced
 # Patches applied to the RTL before the mutant, for both sides of the comparison
-# (eco/ring_link.patch compares a mutant with release 1.1's RTL)
+# (eco/ring_node.patch compares a mutant with the released RTL)
 MUTANT_BASE_PATCHES ?=
 
 # Scopes
@@ -168,7 +168,7 @@ mutant-equivalence-case:
 	$(call MUTANT_EQUIVALENCE_CMD,$(MUTANT_CASE_DIR)/synthesis)
 	$(call MUTANT_EQUIVALENCE_CMD,$(MUTANT_CASE_DIR)/mutant)
 
-# Continuous integration: function checks of the released design (release 1.1, the
+# Continuous integration: function checks of the released design (release 1.2, the
 # patched copy) and the lock, design and bench of release 1.0, the flow through
 # placement, equivalence of its netlist, the early sign-off checks and the floorplan check.
 # Each step runs even when an earlier one failed, and the summary counts them. The

@@ -55,15 +55,16 @@
  }
 --- a/tb/nvme_tx_digest_tb.sv
 +++ b/tb/nvme_tx_digest_tb.sv
-@@ -14,6 +14,7 @@
+@@ -14,6 +14,8 @@
    localparam int SERVED_AFTER_RESET = 8;
    localparam int RACE_WINDOW = 3;
    localparam int MAIN_RESET_RING_CYCLES = 4;
 +  localparam int MAIN_RESET_CYCLES = 4;
++  localparam int SHARED_RESET_CYCLES = 16;
    localparam int COUNTER_LAG = 40;
    localparam int STUCK_LIMIT = 4000;
    localparam int MISMATCH_PRINT_LIMIT = 40;
-@@ -40,6 +41,7 @@
+@@ -40,6 +42,7 @@
      bit          unchecked;
      bit          answered;
      bit          answered_in_reset;
@@ -71,7 +72,7 @@
      logic [63:0] answer;
      logic [31:0] lower;
    } ring_request_t;
-@@ -145,6 +147,7 @@
+@@ -145,6 +148,7 @@
    // Run state
  
    string                test_name = "workload";
@@ -79,7 +80,7 @@
    int                   seed = 1;
    random_source         random;
    nvme_tx_digest_model  model;
-@@ -174,6 +177,12 @@
+@@ -174,6 +178,12 @@
    int          stuck_cycles = 0;
    int          taken_beats_of [int];
  
@@ -92,7 +93,7 @@
    // Output side
    ready_mode_t ready_mode = READY_ALWAYS;
    int          ready_low_percent = 0;
-@@ -453,6 +462,13 @@
+@@ -453,6 +463,13 @@
        end else begin
          out_beat_t expected;
          expected = model.pending[0];
@@ -106,7 +107,7 @@
          check_output(expected, "taken downstream");
          beats_delivered++;
          if (log_deliveries) begin
-@@ -497,6 +513,10 @@
+@@ -497,6 +514,10 @@
        if (!reset_window) begin
          check_intent(current, model.taken_beat);
        end
@@ -117,7 +118,7 @@
        if (measure_active) begin
          if (measure_first_id < 0) begin
            measure_first_id = model.taken_id;
-@@ -703,6 +723,7 @@
+@@ -703,6 +724,7 @@
        request = requests[handle];
        requests[handle].answered = 1;
        requests[handle].answered_in_reset = !ring_rst_n;
@@ -125,7 +126,7 @@
        requests[handle].answer = word;
        if (word[57:56] == 2'd3) begin
          if (word[55:0] !== request.word[55:0]) begin
-@@ -777,6 +798,7 @@
+@@ -777,6 +799,7 @@
      request.unchecked = unchecked;
      request.answered = 0;
      request.answered_in_reset = 0;
@@ -133,7 +134,20 @@
      request.answer = 0;
      request.lower = 0;
      requests[handle] = request;
-@@ -947,12 +969,12 @@
+@@ -929,7 +952,11 @@
+     reset_start_ring = ring_cycle;
+     reset_window = 1;
+     offers_enabled = 1;
+-    ring_cycles(MAIN_RESET_RING_CYCLES + 1);
++    // Both resets together for sixteen cycles of the slower clock, as resets
++    // that overlap must be
++    while (ring_cycle - reset_start_ring < SHARED_RESET_CYCLES || reset_low_cycles < SHARED_RESET_CYCLES) begin
++      @(step_done);
++    end
+     @(ring_step_done);
+     ring_rst_n = 1;
+     @(step_done);
+@@ -947,12 +974,12 @@
      resume_prediction();
    endtask
  
@@ -148,7 +162,7 @@
        @(step_done);
      end
      rst_n = 1;
-@@ -1021,12 +1043,16 @@
+@@ -1021,12 +1048,16 @@
    // End of a run
  
    task automatic end_run();
@@ -166,7 +180,7 @@
    endtask
  
    function automatic void finish_run();
-@@ -1071,6 +1097,27 @@
+@@ -1071,6 +1102,27 @@
      if ($value$plusargs("period_ns=%f", clk_period) && clk_period <= 0.0) begin
        clk_period = 1.0;
      end
@@ -194,7 +208,7 @@
      random = new(seed * 1000003 + test_name.len() * 7919 + test_name[0]);
      model = new();
      plan = new(random, model);
-@@ -1085,7 +1132,14 @@
+@@ -1085,7 +1137,14 @@
      end
  
      run_clocks();

@@ -734,20 +734,31 @@ module ring_node_tb;
     end
     check_dropped("request lost to a second ring reset");
 
-    // Both resets at random offsets, with traffic
+    // Both resets at random offsets, with traffic. Resets that overlap stay
+    // asserted together for at least sixteen cycles of the slower clock.
     for (int repeat_index = 0; repeat_index < 12; repeat_index++) begin
+      int main_start;
+      int ring_start;
+      int shared_end;
       foreign_percent = 30;
       request_percent = 15;
       allow_busy = 1'b1;
       ring_wait($urandom_range(20));
+      main_start = $urandom % (10 * ring_ps);
+      ring_start = $urandom % (10 * ring_ps);
+      shared_end = (main_start > ring_start ? main_start : ring_start) + 16 * slow_ps;
       fork
         begin
-          #($urandom % (10 * ring_ps));
-          pulse_main_reset(clk_ps * (2 + $urandom_range(40)));
+          #(main_start);
+          rst_n = 1'b0;
+          #(shared_end - main_start + $urandom % (40 * clk_ps));
+          rst_n = 1'b1;
         end
         begin
-          #($urandom % (10 * ring_ps));
-          pulse_ring_reset(ring_ps * (2 + $urandom_range(8)));
+          #(ring_start);
+          ring_rst_n = 1'b0;
+          #(shared_end - ring_start + $urandom % (8 * ring_ps));
+          ring_rst_n = 1'b1;
         end
       join
       ring_wait($urandom_range(20));
