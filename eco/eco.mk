@@ -1,4 +1,4 @@
-# Release 1.1: the ring node ECO on release 1.0's routed database, included by the Makefile
+# Release 1.2: the ring node ECO on release 1.0's routed database, included by the Makefile
 # The patches in eco/ are applied to a copy of the sources in the build folder, so rtl/ and
 # tb/ stay those of release 1.0 and make still rebuilds its database.
 
@@ -44,7 +44,7 @@ ECO_PATCHED_NETLIST := $(ECO_PATCHED_DIR)/$(DESIGN).v
 ECO_PATCHED_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_L_1x_220121a.lef \
 	asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef)
 ECO_PATCHED_CMD = mkdir -p $(ECO_PATCHED_DIR) && python3 flow/eco_cones.py --new $(ECO_SYNTH_NETLIST) --old $(ECO_RELEASE_NETLIST) \
-	--scope u_ring.u_link. $(addprefix --lef ,$(ECO_PATCHED_LEFS)) --output $(ECO_PATCHED_DIR)/edits.tcl \
+	$(addprefix --scope ,$(ECO_SCOPE)) $(addprefix --lef ,$(ECO_PATCHED_LEFS)) --output $(ECO_PATCHED_DIR)/edits.tcl \
 	--patched-netlist $(ECO_PATCHED_NETLIST) > $(ECO_PATCHED_DIR)/patch.log 2>&1 || { tail -n 20 $(ECO_PATCHED_DIR)/patch.log; exit 1; }
 
 .PHONY: eco-synth-patched
@@ -97,7 +97,7 @@ ECO_FROZEN_EXCEPT := $(ECO_DIR)/flow/frozen_except.toml
 $(ECO_FROZEN_EXCEPT): eco-layout
 	python3 eco/frozen_except.py $(ECO_DIR)/flow/reports/eco_summary.rpt $@
 
-# Sign-off of release 1.1: the ECO database under its own configuration, then its own checks
+# Sign-off of release 1.2: the ECO database under its own configuration, then its own checks
 .PHONY: signoff-eco
 signoff-eco: eco-layout $(ECO_FROZEN_EXCEPT) $(ECO_PATCHED_NETLIST)
 	status=0; \
@@ -113,7 +113,7 @@ eco-handoff-check:
 	$(MAKE) --no-print-directory handoff-check HANDOFF_VIEWS=$(ECO_DIR)/handoff CHECK_FLOW_DIR=$(ECO_DIR)/flow \
 		CHECK_DIR=$(ECO_DIR)/checks RTL_FILES="$(ECO_RTL_FILES)"
 
-# The release 1.1 bench on release 1.0's RTL: the bench patch alone, applied to a copy, and the
+# The release 1.2 bench on release 1.0's RTL: the bench patch alone, applied to a copy, and the
 # ring_ratio runs in the simulator. They are expected to fail on release 1.0 (see the ECO's run
 # record), so the target prints each run's verdict and fails when any run fails.
 ECO_RELEASE_BENCH := $(ECO_DIR)/bench_on_release

@@ -6,7 +6,12 @@
 ECO_FLOW_DIR := $(ECO_DIR)/flow
 ECO_START := $(FLOW_DIR)/final.odb
 ECO_START_DEF := $(FLOW_DIR)/final.def
-ECO_SCOPE := u_ring.u_link.
+# Registers whose cones the change replaces: the whole ring link, and those
+# of the ring server that read its reset handshake or its freeze. Every new
+# register is added as well.
+ECO_SCOPE := u_ring.u_link. u_ring.u_server.main_down u_ring.u_server.ring_echo \
+	u_ring.u_server.acknowledge_toggle u_ring.u_server.load_valid u_ring.u_server.read_valid \
+	u_ring.u_server.load_queue u_ring.u_server.load_seq u_ring.u_server.answer_value
 ECO_THREADS := 8
 ECO_COMMON := $(FLOW_COMMON) $(FLOW_TIMING) flow/eco_procs.tcl
 ECO_ENV := FLOW_BUILD_DIR=$(ECO_FLOW_DIR) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) FLOW_THREADS=$(ECO_THREADS)
@@ -17,7 +22,7 @@ ECO_LAYOUT = $(ECO_ENV) $(1) $(call LAYOUT_CMD,flow/$(2).tcl,$(ECO_FLOW_DIR)/$(3
 ECO_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_L_1x_220121a.lef \
 	asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef)
 ECO_EDITS := $(ECO_FLOW_DIR)/eco_edits.tcl
-ECO_EDITS_CMD := python3 flow/eco_cones.py --new $(ECO_SYNTH_NETLIST) --old $(FLOW_NETLIST) --scope $(ECO_SCOPE) \
+ECO_EDITS_CMD := python3 flow/eco_cones.py --new $(ECO_SYNTH_NETLIST) --old $(FLOW_NETLIST) $(addprefix --scope ,$(ECO_SCOPE)) \
 	$(addprefix --lef ,$(ECO_LEFS)) --output $(ECO_EDITS) > $(ECO_FLOW_DIR)/eco_edits.log 2>&1 \
 	|| { tail -n 20 $(ECO_FLOW_DIR)/eco_edits.log; exit 1; }
 $(ECO_EDITS): $(ECO_SYNTH_NETLIST) $(FLOW_NETLIST) FORCE

@@ -166,6 +166,8 @@ def main():
             out.write(f"  {tcl_list([db_name, master, net_name(connections['D']), connections.get('QN', '')])}\n")
         out.write("}\n\n")
         out.write("set eco_added_registers " + tcl_list(old_registers.get(base, registers[base]) for base in added) + "\n")
+        out.write("set eco_added_clocks " + tcl_list(
+            f"{registers[base]} {cells[registers[base]][1]['CLK']}" for base in added) + "\n")
         out.write("set eco_removed_registers " + tcl_list(old_registers[base] for base in removed) + "\n\n")
         out.write("set eco_cells {\n")
         for index, name in enumerate(sorted(cone, key=lambda item: (len(item), item))):

@@ -331,14 +331,19 @@ for {set round 0} {$round < 4} {incr round} {
   }
 }
 
-# New registers: clock leaf and scan enable of the nearest ring_link
-# register, and its place in the chain, right after that register
+# New registers: clock leaf and scan enable of the nearest changed register
+# on the same clock, and its place in the chain, right after that register
 set chain_registers {}
 foreach entry $eco_registers {
   set name [lindex $entry 0]
   if {$name ni $eco_added_registers && ![string match *first_stage* $name]} {
-    lappend chain_registers [find_register $name]
+    set register [find_register $name]
+    lappend chain_registers [list $register [clock_root [$register findITerm CLK]]]
   }
+}
+set added_clocks [dict create]
+foreach entry $eco_added_clocks {
+  dict set added_clocks [lindex $entry 0] [lindex $entry 1]
 }
 
 # The pin that takes a register's QN along the chain, past any hold
@@ -379,11 +384,24 @@ proc chain_successor {register} {
   return [lindex $found 0]
 }
 
+# A synchronizer's first stage never ends a chain, so it does not follow a
+# register whose successor is a scan_out port.
 foreach inst $new_registers {
+  set name [string map {\\ {}} [$inst getName]]
+  set clock [dict get $added_clocks $name]
+  set first_stage [string match *first_stage* $name]
   lassign [inst_center $inst] x y
   set nearest ""
   set best ""
-  foreach register $chain_registers {
+  foreach candidate $chain_registers {
+    lassign $candidate register root
+    if {$root ne $clock} {
+      continue
+    }
+    lassign [chain_successor $register] kind successor
+    if {$first_stage && $kind eq "port"} {
+      continue
+    }
     lassign [inst_center $register] rx ry
     set distance [expr {abs($rx - $x) + abs($ry - $y)}]
     if {$best eq "" || $distance < $best} {
@@ -391,11 +409,16 @@ foreach inst $new_registers {
       set nearest $register
     }
   }
-  if {[clock_root [$nearest findITerm CLK]] ne "ring_clk"} {
-    error "[$nearest getName] is not on ring_clk"
+  if {$nearest eq ""} {
+    error "$name: no changed register on $clock to follow in the chain"
   }
   eco_connect [$inst findITerm CLK] [[$nearest findITerm CLK] getNet]
   eco_connect [$inst findITerm SE] [[$nearest findITerm SE] getNet]
+  # The new register joins the candidates, so that the next one on its
+  # clock may follow it.
+  if {!$first_stage} {
+    lappend chain_registers [list $inst $clock]
+  }
 
   lassign [chain_successor $nearest] kind successor
   set link [$successor getNet]

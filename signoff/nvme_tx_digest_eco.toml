@@ -1,9 +1,9 @@
-# Release 1.1: the ring node ECO on release 1.0's routed database. The RTL and the bench
+# Release 1.2: the ring node ECO on release 1.0's routed database. The RTL and the bench
 # are the patched copy that make builds from eco/, and the limits are release 1.0's.
 include = ["signoff/nvme_tx_digest.limits.toml", "signoff/nvme_tx_digest_eco_frozen.toml"]
 design = "build/eco/source/eco_design.json"
 
-# The synthesized netlist is release 1.0's with the ring link's changed cones from the
+# The synthesized netlist is release 1.0's with the ring node's changed cones from the
 # synthesis of the patched RTL (make eco-synth-patched), which the ECO stage patches into the
 # layout; make eco-equivalence-patched proves it equal to the patched RTL.
 [files]
@@ -39,8 +39,8 @@ sdc = ["constraints/shift.sdc"]
 # other side has captured them.
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring.u_link.main_echo", "u_ring.u_link.request_toggle", "u_ring.u_link.ring_down", "u_ring.u_link.ring_dropped", "u_ring.u_server.acknowledge_toggle", "u_ring.u_server.dropped_echo", "u_ring.u_server.main_down", "u_ring.u_server.ring_echo"]
-reason = "request and acknowledge toggles, the reset levels of each side and their echoes, each into a sync_2ff; ring_down rises only while the echo is seen low, so every echo that ring_link sees while ring_down is up answers that handshake"
+from = ["u_ring.u_link.main_echo", "u_ring.u_link.request_toggle", "u_ring.u_link.ring_down", "u_ring.u_link.ring_dropped", "u_ring.u_server.acknowledge_toggle", "u_ring.u_server.dropped_echo", "u_ring.u_server.main_down", "u_ring.u_server.ring_echo", "u_reset_main.u_sync.second_stage", "u_reset_ring.u_sync.second_stage"]
+reason = "request and acknowledge toggles, the reset handshake levels of each side and their echoes, and each side's synchronized reset, each into a sync_2ff; ring_down and main_down rise only while the other side's echo is seen low, and an echo falls only when the handshake level is seen low or in a reset of both sides, so every echo seen while a handshake level is up answers that handshake"
 
 [[crossing]]
 scheme = "qualified"
@@ -86,15 +86,16 @@ built = "build/eco/flow/frozen_except.toml"
 start = "build/flow/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 
-# Size of the ECO: the ring node's ring_link logic is about 850 cells, so a change that
-# reaches beyond it shows here. No cell of release 1.0 may move or change size.
+# Size of the ECO: the ring link's logic and the ring server's cones that read its
+# reset handshake are about 1,100 cells, so a change that reaches beyond them shows
+# here. No cell of release 1.0 may move or change size.
 [[goal]]
 figure = "cells_added"
-max = 1000
+max = 1300
 
 [[goal]]
 figure = "cells_removed"
-max = 1000
+max = 1300
 
 [[goal]]
 figure = "cells_moved"
@@ -104,6 +105,8 @@ max = 0
 figure = "cells_resized"
 max = 0
 
+# Release 1.1's ECO rerouted 2,192 nets as sign-off counts them for 878 added cells;
+# at that ratio this one reroutes about 2,750.
 [[goal]]
 figure = "nets_rerouted"
-max = 2500
+max = 3500

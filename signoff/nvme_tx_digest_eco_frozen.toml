@@ -1,11 +1,50 @@
 # Written by eco/frozen_except.py from the ECO stage's summary; do not edit.
 [frozen]
 except = [
+  "_081217_",
+  "_081218_",
+  "_081219_",
+  "_081220_",
+  "_081221_",
+  "_081222_",
+  "_081223_",
   "_094236_",
   "_094237_",
   "_094238_",
   "_094239_",
   "_094240_",
+  "_094376_",
+  "_094377_",
+  "_094378_",
+  "_094379_",
+  "_094380_",
+  "_094381_",
+  "_094382_",
+  "_094383_",
+  "_094384_",
+  "_094385_",
+  "_094386_",
+  "_094387_",
+  "_094388_",
+  "_094389_",
+  "_094390_",
+  "_094391_",
+  "_094392_",
+  "_094393_",
+  "_094394_",
+  "_094395_",
+  "_094396_",
+  "_094397_",
+  "_094398_",
+  "_094399_",
+  "_094400_",
+  "_094401_",
+  "_094402_",
+  "_094403_",
+  "_094404_",
+  "_094405_",
+  "_094406_",
+  "_094407_",
   "_094408_",
   "_094627_",
   "_094628_",
@@ -18,6 +57,8 @@ except = [
   "_094668_",
   "_094670_",
   "_094671_",
+  "_094707_",
+  "_094708_",
   "_094784_",
   "_094785_",
   "_094786_",
@@ -81,6 +122,16 @@ except = [
   "_095144_",
   "_095145_",
   "_095146_",
+  "_095147_",
+  "_095148_",
+  "_095149_",
+  "_095150_",
+  "_095151_",
+  "_095152_",
+  "_095153_",
+  "_095154_",
+  "_095155_",
+  "_095156_",
   "_096268_",
   "_096269_",
   "_096270_",
@@ -113,12 +164,27 @@ except = [
   "_096297_",
   "_096298_",
   "_096299_",
+  "_096300_",
+  "_096301_",
+  "_096302_",
+  "_096303_",
+  "_096304_",
+  "_096305_",
+  "_096306_",
+  "_096307_",
+  "_096308_",
+  "_096309_",
+  "_096310_",
+  "_096311_",
+  "_096312_",
+  "_096313_",
   "_096314_",
   "_096315_",
   "_096316_",
   "_096317_",
   "_096318_",
   "_096319_",
+  "_096320_",
   "_096321_",
   "_096322_",
   "_096323_",
@@ -127,7 +193,41 @@ except = [
   "_096326_",
   "_096327_",
   "_096328_",
+  "_096329_",
   "_096330_",
+  "_110831_",
+  "_110833_",
+  "_110834_",
+  "_110835_",
+  "_110836_",
+  "_110837_",
+  "_110838_",
+  "_110839_",
+  "_110840_",
+  "_110841_",
+  "_110842_",
+  "_110843_",
+  "_110844_",
+  "_110845_",
+  "_110846_",
+  "_110847_",
+  "_110848_",
+  "_110849_",
+  "_110850_",
+  "_110851_",
+  "_110852_",
+  "_110853_",
+  "_110854_",
+  "_110855_",
+  "_110856_",
+  "_110857_",
+  "_110858_",
+  "_110859_",
+  "_110860_",
+  "_110861_",
+  "_110862_",
+  "_110863_",
+  "_110864_",
   "_111462_",
   "_111463_",
   "_111464_",
@@ -694,7 +794,128 @@ except = [
   "_112773_",
   "_112774_",
   "_112775_",
+  "_112776_",
+  "_112777_",
+  "_112778_",
+  "_112779_",
+  "_112780_",
+  "_112781_",
+  "_112782_",
+  "_112783_",
+  "_112784_",
+  "_112785_",
+  "_112786_",
+  "_112787_",
+  "_112788_",
+  "_112789_",
+  "_112790_",
+  "_112791_",
+  "_112792_",
+  "_112793_",
+  "_112794_",
+  "_112795_",
+  "_112796_",
+  "_112797_",
+  "_112798_",
+  "_112799_",
+  "_112800_",
+  "_112801_",
+  "_112802_",
+  "_112803_",
+  "_112804_",
+  "_112805_",
+  "_112806_",
+  "_112807_",
+  "_112808_",
+  "_112809_",
+  "_112810_",
+  "_112811_",
+  "_112816_",
+  "_112817_",
+  "_112818_",
+  "_112819_",
+  "_112820_",
+  "_112821_",
+  "_112822_",
+  "_112823_",
+  "_112824_",
+  "_112825_",
+  "_112826_",
+  "_112827_",
+  "_112828_",
+  "_112829_",
+  "_112830_",
+  "_112831_",
+  "_112832_",
+  "_112833_",
+  "_112834_",
+  "_112835_",
+  "_112836_",
+  "_112837_",
+  "_112838_",
+  "_112839_",
+  "_112840_",
+  "_112841_",
+  "_112842_",
+  "_112843_",
+  "_112844_",
+  "_112845_",
+  "_112846_",
+  "_112847_",
+  "_112848_",
+  "_112849_",
+  "_112850_",
+  "_112851_",
+  "_112852_",
+  "_112853_",
+  "_112854_",
+  "_112855_",
+  "_112856_",
+  "_112857_",
+  "_112858_",
+  "_112859_",
+  "_112860_",
+  "_112861_",
+  "_112862_",
+  "_112863_",
+  "_112864_",
+  "_112865_",
+  "_112866_",
+  "_112867_",
+  "_112868_",
+  "_112869_",
+  "_112870_",
+  "_112871_",
+  "_112872_",
+  "_112873_",
+  "_112874_",
+  "_112875_",
+  "_112876_",
+  "_112877_",
+  "_112878_",
+  "_112879_",
+  "_112880_",
+  "_112881_",
+  "_112882_",
+  "_112883_",
+  "_112884_",
+  "_112885_",
+  "_112886_",
+  "_112887_",
+  "_112888_",
+  "_112889_",
+  "_112890_",
+  "_112891_",
+  "_112892_",
+  "_112893_",
+  "_112894_",
+  "_112895_",
+  "_112896_",
+  "_112897_",
   "_113435_",
+  "_113872_",
+  "_113873_",
+  "_113874_",
   "_113876_",
   "_113877_",
   "_113878_",
@@ -702,8 +923,24 @@ except = [
   "_119943_",
   "_120108_",
   "_120109_",
+  "_120154_",
+  "_120155_",
+  "_120156_",
+  "_120157_",
+  "_120158_",
+  "_120159_",
+  "_120160_",
+  "_120161_",
+  "_120162_",
+  "_120163_",
   "_120164_",
   "_120165_",
+  "_120752_",
+  "_120753_",
+  "_120754_",
+  "_120755_",
+  "_120756_",
+  "_120757_",
   "_120766_",
   "_120767_",
   "_120768_",
@@ -723,15 +960,28 @@ except = [
   "_125367_",
   "_125368_",
   "_125369_",
+  "_125933_",
+  "_125963_",
+  "_125964_",
+  "_125965_",
   "rebuffer113",
   "rebuffer114",
   "rebuffer115",
   "rebuffer116",
   "rebuffer1239",
   "rebuffer1240",
+  "rebuffer1297",
+  "rebuffer1310",
+  "rebuffer1311",
+  "rebuffer1312",
+  "rebuffer1314",
+  "rebuffer1325",
   "rebuffer1326",
   "rebuffer1327",
   "rebuffer1328",
+  "rebuffer1329",
+  "rebuffer1330",
+  "rebuffer1331",
   "rebuffer1526",
   "rebuffer2355",
   "rebuffer2372",
@@ -812,6 +1062,9 @@ except = [
   "rebuffer3692",
   "rebuffer3693",
   "rebuffer3696",
+  "rebuffer3972",
+  "rebuffer3980",
+  "rebuffer59",
   "rebuffer6969",
   "rebuffer6970",
   "rebuffer6971",
@@ -841,4 +1094,4 @@ except = [
   "rebuffer8018",
   "rebuffer8019",
 ]
-reason = "the ECO replaces the logic in front of the ring node's ring_link registers: these 839 cells are the old gates of those cones and the repair buffers that fed only them, removed by the ECO stage; every other cell keeps its place"
+reason = "the ECO replaces the logic in front of the ring node's ring_link registers: these 1092 cells are the old gates of those cones and the repair buffers that fed only them, removed by the ECO stage; every other cell keeps its place"
