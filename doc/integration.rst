@@ -95,7 +95,16 @@ Clocks and resets
      -
      - resets the ring node's ``ring_clk`` side, synchronized inside
 
-Both resets can be asserted and released in any order and either one alone.
+Either reset can be asserted at any time, alone or with the other, and
+released in any order. ``rst_n`` must stay asserted for four cycles of the
+slower clock. From release 1.2 the two resets either overlap or are at least
+four cycles of the slower clock apart, from the release of one to the
+assertion of the other, and when they overlap (a chip reset that drives both,
+or one reset coming while the other is still asserted) both must stay
+asserted together for at least twenty cycles of the slower clock. A reset
+controller that holds every reset of the chip for that long and keeps single
+resets of the two that far apart meets the rule.
+
 Every clock-domain crossing is inside the block, so the chip needs no
 constraint between ``clk`` and ``ring_clk`` beyond declaring them
 asynchronous. The memories keep their contents through ``rst_n``. Beats
@@ -134,13 +143,18 @@ for four cycles of the slower clock, which at the specified clocks is the
 same four ``ring_clk`` cycles as before. Ports, pins, outline and every cell
 outside the ring node are those of release 1.0.
 
-One hazard of the same kind remains on the ``clk`` side in both releases.
-With the clocks at about the same rate, ``rst_n`` asserted twice in quick
-succession and a synchronizer resolving late, a load can be written after
-its error answer (interface specification, section *Resets*). No rule of
-use has been shown to avoid it, so a chip that runs ``clk`` near the ring's
-rate should treat loads issued around a main reset as uncertain and load
-those queues again once the reset has ended.
+Release 1.2 closes the hazard of the same kind that releases 1.0 and 1.1
+kept on the ``clk`` side. With the clocks at about the same rate, ``rst_n``
+asserted twice in quick succession and a synchronizer resolving late, a load
+could be written after its error answer. The ``clk`` side now holds back a
+main reset that comes while the ring side still answers the last one, and
+neither side clears its answer to the other's reset in a reset of its own,
+only in a reset of both. For that each side sees the other's synchronized
+reset through two new synchronizers, and the block needs the overlap rule
+above. At the specified clocks nothing else changes at the ports, except
+that an ``rst_n`` that follows another within about three ``ring_clk``
+cycles gets its error answers up to four cycles later. Ports, pins, outline
+and every cell outside the ring node are those of release 1.0.
 
 Node address
 ~~~~~~~~~~~~

@@ -444,10 +444,13 @@ changes nothing, before any segment that matters.
 
 ``rst_n`` must stay asserted for at least four cycles of the slower of the two
 clocks, so that both sides see it. ``ring_rst_n`` alone may be as short as one
-``ring_clk`` cycle. When the two resets are asserted at the same time, as at
-power-up, both must stay asserted until they have been asserted together for
-at least sixteen cycles of the slower clock. Such a shared reset is the only
-event that clears the echoes of the two reset handshakes, and the sixteen
+``ring_clk`` cycle. The two resets either overlap or are at least four
+cycles of the slower clock apart, from the release of one to the assertion of
+the other. When they overlap, as at power-up, both must stay asserted until
+they have been asserted together for at least twenty cycles of the slower
+clock. Inside the block each reset is seen through a synchronizer, so resets
+closer than four cycles would overlap there. Such a shared reset is the only
+event that clears the echoes of the two reset handshakes, and the twenty
 cycles let each side see the other's reset and the cleared echo before either
 side leaves its reset. It is also what defines the crossing at power-up. A
 reset of one side alone never clears an echo, so an echo always answers the
@@ -462,7 +465,10 @@ answer and is counted in ``RING_DROPPED``. The ``clk`` domain sees
 ``ring_rst_n`` through a synchronizer, so a request that it has already
 executed when the reset arrives (a request that arrived up to three
 ``ring_clk`` cycles before ``ring_rst_n`` fell) takes effect, gets no answer
-and is not counted. Either outcome leaves the context whole: the load is
+and is not counted. A request dropped by ``ring_rst_n`` while the ``clk`` side
+runs the handshake of its own reset (from ``rst_n`` until the two sides agree
+that it has ended) is not counted either, and gets no answer if the ``clk``
+side had not executed it. Either outcome leaves the context whole: the load is
 written completely or not at all. An error answer to a context load
 does not prove that the load was not written, because the write can land just
 before ``rst_n``: the ring master repeats a load that got an error answer or
@@ -502,7 +508,8 @@ hold:
   ``RING_DROPPED``. One that the ``clk`` side executed before it saw the ring
   reset takes effect, gets no answer and is not counted. So every request
   gets exactly one of an answer, a count, or (for a load) a write without an
-  answer.
+  answer, except one dropped by ``ring_rst_n`` during the ``clk`` side's
+  reset handshake, which may get none.
 * No request gets two answers, and no answer names a request that was not
   sent.
 * Once both resets have ended and the sides agree, every request is served.

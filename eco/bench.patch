@@ -60,7 +60,7 @@
    localparam int RACE_WINDOW = 3;
    localparam int MAIN_RESET_RING_CYCLES = 4;
 +  localparam int MAIN_RESET_CYCLES = 4;
-+  localparam int SHARED_RESET_CYCLES = 16;
++  localparam int SHARED_RESET_CYCLES = 20;
    localparam int COUNTER_LAG = 40;
    localparam int STUCK_LIMIT = 4000;
    localparam int MISMATCH_PRINT_LIMIT = 40;
@@ -139,7 +139,7 @@
      reset_window = 1;
      offers_enabled = 1;
 -    ring_cycles(MAIN_RESET_RING_CYCLES + 1);
-+    // Both resets together for sixteen cycles of the slower clock, as resets
++    // Both resets together for twenty cycles of the slower clock, as resets
 +    // that overlap must be
 +    while (ring_cycle - reset_start_ring < SHARED_RESET_CYCLES || reset_low_cycles < SHARED_RESET_CYCLES) begin
 +      @(step_done);

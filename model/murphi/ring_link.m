@@ -800,7 +800,7 @@ end;
 
 -- A reset that overlaps the other ends only once both have been asserted
 -- together for four edges of each clock, every crossing has settled and
--- both echoes are cleared: the sixteen cycles of the slower clock that the
+-- both echoes are cleared: the twenty cycles of the slower clock that the
 -- specification asks for, at any fixed ratio.
 rule "ring_rst released"
   ring_rst & ring_rst_edges = 1

@@ -735,7 +735,7 @@ module ring_node_tb;
     check_dropped("request lost to a second ring reset");
 
     // Both resets at random offsets, with traffic. Resets that overlap stay
-    // asserted together for at least sixteen cycles of the slower clock.
+    // asserted together for at least twenty cycles of the slower clock.
     for (int repeat_index = 0; repeat_index < 12; repeat_index++) begin
       int main_start;
       int ring_start;
@@ -746,7 +746,7 @@ module ring_node_tb;
       ring_wait($urandom_range(20));
       main_start = $urandom % (10 * ring_ps);
       ring_start = $urandom % (10 * ring_ps);
-      shared_end = (main_start > ring_start ? main_start : ring_start) + 16 * slow_ps;
+      shared_end = (main_start > ring_start ? main_start : ring_start) + 20 * slow_ps;
       fork
         begin
           #(main_start);
