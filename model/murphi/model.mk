@@ -64,11 +64,11 @@ model:
 	-$(MODEL_CHECK) ring-link $(RING_LINK_MODEL) pass REQUESTS=1 RING_RESETS=1
 	-$(MODEL_CHECK) ring-link-exact $(RING_LINK_MODEL) pass LATE_RESOLUTION=false
 	-$(MODEL_CHECK) ring-link-no-overlap $(RING_LINK_MODEL) \
-	  "$(RING_LINK_FAILURES)" OVERLAP_RULE=false LATE_RESOLUTION=false
+	  "$(RING_LINK_FAILURES)" OVERLAP_RULE=false LATE_RESOLUTION=false RING_RESETS=1
 	-$(MODEL_CHECK) ring-link-release $(RING_LINK_MODEL) "$(RING_LINK_FAILURES)" RULES=0 REQUESTS=1
 	-$(MODEL_CHECK) ring-link-release-1.1 $(RING_LINK_MODEL) "$(RING_LINK_FAILURES)" RULES=1 REQUESTS=1
 	-$(MODEL_CHECK) ring-link-fault-down-due $(RING_LINK_MODEL) "$(RING_LINK_FAILURES)" FAULT=1 REQUESTS=1
-	-$(MODEL_CHECK) ring-link-fault-echo-reset $(RING_LINK_MODEL) "$(RING_LINK_FAILURES)" FAULT=2 REQUESTS=1
+	-$(MODEL_CHECK) ring-link-fault-echo-reset $(RING_LINK_MODEL) "$(RING_LINK_FAILURES)" FAULT=2 LATE_RESOLUTION=false
 	-$(MODEL_CHECK) ring-link-fault-main-due $(RING_LINK_MODEL) "$(RING_LINK_FAILURES)" FAULT=4 REQUESTS=1
 
 	@echo
@@ -76,8 +76,9 @@ model:
 	@! grep -v ': PASS' $(MODEL_BUILD)/summary.txt
 
 # The ring link model at full size: two requests, two ring resets and late
-# synchronizers. It runs far past five minutes, so make model runs the cut-down
-# forms above and this one is run on its own.
+# synchronizers, with release 1.2's rules and with fault 3, which needs that
+# size to fail. Both run far past five minutes, so make model runs the cut-down
+# forms above and these are run on their own.
 .PHONY: model-full
 model-full: MODEL_TIME_LIMIT = 3600
 model-full: MODEL_THREADS = 12
@@ -85,5 +86,6 @@ model-full:
 	@mkdir -p $(MODEL_BUILD)
 	@rm -f $(MODEL_BUILD)/summary.txt
 	-$(MODEL_CHECK) ring-link-full $(RING_LINK_MODEL) pass
+	-$(MODEL_CHECK) ring-link-fault-three-views $(RING_LINK_MODEL) "$(RING_LINK_FAILURES)" FAULT=3
 	@cat $(MODEL_BUILD)/summary.txt
 	@! grep -v ': PASS' $(MODEL_BUILD)/summary.txt
