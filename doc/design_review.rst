@@ -225,13 +225,12 @@ Rows E1 and E2 are also the Murphi link model's counterexamples L1 and L2
        error answer, a request can run twice, and a later load can be
        answered without being written (3 to 5 of 40 runs near 1:1, none at
        5:1 or with no late synchronizer). Release 1.0 has it too.
-     - None in release 1.1. A ``ring_server`` change that mirrors the ring
-       side and releases ``main_down`` only once the cleared toggle is seen
-       passes the link model with exact two-edge synchronizers, but not with
-       late ones, and failed the ring node's unit testbench, so it was not
-       taken. Listed as open.
-     - Link model ``ring-link`` and ``ring-link-exact``, listed misses. No
-       testbench run reaches it.
+     - None in release 1.1. Release 1.2: ``main_down`` rises only while
+       ``main_echo`` is seen low (``main_due`` waits otherwise), and neither
+       echo is cleared by its own side's reset, only by a reset of both.
+     - Link model ``ring-link``, ``ring-link-exact`` and ``ring-link-full``
+       (pass), ``ring-link-release-1.1`` (fails). No testbench run reaches
+       it.
    * - E3
      - low
      - An error answer waiting behind forwarded words is lost when
@@ -255,3 +254,70 @@ At the product's clocks the review found no case that the change makes
 worse. Requests refused because the phase was not idle rose from 241 to 258
 in about 44,000 taken requests, and a ring reset that finds the last echo
 still seen freezes the node up to about three cycles longer.
+
+Release 1.2: the clk side and the shared reset
+----------------------------------------------
+
+Release 1.2's change to both sides of the crossing (``eco/ring_node.patch``)
+was reviewed by a reviewer who had no part in it, given the interface
+specification's sections *Ring node* and *Resets* as release 1.2 first
+wrote them, the RTL of the ring node and the change. The cases were worked
+by hand and then simulated (about 830 randomized runs of about 250 requests
+each at 1:1, about 5:1, 1:5 and 2:1, with synchronizers on time or up to 30%
+late, and power-up with both resets held sixteen cycles of the slower clock
+at five ratios with late synchronizers).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - E5
+     - medium
+     - ``rst_n`` comes while the ``clk`` side still sees the ring side's
+       answer to an earlier main reset, so ``main_due`` holds ``main_down``
+       back after ``rst`` has ended. The ring side, seeing no main reset,
+       takes a load and opens its phase, and a ``ring_rst_n`` then drops it.
+       The load gets no answer, no write and no count, because
+       ``RING_DROPPED`` holds its increments during the main handshake (about
+       8 of 430 random runs, at 1:1 and 1:5).
+     - The specification now says that a request dropped by ``ring_rst_n``
+       while the ``clk`` side runs its own reset handshake is not counted and
+       gets no answer if it was not executed, as the link model already
+       allowed. Counting such drops needs a change of the counter's logic
+       that the ECO did not take (its new cone missed timing by 639 ps), so
+       it stays listed as open.
+     - Link model (the outcome is allowed there); no testbench run checks
+       it.
+   * - E6
+     - low
+     - With the clocks at about 1:5 or 5:1, a ``ring_rst_n`` that falls just
+       after ``rst_n`` rises still overlaps ``rst`` inside the block, whose
+       synchronizer lets go two to three ``clk`` cycles later. Only the ring
+       side sees a shared reset and clears ``main_echo`` while ``main_down``
+       is up, then raises it again (19 of 20 directed runs at 1:5). No
+       request had a wrong outcome, but the specification said that a reset
+       of one side alone never clears an echo.
+     - The specification now asks that the two resets either overlap for
+       twenty cycles of the slower clock or be at least four cycles apart,
+       so that they never overlap inside the block for less than that. The
+       first version asked for sixteen cycles of overlap. Counting the
+       delays of detection and settling inside the block gives up to
+       seventeen cycles of the slower clock at the ports, so sixteen was
+       short.
+     - Ring node unit test and bench hold overlapping resets together for
+       twenty cycles; link model overlap rule (``ring-link-no-overlap``
+       fails without it).
+
+The review found no other failing case: every write matched one request and
+happened at most once, no response came without a write, no request was
+executed after an error answer or twice, the request word held from the
+toggle to the acknowledge at all ratios, and no register that drives an
+output was unknown after power-up with the resets held sixteen cycles.
+Not checked: the pipeline's response to a withdrawn load, the exact cycle
+windows of the specification, a ring with a word to forward in every cycle,
+counter saturation and ``scan_mode``.

@@ -286,9 +286,11 @@ never executed twice. The crossing may not rely on the ratio of the two
 clocks, because ``clk`` can run slow during bring-up. Release 1.1 therefore
 writes the request word only while no request is open, and raises the ring
 side's reset handshake only once the echo of the last one is seen low (run
-record eco-ring-link). The ``clk`` side still releases its own handshake on
-any echo that it sees, which leaves one case open with the clocks near 1:1
-(design review, row E2).
+record eco-ring-link). Release 1.2 does the same on the ``clk`` side, clears
+each side's echo only in a reset of both sides, which each side tells from a
+synchronized copy of the other side's reset, and asks that overlapping resets
+stay asserted together for twenty cycles of the slower clock (run record
+eco-ring-node).
 
 Every register is on a scan chain. There are 15 chains on ``clk`` and one on
 ``ring_clk`` (bit 15 of ``scan_in`` and ``scan_out``), so no chain crosses a

@@ -48,7 +48,7 @@ def main():
             problems.append(f"the {view} simulation ended with code {status} and no result, see {log_path}")
             continue
 
-        print(f"{view}: both resets held 8 ring_clk cycles, then {idle} idle clk cycles ({log_path})")
+        print(f"{view}: both resets held 20 ring_clk cycles, then {idle} idle clk cycles ({log_path})")
         print(f"{'output':<16} {'samples':>8} {'unknown':>8}  first unknown")
         for output in OUTPUTS:
             if output not in results:

@@ -5,7 +5,9 @@ module reset_x_tb;
 
   localparam real CLK_PERIOD = 1.0;
   localparam real RING_PERIOD = 5.0;
-  localparam int RESET_RING_CYCLES = 8;
+  // At power-up both resets are held together for twenty cycles of the
+  // slower clock.
+  localparam int RESET_RING_CYCLES = 20;
   // A synchronized reset acts at the third rising edge of its clock, so the
   // outputs are judged from the fourth on.
   localparam int ACT_CYCLES = 4;

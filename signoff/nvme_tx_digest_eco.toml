@@ -54,6 +54,22 @@ from = ["u_ring.u_server.answer_value"]
 to = ["u_ring.u_link.answer_word", "u_ring.u_link.ring_out_data"]
 reason = "the answer value is held from the acknowledge toggle until the next request, and is taken when the synchronized acknowledge is seen"
 
+# Synthesis of the patched RTL merged each reset synchronizer's scan_mode mux
+# into the new cones as AO222 gates with the consensus term, so the raw reset
+# port reaches them through that term. With scan_mode low the term is covered
+# by the synchronized reset alone.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_ring.u_server.acknowledge_toggle", "u_ring.u_server.answer_value", "u_ring.u_server.load_queue", "u_ring.u_server.main_down", "u_ring.u_server.shared_history", "u_ring.u_sync_rst.first_stage"]
+reason = "rst_n reaches these registers only through the consensus term (not rst_n and the synchronized reset) of the reset mux that synthesis merged into their logic; with scan_mode low the mux gives the synchronized reset alone, and the term can only be high while that reset already holds the gate's output high, so rst_n cannot change or glitch them"
+
+[[crossing]]
+scheme = "other"
+from = ["ring_rst_n"]
+to = ["u_ring.u_link.answer_valid", "u_ring.u_link.answer_word", "u_ring.u_link.down_due", "u_ring.u_link.held", "u_ring.u_link.main_echo", "u_ring.u_link.opened", "u_ring.u_link.request_toggle", "u_ring.u_link.request_word", "u_ring.u_link.ring_down", "u_ring.u_link.ring_dropped", "u_ring.u_link.ring_out_data", "u_ring.u_link.ring_out_valid", "u_ring.u_link.shared_history", "u_ring.u_sync_ring_rst.first_stage"]
+reason = "as for rst_n: ring_rst_n reaches these registers only through the consensus term of the ring reset mux that synthesis merged into the ring link's logic, which the synchronized ring reset covers while scan_mode is low"
+
 [[crossing]]
 scheme = "static"
 from = ["ring_node_id"]
