@@ -19,21 +19,21 @@ nvme_tx_digest,synth_cells,76476
 nvme_tx_digest,timed_endpoints,59782
 nvme_tx_digest,wire_length_um,794447
 nvme_tx_digest_eco,bench_charged_rate_pct,50
-nvme_tx_digest_eco,bench_cycles,8499
+nvme_tx_digest_eco,bench_cycles,8694
 nvme_tx_digest_eco,bench_full_rate_pct,100
 nvme_tx_digest_eco,bench_latency_cycles,10
 nvme_tx_digest_eco,bench_model_full_rate_pct,100
 nvme_tx_digest_eco,bench_model_latency_cycles,10
-nvme_tx_digest_eco,cell_area_um2,12889.2
+nvme_tx_digest_eco,cell_area_um2,12893.9
 nvme_tx_digest_eco,core_area_um2,30707.3
 nvme_tx_digest_eco,die_area_um2,32249.5
-nvme_tx_digest_eco,excepted_endpoints,1232
+nvme_tx_digest_eco,excepted_endpoints,1676
 nvme_tx_digest_eco,exceptions,20
-nvme_tx_digest_eco,hold_slack_ns,0.005971
+nvme_tx_digest_eco,hold_slack_ns,0.004151
 nvme_tx_digest_eco,max_delays_ns,16
 nvme_tx_digest_eco,period_ns,1
-nvme_tx_digest_eco,power_mw,109.91
-nvme_tx_digest_eco,setup_slack_ns,0.028714
-nvme_tx_digest_eco,synth_cells,76598
-nvme_tx_digest_eco,timed_endpoints,59786
-nvme_tx_digest_eco,wire_length_um,809506
+nvme_tx_digest_eco,power_mw,109.998
+nvme_tx_digest_eco,setup_slack_ns,0.009545
+nvme_tx_digest_eco,synth_cells,76584
+nvme_tx_digest_eco,timed_endpoints,59833
+nvme_tx_digest_eco,wire_length_um,814287
