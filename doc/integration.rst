@@ -9,15 +9,16 @@ interface specification, and these notes cover what the chip needs to place,
 connect and time it.
 
 Figures that depend on the layout name the run they come from. All of them
-are from run release-1.1, the signed-off layout of release 1.1, which is
-release 1.0's layout with the ring node changed by an ECO (run record
-eco-ring-link). Where a figure of release 1.0 differs, both are given.
+are from run release-1.2, the signed-off layout of release 1.2, which is
+release 1.0's layout with the ring node changed by an ECO (run records
+eco-ring-link and eco-ring-node). Where a figure of release 1.0 differs,
+both are given.
 
 Outline and pins
 ----------------
 
-The die is 160.974 x 200.34 um and holds twelve macros and 86,326 placed
-cells (release-1.1; 86,287 in release 1.0). Signal pins sit on the die edge,
+The die is 160.974 x 200.34 um and holds twelve macros and 86,291 placed
+cells (release-1.2; 86,287 in release 1.0). Signal pins sit on the die edge,
 each 0.192 um long, and along each edge the pins alternate between the
 edge's two layers. Positions are in um from the lower left corner of the die,
 and the ECO left every pin where release 1.0 had it.
@@ -235,7 +236,7 @@ adds to it.
    :header-rows: 1
 
    * - rail
-     - drop inside the block, from the M9 pins (release-1.1)
+     - drop inside the block, from the M9 pins (release-1.2)
      - share of the 3%
    * - ``VDD``
      - 3.56 mV, 0.51%
@@ -250,7 +251,7 @@ block's pins. The analysis holds every strap at the supply over its whole
 length, so the chip's grid must reach each strap along its length and not
 only at one end.
 
-The drop comes from 110 mW (release-1.1), the power of the sustained workload
+The drop comes from 110 mW (release-1.2), the power of the sustained workload
 on the final netlist at the typical corner. The twelve macros count 70 mW of
 it, because the specification's limits add 3 mW to each macro on top of its
 own 2.8 mW from the workload. The macros' Liberty is typical only, so the
@@ -273,7 +274,7 @@ the table below is the one place where they are kept.
    * - chain
      - ports
      - clock
-     - flops (release-1.1)
+     - flops (release 1.2)
    * - 0
      - ``scan_in[0]``, ``scan_out[0]``
      - ``clk``
@@ -309,7 +310,7 @@ the table below is the one place where they are kept.
    * - 8
      - ``scan_in[8]``, ``scan_out[8]``
      - ``clk``
-     - 931
+     - 937 (931 in releases 1.0 and 1.1)
    * - 9
      - ``scan_in[9]``, ``scan_out[9]``
      - ``clk``
@@ -337,16 +338,18 @@ the table below is the one place where they are kept.
    * - 15
      - ``scan_in[15]``, ``scan_out[15]``
      - ``ring_clk``
-     - 205 (204 in release 1.0)
+     - 210 (204 in release 1.0, 205 in release 1.1)
    * - all
      -
      -
-     - 14,166
+     - 14,177
 
 The kit's scan flops shift through their inverting output, so a chain of odd
 length delivers the complement of the bits shifted into it, as the scan shift
-simulation of release-1.1 showed. The ECO's new flop made the ``ring_clk``
-chain odd, so its patterns change polarity from release 1.0. ``scan_en``
+simulation of release 1.2 showed. Release 1.1's new flop made the
+``ring_clk`` chain odd; release 1.2's five new flops on it make it even
+again, so its patterns have release 1.0's polarity, and chain 8, with six
+new flops, keeps its own. ``scan_en``
 selects shift and also opens every clock gate inside, and ``scan_mode`` is
 static and makes each internal reset follow its reset port. Both are high in
 the ``shift`` mode, where both clocks run at 100 MHz, and low in functional
@@ -355,7 +358,7 @@ mode.
 Hand-off views
 --------------
 
-``make eco-handoff`` builds every view of release 1.1 from a clean checkout
+``make eco-handoff`` builds every view of release 1.2 from a clean checkout
 into ``build/eco/handoff/``, through release 1.0's routed block and the ECO
 (``make handoff`` builds release 1.0's into ``build/handoff/``, with the same
 file names). Each corner's timing view is
@@ -371,10 +374,12 @@ the block's insertion delay. Their setup and hold checks already hold the
 block's 5% derate, while their delays take the chip's own. Each view of
 release 1.0 gives the routed block's port timing to within 0.6 ps, and
 ``make handoff-check`` reads every view back (run record handoff-readback).
-``make eco-handoff-check`` did the same for release 1.1's views: every port
-within 0.6 ps at every corner, and abstract, constraints and GDS as the
-routed block, while the proof of the netlist against the patched RTL ended
-undecided (run record eco-ring-link). The GDS holds the SRAM
+``make eco-handoff-check`` did the same for release 1.2's views: every port
+within 0.6 ps at every corner, and abstract, GDS and the shift constraints
+as the routed block. The functional constraints at the fast corner gave a
+worst setup slack 2.14 ps off the project's constraints, over the check's
+allowance, and the proof of the netlist against the patched RTL ended
+undecided (run record eco-ring-node). The GDS holds the SRAM
 macro as the empty cell ``fakeram_256x64``, since the kit has no layout for
 it. The abstract obstructs M1 to M9 over the whole block, so the chip joins
 the block's supply only at its M9 pins and routes no wire across it.
@@ -384,11 +389,11 @@ the block's supply only at its M9 pins and routes no wire across it.
 
    * - view
      - corners or modes
-     - file in ``build/eco/handoff/`` (release 1.1)
+     - file in ``build/eco/handoff/`` (release 1.2)
    * - layout (GDS)
      -
      - ``nvme_tx_digest.gds``
-   * - abstract (LEF), 160.974 x 200.34 um (release-1.1)
+   * - abstract (LEF), 160.974 x 200.34 um (release-1.2)
      -
      - ``nvme_tx_digest.lef``
    * - timing model (Liberty)

@@ -295,6 +295,57 @@ Records of runs that read or checked a layout without building one:
      - 12,889
      - `eco-ring-link`_
 
+   * - eco-2
+     - release 1.0's layout with the ring node ECO of release 1.2, the ``RING_DROPPED`` counter's cone included
+     - ECO stage to GDS, stopped: 32 counter endpoints missed setup
+     - -639.1 on the ECO's endpoints (flow)
+     - not judged
+     - +16.7 on the ECO's endpoints
+     - not judged
+     - 0
+     - not judged
+     - `eco-ring-node`_
+   * - signoff-5
+     - release 1.2 without the counter's cone, clean checkout of e5f0b2d
+     - filled and routed, GDS, full sign-off of the ECO's configuration with --record (SIGNOFF FAIL: crossings)
+     - -0.4 (sign-off +9.5)
+     - 0.0
+     - +7.1 (sign-off +4.2)
+     - not judged
+     - 0
+     - 12,894
+     - `eco-ring-node`_
+   * - signoff-6
+     - release 1.2, clean checkout of b9e9f9b
+     - filled and routed, GDS, full sign-off of the ECO's configuration with --record; its log was lost with the machine before its verdict was read, and its figures file equals signoff-7's
+     - -0.4 (sign-off +9.5)
+     - 0.0
+     - +7.1 (sign-off +4.2)
+     - not judged
+     - 0
+     - 12,894
+     - `eco-ring-node`_
+   * - signoff-7
+     - release 1.2, clean checkout of b9e9f9b
+     - filled and routed, GDS, full sign-off of the ECO's configuration with --record (SIGNOFF PASS)
+     - -0.4 (sign-off +9.5)
+     - 0.0
+     - +7.1 (sign-off +4.2)
+     - not judged
+     - 0
+     - 12,894
+     - `eco-ring-node`_
+   * - release-1.2
+     - release 1.2, clean checkout of d3f54e6
+     - filled and routed, GDS, full sign-off of the ECO's configuration with --release (SIGNOFF PASS)
+     - -0.4 (sign-off +9.5)
+     - 0.0
+     - +7.1 (sign-off +4.2)
+     - not judged
+     - 0
+     - 12,894
+     - `eco-ring-node`_
+
 .. _place-first-synthesis: place-first-synthesis.rst
 .. _place-fold-lane-cap: place-fold-lane-cap.rst
 .. _route-first-pass: route-first-pass.rst
@@ -308,3 +359,4 @@ Records of runs that read or checked a layout without building one:
 .. _drc-coverage: drc-coverage.rst
 .. _mutant-equivalence: mutant-equivalence.rst
 .. _eco-ring-link: eco-ring-link.rst
+.. _eco-ring-node: eco-ring-node.rst
