@@ -277,7 +277,10 @@ The ring views ask only that ``rst_n`` stay low for four ``ring_clk``
 cycles, as in release 1.1. They do not hold the two resets to the new rule
 (twenty cycles together or four apart), so they allow more than the
 specification does. Both survivors stay listed, and neither has a
-test that kills it::
+test that kills it. For 30, the locator sets a unit's ``ends`` only where it
+also sets ``active`` (``rtl/pdu_locator.sv``, the unit selection of stage
+4), so the mutant can differ only where a beat that is not live carries an
+ending region; whether any such beat reaches the writer was not checked::
 
   make mutant-equivalence MUTANTS=writer_covers MUTANT_SCOPES=chip MUTANT_BASE_PATCHES=eco/ring_node.patch MUTANT_THREADS=8
   make mutant-equivalence MUTANTS=server_shared_history MUTANT_SCOPES="ring paced" MUTANT_BASE_PATCHES=eco/ring_node.patch MUTANT_THREADS=4
