@@ -255,6 +255,10 @@ handoff-selftest-constraints:
 	@python3 scripts/handoff_bad_views.py sdc --clock clk --period 900 $(HANDOFF_VIEWS)/$(DESIGN)_func.sdc $(HANDOFF_CASE_DIR)/period_changed.sdc
 	@$(call handoff_expect_failure,period_changed,^FAIL  project ,\
 		$(call handoff_constraints_session,func,slow,$(HANDOFF_CASE_DIR)/period_changed,HANDOFF_MODE_SDC=$(HANDOFF_CASE_DIR)/period_changed.sdc))
+	@mkdir -p $(HANDOFF_CASE_DIR)/budget_changed
+	@python3 scripts/handoff_bad_views.py delay --port m_axis_tready --add 5 $(HANDOFF_VIEWS)/$(DESIGN)_func.sdc $(HANDOFF_CASE_DIR)/budget_changed.sdc
+	@$(call handoff_expect_failure,budget_changed,^FAIL  project .*differences [5-9]\.,\
+		$(call handoff_constraints_session,func,fast,$(HANDOFF_CASE_DIR)/budget_changed,HANDOFF_MODE_SDC=$(HANDOFF_CASE_DIR)/budget_changed.sdc))
 
 handoff-selftest-gds:
 	@mkdir -p $(HANDOFF_CASE_DIR)

@@ -60,6 +60,20 @@ def change_sdc_period(arguments):
     print(f"period of {arguments.clock} changed from {match.group(2)} to {arguments.period}")
 
 
+def change_sdc_delay(arguments):
+    """Adds time to the late input delay of one port."""
+    text = open(arguments.input).read()
+    port = re.escape(arguments.port)
+    pattern = rf"^(set_input_delay )([\d.]+)( [^\n]*-max [^\n]*\[get_ports \{{{port}\}}\])$"
+    match = re.search(pattern, text, flags=re.MULTILINE)
+    if not match:
+        sys.exit(f"no late input delay of {arguments.port} in {arguments.input}")
+    delay = float(match.group(2)) + float(arguments.add)
+    text = re.sub(pattern, rf"\g<1>{delay:.3f}\g<3>", text, count=1, flags=re.MULTILINE)
+    open(arguments.output, "w").write(text)
+    print(f"late input delay of {arguments.port} changed from {match.group(2)} to {delay:.3f}")
+
+
 def drop_gds_pin(arguments):
     """Deletes the pin shape under one pin's label in the top cell."""
     import klayout.db as db
@@ -96,11 +110,15 @@ def main():
     sdc.add_argument("--clock", required=True)
     sdc.add_argument("--period", required=True)
     sdc.set_defaults(run=change_sdc_period)
+    delay = commands.add_parser("delay", help=change_sdc_delay.__doc__)
+    delay.add_argument("--port", required=True)
+    delay.add_argument("--add", required=True)
+    delay.set_defaults(run=change_sdc_delay)
     gds = commands.add_parser("gds", help=drop_gds_pin.__doc__)
     gds.add_argument("--pin", required=True)
     gds.add_argument("--pin-datatype", type=int, default=251)
     gds.set_defaults(run=drop_gds_pin)
-    for command in (lef, spef, sdc, gds):
+    for command in (lef, spef, sdc, delay, gds):
         command.add_argument("input")
         command.add_argument("output")
     arguments = parser.parse_args()

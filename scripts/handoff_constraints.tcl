@@ -58,8 +58,18 @@ set summary [format "clocks %s; worst setup slack %s ps, hold %s ps; check_setup
 result read 1 "[file tail $handoff_sdc] at $corner: $summary"
 
 # The hand-off file names the register nearest the mean clock arrival at
-# the corner it was written at. At another corner that register may lie
-# off the mean, and the slacks may differ by as much, but by no more.
+# the corner it was written at, and the project's file, loaded last, picks
+# its own at this corner. A port path starts or ends at the late or the
+# early arrival of one of them, so the slacks may differ by as much as
+# either arrival differs between the two pins, but by no more.
+proc reference_pin {options} {
+  set index [lsearch -exact $options -reference_pin]
+  if {$index < 0} {
+    return {}
+  }
+  return [lindex $options [expr {$index + 1}]]
+}
+
 proc reference_offsets {sdc_file} {
   set channel [open $sdc_file]
   set text [read $channel]
@@ -70,8 +80,14 @@ proc reference_offsets {sdc_file} {
       continue
     }
     set reference [get_pins $pin]
-    set middle [expr {([get_property $reference arrival_min_rise] + [get_property $reference arrival_max_rise]) / 2}]
-    dict set offsets $clock [expr {abs($middle - [mean_clock_arrival $clock])}]
+    set own [reference_pin [at_mean_arrival $clock]]
+    if {$own eq {}} {
+      result reference 0 "the project's constraints give $clock no reference pin at this corner"
+      continue
+    }
+    set late [expr {abs([get_property $reference arrival_max_rise] - [get_property $own arrival_max_rise])}]
+    set early [expr {abs([get_property $reference arrival_min_rise] - [get_property $own arrival_min_rise])}]
+    dict set offsets $clock [expr {max($late, $early)}]
   }
   return $offsets
 }
@@ -88,7 +104,7 @@ set same [expr {$clocks eq $project_clocks && $counts eq $project_counts
   && $setup_difference <= $allowed && $hold_difference <= $allowed}]
 result project $same [format "under %s: worst setup slack %s ps, hold %s ps%s; %s" $project_sdc $project_setup $project_hold \
   [expr {$clocks eq $project_clocks && $counts eq $project_counts ? ", the same clocks and warnings" : ", clocks [join $project_clocks {, }], check_setup: [join $project_counts {, }]"}] \
-  [format "differences %.2f and %.2f ps, reference pins %s ps off the mean here" $setup_difference $hold_difference \
+  [format "differences %.2f and %.2f ps, reference pins %s ps apart here" $setup_difference $hold_difference \
     [join [lmap {clock offset} $offsets {format "%s %.2f" $clock $offset}] {, }]]]
 
 finish $title
