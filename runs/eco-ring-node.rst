@@ -293,18 +293,34 @@ corner's timing view in a session of its own, and ``make eco-handoff-check``
 read them back. The abstract, the timing views against the flat routed block
 (every port within 0.6 ps at SS, TT and FF), the SPEF, the shift constraints
 at both corners, the functional constraints at the slow corner and the GDS
-passed. Two checks failed. The functional constraints at the fast corner
-gave a worst setup slack of 273.04 ps against 270.90 ps under the project's
-constraints::
+passed. In the first read-back the functional constraints at the fast
+corner failed, with a worst setup slack of 270.90 ps against 273.04 ps
+under the project's constraints::
 
   FAIL  project      under constraints/func.sdc: worst setup slack 273.04 ps, hold 7.08 ps, the same clocks and warnings; differences 2.14 and 0.00 ps, reference pins clk 1.83, ring_clk 0.21 ps off the mean here
 
-and the proof of the hand-off netlist against the patched RTL ended
+The hand-off file names as reference pin the register nearest the mean clock
+arrival at the slow corner, while the project's constraints take their own
+pin at every corner. A port path starts or ends at the late or the early
+arrival of its reference pin, and at the fast corner the late arrivals of
+the two pins lie 2.14 ps apart, which is the whole difference. The check
+had allowed only the hand-off pin's midpoint against the mean (1.83 ps),
+which is not the same where the two pins' early and late arrivals spread
+differently. It now allows the larger of the late and the early
+difference between the two pins, and passes::
+
+  PASS  project      under constraints/func.sdc: worst setup slack 273.04 ps, hold 7.08 ps, the same clocks and warnings; differences 2.14 and 0.00 ps, reference pins clk 2.14, ring_clk 0.28 ps apart here
+
+A new self-test adds 5 ps to the late input delay of ``m_axis_tready``, the
+start of the fast corner's worst path, and the check fails on it with
+differences of 7.14 ps (``make handoff-check-selftest``).
+
+The proof of the hand-off netlist against the patched RTL still ends
 undecided, as in release 1.1::
 
   Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found
 
-Neither cause was looked into. The sign-off's ``equiv`` and ``rtl`` checks
+Its cause was not looked into. The sign-off's ``equiv`` and ``rtl`` checks
 passed on the netlist that they write from the same DEF.
 
 Not checked
