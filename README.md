@@ -174,10 +174,10 @@ lock, design and testbench checks on release 1.0, the unit tests (the ring
 node's on both releases' ring link), the flow through placement, the
 equivalence of the placed netlist with the RTL, the sign-off command's early
 checks on the placed design, and the floorplan check, and prints how many
-passed. On a clean checkout of commit 204a1e4 with an empty HOME, beside an
-equivalence run on eight threads, it passed all seven steps in 5 minutes 41
-seconds; the function checks of release 1.2, whose mutant check repeats the
-testbench with its 4 MiB PDU, took 270 s of them, beside the layout steps.
+passed. On a clean checkout of commit 0b39c45 with an empty HOME, alone on
+the idle machine, it passed all seven steps in 4 minutes 45 seconds; the
+function checks of release 1.2, whose mutant check repeats the testbench
+with its 4 MiB PDU, took 219 s of them, beside the layout steps.
 
 | command | what it does |
 |---|---|
