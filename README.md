@@ -34,10 +34,10 @@ release run release-1.2 ran `make signoff SIGNOFF_ARGS=--release
 SIGNOFF_LEVELS=eco` from a clean checkout of that commit with an empty HOME:
 it rebuilt release 1.0's database from synthesis, applied the ECO, and
 signed off the ECO's configuration (signoff/nvme_tx_digest_eco.toml, with
-the locked limits unchanged) with SIGNOFF PASS, 31 checks passed
-with the release bars (the record check 21 of 21) and nothing open, and the
-project's own checks passed with it, in 27 minutes. Every figure below comes from that run
-unless the table says otherwise. The run signoff-7, on a clean checkout of
+the locked limits unchanged) with SIGNOFF PASS, 31 checks passed with the
+release bars (the record check 21 of 21) and nothing open, and the
+project's own checks passed with it, in 27 minutes. Every figure below
+comes from that run unless the table says otherwise. The run signoff-7, on a clean checkout of
 commit b9e9f9b, recorded the figures in runs/signoff.csv (SIGNOFF PASS, 30
 passed), and release-1.2 held to them.
 
@@ -87,9 +87,10 @@ eco-ring-node).
 Release 1.2 at commit d3f54e6, signed off by run release-1.2. Its
 routed database (`build/eco/flow/final.def`, SHA-256 `6913e6eb…`) was the
 same in signoff-5, signoff-6, signoff-7 and release-1.2. Documents, run
-records and two mutant cases for the equivalence checker were finished in
-later commits, none of which changes the patches, the scripts or the
-configurations that the run read. Release 1.0's RTL (frozen at
+records, two mutant cases for the equivalence checker and a correction of
+the hand-off constraints read-back followed in later commits. None of them
+changes the patches, the layout scripts, the configurations or the own
+checks that the run used. Release 1.0's RTL (frozen at
 commit a513bca), testbench and layout scripts are unchanged, so `make
 layout` still rebuilds its routed database (`2b9d3b04…`), and `make signoff
 SIGNOFF_LEVELS=release-1.0` signs it off under its own configuration
