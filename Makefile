@@ -217,3 +217,4 @@ ci-early:
 
 ci-floorplan: check-floorplan
 -include flow/eco.mk
+-include flow/recovery.mk

@@ -3,7 +3,11 @@
 set timing_corners {slow SS fast FF}
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
 source $flow_dir/timing.tcl
-load_stage eco_repair
+set from eco_repair
+if {[info exists ::env(ECO_FINAL_FROM)]} {
+  set from $::env(ECO_FINAL_FROM)
+}
+load_stage $from
 set block [ord::get_db_block]
 set report_dir $build_dir/reports
 file mkdir $report_dir

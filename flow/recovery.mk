@@ -1,0 +1,86 @@
+# Release 1.3: power and area recovery on release 1.2's routed database, included by the Makefile
+# The stages start from the ring ECO's final database and write their own into build/recovery/flow.
+# The function is release 1.2's, so the patched sources and synthesis of eco/ serve here too.
+
+RECOVERY_DIR := $(BUILD)/recovery
+RECOVERY_FLOW_DIR := $(RECOVERY_DIR)/flow
+RECOVERY_START := $(ECO_FLOW_DIR)/final.odb
+RECOVERY_START_DEF := $(ECO_FLOW_DIR)/final.def
+RECOVERY_START_SPEF := $(ECO_FLOW_DIR)/final.spef
+RECOVERY_THREADS := 8
+RECOVERY_COMMON := $(FLOW_COMMON) $(FLOW_TIMING) flow/eco_procs.tcl flow/cell_classes.tcl
+RECOVERY_ENV := FLOW_BUILD_DIR=$(RECOVERY_FLOW_DIR) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) \
+	FLOW_THREADS=$(RECOVERY_THREADS) FLOW_FLAVORS="L SL R"
+RECOVERY_LAYOUT = $(RECOVERY_ENV) $(1) $(call LAYOUT_CMD,flow/$(2).tcl,$(RECOVERY_FLOW_DIR)/$(3).log) > /dev/null \
+	|| { tail -n 30 $(RECOVERY_FLOW_DIR)/$(3).log; exit 1; }
+
+# Sizes, threshold voltages, hold cells and the far load of s8_valid, and the route of the touched nets
+$(RECOVERY_FLOW_DIR)/recover.odb: private LAYOUT_THREADS = $(RECOVERY_THREADS)
+$(RECOVERY_FLOW_DIR)/recover.odb: $(ECO_FLOW_DIR)/final.odb FORCE
+	$(call content_stage,$(RECOVERY_FLOW_DIR)/recover.stamp,flow/recover.tcl $(RECOVERY_COMMON) $(RECOVERY_START) $(RECOVERY_START_SPEF),$(call RECOVERY_LAYOUT,RECOVERY_START=$(RECOVERY_START) RECOVERY_START_SPEF=$(RECOVERY_START_SPEF),recover,recover),$@ $(RECOVERY_FLOW_DIR)/reports/recover.rpt)
+
+# Hold and setup of every endpoint on extracted wires, each mode in a session of its own
+RECOVERY_MODES := func shift
+RECOVERY_TIMING_CMD = $(foreach mode,$(RECOVERY_MODES),$(call RECOVERY_LAYOUT,RECOVERY_TIMING_STAGE=$(1) RECOVERY_MODE=$(mode),recover_timing,$(1)_timing_$(mode)) &&) true
+define recovery_timing
+$(RECOVERY_FLOW_DIR)/reports/$(1)_func.misses: private LAYOUT_THREADS = $(RECOVERY_THREADS)
+$(RECOVERY_FLOW_DIR)/reports/$(1)_func.misses: $(RECOVERY_FLOW_DIR)/$(1).odb FORCE
+	$$(call content_stage,$(RECOVERY_FLOW_DIR)/$(1)_timing.stamp,flow/recover_timing.tcl $(RECOVERY_COMMON) constraints/shift.sdc $(RECOVERY_FLOW_DIR)/$(1).odb,$$(call RECOVERY_TIMING_CMD,$(1)),$(foreach mode,$(RECOVERY_MODES),$(RECOVERY_FLOW_DIR)/reports/$(1)_$(mode).misses $(RECOVERY_FLOW_DIR)/reports/$(1)_$(mode).summary))
+endef
+$(eval $(call recovery_timing,recover))
+$(eval $(call recovery_timing,final))
+
+# Delay cells in front of the ends that fall below the floor in either mode, and their route
+$(RECOVERY_FLOW_DIR)/recover_repair.odb: private LAYOUT_THREADS = $(RECOVERY_THREADS)
+$(RECOVERY_FLOW_DIR)/recover_repair.odb: $(RECOVERY_FLOW_DIR)/reports/recover_func.misses FORCE
+	$(call content_stage,$(RECOVERY_FLOW_DIR)/recover_repair.stamp,flow/recover_repair.tcl $(RECOVERY_COMMON) $(RECOVERY_FLOW_DIR)/recover.odb $(foreach mode,$(RECOVERY_MODES),$(RECOVERY_FLOW_DIR)/reports/recover_$(mode).misses),$(call RECOVERY_LAYOUT,,recover_repair,recover_repair),$@)
+
+# Fill and the final views, as the ring ECO makes them
+$(RECOVERY_FLOW_DIR)/final.odb: private LAYOUT_THREADS = $(RECOVERY_THREADS)
+$(RECOVERY_FLOW_DIR)/final.odb: $(RECOVERY_FLOW_DIR)/recover_repair.odb FORCE
+	$(call content_stage,$(RECOVERY_FLOW_DIR)/final.stamp,flow/eco_final.tcl $(RECOVERY_COMMON) $(RECOVERY_FLOW_DIR)/recover_repair.odb,$(call RECOVERY_LAYOUT,ECO_FINAL_FROM=recover_repair,eco_final,final),$@ $(RECOVERY_FLOW_DIR)/final.def $(RECOVERY_FLOW_DIR)/final.v $(RECOVERY_FLOW_DIR)/final.spef)
+
+RECOVERY_GDS_CMD := $(PYTHON_EXE) flow/gds.py $(RECOVERY_FLOW_DIR)/final.def $(RECOVERY_FLOW_DIR)/final.gds > $(RECOVERY_FLOW_DIR)/gds.log 2>&1 \
+	|| { tail -n 20 $(RECOVERY_FLOW_DIR)/gds.log; exit 1; }
+$(RECOVERY_FLOW_DIR)/final.gds: $(RECOVERY_FLOW_DIR)/final.odb FORCE
+	$(call content_stage,$(RECOVERY_FLOW_DIR)/gds.stamp,flow/gds.py $(RECOVERY_FLOW_DIR)/final.def,$(RECOVERY_GDS_CMD),$@)
+
+# Summary: changes against release 1.2, worst slack in each mode and the router's violations.
+# It fails on a violation, a timing miss or a moved cell of the start.
+RECOVERY_SUMMARY := $(RECOVERY_FLOW_DIR)/reports/recovery_summary.rpt
+RECOVERY_SUMMARY_INPUTS := flow/eco_report.py $(RECOVERY_START_DEF) $(RECOVERY_FLOW_DIR)/final.def \
+	$(foreach mode,$(RECOVERY_MODES),$(RECOVERY_FLOW_DIR)/reports/final_$(mode).summary) \
+	$(RECOVERY_FLOW_DIR)/reports/recover_drc.rpt $(RECOVERY_FLOW_DIR)/reports/recover_repair_drc.rpt $(RECOVERY_FLOW_DIR)/reports/final_drc.rpt
+RECOVERY_SUMMARY_CMD := python3 flow/eco_report.py --start $(RECOVERY_START_DEF) --final $(RECOVERY_FLOW_DIR)/final.def \
+	--timing $(foreach mode,$(RECOVERY_MODES),$(RECOVERY_FLOW_DIR)/reports/final_$(mode).summary) \
+	--route $(RECOVERY_FLOW_DIR)/reports/recover_drc.rpt $(RECOVERY_FLOW_DIR)/reports/recover_repair_drc.rpt \
+	$(RECOVERY_FLOW_DIR)/reports/final_drc.rpt --output $(RECOVERY_SUMMARY)
+$(RECOVERY_SUMMARY): $(RECOVERY_FLOW_DIR)/final.odb $(RECOVERY_FLOW_DIR)/reports/final_func.misses FORCE
+	$(call content_stage,$(RECOVERY_FLOW_DIR)/summary.stamp,$(RECOVERY_SUMMARY_INPUTS),$(RECOVERY_SUMMARY_CMD),$@)
+
+.PHONY: recovery-layout
+recovery-layout: $(RECOVERY_SUMMARY) $(RECOVERY_FLOW_DIR)/final.gds
+	@head -n 6 $(RECOVERY_SUMMARY)
+
+# Slack histograms of a routed database, release 1.2's by default
+RECOVERY_SLACK_DIR ?= $(ECO_FLOW_DIR)
+RECOVERY_SLACK_STAGE ?= final
+.PHONY: recovery-slack
+recovery-slack:
+	FLOW_BUILD_DIR=$(RECOVERY_SLACK_DIR) RECOVERY_SLACK_STAGE=$(RECOVERY_SLACK_STAGE) FLOW_THREADS=$(RECOVERY_THREADS) FLOW_FLAVORS="L SL R" \
+		$(call LAYOUT_CMD,flow/recovery_slack.tcl,$(RECOVERY_SLACK_DIR)/recovery_slack.log) > /dev/null \
+		|| { tail -n 30 $(RECOVERY_SLACK_DIR)/recovery_slack.log; exit 1; }
+	@cat $(RECOVERY_SLACK_DIR)/reports/$(RECOVERY_SLACK_STAGE)_slack_histogram.rpt
+
+# Power and cells by class, from a sign-off run's power table: the recovery's sign-off by
+# default, or POWER_RUN=folder of another run with POWER_DB and POWER_SYNTH of its layout
+POWER_RUN ?= $(BUILD)/signoff/$(DESIGN)_recovery
+POWER_DB ?= $(RECOVERY_FLOW_DIR)/final.odb
+POWER_SYNTH ?= $(ECO_PATCHED_NETLIST)
+POWER_REPORT ?= $(POWER_RUN)/power_breakdown.rpt
+.PHONY: power-breakdown
+power-breakdown:
+	BREAKDOWN_DB=$(POWER_DB) BREAKDOWN_POWER=$(POWER_RUN)/power/instances.tsv BREAKDOWN_SYNTH=$(POWER_SYNTH) \
+		BREAKDOWN_REPORT=$(POWER_REPORT) $(call LAYOUT_CMD,flow/power_breakdown.tcl,$(POWER_REPORT).log) > /dev/null \
+		|| { tail -n 30 $(POWER_REPORT).log; exit 1; }
+	@cat $(POWER_REPORT)
