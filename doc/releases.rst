@@ -1,0 +1,342 @@
+NVMe/TCP transmit digest engine: release history
+================================================
+
+The digest engine has had three releases. Release 1.0 is the block laid out
+from the frozen RTL. Releases 1.1 and 1.2 change the ring node's crossing by
+functional ECOs on release 1.0's routed database, and every cell outside the
+ring node keeps the place it has in release 1.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - commit
+     - release run
+     - run that recorded the figures
+     - routed database, SHA-256
+     - sign-off configuration
+   * - 1.0
+     - 29d3ec1
+     - release-1.0
+     - signoff-3
+     - ``2b9d3b04…``
+     - ``signoff/nvme_tx_digest.toml``
+   * - 1.1
+     - bbec50e
+     - release-1.1
+     - signoff-4
+     - ``326f9bfb…``
+     - ``signoff/nvme_tx_digest_eco.toml``
+   * - 1.2
+     - d3f54e6
+     - release-1.2
+     - signoff-7
+     - ``6913e6eb…``
+     - ``signoff/nvme_tx_digest_eco.toml``
+
+Every release run started from a clean checkout of its commit with an empty
+HOME and ended in SIGNOFF PASS with the release bars. The sign-off command
+compares a release run with the figures recorded in ``runs/signoff.csv`` and
+will not record in the same run, so each release had its figures recorded
+first by a run of its own. The main figures of the three release runs are
+below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release-1.0
+     - release-1.1
+     - release-1.2
+   * - sign-off checks passed
+     - 29
+     - 31
+     - 31
+   * - setup slack at SS, func / shift
+     - +28.7 ps / +7.19 ns
+     - +28.7 ps / +6.75 ns
+     - +9.5 ps / +6.87 ns
+   * - hold slack at FF, func / shift
+     - +6.6 ps / +2.5 ps
+     - +6.6 ps / +6.0 ps
+     - +6.6 ps / +4.2 ps
+   * - placed cells
+     - 86,287
+     - 86,326
+     - 86,291
+   * - ECO cells added / removed
+     - none
+     - 878 / 839
+     - 1,096 / 1,092
+   * - nets rerouted, by the sign-off's count
+     - none
+     - 2,192
+     - 2,908
+   * - mutants killed, all / control
+     - 29 of 30 / 18 of 20
+     - 29 of 30 / 19 of 20
+     - 28 of 30, and one more proved equivalent / 19 of 20
+   * - run time
+     - 54 minutes, after 12 minutes of layout
+     - 51 minutes
+     - 27 minutes
+
+Release 1.0
+-----------
+
+Release 1.0 is the full layout of the RTL frozen at commit a513bca, with the
+testbench and layout scripts of that release. Its layout is the one of run
+hold-b. Run signoff-3 recorded its figures on a clean checkout of commit
+eccfe38, and the release run release-1.0 signed it off at commit 29d3ec1
+under its own configuration (``signoff/nvme_tx_digest.toml``). Both runs
+rebuilt the same routed database, with SHA-256 ``2b9d3b04…`` (run record
+release-1.0).
+
+The RTL, testbench and layout scripts of release 1.0 have not changed
+since. Every later release rebuilds this database from synthesis as the
+start of its ECO, and each release run so far got the same SHA-256 for it.
+
+Release 1.1
+-----------
+
+Release 1.1 is the first ECO of the ring node and changes only its
+``ring_clk`` side, ``ring_link`` (run record eco-ring-link). With ``clk``
+about as fast as ``ring_clk`` or slower, a short ``ring_rst_n`` after an
+earlier ring reset could let the ring side end its reset handshake on a
+stale echo, and a load could be answered without being written. Release 1.1
+raises ``ring_down`` only while the echo is seen low, and a ring reset that
+finds the last echo still up waits in a new flop, ``down_due``. The request
+word is written only while no request is open. With these rules the ring
+side of the crossing holds at any clock ratio.
+
+The ``clk`` side kept a hazard of the same kind. When ``rst_n`` came twice
+in quick succession with the clocks near 1:1 and a synchronizer resolving
+late, the ``clk`` side could end its reset handshake on the ring side's
+answer to the earlier main reset, and a load could then be written after its
+error answer (design review, row E2). Release 1.2 closes it.
+
+Run signoff-4 recorded the figures on a clean checkout of commit b396c00.
+The release run release-1.1 ran ``make signoff SIGNOFF_ARGS=--release
+SIGNOFF_LEVELS=eco`` on a clean checkout of commit bbec50e and ended in
+SIGNOFF PASS, 31 checks passed (record 21 of 21), with the project's own
+checks passed after it. It did not sign off release 1.0's configuration
+again, because its start database had the same SHA-256 as release-1.0's.
+Its ECO database has SHA-256 ``326f9bfb…``, the same as signoff-4's.
+
+Release 1.2
+-----------
+
+The change
+~~~~~~~~~~
+
+Release 1.2 is release 1.0's routed database with a functional ECO of both
+sides of the ring node's crossing (run records eco-ring-link and
+eco-ring-node). It takes over the ring side's rules of release 1.1 and adds
+these on the ``clk`` side:
+
+* ``main_down`` is raised only while the ring side's answer is seen to have
+  ended, and a main reset that finds it still up waits in a new flop,
+  ``main_due``.
+* Neither side clears its answer in a reset of its own side, only in a
+  reset of both. Each side tells a reset of both from a synchronized copy of
+  the other side's reset.
+* Resets that overlap must stay asserted together for twenty cycles of the
+  slower clock, and other resets must be four cycles apart (interface
+  specification, section *Resets*).
+
+The Murphi link model passes with these rules at full size (150 million
+states) and fails on the rules of releases 1.0 and 1.1. The design review
+covers the change in rows E5 and E6. The hand-off views were built again
+from the ECO's database.
+
+The patches in ``eco/`` change the ring node's RTL and the testbench in a
+copy of the sources. A layout stage then replaces the changed logic on
+release 1.0's database while every other cell keeps its place. Release 1.2
+therefore differs from release 1.0 only in the ring node's logic near the
+south edge.
+
+Sign-off
+~~~~~~~~
+
+Run signoff-7, on a clean checkout of commit b9e9f9b, recorded the figures
+in ``runs/signoff.csv`` with SIGNOFF PASS, 30 passed. The release run
+release-1.2 ran ``make signoff SIGNOFF_ARGS=--release SIGNOFF_LEVELS=eco``
+on a clean checkout of commit d3f54e6 with an empty HOME. It rebuilt release
+1.0's database from synthesis, applied the ECO, and signed off the ECO's
+configuration (``signoff/nvme_tx_digest_eco.toml``, with the locked limits
+unchanged). The result was SIGNOFF PASS, 31 checks passed with the release
+bars (the record check 21 of 21) and nothing open, and the project's own
+checks passed with it, in 27 minutes. The release run held to the figures
+that signoff-7 recorded.
+
+The routed database (``build/eco/flow/final.def``, SHA-256 ``6913e6eb…``)
+was the same in signoff-5, signoff-6, signoff-7 and release-1.2. The release
+run did not sign off release 1.0's configuration again, because the database
+that it rebuilt as the ECO's start has the same SHA-256 as release-1.0's.
+The list of open items that the sign-off command reads (``tb/pending``) is
+empty.
+
+Documents, run records, two mutant cases for the equivalence checker and a
+correction of the hand-off constraints read-back followed in later commits.
+None of them changes the patches, the layout scripts, the configurations or
+the project's own checks that the run used.
+
+Figures in detail
+~~~~~~~~~~~~~~~~~
+
+The README, section *Targets and results*, gives the targets and the
+figures of release-1.2 in short. The entries that carry more than the figure
+read in full as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - figure, from release-1.2
+   * - ring clock
+     - met, every crossing through a two-flop synchronizer or held data
+   * - port budgets
+     - met at every corner, port registers within 19.9 ps of the mean clock
+       arrival (22.4 ps in the shift mode), against a bar of 50 ps
+   * - latency, beat in to beat out
+     - 10 cycles on the RTL and both netlists, and the reference model's own
+       figure on the same workload is 10 (testbench workload run)
+   * - throughput, segments of two beats or more
+     - 100% on the RTL and both netlists, and the model's own figure is 100%
+       (testbench workload run)
+   * - throughput at small PDUs, one fold lane
+     - 50% on beats that end two digests while a third region stays open,
+       against 100% in the full-rate phase (testbench small_pdus run)
+   * - placed cells
+     - 86,291 placed, and 76,584 in the ECO's synthesized netlist by the
+       sign-off command's count, which leaves out the twelve macros
+   * - static IR drop
+     - 0.51% (3.56 mV) VDD and 0.49% (3.42 mV) VSS at 110 mW, of which the
+       twelve macros count 70 mW (3 mW each added to their own 2.8 mW from
+       the workload)
+   * - DRC
+     - 0 violations on the 72 of 357 windows drawn, and none in the further
+       draws of run record drc-coverage, which were made on release 1.0
+   * - LVS
+     - clean, with the metal traced to the cell pins because ASAP7 has no
+       LVS deck
+   * - mutants
+     - 28 of 30, with one more proved equivalent by the command, and 19 of
+       20 in control logic, with survivors 14, 30 and 90
+   * - ECO
+     - ``[frozen]`` held, 1,096 cells added, 1,092 removed, none moved or
+       resized, 2,908 nets rerouted by the sign-off's count
+
+Figures that rest on the macro's typical-only Liberty are estimates. That
+covers every path through a macro pin, the macros' power and so the IR
+drop. The block is one level, so there is no timing across a hierarchy to
+check.
+
+Equivalence and crossings
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``equiv`` check proves every register of the routed netlist equal to
+the ECO's synthesized netlist, and the equivalence checker proves that
+netlist equal to the patched RTL (``make eco-equivalence-patched``).
+
+The ``rtl`` check, which compares the routed netlist with the RTL, rests
+166 of its 44,118 compare points on 20,000 random cycles rather than a
+proof, as in release 1.1. These are fold lane 1's ``fold_high``, which the
+ECO does not touch. Runs signoff-5 and signoff-6 used the same routed database
+on the machine that has since been replaced, and left 545 points to random
+cycles (375 registers of the residue loop, 64 each of fold lane 1 and the
+beat fold, 33 of the locator and 9 of the input stage). The cause of the
+difference was not looked into.
+
+The ``crossings`` check takes two entries on their reason alone. The raw
+reset ports reach the ring node's new logic through the consensus term of
+reset muxes that synthesis merged into it (run record eco-ring-node).
+
+Open points
+~~~~~~~~~~~
+
+None of these fails a sign-off check.
+
+* A request that a ring reset drops while the ``clk`` side runs the
+  handshake of its own reset gets neither an answer nor a ``RING_DROPPED``
+  count (design review, row E5). The specification states this outcome.
+  Counting it needs a change of the counter's logic, whose new cone missed
+  timing by 639 ps in a first ECO, so it was left out.
+* Synthesis merged the reset synchronizers' ``scan_mode`` muxes into the
+  ring node's new cones with a consensus term, so the raw reset ports reach
+  about 200 of its registers structurally. Two ``[[crossing]]`` entries of
+  scheme ``other`` list them with the reason. Keeping the mux apart in the
+  ECO's synthesis would remove them.
+* Three mutants survive. Survivor 14 is lane 1's ends flag, as in every
+  release. Survivor 30 is the digest writer's byte select without its live
+  and active terms. Survivor 90 is the ``clk`` side's shared-reset history
+  never built, which changes only whether a reset of both sides clears
+  ``ring_echo``, and neither the bench nor the four-state reset check
+  observes that. The equivalence checker compared 30 and 90 with the RTL
+  and found neither a difference nor a proof (run record eco-ring-node), and
+  no test kills them.
+* The project's own read-back of the hand-off views (``make
+  eco-handoff-check``) fails on one check. The proof of the hand-off netlist
+  against the patched RTL ends undecided, as in release 1.1. The sign-off's
+  ``equiv`` and ``rtl`` checks compare the netlist that they write from the
+  same DEF. Every other read-back check passes, the constraints check after
+  a correction of its allowance (run record eco-ring-node).
+* The worst setup path at SS, from ``u_pipe.s8_valid`` into the locator,
+  lost 19 ps against release 1.1, to +9.5 ps. A new gate of the ECO, 28 um
+  away, loads that flop's output directly (run record eco-ring-node). The
+  path is met, and no buffer was added for it.
+* No testbench run reaches the ``clk``-side case of release 1.1 (design
+  review, row E2). The link model covers it.
+* The block has 86,291 placed cells against the requirements' estimate of
+  about 50,000. One fold lane is the least the specification allows, and
+  the locator's header table alone is about 15,000 cells (plan, section
+  *Size*).
+* Pass-through pipeline registers whose bits sit on different clock leaves
+  still take 2,503 hold cells, added by the repair on the global routes
+  (run record hold-by-class).
+* The sign-off DRC draws 72 of the die's 357 windows. Further draws on
+  release 1.0's layout found nothing, but none drew a window that lies
+  wholly over the macros. The four back-to-back macro abutments are
+  therefore unchecked except for 6 um of each south one (run record
+  drc-coverage).
+* The abstract obstructs every layer over the whole block, M8 and M9
+  included. No chip wire can cross the block, and the chip's grid joins it
+  only at its M9 pins (run record handoff-readback).
+
+Building a release
+------------------
+
+Stages rerun when the content of their inputs changes, and ``make signoff``
+builds whatever its configuration needs from synthesis on. A release run
+adds ``SIGNOFF_ARGS=--release``, and a run that records the figures adds
+``SIGNOFF_ARGS=--record``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - build
+     - sign-off
+   * - 1.0
+     - ``make layout``
+     - ``make signoff SIGNOFF_LEVELS=release-1.0``
+   * - 1.1
+     - ``make eco-layout`` on a checkout of commit bbec50e
+     - ``make signoff SIGNOFF_LEVELS=eco`` on the same checkout
+   * - 1.2
+     - ``make eco-layout``
+     - ``make signoff SIGNOFF_LEVELS=eco``
+
+Release 1.2's patches replace those of release 1.1 in ``eco/``, so release
+1.1 is built only from its own commit. ``make signoff`` without
+``SIGNOFF_LEVELS`` signs off release 1.2 and release 1.0 in one run. The
+build folder ``build/`` may be a link to a folder elsewhere.
+
+Each release also has its hand-off views (GDS, abstract LEF, Liberty and
+SPEF per corner, SDC per mode, and the netlist). ``make handoff`` writes
+those of release 1.0 and ``make eco-handoff`` those of release 1.2, and
+``make handoff-check`` or ``make eco-handoff-check`` reads every view back
+and compares it with the routed block. ``make handoff-check-selftest`` shows
+each check failing on a bad copy. To compare release 1.2's surviving mutants
+with the RTL, ``make mutant-equivalence`` takes
+``MUTANT_BASE_PATCHES=eco/ring_node.patch``.
