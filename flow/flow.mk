@@ -87,11 +87,12 @@ HANDOFF_OUTPUTS = $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN).v $(HAND
 handoff: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds
 	$(call content_stage,$(HANDOFF_DIR)/handoff.stamp,$(HANDOFF_INPUTS),$(HANDOFF_CMD),$(HANDOFF_OUTPUTS))
 
-# Full sign-off of release 1.2 (the ECO on release 1.0's database, eco/eco.mk) and of
-# release 1.0, each followed by the project's own sign-off scripts. Every step runs even
-# if an earlier one fails. SIGNOFF_ARGS=--record renews the recorded figures in
-# runs/signoff.csv, and SIGNOFF_LEVELS=eco signs off release 1.2 alone.
-SIGNOFF_LEVELS ?= eco release-1.0
+# Full sign-off of release 1.3 (the power recovery on release 1.2's database, flow/recovery.mk),
+# followed by the project's own sign-off scripts. SIGNOFF_LEVELS=eco signs off release 1.2 (the
+# ring node ECO on release 1.0's database, eco/eco.mk) and release-1.0 release 1.0, each under
+# its own configuration. Every step runs even if an earlier one fails. SIGNOFF_ARGS=--record
+# renews the recorded figures in runs/signoff.csv.
+SIGNOFF_LEVELS ?= recovery
 .PHONY: layout signoff signoff-release-1.0
 layout: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds $(FLOW_DIR)/routed.png
 signoff: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds

@@ -7,7 +7,7 @@ import klayout.db as db
 
 def_file, gds_file = sys.argv[1], sys.argv[2]
 platform_dir = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
-flavors = ["L", "SL"]
+flavors = ["L", "SL", "R"]
 top_name = "nvme_tx_digest"
 
 # Cells whose layout no GDS holds. The SRAM macro has only LEF, Liberty and
@@ -34,8 +34,10 @@ if top is None:
     sys.exit(f"{def_file} has no cell {top_name}")
 used = {layout.cell(index).name for index in top.each_child_cell()}
 
-# Cell layouts, merged into the placeholders by name
+# Cell layouts of the flavors in use, merged into the placeholders by name
 for flavor in flavors:
+    if not any(name.endswith(f"_ASAP7_75t_{flavor}") for name in used):
+        continue
     layout.read(os.path.join(platform_dir, "gds", f"asap7sc7p5t_28_{flavor}_220121a.gds"))
 
 # Library cells that the block does not use come in as further top cells.

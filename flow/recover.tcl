@@ -79,30 +79,18 @@ proc slew_of {pins} {
   return $worst
 }
 
-# A change stands when the paths through the cell keep setup at SS down to
-# the floor (or their old slack, if that was lower), its output slew stays
-# under the ceiling, and the paths from its drivers, whose load it changes,
-# keep hold at FF.
-proc change_holds {outputs drivers setup_before hold_before slew_before} {
-  global recovery_setup_floor recovery_slew_ceiling hold_floor
-  if {[worst_of $outputs slack_max] < min($setup_before, $recovery_setup_floor)} {
-    return 0
-  }
-  if {[slew_of $outputs] > max($slew_before, $recovery_slew_ceiling)} {
-    return 0
-  }
-  if {[worst_of $drivers slack_min] < min($hold_before, $hold_floor)} {
-    return 0
-  }
-  return 1
-}
-
 proc design_figures {} {
   lassign [corner_slack slow max] setup_worst
   lassign [corner_slack fast min] hold_worst
   lassign [cell_counts [ord::get_db_block]] cells slvt
   return [format "setup at SS %.1f ps, hold at FF %.1f ps, %d cells, %d SLVT, worst slew slack %.1f ps" \
     $setup_worst $hold_worst $cells $slvt [sta::max_slew_check_slack]]
+}
+
+set started [clock seconds]
+proc elapsed {} {
+  global started
+  return "[expr {[clock seconds] - $started}] s"
 }
 
 set hold_floor [expr {[dict get $recovery_hold_kept func] + $recovery_hold_margin}]
@@ -201,44 +189,107 @@ proc slower_twin {master_name} {
   return $twin
 }
 
-proc try_master {inst master} {
+# Ends under a bar, with their slack
+proc ends_under {scene side bar} {
+  set ends [dict create]
+  foreach path [find_timing_paths -path_delay $side -scene $scene -group_path_count 1000000 -endpoint_path_count 1 -slack_max $bar] {
+    dict set ends [get_full_name [get_property $path endpoint]] [get_property $path slack]
+  }
+  return $ends
+}
+
+# A batch of changes is made at once. Then every changed cell on a path
+# that fell under its bar, or that loads a net of such a path, gets its old
+# master back, and this repeats until no path falls. A path's bar is the
+# floor, or its old slack where that was lower. A changed cell whose output
+# slew passed the ceiling goes back too.
+proc change_batch {changes} {
+  global recovery_setup_floor hold_floor recovery_slew_ceiling
+  set setup_before [ends_under slow max $recovery_setup_floor]
+  set hold_before [ends_under fast min $hold_floor]
+  set changed [dict create]
+  set slew_before [dict create]
+  foreach {inst master} $changes {
+    dict set slew_before $inst [slew_of [output_pins $inst]]
+  }
+  # A mirrored cell keeps its right edge through a swap, so each cell is put
+  # back on its old lower left corner, inside its old footprint.
+  set corner [dict create]
+  foreach {inst master} $changes {
+    dict set changed $inst [$inst getMaster]
+    dict set corner $inst [$inst getLocation]
+    $inst swapMaster $master
+    $inst setLocation {*}[dict get $corner $inst]
+  }
+  for {set round 1} {$round <= 30} {incr round} {
+    set revert [dict create]
+    foreach {scene side bar before} [list slow max $recovery_setup_floor $setup_before fast min $hold_floor $hold_before] {
+      foreach path [find_timing_paths -path_delay $side -scene $scene -group_path_count 1000000 -endpoint_path_count 1 -slack_max $bar] {
+        set end [get_full_name [get_property $path endpoint]]
+        set limit $bar
+        if {[dict exists $before $end]} {
+          set limit [expr {min($bar, [dict get $before $end])}]
+        }
+        if {[get_property $path slack] >= $limit - 0.01} {
+          continue
+        }
+        foreach point [get_property $path points] {
+          set db_pin [sta::sta_to_db_pin [get_property $point pin]]
+          if {$db_pin eq "NULL" || $db_pin eq "" || [$db_pin getNet] eq "NULL"} {
+            continue
+          }
+          set net [$db_pin getNet]
+          foreach iterm [$net getITerms] {
+            if {[dict exists $changed [$iterm getInst]]} {
+              dict set revert [$iterm getInst] 1
+            }
+          }
+        }
+      }
+    }
+    dict for {inst old} $changed {
+      if {[slew_of [output_pins $inst]] > max([dict get $slew_before $inst], $recovery_slew_ceiling)} {
+        dict set revert $inst 1
+      }
+    }
+    if {[dict size $revert] == 0} {
+      break
+    }
+    foreach inst [dict keys $revert] {
+      $inst swapMaster [dict get $changed $inst]
+      $inst setLocation {*}[dict get $corner $inst]
+      dict unset changed $inst
+    }
+    note "  round $round: [dict size $revert] changes taken back"
+  }
+  return [dict keys $changed]
+}
+
+# Cells with the threshold to spare at SS, and the change for each
+proc candidates {insts choose} {
   global recovery_setup_threshold
-  set outputs [output_pins $inst]
-  set setup_before [worst_of $outputs slack_max]
-  if {$setup_before < $recovery_setup_threshold} {
-    return 0
+  set changes {}
+  foreach inst $insts {
+    set master [{*}$choose [[$inst getMaster] getName]]
+    if {$master eq "" || [worst_of [output_pins $inst] slack_max] < $recovery_setup_threshold} {
+      continue
+    }
+    lappend changes $inst $master
   }
-  set drivers [driver_pins $inst]
-  set hold_before [worst_of $drivers slack_min]
-  set slew_before [slew_of $outputs]
-  set old [$inst getMaster]
-  $inst swapMaster $master
-  if {[change_holds $outputs $drivers $setup_before $hold_before $slew_before]} {
-    return 1
-  }
-  $inst swapMaster $old
-  return 0
+  return $changes
 }
 
 # SLVT first, then LVT, each in a pass of its own
-foreach flavor {SL L} {
-  set swapped 0
-  set tried 0
-  foreach inst $changeable {
-    set master_name [[$inst getMaster] getName]
-    if {![string match *_ASAP7_75t_$flavor $master_name]} {
-      continue
-    }
-    set twin [slower_twin $master_name]
-    if {$twin eq ""} {
-      continue
-    }
-    incr tried
-    if {[try_master $inst $twin]} {
-      incr swapped
-    }
+proc twin_of_flavor {flavor master_name} {
+  if {![string match *_ASAP7_75t_$flavor $master_name]} {
+    return ""
   }
-  note "threshold voltage $flavor: $swapped of $tried cells moved to [dict get $recovery_slower_flavor $flavor]; [design_figures]"
+  return [slower_twin $master_name]
+}
+foreach flavor {SL L} {
+  set changes [candidates $changeable [list twin_of_flavor $flavor]]
+  set kept [change_batch $changes]
+  note "threshold voltage $flavor: [llength $kept] of [expr {[llength $changes] / 2}] cells moved to [dict get $recovery_slower_flavor $flavor] ([elapsed]); [design_figures]"
 }
 
 # Drive strength
@@ -280,22 +331,14 @@ proc smaller_master {master_name} {
   return $master
 }
 
-set downsized 0
-set tried 0
-foreach inst $changeable {
-  set smaller [smaller_master [[$inst getMaster] getName]]
-  if {$smaller eq ""} {
-    continue
-  }
-  incr tried
-  if {[try_master $inst $smaller]} {
-    incr downsized
-    foreach iterm [signal_pins $inst] {
-      touch_net [$iterm getNet]
-    }
+set changes [candidates $changeable smaller_master]
+set kept [change_batch $changes]
+foreach inst $kept {
+  foreach iterm [signal_pins $inst] {
+    touch_net [$iterm getNet]
   }
 }
-note "drive strength: $downsized of $tried cells one size down; [design_figures]"
+note "drive strength: [llength $kept] of [expr {[llength $changes] / 2}] cells one size down ([elapsed]); [design_figures]"
 
 # Hold cells
 # A hold cell goes when, without it, every end that it served keeps hold at
@@ -384,7 +427,7 @@ while {1} {
     }
   }
   set hold_cells $remaining
-  note "hold cells, pass $passes: $removed_now removed; [design_figures]"
+  note "hold cells, pass $passes: $removed_now removed ([elapsed]); [design_figures]"
   if {$removed_now == 0 || $passes == 4} {
     break
   }

@@ -16,10 +16,11 @@ read_spef $build_dir/${stage}_$mode.spef
 read_constraints_on_tree
 
 # A miss is an end under release 1.2's worst hold at FF in this mode, or
-# with negative setup at SS
+# with negative setup at SS. The worst ends of release 1.2 read their own
+# figure to within rounding, hence the 0.1 ps.
 set hold_kept [dict get $recovery_hold_kept $mode]
 set misses [dict create]
-foreach path [find_timing_paths -path_delay min -scene fast -group_path_count 1000000 -endpoint_path_count 1 -slack_max $hold_kept] {
+foreach path [find_timing_paths -path_delay min -scene fast -group_path_count 1000000 -endpoint_path_count 1 -slack_max [expr {$hold_kept - 0.1}]] {
   dict set misses [get_full_name [get_property $path endpoint]] [list hold [format %.1f [get_property $path slack]]]
 }
 foreach path [find_timing_paths -path_delay max -scene slow -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0] {

@@ -84,3 +84,54 @@ power-breakdown:
 		BREAKDOWN_REPORT=$(POWER_REPORT) $(call LAYOUT_CMD,flow/power_breakdown.tcl,$(POWER_REPORT).log) > /dev/null \
 		|| { tail -n 30 $(POWER_REPORT).log; exit 1; }
 	@cat $(POWER_REPORT)
+
+# The project's own checks on the recovery's database. The checks time the
+# RVT cells too, so they read that flavor as the stages do.
+.PHONY: recovery-own-checks
+recovery-own-checks: export FLOW_FLAVORS = L SL R
+recovery-own-checks: $(ECO_SYNTH_NETLIST)
+	$(MAKE) --no-print-directory own-check-cells
+	$(MAKE) --no-print-directory own-checks CHECK_FLOW_DIR=$(RECOVERY_FLOW_DIR) CHECK_DIR=$(RECOVERY_DIR)/checks \
+		RTL_FILES="$(ECO_RTL_FILES)" SYNTH_NETLIST=$(ECO_SYNTH_NETLIST)
+
+# Sign-off of release 1.3: the recovery's database under its own configuration, then its own checks
+.PHONY: signoff-recovery
+signoff-recovery: recovery-layout $(ECO_PATCHED_NETLIST)
+	status=0; \
+	signoff run signoff/$(DESIGN)_recovery.toml $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory recovery-own-checks || status=1; \
+	exit $$status
+
+# Hand-off views of the recovery, made and read back as the release's are
+RECOVERY_HANDOFF_DIR := $(RECOVERY_DIR)/handoff
+
+.PHONY: recovery-handoff recovery-handoff-check
+recovery-handoff: export FLOW_FLAVORS = L SL R
+recovery-handoff: private FLOW_DIR = $(RECOVERY_FLOW_DIR)
+recovery-handoff: private HANDOFF_DIR = $(RECOVERY_HANDOFF_DIR)
+recovery-handoff: private HANDOFF_SDC = $(RECOVERY_HANDOFF_DIR)/func_views.sdc
+recovery-handoff: $(RECOVERY_FLOW_DIR)/final.odb $(RECOVERY_FLOW_DIR)/final.gds
+	$(call content_stage,$(RECOVERY_HANDOFF_DIR)/handoff.stamp,$(HANDOFF_INPUTS),$(HANDOFF_CMD),$(HANDOFF_OUTPUTS))
+
+recovery-handoff-check: export FLOW_FLAVORS = L SL R
+recovery-handoff-check:
+	$(MAKE) --no-print-directory handoff-check HANDOFF_VIEWS=$(RECOVERY_HANDOFF_DIR) CHECK_FLOW_DIR=$(RECOVERY_FLOW_DIR) \
+		CHECK_DIR=$(RECOVERY_DIR)/checks RTL_FILES="$(ECO_RTL_FILES)"
+
+# Pictures of the recovery's routed block for the documents, and each macro's slack
+.PHONY: recovery-doc-pictures recovery-macro-paths
+recovery-doc-pictures: recovery-layout
+	QT_QPA_PLATFORM=offscreen FLOW_PICTURE_DEF=$(RECOVERY_FLOW_DIR)/final.def FLOW_PICTURE_NAME=routed \
+		FLOW_PICTURE_CONGESTION=$(RECOVERY_FLOW_DIR)/reports/recover_congestion.rpt FLOW_FLAVORS="L SL R" \
+		openroad -no_init -no_splash -exit flow/picture.tcl > $(RECOVERY_FLOW_DIR)/routed_picture.log 2>&1 \
+		|| { tail -n 20 $(RECOVERY_FLOW_DIR)/routed_picture.log; exit 1; }
+	mkdir -p doc/pictures
+	convert $(RECOVERY_FLOW_DIR)/routed.png -resize 28% doc/pictures/routed_cells.png
+	convert $(RECOVERY_FLOW_DIR)/routed_wires.png -resize 45% doc/pictures/routed_wires.png
+
+recovery-macro-paths: export FLOW_FLAVORS = L SL R
+recovery-macro-paths: recovery-layout
+	FLOW_BUILD_DIR=$(RECOVERY_FLOW_DIR) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) FLOW_THREADS=$(LAYOUT_THREADS) \
+		$(call LAYOUT_CMD,flow/macro_paths.tcl,$(RECOVERY_FLOW_DIR)/macro_paths.log) > /dev/null \
+		|| { tail -n 30 $(RECOVERY_FLOW_DIR)/macro_paths.log; exit 1; }
+	@cat $(RECOVERY_FLOW_DIR)/reports/macro_paths.rpt

@@ -11,6 +11,10 @@ if {[info exists ::env(FLOW_THREADS)]} {
 
 # Libraries
 set threshold_flavors {L SL}
+# The recovery's stages and checks read RVT too
+if {[info exists ::env(FLOW_FLAVORS)]} {
+  set threshold_flavors $::env(FLOW_FLAVORS)
+}
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*}
 set macro_master fakeram_256x64
 
@@ -167,4 +171,8 @@ set recovery_far_load_buffer BUFx2_ASAP7_75t_L
 set filler_masters {
   FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+}
+# RVT cells need fill of their own implant
+if {"R" in $threshold_flavors} {
+  lappend filler_masters FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
 }

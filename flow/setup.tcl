@@ -15,10 +15,6 @@ set sdc_file constraints/func.sdc
 if {[info exists ::env(FLOW_SDC)]} {
   set sdc_file $::env(FLOW_SDC)
 }
-# The recovery stages add RVT to the flavors that they read
-if {[info exists ::env(FLOW_FLAVORS)]} {
-  set threshold_flavors $::env(FLOW_FLAVORS)
-}
 file mkdir $build_dir
 
 set_thread_count $thread_count
