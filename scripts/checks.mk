@@ -29,7 +29,7 @@ $(CHECK_DIR)/cells/asap7sc7p5t_%.v: FORCE
 	@sed 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' $(CELL_MODELS) > $@
 
 .PHONY: own-check-cells
-own-check-cells: $(CHECK_DIR)/cells/asap7sc7p5t_L.v $(CHECK_DIR)/cells/asap7sc7p5t_SL.v
+own-check-cells: $(CHECK_DIR)/cells/asap7sc7p5t_L.v $(CHECK_DIR)/cells/asap7sc7p5t_SL.v $(CHECK_DIR)/cells/asap7sc7p5t_R.v
 
 # Scan shift: $(1) the netlist, $(2) the work folder. The Verilator build runs
 # a make of its own, which must not inherit the goals and flags of this one.
