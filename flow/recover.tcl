@@ -3,6 +3,7 @@
 set timing_corners {slow SS fast FF}
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
 source $flow_dir/timing.tcl
+source $flow_dir/recovery_settings.tcl
 source $flow_dir/eco_procs.tcl
 source $flow_dir/cell_classes.tcl
 

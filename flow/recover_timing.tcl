@@ -3,6 +3,7 @@
 set timing_corners {slow SS fast FF}
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
 source $flow_dir/timing.tcl
+source $flow_dir/recovery_settings.tcl
 set stage $::env(RECOVERY_TIMING_STAGE)
 set mode $::env(RECOVERY_MODE)
 set sdc_file constraints/$mode.sdc
@@ -15,12 +16,11 @@ write_spef $build_dir/${stage}_$mode.spef
 read_spef $build_dir/${stage}_$mode.spef
 read_constraints_on_tree
 
-# A miss is an end under release 1.2's worst hold at FF in this mode, or
-# with negative setup at SS. The worst ends of release 1.2 read their own
-# figure to within rounding, hence the 0.1 ps.
-set hold_kept [dict get $recovery_hold_kept $mode]
+# A miss is an end under release 1.2's worst hold at FF in this mode with
+# the check's allowance for the flow's reading, or with negative setup at SS
+set hold_kept [expr {[dict get $recovery_hold_kept $mode] + $recovery_hold_check}]
 set misses [dict create]
-foreach path [find_timing_paths -path_delay min -scene fast -group_path_count 1000000 -endpoint_path_count 1 -slack_max [expr {$hold_kept - 0.1}]] {
+foreach path [find_timing_paths -path_delay min -scene fast -group_path_count 1000000 -endpoint_path_count 1 -slack_max $hold_kept] {
   dict set misses [get_full_name [get_property $path endpoint]] [list hold [format %.1f [get_property $path slack]]]
 }
 foreach path [find_timing_paths -path_delay max -scene slow -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0] {

@@ -8,7 +8,7 @@ RECOVERY_START := $(ECO_FLOW_DIR)/final.odb
 RECOVERY_START_DEF := $(ECO_FLOW_DIR)/final.def
 RECOVERY_START_SPEF := $(ECO_FLOW_DIR)/final.spef
 RECOVERY_THREADS := 8
-RECOVERY_COMMON := $(FLOW_COMMON) $(FLOW_TIMING) flow/eco_procs.tcl flow/cell_classes.tcl
+RECOVERY_COMMON := $(FLOW_COMMON) $(FLOW_TIMING) flow/eco_procs.tcl flow/cell_classes.tcl flow/recovery_settings.tcl
 RECOVERY_ENV := FLOW_BUILD_DIR=$(RECOVERY_FLOW_DIR) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) \
 	FLOW_THREADS=$(RECOVERY_THREADS) FLOW_FLAVORS="L SL R"
 RECOVERY_LAYOUT = $(RECOVERY_ENV) $(1) $(call LAYOUT_CMD,flow/$(2).tcl,$(RECOVERY_FLOW_DIR)/$(3).log) > /dev/null \
@@ -113,10 +113,13 @@ recovery-handoff: private HANDOFF_SDC = $(RECOVERY_HANDOFF_DIR)/func_views.sdc
 recovery-handoff: $(RECOVERY_FLOW_DIR)/final.odb $(RECOVERY_FLOW_DIR)/final.gds
 	$(call content_stage,$(RECOVERY_HANDOFF_DIR)/handoff.stamp,$(HANDOFF_INPUTS),$(HANDOFF_CMD),$(HANDOFF_OUTPUTS))
 
+# The netlist holds RVT cells, so the equivalence checker reads their Liberty too, ahead
+# of the macro's, which is in other units and comes last.
+RECOVERY_LIBS := $(filter-out %/fakeram_256x64.lib,$(SYNTH_LIBS)) $(call SS_LOGIC_LIBS,RVT) $(filter %/fakeram_256x64.lib,$(SYNTH_LIBS))
 recovery-handoff-check: export FLOW_FLAVORS = L SL R
 recovery-handoff-check:
 	$(MAKE) --no-print-directory handoff-check HANDOFF_VIEWS=$(RECOVERY_HANDOFF_DIR) CHECK_FLOW_DIR=$(RECOVERY_FLOW_DIR) \
-		CHECK_DIR=$(RECOVERY_DIR)/checks RTL_FILES="$(ECO_RTL_FILES)"
+		CHECK_DIR=$(RECOVERY_DIR)/checks RTL_FILES="$(ECO_RTL_FILES)" SYNTH_LIBS="$(RECOVERY_LIBS)"
 
 # Pictures of the recovery's routed block for the documents, and each macro's slack
 .PHONY: recovery-doc-pictures recovery-macro-paths

@@ -153,20 +153,6 @@ set route_adjustments {
   M7 0.25
 }
 
-# Power recovery on the routed block (release 1.3), in ps. Hold at FF must
-# stay at release 1.2's worst in each mode, and each change keeps 2 ps more
-# for the new wires. Setup at SS is spent only on cells with the threshold
-# to spare, and only down to the floor, about three times the 10 ps that the
-# flow reads worse than sign-off on the worst path. Output slews stay under
-# the ceiling.
-set recovery_hold_kept {func 6.6 shift 4.2}
-set recovery_hold_margin 2.0
-set recovery_setup_threshold 40
-set recovery_setup_floor 30
-set recovery_slew_ceiling 200
-set recovery_slower_flavor {SL L L R}
-set recovery_far_load_buffer BUFx2_ASAP7_75t_L
-
 # Finish
 set filler_masters {
   FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
