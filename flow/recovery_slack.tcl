@@ -3,6 +3,7 @@
 set timing_corners {slow SS fast FF}
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
 source $flow_dir/timing.tcl
+source $flow_dir/cell_classes.tcl
 set stage $::env(RECOVERY_SLACK_STAGE)
 set report_file $build_dir/reports/${stage}_slack_histogram.rpt
 
@@ -66,12 +67,16 @@ foreach inst [$block getInsts] {
 set hold_edges {0 5 10 15 20 30 40 60}
 set hold_counts [dict create]
 foreach inst [$block getInsts] {
-  if {![string match *hold* [$inst getName]]} {
+  if {![is_hold_cell $inst]} {
     continue
   }
   set output [get_pins [$inst getName]/Y]
   set input [get_pins [$inst getName]/A]
   set slack [get_property $output slack_min]
+  if {![string is double -strict $slack] || $slack > 1e20} {
+    dict incr hold_counts untimed
+    continue
+  }
   set delay [expr {[get_property $output arrival_min_rise] - [get_property $input arrival_min_rise]}]
   dict incr hold_counts [bin_of [expr {$slack - $delay}] $hold_edges]
 }
@@ -106,8 +111,11 @@ foreach bin $numbered {
 puts $out ""
 puts $out "hold cells by hold slack at FF through them less their own delay (ps)"
 set labels [bin_labels $hold_edges]
-foreach bin [lsort -integer [dict keys $hold_counts]] {
+foreach bin [lsort -integer [lsearch -all -inline -not [dict keys $hold_counts] untimed]] {
   puts $out [format "%-12s %7d" [lindex $labels $bin] [dict get $hold_counts $bin]]
+}
+if {[dict exists $hold_counts untimed]} {
+  puts $out [format "%-12s %7d" "not timed" [dict get $hold_counts untimed]]
 }
 close $out
 puts [exec cat $report_file]
