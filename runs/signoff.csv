@@ -37,3 +37,22 @@ nvme_tx_digest_eco,setup_slack_ns,0.009545
 nvme_tx_digest_eco,synth_cells,76584
 nvme_tx_digest_eco,timed_endpoints,59833
 nvme_tx_digest_eco,wire_length_um,814287
+nvme_tx_digest_recovery,bench_charged_rate_pct,50
+nvme_tx_digest_recovery,bench_cycles,8694
+nvme_tx_digest_recovery,bench_full_rate_pct,100
+nvme_tx_digest_recovery,bench_latency_cycles,10
+nvme_tx_digest_recovery,bench_model_full_rate_pct,100
+nvme_tx_digest_recovery,bench_model_latency_cycles,10
+nvme_tx_digest_recovery,cell_area_um2,12735.5
+nvme_tx_digest_recovery,core_area_um2,30707.3
+nvme_tx_digest_recovery,die_area_um2,32249.5
+nvme_tx_digest_recovery,excepted_endpoints,1676
+nvme_tx_digest_recovery,exceptions,20
+nvme_tx_digest_recovery,hold_slack_ns,0.007175
+nvme_tx_digest_recovery,max_delays_ns,16
+nvme_tx_digest_recovery,period_ns,1
+nvme_tx_digest_recovery,power_mw,109.383
+nvme_tx_digest_recovery,setup_slack_ns,0.015459
+nvme_tx_digest_recovery,synth_cells,76584
+nvme_tx_digest_recovery,timed_endpoints,59833
+nvme_tx_digest_recovery,wire_length_um,813660
