@@ -345,6 +345,56 @@ Records of runs that read or checked a layout without building one:
      - 0
      - 12,894
      - `eco-ring-node`_
+   * - recovery-1
+     - release 1.2's routed database, each change timed alone
+     - recovery stage, stopped in the LVT pass, which would have taken about 30 minutes
+     - +2.8 after the SLVT pass (flow)
+     - not judged
+     - +7.1
+     - not judged
+     - not routed
+     - not judged
+     - `power-recovery`_
+   * - recovery-2
+     - release 1.2's routed database, changes in batches
+     - recovery to GDS, summary failed: 688 resized mirrored cells moved by a site
+     - +4.1
+     - 0.0
+     - +6.6
+     - not judged
+     - 0
+     - not judged
+     - `power-recovery`_
+   * - signoff-8
+     - release 1.3's first stage (hold floor release 1.2's worst plus 2 ps), working checkout of f34781f
+     - filled and routed, GDS, full sign-off of the recovery's configuration (SIGNOFF FAIL: goals, hold at FF +6.39 ps func and +4.01 ps shift, and record, no recorded figures)
+     - +4.1 (sign-off +15.7)
+     - 0.0
+     - +6.6 (sign-off +4.0)
+     - not judged
+     - 0
+     - 12,711
+     - `power-recovery`_
+   * - signoff-9
+     - release 1.3, clean checkout of 14228a5
+     - filled and routed, GDS, full sign-off of the recovery's configuration with --record (SIGNOFF PASS)
+     - +3.9 (sign-off +15.5)
+     - 0.0
+     - +9.3 (sign-off +7.2)
+     - not judged
+     - 0
+     - 12,735
+     - `power-recovery`_
+   * - release-1.3
+     - release 1.3, clean checkout of 8ccd25e
+     - filled and routed, GDS, full sign-off of the recovery's configuration with --release (SIGNOFF PASS, record 21 of 21)
+     - +3.9 (sign-off +15.5)
+     - 0.0
+     - +9.3 (sign-off +7.2)
+     - not judged
+     - 0
+     - 12,735
+     - `power-recovery`_
 
 .. _place-first-synthesis: place-first-synthesis.rst
 .. _place-fold-lane-cap: place-fold-lane-cap.rst
@@ -360,3 +410,4 @@ Records of runs that read or checked a layout without building one:
 .. _mutant-equivalence: mutant-equivalence.rst
 .. _eco-ring-link: eco-ring-link.rst
 .. _eco-ring-node: eco-ring-node.rst
+.. _power-recovery: power-recovery.rst
