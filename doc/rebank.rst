@@ -1,13 +1,13 @@
 NVMe/TCP transmit digest engine: rebank note
 ============================================
 
-The slacks come from the routed layout of release 1.2 (``make
-eco-macro-paths`` on the ECO database with SHA-256 ``6913e6eb…``, the one
-that the release run release-1.2 rebuilt), and are estimates. The ECO
-changed only the ring node. Against release 1.1 the north macros' figures
-are the same to 0.1 ps, and the south framing pairs' read paths, nearer the
-ring node, moved by up to 8.1 ps (bank 2's low half gained it, bank 3's low
-half lost 7.5 ps).
+The slacks come from the routed layout of release 1.3 (``make
+recovery-macro-paths`` on the recovery's database with SHA-256
+``c6ff40a5…``, the one that the release run release-1.3 rebuilt), and are
+estimates. The recovery kept every macro and read register in place, so the
+read paths are release 1.2's to within 4.0 ps. The input paths gave up 3.9 to
+11.7 ps, where cells in front of them moved to RVT or a smaller drive within
+the recovery's 30 ps floor (run record power-recovery).
 
 The memory release withdrew the ``fakeram_256x128`` macro. The block used four
 of them to hold the 128-bit framing word of each queue, one per bank, with the
@@ -31,7 +31,7 @@ The read path runs from the macro's clock pin through ``rd_out`` to the read
 register at the mouth of the pair's channel. Its slack is the worst setup
 slack at the SS corner over the 64 bits of the macro. The input slack is the
 worst over the address, data and enable pins. Both come from the routed block
-of release 1.2 (``make eco-macro-paths``), on the flow's extracted wires with
+of release 1.3 (``make recovery-macro-paths``), on the flow's extracted wires with
 the 5% derate and the macros' 10%, and both are estimates.
 
 .. list-table::
@@ -48,59 +48,59 @@ the 5% derate and the macros' 10%, and both are estimates.
      - 63:0
      - ``u_context.g_bank[0].u_framing_low.u_macro``
      - north, west pair, ``MY``
-     - 570.0
-     - 53.5
+     - 571.3
+     - 42.0
    * -
      - 127:64
      - ``u_context.g_bank[0].u_framing_high.u_macro``
      - north, west pair, ``R0``
-     - 522.7
-     - 61.4
+     - 522.9
+     - 55.1
    * - bank 1 framing
      - 63:0
      - ``u_context.g_bank[1].u_framing_low.u_macro``
      - north, east pair, ``MY``
-     - 492.4
-     - 49.7
+     - 491.7
+     - 45.8
    * -
      - 127:64
      - ``u_context.g_bank[1].u_framing_high.u_macro``
      - north, east pair, ``R0``
-     - 534.2
-     - 48.5
+     - 532.4
+     - 44.5
    * - bank 2 framing
      - 63:0
      - ``u_context.g_bank[2].u_framing_low.u_macro``
      - south, west pair, ``MY``
      - 566.9
-     - 58.5
+     - 46.8
    * -
      - 127:64
      - ``u_context.g_bank[2].u_framing_high.u_macro``
      - south, west pair, ``R0``
-     - 549.5
-     - 60.0
+     - 549.0
+     - 48.6
    * - bank 3 framing
      - 63:0
      - ``u_context.g_bank[3].u_framing_low.u_macro``
      - south, east pair, ``MY``
-     - 538.3
-     - 49.2
+     - 538.0
+     - 45.0
    * -
      - 127:64
      - ``u_context.g_bank[3].u_framing_high.u_macro``
      - south, east pair, ``R0``
-     - 567.5
-     - 51.7
+     - 571.5
+     - 47.4
 
 The residue macros of banks 0 and 1 form the middle pair of the north row,
 and those of banks 2 and 3 the middle pair of the south row. Their read
-paths have 645.4 and 646.2 ps (north) and 574.9 and 573.7 ps (south), and
-their inputs 49.9, 52.8, 53.2 and 39.7 ps.
+paths have 646.3 and 645.9 ps (north) and 575.3 and 574.7 ps (south), and
+their inputs 38.5, 48.9, 45.7 and 35.6 ps.
 
 The read paths keep about half the period in hand, because each read
 register sits at the mouth of its channel. The input paths are the tight
-side of every macro, with 39.7 to 61.4 ps. The framing macros are clocked
+side of every macro, with 35.6 to 55.1 ps. The framing macros are clocked
 between 8 ps after and 7 ps before their input registers at SS, so each
 input carries the delay that the macro's 50 ps hold requirement asks for at
 the fast corner. The residue macros of banks 0, 2 and 3 missed hold on the
@@ -108,7 +108,7 @@ built tree with setup to spare, so their own leaf buffers were bypassed and
 they are clocked 10 to 17 ps before their input registers, which spends a
 little of the read slack on hold. The bank 1 residue macro stays on its leaf
 (run record hold-by-class). The block's worst setup slack at sign-off's SS
-corner, +9.5 ps, lies off the macro paths.
+corner lies off the macro paths.
 
 Estimates
 ---------

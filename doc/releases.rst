@@ -1,10 +1,12 @@
 NVMe/TCP transmit digest engine: release history
 ================================================
 
-The digest engine has had three releases. Release 1.0 is the block laid out
+The digest engine has had four releases. Release 1.0 is the block laid out
 from the frozen RTL. Releases 1.1 and 1.2 change the ring node's crossing by
 functional ECOs on release 1.0's routed database, and every cell outside the
-ring node keeps the place it has in release 1.0.
+ring node keeps the place it has in release 1.0. Release 1.3 recovers power
+and cells on release 1.2's routed database and keeps its function, pins and
+outline.
 
 .. list-table::
    :header-rows: 1
@@ -33,12 +35,18 @@ ring node keeps the place it has in release 1.0.
      - signoff-7
      - ``6913e6eb…``
      - ``signoff/nvme_tx_digest_eco.toml``
+   * - 1.3
+     - 8ccd25e
+     - release-1.3
+     - signoff-9
+     - ``c6ff40a5…``
+     - ``signoff/nvme_tx_digest_recovery.toml``
 
 Every release run started from a clean checkout of its commit with an empty
 HOME and ended in SIGNOFF PASS with the release bars. The sign-off command
 compares a release run with the figures recorded in ``runs/signoff.csv`` and
 will not record in the same run, so each release had its figures recorded
-first by a run of its own. The main figures of the three release runs are
+first by a run of its own. The main figures of the four release runs are
 below.
 
 .. list-table::
@@ -48,38 +56,52 @@ below.
      - release-1.0
      - release-1.1
      - release-1.2
+     - release-1.3
    * - sign-off checks passed
      - 29
      - 31
      - 31
+     - 30
    * - setup slack at SS, func / shift
      - +28.7 ps / +7.19 ns
      - +28.7 ps / +6.75 ns
      - +9.5 ps / +6.87 ns
+     - +15.5 ps / +6.69 ns
    * - hold slack at FF, func / shift
      - +6.6 ps / +2.5 ps
      - +6.6 ps / +6.0 ps
      - +6.6 ps / +4.2 ps
+     - +7.2 ps / +7.2 ps
+   * - power on the workload at TT
+     - 109.9 mW
+     - 109.9 mW
+     - 110.0 mW
+     - 109.4 mW
    * - placed cells
      - 86,287
      - 86,326
      - 86,291
+     - 84,261
    * - ECO cells added / removed
      - none
      - 878 / 839
      - 1,096 / 1,092
+     - 14 / 2,044, and 33,351 resized
    * - nets rerouted, by the sign-off's count
      - none
      - 2,192
      - 2,908
+     - 28,712
    * - mutants killed, all / control
      - 29 of 30 / 18 of 20
      - 29 of 30 / 19 of 20
      - 28 of 30, and one more proved equivalent / 19 of 20
+     - 28 of 30 / 19 of 20
    * - run time
      - 54 minutes, after 12 minutes of layout
      - 51 minutes
      - 27 minutes
+     - 29 minutes, layout included
 
 Release 1.0
 -----------
@@ -303,6 +325,41 @@ None of these fails a sign-off check.
   included. No chip wire can cross the block, and the chip's grid joins it
   only at its M9 pins (run record handoff-readback).
 
+Release 1.3
+-----------
+
+Release 1.3 is a post-route recovery on release 1.2's routed database, as
+make rebuilds it: a stage changes sizes, threshold voltages and buffers only,
+so that the function, the pins and the outline are release 1.2's, and its
+own sign-off configuration holds them with a ``[frozen]`` table (logic,
+ports, pins, pin order, outline and clock tree). A breakdown of release
+1.2's power and cells by class came first and set the targets: the clock
+network and the registers draw 27 of the 74 mW that the workload simulates,
+and the logic, repair buffers, hold cells and ECO logic that the stage can
+reach draw 11.8 mW (run record power-recovery).
+
+The stage buffers the ring ECO's far load of ``u_pipe.s8_valid``, moves cells
+with 40 ps of setup to spare at SS from SLVT to LVT, from LVT to RVT and one
+drive down as long as their paths keep 30 ps, removes hold cells wherever
+hold at FF stays at release 1.2's worst plus a margin, and puts delay cells
+back at the 13 ends that the routed check finds short. It removed 2,044 hold
+cells (1,872 of the 2,503 on pass-through registers), moved 1,338 SLVT cells
+to LVT and 31,998 LVT cells to RVT, and took 1,808 cells one drive down.
+
+Run signoff-9 on a clean checkout of 14228a5 recorded the figures (SIGNOFF
+PASS, 29 passed, own checks passed, 32 minutes), and run release-1.3 on a
+clean checkout of 8ccd25e signed the release off with the release bars. The
+power fell from 110.0 to 109.4 mW and the placed cells from 86,291 to
+84,261, against targets of at most 109.5 mW and 85,091 cells. Setup at SS
+rose from +9.5 to +15.5 ps, because ``u_pipe.s8_valid`` drives its near loads
+only again, and the worst path now starts at ``u_pipe.s6_valid``. Hold at FF
+is +7.2 ps in both modes. The first sign-off of the stage, signoff-8, had
+read +6.39 ps and +4.01 ps, under release 1.2's worst, because the flow read
+hold up to 2.3 ps better than sign-off, and the stage's margins were raised
+for that. The hand-off views were built again from the recovery's database
+and read back: every check passes but the proof of the netlist, which ends
+undecided as in release 1.2.
+
 Building a release
 ------------------
 
@@ -326,16 +383,21 @@ adds ``SIGNOFF_ARGS=--release``, and a run that records the figures adds
    * - 1.2
      - ``make eco-layout``
      - ``make signoff SIGNOFF_LEVELS=eco``
+   * - 1.3
+     - ``make recovery-layout``
+     - ``make signoff``
 
 Release 1.2's patches replace those of release 1.1 in ``eco/``, so release
 1.1 is built only from its own commit. ``make signoff`` without
-``SIGNOFF_LEVELS`` signs off release 1.2 and release 1.0 in one run. The
+``SIGNOFF_LEVELS`` signs off release 1.3, and ``SIGNOFF_LEVELS="recovery eco
+release-1.0"`` signs off releases 1.3, 1.2 and 1.0 in one run. The
 build folder ``build/`` may be a link to a folder elsewhere.
 
 Each release also has its hand-off views (GDS, abstract LEF, Liberty and
 SPEF per corner, SDC per mode, and the netlist). ``make handoff`` writes
-those of release 1.0 and ``make eco-handoff`` those of release 1.2, and
-``make handoff-check`` or ``make eco-handoff-check`` reads every view back
+those of release 1.0, ``make eco-handoff`` those of release 1.2 and ``make
+recovery-handoff`` those of release 1.3, and ``make handoff-check``, ``make
+eco-handoff-check`` or ``make recovery-handoff-check`` reads every view back
 and compares it with the routed block. ``make handoff-check-selftest`` shows
 each check failing on a bad copy. To compare release 1.2's surviving mutants
 with the RTL, ``make mutant-equivalence`` takes
