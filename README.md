@@ -25,7 +25,9 @@ is release 1.2's routed block with a power and area recovery that changes
 only sizes, threshold voltages and buffers (run record power-recovery).
 Figures come from its release run release-1.3 unless the table says
 otherwise, and those resting on the macro's typical-only Liberty are
-estimates (see the [release history](doc/releases.rst)).
+estimates (see the [release history](doc/releases.rst)). The commits after
+8ccd25e add documents and run records only, and change no layout script,
+configuration or check that the run used.
 
 | target | required | measured | run | state |
 |---|---|---|---|---|
