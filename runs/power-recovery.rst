@@ -124,6 +124,11 @@ specification's 3 mW for each of the twelve macros at full access rate.
 The total counts the twelve macros, so it is sign-off's 86,291 placed cells
 plus 12. Taps, end caps and fill (308,306 instances) draw no power.
 
+The breakdown stops when the table and the database do not belong together:
+release 1.2's table against release 1.3's database ends with 14 cells
+without a row and 9,807 rows without a cell (the 2,044 removed hold cells and
+fill cells placed anew).
+
 Most of the block's power is where this stage may not go. The registers'
 19.98 mW is mostly the internal power of their clock pins, and with the tree
 (7.17 mW) the clock network takes 27 mW, which only fewer clocked registers
