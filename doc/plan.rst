@@ -508,7 +508,9 @@ pay a charge in most beats.
 
 Registers take much of the area, because every one of the 14,165 flops
 becomes a scan flop (0.36 um² each). SLVT cells are at most 35% of the
-total, and LVT is the base.
+total, and LVT is the base. From release 1.3, logic with setup to spare
+is RVT, which the power recovery on the routed block chose (run record
+power-recovery).
 
 The layout adds 9,799 cells to the synthesized netlist. The scan swap adds
 none, because each flop is replaced by its scan twin. Hold repair adds most
