@@ -204,8 +204,10 @@ ci-function:
 ci-function-1.0:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench --out $(CI_DIR)/function-1.0
 
+# Release 1.0's ring node has the clk-side hole of design review row E2, so its directed runs
+# of that case are listed misses there and must fail.
 ci-units:
-	tests/unit/crc32c/run.sh 1 && tests/unit/ring/run.sh 1 && tests/unit/pipeline/run.sh 1 \
+	tests/unit/crc32c/run.sh 1 && RING_UNIT_MISSES='*_stale_echo_*' tests/unit/ring/run.sh 1 && tests/unit/pipeline/run.sh 1 \
 		&& RING_UNIT_RTL=$(CURDIR)/$(ECO_SOURCE)/rtl RING_UNIT_BUILD=$(CURDIR)/$(BUILD)/ring/unit_eco tests/unit/ring/run.sh 1
 
 ci-place: place

@@ -133,6 +133,47 @@ eco-bench-on-release:
 		grep -m 3 '^MISMATCH' $$log || true; \
 	done; exit $$failed
 
+# The ring node unit test's directed runs of design review row E2 on release 1.1's RTL, which
+# must fail after reaching the case, and on release 1.2's, which must pass. Release 1.1's RTL is
+# rtl/ with the ring link patch of its release commit, taken from git: a copy of that patch in
+# eco/ would be applied to release 1.2's sources as well.
+ECO_STALE_ECHO := $(ECO_DIR)/stale_echo
+RELEASE_1_1_COMMIT := bbec50e
+
+.PHONY: eco-stale-echo-on-releases
+eco-stale-echo-on-releases: eco-source
+	rm -rf $(ECO_STALE_ECHO) && mkdir -p $(ECO_STALE_ECHO)/release-1.1
+	cp -r rtl $(ECO_STALE_ECHO)/release-1.1/
+	git show $(RELEASE_1_1_COMMIT):eco/ring_link.patch > $(ECO_STALE_ECHO)/ring_link_release_1.1.patch
+	patch -s -p1 -d $(ECO_STALE_ECHO)/release-1.1 < $(ECO_STALE_ECHO)/ring_link_release_1.1.patch
+	@status=0; \
+	for release in 1.1 1.2; do \
+		if [ $$release = 1.1 ]; then rtl=$(CURDIR)/$(ECO_STALE_ECHO)/release-1.1/rtl; else rtl=$(CURDIR)/$(ECO_SOURCE)/rtl; fi; \
+		work=$(CURDIR)/$(ECO_STALE_ECHO)/runs-$$release; \
+		RING_UNIT_RUNS=stale_echo RING_UNIT_RTL=$$rtl RING_UNIT_BUILD=$$work \
+			tests/unit/ring/run.sh > $(ECO_STALE_ECHO)/release-$$release.log 2>&1 && verdict=PASS || verdict=FAIL; \
+		grep '^FAILED: build' $(ECO_STALE_ECHO)/release-$$release.log && status=1; \
+		runs=0; reached_and_failed=0; \
+		for log in $$work/*_stale_echo_*.log; do \
+			runs=$$((runs + 1)); \
+			summary=$$(grep -h '^ring_node_stale_echo_tb: [0-9]' $$log | sed 's/^ring_node_stale_echo_tb: //'); \
+			bench=$$(grep -h -E '^BENCH (PASS|FAIL)$$' $$log | tail -n 1); \
+			echo "release $$release, $$(basename $$log .log): $${bench:-no verdict}, $${summary:-no summary}"; \
+			case "$$bench $$summary" in "BENCH FAIL "*" cases, 0 reach"*) ;; "BENCH FAIL "*" cases, "*) reached_and_failed=$$((reached_and_failed + 1));; esac; \
+		done; \
+		echo "release $$release: run.sh $$verdict, $$runs runs, $$reached_and_failed of them fail after reaching E2"; \
+		if [ $$release = 1.1 ]; then \
+			grep -h -m 1 'released on a stale echo' $$work/sim_stale_echo_1000_1000.log || true; \
+			grep -h -m 1 'after its error answer' $$work/sim_stale_echo_1000_1000.log || true; \
+			[ $$verdict = FAIL ] && [ $$runs -gt 0 ] && [ $$reached_and_failed -eq $$runs ] || status=1; \
+		else \
+			[ $$verdict = PASS ] && [ $$runs -gt 0 ] || status=1; \
+		fi; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "E2 runs: release 1.1 fails and release 1.2 passes, as expected"; \
+	else echo "E2 runs: not as expected (release 1.1 must fail after reaching E2 and release 1.2 pass)"; fi; \
+	exit $$status
+
 # Pictures of the ECO's routed block for the documents, as doc-pictures makes release 1.0's
 .PHONY: eco-doc-pictures
 eco-doc-pictures: eco-layout

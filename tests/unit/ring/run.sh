@@ -15,14 +15,37 @@ tool_command() {
   make -s --no-print-directory -f tools/tools.mk --eval "show: ; @echo \$(call $1,$2,$3,$4)" show
 }
 
+# RING_UNIT_RUNS picks the groups of runs: random, the random traffic and resets at eight
+# clock pairs, and stale_echo, the directed runs of design review row E2.
+groups=${RING_UNIT_RUNS:-random stale_echo}
+selected() {
+  [[ " $groups " == *" $1 "* ]]
+}
+
 passed=0
 failed=0
+missed=0
 
-# A run passes with exit 0 and BENCH PASS as its verdict.
+# A run passes with exit 0 and BENCH PASS as its verdict. RING_UNIT_MISSES lists patterns of
+# run names that must fail on this RTL, such as release 1.0's hole of row E2. Such a run counts
+# as a listed miss only when it ends in BENCH FAIL, and fails the script when it passes.
+read -r -a misses <<< "${RING_UNIT_MISSES:-}"
+
 record() {
-  local name=$1 status=$2 log=$3
+  local name=$1 status=$2 log=$3 listed=0 pattern
+  for pattern in "${misses[@]}"; do
+    [[ $name == $pattern ]] && listed=1
+  done
   if [ "$status" -eq 0 ] && grep -q '^BENCH PASS$' "$log" && ! grep -q 'BENCH FAIL' "$log"; then
-    passed=$((passed + 1))
+    if [ "$listed" -eq 1 ]; then
+      failed=$((failed + 1))
+      echo "FAILED: $name passes but is listed as a miss ($log)"
+    else
+      passed=$((passed + 1))
+    fi
+  elif [ "$listed" -eq 1 ] && grep -q '^BENCH FAIL$' "$log" && ! grep -q 'watchdog' "$log"; then
+    missed=$((missed + 1))
+    echo "listed miss: $name ($log)"
   else
     failed=$((failed + 1))
     echo "FAILED: $name ($log)"
@@ -34,7 +57,7 @@ record() {
 # patched copy of release 1.1: the file lists are copied with rtl/ pointing
 # there.
 if [ -n "${RING_UNIT_RTL:-}" ]; then
-  for list in files files_late wrappers; do
+  for list in files files_late files_stale_echo wrappers; do
     sed "s|^rtl/|$RING_UNIT_RTL/|" "tests/unit/ring/$list.f" > "$work/$list.f"
   done
   lists=$work
@@ -57,16 +80,33 @@ simulate() {
   record "$name" "$status" "$log"
 }
 
-simulate "$lists/wrappers.f" wrappers_tb 1 sim_wrappers
-for pair in "${pairs[@]}"; do
-  read -r clk_ps ring_ps <<< "$pair"
-  for seed in $(seq 1 "$seeds"); do
-    for list in files files_late; do
-      simulate "$lists/$list.f" ring_node_tb "$seed" "sim_${list}_${clk_ps}_${ring_ps}_$seed" \
-        +seed="$seed" +clk_ps="$clk_ps" +ring_ps="$ring_ps"
+if selected random; then
+  simulate "$lists/wrappers.f" wrappers_tb 1 sim_wrappers
+  for pair in "${pairs[@]}"; do
+    read -r clk_ps ring_ps <<< "$pair"
+    for seed in $(seq 1 "$seeds"); do
+      for list in files files_late; do
+        simulate "$lists/$list.f" ring_node_tb "$seed" "sim_${list}_${clk_ps}_${ring_ps}_$seed" \
+          +seed="$seed" +clk_ps="$clk_ps" +ring_ps="$ring_ps"
+      done
     done
   done
-done
+fi
+
+# Directed runs of design review row E2
+# rst_n comes twice in quick succession with the clocks near 1:1, and the three crossings that
+# resolve late in the Murphi trace L2 do so at every change (main_down to the ring side,
+# main_echo and the request toggle to clk). Nothing in these runs is drawn at random.
+stale_echo_pairs=("1000 1000" "1000 1100" "1100 1000")
+stale_echo_late=+late=u_sync_main_down,u_sync_main_echo,u_sync_request
+
+if selected stale_echo; then
+  for pair in "${stale_echo_pairs[@]}"; do
+    read -r clk_ps ring_ps <<< "$pair"
+    simulate "$lists/files_stale_echo.f" ring_node_stale_echo_tb 1 "sim_stale_echo_${clk_ps}_${ring_ps}" \
+      "$stale_echo_late" +clk_ps="$clk_ps" +ring_ps="$ring_ps"
+  done
+fi
 
 # Verilator build
 build() {
@@ -90,23 +130,33 @@ execute() {
   record "$name" "$status" "$log"
 }
 
-if build "$lists/wrappers.f" wrappers_tb "$work/verilate_wrappers"; then
-  execute "$work/verilate_wrappers/Vwrappers_tb" verilate_wrappers
-fi
-# Every register starts at random here, and at all ones with the last seed.
-for list in files files_late; do
-  if build "$lists/$list.f" ring_node_tb "$work/verilate_$list"; then
-    for pair in "${pairs[@]}"; do
-      read -r clk_ps ring_ps <<< "$pair"
-      for seed in $(seq 1 "$seeds"); do
-        start=2
-        [ "$seed" -eq "$seeds" ] && start=1
-        execute "$work/verilate_$list/Vring_node_tb" "verilate_${list}_${clk_ps}_${ring_ps}_$seed" \
-          +verilator+rand+reset+"$start" +verilator+seed+"$seed" +seed="$seed" +clk_ps="$clk_ps" +ring_ps="$ring_ps"
-      done
-    done
+if selected random; then
+  if build "$lists/wrappers.f" wrappers_tb "$work/verilate_wrappers"; then
+    execute "$work/verilate_wrappers/Vwrappers_tb" verilate_wrappers
   fi
-done
+  # Every register starts at random here, and at all ones with the last seed.
+  for list in files files_late; do
+    if build "$lists/$list.f" ring_node_tb "$work/verilate_$list"; then
+      for pair in "${pairs[@]}"; do
+        read -r clk_ps ring_ps <<< "$pair"
+        for seed in $(seq 1 "$seeds"); do
+          start=2
+          [ "$seed" -eq "$seeds" ] && start=1
+          execute "$work/verilate_$list/Vring_node_tb" "verilate_${list}_${clk_ps}_${ring_ps}_$seed" \
+            +verilator+rand+reset+"$start" +verilator+seed+"$seed" +seed="$seed" +clk_ps="$clk_ps" +ring_ps="$ring_ps"
+        done
+      done
+    fi
+  done
+fi
 
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -gt 0 ]
+if selected stale_echo && build "$lists/files_stale_echo.f" ring_node_stale_echo_tb "$work/verilate_stale_echo"; then
+  for pair in "${stale_echo_pairs[@]}"; do
+    read -r clk_ps ring_ps <<< "$pair"
+    execute "$work/verilate_stale_echo/Vring_node_stale_echo_tb" "verilate_stale_echo_${clk_ps}_${ring_ps}" \
+      +verilator+rand+reset+2 +verilator+seed+1 "$stale_echo_late" +clk_ps="$clk_ps" +ring_ps="$ring_ps"
+  done
+fi
+
+echo "$passed passed, $failed failed, $missed listed misses"
+[ "$failed" -eq 0 ] && [ $((passed + missed)) -gt 0 ]

@@ -13,11 +13,48 @@ module sync_2ff #(
   logic [WIDTH-1:0] second_stage;
   logic [WIDTH-1:0] last_d;
 
+  // Late or not, at a change of the input
+  // +late=u_sync_main_echo,u_sync_request names the instances that resolve
+  // late at every change, and all others then resolve at their first edge
+  // with no random draw. The list is read again at each change, because an
+  // initial block or an initial value in this module would change the
+  // random draws of every run without it. %m in a function ends in the
+  // function's name.
+  function automatic bit resolves_late();
+    string names;
+    string path;
+    int start;
+    int stop;
+    if (!$value$plusargs("late=%s", names)) begin
+      return $urandom_range(1) == 0;
+    end
+    path = $sformatf("%m");
+    start = 0;
+    stop = 0;
+    for (int position = 0; position < path.len(); position++) begin
+      if (path[position] == ".") begin
+        start = stop + 1;
+        stop = position;
+      end
+    end
+    path = path.substr(start, stop - 1);
+    start = 0;
+    for (int position = 0; position <= names.len(); position++) begin
+      if (position == names.len() || names[position] == ",") begin
+        if (position > start && names.substr(start, position - 1) == path) begin
+          return 1'b1;
+        end
+        start = position + 1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
   always @(posedge clk) begin
     for (int bit_index = 0; bit_index < WIDTH; bit_index++) begin
       if (rst) begin
         first_stage[bit_index] <= 1'b0;
-      end else if (d[bit_index] !== last_d[bit_index] && $urandom_range(1) == 0) begin
+      end else if (d[bit_index] !== last_d[bit_index] && resolves_late()) begin
         first_stage[bit_index] <= first_stage[bit_index];
       end else begin
         first_stage[bit_index] <= d[bit_index];
