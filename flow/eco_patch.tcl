@@ -19,10 +19,7 @@ if {[llength $eco_removed_registers] > 0} {
 }
 
 # Edits from here on are followed by the global router.
-dict for {layer adjustment} $route_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -start_incremental
+start_incremental_route
 
 proc find_register {name} {
   global block
@@ -432,15 +429,6 @@ foreach inst $new_registers {
   puts "[$inst getName]: on [[[$inst findITerm CLK] getNet] getName], in the chain after [$nearest getName]"
 }
 
-legalize_only $added_cells
-
-# Routing of the changed nets. Cells outside the new cones did not move.
-set unrouted [destroy_touched_wires]
-puts "wires removed from $unrouted nets, [dict size $touched_nets] nets touched"
-global_route -end_incremental -congestion_report_file $report_dir/eco_patch_congestion.rpt
-set violations [eco_detailed_route $report_dir/eco_patch_drc.rpt]
-puts "detailed route violations: $violations"
-
 set channel [open $build_dir/eco_endpoints.txt w]
 puts $channel [join [lsort -unique $endpoints] "\n"]
 close $channel
@@ -453,8 +441,6 @@ set channel [open $build_dir/eco_cells.txt w]
 puts $channel [join [lsort [lmap inst $added_cells {$inst getName}]] "\n"]
 close $channel
 
-global_connect
-save_stage eco_patch
-if {$violations > 0} {
-  error "$violations violations after detailed route"
-}
+# Routing of the changed nets. Cells outside the new cones did not move.
+puts "[dict size $touched_nets] nets touched"
+route_and_save eco_patch $added_cells

@@ -106,6 +106,15 @@ proc destroy_touched_wires {} {
   return $count
 }
 
+# Incremental global route
+proc start_incremental_route {} {
+  global route_adjustments
+  dict for {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -start_incremental
+}
+
 # A routed block can stop the router with DRT-1231, a pin without access
 # point, on nets that the ECO did not touch. The wires of those nets are
 # removed as well and the route runs once more.
@@ -165,6 +174,68 @@ proc eco_detailed_route {report_file} {
       -verbose 1
   }
   return $violations
+}
+
+# Route of the touched nets, and the stage's database
+# The added cells are legalized first. The database is written ahead of the
+# check for violations, so that a failed route can be looked at. Messages go
+# through print, which is puts or a stage's own log.
+proc route_and_save {stage added {print puts}} {
+  global report_dir
+  legalize_only $added
+  set unrouted [destroy_touched_wires]
+  {*}$print "wires removed from $unrouted nets"
+  global_route -end_incremental -congestion_report_file $report_dir/${stage}_congestion.rpt
+  set violations [eco_detailed_route $report_dir/${stage}_drc.rpt]
+  {*}$print "detailed route violations: $violations"
+  global_connect
+  save_stage $stage
+  if {$violations > 0} {
+    error "$violations violations after detailed route"
+  }
+}
+
+# Parasitics of the routed wires, and the constraints on the built tree
+proc read_extracted_parasitics {spef_file} {
+  global platform_dir
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $spef_file
+  read_spef $spef_file
+  read_constraints_on_tree
+}
+
+# A routed stage in one mode, on extracted wires
+proc load_stage_extracted {stage mode} {
+  global build_dir sdc_file report_dir
+  set sdc_file constraints/$mode.sdc
+  load_stage $stage
+  set report_dir $build_dir/reports
+  file mkdir $report_dir
+  read_extracted_parasitics $build_dir/${stage}_$mode.spef
+}
+
+# Delay cell in front of one pin
+proc insert_delay_cell {pin cell name} {
+  global block
+  set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] \
+                -buffer_name $name -net_name ${name}_net]
+  set inst [$block findInst [get_full_name $buffer]]
+  foreach iterm [signal_pins $inst] {
+    touch_net [$iterm getNet]
+  }
+  return $inst
+}
+
+# Delay cells in front of a pin until its hold at FF has gained the need or
+# the limit is reached. The cells go on the stage's list of added cells.
+proc add_delay_cells {pin start need limit cell name} {
+  global added
+  set gained 0.0
+  for {set count 0} {$gained < $need && $count < $limit} {incr count} {
+    lappend added [insert_delay_cell $pin $cell $name]
+    set gained [expr {[dict get [endpoint_slacks [list $pin] fast min] $pin] - $start}]
+  }
+  puts [format "%s: %d delay cells for %.1f ps, %.1f ps gained" $pin $count $need $gained]
 }
 
 # Endpoints of the ECO, one pin a line, written by the patch stage

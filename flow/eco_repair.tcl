@@ -35,18 +35,12 @@ foreach mode {func shift} {
 }
 puts "[dict size $needs] endpoints below the hold margin of $margin ps"
 
-dict for {layer adjustment} $route_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -start_incremental
+start_incremental_route
 
 # The functional mode on extracted wires measures what each delay cell
 # gains. The new nets have no parasitics yet, so the gain is a little high
 # and the check after the route has the last word.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/eco_repair_start.spef
-read_spef $build_dir/eco_repair_start.spef
-read_constraints_on_tree
+read_extracted_parasitics $build_dir/eco_repair_start.spef
 
 # Electrical repair of the ECO's nets alone. The synthesized cones come
 # unbuffered, and the port buffers now drive them directly, so slew and
@@ -105,35 +99,15 @@ set delay_cell [lindex [get_lib_cells */HB1xp67_ASAP7_75t_L] 0]
 unset_dont_use $delay_cell
 dict for {pin need} $needs {
   set start [dict get [endpoint_slacks [list $pin] fast min] $pin]
-  set gained 0.0
-  for {set count 0} {$gained < $need && $count < 6} {incr count} {
-    set buffer [insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $pin] \
-                  -buffer_name eco_hold -net_name eco_hold_net]
-    set inst [$block findInst [get_full_name $buffer]]
-    lappend added $inst
-    foreach iterm [signal_pins $inst] {
-      touch_net [$iterm getNet]
-    }
-    set gained [expr {[dict get [endpoint_slacks [list $pin] fast min] $pin] - $start}]
-  }
-  puts [format "%s: %d delay cells for %.1f ps, %.1f ps gained" $pin $count $need $gained]
+  add_delay_cells $pin $start $need 6 $delay_cell eco_hold
 }
 set_dont_use $delay_cell
 
 if {[llength $added] > 0} {
-  legalize_only $added
-  set unrouted [destroy_touched_wires]
-  puts "wires removed from $unrouted nets"
-  global_route -end_incremental -congestion_report_file $report_dir/eco_repair_congestion.rpt
-  set violations [eco_detailed_route $report_dir/eco_repair_drc.rpt]
-  puts "detailed route violations: $violations"
-  if {$violations > 0} {
-    error "$violations violations after detailed route"
-  }
+  route_and_save eco_repair $added
 } else {
   global_route -end_incremental
   close [open $report_dir/eco_repair_drc.rpt w]
+  global_connect
+  save_stage eco_repair
 }
-
-global_connect
-save_stage eco_repair

@@ -6,15 +6,7 @@ source $flow_dir/timing.tcl
 source $flow_dir/eco_procs.tcl
 set stage $::env(ECO_TIMING_STAGE)
 set mode $::env(ECO_MODE)
-set sdc_file constraints/$mode.sdc
-load_stage $stage
-set report_dir $build_dir/reports
-file mkdir $report_dir
-
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/${stage}_$mode.spef
-read_spef $build_dir/${stage}_$mode.spef
-read_constraints_on_tree
+load_stage_extracted $stage $mode
 
 # One line an endpoint: setup and hold at each corner, in ps
 set endpoints [read_endpoints $build_dir/eco_endpoints.txt]

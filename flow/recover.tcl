@@ -100,10 +100,7 @@ note "start: [design_figures]"
 # Every edit from here on is followed by the global router. Fill comes back
 # in the final stage.
 remove_fillers
-dict for {layer adjustment} $route_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -start_incremental
+start_incremental_route
 set added {}
 
 # s8_valid's far load
@@ -437,15 +434,5 @@ note "hold cells removed by class: $removed_by_class"
 note "hold cells kept after the first pass, by class and the check that kept them: $kept_by_reason"
 
 # Placement of the new cells and the route of every touched net
-legalize_only $added
-set unrouted [destroy_touched_wires]
-note "wires removed from $unrouted nets"
-global_route -end_incremental -congestion_report_file $report_dir/recover_congestion.rpt
-set violations [eco_detailed_route $report_dir/recover_drc.rpt]
-note "detailed route violations: $violations"
-if {$violations > 0} {
-  error "$violations violations after detailed route"
-}
-global_connect
-save_stage recover
+route_and_save recover $added note
 close $log

@@ -38,14 +38,8 @@ if {[dict size $needs] == 0} {
   return
 }
 
-dict for {layer adjustment} $route_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -start_incremental
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/recover_repair_start.spef
-read_spef $build_dir/recover_repair_start.spef
-read_constraints_on_tree
+start_incremental_route
+read_extracted_parasitics $build_dir/recover_repair_start.spef
 
 set delay_cell [lindex [get_lib_cells */HB1xp67_ASAP7_75t_L] 0]
 unset_dont_use $delay_cell
@@ -55,16 +49,6 @@ set added {}
 # session times the functional mode, so an end whose hold only the shift
 # mode checks (a raw reset port's synchronizer) gets one delay cell for
 # each 15 ps that it lacks, and the timing after the route judges it.
-proc add_delay_cell {pin} {
-  global block delay_cell added
-  set buffer [insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $pin] \
-                -buffer_name recovery_hold -net_name recovery_hold_net]
-  set inst [$block findInst [get_full_name $buffer]]
-  lappend added $inst
-  foreach iterm [signal_pins $inst] {
-    touch_net [$iterm getNet]
-  }
-}
 dict for {pin need} $needs {
   set setup_slacks [endpoint_slacks [list $pin] slow max]
   if {[dict exists $setup_slacks $pin] && [dict get $setup_slacks $pin] < $recovery_setup_floor + 25.0} {
@@ -74,29 +58,13 @@ dict for {pin need} $needs {
   if {![dict exists $hold_slacks $pin]} {
     set count [expr {int(ceil($need / 15.0))}]
     for {set index 0} {$index < $count} {incr index} {
-      add_delay_cell $pin
+      lappend added [insert_delay_cell $pin $delay_cell recovery_hold]
     }
     puts [format "%s: %d delay cells for %.1f ps, hold not timed in this mode" $pin $count $need]
     continue
   }
-  set start [dict get $hold_slacks $pin]
-  set gained 0.0
-  for {set count 0} {$gained < $need && $count < 4} {incr count} {
-    add_delay_cell $pin
-    set gained [expr {[dict get [endpoint_slacks [list $pin] fast min] $pin] - $start}]
-  }
-  puts [format "%s: %d delay cells for %.1f ps, %.1f ps gained" $pin $count $need $gained]
+  add_delay_cells $pin [dict get $hold_slacks $pin] $need 4 $delay_cell recovery_hold
 }
 set_dont_use $delay_cell
 
-legalize_only $added
-set unrouted [destroy_touched_wires]
-puts "wires removed from $unrouted nets"
-global_route -end_incremental -congestion_report_file $report_dir/recover_repair_congestion.rpt
-set violations [eco_detailed_route $drc_report]
-puts "detailed route violations: $violations"
-if {$violations > 0} {
-  error "$violations violations after detailed route"
-}
-global_connect
-save_stage recover_repair
+route_and_save recover_repair $added

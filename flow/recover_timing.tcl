@@ -4,17 +4,10 @@ set timing_corners {slow SS fast FF}
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
 source $flow_dir/timing.tcl
 source $flow_dir/recovery_settings.tcl
+source $flow_dir/eco_procs.tcl
 set stage $::env(RECOVERY_TIMING_STAGE)
 set mode $::env(RECOVERY_MODE)
-set sdc_file constraints/$mode.sdc
-load_stage $stage
-set report_dir $build_dir/reports
-file mkdir $report_dir
-
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/${stage}_$mode.spef
-read_spef $build_dir/${stage}_$mode.spef
-read_constraints_on_tree
+load_stage_extracted $stage $mode
 
 # A miss is an end under release 1.2's worst hold at FF in this mode with
 # the check's allowance for the flow's reading, or with negative setup at SS
