@@ -44,6 +44,13 @@ read_sdc -read_dir /opt/signoff $sdc
 # A clock gate whose enable is tied high would otherwise be dropped.
 set_dont_touch [get_cells -hierarchical *u_icg]
 
+# Instances kept as written, from SYNTH_KEEP_CELLS. The ring reset ECO keeps the reset
+# synchronizers so, as release 1.0's synthesis does unasked: their scan mux then stays a
+# gate of its own, and the raw reset ports reach nothing but the synchronizers.
+if {[info exists ::env(SYNTH_KEEP_CELLS)] && $::env(SYNTH_KEEP_CELLS) ne ""} {
+    set_dont_touch [get_cells $::env(SYNTH_KEEP_CELLS)]
+}
+
 if {$view eq "modules"} {
     synthesize
     report_cell_usage > $out_dir/cells_by_module.rpt
@@ -74,6 +81,11 @@ if {$view eq "modules"} {
     report_checks -path_count 20 > $out_dir/paths.rpt
     report_estimate -path_count 4 > $out_dir/estimate.rpt
     report_self_check > $out_dir/self_check.rpt
+
+    # Paths into the registers that SYNTH_REPORT_TO names, such as an ECO's new cones
+    if {[info exists ::env(SYNTH_REPORT_TO)] && $::env(SYNTH_REPORT_TO) ne ""} {
+        report_checks -path_count 10 -to [get_cells $::env(SYNTH_REPORT_TO)] > $out_dir/report_to.rpt
+    }
 
     # Threshold flavours
     # Cell names end in _L for LVT and _SL for SLVT; macros and the rest count as other.
