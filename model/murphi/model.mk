@@ -1,7 +1,8 @@
 # Murphi models of the segment protocol, the context store pipeline and the
 # ring node crossing.
 # Each design model must pass, and each changed rule or planted fault must
-# fail on the property named after it.
+# fail on the property named after it. The verifier comes from Debian's rumur
+# package, which make installs where it is missing and apt-get can run.
 
 MODEL_DIR ?= model/murphi
 MODEL_BUILD ?= build/murphi
@@ -12,10 +13,17 @@ MODEL_CHECK = MODEL_BUILD=$(MODEL_BUILD) MODEL_THREADS=$(MODEL_THREADS) \
 SEGMENTS_MODEL = $(MODEL_DIR)/segments.m
 PIPELINE_MODEL = $(MODEL_DIR)/pipeline.m
 RING_LINK_MODEL = $(MODEL_DIR)/ring_link.m
-RING_LINK_FAILURES = RING_DROPPED counted a request that was not dropped|a request was executed after its answer|executed the word of another request than its phase|a response for a request that was not executed|executed after the clk side saw the ring reset that dropped it|a request was executed twice|a request got two answers
+RING_LINK_FAILURES = RING_DROPPED counted a request that was not dropped|a request was executed after its answer|executed the word of another request than its phase|a response for a request that was not executed|executed after the clk side saw the ring reset that dropped it|a request was executed twice|a request got two answers|a dropped request is never counted|every request has exactly one outcome|more drops owed than drops_owed holds
+
+# rumur, from Debian's packages
+.PHONY: model-tools
+model-tools:
+	@command -v rumur > /dev/null || { apt-get update -qq && apt-get install -y -qq rumur; } \
+		|| { echo "rumur is missing and could not be installed (Debian package rumur)"; exit 1; }
+	@rumur --version
 
 .PHONY: model
-model:
+model: model-tools
 	@mkdir -p $(MODEL_BUILD)
 	@rm -f $(MODEL_BUILD)/summary.txt
 
@@ -60,9 +68,13 @@ model:
 	  "an older context was written over a newer one|every write reached its macro|write buffer overflow" \
 	  FAULT=3
 
-	# ring node crossing: release 1.2's rules, cut down to run in five minutes
+	# ring node crossing: release 1.4's rules under the strict outcome rule, cut
+	# down to run in five minutes; release 1.2's rules pass only the rule of
+	# their own release
 	-$(MODEL_CHECK) ring-link $(RING_LINK_MODEL) pass REQUESTS=1 RING_RESETS=1
 	-$(MODEL_CHECK) ring-link-exact $(RING_LINK_MODEL) pass LATE_RESOLUTION=false
+	-$(MODEL_CHECK) ring-link-release-1.2 $(RING_LINK_MODEL) pass RULES=2 STRICT=false REQUESTS=1 RING_RESETS=1
+	-$(MODEL_CHECK) ring-link-release-1.2-strict $(RING_LINK_MODEL) "$(RING_LINK_FAILURES)" RULES=2 REQUESTS=1 RING_RESETS=1
 	-$(MODEL_CHECK) ring-link-no-overlap $(RING_LINK_MODEL) \
 	  "$(RING_LINK_FAILURES)" OVERLAP_RULE=false LATE_RESOLUTION=false RING_RESETS=1
 	-$(MODEL_CHECK) ring-link-release $(RING_LINK_MODEL) "$(RING_LINK_FAILURES)" RULES=0 REQUESTS=1
@@ -70,19 +82,21 @@ model:
 	-$(MODEL_CHECK) ring-link-fault-down-due $(RING_LINK_MODEL) "$(RING_LINK_FAILURES)" FAULT=1 REQUESTS=1
 	-$(MODEL_CHECK) ring-link-fault-echo-reset $(RING_LINK_MODEL) "$(RING_LINK_FAILURES)" FAULT=2 LATE_RESOLUTION=false
 	-$(MODEL_CHECK) ring-link-fault-main-due $(RING_LINK_MODEL) "$(RING_LINK_FAILURES)" FAULT=4 REQUESTS=1
+	-$(MODEL_CHECK) ring-link-fault-open-phase $(RING_LINK_MODEL) "$(RING_LINK_FAILURES)" FAULT=5 REQUESTS=1 RING_RESETS=1
+	-$(MODEL_CHECK) ring-link-fault-echo-rst $(RING_LINK_MODEL) "$(RING_LINK_FAILURES)" FAULT=6 REQUESTS=1 RING_RESETS=1
 
 	@echo
 	@cat $(MODEL_BUILD)/summary.txt
 	@! grep -v ': PASS' $(MODEL_BUILD)/summary.txt
 
 # The ring link model at full size: two requests, two ring resets and late
-# synchronizers, with release 1.2's rules and with fault 3, which needs that
+# synchronizers, with release 1.4's rules and with fault 3, which needs that
 # size to fail. Both run far past five minutes, so make model runs the cut-down
 # forms above and these are run on their own.
 .PHONY: model-full
-model-full: MODEL_TIME_LIMIT = 3600
-model-full: MODEL_THREADS = 12
-model-full:
+model-full: MODEL_TIME_LIMIT = 7200
+model-full: MODEL_THREADS = 8
+model-full: model-tools
 	@mkdir -p $(MODEL_BUILD)
 	@rm -f $(MODEL_BUILD)/summary.txt
 	-$(MODEL_CHECK) ring-link-full $(RING_LINK_MODEL) pass

@@ -7,8 +7,16 @@ const
   FOREIGN_WORDS : true;
 
   -- Link rules: 0 those of release 1.0, 1 of release 1.1 (ring_link
-  -- changed, ring_server as released), 2 of release 1.2.
-  RULES : 2;
+  -- changed, ring_server as released), 2 of release 1.2, 3 of release 1.4.
+  RULES : 3;
+
+  -- Outcome rule. When true every request that the node takes gets exactly
+  -- one of an answer, a RING_DROPPED count, or for a load a write without an
+  -- answer; only a reset of both sides, which clears the counter, may leave
+  -- a drop uncounted. When false the rule of release 1.2 holds, which also
+  -- lets a drop go uncounted while the clk side runs its own reset
+  -- handshake and lets an answer lost in the output slot go uncounted.
+  STRICT : true;
 
   -- Resets that overlap stay asserted together until each side has seen
   -- both and every crossing has settled, as release 1.2 asks. When false
@@ -30,12 +38,15 @@ const
   -- out of frozen_own. 2: each echo is cleared by its own side's reset, as
   -- released. 3: a shared reset is told from three views of the other
   -- reset instead of four. 4: main_down rises with rst whatever echo is
-  -- seen, so main_due is never set.
+  -- seen, so main_due is never set. 5 (rules 3): the clk side closes an
+  -- open phase in a ring reset handshake during its own reset handshake as
+  -- well. 6 (rules 3): rst clears dropped_echo, as in release 1.2.
   FAULT : 0;
 
 type
   Request : 1..REQUESTS;
   Word : 0..REQUESTS;
+  Owed : 0..3;
   Kind : enum { LOAD, READ };
   Input : enum { QUIET, FOREIGN, MINE };
   Count : 0..REQUESTS;
@@ -92,6 +103,9 @@ var
   answer_valid : boolean;
   answer_id : Word;
   answer_error : boolean;
+  -- release 1.4: drops not yet reported, and an open load dropped
+  drops_owed : Owed;
+  open_load_dropped : boolean;
   -- shared_history: rst seen in the last three cycles of ring_rst
   rst_hist1 : boolean;
   rst_hist2 : boolean;
@@ -193,9 +207,34 @@ begin
   assert !status[id].answered "a request was executed after its answer";
   assert !status[id].drop_seen "executed after the clk side saw the ring reset that dropped it";
   status[id].executed := true;
-  if status[id].dropped & !status[id].waived then
+  if status[id].dropped & !status[id].waived & (!STRICT | status[id].kind = LOAD) then
     uncounted := uncounted - 1;
   endif;
+end;
+
+-- A drop that is owed a count, unless the request was a load that the clk
+-- side wrote.
+procedure drop(id : Word);
+begin
+  assert id != 0 "dropped a request that was not sent";
+  status[id].dropped := true;
+  if !status[id].executed | (STRICT & status[id].kind = READ) then
+    uncounted := uncounted + 1;
+  endif;
+end;
+
+-- A reset of both sides clears the counter, so a drop still owed then need
+-- not be counted. Its count may still come later.
+procedure waive_all();
+begin
+  for r : Request do
+    if status[r].dropped & !status[r].waived
+       & (!status[r].executed | (STRICT & status[r].kind = READ)) then
+      status[r].waived := true;
+    endif;
+  end;
+  waivable := waivable + uncounted;
+  uncounted := 0;
 end;
 
 function outcomes(id : Request) : 0..3;
@@ -225,7 +264,7 @@ begin
     & !load_valid & !read_valid
     & request_toggle = acknowledge_toggle
     & main_down_history = main_down & ring_down_history = ring_down
-    & !main_due
+    & !main_due & drops_owed = 0 & !open_load_dropped
     & settled(rst_sync, rst) & settled(ring_rst_sync, ring_rst)
     & settled(request_sync, request_toggle)
     & settled(ring_down_sync, ring_down)
@@ -304,7 +343,7 @@ rule "ring_clk edge"
   & (resolve_main_down -> LATE_RESOLUTION & main_down_sync.fresh)
   & (resolve_ring_echo -> LATE_RESOLUTION & ring_echo_sync.fresh)
   & (resolve_dropped_echo -> LATE_RESOLUTION & dropped_echo_sync.fresh)
-  & (resolve_rst -> RULES = 2 & LATE_RESOLUTION & rst_sync.fresh)
+  & (resolve_rst -> RULES >= 2 & LATE_RESOLUTION & rst_sync.fresh)
 ==>
 var
   id : Word;
@@ -331,6 +370,10 @@ var
   ring_down_next : boolean;
   ring_dropped_next : boolean;
   main_echo_next : boolean;
+  shared_reset : boolean;
+  held_load : boolean;
+  new_drops : 0..2;
+  raise_report : boolean;
 begin
   -- ring master
   id := 0;
@@ -370,6 +413,12 @@ begin
               & (frozen_own
                  ? (phase_idle | ring_echo_seen) & !ring_dropped & !dropped_echo_seen
                  : phase_idle);
+  elsif RULES = 3 then
+    -- No request is taken while a dropped load waits for its verdict, or
+    -- while two drops wait for the report.
+    accept := request_here & !ring_rst & !frozen_main & !held & phase_idle
+              & !open_load_dropped & drops_owed < 2
+              & !(frozen_own & (ring_dropped | dropped_echo_seen));
   else
     accept := request_here & !ring_rst & !frozen_main & !held & phase_idle
               & !(frozen_own & (ring_dropped | dropped_echo_seen));
@@ -378,6 +427,11 @@ begin
   open_phase := (accept & !frozen_own) | open_held;
   incoming_error := request_here & !ring_rst & !accept;
   internal_valid := closure | (main_echo_raise & held);
+  shared_reset := ring_rst & rst_seen & rst_hist1 & rst_hist2 & (rst_hist3 | FAULT = 3);
+  held_load := held & request_word != 0;
+  if held_load then
+    held_load := status[request_word].kind = LOAD;
+  endif;
 
   if request_here & ring_rst then
     status[id].lost := true;
@@ -389,10 +443,18 @@ begin
       assert answer_value = request_word "a counter read answered with the sample of another request";
     endif;
   endif;
+  new_drops := 0;
   if ring_rst then
     if answer_valid then
       -- An answer waiting for a free slot is lost with the ring reset.
-      status[answer_id].lost := true;
+      if STRICT then
+        drop(answer_id);
+      else
+        status[answer_id].lost := true;
+      endif;
+      if answer_error | status[answer_id].kind = READ then
+        new_drops := new_drops + 1;
+      endif;
     endif;
     answer_valid := false;
     undefine answer_id;
@@ -430,7 +492,12 @@ begin
   endif;
 
   -- ring reset drops the held request
-  if ring_rst & held then
+  if ring_rst & held & (STRICT | RULES = 3) then
+    drop(request_word);
+    if !opened | !held_load then
+      new_drops := new_drops + 1;
+    endif;
+  elsif ring_rst & held then
     status[request_word].dropped := true;
     if main_down_seen then
       -- not reported while the main reset clears the counters
@@ -485,10 +552,39 @@ begin
   endif;
   ring_down := ring_down_next;
 
-  if ring_rst & main_down_seen then
+  if RULES = 3 then
+    -- Drops wait in drops_owed and are reported one at a time. A load
+    -- dropped with its phase open is the clk side's to count, unless the
+    -- clk side was in its own reset handshake, which it tells by leaving
+    -- the phase open until we echo its main reset.
+    raise_report := drops_owed > 0 & !ring_dropped & !dropped_echo_seen;
+    if main_echo_raise & open_load_dropped & !phase_idle then
+      new_drops := new_drops + 1;
+    endif;
+    if shared_reset then
+      drops_owed := 0;
+      open_load_dropped := false;
+      ring_dropped_next := false;
+    else
+      assert drops_owed + new_drops - (raise_report ? 1 : 0) <= 3 "more drops owed than drops_owed holds";
+      drops_owed := drops_owed + new_drops - (raise_report ? 1 : 0);
+      if ring_rst & held & opened & held_load & !phase_idle then
+        open_load_dropped := true;
+      elsif main_echo_raise | phase_idle then
+        open_load_dropped := false;
+      endif;
+      if raise_report then
+        ring_dropped_next := true;
+      elsif dropped_echo_seen then
+        ring_dropped_next := false;
+      else
+        ring_dropped_next := ring_dropped;
+      endif;
+    endif;
+  elsif ring_rst & main_down_seen then
     -- A report withdrawn here falls in a main reset, which clears the
     -- counter, so its count becomes optional.
-    if ring_dropped & uncounted > 0 then
+    if ring_dropped & uncounted > 0 & !STRICT then
       uncounted := uncounted - 1;
       waivable := waivable + 1;
     endif;
@@ -505,7 +601,7 @@ begin
   endif;
   ring_dropped := ring_dropped_next;
 
-  if ring_rst & (RULES != 2 | (rst_seen & rst_hist1 & rst_hist2 & (rst_hist3 | FAULT = 3)) | FAULT = 2) then
+  if ring_rst & (RULES < 2 | (rst_seen & rst_hist1 & rst_hist2 & (rst_hist3 | FAULT = 3)) | FAULT = 2) then
     main_echo_next := false;
   elsif main_echo_raise | (main_echo & main_down_seen & main_down_history) then
     main_echo_next := true;
@@ -519,7 +615,7 @@ begin
   endif;
   main_echo := main_echo_next;
   main_down_history := main_down_seen;
-  if RULES = 2 then
+  if RULES >= 2 then
     rst_hist3 := ring_rst & rst_hist2;
     rst_hist2 := ring_rst & rst_hist1;
     rst_hist1 := ring_rst & rst_seen;
@@ -558,6 +654,9 @@ begin
   if BOUNDED then
     last_foreign := input = FOREIGN;
   endif;
+  if STRICT & rst & ring_rst then
+    waive_all();
+  endif;
   count_run(true);
   count_busy();
 end;
@@ -577,7 +676,7 @@ rule "clk edge"
   & (resolve_ring_down -> LATE_RESOLUTION & ring_down_sync.fresh)
   & (resolve_ring_dropped -> LATE_RESOLUTION & ring_dropped_sync.fresh)
   & (resolve_main_echo -> LATE_RESOLUTION & main_echo_sync.fresh)
-  & (resolve_ring_rst -> RULES = 2 & LATE_RESOLUTION & ring_rst_sync.fresh)
+  & (resolve_ring_rst -> RULES >= 2 & LATE_RESOLUTION & ring_rst_sync.fresh)
 ==>
 var
   request_seen : boolean;
@@ -596,6 +695,9 @@ var
   ring_echo_next : boolean;
   dropped_echo_next : boolean;
   phase_seen : Word;
+  own_reset : boolean;
+  shared_reset : boolean;
+  word_load : boolean;
 begin
   request_seen := request_sync.seen;
   phase_seen := seen_phase;
@@ -607,7 +709,7 @@ begin
   ring_echo_raise := !rst & !ring_echo & ring_down_seen & ring_down_history;
 
   frozen := rst | main_down | main_echo_seen | ring_down_seen | ring_echo
-            | (RULES = 2 & main_due);
+            | (RULES >= 2 & main_due);
 
   pending := request_seen != acknowledge_toggle;
   capture := !frozen & pending & !load_valid & !read_valid;
@@ -631,10 +733,26 @@ begin
     end;
   endif;
 
+  own_reset := rst | main_down | main_due;
+  shared_reset := rst & ring_rst_seen & ring_rst_hist1 & ring_rst_hist2 & (ring_rst_hist3 | FAULT = 3);
+  word_load := request_word != 0;
+  if word_load then
+    word_load := status[request_word].kind = LOAD;
+  endif;
+
   -- RING_DROPPED
   -- rst clears the counter at this edge, so its increment is lost
   counted := 0;
-  if !rst & !main_down then
+  if RULES = 3 then
+    -- A load whose phase is still open when we echo the ring reset was
+    -- not written. In our own reset handshake the ring side counts it.
+    if ring_echo_raise & pending & !own_reset & word_load then
+      counted := counted + 1;
+    endif;
+    if !rst & ring_dropped_seen & !dropped_echo then
+      counted := counted + 1;
+    endif;
+  elsif !rst & !main_down then
     if ring_echo_raise & pending then
       counted := counted + 1;
     endif;
@@ -649,7 +767,7 @@ begin
     waivable := waivable - (counted - uncounted);
     uncounted := 0;
   endif;
-  if rst | main_down then
+  if (rst | main_down) & !STRICT then
     -- The counter is cleared or its increments are held, so a drop still
     -- due need not be counted. Its count may still come later.
     for r : Request do
@@ -687,7 +805,7 @@ begin
 
   if main_down & main_echo_seen then
     acknowledge_next := false;
-  elsif ring_echo_raise | ring_echo then
+  elsif (ring_echo_raise | ring_echo) & !(RULES = 3 & own_reset & FAULT != 5) then
     acknowledge_next := request_seen;
   elsif close then
     acknowledge_next := !acknowledge_toggle;
@@ -699,7 +817,7 @@ begin
   endif;
   acknowledge_toggle := acknowledge_next;
 
-  if RULES = 2 then
+  if RULES >= 2 then
     if (rst | main_due) & !main_echo_seen & FAULT != 4 | rst & FAULT = 4 then
       main_down_next := true;
     elsif main_down & !rst & main_echo_seen & !acknowledge_toggle then
@@ -724,7 +842,7 @@ begin
   endif;
   main_down := main_down_next;
 
-  if rst & (RULES != 2 | (ring_rst_seen & ring_rst_hist1 & ring_rst_hist2 & (ring_rst_hist3 | FAULT = 3)) | FAULT = 2) then
+  if rst & (RULES < 2 | (ring_rst_seen & ring_rst_hist1 & ring_rst_hist2 & (ring_rst_hist3 | FAULT = 3)) | FAULT = 2) then
     ring_echo_next := false;
   elsif ring_echo_raise | (ring_echo & ring_down_seen & ring_down_history) then
     ring_echo_next := true;
@@ -738,7 +856,7 @@ begin
   endif;
   ring_echo := ring_echo_next;
   ring_down_history := ring_down_seen;
-  if RULES = 2 then
+  if RULES >= 2 then
     ring_rst_hist3 := rst & ring_rst_hist2;
     ring_rst_hist2 := rst & ring_rst_hist1;
     ring_rst_hist1 := rst & ring_rst_seen;
@@ -747,7 +865,17 @@ begin
     endif;
   endif;
 
-  if rst then
+  if RULES = 3 then
+    -- rst holds the echo rather than clearing it, so that a report is
+    -- counted once, after the counter's reset.
+    if shared_reset | (FAULT = 6 & rst) then
+      dropped_echo_next := false;
+    elsif !rst then
+      dropped_echo_next := ring_dropped_seen;
+    else
+      dropped_echo_next := dropped_echo;
+    endif;
+  elsif rst then
     dropped_echo_next := false;
   else
     dropped_echo_next := ring_dropped_seen;
@@ -777,6 +905,9 @@ begin
     rst_clk_edges := rst_clk_edges + 1;
   endif;
 
+  if STRICT & rst & ring_rst then
+    waive_all();
+  endif;
   count_run(false);
   count_busy();
 end;
@@ -804,7 +935,8 @@ end;
 -- specification asks for, at any fixed ratio.
 rule "ring_rst released"
   ring_rst & ring_rst_edges = 1
-  & (RULES != 2 | !OVERLAP_RULE | !rst | overlap_clk = 4 & overlap_ring = 4 & settled_all() & !main_echo & !ring_echo)
+  & (RULES < 2 | !OVERLAP_RULE | !rst | overlap_clk = 4 & overlap_ring = 4 & settled_all() & !main_echo & !ring_echo
+     & (RULES < 3 | !ring_dropped & !dropped_echo & drops_owed = 0 & !open_load_dropped))
 ==>
 begin
   ring_rst := false;
@@ -827,7 +959,8 @@ end;
 
 rule "rst released"
   rst & rst_clk_edges = 4 & rst_ring_edges = 4
-  & (RULES != 2 | !OVERLAP_RULE | !ring_rst | overlap_clk = 4 & overlap_ring = 4 & settled_all() & !main_echo & !ring_echo)
+  & (RULES < 2 | !OVERLAP_RULE | !ring_rst | overlap_clk = 4 & overlap_ring = 4 & settled_all() & !main_echo & !ring_echo
+     & (RULES < 3 | !ring_dropped & !dropped_echo & drops_owed = 0 & !open_load_dropped))
 ==>
 begin
   rst := false;
@@ -876,6 +1009,8 @@ begin
   answer_valid := false;
   undefine answer_id;
   undefine answer_error;
+  drops_owed := 0;
+  open_load_dropped := false;
 
   acknowledge_toggle := acknowledge;
   main_down := true;
