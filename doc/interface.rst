@@ -382,8 +382,9 @@ request, except bits 31..0 of a counter read's answer, which hold the counter.
 An error answer carries bits 55..0 of the request unchanged.
 An answer leaves in the first cycle in which no word arrives to be forwarded.
 With a word to forward in every cycle an answer can wait without bound, and
-an answer still waiting when ``ring_rst_n`` is asserted is lost: its request
-gets no answer and no count, and a load may already have been written.
+an answer still waiting when ``ring_rst_n`` is asserted is lost. Its request
+is then counted in ``RING_DROPPED``, unless it was a load that has been
+written (section *Resets*).
 
 A node holds one request at a time. A request that arrives while another is
 held is answered at once with an error response. A context load is answered
@@ -410,7 +411,8 @@ the request is sampled; an increment at that edge is counted in later reads.
      - normal segments of an out-of-step queue
    * - 3
      - ``RING_DROPPED``
-     - ring requests dropped because ``ring_rst_n`` was asserted while they were held
+     - ring requests that ``ring_rst_n`` dropped, held or with their answer
+       waiting for the output slot, but for loads that had been written
 
 A context load waits for the traffic in flight. Once the load is seen in the
 ``clk`` domain, stage 1 takes no beat that starts a new segment, the segment in
@@ -460,16 +462,18 @@ latest reset handshake of the other side.
 ``ring_out_valid`` is low and arriving words are dropped. The ``clk`` domain
 keeps running. A request held by the node when either reset is asserted is
 dropped, never executed and never executed twice. One dropped by ``rst_n`` is
-answered with an error response, and one dropped by ``ring_rst_n`` gets no
-answer and is counted in ``RING_DROPPED``. The ``clk`` domain sees
-``ring_rst_n`` through a synchronizer, so a request that it has already
-executed when the reset arrives (a request that arrived up to three
-``ring_clk`` cycles before ``ring_rst_n`` fell) takes effect, gets no answer
-and is not counted. A request dropped by ``ring_rst_n`` while the ``clk`` side
-runs the handshake of its own reset (from ``rst_n`` until the two sides agree
-that it has ended) is not counted either, and gets no answer if the ``clk``
-side had not executed it. Either outcome leaves the context whole: the load is
-written completely or not at all. An error answer to a context load
+answered with an error response. One dropped by ``ring_rst_n`` gets no answer
+and is counted once in ``RING_DROPPED``, and so is a request whose answer
+``ring_rst_n`` finds waiting for the output slot. The ``clk`` domain sees
+``ring_rst_n`` through a synchronizer, so a load that it has already written
+when the reset arrives (one that arrived up to three ``ring_clk`` cycles
+before ``ring_rst_n`` fell) takes effect, gets no answer and is not counted.
+A counter read in the same position has no effect to show, so it is counted.
+This holds at any time, also while the ``clk`` side runs the handshake of its
+own reset (from ``rst_n`` until the two sides agree that it has ended): the
+``clk`` side then leaves the dropped load's phase open, and the ring side
+counts the load when it answers that handshake. The load is written
+completely or not at all. An error answer to a context load
 does not prove that the load was not written, because the write can land just
 before ``rst_n``: the ring master repeats a load that got an error answer or
 no answer. Each domain sees the other's
@@ -483,6 +487,22 @@ which adds up to three cycles. In the same way an ``rst_n`` that comes while
 the ``clk`` side still sees the ring side's answer to an earlier main reset is
 passed to the ring side once that answer is seen to end, which delays its
 error answers by up to four ``ring_clk`` cycles at the specified clocks.
+
+The ring side reports each drop to the ``clk`` side in a handshake of its
+own, one drop at a time, and ``RING_DROPPED`` takes the count one ``clk``
+cycle after the ``clk`` side sees the report. While ``rst_n`` is asserted
+the ``clk`` side leaves reports unanswered and counts them once it ends, so a
+drop that falls in a main reset is counted after the counters' own reset. At
+the specified clocks a drop is counted within four ``ring_clk`` cycles after
+``ring_rst_n`` falls, or after ``rst_n`` ends when that is later, and a
+second drop of the same ring reset (a held request and an answer waiting for
+the slot) within ten. Until then the node answers a new request at once with
+an error response if it still has two drops to report. It does the same while
+it waits to learn whether the ``clk`` side wrote a load that ``ring_rst_n``
+dropped with its phase open, which takes until the sides agree on the ring
+reset. A reset of both sides, with the two resets asserted together, clears
+the counters and restarts the crossing as at power-up: a drop that has not
+been counted by then is not counted.
 
 A request held when ``rst_n`` falls gets its error answer at the fourth rising
 edge of ``ring_clk`` after the third rising edge of ``clk`` that follows the
@@ -505,11 +525,12 @@ hold:
 * A load answered with a response was written. A request refused at once,
   because another is held, is never executed.
 * A request dropped by ``ring_rst_n`` is never executed and is counted once in
-  ``RING_DROPPED``. One that the ``clk`` side executed before it saw the ring
+  ``RING_DROPPED``, and so is one whose answer it finds waiting for the
+  output slot. A load that the ``clk`` side wrote before it saw the ring
   reset takes effect, gets no answer and is not counted. So every request
-  gets exactly one of an answer, a count, or (for a load) a write without an
-  answer, except one dropped by ``ring_rst_n`` during the ``clk`` side's
-  reset handshake, which may get none.
+  that the node takes gets exactly one of an answer, a count, or (for a load)
+  a write without an answer, whichever side's reset comes when. Only a reset
+  of both sides, which clears the counters, can leave a drop uncounted.
 * No request gets two answers, and no answer names a request that was not
   sent.
 * Once both resets have ended and the sides agree, every request is served.
@@ -522,9 +543,10 @@ hold:
    * - 1 to 3 after ``rst_n``
      - error answer
    * - 1 to 3 after ``ring_rst_n``
-     - dropped without an answer and not counted, because the node's own
-       synchronized reset can still be asserted (the third cycle only when
-       its synchronizer resolves late); otherwise as below
+     - not taken: the node's own synchronized reset can still be asserted
+       (the third cycle only when its synchronizer resolves late), and a
+       word that arrives then is dropped with the ring's reset, without an
+       answer or a count; otherwise as below
    * - 4 to 7 after the later reset
      - either an error answer, or held and served once the sides agree; the
        outcome is free, but the request is never executed without an answer
