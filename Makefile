@@ -168,8 +168,8 @@ mutant-equivalence-case:
 	$(call MUTANT_EQUIVALENCE_CMD,$(MUTANT_CASE_DIR)/synthesis)
 	$(call MUTANT_EQUIVALENCE_CMD,$(MUTANT_CASE_DIR)/mutant)
 
-# Continuous integration: function checks of the released design (release 1.3, whose
-# function is release 1.2's patched copy) and the lock, design and bench of release 1.0, the flow through
+# Continuous integration: function checks of the released design (release 1.4, the patched
+# copy that make builds from eco/ and eco/ring_reset) and the lock, design and bench of release 1.0, the flow through
 # placement, equivalence of its netlist, the early sign-off checks and the floorplan check.
 # Each step runs even when an earlier one failed, and the summary counts them. The
 # function steps and the layout steps run side by side, each group in its order, with
@@ -180,7 +180,7 @@ CI_LAYOUT_STEPS := place equivalence-placed early floorplan
 CI_STEPS := $(CI_FUNCTION_STEPS) $(CI_LAYOUT_STEPS)
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
-ci: eco-source
+ci: eco-source ring-reset-source
 	@mkdir -p $(CI_DIR); rm -f $(CI_DIR)/*.verdict; \
 	run_steps() { \
 		for step in "$$@"; do \
@@ -199,7 +199,7 @@ ci: eco-source
 	test $$failed -eq 0
 
 ci-function:
-	signoff run signoff/$(DESIGN)_recovery.toml --only lock,design,bench,mutants,coverage --out $(CI_DIR)/function
+	signoff run signoff/$(DESIGN)_ring_reset.toml --only lock,design,bench,mutants,coverage --out $(CI_DIR)/function
 
 ci-function-1.0:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench --out $(CI_DIR)/function-1.0
@@ -220,3 +220,4 @@ ci-early:
 ci-floorplan: check-floorplan
 -include flow/eco.mk
 -include flow/recovery.mk
+-include flow/ring_reset.mk

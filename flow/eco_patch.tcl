@@ -53,8 +53,8 @@ foreach name $eco_added_registers {
   lappend new_registers $inst
 }
 
-# Leaves: register outputs, macro pins and ports, the latter behind their
-# input buffers
+# Leaves: register outputs, macro pins, nets kept from the start and ports,
+# the latter behind their input buffers
 set leaf_nets [dict create]
 foreach leaf $eco_leaves {
   lassign $leaf net_name kind owner pin
@@ -64,6 +64,9 @@ foreach leaf $eco_leaves {
     }
     macro {
       set net [[[$block findInst $owner] findITerm $pin] getNet]
+    }
+    net {
+      set net [$block findNet $owner]
     }
     port {
       set net [[$block findBTerm $owner] getNet]

@@ -92,7 +92,7 @@ handoff: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds
 # ring node ECO on release 1.0's database, eco/eco.mk) and release-1.0 release 1.0, each under
 # its own configuration. Every step runs even if an earlier one fails. SIGNOFF_ARGS=--record
 # renews the recorded figures in runs/signoff.csv.
-SIGNOFF_LEVELS ?= recovery
+SIGNOFF_LEVELS ?= ring-reset
 .PHONY: layout signoff signoff-release-1.0
 layout: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds $(FLOW_DIR)/routed.png
 signoff: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds
