@@ -33,7 +33,7 @@
    // Phase state
    assign frozen_own = ring_rst || ring_down || down_due || ring_echo_seen;
    assign frozen_main = main_down_seen || main_echo;
-@@ -145,11 +136,56 @@
+@@ -145,15 +136,61 @@
    // echo seen here may be older than the main side's state and proves
    // nothing about a capture there.
    assign accept = request_here && !ring_rst && !frozen_main && !held && phase_idle
@@ -43,6 +43,8 @@
    assign open_phase = (accept && !frozen_own) || open_held;
    assign incoming_error = request_here && !ring_rst && !accept;
  
+-  // ring_rst leaves the toggle alone. It is cleared only when we echo a main
+-  // reset, while the main side is frozen.
 +  // Drops
 +  // ring_rst drops the held request and an answer waiting for the slot.
 +  // Each is counted in RING_DROPPED unless it is a load that the main side
@@ -87,10 +89,16 @@
 +    end
 +  end
 +
-   // ring_rst leaves the toggle alone. It is cleared only when we echo a main
-   // reset, while the main side is frozen.
++  // ring_rst leaves the toggle alone. It is cleared when we echo a main
++  // reset, while the main side is frozen, and in a reset of both sides,
++  // which also defines it at power-up.
    always_ff @(posedge ring_clk) begin
-@@ -212,17 +248,20 @@
+-    if (main_echo_raise) begin
++    if (main_echo_raise || shared_reset) begin
+       request_toggle <= 1'b0;
+     end else if (open_phase) begin
+       request_toggle <= !request_toggle;
+@@ -212,17 +249,20 @@
        if (internal_valid) begin
          answer_valid <= 1'b1;
          answer_word <= internal_word;
@@ -123,25 +131,29 @@
    logic [1:0]  increment [4];
    logic [31:0] counter [4];
  
-@@ -137,11 +139,15 @@
+@@ -136,12 +138,17 @@
+   end
  
    // rst leaves the toggle alone. It is cleared once ring_link has cleared
-   // its own in our handshake. In a ring reset handshake it follows
+-  // its own in our handshake. In a ring reset handshake it follows
 -  // request_seen, which closes an open phase without executing it.
++  // its own in our handshake, and in a reset of both sides, as ring_link's
++  // is. In a ring reset handshake it follows
 +  // request_seen, which closes an open phase without executing it, except
 +  // during our own reset handshake: the phase then stays open, which tells
 +  // ring_link that a load it dropped was not written.
 +  assign own_reset = rst || main_down || main_due;
 +
    always_ff @(posedge clk) begin
-     if (main_down && main_echo_seen) begin
+-    if (main_down && main_echo_seen) begin
++    if ((main_down && main_echo_seen) || shared_reset) begin
        acknowledge_toggle <= 1'b0;
 -    end else if (ring_echo_raise || ring_echo) begin
 +    end else if ((ring_echo_raise || ring_echo) && !own_reset) begin
        acknowledge_toggle <= request_seen;
      end else if (close) begin
        acknowledge_toggle <= !acknowledge_toggle;
-@@ -149,19 +155,26 @@
+@@ -149,19 +156,26 @@
    end
  
    // Ring drops
@@ -175,7 +187,7 @@
  
    // Counters
    // The saturated sums come from the counter alone, so the late count pulses
-@@ -169,7 +182,7 @@
+@@ -169,7 +183,7 @@
    assign increment[0] = {1'b0, count_seq_mismatch};
    assign increment[1] = {1'b0, count_bad_header};
    assign increment[2] = {1'b0, count_out_of_step};

@@ -511,7 +511,7 @@ begin
   endif;
 
   -- registers
-  if main_echo_raise then
+  if main_echo_raise | RULES = 3 & shared_reset then
     toggle_next := false;
   elsif open_phase then
     toggle_next := !request_toggle;
@@ -803,7 +803,7 @@ begin
     endif;
   endif;
 
-  if main_down & main_echo_seen then
+  if main_down & main_echo_seen | RULES = 3 & shared_reset then
     acknowledge_next := false;
   elsif (ring_echo_raise | ring_echo) & !(RULES = 3 & own_reset & FAULT != 5) then
     acknowledge_next := request_seen;
