@@ -1,4 +1,5 @@
-// Control outputs after both resets, in four states from an unknown start
+// Control outputs after both resets, and the answer to a ring request, in four states from
+// an unknown start
 `timescale 1ns/1ps
 
 module reset_x_tb;
@@ -70,6 +71,8 @@ module reset_x_tb;
   bit    judging_clk;
   bit    judging_ring;
   int    idle_cycles;
+  int    answer_cycles;
+  logic [63:0] answer_word;
 
   function automatic void judge(int index, logic value);
     samples[index]++;
@@ -139,6 +142,29 @@ module reset_x_tb;
     ring_rst_n = 1'b1;
     $display("XSTATE released at %0.3f ns", $realtime);
     repeat (idle_cycles) @(posedge clk);
+
+    // A counter read of RING_DROPPED, which the node must answer with a
+    // defined response once both resets are over. An echo of either reset
+    // handshake left unknown by the reset shows here.
+    @(negedge ring_clk);
+    ring_in_valid = 1'b1;
+    ring_in_data = {ring_node_id, 2'd1, 8'd0, 2'd3, 46'd0};
+    @(negedge ring_clk);
+    ring_in_valid = 1'b0;
+    ring_in_data = '0;
+    answer_cycles = -1;
+    for (int cycle = 1; cycle <= 40 && answer_cycles < 0; cycle++) begin
+      @(negedge ring_clk);
+      if (ring_out_valid === 1'b1) begin
+        answer_cycles = cycle;
+        answer_word = ring_out_data;
+      end
+    end
+    if (answer_cycles < 0) begin
+      $display("XSTATE answer none");
+    end else begin
+      $display("XSTATE answer %b %0d cycles %h", ^answer_word === 1'bx ? 1'b0 : 1'b1, answer_cycles, answer_word);
+    end
     @(negedge clk);
 
     for (int index = 0; index < OUTPUTS; index++) begin
