@@ -128,6 +128,17 @@ module ring_node_tb;
   time last_main_reset = 0;
   time last_ring_reset = 0;
 
+  // Counting rule of release 1.4, chosen by +count_rule=1.4: every request
+  // taken and not answered is counted, but for a load that the main side
+  // wrote. A count is due by count_deadline, two settle times after the
+  // ring reset that dropped the request, and a main reset by then may clear
+  // it or, in a reset of both sides, stop it (count_free). A main reset
+  // after the deadline clears a count already made (count_cleared).
+  bit  count_all_drops = 1'b0;
+  time count_deadline [MAX_TAGS];
+  bit  count_free [MAX_TAGS];
+  bit  count_cleared [MAX_TAGS];
+
   // Word helpers
   function automatic bit is_request_here(logic [63:0] word);
     return word[63:58] == ring_node_id && !word[57];
@@ -507,7 +518,14 @@ module ring_node_tb;
     for (int tag = 0; tag < next_tag; tag++) begin
       if (outcome[tag] == LOST && !resolved[tag]) begin
         resolved[tag] = 1'b1;
-        if (taken[tag] && executed[tag] == 0) begin
+        if (count_all_drops) begin
+          if (!dropped_on_arrival[tag] && !(kind_of[tag] == 0 && executed[tag] == 1) && !count_cleared[tag]) begin
+            dropped_max++;
+            if (!count_free[tag]) begin
+              dropped_min++;
+            end
+          end
+        end else if (taken[tag] && executed[tag] == 0) begin
           dropped_max++;
           if (!main_hit[tag]) begin
             dropped_min++;
@@ -557,12 +575,90 @@ module ring_node_tb;
     end
   endtask
 
+  // Design review row E5: rst_n again one or two clk cycles after an earlier
+  // one, while the main side still sees the ring side's answer to it, then
+  // ring_rst_n. Both are as short as allowed and four cycles of the slower
+  // clock apart, and a load is swept from the second rst_n to the ring reset.
+  // A load that the ring side takes before it sees the main reset is then
+  // dropped while the main side runs its reset handshake.
+  task automatic handshake_drops();
+    int tag;
+    for (int gap = 1; gap <= 2; gap++) begin
+      for (int arrive = 0; arrive <= 8 * slow_ps / ring_ps + 2; arrive++) begin
+        @(negedge clk);
+        rst_n = 1'b0;
+        #(12 * slow_ps);
+        @(negedge clk);
+        rst_n = 1'b1;
+        repeat (gap) @(negedge clk);
+        rst_n = 1'b0;
+        tag = new_request(0, 0);
+        fork
+          begin
+            #(4 * slow_ps);
+            rst_n = 1'b1;
+            #(4 * slow_ps);
+            ring_rst_n = 1'b0;
+            #(ring_ps);
+            ring_rst_n = 1'b1;
+          end
+          begin
+            ring_wait(arrive);
+            send(tag);
+          end
+        join
+        settle($sformatf("load %0d ring cycles into rst_n after rst_n", arrive));
+        ring_wait(30);
+        check_dropped("dropped in the main reset handshake");
+      end
+    end
+  endtask
+
+  // Answers that wait for the output slot behind words to forward when
+  // ring_rst_n comes: a counter read's, a load's, and the error answer to a
+  // load held when rst_n falls, which waits through rst_n and the four
+  // cycles of the slower clock after it.
+  task automatic slot_drops();
+    int tag;
+    int busy;
+    for (int repeat_index = 0; repeat_index < 6; repeat_index++) begin
+      busy = 4 + 20 * clk_ps / ring_ps + repeat_index / 3;
+      if (repeat_index % 3 < 2) begin
+        tag = new_request(repeat_index % 3, $urandom_range(2));
+        send(tag);
+      end else begin
+        hold_one_load(tag);
+        @(negedge clk);
+        rst_n = 1'b0;
+        busy += 8 * slow_ps / ring_ps;
+      end
+      repeat (busy + 8) begin
+        send_queue.push_back(foreign_word());
+      end
+      if (repeat_index % 3 == 2) begin
+        #(4 * slow_ps);
+        rst_n = 1'b1;
+        #(4 * slow_ps);
+      end else begin
+        ring_wait(busy);
+      end
+      pulse_ring_reset(2 * ring_ps);
+      settle("answer waiting for the slot");
+      ring_wait(30);
+      check_dropped("answer lost in the output slot");
+    end
+  endtask
+
   initial begin
     int tag;
     int first_tag;
     void'($value$plusargs("clk_ps=%d", clk_ps));
     void'($value$plusargs("ring_ps=%d", ring_ps));
     void'($value$plusargs("seed=%d", seed));
+    begin
+      string rule;
+      count_all_drops = $value$plusargs("count_rule=%s", rule) && rule == "1.4";
+    end
     void'($urandom(seed));
     ring_node_id = 6'($urandom_range(62) + 1);
     settle_time = 12 * (clk_ps + ring_ps);
@@ -734,6 +830,14 @@ module ring_node_tb;
     end
     check_dropped("request lost to a second ring reset");
 
+    // Drops in the main reset handshake and answers lost in the output slot.
+    // These run under release 1.4's rule only: rst_n twice in quick
+    // succession reaches design review row E2 on the earlier ring links.
+    if (count_all_drops) begin
+      handshake_drops();
+      slot_drops();
+    end
+
     // Both resets at random offsets, with traffic. Resets that overlap stay
     // asserted together for at least twenty cycles of the slower clock.
     for (int repeat_index = 0; repeat_index < 12; repeat_index++) begin
@@ -788,6 +892,31 @@ module ring_node_tb;
     $display("BENCH FAIL");
     $error("watchdog");
     $finish;
+  end
+
+  // Drops under the counting rule of release 1.4
+  always @(negedge ring_clk) begin
+    if (sampled_reset) begin
+      for (int tag_index = 0; tag_index < next_tag; tag_index++) begin
+        if (outcome[tag_index] == LOST && !resolved[tag_index]) begin
+          count_deadline[tag_index] = $time + 2 * settle_time;
+        end
+      end
+    end
+  end
+
+  always @(negedge clk) begin
+    if (count_all_drops && rst) begin
+      for (int tag_index = 0; tag_index < next_tag; tag_index++) begin
+        if (outcome[tag_index] == LOST && !resolved[tag_index] && !count_cleared[tag_index]) begin
+          if ($time <= count_deadline[tag_index]) begin
+            count_free[tag_index] = 1'b1;
+          end else begin
+            count_cleared[tag_index] = 1'b1;
+          end
+        end
+      end
+    end
   end
 
 endmodule

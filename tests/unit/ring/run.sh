@@ -65,6 +65,14 @@ else
   lists=tests/unit/ring
 fi
 
+# RING_UNIT_RULES=1.4 checks RING_DROPPED by release 1.4's rule, in which
+# every request taken and not answered is counted but for a load that was
+# written. Release 1.2's rule is the default.
+rule_args=()
+if [ -n "${RING_UNIT_RULES:-}" ]; then
+  rule_args=("+count_rule=$RING_UNIT_RULES")
+fi
+
 # Clock periods in ps, clk then ring_clk: the product's 1 to 5, other ratios
 # both ways, and equal periods.
 pairs=("1000 5000" "1000 3300" "1000 1700" "1000 12700" "2000 2000" "1300 1000" "3700 1100" "5000 1000")
@@ -76,7 +84,7 @@ simulate() {
   shift 4
   local log="$work/$name.log"
   local status=0
-  $(tool_command SIMULATE_CMD "$list" "$top" "$seed") "$@" > "$log" 2>&1 || status=$?
+  $(tool_command SIMULATE_CMD "$list" "$top" "$seed") "$@" "${rule_args[@]}" > "$log" 2>&1 || status=$?
   record "$name" "$status" "$log"
 }
 
@@ -126,7 +134,7 @@ execute() {
   shift 2
   local log="$work/$name.log"
   local status=0
-  "$binary" "$@" > "$log" 2>&1 || status=$?
+  "$binary" "$@" "${rule_args[@]}" > "$log" 2>&1 || status=$?
   record "$name" "$status" "$log"
 }
 
