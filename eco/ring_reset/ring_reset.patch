@@ -33,12 +33,17 @@
    // Phase state
    assign frozen_own = ring_rst || ring_down || down_due || ring_echo_seen;
    assign frozen_main = main_down_seen || main_echo;
-@@ -145,15 +136,61 @@
+@@ -143,17 +134,64 @@
+   // The request word is written only while the phase is idle, so it holds
+   // from the toggle until the acknowledge returns at any clock ratio. An
    // echo seen here may be older than the main side's state and proves
-   // nothing about a capture there.
+-  // nothing about a capture there.
++  // nothing about a capture there. A request is refused while a dropped
++  // load waits for its verdict, or while two drops wait to be reported,
++  // which bounds drops_owed at two.
    assign accept = request_here && !ring_rst && !frozen_main && !held && phase_idle
-+                  && !open_load_dropped && !drops_owed[1]
-                   && !(frozen_own && (ring_dropped || dropped_echo_seen));
+-                  && !(frozen_own && (ring_dropped || dropped_echo_seen));
++                  && !open_load_dropped && !drops_owed[1];
    assign open_held = held && !opened && !frozen_own && !frozen_main && phase_idle;
    assign open_phase = (accept && !frozen_own) || open_held;
    assign incoming_error = request_here && !ring_rst && !accept;
@@ -98,7 +103,7 @@
        request_toggle <= 1'b0;
      end else if (open_phase) begin
        request_toggle <= !request_toggle;
-@@ -212,17 +249,20 @@
+@@ -212,17 +250,20 @@
        if (internal_valid) begin
          answer_valid <= 1'b1;
          answer_word <= internal_word;

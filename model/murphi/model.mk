@@ -13,7 +13,7 @@ MODEL_CHECK = MODEL_BUILD=$(MODEL_BUILD) MODEL_THREADS=$(MODEL_THREADS) \
 SEGMENTS_MODEL = $(MODEL_DIR)/segments.m
 PIPELINE_MODEL = $(MODEL_DIR)/pipeline.m
 RING_LINK_MODEL = $(MODEL_DIR)/ring_link.m
-RING_LINK_FAILURES = RING_DROPPED counted a request that was not dropped|a request was executed after its answer|executed the word of another request than its phase|a response for a request that was not executed|executed after the clk side saw the ring reset that dropped it|a request was executed twice|a request got two answers|a dropped request is never counted|every request has exactly one outcome|more drops owed than drops_owed holds
+RING_LINK_FAILURES = RING_DROPPED counted a request that was not dropped|a request was executed after its answer|executed the word of another request than its phase|a response for a request that was not executed|executed after the clk side saw the ring reset that dropped it|a request was executed twice|a request got two answers|a dropped request is never counted|every request has exactly one outcome|more than two drops owed
 
 # rumur, from Debian's packages
 .PHONY: model-tools

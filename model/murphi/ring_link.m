@@ -415,10 +415,10 @@ begin
                  : phase_idle);
   elsif RULES = 3 then
     -- No request is taken while a dropped load waits for its verdict, or
-    -- while two drops wait for the report.
+    -- while two drops wait for the report. A report in progress no longer
+    -- holds requests back, since drops_owed queues the next drop.
     accept := request_here & !ring_rst & !frozen_main & !held & phase_idle
-              & !open_load_dropped & drops_owed < 2
-              & !(frozen_own & (ring_dropped | dropped_echo_seen));
+              & !open_load_dropped & drops_owed < 2;
   else
     accept := request_here & !ring_rst & !frozen_main & !held & phase_idle
               & !(frozen_own & (ring_dropped | dropped_echo_seen));
@@ -566,7 +566,7 @@ begin
       open_load_dropped := false;
       ring_dropped_next := false;
     else
-      assert drops_owed + new_drops - (raise_report ? 1 : 0) <= 3 "more drops owed than drops_owed holds";
+      assert drops_owed + new_drops - (raise_report ? 1 : 0) <= 2 "more than two drops owed";
       drops_owed := drops_owed + new_drops - (raise_report ? 1 : 0);
       if ring_rst & held & opened & held_load & !phase_idle then
         open_load_dropped := true;
