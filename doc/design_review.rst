@@ -229,8 +229,10 @@ Rows E1 and E2 are also the Murphi link model's counterexamples L1 and L2
        ``main_echo`` is seen low (``main_due`` waits otherwise), and neither
        echo is cleared by its own side's reset, only by a reset of both.
      - Link model ``ring-link``, ``ring-link-exact`` and ``ring-link-full``
-       (pass), ``ring-link-release-1.1`` (fails). No testbench run reaches
-       it.
+       (pass), ``ring-link-release-1.1`` (fails). The ring node unit
+       testbench's directed ``stale_echo`` runs, with the three crossings of
+       trace L2 resolving late, reach it and fail on release 1.1, pass on
+       releases 1.2 and 1.4 (``make eco-stale-echo-on-releases``).
    * - E3
      - low
      - An error answer waiting behind forwarded words is lost when
@@ -238,8 +240,11 @@ Rows E1 and E2 are also the Murphi link model's counterexamples L1 and L2
        cycles that the specification gave for a request taking effect
        without an answer. Release 1.0 has it too.
      - The interface specification, section *Ring node*, now says that an
-       answer can wait without bound and is lost with a ring reset.
-     - Review only.
+       answer can wait without bound and is lost with a ring reset. Release
+       1.4 counts that request in ``RING_DROPPED`` unless it is a load that
+       was written.
+     - Review only in release 1.1; ``ring_drop_slot`` and the unit
+       testbench's ``slot_drops`` from release 1.4.
    * - E4
      - low
      - A ``ring_rst_n`` synchronizer that resolves late drops a request in
@@ -290,9 +295,15 @@ at five ratios with late synchronizers).
        gets no answer if it was not executed, as the link model already
        allowed. Counting such drops needs a change of the counter's logic
        that the ECO did not take (its new cone missed timing by 639 ps), so
-       it stays listed as open.
-     - Link model (the outcome is allowed there); no testbench run checks
-       it.
+       it stayed open in releases 1.2 and 1.3. Release 1.4 counts it: the
+       ``clk`` side leaves the dropped load's phase open during its own
+       handshake, and the ring side counts the load when it echoes that
+       handshake. The counter's increment is registered, and its paths have
+       +267.2 ps at SS after synthesis.
+     - Link model: ``ring-link-release-1.2-strict`` fails (trace L5),
+       ``ring-link`` and ``ring-link-full`` pass. Bench ``ring_drop_handshake``
+       at ``clk`` 5.0 ns reaches the case and fails on release 1.3, passes on
+       release 1.4; the ring node unit testbench's ``handshake_drops``.
    * - E6
      - low
      - With the clocks at about 1:5 or 5:1, a ``ring_rst_n`` that falls just
@@ -321,3 +332,95 @@ output was unknown after power-up with the resets held sixteen cycles.
 Not checked: the pipeline's response to a withdrawn load, the exact cycle
 windows of the specification, a ring with a word to forward in every cycle,
 counter saturation and ``scan_mode``.
+
+Release 1.4: every dropped request counted
+------------------------------------------
+
+Release 1.4's change of the ring node (``eco/ring_reset/ring_reset.patch``)
+was reviewed by a reviewer who had no part in it, given only the interface
+specification's sections *Ring node* and *Resets* as release 1.4 first wrote
+them, the ring node's RTL and the change. The cases were worked by hand,
+edge by edge, and each one was then reproduced in simulation. A randomized
+regression of about 640 runs covered clock ratios from 0.25:5 to 100:5 ns,
+synchronizers (the reset synchronizers included) late in up to 80% of their
+changes, resets by the specification's rules with back-to-back ``rst_n``,
+shared resets and full rings, and power-up in four states and from random
+values. Its scoreboard found no wrong count, answer or write.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - F1
+     - high
+     - ``ring_rst_n`` alone drops a held counter read, with the ring reset's
+       synchronizer, ``u_sync_ring_echo`` and ``u_sync_dropped_echo``
+       resolving late. The drop's report is still in its handshake when the
+       ring side leaves its reset, and a load at ``ring_clk`` edge 8 or 9
+       after the reset ends gets an error answer, where the outcome table
+       says it is served (10 of 16 clock phases with those three late). The
+       accept condition still refused requests while the ring side was
+       frozen with a report in progress, a rule from the one-bit report of
+       releases 1.1 and 1.2.
+     - The term is removed: ``drops_owed`` queues a second drop, and a
+       request is refused only while two drops wait, which bounds
+       ``drops_owed`` at two (an assertion of the link model). The
+       reviewer's 240 random runs with the change were clean and reached two
+       drops owed, never three.
+     - Link model ``ring-link`` and ``ring-link-full`` with the change; the
+       reviewer's directed case. The benches check the table's windows with
+       synchronizers that resolve at their first edge, which do not reach
+       it.
+   * - F2
+     - medium
+     - After a ``ring_rst_n`` of about one cycle the synchronized reset acts
+       only after the port has risen, so a load at edge 1 after the port's
+       release is taken, then dropped and counted. The table said a request
+       in cycles 1 to 3 is not taken.
+     - The table's row now says that such a request is taken and then
+       dropped and counted.
+     - Review only; the counting itself is the bench's and unit testbench's
+       rule.
+   * - F3
+     - medium
+     - A drop is counted 4.7 ``ring_clk`` cycles after ``ring_rst_n`` falls
+       with synchronizers on time, 5.9 with the ring reset's and the report's
+       synchronizers late, where the text said within four.
+     - The text now says within five cycles, six with late synchronizers.
+     - Review only; the benches read ``RING_DROPPED`` after the sides agree.
+   * - F4
+     - low
+     - The text named a second drop of one ring reset, a held request and an
+       answer waiting for the slot. The two never meet: a request is taken
+       only in a cycle in which the waiting answer leaves, and a closure or
+       main echo that fills the slot clears ``held`` at the same edge.
+     - The text now says that a ring reset drops at most one request.
+     - The reviewer's regression asserted it and never saw both.
+   * - F5
+     - medium
+     - A ``ring_rst_n`` of exactly one ``ring_clk`` cycle can be missed: its
+       synchronizer samples it at one edge only, and a late first stage
+       keeps the old value there. The node is then not reset, and a held
+       read gets its normal response. The specification allowed one cycle.
+       Releases 1.0 to 1.3 have it too.
+     - The specification now asks for at least two ``ring_clk`` cycles of
+       ``ring_rst_n``.
+     - Review only. The benches' one-cycle ring resets are seen because
+       their synchronizers resolve at the first edge.
+
+The review also worked these and found them sound: the acknowledge toggle
+left alone during the ``clk`` side's own handshake (``main_down`` falls only
+after the ring side's echo of the same handshake, so nothing deadlocks and
+nothing is counted twice), ``request_word`` stable when the ``clk`` side
+decides a count, the report handshake across ``rst`` and shared resets, the
+registered increment, counter saturation, and power-up. Its wording note on
+the tail of the ``clk`` side's handshake, where ``main_down`` is already low
+and the ``clk`` side counts the load itself, is taken into the *Resets*
+section. Not looked at: ``scan_mode``, metastability beyond one late edge,
+static timing of the held request and answer words, and the rest of the
+block.

@@ -103,7 +103,8 @@ Clocks and resets
 
 Either reset can be asserted at any time, alone or with the other, and
 released in any order. ``rst_n`` must stay asserted for four cycles of the
-slower clock. From release 1.2 the two resets either overlap or are at least
+slower clock, and ``ring_rst_n`` for two ``ring_clk`` cycles, since its
+synchronizer can miss a pulse of one cycle (release 1.4). From release 1.2 the two resets either overlap or are at least
 four cycles of the slower clock apart, from the release of one to the
 assertion of the other, and when they overlap (a chip reset that drives both,
 or one reset coming while the other is still asserted) both must stay
@@ -161,6 +162,23 @@ above. At the specified clocks nothing else changes at the ports, except
 that an ``rst_n`` that follows another within about three ``ring_clk``
 cycles gets its error answers up to four cycles later. Ports, pins, outline
 and every cell outside the ring node are those of release 1.0.
+
+Release 1.4 counts every request that the node takes and does not answer. A
+request that ``ring_rst_n`` drops, held by the node or with its answer
+waiting for the output slot, is counted once in ``RING_DROPPED`` unless it is
+a load that was written. Releases 1.2 and 1.3 let such a drop go uncounted
+when ``rst_n`` had come shortly before it (design review, row E5), and never
+counted an answer lost in the slot. A ring master that repeats its
+unanswered loads after a ring reset can now compare their number with the
+count. At the specified clocks nothing else changes at the ports, except
+that a request that arrives while the node waits to learn whether a dropped
+load was written, at most until the two sides agree on the ring reset, gets
+an error answer, and that each count lands a few cycles after its drop
+(interface specification, section *Resets*). The reset synchronizers' scan
+muxes in front of the ring node are again single gates as in release 1.0,
+so in functional mode ``rst_n`` and ``ring_rst_n`` reach only their
+synchronizers. Ports, pins and outline are those of release 1.0, and every
+cell outside the ring node's changed cones is that of release 1.3.
 
 Node address
 ~~~~~~~~~~~~

@@ -445,8 +445,10 @@ segment of one beat with ``tkeep`` all zero, which ends the cut segment and
 changes nothing, before any segment that matters.
 
 ``rst_n`` must stay asserted for at least four cycles of the slower of the two
-clocks, so that both sides see it. ``ring_rst_n`` alone may be as short as one
-``ring_clk`` cycle. The two resets either overlap or are at least four
+clocks, so that both sides see it. ``ring_rst_n`` alone must stay asserted for
+at least two ``ring_clk`` cycles: its synchronizer may resolve late at the
+first edge, and a pulse of one cycle can then be missed, so that the node is
+not reset at all. The two resets either overlap or are at least four
 cycles of the slower clock apart, from the release of one to the assertion of
 the other. When they overlap, as at power-up, both must stay asserted until
 they have been asserted together for at least twenty cycles of the slower
@@ -458,9 +460,12 @@ side leaves its reset. It is also what defines the crossing at power-up. A
 reset of one side alone never clears an echo, so an echo always answers the
 latest reset handshake of the other side.
 
-``ring_rst_n`` resets the ring node's ``ring_clk`` side. While it is asserted
-``ring_out_valid`` is low and arriving words are dropped. The ``clk`` domain
-keeps running. A request held by the node when either reset is asserted is
+``ring_rst_n`` resets the ring node's ``ring_clk`` side. It passes through a
+two-flop synchronizer, so it acts at the third ``ring_clk`` edge after it
+falls. From then on while it is asserted ``ring_out_valid`` is low and
+arriving words are dropped with the ring's reset: they are not taken, and
+get no answer and no count. A request that arrives before the reset acts is
+taken, and then dropped as below. The ``clk`` domain keeps running. A request held by the node when either reset is asserted is
 dropped, never executed and never executed twice. One dropped by ``rst_n`` is
 answered with an error response. One dropped by ``ring_rst_n`` gets no answer
 and is counted once in ``RING_DROPPED``, and so is a request whose answer
@@ -471,8 +476,10 @@ before ``ring_rst_n`` fell) takes effect, gets no answer and is not counted.
 A counter read in the same position has no effect to show, so it is counted.
 This holds at any time, also while the ``clk`` side runs the handshake of its
 own reset (from ``rst_n`` until the two sides agree that it has ended): the
-``clk`` side then leaves the dropped load's phase open, and the ring side
-counts the load when it answers that handshake. The load is written
+``clk`` side leaves the dropped load's phase open while ``main_down`` is up,
+and the ring side counts the load when it answers that handshake if the
+phase is still open then. Otherwise the ``clk`` side counts it as it answers
+the ring reset. The load is written
 completely or not at all. An error answer to a context load
 does not prove that the load was not written, because the write can land just
 before ``rst_n``: the ring master repeats a load that got an error answer or
@@ -493,11 +500,13 @@ own, one drop at a time, and ``RING_DROPPED`` takes the count one ``clk``
 cycle after the ``clk`` side sees the report. While ``rst_n`` is asserted
 the ``clk`` side leaves reports unanswered and counts them once it ends, so a
 drop that falls in a main reset is counted after the counters' own reset. At
-the specified clocks a drop is counted within four ``ring_clk`` cycles after
-``ring_rst_n`` falls, or after ``rst_n`` ends when that is later, and a
-second drop of the same ring reset (a held request and an answer waiting for
-the slot) within ten. Until then the node answers a new request at once with
-an error response if it still has two drops to report. It does the same while
+the specified clocks a drop is counted within five ``ring_clk`` cycles after
+``ring_rst_n`` falls, six when its synchronizers resolve late, or after
+``rst_n`` ends when that is later. A ring reset drops at most one request,
+because a held request and an answer waiting for the slot never meet, and a
+later drop is reported once the earlier report is done. The node answers a
+new request at once with an error response while two drops wait to be
+reported. It does the same while
 it waits to learn whether the ``clk`` side wrote a load that ``ring_rst_n``
 dropped with its phase open, which takes until the sides agree on the ring
 reset. A reset of both sides, with the two resets asserted together, clears
@@ -543,10 +552,12 @@ hold:
    * - 1 to 3 after ``rst_n``
      - error answer
    * - 1 to 3 after ``ring_rst_n``
-     - not taken: the node's own synchronized reset can still be asserted
-       (the third cycle only when its synchronizer resolves late), and a
-       word that arrives then is dropped with the ring's reset, without an
-       answer or a count; otherwise as below
+     - not taken while the node's own synchronized reset is still asserted
+       (the third cycle only when its synchronizer resolves late): the word
+       is dropped with the ring's reset, without an answer or a count.
+       After a short ``ring_rst_n`` the synchronized reset may act only
+       after this cycle, and a request taken before it is then dropped and
+       counted as above. Otherwise as below
    * - 4 to 7 after the later reset
      - either an error answer, or held and served once the sides agree; the
        outcome is free, but the request is never executed without an answer
