@@ -206,7 +206,7 @@ ci-function-1.0:
 
 # Release 1.0's ring node has the clk-side hole of design review row E2, so its directed runs
 # of that case are listed misses there and must fail. Release 1.4's ring node is checked by
-# its own counting rule.
+# its own counting rule, which the directed runs of row F1 need, so they run on it alone.
 ci-units:
 	tests/unit/crc32c/run.sh 1 && RING_UNIT_MISSES='*_stale_echo_*' tests/unit/ring/run.sh 1 && tests/unit/pipeline/run.sh 1 \
 		&& RING_UNIT_RTL=$(CURDIR)/$(ECO_SOURCE)/rtl RING_UNIT_BUILD=$(CURDIR)/$(BUILD)/ring/unit_eco tests/unit/ring/run.sh 1 \

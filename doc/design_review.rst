@@ -373,9 +373,14 @@ values. Its scoreboard found no wrong count, answer or write.
        reviewer's 240 random runs with the change were clean and reached two
        drops owed, never three.
      - Link model ``ring-link`` and ``ring-link-full`` with the change; the
-       reviewer's directed case. The benches check the table's windows with
-       synchronizers that resolve at their first edge, which do not reach
-       it.
+       reviewer's directed case. The ring node unit testbench's directed
+       ``drop_report`` runs, at the product's clocks with those three and
+       ``u_sync_acknowledge`` (which keeps the read held) resolving late,
+       reach it with loads at edges 8 and 9 in all 16 phases of
+       ``ring_clk``. They fail before the change and pass after it
+       (``make ring-reset-drop-report-before-after``). The benches check
+       the table's windows with synchronizers that resolve at their first
+       edge, which do not reach it.
    * - F2
      - medium
      - After a ``ring_rst_n`` of about one cycle the synchronized reset acts

@@ -195,3 +195,46 @@ ring-reset-macro-paths: ring-reset-layout
 		$(call LAYOUT_CMD,flow/macro_paths.tcl,$(RESET_FLOW_DIR)/macro_paths.log) > /dev/null \
 		|| { tail -n 30 $(RESET_FLOW_DIR)/macro_paths.log; exit 1; }
 	@cat $(RESET_FLOW_DIR)/reports/macro_paths.rpt
+
+# The ring node unit test's directed runs of design review row F1 before and after the
+# change that removed the refusal during a drop report. The runs must fail after reaching
+# the case on release 1.2's RTL with the ring reset patch of commit 7072396, taken from git,
+# and pass on release 1.4's.
+RESET_DROP_REPORT := $(RESET_DIR)/drop_report
+RESET_BEFORE_F1_COMMIT := 7072396
+
+.PHONY: ring-reset-drop-report-before-after
+ring-reset-drop-report-before-after: eco-source ring-reset-source
+	rm -rf $(RESET_DROP_REPORT) && mkdir -p $(RESET_DROP_REPORT)/before
+	cp -r $(ECO_SOURCE)/rtl $(RESET_DROP_REPORT)/before/
+	git show $(RESET_BEFORE_F1_COMMIT):eco/ring_reset/ring_reset.patch > $(RESET_DROP_REPORT)/ring_reset_before.patch
+	patch -s -p1 -d $(RESET_DROP_REPORT)/before < $(RESET_DROP_REPORT)/ring_reset_before.patch
+	@status=0; \
+	for side in before after; do \
+		if [ $$side = before ]; then rtl=$(CURDIR)/$(RESET_DROP_REPORT)/before/rtl; else rtl=$(CURDIR)/$(RESET_SOURCE)/rtl; fi; \
+		work=$(CURDIR)/$(RESET_DROP_REPORT)/runs-$$side; \
+		RING_UNIT_RUNS=drop_report RING_UNIT_RULES=1.4 RING_UNIT_RTL=$$rtl RING_UNIT_BUILD=$$work \
+			tests/unit/ring/run.sh > $(RESET_DROP_REPORT)/$$side.log 2>&1 && verdict=PASS || verdict=FAIL; \
+		grep '^FAILED: build' $(RESET_DROP_REPORT)/$$side.log && status=1; \
+		runs=0; reached_and_failed=0; reached=0; \
+		for log in $$work/*_drop_report_*.log; do \
+			[ -f $$log ] || continue; \
+			runs=$$((runs + 1)); \
+			summary=$$(grep -h '^ring_node_drop_report_tb: [0-9]' $$log | sed 's/^ring_node_drop_report_tb: //'); \
+			bench=$$(grep -h -E '^BENCH (PASS|FAIL)$$' $$log | tail -n 1); \
+			echo "$$side, $$(basename $$log .log): $${bench:-no verdict}, $${summary:-no summary}"; \
+			case "$$summary" in *" cases, "*" reads dropped, 0 reach"*|"") ;; *) reached=$$((reached + 1));; esac; \
+			case "$$bench $$summary" in "BENCH FAIL "*" reads dropped, 0 reach"*) ;; "BENCH FAIL "*" cases, "*) reached_and_failed=$$((reached_and_failed + 1));; esac; \
+		done; \
+		echo "$$side: run.sh $$verdict, $$runs runs, $$reached of them reach F1, $$reached_and_failed fail after reaching it"; \
+		if [ $$side = before ]; then \
+			grep -h -m 1 'reaches F1.*refused' $$work/sim_drop_report_1000_5000.log || true; \
+			grep -h -m 1 '^FAIL' $$work/sim_drop_report_1000_5000.log || true; \
+			[ $$verdict = FAIL ] && [ $$runs -gt 0 ] && [ $$reached_and_failed -eq $$runs ] || status=1; \
+		else \
+			[ $$verdict = PASS ] && [ $$runs -gt 0 ] && [ $$reached -eq $$runs ] || status=1; \
+		fi; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "F1 runs: they fail before the change and pass after it, as expected"; \
+	else echo "F1 runs: not as expected (they must fail after reaching F1 before the change and pass after it)"; fi; \
+	exit $$status

@@ -16,8 +16,9 @@ tool_command() {
 }
 
 # RING_UNIT_RUNS picks the groups of runs: random, the random traffic and resets at eight
-# clock pairs, and stale_echo, the directed runs of design review row E2.
-groups=${RING_UNIT_RUNS:-random stale_echo}
+# clock pairs, stale_echo, the directed runs of design review row E2, and drop_report, those
+# of row F1, which run only under RING_UNIT_RULES=1.4.
+groups=${RING_UNIT_RUNS:-random stale_echo drop_report}
 selected() {
   [[ " $groups " == *" $1 "* ]]
 }
@@ -57,7 +58,7 @@ record() {
 # patched copy of release 1.1: the file lists are copied with rtl/ pointing
 # there.
 if [ -n "${RING_UNIT_RTL:-}" ]; then
-  for list in files files_late files_stale_echo wrappers; do
+  for list in files files_late files_stale_echo files_drop_report wrappers; do
     sed "s|^rtl/|$RING_UNIT_RTL/|" "tests/unit/ring/$list.f" > "$work/$list.f"
   done
   lists=$work
@@ -116,6 +117,31 @@ if selected stale_echo; then
   done
 fi
 
+# Directed runs of design review row F1
+# ring_rst_n alone, for two ring_clk cycles, drops a held counter read, and a load follows 1 to 12
+# cycles after the reset, over 16 phases of ring_clk. The ring reset's synchronizer and the
+# three crossings named in the row resolve late at every change. The clocks are the product's,
+# because the windows of the specification's outcome table hold only there, and the read has
+# been sampled when it is dropped, so only release 1.4's rule counts it.
+drop_report_pairs=("1000 5000")
+drop_report_late=+late=u_ring_reset,u_sync_ring_echo,u_sync_dropped_echo,u_sync_acknowledge
+drop_report=0
+if selected drop_report; then
+  if [ "${RING_UNIT_RULES:-}" = 1.4 ]; then
+    drop_report=1
+  else
+    echo "drop_report runs left out: they count by release 1.4's rule (RING_UNIT_RULES=1.4)"
+  fi
+fi
+
+if [ "$drop_report" -eq 1 ]; then
+  for pair in "${drop_report_pairs[@]}"; do
+    read -r clk_ps ring_ps <<< "$pair"
+    simulate "$lists/files_drop_report.f" ring_node_drop_report_tb 1 "sim_drop_report_${clk_ps}_${ring_ps}" \
+      "$drop_report_late" +clk_ps="$clk_ps" +ring_ps="$ring_ps"
+  done
+fi
+
 # Verilator build
 build() {
   local list=$1 top=$2 folder=$3
@@ -163,6 +189,14 @@ if selected stale_echo && build "$lists/files_stale_echo.f" ring_node_stale_echo
     read -r clk_ps ring_ps <<< "$pair"
     execute "$work/verilate_stale_echo/Vring_node_stale_echo_tb" "verilate_stale_echo_${clk_ps}_${ring_ps}" \
       +verilator+rand+reset+2 +verilator+seed+1 "$stale_echo_late" +clk_ps="$clk_ps" +ring_ps="$ring_ps"
+  done
+fi
+
+if [ "$drop_report" -eq 1 ] && build "$lists/files_drop_report.f" ring_node_drop_report_tb "$work/verilate_drop_report"; then
+  for pair in "${drop_report_pairs[@]}"; do
+    read -r clk_ps ring_ps <<< "$pair"
+    execute "$work/verilate_drop_report/Vring_node_drop_report_tb" "verilate_drop_report_${clk_ps}_${ring_ps}" \
+      +verilator+rand+reset+2 +verilator+seed+1 "$drop_report_late" +clk_ps="$clk_ps" +ring_ps="$ring_ps"
   done
 fi
 

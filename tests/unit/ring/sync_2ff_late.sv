@@ -14,35 +14,33 @@ module sync_2ff #(
   logic [WIDTH-1:0] last_d;
 
   // Late or not, at a change of the input
-  // +late=u_sync_main_echo,u_sync_request names the instances that resolve
-  // late at every change, and all others then resolve at their first edge
-  // with no random draw. The list is read again at each change, because an
-  // initial block or an initial value in this module would change the
-  // random draws of every run without it. %m in a function ends in the
-  // function's name.
+  // +late=u_sync_main_echo,u_ring_reset names the instances that resolve
+  // late at every change: a listed synchronizer, or every synchronizer
+  // inside a listed instance such as a testbench's reset_sync. All others
+  // then resolve at their first edge with no random draw. The list is read
+  // again at each change, because an initial block or an initial value in
+  // this module would change the random draws of every run without it. %m
+  // in a function ends in the function's name, which is no instance.
   function automatic bit resolves_late();
     string names;
     string path;
+    string name;
     int start;
-    int stop;
     if (!$value$plusargs("late=%s", names)) begin
       return $urandom_range(1) == 0;
     end
     path = $sformatf("%m");
     start = 0;
-    stop = 0;
-    for (int position = 0; position < path.len(); position++) begin
-      if (path[position] == ".") begin
-        start = stop + 1;
-        stop = position;
-      end
-    end
-    path = path.substr(start, stop - 1);
-    start = 0;
     for (int position = 0; position <= names.len(); position++) begin
       if (position == names.len() || names[position] == ",") begin
-        if (position > start && names.substr(start, position - 1) == path) begin
-          return 1'b1;
+        if (position > start) begin
+          name = names.substr(start, position - 1);
+          for (int first = 0; first + name.len() < path.len(); first++) begin
+            if ((first == 0 || path[first - 1] == ".") && path[first + name.len()] == "."
+                && path.substr(first, first + name.len() - 1) == name) begin
+              return 1'b1;
+            end
+          end
         end
         start = position + 1;
       end
