@@ -136,3 +136,46 @@ MUTANT_EQUIVALENCE_CMD = { (cd -P $(1) && eqcheck --config job.yaml > run.log 2>
 		$(1)/report.json 2> /dev/null || echo unknown); \
 	echo "$$verdict $$seconds" > $(1)/verdict; \
 	grep -h 'Verdict' $(1)/run.log || tail -n 20 $(1)/run.log; test $$status -eq 0; }
+
+# Equivalence of the digest writer with a sign-off survivor's, under the region rules
+# The view (tests/cases/regions/writer_view.sv) is the writer and the output stage, with
+# its settings given as -G. $(1) is the folder to run in, $(2) the output folder, $(3) the
+# settings and $(4) the sources below $(1). The reference is the RTL's view, the candidate
+# the survivor's, synthesized by flags as the ring node views are.
+REGION_THREADS ?= 2
+REGION_WALL_S ?= 900
+REGION_REF_CMD = { (cd $(1) && gatesyn ref --top writer_view $(3) $(addprefix --lib ,$(SYNTH_LIBS)) \
+	--threads $(REGION_THREADS) --findings $(2)/ref.findings -o $(2)/ref.v $(4)) > $(2)/ref.log 2>&1 \
+	|| { tail -n 30 $(2)/ref.log; exit 1; }; }
+REGION_SYNTH_CMD = { (cd $(1) && gatesyn --top writer_view $(3) $(addprefix --lib ,$(SYNTH_LIBS)) \
+	--threads $(REGION_THREADS) --same-polarity --period 1000 --stages $(2)/stages -o $(2)/writer_view.v $(4)) \
+	> $(2)/synth.log 2>&1 || { tail -n 30 $(2)/synth.log; exit 1; }; }
+
+# Job: $(1) the job folder, which holds in/ref.v, in/netlist.v and in/stages, and $(2) the
+# findings of the reference. As in the synthesis jobs, mode replace asks that each power-up
+# of the candidate act as one of the reference. eqcheck has no key for the region rules, so
+# the view holds them.
+REGION_JOB_CMD = printf '%s\n' \
+	"input_paths:" \
+	"  - ['in/ref.v', 'in/ref.v.boxes']" \
+	"  - ['in/netlist.v', 'in/ref.v.boxes']" \
+	"verilog_design1_top: writer_view" \
+	"verilog_design2_top: writer_view" \
+	"liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(SYNTH_LIBS)))]" \
+	"mode: replace" \
+	"golden_x: $$(grep -Eqs '^(x|undriven|full_case|parallel_case) ' $(2) && echo dont_care || echo free)" \
+	"coarse_cells: true" \
+	"clock: [clk]" \
+	"constants: {scan_en: 0}" \
+	"hints: ['in/stages']" \
+	"threads: $(REGION_THREADS)" \
+	"budget_wall_s: $(REGION_WALL_S)" \
+	"report_json: report.json" \
+	"log_file: eqcheck.log" \
+	"trace_vcd: difference.vcd" \
+	> $(1)/job.yaml
+
+# A run passes when eqcheck exits with $(2): 0 for equal, 1 for a difference. An undecided
+# run (2) passes neither.
+REGION_EQUIVALENCE_CMD = { (cd -P $(1) && eqcheck --config job.yaml > run.log 2>&1); status=$$?; \
+	grep -h 'Verdict' $(1)/run.log || tail -n 20 $(1)/run.log; test $$status -eq $(2); }
