@@ -275,3 +275,164 @@ handoff-check-selftest:
 	done; \
 	if [ -n "$$failed" ]; then echo "hand-off self-tests failed:$$failed"; exit 1; fi; \
 	echo "every hand-off check failed on its bad input"
+
+# Region rules of the digest writer
+# Sign-off survivors 14 and 30 change only the writer's byte select, and differ from the RTL
+# only for a written beat that breaks a region rule: a unit ends a region only in a live beat
+# and while active, and a region left open runs to the beat's last valid byte. region-proof
+# proves the rules on the released RTL, region-equivalence proves each survivor equal to the
+# RTL while they hold, and region-bench checks them in every run of the bench. Each target
+# has a self-test that must fail on bad inputs.
+REGION_DIR := $(BUILD)/regions
+REGION_CASES := tests/cases/regions
+REGION_BENCH_PATCH := eco/ring_reset/bench_survivors.patch
+REGION_FAULTS := lane_open_short lane_ends_idle dead_beat_ends
+REGION_RELEASED = $(REGION_DIR)/released
+
+# The released sources with the bench patches, in folder $(1), with $(2) applied to the RTL.
+# The bench patch is left out of the list when eco/ already applies it.
+region_copy = rm -rf $(1) && mkdir -p $(1) && cp -r $(ECO_COPIED) $(1)/ \
+	&& for patch in $(ECO_PATCHES) $(filter-out $(ECO_PATCHES),$(REGION_BENCH_PATCH)) $(2); do \
+		patch -s -p1 -d $(1) < $$patch || exit 1; done
+
+# Formal proof over the copy $(1) in folder $(2): the sby tasks $(3), with $(4) added to the
+# harness's reading. The clock gates become enables before the proof.
+region_proof = rm -rf $(2) && mkdir -p $(2) \
+	&& { echo "read_verilog $(abspath $(REGION_CASES)/cells.v)"; \
+		echo "read_slang $(addprefix $(abspath $(1))/,$(RTL_FILES)) $(abspath $(REGION_CASES)/region_proof.sv) --top region_proof $(4)"; \
+	} > $(2)/read.ys \
+	&& { (cd $(2) && GATES_READ=read.ys GATES_OUT=model.il yosys -q -y $(CURDIR)/scripts/gates_as_enables.py) > $(2)/gates.log 2>&1 \
+		|| { tail -n 20 $(2)/gates.log; exit 1; }; } \
+	&& cp $(REGION_CASES)/region_proof.sby $(2)/ && (cd $(2) && sby -f region_proof.sby $(3) > sby.log 2>&1); \
+	grep -E '\] (DONE|summary: +(successful proof|failed assertion|reached cover|unreached cover))' $(2)/sby.log | sed 's/ at .*regions\// at /'
+
+# Verdicts of a proof folder $(1): every one of $(2) tasks passed, or a task failed an assertion
+region_proved = test "$$(grep -c '\] DONE (PASS' $(1)/sby.log)" -eq $(2) && ! grep -q '\] DONE (\(FAIL\|ERROR\|UNKNOWN\|TIMEOUT\)' $(1)/sby.log
+region_refuted = grep -q '\] DONE (FAIL' $(1)/sby.log && grep -q 'summary: *failed assertion' $(1)/sby.log
+
+.PHONY: region-proof region-proof-selftest
+region-proof:
+	@$(call region_copy,$(REGION_RELEASED),)
+	@echo "== region rules on the released RTL"
+	@$(call region_proof,$(REGION_RELEASED),$(REGION_DIR)/proof/released,prove cover,)
+	@$(call region_proved,$(REGION_DIR)/proof/released,2) || { echo "FAIL region-proof: the rules are not proved"; exit 1; }
+	@$(call region_copy,$(REGION_DIR)/lane_ends_high,tests/cases/mutants/lane_ends_high.patch)
+	@echo "== survivor 14: lane 1's ends flag on every written beat"
+	@$(call region_proof,$(REGION_DIR)/lane_ends_high,$(REGION_DIR)/proof/lane_ends_high,prove,-G LANE_ENDS_HIGH=1)
+	@$(call region_proved,$(REGION_DIR)/proof/lane_ends_high,1) || { echo "FAIL region-proof: survivor 14 is not proved"; exit 1; }
+	@echo "region-proof: PASS"
+
+# Each bad input must end in a failed assertion: the faults of tests/cases/regions, and
+# the released RTL read as survivor 14.
+region-proof-selftest:
+	@failed=""; \
+	for fault in $(REGION_FAULTS); do \
+		echo "== fault $$fault"; \
+		$(call region_copy,$(REGION_DIR)/$$fault,$(REGION_CASES)/$$fault.patch); \
+		$(call region_proof,$(REGION_DIR)/$$fault,$(REGION_DIR)/proof/$$fault,prove,); \
+		$(call region_refuted,$(REGION_DIR)/proof/$$fault) || failed="$$failed $$fault"; \
+	done; \
+	echo "== released RTL read as survivor 14"; \
+	$(call region_copy,$(REGION_RELEASED),); \
+	$(call region_proof,$(REGION_RELEASED),$(REGION_DIR)/proof/released_lane_ends,prove,-G LANE_ENDS_HIGH=1); \
+	$(call region_refuted,$(REGION_DIR)/proof/released_lane_ends) || failed="$$failed released_lane_ends"; \
+	if [ -n "$$failed" ]; then echo "FAIL region-proof-selftest: no failed assertion for$$failed"; exit 1; fi; \
+	echo "region-proof-selftest: every bad input failed an assertion"
+
+# Equivalence of the writer with a survivor's in folder $(1): the reference's settings $(2), the
+# candidate's settings $(3) and copy $(4), and the exit status $(5) that passes
+REGION_VIEW_FILES = rtl/crc32c_pkg.sv rtl/digest_pkg.sv rtl/clock_gate.sv rtl/digest_writer.sv rtl/output_stage.sv \
+	$(abspath $(REGION_CASES)/writer_view.sv)
+region_equivalence = rm -rf $(1) && mkdir -p $(1)/reference $(1)/candidate $(1)/job/in \
+	&& $(call REGION_REF_CMD,$(REGION_RELEASED),$(abspath $(1))/reference,$(2),$(REGION_VIEW_FILES)) \
+	&& $(call REGION_SYNTH_CMD,$(4),$(abspath $(1))/candidate,$(3),$(REGION_VIEW_FILES)) \
+	&& cp $(1)/reference/ref.v $(1)/reference/ref.v.boxes $(1)/job/in/ \
+	&& cp $(1)/candidate/writer_view.v $(1)/job/in/netlist.v && cp -r $(1)/candidate/stages $(1)/job/in/ \
+	&& $(call REGION_JOB_CMD,$(1)/job,$(1)/reference/ref.findings) \
+	&& $(call REGION_EQUIVALENCE_CMD,$(1)/job,$(5))
+
+.PHONY: region-equivalence region-equivalence-selftest
+region-equivalence:
+	@$(call region_copy,$(REGION_RELEASED),)
+	@$(call region_copy,$(REGION_DIR)/writer_covers,tests/cases/mutants/writer_covers.patch)
+	@failed=""; \
+	echo "== survivor 30, units that end a region only in a live beat and while active"; \
+	$(call region_equivalence,$(REGION_DIR)/equivalence/writer_covers,-G SOUND_ENDS=1,-G SOUND_ENDS=1,$(REGION_DIR)/writer_covers,0) \
+		|| failed="$$failed writer_covers"; \
+	echo "== survivor 14, regions left open up to the last valid byte"; \
+	$(call region_equivalence,$(REGION_DIR)/equivalence/lane_ends_high,-G SOUND_OPEN=1,-G SOUND_OPEN=1 -G LANE_ENDS_HIGH=1,$(REGION_RELEASED),0) \
+		|| failed="$$failed lane_ends_high"; \
+	if [ -n "$$failed" ]; then echo "FAIL region-equivalence:$$failed"; exit 1; fi; \
+	echo "region-equivalence: PASS"
+
+# Without the rules each survivor must be found different.
+region-equivalence-selftest:
+	@$(call region_copy,$(REGION_RELEASED),)
+	@$(call region_copy,$(REGION_DIR)/writer_covers,tests/cases/mutants/writer_covers.patch)
+	@failed=""; \
+	echo "== survivor 30 without the rules"; \
+	$(call region_equivalence,$(REGION_DIR)/equivalence/writer_covers_free,,,$(REGION_DIR)/writer_covers,1) \
+		|| failed="$$failed writer_covers"; \
+	echo "== survivor 14 without the rules"; \
+	$(call region_equivalence,$(REGION_DIR)/equivalence/lane_ends_high_free,,-G LANE_ENDS_HIGH=1,$(REGION_RELEASED),1) \
+		|| failed="$$failed lane_ends_high"; \
+	if [ -n "$$failed" ]; then echo "FAIL region-equivalence-selftest: no difference found for$$failed"; exit 1; fi; \
+	echo "region-equivalence-selftest: both survivors differ without the rules"
+
+# The bench with the region checks, built from the copy $(1) in folder $(2), and run with
+# each entry of the copy's plusargs, or with $(3) alone, and with the first clock's period
+# last as the sign-off adds it. A run passes with BENCH PASS, no region check message and a
+# count of checked beats, which a bind that found no digest writer would not print.
+region_bench = rm -rf $(2) && mkdir -p $(2) \
+	&& (cd $(1) && python3 -c 'import json; d = json.load(open("design.json")); \
+		print("\n".join(["-Itb", "-Imodel", "--timescale 1ns/1ps", "tb/cells/fakeram_256x64.sv", "tb/cells/ICGx1_ASAP7_75t_L.sv"] \
+			+ d["files"] + d["bench"]["files"] + ["tb/nvme_tx_digest_tb_regions.sv"]))') > $(2)/files.f \
+	&& { (cd $(1) && MAKEFLAGS= $(call VERILATE_CMD,$(abspath $(2))/files.f,nvme_tx_digest_tb,$(abspath $(2))/obj)) \
+		> $(2)/build.log 2>&1 || { tail -n 20 $(2)/build.log; exit 1; }; } \
+	&& period=$$(cd $(1) && python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])') \
+	&& { if [ -n "$(3)" ]; then echo "$(3)"; else (cd $(1) && python3 -c 'import json; \
+		print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'); fi; } > $(2)/runs.txt \
+	&& missed=0 && run=0 && while read -r args; do \
+		run=$$((run + 1)); log=$(abspath $(2))/run_$$run.log; \
+		(cd $(1) && $(abspath $(2))/obj/Vnvme_tx_digest_tb $$args +period_ns=$$period) > $$log 2>&1; \
+		verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -n 1); \
+		if [ "$$verdict" = "BENCH PASS" ] && ! grep -q 'region checks:' $$log && grep -q 'regions checked: [1-9]' $$log; then \
+			echo "pass  $$args ($$(grep -h -o 'regions checked: .*' $$log))"; \
+		else \
+			missed=$$((missed + 1)); \
+			reason=$$(grep -m 1 -h -E 'region checks:|^MISMATCH' $$log); \
+			[ -n "$$reason" ] || reason=$$([ "$$verdict" = "BENCH PASS" ] && echo "no beat was checked" || echo "$${verdict:-no verdict}"); \
+			echo "FAIL  $$args: $$reason"; \
+		fi; \
+	done < $(2)/runs.txt && echo "$$((run - missed)) passed, $$missed failed" && test $$missed -eq 0
+
+# REGION_RTL_PATCH runs the bench on a copy with that patch of the RTL, a survivor's say.
+REGION_RTL_PATCH ?=
+.PHONY: region-bench region-bench-selftest
+region-bench:
+	@$(call region_copy,$(REGION_DIR)/bench_source,$(REGION_RTL_PATCH))
+	@$(call region_bench,$(REGION_DIR)/bench_source,$(REGION_DIR)/bench,)
+
+# Each fault must make a region check fire in the workload run.
+region-bench-selftest:
+	@failed=""; \
+	for fault in $(REGION_FAULTS); do \
+		echo "== fault $$fault"; \
+		$(call region_copy,$(REGION_DIR)/$$fault,$(REGION_CASES)/$$fault.patch); \
+		$(call region_bench,$(REGION_DIR)/$$fault,$(REGION_DIR)/bench_$$fault,+test=workload); \
+		grep -q 'region checks:' $(REGION_DIR)/bench_$$fault/run_1.log || failed="$$failed $$fault"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FAIL region-bench-selftest: no region check fired for$$failed"; exit 1; fi; \
+	echo "region-bench-selftest: a region check fired on every fault"
+
+# All of them, each run even when an earlier one failed
+REGION_CHECKS := proof proof-selftest equivalence equivalence-selftest bench bench-selftest
+.PHONY: region-checks
+region-checks:
+	@failed=""; \
+	for check in $(REGION_CHECKS); do \
+		echo "== region-$$check"; \
+		$(MAKE) --no-print-directory region-$$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "region checks failed:$$failed"; exit 1; fi; \
+	echo "region checks passed"

@@ -95,6 +95,7 @@ layout steps.
 | `make recovery-macro-paths`, `make hold-classes` | each macro's slack on release 1.3 (`eco-macro-paths`, `macro-paths` for the earlier releases), and hold ends and hold cells by class |
 | `make equivalence`, `make eco-equivalence-patched`, `make mutant-equivalence` | synthesized netlists, and surviving mutants, against their RTL |
 | `make model`, `make model-full` | the Murphi models, the ring crossing's at full size (outside CI, needs `rumur`) |
+| `make region-checks` | the digest writer's region rules, under which mutants 14 and 30 equal the RTL, proved on the RTL and checked in every bench run, with each check's self-test |
 
 To build and sign off a release (release history, section *Building a release*):
 
@@ -110,8 +111,8 @@ its SIGNOFF PASS counts as signed off. tools/ names the synthesis, layout,
 simulation and equivalence tools, their versions and which one runs each
 step. The rest are open tools: OpenROAD and KLayout for pictures and the GDS
 merge, Verilator, ImageMagick's `convert` for the small pictures, Debian's
-`rumur` for the Murphi models, and the ASAP7 kit with its `fakeram_256x64`
-macro.
+`rumur` for the Murphi models, Yosys with sby and Yices for the proof of the
+region rules, and the ASAP7 kit with its `fakeram_256x64` macro.
 
 ## Contents
 
