@@ -59,6 +59,71 @@ proc read_names {path} {
 }
 set eco_nets [read_names $build_dir/eco_nets.txt]
 set eco_cells [read_names $build_dir/eco_cells.txt]
+
+# Far loads of critical registers
+# The new cones read registers of the start straight from their outputs. A
+# register that also starts a path with less setup slack than ECO_LEAF_SLACK
+# (ps) gets a buffer next to it that takes the new loads, so it drives only
+# the loads it had. Unset, as for release 1.2, no buffer is added.
+set leaf_buffers {}
+if {[info exists ::env(ECO_LEAF_SLACK)] && $::env(ECO_LEAF_SLACK) ne ""} {
+  set leaf_bar $::env(ECO_LEAF_SLACK)
+  set leaf_loads [dict create]
+  dict for {name _} $eco_cells {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [$net isSpecial]} {
+        continue
+      }
+      dict lappend leaf_loads [$net getName] [$iterm getName /]
+    }
+  }
+  dict for {net_name loads} $leaf_loads {
+    set net [$block findNet $net_name]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "" || ![[[$driver getInst] getMaster] isSequential]
+        || [dict exists $eco_cells [[$driver getInst] getName]]} {
+      continue
+    }
+    set slack [get_property [get_pins [$driver getName /]] slack_max]
+    if {$slack eq "" || $slack >= $leaf_bar} {
+      continue
+    }
+    # Fill within 3 um of the register makes room, so that no cell of the
+    # start moves when the buffer is legalized. The final stage fills again.
+    lassign [inst_center [$driver getInst]] driver_x driver_y
+    set reach [um_to_dbu 3.0]
+    foreach inst [$block getInsts] {
+      set box [$inst getBBox]
+      if {[[$inst getMaster] getType] eq "CORE_SPACER"
+          && abs([$box xMin] - $driver_x) < $reach && abs([$box yMin] - $driver_y) < $reach} {
+        odb::dbInst_destroy $inst
+      }
+    }
+    set buffer [insert_buffer -buffer_cell [lindex [get_lib_cells */BUFx2_ASAP7_75t_L] 0] \
+      -load_pins [get_pins $loads] -location [list [dbu_to_um $driver_x] [dbu_to_um $driver_y]] \
+      -buffer_name eco_leaf -net_name eco_leaf_net]
+    set buffer_inst [$block findInst [get_full_name $buffer]]
+    lappend leaf_buffers $buffer_inst
+    dict set eco_cells [$buffer_inst getName] 1
+    foreach iterm [signal_pins $buffer_inst] {
+      touch_net [$iterm getNet]
+      dict set eco_nets [[$iterm getNet] getName] 1
+    }
+    puts [format "%s: setup %.1f ps, %d new loads behind %s" [$driver getName /] $slack \
+      [llength $loads] [$buffer_inst getName]]
+  }
+}
+
 set held_insts {}
 foreach inst [$block getInsts] {
   if {![dict exists $eco_cells [$inst getName]] && ![$inst isDoNotTouch]} {
@@ -84,7 +149,7 @@ foreach inst $held_insts {
 foreach net $held_nets {
   $net setDoNotTouch 0
 }
-set added {}
+set added $leaf_buffers
 foreach inst [$block getInsts] {
   if {![dict exists $before [$inst getName]]} {
     lappend added $inst
@@ -93,7 +158,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts "electrical repair: [llength $added] buffers on the ECO's nets"
+puts "electrical repair: [llength $added] buffers on the ECO's nets, [llength $leaf_buffers] of them at critical registers"
 
 set delay_cell [lindex [get_lib_cells */HB1xp67_ASAP7_75t_L] 0]
 unset_dont_use $delay_cell

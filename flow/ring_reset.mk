@@ -104,11 +104,15 @@ endef
 $(eval $(call reset_timing,eco_patch))
 $(eval $(call reset_timing,final))
 
-# Hold repair of the endpoints that miss, and its route
+# Hold repair of the endpoints that miss, and its route. A register of the start that
+# the new cones read and that starts a path with under RESET_LEAF_SLACK ps of setup
+# slack gets a buffer for the new loads: release 1.3's buffer on u_pipe.s8_valid's far
+# load went with the old cone that it fed, and that path was the block's worst.
 RESET_HOLD_MARGIN ?=
+RESET_LEAF_SLACK := 40
 $(RESET_FLOW_DIR)/eco_repair.odb: private LAYOUT_THREADS = $(RESET_THREADS)
 $(RESET_FLOW_DIR)/eco_repair.odb: $(RESET_FLOW_DIR)/reports/eco_patch_func.slack FORCE
-	$(call content_stage,$(RESET_FLOW_DIR)/eco_repair.stamp,flow/eco_repair.tcl $(RESET_COMMON) $(RESET_FLOW_DIR)/eco_patch.odb $(RESET_FLOW_DIR)/eco_nets.txt $(RESET_FLOW_DIR)/eco_cells.txt $(foreach mode,$(RESET_MODES),$(RESET_FLOW_DIR)/reports/eco_patch_$(mode).slack),$(call RESET_LAYOUT,ECO_HOLD_MARGIN=$(RESET_HOLD_MARGIN),eco_repair,eco_repair),$@)
+	$(call content_stage,$(RESET_FLOW_DIR)/eco_repair.stamp,flow/eco_repair.tcl $(RESET_COMMON) $(RESET_FLOW_DIR)/eco_patch.odb $(RESET_FLOW_DIR)/eco_nets.txt $(RESET_FLOW_DIR)/eco_cells.txt $(foreach mode,$(RESET_MODES),$(RESET_FLOW_DIR)/reports/eco_patch_$(mode).slack),$(call RESET_LAYOUT,ECO_HOLD_MARGIN=$(RESET_HOLD_MARGIN) ECO_LEAF_SLACK=$(RESET_LEAF_SLACK),eco_repair,eco_repair),$@)
 
 # Fill and the final views
 $(RESET_FLOW_DIR)/final.odb: private LAYOUT_THREADS = $(RESET_THREADS)

@@ -31,7 +31,7 @@ except = [
   "u_ring.u_server.counter[3]*",
   "u_ring.u_server.dropped_increment*",
 ]
-reason = "the ECO's scope (flow/ring_reset.mk): the registers whose cones it replaces, whose logic therefore differs, and its six new registers (drops_owed, open_load_dropped and answer_counted of ring_link, dropped_increment of ring_server), which take clock leaves of the existing ring_clk and clk trees"
+reason = "the ECO's scope (flow/ring_reset.mk): the registers whose cones it replaces, whose logic therefore differs, and its six new registers (drops_owed, open_load_dropped and answer_counted of ring_link, dropped_increment of ring_server), which take clock leaves of the existing ring_clk and clk trees and places in the scan chains next to changed registers"
 
 # Targets of the ECO: release 1.3's worst setup, so that no changed cone becomes the
 # block's worst path, release 1.3's hold goals, and its power and cell goals, so that the
