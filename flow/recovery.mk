@@ -88,7 +88,7 @@ power-breakdown:
 # The project's own checks on the recovery's database. The checks time the
 # RVT cells too, so they read that flavor as the stages do.
 .PHONY: recovery-own-checks
-recovery-own-checks: export FLOW_FLAVORS = L SL R
+recovery-own-checks: private export FLOW_FLAVORS = L SL R
 recovery-own-checks: $(ECO_SYNTH_NETLIST)
 	$(MAKE) --no-print-directory own-check-cells
 	$(MAKE) --no-print-directory own-checks CHECK_FLOW_DIR=$(RECOVERY_FLOW_DIR) CHECK_DIR=$(RECOVERY_DIR)/checks \
@@ -106,7 +106,7 @@ signoff-recovery: recovery-layout $(ECO_PATCHED_NETLIST)
 RECOVERY_HANDOFF_DIR := $(RECOVERY_DIR)/handoff
 
 .PHONY: recovery-handoff recovery-handoff-check
-recovery-handoff: export FLOW_FLAVORS = L SL R
+recovery-handoff: private export FLOW_FLAVORS = L SL R
 recovery-handoff: private FLOW_DIR = $(RECOVERY_FLOW_DIR)
 recovery-handoff: private HANDOFF_DIR = $(RECOVERY_HANDOFF_DIR)
 recovery-handoff: private HANDOFF_SDC = $(RECOVERY_HANDOFF_DIR)/func_views.sdc
@@ -116,7 +116,7 @@ recovery-handoff: $(RECOVERY_FLOW_DIR)/final.odb $(RECOVERY_FLOW_DIR)/final.gds
 # The netlist holds RVT cells, so the equivalence checker reads their Liberty too, ahead
 # of the macro's, which is in other units and comes last.
 RECOVERY_LIBS := $(filter-out %/fakeram_256x64.lib,$(SYNTH_LIBS)) $(call SS_LOGIC_LIBS,RVT) $(filter %/fakeram_256x64.lib,$(SYNTH_LIBS))
-recovery-handoff-check: export FLOW_FLAVORS = L SL R
+recovery-handoff-check: private export FLOW_FLAVORS = L SL R
 recovery-handoff-check:
 	$(MAKE) --no-print-directory handoff-check HANDOFF_VIEWS=$(RECOVERY_HANDOFF_DIR) CHECK_FLOW_DIR=$(RECOVERY_FLOW_DIR) \
 		CHECK_DIR=$(RECOVERY_DIR)/checks RTL_FILES="$(ECO_RTL_FILES)" SYNTH_LIBS="$(RECOVERY_LIBS)"
@@ -132,7 +132,7 @@ recovery-doc-pictures: recovery-layout
 	convert $(RECOVERY_FLOW_DIR)/routed.png -resize 28% doc/pictures/routed_cells.png
 	convert $(RECOVERY_FLOW_DIR)/routed_wires.png -resize 45% doc/pictures/routed_wires.png
 
-recovery-macro-paths: export FLOW_FLAVORS = L SL R
+recovery-macro-paths: private export FLOW_FLAVORS = L SL R
 recovery-macro-paths: recovery-layout
 	FLOW_BUILD_DIR=$(RECOVERY_FLOW_DIR) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) FLOW_THREADS=$(LAYOUT_THREADS) \
 		$(call LAYOUT_CMD,flow/macro_paths.tcl,$(RECOVERY_FLOW_DIR)/macro_paths.log) > /dev/null \

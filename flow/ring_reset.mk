@@ -151,8 +151,10 @@ ring-reset-cone-slack: $(RESET_SYNTH_NETLIST)
 
 # The project's own checks on the ECO's database: scan shift through every chain, reset in
 # four states on release 1.4's RTL and its netlist, SLVT share and clock arrivals
+# The checks time RVT cells too. The flavors are private to each target here, so that a
+# stage that these targets rebuild first never runs with them.
 .PHONY: ring-reset-own-checks
-ring-reset-own-checks: export FLOW_FLAVORS = L SL R
+ring-reset-own-checks: private export FLOW_FLAVORS = L SL R
 ring-reset-own-checks: $(RESET_SYNTH_NETLIST)
 	$(MAKE) --no-print-directory own-check-cells
 	$(MAKE) --no-print-directory own-checks CHECK_FLOW_DIR=$(RESET_FLOW_DIR) CHECK_DIR=$(RESET_DIR)/checks \
@@ -170,14 +172,14 @@ signoff-ring-reset: ring-reset-layout $(RESET_PATCHED_NETLIST)
 RESET_HANDOFF_DIR := $(RESET_DIR)/handoff
 
 .PHONY: ring-reset-handoff ring-reset-handoff-check
-ring-reset-handoff: export FLOW_FLAVORS = L SL R
+ring-reset-handoff: private export FLOW_FLAVORS = L SL R
 ring-reset-handoff: private FLOW_DIR = $(RESET_FLOW_DIR)
 ring-reset-handoff: private HANDOFF_DIR = $(RESET_HANDOFF_DIR)
 ring-reset-handoff: private HANDOFF_SDC = $(RESET_HANDOFF_DIR)/func_views.sdc
 ring-reset-handoff: $(RESET_FLOW_DIR)/final.odb $(RESET_FLOW_DIR)/final.gds
 	$(call content_stage,$(RESET_HANDOFF_DIR)/handoff.stamp,$(HANDOFF_INPUTS),$(HANDOFF_CMD),$(HANDOFF_OUTPUTS))
 
-ring-reset-handoff-check: export FLOW_FLAVORS = L SL R
+ring-reset-handoff-check: private export FLOW_FLAVORS = L SL R
 ring-reset-handoff-check:
 	$(MAKE) --no-print-directory handoff-check HANDOFF_VIEWS=$(RESET_HANDOFF_DIR) CHECK_FLOW_DIR=$(RESET_FLOW_DIR) \
 		CHECK_DIR=$(RESET_DIR)/checks RTL_FILES="$(RESET_RTL_FILES)" SYNTH_LIBS="$(RECOVERY_LIBS)"
@@ -193,7 +195,7 @@ ring-reset-doc-pictures: ring-reset-layout
 	convert $(RESET_FLOW_DIR)/routed.png -resize 28% doc/pictures/routed_cells.png
 	convert $(RESET_FLOW_DIR)/routed_wires.png -resize 45% doc/pictures/routed_wires.png
 
-ring-reset-macro-paths: export FLOW_FLAVORS = L SL R
+ring-reset-macro-paths: private export FLOW_FLAVORS = L SL R
 ring-reset-macro-paths: ring-reset-layout
 	FLOW_BUILD_DIR=$(RESET_FLOW_DIR) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) FLOW_THREADS=$(LAYOUT_THREADS) \
 		$(call LAYOUT_CMD,flow/macro_paths.tcl,$(RESET_FLOW_DIR)/macro_paths.log) > /dev/null \
