@@ -61,6 +61,8 @@ EQUIVALENCE_JOB_CMD = printf '%s\n' \
 	> $(EQUIVALENCE_DIR)/job.yaml
 EQUIVALENCE_CMD = { { (cd -P $(EQUIVALENCE_DIR) && eqcheck --config job.yaml > run.log 2>&1) \
 	&& grep -h 'Verdict' $(EQUIVALENCE_DIR)/run.log; } || { tail -n 20 $(EQUIVALENCE_DIR)/run.log; exit 1; }; }
+# The line of a run that found a difference, as an extended regular expression
+EQUIVALENCE_DIFFERENCE := Verdict: NOT-EQUIVALENT \(exit 1\)
 
 # Layout: one stage script in one session, $(1) the script and $(2) the log
 LAYOUT_THREADS ?= 4
