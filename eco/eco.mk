@@ -106,12 +106,11 @@ signoff-eco: eco-layout $(ECO_FROZEN_EXCEPT) $(ECO_PATCHED_NETLIST)
 	exit $$status
 
 # Read-back of the hand-off views built from the ECO database, against the patched RTL. The
-# netlist is compared with the hints of release 1.0's synthesis, whose gates the layout keeps
-# outside the ring link.
+# netlist's proof is guided by the stages of the patched RTL's own synthesis.
 .PHONY: eco-handoff-check
-eco-handoff-check:
+eco-handoff-check: $(ECO_SYNTH_NETLIST)
 	$(MAKE) --no-print-directory handoff-check HANDOFF_VIEWS=$(ECO_DIR)/handoff CHECK_FLOW_DIR=$(ECO_DIR)/flow \
-		CHECK_DIR=$(ECO_DIR)/checks RTL_FILES="$(ECO_RTL_FILES)"
+		CHECK_DIR=$(ECO_DIR)/checks RTL_FILES="$(ECO_RTL_FILES)" HANDOFF_SYNTH_DIR=$(ECO_SYNTH_DIR)
 
 # The release 1.2 bench on release 1.0's RTL: the bench patch alone, applied to a copy, and the
 # ring_ratio runs in the simulator. They are expected to fail on release 1.0 (see the ECO's run

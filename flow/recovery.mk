@@ -117,9 +117,9 @@ recovery-handoff: $(RECOVERY_FLOW_DIR)/final.odb $(RECOVERY_FLOW_DIR)/final.gds
 # of the macro's, which is in other units and comes last.
 RECOVERY_LIBS := $(filter-out %/fakeram_256x64.lib,$(SYNTH_LIBS)) $(call SS_LOGIC_LIBS,RVT) $(filter %/fakeram_256x64.lib,$(SYNTH_LIBS))
 recovery-handoff-check: private export FLOW_FLAVORS = L SL R
-recovery-handoff-check:
+recovery-handoff-check: $(ECO_SYNTH_NETLIST)
 	$(MAKE) --no-print-directory handoff-check HANDOFF_VIEWS=$(RECOVERY_HANDOFF_DIR) CHECK_FLOW_DIR=$(RECOVERY_FLOW_DIR) \
-		CHECK_DIR=$(RECOVERY_DIR)/checks RTL_FILES="$(ECO_RTL_FILES)" SYNTH_LIBS="$(RECOVERY_LIBS)"
+		CHECK_DIR=$(RECOVERY_DIR)/checks RTL_FILES="$(ECO_RTL_FILES)" SYNTH_LIBS="$(RECOVERY_LIBS)" HANDOFF_SYNTH_DIR=$(ECO_SYNTH_DIR)
 
 # Pictures of the recovery's routed block for the documents, and each macro's slack
 .PHONY: recovery-doc-pictures recovery-macro-paths

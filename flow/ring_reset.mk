@@ -180,9 +180,9 @@ ring-reset-handoff: $(RESET_FLOW_DIR)/final.odb $(RESET_FLOW_DIR)/final.gds
 	$(call content_stage,$(RESET_HANDOFF_DIR)/handoff.stamp,$(HANDOFF_INPUTS),$(HANDOFF_CMD),$(HANDOFF_OUTPUTS))
 
 ring-reset-handoff-check: private export FLOW_FLAVORS = L SL R
-ring-reset-handoff-check:
+ring-reset-handoff-check: $(RESET_SYNTH_NETLIST)
 	$(MAKE) --no-print-directory handoff-check HANDOFF_VIEWS=$(RESET_HANDOFF_DIR) CHECK_FLOW_DIR=$(RESET_FLOW_DIR) \
-		CHECK_DIR=$(RESET_DIR)/checks RTL_FILES="$(RESET_RTL_FILES)" SYNTH_LIBS="$(RECOVERY_LIBS)"
+		CHECK_DIR=$(RESET_DIR)/checks RTL_FILES="$(RESET_RTL_FILES)" SYNTH_LIBS="$(RECOVERY_LIBS)" HANDOFF_SYNTH_DIR=$(RESET_SYNTH_DIR)
 
 # Pictures of the ECO's routed block for the documents, and each macro's slack
 .PHONY: ring-reset-doc-pictures ring-reset-macro-paths

@@ -177,13 +177,22 @@ handoff-check-abstract:
 
 # Netlist against the RTL, by the same steps as the placed netlist. The
 # hand-off netlist carries no fill, tap or decap cells, which would stop the proof.
+# The stages of the synthesis in HANDOFF_SYNTH_DIR guide the proof, and its stamp
+# must match the RTL under comparison. A release patched into an earlier layout
+# names the synthesis of its own patched RTL, because the earlier release's stages
+# start from other RTL and leave the proof undecided.
+HANDOFF_SYNTH_DIR ?= $(SYNTH_DIR)
 handoff-check-netlist: EQUIVALENCE_DIR = $(HANDOFF_CHECK_DIR)/equivalence
+handoff-check-netlist: SYNTH_DIR := $(HANDOFF_SYNTH_DIR)
 handoff-check-netlist: SYNTH_NETLIST = $(HANDOFF_NETLIST)
 handoff-check-netlist:
 	@test -f $(HANDOFF_NETLIST) || { echo "FAIL netlist: no $(HANDOFF_NETLIST)"; exit 1; }
+	@test -d $(SYNTH_DIR)/stages || { echo "FAIL netlist: no synthesis stages in $(SYNTH_DIR)"; exit 1; }
+	@if sha256sum $(RTL_FILES) | grep -Fxvq -f $(SYNTH_DIR)/synth.stamp; then \
+		echo "FAIL netlist: $(SYNTH_DIR) was not synthesized from the RTL under comparison"; exit 1; fi
 	@physical=$$(grep -Ec '^\s*(FILLER|TAPCELL|DECAP)\w*_ASAP7' $(HANDOFF_NETLIST)); \
 		test "$$physical" -eq 0 || { echo "FAIL netlist: $$physical fill, tap or decap cells in $(HANDOFF_NETLIST)"; exit 1; }
-	$(call content_stage,$(EQUIVALENCE_DIR)/equivalence.stamp,$(RTL_FILES) $(HANDOFF_NETLIST) $(SYNTH_LIBS),$(EQUIVALENCE_STEPS),$(EQUIVALENCE_DIR)/report.json)
+	$(call content_stage,$(EQUIVALENCE_DIR)/equivalence.stamp,$(RTL_FILES) $(HANDOFF_NETLIST) $(SYNTH_DIR)/synth.stamp $(SYNTH_DIR)/stages/* $(SYNTH_LIBS),$(EQUIVALENCE_STEPS),$(EQUIVALENCE_DIR)/report.json)
 	@grep -h 'Verdict' $(EQUIVALENCE_DIR)/run.log
 
 handoff-check-timing:
@@ -227,11 +236,20 @@ handoff_expect_failure = mkdir -p $(HANDOFF_CASE_DIR) && { $(3); } > $(HANDOFF_C
 	else echo "self-test $(1): FAIL, exit $$status without a line matching '$(2)'"; exit 1; fi
 
 HANDOFF_BAD_PIN := s_axis_tdata[0]
-.PHONY: handoff-check-selftest $(addprefix handoff-selftest-,abstract timing spef constraints gds)
+HANDOFF_BAD_GATE := _081854_
+.PHONY: handoff-check-selftest $(addprefix handoff-selftest-,abstract netlist timing spef constraints gds)
 handoff-selftest-abstract:
 	@mkdir -p $(HANDOFF_CASE_DIR)
 	@python3 scripts/handoff_bad_views.py lef --pin '$(HANDOFF_BAD_PIN)' $(HANDOFF_VIEWS)/$(DESIGN).lef $(HANDOFF_CASE_DIR)/pin_moved.lef
 	@$(call handoff_expect_failure,pin_moved,^FAIL  pins .*s_axis_tdata\[0\] on M[46] at .*expected the west edge,$(call handoff_abstract_check,$(HANDOFF_CASE_DIR)/pin_moved.lef,$(HANDOFF_CASE_DIR)/pin_moved))
+
+# An AND gate of the residue path made an OR, in a copy of the netlist with a proof folder of its own
+handoff-selftest-netlist:
+	@mkdir -p $(HANDOFF_CASE_DIR)/gate_changed
+	@python3 scripts/handoff_bad_views.py netlist --cell $(HANDOFF_BAD_GATE) --function OR2 $(HANDOFF_NETLIST) $(HANDOFF_CASE_DIR)/gate_changed/$(DESIGN).v
+	@$(call handoff_expect_failure,gate_changed,$(EQUIVALENCE_DIFFERENCE),\
+		$(MAKE) --no-print-directory handoff-check-netlist HANDOFF_VIEWS=$(HANDOFF_CASE_DIR)/gate_changed HANDOFF_CHECK_DIR=$(HANDOFF_CASE_DIR)/gate_changed)
+	@rm -f $(HANDOFF_CASE_DIR)/gate_changed/$(DESIGN).v
 
 # The slow view standing in for the fast one, as a view written with both corners loaded would
 handoff-selftest-timing:
@@ -266,7 +284,7 @@ handoff-selftest-gds:
 	@$(call handoff_expect_failure,pin_shape_dropped,^FAIL  pins .*pin shapes differ,$(call handoff_gds_check,$(HANDOFF_CASE_DIR)/pin_shape_dropped.gds))
 	@rm -f $(HANDOFF_CASE_DIR)/pin_shape_dropped.gds
 
-HANDOFF_SELFTESTS := abstract timing spef constraints gds
+HANDOFF_SELFTESTS := abstract netlist timing spef constraints gds
 handoff-check-selftest:
 	@failed=""; \
 	for test in $(HANDOFF_SELFTESTS); do \

@@ -74,6 +74,18 @@ def change_sdc_delay(arguments):
     print(f"late input delay of {arguments.port} changed from {match.group(2)} to {delay:.3f}")
 
 
+def change_netlist_gate(arguments):
+    """Gives one gate another function of the same pins, keeping its drive and flavor."""
+    text = open(arguments.input).read()
+    pattern = rf"^(\s*)([A-Za-z0-9]+?)(x\w+_ASAP7_75t_\w+)(\s+{re.escape(arguments.cell)}\s*\()"
+    match = re.search(pattern, text, flags=re.MULTILINE)
+    if not match:
+        sys.exit(f"no gate {arguments.cell} in {arguments.input}")
+    text = re.sub(pattern, rf"\g<1>{arguments.function}\g<3>\g<4>", text, count=1, flags=re.MULTILINE)
+    open(arguments.output, "w").write(text)
+    print(f"{arguments.cell} changed from {match.group(2)}{match.group(3)} to {arguments.function}{match.group(3)}")
+
+
 def drop_gds_pin(arguments):
     """Deletes the pin shape under one pin's label in the top cell."""
     import klayout.db as db
@@ -118,7 +130,11 @@ def main():
     gds.add_argument("--pin", required=True)
     gds.add_argument("--pin-datatype", type=int, default=251)
     gds.set_defaults(run=drop_gds_pin)
-    for command in (lef, spef, sdc, delay, gds):
+    netlist = commands.add_parser("netlist", help=change_netlist_gate.__doc__)
+    netlist.add_argument("--cell", required=True)
+    netlist.add_argument("--function", required=True)
+    netlist.set_defaults(run=change_netlist_gate)
+    for command in (lef, spef, sdc, delay, gds, netlist):
         command.add_argument("input")
         command.add_argument("output")
     arguments = parser.parse_args()
