@@ -56,3 +56,22 @@ nvme_tx_digest_recovery,setup_slack_ns,0.015459
 nvme_tx_digest_recovery,synth_cells,76584
 nvme_tx_digest_recovery,timed_endpoints,59833
 nvme_tx_digest_recovery,wire_length_um,813660
+nvme_tx_digest_ring_reset,bench_charged_rate_pct,50
+nvme_tx_digest_ring_reset,bench_cycles,8694
+nvme_tx_digest_ring_reset,bench_full_rate_pct,100
+nvme_tx_digest_ring_reset,bench_latency_cycles,10
+nvme_tx_digest_ring_reset,bench_model_full_rate_pct,100
+nvme_tx_digest_ring_reset,bench_model_latency_cycles,10
+nvme_tx_digest_ring_reset,cell_area_um2,12737
+nvme_tx_digest_ring_reset,core_area_um2,30707.3
+nvme_tx_digest_ring_reset,die_area_um2,32249.5
+nvme_tx_digest_ring_reset,excepted_endpoints,1252
+nvme_tx_digest_ring_reset,exceptions,20
+nvme_tx_digest_ring_reset,hold_slack_ns,0.007164
+nvme_tx_digest_ring_reset,max_delays_ns,16
+nvme_tx_digest_ring_reset,period_ns,1
+nvme_tx_digest_ring_reset,power_mw,109.399
+nvme_tx_digest_ring_reset,setup_slack_ns,0.023323
+nvme_tx_digest_ring_reset,synth_cells,76579
+nvme_tx_digest_ring_reset,timed_endpoints,59854
+nvme_tx_digest_ring_reset,wire_length_um,809853
