@@ -1,13 +1,14 @@
 NVMe/TCP transmit digest engine: rebank note
 ============================================
 
-The slacks come from the routed layout of release 1.3 (``make
-recovery-macro-paths`` on the recovery's database with SHA-256
-``c6ff40a5…``, the one that the release run release-1.3 rebuilt), and are
-estimates. The recovery kept every macro and read register in place, so the
-read paths are release 1.2's to within 4.0 ps. The input paths gave up 3.9 to
-11.7 ps, where cells in front of them moved to RVT or a smaller drive within
-the recovery's 30 ps floor (run record power-recovery).
+The slacks come from the routed layout of release 1.4 (``make
+ring-reset-macro-paths`` on the ECO's database with SHA-256 ``bd905008…``, the
+one that the record run signoff-10 rebuilt), and are estimates. Release 1.4
+changes only the ring node and keeps every macro, read register and the
+cells in front of them, so the slacks are release 1.3's to within 5.0 ps on
+the read paths and 0.3 ps on the inputs. Release 1.3's recovery had moved
+cells in front of the inputs to RVT or a smaller drive, which cost them 3.9
+to 11.7 ps against release 1.2 (run record power-recovery).
 
 The memory release withdrew the ``fakeram_256x128`` macro. The block used four
 of them to hold the 128-bit framing word of each queue, one per bank, with the
@@ -31,7 +32,7 @@ The read path runs from the macro's clock pin through ``rd_out`` to the read
 register at the mouth of the pair's channel. Its slack is the worst setup
 slack at the SS corner over the 64 bits of the macro. The input slack is the
 worst over the address, data and enable pins. Both come from the routed block
-of release 1.3 (``make recovery-macro-paths``), on the flow's extracted wires with
+of release 1.4 (``make ring-reset-macro-paths``), on the flow's extracted wires with
 the 5% derate and the macros' 10%, and both are estimates.
 
 .. list-table::
@@ -49,7 +50,7 @@ the 5% derate and the macros' 10%, and both are estimates.
      - ``u_context.g_bank[0].u_framing_low.u_macro``
      - north, west pair, ``MY``
      - 571.3
-     - 42.0
+     - 41.9
    * -
      - 127:64
      - ``u_context.g_bank[0].u_framing_high.u_macro``
@@ -61,46 +62,46 @@ the 5% derate and the macros' 10%, and both are estimates.
      - ``u_context.g_bank[1].u_framing_low.u_macro``
      - north, east pair, ``MY``
      - 491.7
-     - 45.8
+     - 45.7
    * -
      - 127:64
      - ``u_context.g_bank[1].u_framing_high.u_macro``
      - north, east pair, ``R0``
      - 532.4
-     - 44.5
+     - 44.4
    * - bank 2 framing
      - 63:0
      - ``u_context.g_bank[2].u_framing_low.u_macro``
      - south, west pair, ``MY``
      - 566.9
-     - 46.8
+     - 46.5
    * -
      - 127:64
      - ``u_context.g_bank[2].u_framing_high.u_macro``
      - south, west pair, ``R0``
-     - 549.0
-     - 48.6
+     - 544.0
+     - 48.3
    * - bank 3 framing
      - 63:0
      - ``u_context.g_bank[3].u_framing_low.u_macro``
      - south, east pair, ``MY``
-     - 538.0
-     - 45.0
+     - 537.4
+     - 44.8
    * -
      - 127:64
      - ``u_context.g_bank[3].u_framing_high.u_macro``
      - south, east pair, ``R0``
      - 571.5
-     - 47.4
+     - 47.1
 
 The residue macros of banks 0 and 1 form the middle pair of the north row,
 and those of banks 2 and 3 the middle pair of the south row. Their read
-paths have 646.3 and 645.9 ps (north) and 575.3 and 574.7 ps (south), and
-their inputs 38.5, 48.9, 45.7 and 35.6 ps.
+paths have 646.3 and 645.9 ps (north) and 575.2 and 574.9 ps (south), and
+their inputs 38.4, 48.8, 45.7 and 35.4 ps.
 
 The read paths keep about half the period in hand, because each read
 register sits at the mouth of its channel. The input paths are the tight
-side of every macro, with 35.6 to 55.1 ps. The framing macros are clocked
+side of every macro, with 35.4 to 55.1 ps. The framing macros are clocked
 between 8 ps after and 7 ps before their input registers at SS, so each
 input carries the delay that the macro's 50 ps hold requirement asks for at
 the fast corner. The residue macros of banks 0, 2 and 3 missed hold on the
