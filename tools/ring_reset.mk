@@ -10,3 +10,7 @@ RESET_SYNTH_CMD = { SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_KEEP_CELLS="$(RESET_SYNTH_K
 # Slack of the paths into registers of a netlist: $(1) the netlist, $(2) the report, $(3) patterns
 RESET_CONE_SLACK_CMD = SYNTH_LIBS="$(SYNTH_LIBS)" gatesyn tools/cone_slack.tcl $(1) $(SYNTH_SDC) $(2) $(3) \
 	> $(2).log 2>&1 || { tail -n 20 $(2).log; exit 1; }
+
+# The equivalence job of tools.mk without its guide, for a hand-off netlist that no
+# synthesis's stages serve
+EQUIVALENCE_UNGUIDED_JOB_CMD = $(subst "hints: ['in/stages']",,$(EQUIVALENCE_JOB_CMD))
