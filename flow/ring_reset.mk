@@ -179,10 +179,13 @@ ring-reset-handoff: private HANDOFF_SDC = $(RESET_HANDOFF_DIR)/func_views.sdc
 ring-reset-handoff: $(RESET_FLOW_DIR)/final.odb $(RESET_FLOW_DIR)/final.gds
 	$(call content_stage,$(RESET_HANDOFF_DIR)/handoff.stamp,$(HANDOFF_INPUTS),$(HANDOFF_CMD),$(HANDOFF_OUTPUTS))
 
+# The netlist's proof runs without a guide: the stages of release 1.4's own synthesis, and
+# those of release 1.2's, left it undecided on 17 points of the output stage, and without a
+# guide it is decided in about half an hour (run record eco-ring-reset).
 ring-reset-handoff-check: private export FLOW_FLAVORS = L SL R
-ring-reset-handoff-check: $(RESET_SYNTH_NETLIST)
+ring-reset-handoff-check:
 	$(MAKE) --no-print-directory handoff-check HANDOFF_VIEWS=$(RESET_HANDOFF_DIR) CHECK_FLOW_DIR=$(RESET_FLOW_DIR) \
-		CHECK_DIR=$(RESET_DIR)/checks RTL_FILES="$(RESET_RTL_FILES)" SYNTH_LIBS="$(RECOVERY_LIBS)" HANDOFF_SYNTH_DIR=$(RESET_SYNTH_DIR)
+		CHECK_DIR=$(RESET_DIR)/checks RTL_FILES="$(RESET_RTL_FILES)" SYNTH_LIBS="$(RECOVERY_LIBS)" HANDOFF_SYNTH_DIR=none
 
 # Pictures of the ECO's routed block for the documents, and each macro's slack
 .PHONY: ring-reset-doc-pictures ring-reset-macro-paths

@@ -181,18 +181,34 @@ handoff-check-abstract:
 # must match the RTL under comparison. A release patched into an earlier layout
 # names the synthesis of its own patched RTL, because the earlier release's stages
 # start from other RTL and leave the proof undecided.
+# HANDOFF_SYNTH_DIR=none runs the proof without a guide, for a netlist that no
+# synthesis's stages serve: it takes about half an hour where a guide takes a minute.
 HANDOFF_SYNTH_DIR ?= $(SYNTH_DIR)
+HANDOFF_UNGUIDED_STEPS = rm -rf $(EQUIVALENCE_DIR)/in && mkdir -p $(EQUIVALENCE_DIR)/in \
+	&& $(EQUIVALENCE_REF_CMD) \
+	&& $(EQUIVALENCE_NETLIST_CMD) \
+	&& $(EQUIVALENCE_UNGUIDED_JOB_CMD) \
+	&& $(EQUIVALENCE_CMD)
+ifeq ($(HANDOFF_SYNTH_DIR),none)
+HANDOFF_GUIDE_INPUTS =
+HANDOFF_PROOF_STEPS = $(HANDOFF_UNGUIDED_STEPS)
+else
+HANDOFF_GUIDE_INPUTS = $(SYNTH_DIR)/synth.stamp $(SYNTH_DIR)/stages/*
+HANDOFF_PROOF_STEPS = $(EQUIVALENCE_STEPS)
+endif
 handoff-check-netlist: EQUIVALENCE_DIR = $(HANDOFF_CHECK_DIR)/equivalence
 handoff-check-netlist: SYNTH_DIR := $(HANDOFF_SYNTH_DIR)
 handoff-check-netlist: SYNTH_NETLIST = $(HANDOFF_NETLIST)
 handoff-check-netlist:
 	@test -f $(HANDOFF_NETLIST) || { echo "FAIL netlist: no $(HANDOFF_NETLIST)"; exit 1; }
+ifneq ($(HANDOFF_SYNTH_DIR),none)
 	@test -d $(SYNTH_DIR)/stages || { echo "FAIL netlist: no synthesis stages in $(SYNTH_DIR)"; exit 1; }
 	@if sha256sum $(RTL_FILES) | grep -Fxvq -f $(SYNTH_DIR)/synth.stamp; then \
 		echo "FAIL netlist: $(SYNTH_DIR) was not synthesized from the RTL under comparison"; exit 1; fi
+endif
 	@physical=$$(grep -Ec '^\s*(FILLER|TAPCELL|DECAP)\w*_ASAP7' $(HANDOFF_NETLIST)); \
 		test "$$physical" -eq 0 || { echo "FAIL netlist: $$physical fill, tap or decap cells in $(HANDOFF_NETLIST)"; exit 1; }
-	$(call content_stage,$(EQUIVALENCE_DIR)/equivalence.stamp,$(RTL_FILES) $(HANDOFF_NETLIST) $(SYNTH_DIR)/synth.stamp $(SYNTH_DIR)/stages/* $(SYNTH_LIBS),$(EQUIVALENCE_STEPS),$(EQUIVALENCE_DIR)/report.json)
+	$(call content_stage,$(EQUIVALENCE_DIR)/equivalence.stamp,$(RTL_FILES) $(HANDOFF_NETLIST) $(HANDOFF_GUIDE_INPUTS) $(SYNTH_LIBS),$(HANDOFF_PROOF_STEPS),$(EQUIVALENCE_DIR)/report.json)
 	@grep -h 'Verdict' $(EQUIVALENCE_DIR)/run.log
 
 handoff-check-timing:
