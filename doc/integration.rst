@@ -9,20 +9,23 @@ interface specification, and these notes cover what the chip needs to place,
 connect and time it.
 
 Figures that depend on the layout name the run they come from. All of them
-are from run release-1.3, the signed-off layout of release 1.3. Release 1.3
-is release 1.2's routed layout with a power and area recovery that changes
-only sizes, threshold voltages and buffers (run record power-recovery), and
-release 1.2 is release 1.0's layout with the ring node changed by an ECO
-(run records eco-ring-link and eco-ring-node). The abstract, the pins and the
-function of release 1.3 are those of release 1.2, and its timing, parasitic
-and power views differ from them. Where a figure of an earlier release
+are from run release-1.4, the signed-off layout of release 1.4. Release 1.4
+is release 1.3's routed layout with the ring node changed by a functional
+ECO (run record eco-ring-reset), release 1.3 is release 1.2's layout with a
+power and area recovery that changes only sizes, threshold voltages and
+buffers (run record power-recovery), and release 1.2 is release 1.0's
+layout with the ring node changed by an ECO (run records eco-ring-link and
+eco-ring-node). The abstract and the pins of release 1.4 are those of
+release 1.0, and its function at the ring ports, its timing, parasitic and
+power views differ from release 1.3's. Where a figure of an earlier release
 differs, it is given too.
 
 Outline and pins
 ----------------
 
-The die is 160.974 x 200.34 um and holds twelve macros and 84,261 placed
-cells (release-1.3; 86,291 in release 1.2 and 86,287 in release 1.0). Signal
+The die is 160.974 x 200.34 um and holds twelve macros and 84,256 placed
+cells (release-1.4; 84,261 in release 1.3, 86,291 in release 1.2 and 86,287
+in release 1.0). Signal
 pins sit on the die edge, each 0.192 um long, and along each edge the pins
 alternate between the edge's two layers. Positions are in um from the lower
 left corner of the die, and neither ECO moved a pin from where release 1.0
@@ -259,7 +262,7 @@ adds to it.
    :header-rows: 1
 
    * - rail
-     - drop inside the block, from the M9 pins (release-1.3, as release-1.2)
+     - drop inside the block, from the M9 pins (release-1.4, as release-1.3)
      - share of the 3%
    * - ``VDD``
      - 3.56 mV, 0.51%
@@ -274,7 +277,7 @@ block's pins. The analysis holds every strap at the supply over its whole
 length, so the chip's grid must reach each strap along its length and not
 only at one end.
 
-The drop comes from 109.4 mW (release-1.3; 110.0 mW in release-1.2), the
+The drop comes from 109.4 mW (release-1.4, as release-1.3; 110.0 mW in release-1.2), the
 power of the sustained workload on the final netlist at the typical corner.
 The twelve macros count 70 mW of it, because the specification's limits add 3 mW to each macro on top of its
 own 2.8 mW from the workload. The macros' Liberty is typical only, so the
@@ -381,33 +384,34 @@ mode.
 Hand-off views
 --------------
 
-``make recovery-handoff`` builds every view of release 1.3 from a clean
-checkout into ``build/recovery/handoff/``, through release 1.0's routed
-block, the ring node ECO and the recovery (``make eco-handoff`` builds
-release 1.2's into ``build/eco/handoff/`` and ``make handoff`` release
-1.0's into ``build/handoff/``, with the same file names). Each corner's
+``make ring-reset-handoff`` builds every view of release 1.4 from a clean
+checkout into ``build/ring_reset/handoff/``, through release 1.0's routed
+block, the ring node ECO, the recovery and the ring reset ECO (``make
+recovery-handoff``, ``make eco-handoff`` and ``make handoff`` build those of
+releases 1.3, 1.2 and 1.0 into ``build/recovery/handoff/``,
+``build/eco/handoff/`` and ``build/handoff/``, with the same file names). Each corner's
 timing view is written in a session of its own, so that no corner's delays
 leak into another's, and from constraints without the ``set_driving_cell``
 lines, so that the chip's own drivers count. The Liberty and SPEF views rest
 on the macros' typical-only Liberty with sign-off's 10% derate, so their
 timing through macro pins is an estimate. One set of extraction rules serves
-all three corners. Release 1.3 uses RVT cells besides LVT and SLVT, so a
-chip that reads its netlist or GDS needs the kit's RVT views too.
+all three corners. Releases 1.3 and 1.4 use RVT cells besides LVT and SLVT,
+so a chip that reads their netlist or GDS needs the kit's RVT views too.
 
 The timing views count from the ``clk`` and ``ring_clk`` pins and include
 the block's insertion delay. Their setup and hold checks already hold the
 block's 5% derate, while their delays take the chip's own. Each view of
 release 1.0 gives the routed block's port timing to within 0.6 ps, and
 ``make handoff-check`` reads every view back (run record handoff-readback).
-``make eco-handoff-check`` did the same for release 1.2's views, and
-``make recovery-handoff-check`` for release 1.3's: every port within
-0.62 ps of the routed block at SS, TT and FF, and abstract, GDS and the
-constraints of both modes as the routed block, while the proof of the
-netlist against the patched RTL ended undecided for both releases (run
-records eco-ring-node and power-recovery). The functional constraints'
+``make eco-handoff-check`` did the same for release 1.2's views, ``make
+recovery-handoff-check`` for release 1.3's (every port within 0.62 ps) and
+``make ring-reset-handoff-check`` for release 1.4's: every port within
+0.4 ps of the routed block at SS, TT and FF, abstract, GDS and the
+constraints of both modes as the routed block, and the netlist proved equal
+to the release's RTL (run record eco-ring-reset). The functional constraints'
 reference pin was chosen at the slow corner, so at the fast corner the port
-budgets count from a clock arrival up to 1.31 ps later than the project's
-constraints take there (2.14 ps in release 1.2). Input setup and output
+budgets count from a clock arrival up to 1.62 ps later than the project's
+constraints take there (1.31 ps in release 1.3, 2.14 ps in release 1.2). Input setup and output
 hold slacks then read up to that much low at that corner, and input hold
 and output setup slacks as much high. The GDS holds the SRAM
 macro as the empty cell ``fakeram_256x64``, since the kit has no layout for
@@ -419,11 +423,11 @@ the block's supply only at its M9 pins and routes no wire across it.
 
    * - view
      - corners or modes
-     - file in ``build/recovery/handoff/`` (release 1.3)
+     - file in ``build/ring_reset/handoff/`` (release 1.4)
    * - layout (GDS)
      -
      - ``nvme_tx_digest.gds``
-   * - abstract (LEF), 160.974 x 200.34 um (release-1.3)
+   * - abstract (LEF), 160.974 x 200.34 um (release-1.4)
      -
      - ``nvme_tx_digest.lef``
    * - timing model (Liberty)

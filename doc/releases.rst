@@ -1,12 +1,14 @@
 NVMe/TCP transmit digest engine: release history
 ================================================
 
-The digest engine has had four releases. Release 1.0 is the block laid out
+The digest engine has had five releases. Release 1.0 is the block laid out
 from the frozen RTL. Releases 1.1 and 1.2 change the ring node's crossing by
 functional ECOs on release 1.0's routed database, and every cell outside the
 ring node keeps the place it has in release 1.0. Release 1.3 recovers power
 and cells on release 1.2's routed database and keeps its function, pins and
-outline.
+outline. Release 1.4 changes the ring node again by a functional ECO on
+release 1.3's routed database, so that every request it takes is answered
+or counted.
 
 .. list-table::
    :header-rows: 1
@@ -41,12 +43,18 @@ outline.
      - signoff-9
      - ``c6ff40a5…``
      - ``signoff/nvme_tx_digest_recovery.toml``
+   * - 1.4
+     - 23d5500
+     - release-1.4
+     - signoff-10
+     - ``bd905008…``
+     - ``signoff/nvme_tx_digest_ring_reset.toml``
 
 Every release run started from a clean checkout of its commit with an empty
 HOME and ended in SIGNOFF PASS with the release bars. The sign-off command
 compares a release run with the figures recorded in ``runs/signoff.csv`` and
 will not record in the same run, so each release had its figures recorded
-first by a run of its own. The main figures of the four release runs are
+first by a run of its own. The main figures of the five release runs are
 below.
 
 .. list-table::
@@ -57,51 +65,61 @@ below.
      - release-1.1
      - release-1.2
      - release-1.3
+     - release-1.4
    * - sign-off checks passed
      - 29
      - 31
      - 31
+     - 30
      - 30
    * - setup slack at SS, func / shift
      - +28.7 ps / +7.19 ns
      - +28.7 ps / +6.75 ns
      - +9.5 ps / +6.87 ns
      - +15.5 ps / +6.69 ns
+     - +23.3 ps / +6.71 ns
    * - hold slack at FF, func / shift
      - +6.6 ps / +2.5 ps
      - +6.6 ps / +6.0 ps
      - +6.6 ps / +4.2 ps
+     - +7.2 ps / +7.2 ps
      - +7.2 ps / +7.2 ps
    * - power on the workload at TT
      - 109.9 mW
      - 109.9 mW
      - 110.0 mW
      - 109.4 mW
+     - 109.4 mW
    * - placed cells
      - 86,287
      - 86,326
      - 86,291
      - 84,261
+     - 84,256
    * - ECO cells added / removed
      - none
      - 878 / 839
      - 1,096 / 1,092
      - 14 / 2,044, and 33,351 resized
+     - 1,307 / 1,312
    * - nets rerouted, by the sign-off's count
      - none
      - 2,192
      - 2,908
      - 28,712
+     - 3,212
    * - mutants killed, all / control
      - 29 of 30 / 18 of 20
      - 29 of 30 / 19 of 20
      - 28 of 30, and one more proved equivalent / 19 of 20
      - 28 of 30 / 19 of 20
+     - 28 of 30 / 18 of 20
    * - run time
      - 54 minutes, after 12 minutes of layout
      - 51 minutes
      - 27 minutes
      - 29 minutes, layout included
+     - 41 minutes, layout included
 
 Release 1.0
 -----------
@@ -360,6 +378,75 @@ for that. The hand-off views were built again from the recovery's database
 and read back: every check passes but the proof of the netlist, which ends
 undecided as in release 1.2.
 
+Release 1.4
+-----------
+
+Release 1.4 is a functional ECO on release 1.3's routed database, as make
+rebuilds it, in the way of release 1.2 (run record eco-ring-reset). It makes
+the ring node count every request that it takes and does not answer, except
+a load that was written: a request that ``ring_rst_n`` drops while the
+``clk`` side runs its own reset handshake (design review, row E5), an answer
+lost in the output slot (row E3), and a counter read executed before the ring
+reset. ``RING_DROPPED``'s increment is registered, and the ring node's cones
+have 267.2 ps of setup to spare at SS after synthesis. The ECO's synthesis
+keeps the reset synchronizers, and its cones stop at the synchronized
+resets, which join release 1.0's reset mux (a copy of it for the ring
+reset), so the raw reset ports reach only their synchronizers and the two
+``[[crossing]]`` entries of scheme ``other`` are gone. An independent review
+of the change found one fault in the RTL (row F1, fixed) and four in the
+specification's text (rows F2 to F5), among them that ``ring_rst_n`` needs
+two ``ring_clk`` cycles.
+
+The Murphi link model with the strict outcome rule fails on release 1.2's
+rules (trace L5) and passes on release 1.4's at full size, 208,656,321
+states. A new bench run reaches row E5 at ``clk`` 5.0 ns and fails on release
+1.3, and the ring node's unit testbench now reaches rows E2 and F1 with
+synchronizers that resolve late. Survivor 90 fails the four-state reset
+check, which now sends a counter read after both resets, and survivors 14
+and 30 are proved to differ only inside the block (``make region-checks``).
+The hand-off netlist's proof is decided for every release, guided by the
+stages of its own RTL's synthesis.
+
+The stage changed 1,307 cells in and 1,312 out, moved none, and buffered the
+new loads of six pipeline valid flags whose paths are near critical. The
+scripts of the earlier ECO stages now share their timing preamble and
+routing ending, and releases 1.2 and 1.3 rebuild to the same DEFs.
+
+Run signoff-10 on a clean checkout of 84cdc6d recorded the figures (SIGNOFF
+PASS, 29 passed, own checks passed), and run release-1.4 on a clean checkout
+of 23d5500 signed the release off with the release bars (SIGNOFF PASS, 30
+passed, record 21 of 21, own checks passed) in 41 minutes, with the same four
+DEFs (``2b9d3b04…``, ``6913e6eb…``, ``c6ff40a5…`` and ``bd905008…``). Setup at
+SS rose from +15.5 to +23.3 ps, and power and cells stayed at release 1.3's
+(109.4 mW, 84,256 cells). The hand-off views were built again from release
+1.4's database and read back, and every check passes, the netlist's proof
+included, which runs without a guide for this release (run record
+eco-ring-reset).
+
+Open points of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+None of these fails a sign-off check.
+
+* Sign-off survivor 109, the ring server's ``load_queue`` taking the request
+  word outside the capture, survives release 1.4's bench, where releases 1.2
+  and 1.3 killed it (run record eco-ring-reset).
+* Row E5 is reached by the bench only near ``clk`` 5.0 ns, with one cycle of
+  margin, and rows E2 and F1 only by the ring node's unit testbench, whose
+  synchronizers can resolve late.
+* The benches pulse ``ring_rst_n`` for one ``ring_clk`` cycle in places,
+  where the specification now asks for two (row F5); their synchronizers
+  resolve at the first edge, so the pulses are seen.
+* Survivors 14 and 30 are proved to differ only inside the block, but the
+  sign-off still counts them, because its design check refuses the checker
+  bound into the digest writer that the proof rests on in the bench.
+* The block has 84,256 placed cells against the requirements' estimate of
+  about 50,000 (plan, section *Size*), and 1,192 hold cells remain (run
+  records hold-by-class and power-recovery).
+* The sign-off DRC draws 72 of the die's 357 windows, and the abstract
+  obstructs every layer over the block (run records drc-coverage and
+  handoff-readback).
+
 Building a release
 ------------------
 
@@ -385,20 +472,25 @@ adds ``SIGNOFF_ARGS=--release``, and a run that records the figures adds
      - ``make signoff SIGNOFF_LEVELS=eco``
    * - 1.3
      - ``make recovery-layout``
+     - ``make signoff SIGNOFF_LEVELS=recovery``
+   * - 1.4
+     - ``make ring-reset-layout``
      - ``make signoff``
 
 Release 1.2's patches replace those of release 1.1 in ``eco/``, so release
 1.1 is built only from its own commit. ``make signoff`` without
-``SIGNOFF_LEVELS`` signs off release 1.3, and ``SIGNOFF_LEVELS="recovery eco
-release-1.0"`` signs off releases 1.3, 1.2 and 1.0 in one run. The
+``SIGNOFF_LEVELS`` signs off release 1.4, and ``SIGNOFF_LEVELS="ring-reset
+recovery eco release-1.0"`` signs off releases 1.4, 1.3, 1.2 and 1.0 in one
+run. Release 1.4's patches are in ``eco/ring_reset/`` and go on top of those
+of ``eco/``, so releases 1.2 and 1.3 keep their function. The
 build folder ``build/`` may be a link to a folder elsewhere.
 
 Each release also has its hand-off views (GDS, abstract LEF, Liberty and
 SPEF per corner, SDC per mode, and the netlist). ``make handoff`` writes
-those of release 1.0, ``make eco-handoff`` those of release 1.2 and ``make
-recovery-handoff`` those of release 1.3, and ``make handoff-check``, ``make
-eco-handoff-check`` or ``make recovery-handoff-check`` reads every view back
-and compares it with the routed block. ``make handoff-check-selftest`` shows
+those of release 1.0, ``make eco-handoff`` those of release 1.2, ``make
+recovery-handoff`` those of release 1.3 and ``make ring-reset-handoff`` those
+of release 1.4, and the matching ``-check`` target reads every view back and
+compares it with the routed block. ``make handoff-check-selftest`` shows
 each check failing on a bad copy. To compare release 1.2's surviving mutants
 with the RTL, ``make mutant-equivalence`` takes
 ``MUTANT_BASE_PATCHES=eco/ring_node.patch``.

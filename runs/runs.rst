@@ -395,6 +395,46 @@ Records of runs that read or checked a layout without building one:
      - 0
      - 12,735
      - `power-recovery`_
+   * - ring-reset-1
+     - release 1.4's first patch, on release 1.3's routed database, working tree
+     - ECO stage: patch, incremental route, repair, fill, GDS; full sign-off on the working tree (SIGNOFF FAIL: frozen, one exception matching nothing, and goals, setup +9.1 ps at SS against +15.5)
+     - +92.4 at the ECO's endpoints (sign-off +9.1)
+     - 0.0
+     - +18.5 at the ECO's endpoints (sign-off +7.2)
+     - not judged
+     - 0
+     - 12,737
+     - `eco-ring-reset`_
+   * - ring-reset-2
+     - release 1.4 with the toggles cleared in a reset of both sides, row F1's fix and buffers on the new loads of six critical registers, working tree
+     - ECO stage; sign-off's slack, frozen and electrical checks (all passed)
+     - +180.6 at the ECO's endpoints (sign-off +23.3)
+     - 0.0
+     - +17.8 at the ECO's endpoints (sign-off +7.2)
+     - not judged
+     - 0
+     - 12,737
+     - `eco-ring-reset`_
+   * - signoff-10
+     - release 1.4, clean checkout of 84cdc6d
+     - filled and routed, GDS, full sign-off of the ring reset ECO's configuration with --record (SIGNOFF PASS)
+     - sign-off +23.3
+     - 0.0
+     - sign-off +7.2
+     - not judged
+     - 0
+     - 12,737
+     - `eco-ring-reset`_
+   * - release-1.4
+     - release 1.4, clean checkout of 23d5500
+     - filled and routed, GDS, full sign-off of the ring reset ECO's configuration with --release (SIGNOFF PASS, record 21 of 21)
+     - sign-off +23.3
+     - 0.0
+     - sign-off +7.2
+     - not judged
+     - 0
+     - 12,737
+     - `eco-ring-reset`_
 
 .. _place-first-synthesis: place-first-synthesis.rst
 .. _place-fold-lane-cap: place-fold-lane-cap.rst
@@ -411,3 +451,4 @@ Records of runs that read or checked a layout without building one:
 .. _eco-ring-link: eco-ring-link.rst
 .. _eco-ring-node: eco-ring-node.rst
 .. _power-recovery: power-recovery.rst
+.. _eco-ring-reset: eco-ring-reset.rst

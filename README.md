@@ -14,87 +14,89 @@ error counters on its own clock. The block is one flat level on ASAP7 at
 
 <img src="doc/pictures/routed_cells.png" width="300" alt="Routed block: six macros along the north edge and six along the south edge, in pairs facing their pin channels, with the standard cells in the band between them">
 
-The picture shows the routed block of release 1.3, with the macros along the
+The picture shows the routed block of release 1.4, with the macros along the
 north and south edges and the datapath between them. Its signal wires are in
 [doc/pictures/routed_wires.png](doc/pictures/routed_wires.png).
 
 ## Targets and results
 
-The block is **signed off** at **release 1.3**, commit 8ccd25e. Release 1.3
-is release 1.2's routed block with a power and area recovery that changes
-only sizes, threshold voltages and buffers (run record power-recovery).
-Figures come from its release run release-1.3 unless the table says
-otherwise, and those resting on the macro's typical-only Liberty are
-estimates (see the [release history](doc/releases.rst)). The commits after
-8ccd25e add documents and run records only, and change no layout script,
-configuration or check that the run used.
+The block is **signed off** at **release 1.4**, commit 23d5500. Release 1.4
+is release 1.3's routed block with a functional ECO of the ring node, which
+now counts every request that it takes and does not answer, and whose raw
+reset ports reach only their synchronizers again (run record
+eco-ring-reset). Figures come from its release run release-1.4 unless the
+table says otherwise, and those resting on the macro's typical-only Liberty
+are estimates (see the [release history](doc/releases.rst)). The commits
+after 23d5500 add documents and run records only, and change no layout
+script, configuration or check that the run used.
 
 | target | required | measured | run | state |
 |---|---|---|---|---|
-| main clock at SS, 0.63 V, 100 C | 1.0 GHz, 30 ps setup uncertainty, 5% OCV | setup slack +15.5 ps | release-1.3 | met |
-| hold, 8 ps uncertainty | met at every corner, FF included | +7.2 ps (FF, func), +7.2 ps (FF, shift) | release-1.3 | met |
-| ring clock | 200 MHz, asynchronous to the main clock | met, every crossing synchronized or held | release-1.3 | met |
-| scan shift | 100 MHz | setup slack +6.69 ns | release-1.3 | met |
-| port budgets | 400 ps input stream, 500 ps output stream, 2.2 ns ring | met, port registers within 19.8 ps of the mean clock arrival (bar 50 ps) | release-1.3 | met |
-| latency, beat in to beat out | at most 10 cycles, as the pre-release reference model | 10 cycles, as the model | release-1.3, testbench workload run | met |
-| throughput, segments of two beats or more | one beat per cycle, as the reference model | 100%, as the model | release-1.3, testbench workload run | met |
-| throughput at small PDUs, one fold lane | one extra cycle for each digest end beyond the lanes | 50% on beats that end two digests | release-1.3, testbench small_pdus run | as the cost rule gives for one lane |
-| placed cells | about 50,000 (estimate), at most 100,000 | 84,261 | release-1.3 | within the limit, over the estimate (plan, section *Size*) |
-| SRAMs | twelve 256x64 | twelve `fakeram_256x64` | release-1.3 | met |
-| SLVT share | at most 35% of cells | 2.4% | release-1.3, own check | met |
+| main clock at SS, 0.63 V, 100 C | 1.0 GHz, 30 ps setup uncertainty, 5% OCV | setup slack +23.3 ps | release-1.4 | met |
+| hold, 8 ps uncertainty | met at every corner, FF included | +7.2 ps (FF, func), +7.2 ps (FF, shift) | release-1.4 | met |
+| ring clock | 200 MHz, asynchronous to the main clock | met, every crossing synchronized or held, raw resets at their synchronizers only | release-1.4 | met |
+| scan shift | 100 MHz | setup slack +6.71 ns | release-1.4 | met |
+| port budgets | 400 ps input stream, 500 ps output stream, 2.2 ns ring | met, port registers within 19.9 ps of the mean clock arrival (bar 50 ps) | release-1.4 | met |
+| latency, beat in to beat out | at most 10 cycles, as the pre-release reference model | 10 cycles, as the model | release-1.4, testbench workload run | met |
+| throughput, segments of two beats or more | one beat per cycle, as the reference model | 100%, as the model | release-1.4, testbench workload run | met |
+| throughput at small PDUs, one fold lane | one extra cycle for each digest end beyond the lanes | 50% on beats that end two digests | release-1.4, testbench small_pdus run | as the cost rule gives for one lane |
+| placed cells | about 50,000 (estimate), at most 100,000 | 84,256 | release-1.4 | within the limit, over the estimate (plan, section *Size*) |
+| SRAMs | twelve 256x64 | twelve `fakeram_256x64` | release-1.4 | met |
+| SLVT share | at most 35% of cells | 2.55% | release-1.4, own check | met |
 | utilization at the start | 56% of the core less macros and halos | 57.5% after placement | outline-one-lane | met |
-| outline | 1.25 times as tall as wide, fixed at RTL freeze | core 156.7 x 196.0 um (1.251), die 160.97 x 200.34 um, 32,249.5 um² (goal at most 32,250) | release-1.3 | met |
-| edges | input stream west, output stream east, ring south | as required, unchanged from release 1.0 (`[frozen]`) | release-1.3, hand-off read-back | met |
-| layers | signals on M1 to M7, power on M8 and M9 | as required | release-1.3 | met |
-| static IR drop | at most 3% on each rail | 0.51% (3.56 mV) VDD, 0.49% (3.42 mV) VSS at 109.4 mW | release-1.3 | met |
-| DRC | no class of error beyond a stock block's | 0 violations on the 72 of 357 windows drawn | release-1.3, drc-coverage for release 1.0 | met on the windows drawn |
-| LVS | clean | clean, metal traced to the cell pins | release-1.3 | met |
-| mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30 and 19 of 20 | release-1.3 | met |
-| coverage | 90% of lines and of branches | 99.3% of lines, 98.3% of branches | release-1.3 | met |
-| power recovery | release 1.2's function, pins and outline; at most 109.5 mW and 85,091 cells (run record power-recovery) | 109.38 mW (110.00 in release 1.2), 2,044 hold cells removed, `[frozen]` logic, ports, pins, outline and clock tree held, no cell moved | release-1.3 | met |
+| outline | 1.25 times as tall as wide, fixed at RTL freeze | core 156.7 x 196.0 um (1.251), die 160.97 x 200.34 um, 32,249.5 um² (goal at most 32,250) | release-1.4 | met |
+| edges | input stream west, output stream east, ring south | as required, unchanged from release 1.0 (`[frozen]`) | release-1.4, hand-off read-back | met |
+| layers | signals on M1 to M7, power on M8 and M9 | as required | release-1.4 | met |
+| static IR drop | at most 3% on each rail | 0.51% (3.56 mV) VDD, 0.49% (3.42 mV) VSS at 109.4 mW | release-1.4 | met |
+| DRC | no class of error beyond a stock block's | 0 violations on the 72 of 357 windows drawn | release-1.4, drc-coverage for release 1.0 | met on the windows drawn |
+| LVS | clean | clean, metal traced to the cell pins | release-1.4 | met |
+| mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30 and 18 of 20; survivors 14 and 30 proved to differ only inside the block, 90 killed by the four-state reset check | release-1.4, region-checks | met |
+| coverage | 90% of lines and of branches | 99.3% of lines, 98.4% of branches | release-1.4 | met |
+| power and cells, kept from release 1.3 | at most 109.5 mW and 85,091 cells | 109.40 mW, 84,256 cells | release-1.4 | met |
+| ring reset ECO | every request that the ring node takes gets an answer, a count, or for a load a write; `[frozen]` ports, pins, outline, clock tree and logic outside the ECO's scope; setup at least +15.5 ps | link model passes at full size, bench run of design review row E5 fails on release 1.3 and passes; 1,307 cells in, 1,312 out, none moved | release-1.4, run record eco-ring-reset | met |
 
 ## State
 
 Closed:
-- Release 1.3, signed off by run release-1.3 at commit 8ccd25e, after record run signoff-9.
-- Releases 1.0, 1.1 and 1.2, signed off by runs release-1.0, release-1.1 and release-1.2.
+- Release 1.4, signed off by run release-1.4 at commit 23d5500, after record run signoff-10.
+- Releases 1.0 to 1.3, signed off by runs release-1.0 to release-1.3.
 - The list of open items that the sign-off command reads, which is empty.
 
 Open, none failing a sign-off check (release history, section *Open points*):
-- A request dropped by a ring reset during the `clk` side's reset handshake gets no answer and no `RING_DROPPED` count (design review, row E5).
-- Two `[[crossing]]` entries list the raw reset ports' paths through merged reset muxes (run record eco-ring-node).
-- Mutants 14, 30 and 90 survive, and the equivalence checker leaves 30 and 90 undecided (run record eco-ring-node).
-- The hand-off read-back fails one check, the undecided proof of the hand-off netlist, for releases 1.2 and 1.3 (run records eco-ring-node and power-recovery).
-- No testbench run reaches release 1.1's `clk`-side case (design review, row E2).
-- 84,261 placed cells against an estimate of about 50,000 (plan, section *Size*).
+- Sign-off survivor 109 (the ring server's `load_queue` outside the capture), killed in releases 1.2 and 1.3, survives release 1.4's bench (run record eco-ring-reset).
+- Row E5 is reached only near `clk` 5.0 ns, with a margin of one cycle (test plan, section *Release 1.4 runs*); rows E2 and F1 only in the ring node's unit testbench, whose synchronizers can resolve late.
+- The benches pulse `ring_rst_n` for one cycle in places, where the specification now asks for two (design review, row F5).
+- 84,256 placed cells against an estimate of about 50,000 (plan, section *Size*).
 - 1,192 hold cells remain, 631 of them on pass-through pipeline registers on different clock leaves (run records hold-by-class and power-recovery).
-- The recovery leaves the registers, which draw 19.9 of the 109.4 mW, and the clock tree as they were (run record power-recovery).
+- The registers, which draw 19.9 of the 109.4 mW, and the clock tree are as release 1.0 left them (run record power-recovery).
 - DRC draws 72 of 357 windows, and the four macro abutments are unchecked but for 6 um of each south one (run record drc-coverage).
 - The abstract obstructs every layer over the block, M8 and M9 included (run record handoff-readback).
+- The `rtl` check rests 166 of 44,136 compare points (fold lane 1's `fold_high`) on random cycles.
 
 ## Use
 
 The test command, which CI runs from a clean checkout, is `make ci`. It runs
 the sign-off command's lock, design, testbench, mutant and coverage checks
-on release 1.3 (whose function is release 1.2's, the patched copy that make
-builds from eco/), the lock, design and testbench checks on release 1.0,
-the unit tests (the ring node's on both ring links), the flow through
+on release 1.4 (the patched copy that make builds from eco/ and
+eco/ring_reset), the lock, design and testbench checks on release 1.0,
+the unit tests (the ring node's on releases 1.0, 1.2 and 1.4), the flow through
 placement, the placed netlist's equivalence with the RTL, the sign-off
-command's early checks and the floorplan check. On a clean checkout of commit 8ccd25e with an empty
-HOME, beside the layout of a release run, it passed all seven steps in 4
-minutes 56 seconds. The function checks of release 1.3, whose mutant check
-repeats the testbench with its 4 MiB PDU, took 231 s of them, beside the
-layout steps.
+command's early checks and the floorplan check. On a clean checkout of
+commit 23d5500 with an empty HOME, beside the layout and sign-off of a
+release run, it passed all seven steps in 7 minutes 30 seconds. The function
+checks of release 1.4, whose mutant check repeats the testbench with its
+4 MiB PDU, took 352 s of them, beside the layout steps.
 
 | command | what it does |
 |---|---|
 | `make synth`, `make place` | synthesis at the slow corner, and the flow through placement and scan stitching |
-| `make eco-bench-on-release` | the release 1.2 testbench's `ring_ratio` runs on release 1.0's RTL, which fail |
-| `make recovery-handoff`, `make recovery-handoff-check` | the hand-off views of release 1.3 and their read-back (`eco-handoff` and `eco-handoff-check` for release 1.2, `handoff` and `handoff-check` for release 1.0) |
+| `make eco-bench-on-release`, `make eco-stale-echo-on-releases`, `make ring-reset-drop-report-before-after` | testbench and unit runs of design review cases E1, E2 and F1 on the releases that fail them and those that pass |
+| `make ring-reset-handoff`, `make ring-reset-handoff-check` | the hand-off views of release 1.4 and their read-back (`recovery-handoff`, `eco-handoff` and `handoff` with their checks for releases 1.3, 1.2 and 1.0) |
+| `make ring-reset-cone-slack` | slack at SS into the ring node's changed registers after synthesis, before the layout |
 | `make power-breakdown`, `make recovery-slack` | power and cells by class from a sign-off run's power table, and slack histograms of a routed block |
-| `make recovery-macro-paths`, `make hold-classes` | each macro's slack on release 1.3 (`eco-macro-paths`, `macro-paths` for the earlier releases), and hold ends and hold cells by class |
+| `make ring-reset-macro-paths`, `make hold-classes` | each macro's slack on release 1.4 (`recovery-macro-paths`, `eco-macro-paths`, `macro-paths` for the earlier releases), and hold ends and hold cells by class |
 | `make equivalence`, `make eco-equivalence-patched`, `make mutant-equivalence` | synthesized netlists, and surviving mutants, against their RTL |
-| `make model`, `make model-full` | the Murphi models, the ring crossing's at full size (outside CI, needs `rumur`) |
+| `make model`, `make model-full` | the Murphi models, the ring crossing's at full size (outside CI; installs Debian's `rumur` where it is missing) |
 | `make region-checks` | the digest writer's region rules, under which mutants 14 and 30 equal the RTL, proved on the RTL and checked in every bench run, with each check's self-test |
 
 To build and sign off a release (release history, section *Building a release*):
@@ -102,7 +104,8 @@ To build and sign off a release (release history, section *Building a release*):
 - release 1.0: `make layout`, then `make signoff SIGNOFF_LEVELS=release-1.0`
 - release 1.1: on a checkout of bbec50e, `make eco-layout`, then `make signoff SIGNOFF_LEVELS=eco`
 - release 1.2: `make eco-layout`, then `make signoff SIGNOFF_LEVELS=eco`
-- release 1.3: `make recovery-layout`, then `make signoff`, whose default level is release 1.3
+- release 1.3: `make recovery-layout`, then `make signoff SIGNOFF_LEVELS=recovery`
+- release 1.4: `make ring-reset-layout`, then `make signoff`, whose default level is release 1.4
 
 ## Tools
 
@@ -121,11 +124,11 @@ region rules, and the ASAP7 kit with its `fakeram_256x64` macro.
 | rtl/ | the SystemVerilog RTL, one module per file |
 | model/ | the cycle-by-cycle reference model, and the Murphi models in model/murphi |
 | tb/ | the self-checking testbench of release 1.0, its test plan, and tb/pending, the list of open items |
-| eco/ | releases 1.2 and 1.3: the patches to the RTL and the testbench, the make rules that apply them to a copy, and the writer of the ECO's `[frozen]` exceptions |
+| eco/ | releases 1.2 to 1.4: the patches to the RTL and the testbench (release 1.4's in eco/ring_reset), the make rules that apply them to a copy, and the writer of the ring ECO's `[frozen]` exceptions |
 | tests/ | unit tests, inputs of the own checks (tests/cases) |
 | constraints/ | constraints of the `func` and `shift` modes |
-| flow/ | the layout scripts by stage, settings and pictures, the ring node ECO's stage (`eco_*`) and the power recovery's (`recover*`, `recovery*`, `power_breakdown.tcl`) |
+| flow/ | the layout scripts by stage, settings and pictures, the ECO stages (`eco_*`, which releases 1.2 and 1.4 run) and the power recovery's (`recover*`, `recovery*`, `power_breakdown.tcl`) |
 | scripts/ | the project's own checks |
-| signoff/ | the sign-off configurations of release 1.0, release 1.2 (the ring node ECO) and release 1.3 (the power recovery), and the locked limits |
+| signoff/ | the sign-off configurations of release 1.0, release 1.2 (the ring node ECO), release 1.3 (the power recovery) and release 1.4 (the ring reset ECO), and the locked limits |
 | doc/ | the plan (specification, floorplan, clocking), the interface specification, the micro-architecture, the design review table, integration notes, the rebank note and the release history |
 | runs/ | the table of layout runs and a record of each run that decided something |
