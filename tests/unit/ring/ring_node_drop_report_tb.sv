@@ -5,6 +5,9 @@ module ring_node_drop_report_tb;
 
   localparam int MAX_REQUESTS = 8192;
   localparam logic [5:0] NODE = 6'd21;
+  localparam logic [31:0] LOAD_SEQUENCE = 32'hF100_0000;
+  localparam int CROSSINGS = 10;
+  localparam int RING_CROSSINGS = 5;
 
   // Run settings
   int clk_ps = 1000;
@@ -18,87 +21,15 @@ module ring_node_drop_report_tb;
   int fast_ps = 1000;
   bit running = 1'b0;
 
-  // Clocks and resets
-  logic clk = 1'b0;
-  logic ring_clk = 1'b0;
-  logic rst_n = 1'b0;
-  logic ring_rst_n = 1'b0;
-  logic rst;
-  logic ring_rst;
-
-  // Ring ports
-  logic        ring_in_valid = 1'b0;
-  logic [63:0] ring_in_data = '0;
-  logic        ring_out_valid;
-  logic [63:0] ring_out_data;
-
-  // Pipeline ports
-  logic        load_valid;
-  logic [9:0]  load_queue;
-  logic [31:0] load_seq;
-  logic        load_done = 1'b0;
-
-  reset_sync u_main_reset (
-    .clk        (clk),
-    .reset_n_in (rst_n),
-    .scan_mode  (1'b0),
-    .rst        (rst)
-  );
-
-  reset_sync u_ring_reset (
-    .clk        (ring_clk),
-    .reset_n_in (ring_rst_n),
-    .scan_mode  (1'b0),
-    .rst        (ring_rst)
-  );
-
-  ring_node dut (
-    .ring_clk           (ring_clk),
-    .ring_rst           (ring_rst),
-    .ring_in_valid      (ring_in_valid),
-    .ring_in_data       (ring_in_data),
-    .ring_out_valid     (ring_out_valid),
-    .ring_out_data      (ring_out_data),
-    .ring_node_id       (NODE),
-    .clk                (clk),
-    .rst                (rst),
-    .load_valid         (load_valid),
-    .load_queue         (load_queue),
-    .load_seq           (load_seq),
-    .load_done          (load_done),
-    .count_seq_mismatch (1'b0),
-    .count_bad_header   (1'b0),
-    .count_out_of_step  (1'b0)
-  );
-
-  // Results
-  int checks = 0;
-  int failures = 0;
-  int case_failures = 0;
-
-  function automatic void check(bit condition, string message);
-    checks++;
-    if (!condition) begin
-      failures++;
-      case_failures++;
-      if (failures <= 40) begin
-        $display("FAIL at %0t ps: %s", $time, message);
-      end
-    end
-  endfunction
-
   // Crossings
-  // Only synchronizer ports are read, because ring_link and ring_server
-  // change from release to release and these synchronizer instances do not.
   // The first five run on ring_clk and the others on clk.
-  localparam int CROSSINGS = 10;
-  localparam int RING_CROSSINGS = 5;
   string crossing_name [CROSSINGS] = '{
     "u_ring_reset", "u_sync_acknowledge", "u_sync_main_down", "u_sync_ring_echo", "u_sync_dropped_echo",
     "u_main_reset", "u_sync_request", "u_sync_ring_down", "u_sync_ring_dropped", "u_sync_main_echo"};
-  logic crossing_in [CROSSINGS];
-  logic crossing_out [CROSSINGS];
 
+  `include "ring_node_harness.svh"
+
+  // Synchronizer ports
   assign crossing_in[0] = u_ring_reset.u_sync.d[0];
   assign crossing_out[0] = u_ring_reset.u_sync.q[0];
   assign crossing_in[1] = dut.u_sync_acknowledge.d[0];
@@ -138,25 +69,14 @@ module ring_node_drop_report_tb;
   assign acknowledge_seen = crossing_out[1];
 
   // Crossing delays
-  // A change of a synchronizer's output is counted in edges of its clock
-  // from the edge that first sampled the new value at the input up to the
-  // edge that shows it at the output: two on time and three late. The edges
-  // are read before they act, and counting starts after the first shared
-  // reset, because the synchronizers start from any state. The count runs
-  // from the input's latest change to that value, so the rise that ends a
-  // short pulse does not cut the count of its fall.
-  bit   measuring = 1'b0;
-  logic last_in [CROSSINGS] = '{default: 1'b0};
-  logic last_out [CROSSINGS] = '{default: 1'b0};
+  // The count runs from the input's latest change to the value that the
+  // output shows, so the rise that ends a short pulse does not cut the
+  // count of its fall. Two edges are on time and three late.
   int   edges [CROSSINGS] = '{default: 0};
   int   changed_to_low [CROSSINGS] = '{default: 0};
   int   changed_to_high [CROSSINGS] = '{default: 0};
-  int   on_time [CROSSINGS] = '{default: 0};
-  int   late [CROSSINGS] = '{default: 0};
-  int   otherwise [CROSSINGS] = '{default: 0};
 
   function automatic void sample_crossing(int index);
-    int age;
     edges[index]++;
     if (crossing_in[index] !== last_in[index]) begin
       if (crossing_in[index] === 1'b1) begin
@@ -166,12 +86,7 @@ module ring_node_drop_report_tb;
       end
     end
     if (measuring && crossing_out[index] !== last_out[index]) begin
-      age = edges[index] - (crossing_out[index] === 1'b1 ? changed_to_high[index] : changed_to_low[index]);
-      case (age)
-        2: on_time[index]++;
-        3: late[index]++;
-        default: otherwise[index]++;
-      endcase
+      count_delay(index, edges[index] - (crossing_out[index] === 1'b1 ? changed_to_high[index] : changed_to_low[index]));
     end
     last_in[index] = crossing_in[index];
     last_out[index] = crossing_out[index];
@@ -188,51 +103,6 @@ module ring_node_drop_report_tb;
       sample_crossing(index);
     end
   end
-
-  string late_list [$];
-
-  function automatic bit late_listed(string name);
-    foreach (late_list[position]) begin
-      if (late_list[position] == name) begin
-        return 1'b1;
-      end
-    end
-    return 1'b0;
-  endfunction
-
-  // Requests
-  logic [63:0] word_of [MAX_REQUESTS] = '{default: '0};
-  bit          arrived [MAX_REQUESTS] = '{default: 1'b0};
-  int          answers [MAX_REQUESTS] = '{default: 0};
-  int          answer_kind [MAX_REQUESTS] = '{default: 0};
-  longint      answered_at [MAX_REQUESTS] = '{default: 0};
-  logic [31:0] answer_value [MAX_REQUESTS] = '{default: '0};
-  int          writes [MAX_REQUESTS] = '{default: 0};
-  longint      first_written_at [MAX_REQUESTS] = '{default: 0};
-  longint      last_written_at [MAX_REQUESTS] = '{default: 0};
-  int          request_count = 0;
-
-  function automatic int new_request(logic [63:0] word);
-    if (request_count == MAX_REQUESTS) begin
-      $fatal(1, "more than %0d requests", MAX_REQUESTS);
-    end
-    word_of[request_count] = word;
-    return request_count++;
-  endfunction
-
-  // A load carries a queue and sequence number of its own, so a write names
-  // its request. Bits 45..32 stay zero as the word format asks.
-  function automatic int new_load();
-    return new_request({NODE, 2'd0, 10'(request_count), 14'd0, 32'hF100_0000 | 32'(request_count)});
-  endfunction
-
-  function automatic int new_read(int counter);
-    return new_request({NODE, 2'd1, 8'd0, 2'(counter), 14'd0, 32'd0});
-  endfunction
-
-  function automatic bit is_load(int index);
-    return word_of[index][57:56] == 2'd0;
-  endfunction
 
   // Clocks
   // ring_clk can be moved against clk between cases: ring_stretch_ps,
@@ -257,32 +127,13 @@ module ring_node_drop_report_tb;
     end
   end
 
-  // Case trace
-  // Lines are kept in time order, because some are noted after their edge.
-  // Ring edges are numbered from the rise of ring_rst_n, edge 1 being the
-  // first after it.
-  bit     tracing = 1'b0;
-  longint release_edge = 0;
-  string  trace_lines [$];
-  longint trace_times [$];
-
-  function automatic void note(longint at, string line);
-    int position;
-    if (tracing) begin
-      position = trace_times.size();
-      while (position > 0 && trace_times[position - 1] > at) begin
-        position--;
-      end
-      trace_times.insert(position, at);
-      trace_lines.insert(position, $sformatf("  %0d ps: %s", at, line));
-    end
-  endfunction
-
   // Ring input
   // A request is booked for the ring_clk edge at which it arrives and is
-  // driven after the edge before. ring_edge counts the rising edges.
+  // driven after the edge before. ring_edge counts the rising edges, and
+  // edges in a trace are numbered from the rise of ring_rst_n, edge 1 being
+  // the first after it.
   longint ring_edge = 0;
-  longint last_ring_edge = 0;
+  longint release_edge = 0;
   int     case_load = -1;
   bit     frozen_at_load = 1'b0;
   bit     report_at_load = 1'b0;
@@ -329,32 +180,15 @@ module ring_node_drop_report_tb;
   end
 
   // Answers
-  // An error answer carries bits 55..0 of its request, and a response those
-  // of a load or bits 55..32 of a read. The oldest open request that fits
-  // takes the answer. A word that leaves in the cycle in which ring_rst
-  // rises has left, so the reset does not mask it here.
+  // A word that leaves in the cycle in which ring_rst rises has left, so the
+  // reset does not mask it here.
   always @(negedge ring_clk) begin
     int found;
-    logic [63:0] word;
     if (ring_out_valid) begin
-      word = ring_out_data;
-      found = -1;
-      for (int index = 0; index < request_count && found < 0; index++) begin
-        if (arrived[index] && answers[index] == 0
-            && (word[57:56] == 2'd3 || is_load(index) ? word[55:0] == word_of[index][55:0]
-                                                     : word[55:32] == word_of[index][55:32])) begin
-          found = index;
-        end
-      end
-      check(word[63:58] == NODE && word[57], $sformatf("answer %h has the node's address and an answer kind", word));
-      check(found >= 0, $sformatf("answer %h names no open request", word));
+      found = take_answer(ring_out_data);
       if (found >= 0) begin
-        answers[found]++;
-        answer_kind[found] = int'(word[57:56]);
-        answered_at[found] = last_ring_edge;
-        answer_value[found] = word[31:0];
         note(last_ring_edge, $sformatf("edge %0d: %s for request %0d leaves", ring_edge - release_edge,
-                                       word[56] ? "error answer" : "response", found));
+                                       ring_out_data[56] ? "error answer" : "response", found));
       end
     end
   end
@@ -363,26 +197,9 @@ module ring_node_drop_report_tb;
   // load_done follows load_valid half a cycle later, so a load_valid seen
   // here is written at the next rising edge.
   always @(negedge clk) begin
-    int found;
     load_done <= load_valid;
     if (load_valid) begin
-      found = -1;
-      for (int index = 0; index < request_count; index++) begin
-        if (is_load(index) && word_of[index][55:46] == load_queue && word_of[index][31:0] == load_seq) begin
-          found = index;
-        end
-      end
-      check(found >= 0 && arrived[found],
-            $sformatf("write of queue %0d, sequence number %h, names a load that was sent", load_queue, load_seq));
-      if (found >= 0) begin
-        writes[found]++;
-        last_written_at[found] = $time + 64'(clk_ps / 2);
-        if (writes[found] == 1) begin
-          first_written_at[found] = last_written_at[found];
-        end
-        check(writes[found] == 1, $sformatf("load %0d written once", found));
-        note(last_written_at[found], $sformatf("load %0d written", found));
-      end
+      record_write();
     end
   end
 
@@ -437,28 +254,6 @@ module ring_node_drop_report_tb;
     longint target;
     target = ring_edge + cycles;
     wait (ring_edge >= target);
-  endtask
-
-  task automatic wait_answer(int index);
-    int waited;
-    waited = 0;
-    while (answers[index] == 0 && waited < 200) begin
-      ring_wait(1);
-      waited++;
-    end
-  endtask
-
-  // Both resets together for twenty-four cycles of the slower clock clear
-  // the counters and both echoes, so every case starts from the same state.
-  task automatic shared_reset();
-    ring_wait(1);
-    #(ring_ps / 4);
-    rst_n = 1'b0;
-    ring_rst_n = 1'b0;
-    #(24 * slow_ps);
-    rst_n = 1'b1;
-    ring_rst_n = 1'b1;
-    ring_wait(30);
   endtask
 
   // ring_clk is moved so that its next rising edge but one comes offset_ps
@@ -658,23 +453,7 @@ module ring_node_drop_report_tb;
     // 1.4's rule counts such a read.
     check($value$plusargs("count_rule=%s", rule) && rule == "1.4", "+count_rule=1.4 gives the counting rule of these runs");
 
-    // The late model draws at random without +late, and this run must not.
-    check($value$plusargs("late=%s", late_names), "+late= lists the crossings that resolve late");
-    begin
-      int start;
-      start = 0;
-      for (int position = 0; position <= late_names.len(); position++) begin
-        if (position == late_names.len() || late_names[position] == ",") begin
-          if (position > start) begin
-            late_list.push_back(late_names.substr(start, position - 1));
-          end
-          start = position + 1;
-        end
-      end
-    end
-    foreach (late_list[position]) begin
-      check(late_list[position] inside {crossing_name}, $sformatf("late crossing %s is one that this run measures", late_list[position]));
-    end
+    read_late_names();
     $display("ring_node_drop_report_tb: clk %0d ps, ring_clk %0d ps, %0d phases, loads at edges 1 to %0d, late crossings %s",
              clk_ps, ring_ps, phases, arrivals, late_names);
     running = 1'b1;
@@ -689,15 +468,7 @@ module ring_node_drop_report_tb;
       reached_phases += phase_reached;
     end
 
-    for (int index = 0; index < CROSSINGS; index++) begin
-      $display("%s: %0d changes crossed on time, %0d late, %0d otherwise", crossing_name[index], on_time[index],
-               late[index], otherwise[index]);
-      if (late_listed(crossing_name[index])) begin
-        check(late[index] > 0 && on_time[index] == 0, $sformatf("%s resolves late at every change", crossing_name[index]));
-      end else begin
-        check(late[index] == 0, $sformatf("%s resolves on time", crossing_name[index]));
-      end
-    end
+    report_crossings();
     check(reached > 0, "a case reaches design review case F1");
     $display("ring_node_drop_report_tb: %0d cases, %0d reads dropped, %0d reach design review case F1 (%0d with the load at edge 8, %0d at edge 9) in %0d of %0d phases, %0d checks, %0d failures",
              cases, read_drops, reached, reached_at[0], reached_at[1], reached_phases, phases, checks, failures);

@@ -5,6 +5,8 @@ module ring_node_stale_echo_tb;
 
   localparam int MAX_REQUESTS = 8192;
   localparam logic [5:0] NODE = 6'd37;
+  localparam logic [31:0] LOAD_SEQUENCE = 32'hE200_0000;
+  localparam int CROSSINGS = 3;
 
   // Run settings
   int clk_ps = 1000;
@@ -19,82 +21,12 @@ module ring_node_stale_echo_tb;
   int slow_ps = 1000;
   int reset_ps = 4000;
 
-  // Clocks and resets
-  logic clk = 1'b0;
-  logic ring_clk = 1'b0;
-  logic rst_n = 1'b0;
-  logic ring_rst_n = 1'b0;
-  logic rst;
-  logic ring_rst;
+  // Crossings
+  string crossing_name [CROSSINGS] = '{"u_sync_main_down", "u_sync_main_echo", "u_sync_request"};
 
-  // Ring ports
-  logic        ring_in_valid = 1'b0;
-  logic [63:0] ring_in_data = '0;
-  logic        ring_out_valid;
-  logic [63:0] ring_out_data;
-
-  // Pipeline ports
-  logic        load_valid;
-  logic [9:0]  load_queue;
-  logic [31:0] load_seq;
-  logic        load_done = 1'b0;
-
-  reset_sync u_main_reset (
-    .clk        (clk),
-    .reset_n_in (rst_n),
-    .scan_mode  (1'b0),
-    .rst        (rst)
-  );
-
-  reset_sync u_ring_reset (
-    .clk        (ring_clk),
-    .reset_n_in (ring_rst_n),
-    .scan_mode  (1'b0),
-    .rst        (ring_rst)
-  );
-
-  ring_node dut (
-    .ring_clk           (ring_clk),
-    .ring_rst           (ring_rst),
-    .ring_in_valid      (ring_in_valid),
-    .ring_in_data       (ring_in_data),
-    .ring_out_valid     (ring_out_valid),
-    .ring_out_data      (ring_out_data),
-    .ring_node_id       (NODE),
-    .clk                (clk),
-    .rst                (rst),
-    .load_valid         (load_valid),
-    .load_queue         (load_queue),
-    .load_seq           (load_seq),
-    .load_done          (load_done),
-    .count_seq_mismatch (1'b0),
-    .count_bad_header   (1'b0),
-    .count_out_of_step  (1'b0)
-  );
-
-  // Results
-  int checks = 0;
-  int failures = 0;
-  int case_failures = 0;
-
-  function automatic void check(bit condition, string message);
-    checks++;
-    if (!condition) begin
-      failures++;
-      case_failures++;
-      if (failures <= 40) begin
-        $display("FAIL at %0t ps: %s", $time, message);
-      end
-    end
-  endfunction
+  `include "ring_node_harness.svh"
 
   // Trace points
-  // Only the synchronizers' ports are read. ring_link and ring_server change
-  // from release to release, and the synchronizer instances do not.
-  localparam int CROSSINGS = 3;
-  string crossing_name [CROSSINGS] = '{"u_sync_main_down", "u_sync_main_echo", "u_sync_request"};
-  logic  crossing_in [CROSSINGS];
-  logic  crossing_out [CROSSINGS];
   logic  main_down;
   logic  main_echo;
   logic  main_echo_seen;
@@ -112,26 +44,14 @@ module ring_node_stale_echo_tb;
   assign request_toggle = crossing_in[2];
 
   // Crossing delays
-  // A change of a synchronizer's output is counted in edges of its clock
-  // that sampled the new input, up to the edge that changed the output:
-  // two on time and three late. The edges are read before they act, and
-  // counting starts after the first shared reset, because the synchronizers
-  // start from any state. A pulse shorter than the delay counts as neither.
-  bit    measuring = 1'b0;
-  logic  last_in [CROSSINGS] = '{default: 1'b0};
-  logic  last_out [CROSSINGS] = '{default: 1'b0};
-  int    last_age [CROSSINGS] = '{default: 0};
-  int    on_time [CROSSINGS] = '{default: 0};
-  int    late [CROSSINGS] = '{default: 0};
-  int    otherwise [CROSSINGS] = '{default: 0};
+  // A change of a synchronizer's output is counted from the last change of
+  // its input: two edges on time and three late. A pulse shorter than the
+  // delay counts as neither.
+  int last_age [CROSSINGS] = '{default: 0};
 
   function automatic void sample_crossing(int index);
     if (measuring && crossing_out[index] !== last_out[index]) begin
-      case (last_age[index])
-        2: on_time[index]++;
-        3: late[index]++;
-        default: otherwise[index]++;
-      endcase
+      count_delay(index, last_age[index]);
     end
     last_age[index] = crossing_in[index] !== last_in[index] ? 1 : last_age[index] + 1;
     last_in[index] = crossing_in[index];
@@ -147,53 +67,10 @@ module ring_node_stale_echo_tb;
     sample_crossing(2);
   end
 
-  string late_list [$];
-
-  function automatic bit late_listed(string name);
-    foreach (late_list[position]) begin
-      if (late_list[position] == name) begin
-        return 1'b1;
-      end
-    end
-    return 1'b0;
-  endfunction
-
-  // Requests
-  logic [63:0] word_of [MAX_REQUESTS] = '{default: '0};
-  bit          arrived [MAX_REQUESTS] = '{default: 1'b0};
+  // Requests in flight
   longint      arrived_at [MAX_REQUESTS] = '{default: 0};
-  int          answers [MAX_REQUESTS] = '{default: 0};
-  int          answer_kind [MAX_REQUESTS] = '{default: 0};
-  longint      answered_at [MAX_REQUESTS] = '{default: 0};
-  logic [31:0] answer_value [MAX_REQUESTS] = '{default: '0};
-  int          writes [MAX_REQUESTS] = '{default: 0};
-  longint      first_written_at [MAX_REQUESTS] = '{default: 0};
-  longint      last_written_at [MAX_REQUESTS] = '{default: 0};
-  int          request_count = 0;
   int          send_queue [$];
   int          on_ring = -1;
-
-  function automatic int new_request(logic [63:0] word);
-    if (request_count == MAX_REQUESTS) begin
-      $fatal(1, "more than %0d requests", MAX_REQUESTS);
-    end
-    word_of[request_count] = word;
-    return request_count++;
-  endfunction
-
-  // A load carries a queue and sequence number of its own, so a write names
-  // its request. Bits 45..32 stay zero as the word format asks.
-  function automatic int new_load();
-    return new_request({NODE, 2'd0, 10'(request_count), 14'd0, 32'hE200_0000 | 32'(request_count)});
-  endfunction
-
-  function automatic int new_read(int counter);
-    return new_request({NODE, 2'd1, 8'd0, 2'(counter), 14'd0, 32'd0});
-  endfunction
-
-  function automatic bit is_load(int index);
-    return word_of[index][57:56] == 2'd0;
-  endfunction
 
   // Clocks
   initial begin
@@ -209,27 +86,7 @@ module ring_node_stale_echo_tb;
     end
   end
 
-  // Case trace
-  // Lines are kept in time order, because some are noted after their edge.
-  bit     tracing = 1'b0;
-  string  trace_lines [$];
-  longint trace_times [$];
-
-  function automatic void note(longint at, string line);
-    int position;
-    if (tracing) begin
-      position = trace_times.size();
-      while (position > 0 && trace_times[position - 1] > at) begin
-        position--;
-      end
-      trace_times.insert(position, at);
-      trace_lines.insert(position, $sformatf("  %0d ps: %s", at, line));
-    end
-  endfunction
-
   // Ring input
-  longint last_ring_edge = 0;
-
   always @(posedge ring_clk) begin
     last_ring_edge = $time;
     if (ring_in_valid && on_ring >= 0) begin
@@ -249,30 +106,12 @@ module ring_node_stale_echo_tb;
   end
 
   // Answers
-  // An error answer carries bits 55..0 of its request, and a response those
-  // of a load or bits 55..32 of a read. The oldest open request that fits
-  // takes the answer.
   always @(negedge ring_clk) begin
     int found;
-    logic [63:0] word;
     if (ring_out_valid && !ring_rst) begin
-      word = ring_out_data;
-      found = -1;
-      for (int index = 0; index < request_count && found < 0; index++) begin
-        if (arrived[index] && answers[index] == 0
-            && (word[57:56] == 2'd3 || is_load(index) ? word[55:0] == word_of[index][55:0]
-                                                     : word[55:32] == word_of[index][55:32])) begin
-          found = index;
-        end
-      end
-      check(word[63:58] == NODE && word[57], $sformatf("answer %h has the node's address and an answer kind", word));
-      check(found >= 0, $sformatf("answer %h names no open request", word));
+      found = take_answer(ring_out_data);
       if (found >= 0) begin
-        answers[found]++;
-        answer_kind[found] = int'(word[57:56]);
-        answered_at[found] = last_ring_edge;
-        answer_value[found] = word[31:0];
-        note(last_ring_edge, $sformatf("%s for request %0d leaves", word[56] ? "error answer" : "response", found));
+        note(last_ring_edge, $sformatf("%s for request %0d leaves", ring_out_data[56] ? "error answer" : "response", found));
       end
     end
   end
@@ -283,7 +122,6 @@ module ring_node_stale_echo_tb;
   int load_wait = 0;
 
   always @(negedge clk) begin
-    int found;
     if (!load_valid) begin
       load_done = 1'b0;
       load_wait = load_delay;
@@ -295,23 +133,7 @@ module ring_node_stale_echo_tb;
     end
 
     if (load_valid && load_done) begin
-      found = -1;
-      for (int index = 0; index < request_count; index++) begin
-        if (is_load(index) && word_of[index][55:46] == load_queue && word_of[index][31:0] == load_seq) begin
-          found = index;
-        end
-      end
-      check(found >= 0 && arrived[found],
-            $sformatf("write of queue %0d, sequence number %h, names a load that was sent", load_queue, load_seq));
-      if (found >= 0) begin
-        writes[found]++;
-        last_written_at[found] = $time + 64'(clk_ps / 2);
-        if (writes[found] == 1) begin
-          first_written_at[found] = last_written_at[found];
-        end
-        check(writes[found] == 1, $sformatf("load %0d written once", found));
-        note(last_written_at[found], $sformatf("load %0d written", found));
-      end
+      record_write();
     end
   end
 
@@ -403,27 +225,6 @@ module ring_node_stale_echo_tb;
     repeat (cycles) @(posedge ring_clk);
   endtask
 
-  task automatic wait_answer(int index);
-    int waited;
-    waited = 0;
-    while (answers[index] == 0 && waited < 200) begin
-      ring_wait(1);
-      waited++;
-    end
-  endtask
-
-  // Both resets together for twenty-four cycles of the slower clock clear
-  // both echoes, so every case starts from the same state.
-  task automatic shared_reset();
-    @(posedge ring_clk);
-    #(ring_ps / 4);
-    rst_n = 1'b0;
-    ring_rst_n = 1'b0;
-    #(24 * slow_ps);
-    rst_n = 1'b1;
-    ring_rst_n = 1'b1;
-    ring_wait(30);
-  endtask
 
   // No ring reset comes during a case, so each load gets exactly one answer.
   // A response follows its write, and an error answer is never followed by
@@ -540,23 +341,7 @@ module ring_node_stale_echo_tb;
     void'($value$plusargs("load_delay=%d", load_delay));
     void'($value$plusargs("gap_steps=%d", gap_steps));
     void'($value$plusargs("arrivals=%d", arrivals));
-    // The late model draws at random without +late, and this run must not.
-    check($value$plusargs("late=%s", late_names), "+late= lists the crossings that resolve late");
-    begin
-      int start;
-      start = 0;
-      for (int position = 0; position <= late_names.len(); position++) begin
-        if (position == late_names.len() || late_names[position] == ",") begin
-          if (position > start) begin
-            late_list.push_back(late_names.substr(start, position - 1));
-          end
-          start = position + 1;
-        end
-      end
-    end
-    foreach (late_list[position]) begin
-      check(late_list[position] inside {crossing_name}, $sformatf("late crossing %s is one that this run measures", late_list[position]));
-    end
+    read_late_names();
     trace_all = $test$plusargs("trace");
     slow_ps = clk_ps > ring_ps ? clk_ps : ring_ps;
     reset_ps = 4 * slow_ps + clk_ps / 3;
@@ -572,15 +357,7 @@ module ring_node_stale_echo_tb;
       end
     end
 
-    for (int index = 0; index < CROSSINGS; index++) begin
-      $display("%s: %0d changes crossed on time, %0d late, %0d otherwise", crossing_name[index], on_time[index],
-               late[index], otherwise[index]);
-      if (late_listed(crossing_name[index])) begin
-        check(late[index] > 0 && on_time[index] == 0, $sformatf("%s resolves late at every change", crossing_name[index]));
-      end else begin
-        check(late[index] == 0, $sformatf("%s resolves on time", crossing_name[index]));
-      end
-    end
+    report_crossings();
     check(reached > 0, "a case reaches design review case E2");
     $display("ring_node_stale_echo_tb: %0d cases, %0d reach design review case E2, %0d of them with main_down released on a stale echo, %0d checks, %0d failures",
              cases, reached, reached_stale, checks, failures);

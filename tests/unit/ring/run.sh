@@ -56,10 +56,10 @@ record() {
 
 # RING_UNIT_RTL names another folder of the ring node's RTL, such as the
 # patched copy of release 1.1: the file lists are copied with rtl/ pointing
-# there.
+# there, and a list that includes another one takes its copy.
 if [ -n "${RING_UNIT_RTL:-}" ]; then
-  for list in files files_late files_stale_echo files_drop_report wrappers; do
-    sed "s|^rtl/|$RING_UNIT_RTL/|" "tests/unit/ring/$list.f" > "$work/$list.f"
+  for list in files rtl_late files_late files_stale_echo files_drop_report wrappers; do
+    sed -e "s|^rtl/|$RING_UNIT_RTL/|" -e "s|^-f tests/unit/ring/|-f $work/|" "tests/unit/ring/$list.f" > "$work/$list.f"
   done
   lists=$work
 else
