@@ -187,3 +187,110 @@ from the other two::
   make mutant-equivalence MUTANTS="visible_error_kind server_load_queue link_echo_raise lane_ends_high"
   make mutant-equivalence MUTANTS=server_load_queue MUTANT_SCOPES="paced ring" MUTANT_UNSET=chosen_after_reset
   make mutant-equivalence MUTANTS=lane_ends_high MUTANT_UNSET=chosen_after_reset
+
+Survivor 109 on release 1.4
+---------------------------
+
+Release 1.4's mutant run lists survivor 109 again, at line 111
+of release 1.4's ``ring_server.sv``. We rebuilt the sign-off's bench from the
+copies of releases 1.3 and 1.4 in Verilator, in two states with unique
+starts, with the survivor written into ``ring_server.sv`` as in
+``server_load_queue`` and the first clock's period added last to each run.
+Every run passed on both copies, from zeros and from all ones, with no
+``MISMATCH`` line:
+
+.. list-table::
+   :header-rows: 1
+
+   * - copy
+     - start
+     - runs passed
+   * - release 1.3 with the survivor
+     - zeros, all ones
+     - 12 of 12, 12 of 12
+   * - release 1.4 with the survivor
+     - zeros, all ones
+     - 12 of 12, 12 of 12
+
+So release 1.3's bench does not kill the survivor either. Why release 1.3's
+mutant run did not list it was not found: its ``mutants.csv`` is not kept
+with the run records. Release 1.4's change (``eco/ring_reset/ring_reset.patch``
+and its two later steps) leaves the ring link's rule that the request word is
+written only while the phase is idle, which dates from release 1.1, and
+changes no reader of ``load_queue``.
+
+The survivor's register holds the word in the capture and copies it at every
+other ``clk`` edge. ``load_queue`` is read only by a load's write, which
+comes with ``load_valid``, and by the counter sample, with ``read_valid``
+in the cycle after the capture, and the macros' address pins take it only
+while their enable is low. So the survivor differs at a port only if the
+word changes between the edge before a capture and such a read. The ring link
+writes the word when it takes a request, and flips ``request_toggle`` in the
+same edge or later, so the word has stood for a whole ``clk`` cycle when the
+synchronized toggle opens the capture. Until the load is written the
+acknowledge does not move, except in the edge in which a freeze withdraws the
+load, so the ring side cannot see an idle phase and take the next request.
+
+We checked this in two ways. ``make load-queue-bench`` binds
+``tests/cases/mutants/load_queue_checks.sv`` into the ring server of the
+bench and compares the survivor's register with ``load_queue`` at every read.
+``make load-queue-proof`` proves the same with sby on the ring node view,
+from power-up and at any clock ratio. Its surroundings are the view's and the
+reset rules of *NVMe/TCP transmit digest engine: interface* (section Resets),
+counted in rounds in which each clock has risen at least once: both resets low
+together for twenty rounds, ``rst_n`` low for four rounds and ``ring_rst_n``
+for two ``ring_clk`` edges, and a reset that does not overlap the other at
+least four rounds after its release. The proof also asserts that the word
+does not change in a capture cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - input
+     - result
+   * - load_queue checks, 12 runs
+     - release 1.4
+     - 12 passed, 3,000 loads and 2,117 counter reads checked, none different
+   * - load_queue checks, 12 runs
+     - release 1.3
+     - 12 passed, 2,294 loads and 1,723 counter reads checked, none different
+   * - load_queue checks, ``ring_ratio`` at 5.0 ns
+     - release 1.4 with ``link_word_always.patch``
+     - fired: ``load written to queue 1b9, survivor 109 would write bd``
+   * - proof, prove (abc pdr)
+     - release 1.4
+     - proved, 656 s (make load-queue-proof: 1,167 s)
+   * - proof, cover (smtbmc, depth 100)
+     - release 1.4
+     - both reads reached in step 67, 42 s
+   * - proof, prove (abc pdr)
+     - release 1.0
+     - failed assertion, step 96 or 99 (two runs), 88 s and 171 s
+
+An earlier form of the proof's surroundings had the spacing rule written
+wrongly, so that ``ring_rst_n`` could fall one step after ``rst_n`` rose. It
+failed the counter-read assertion in step 87: a stale toggle opened a capture
+in which the ring side took request B, so ``load_queue`` got B's index and the
+survivor kept A's. The survivor therefore stays hidden only as long as the
+reset rules hold.
+
+On release 1.0 one run failed the load's assertion and the other the
+capture's, both with the word changing while the server read it. The lines
+of the prove tasks on releases 1.4 and 1.0, the second shortened::
+
+  SBY  0:25:44 [load_queue_proof_prove] summary: engine_0 (abc pdr) returned PASS
+  SBY  0:25:44 [load_queue_proof_prove] DONE (PASS, rc=0)
+  SBY  0:25:44 [load_queue_proof_prove] summary:   failed assertion ... at .../load_queue_proof.sv:169.9-169.46 step 96
+
+Not checked: the proof's synchronizers resolve at their first edge, as the
+bench's do, and the view's context store is the free ``load_ready`` of
+``ring_node_view.sv``. A span of n cycles of the slower clock can hold one
+round less than n, so the proof's reset rules may ask for one cycle more
+than the specification's. The four-state reset check was not run with the
+survivor.
+
+The checks are run with::
+
+  make load-queue-bench load-queue-bench-selftest
+  make load-queue-proof load-queue-proof-selftest

@@ -470,3 +470,76 @@ region-checks:
 	done; \
 	if [ -n "$$failed" ]; then echo "region checks failed:$$failed"; exit 1; fi; \
 	echo "region checks passed"
+
+# Survivor 109 of release 1.4's mutant run
+# The survivor loads the ring server's load_queue from the request word in every cycle without
+# a capture. It can differ from the RTL only where the context store or the counter read takes
+# load_queue while the word differs from the one captured. load-queue-proof proves on release
+# 1.4's ring node, from power-up under the specification's reset rules and at any clock ratio,
+# that the survivor's register equals load_queue at every such read. load-queue-bench checks
+# the same at every read of every bench run. Each has a self-test on a bad input.
+LOAD_QUEUE_DIR := $(BUILD)/load_queue
+LOAD_QUEUE_CASES := tests/cases/mutants
+LOAD_QUEUE_RTL := reset_sync.sv sync_2ff.sv ring_link.sv ring_server.sv ring_node.sv
+
+# Proof over the RTL folder $(1) in folder $(2): the sby tasks $(3)
+load_queue_proof = rm -rf $(2) && mkdir -p $(2) \
+	&& { echo "read_slang $(addprefix $(abspath $(1))/,$(LOAD_QUEUE_RTL)) $(abspath $(LOAD_QUEUE_CASES)/ring_node_view.sv) --top ring_node_view"; \
+		echo "read_verilog -sv -formal $(abspath $(LOAD_QUEUE_CASES)/load_queue_proof.sv)"; \
+		cat $(LOAD_QUEUE_CASES)/load_queue_proof.ys; } > $(2)/read.ys \
+	&& { (cd $(2) && yosys -q -s read.ys) > $(2)/read.log 2>&1 || { tail -n 20 $(2)/read.log; exit 1; }; } \
+	&& cp $(LOAD_QUEUE_CASES)/load_queue_proof.sby $(2)/ && (cd $(2) && sby -f load_queue_proof.sby $(3) > sby.log 2>&1); \
+	grep -E '\] (DONE|summary: +(successful proof|failed assertion|reached cover|unreached cover))' $(2)/sby.log
+
+.PHONY: load-queue-proof load-queue-proof-selftest
+load-queue-proof: ring-reset-source
+	@echo "== survivor 109 on release 1.4's ring node"
+	@$(call load_queue_proof,$(RESET_SOURCE)/rtl,$(LOAD_QUEUE_DIR)/proof/release_1.4,prove cover)
+	@$(call region_proved,$(LOAD_QUEUE_DIR)/proof/release_1.4,2) || { echo "FAIL load-queue-proof: not proved"; exit 1; }
+	@echo "load-queue-proof: PASS"
+
+# Release 1.0's ring link takes a new request while the server still reads the last one
+load-queue-proof-selftest:
+	@echo "== survivor 109 on release 1.0's ring node"
+	@$(call load_queue_proof,rtl,$(LOAD_QUEUE_DIR)/proof/release_1.0,prove)
+	@$(call region_refuted,$(LOAD_QUEUE_DIR)/proof/release_1.0) || { echo "FAIL load-queue-proof-selftest: no failed assertion"; exit 1; }
+	@echo "load-queue-proof-selftest: release 1.0 failed an assertion"
+
+# The bench of the copy $(1), with the checks bound in, in folder $(2), run with each entry of
+# the copy's plusargs or with $(3) alone. A run passes with BENCH PASS, no check message and a
+# count of checked reads.
+load_queue_bench = rm -rf $(2) && mkdir -p $(2) \
+	&& (cd $(1) && python3 -c 'import json; d = json.load(open("design.json")); \
+		print("\n".join(["-Itb", "-Imodel", "--timescale 1ns/1ps", "tb/cells/fakeram_256x64.sv", "tb/cells/ICGx1_ASAP7_75t_L.sv"] \
+			+ d["files"] + d["bench"]["files"]))'; echo $(abspath $(LOAD_QUEUE_CASES)/load_queue_checks.sv)) > $(2)/files.f \
+	&& { (cd $(1) && MAKEFLAGS= $(call VERILATE_CMD,$(abspath $(2))/files.f,nvme_tx_digest_tb,$(abspath $(2))/obj)) \
+		> $(2)/build.log 2>&1 || { tail -n 20 $(2)/build.log; exit 1; }; } \
+	&& period=$$(cd $(1) && python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])') \
+	&& { if [ -n "$(3)" ]; then echo "$(3)"; else (cd $(1) && python3 -c 'import json; \
+		print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'); fi; } > $(2)/runs.txt \
+	&& missed=0 && run=0 && while read -r args; do \
+		run=$$((run + 1)); log=$(abspath $(2))/run_$$run.log; \
+		(cd $(1) && $(abspath $(2))/obj/Vnvme_tx_digest_tb $$args +period_ns=$$period) > $$log 2>&1; \
+		verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -n 1); \
+		if [ "$$verdict" = "BENCH PASS" ] && ! grep -q 'load_queue checks:' $$log && grep -q 'load_queue checked: [1-9]' $$log; then \
+			echo "pass  $$args ($$(grep -h -o 'load_queue checked: .*' $$log))"; \
+		else \
+			missed=$$((missed + 1)); \
+			reason=$$(grep -m 1 -h -o -E 'load_queue checks:.*|^MISMATCH.*' $$log); \
+			[ -n "$$reason" ] || reason=$$([ "$$verdict" = "BENCH PASS" ] && echo "no read was checked" || echo "$${verdict:-no verdict}"); \
+			echo "FAIL  $$args: $$reason"; \
+		fi; \
+	done < $(2)/runs.txt && echo "$$((run - missed)) passed, $$missed failed" && test $$missed -eq 0
+
+.PHONY: load-queue-bench load-queue-bench-selftest
+load-queue-bench: ring-reset-source
+	@$(call load_queue_bench,$(RESET_SOURCE),$(LOAD_QUEUE_DIR)/bench,)
+
+# A ring link that writes the word of every request to the node must make a check fire
+load-queue-bench-selftest: ring-reset-source
+	@rm -rf $(LOAD_QUEUE_DIR)/word_always && mkdir -p $(LOAD_QUEUE_DIR) && cp -r $(RESET_SOURCE) $(LOAD_QUEUE_DIR)/word_always
+	@patch -s -p1 -d $(LOAD_QUEUE_DIR)/word_always < $(LOAD_QUEUE_CASES)/link_word_always.patch
+	@$(call load_queue_bench,$(LOAD_QUEUE_DIR)/word_always,$(LOAD_QUEUE_DIR)/bench_word_always,+test=ring_ratio +period_ns=5.0); \
+	grep -q 'load_queue checks:' $(LOAD_QUEUE_DIR)/bench_word_always/run_1.log \
+		|| { echo "FAIL load-queue-bench-selftest: no check fired"; exit 1; }; \
+	echo "load-queue-bench-selftest: a check fired on the bad input"
