@@ -403,7 +403,9 @@ states. A new bench run reaches row E5 at ``clk`` 5.0 ns and fails on release
 1.3, and the ring node's unit testbench now reaches rows E2 and F1 with
 synchronizers that resolve late. Survivor 90 fails the four-state reset
 check, which now sends a counter read after both resets, and survivors 14
-and 30 are proved to differ only inside the block (``make region-checks``).
+and 30 are proved to differ only inside the block (``make region-checks``),
+and so is survivor 109, new in this release's mutant run (``make
+load-queue-proof``).
 The hand-off netlist's proof is decided for every release, guided by the
 stages of its own RTL's synthesis.
 
@@ -429,8 +431,8 @@ Open points of release 1.4
 None of these fails a sign-off check.
 
 * Sign-off survivor 109, the ring server's ``load_queue`` taking the request
-  word outside the capture, survives release 1.4's bench, where releases 1.2
-  and 1.3 killed it (run record eco-ring-reset).
+  word outside the capture, survives the bench; it is proved to differ only
+  inside the block (run record eco-ring-reset), as 14 and 30 are.
 * Row E5 is reached by the bench only near ``clk`` 5.0 ns, with one cycle of
   margin, and rows E2 and F1 only by the ring node's unit testbench, whose
   synchronizers can resolve late.

@@ -186,7 +186,7 @@ Survivors
 ---------
 
 The sign-off's mutant check draws survivors 14, 30 and 90 again from release
-1.4's RTL, with the same descriptions as in release 1.2.
+1.4's RTL, with the same descriptions as in release 1.2, and adds 109.
 
 * 90, the ``clk`` side's shared-reset history never built, leaves
   ``ring_echo`` and, in release 1.4, ``dropped_echo`` uncleared by a reset of
@@ -212,6 +212,18 @@ The sign-off's mutant check draws survivors 14, 30 and 90 again from release
   and 1,340 s, which is why the proof is split at the writer. The sign-off
   still counts 14 and 30 as survivors, since its design check refuses a
   checker bound into the block.
+* 109 lets ``load_queue`` follow the request word in every cycle without a
+  capture. Release 1.3's bench does not kill it either, from zero or all-ones
+  starts, so the earlier runs had most likely not drawn it. It can differ
+  only if the request word changes between the edge before a capture and the
+  read of ``load_queue``, which the ring link's idle-phase write rule
+  excludes. ``make load-queue-proof`` proves that on the ring node from
+  power-up at any clock ratio under the reset rules (sby, ``abc pdr``,
+  656 s, both reads covered), and the same proof fails on release 1.0's ring
+  link at step 96. A checker bound into the ring server confirms it in every
+  bench run (``make load-queue-bench``: 3,000 loads and 2,117 counter reads)
+  and fires on a ring link that rewrites the word. Section *Survivor 109 on
+  release 1.4* of run record mutant-equivalence has the details.
 
 Models
 ------
@@ -262,9 +274,9 @@ the four-state reset check with its counter read, the SLVT share of 2.55%
 and the clock arrivals at the port registers). The timing exceptions cover
 1,252 endpoints, against 1,676 in release 1.3 and 1,232 in release 1.0,
 since the raw reset ports no longer reach the ring node's logic. The mutant
-check draws survivor 109 again (the ring server's ``load_queue`` taking the
-word outside the capture), which releases 1.2 and 1.3 had killed, and
-counts 28 of 30 and 18 of 20 in control logic.
+check draws survivor 109 (the ring server's ``load_queue`` taking the
+word outside the capture), which the runs of releases 1.2 and 1.3 did not
+list, and counts 28 of 30 and 18 of 20 in control logic.
 
 .. list-table::
    :header-rows: 1
@@ -351,8 +363,9 @@ fails the check (``make handoff-check-selftest``).
 Not checked
 -----------
 
-* Survivor 109 was not killed or proved. Releases 1.2 and 1.3 killed it, and
-  why release 1.4's bench no longer does was not settled.
+* Survivor 109 is proved unobservable, not killed; the proof's synchronizers
+  resolve at their first edge, and it counts the reset rules in rounds of
+  both clocks, which can ask one cycle more than the specification.
 * Row E5 is reached by the bench only near ``clk`` 5.0 ns, with a margin of
   one cycle; rows E2 and F1 only by the ring node's unit testbench.
 * The benches' one-cycle ring resets are shorter than the two cycles that

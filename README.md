@@ -63,7 +63,7 @@ Closed:
 - The list of open items that the sign-off command reads, which is empty.
 
 Open, none failing a sign-off check (release history, section *Open points*):
-- Sign-off survivor 109 (the ring server's `load_queue` outside the capture), killed in releases 1.2 and 1.3, survives release 1.4's bench (run record eco-ring-reset).
+- Sign-off survivors 14, 30 and 109 are counted by the mutant check, though each is proved to differ only inside the block; their checkers cannot join the sign-off's bench (test plan, section *Release 1.4 runs*).
 - Row E5 is reached only near `clk` 5.0 ns, with a margin of one cycle (test plan, section *Release 1.4 runs*); rows E2 and F1 only in the ring node's unit testbench, whose synchronizers can resolve late.
 - The benches pulse `ring_rst_n` for one cycle in places, where the specification now asks for two (design review, row F5).
 - 84,256 placed cells against an estimate of about 50,000 (plan, section *Size*).
@@ -98,6 +98,7 @@ checks of release 1.4, whose mutant check repeats the testbench with its
 | `make equivalence`, `make eco-equivalence-patched`, `make mutant-equivalence` | synthesized netlists, and surviving mutants, against their RTL |
 | `make model`, `make model-full` | the Murphi models, the ring crossing's at full size (outside CI; installs Debian's `rumur` where it is missing) |
 | `make region-checks` | the digest writer's region rules, under which mutants 14 and 30 equal the RTL, proved on the RTL and checked in every bench run, with each check's self-test |
+| `make load-queue-proof`, `make load-queue-bench` | survivor 109 of release 1.4, whose `load_queue` equals the ring server's at every read, proved on the ring node from power-up and checked in every bench run (`-selftest` targets for the bad inputs) |
 
 To build and sign off a release (release history, section *Building a release*):
 
