@@ -27,8 +27,10 @@ reset ports reach only their synchronizers again (run record
 eco-ring-reset). Figures come from its release run release-1.4 unless the
 table says otherwise, and those resting on the macro's typical-only Liberty
 are estimates (see the [release history](doc/releases.rst)). The commits
-after 23d5500 add documents and run records only, and change no layout
-script, configuration or check that the run used.
+after 23d5500 add documents, run records, the unguided hand-off netlist
+check of release 1.4, the proof of survivor 109 and a shared harness of two
+unit testbenches, and change no layout script, configuration or check that
+the run used.
 
 | target | required | measured | run | state |
 |---|---|---|---|---|
@@ -50,7 +52,7 @@ script, configuration or check that the run used.
 | static IR drop | at most 3% on each rail | 0.51% (3.56 mV) VDD, 0.49% (3.42 mV) VSS at 109.4 mW | release-1.4 | met |
 | DRC | no class of error beyond a stock block's | 0 violations on the 72 of 357 windows drawn | release-1.4, drc-coverage for release 1.0 | met on the windows drawn |
 | LVS | clean | clean, metal traced to the cell pins | release-1.4 | met |
-| mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30 and 18 of 20; survivors 14 and 30 proved to differ only inside the block, 90 killed by the four-state reset check | release-1.4, region-checks | met |
+| mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30 and 18 of 20; survivors 14, 30 and 109 proved to differ only inside the block, 90 killed by the four-state reset check | release-1.4, region-checks, load-queue-proof | met |
 | coverage | 90% of lines and of branches | 99.3% of lines, 98.4% of branches | release-1.4 | met |
 | power and cells, kept from release 1.3 | at most 109.5 mW and 85,091 cells | 109.40 mW, 84,256 cells | release-1.4 | met |
 | ring reset ECO | every request that the ring node takes gets an answer, a count, or for a load a write; `[frozen]` ports, pins, outline, clock tree and logic outside the ECO's scope; setup at least +15.5 ps | link model passes at full size, bench run of design review row E5 fails on release 1.3 and passes; 1,307 cells in, 1,312 out, none moved | release-1.4, run record eco-ring-reset | met |
@@ -67,7 +69,7 @@ Open, none failing a sign-off check (release history, section *Open points*):
 - Row E5 is reached only near `clk` 5.0 ns, with a margin of one cycle (test plan, section *Release 1.4 runs*); rows E2 and F1 only in the ring node's unit testbench, whose synchronizers can resolve late.
 - The benches pulse `ring_rst_n` for one cycle in places, where the specification now asks for two (design review, row F5).
 - 84,256 placed cells against an estimate of about 50,000 (plan, section *Size*).
-- 1,192 hold cells remain, 631 of them on pass-through pipeline registers on different clock leaves (run records hold-by-class and power-recovery).
+- About 1,190 hold cells remain from release 1.3, 631 of them on pass-through pipeline registers on different clock leaves (run records hold-by-class and power-recovery).
 - The registers, which draw 19.9 of the 109.4 mW, and the clock tree are as release 1.0 left them (run record power-recovery).
 - DRC draws 72 of 357 windows, and the four macro abutments are unchecked but for 6 um of each south one (run record drc-coverage).
 - The abstract obstructs every layer over the block, M8 and M9 included (run record handoff-readback).
