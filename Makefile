@@ -224,3 +224,4 @@ ci-floorplan: check-floorplan
 -include flow/eco.mk
 -include flow/recovery.mk
 -include flow/ring_reset.mk
+-include flow/two_lane.mk
