@@ -170,17 +170,19 @@ mutant-equivalence-case:
 
 # Continuous integration: function checks of the released design (release 1.4, the patched
 # copy that make builds from eco/ and eco/ring_reset) and the lock, design and bench of release 1.0, the flow through
-# placement, equivalence of its netlist, the early sign-off checks and the floorplan check.
+# placement, equivalence of its netlist, the early sign-off checks and the floorplan check,
+# and the same for the two-lane derivative (flow/two_lane.mk).
 # Each step runs even when an earlier one failed, and the summary counts them. The
 # function steps and the layout steps run side by side, each group in its order, with
 # each step's output in its own log that is shown when the step ends.
 CI_DIR := $(BUILD)/ci
 CI_FUNCTION_STEPS := function function-1.0 units
 CI_LAYOUT_STEPS := place equivalence-placed early floorplan
-CI_STEPS := $(CI_FUNCTION_STEPS) $(CI_LAYOUT_STEPS)
+CI_TWO_LANE_STEPS := two-lane-function two-lane-place two-lane-equivalence-placed two-lane-early two-lane-floorplan
+CI_STEPS := $(CI_FUNCTION_STEPS) $(CI_LAYOUT_STEPS) $(CI_TWO_LANE_STEPS)
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
-ci: eco-source ring-reset-source
+ci: eco-source ring-reset-source two-lane-source
 	@mkdir -p $(CI_DIR); rm -f $(CI_DIR)/*.verdict; \
 	run_steps() { \
 		for step in "$$@"; do \
@@ -190,7 +192,7 @@ ci: eco-source ring-reset-source
 			echo "== ci step $$step"; tail -n 25 $(CI_DIR)/$$step.log; echo "ci step $$step: $$verdict ($$(( $$(date +%s) - start )) s)"; \
 		done; \
 	}; \
-	run_steps $(CI_FUNCTION_STEPS) & run_steps $(CI_LAYOUT_STEPS) & wait; \
+	run_steps $(CI_FUNCTION_STEPS) & run_steps $(CI_LAYOUT_STEPS) & run_steps $(CI_TWO_LANE_STEPS) & wait; \
 	passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 		if grep -qs '^PASS' $(CI_DIR)/$$step.verdict; then passed=$$((passed+1)); else failed=$$((failed+1)); echo "failed: $$step"; fi; \
@@ -221,6 +223,20 @@ ci-early:
 	signoff run signoff/$(DESIGN).toml --early $(FLOW_DIR)/detail_place.def --out $(CI_DIR)/early
 
 ci-floorplan: check-floorplan
+
+# The two-lane derivative: function checks on its RTL, its flow through placement, the placed
+# netlist's equivalence, the early checks and the floorplan check
+ci-two-lane-function:
+	signoff run signoff/$(DESIGN)_two_lane.toml --only lock,design,bench,mutants,coverage --out $(CI_DIR)/two_lane_function
+
+ci-two-lane-place: two-lane-place
+
+ci-two-lane-equivalence-placed: two-lane-equivalence-placed
+
+ci-two-lane-early:
+	signoff run signoff/$(DESIGN)_two_lane.toml --early $(TWO_LANE_DIR)/flow/detail_place.def --out $(CI_DIR)/two_lane_early
+
+ci-two-lane-floorplan: two-lane-check-floorplan
 -include flow/eco.mk
 -include flow/recovery.mk
 -include flow/ring_reset.mk

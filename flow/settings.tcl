@@ -162,3 +162,8 @@ set filler_masters {
 if {"R" in $threshold_flavors} {
   lappend filler_masters FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
 }
+
+# A derivative's own settings, over these
+if {[info exists ::env(FLOW_SETTINGS)]} {
+  source $::env(FLOW_SETTINGS)
+}

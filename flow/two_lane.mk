@@ -35,3 +35,115 @@ $(TWO_LANE_SYNTH_NETLIST): RTL_FILES := $(TWO_LANE_RTL_FILES)
 $(TWO_LANE_SYNTH_NETLIST): $(TWO_LANE_SOURCE)/eco_design.json FORCE
 	@mkdir -p $(TWO_LANE_SYNTH_DIR)
 	$(call content_stage,$(TWO_LANE_SYNTH_DIR)/synth.stamp,$(TWO_LANE_RTL_FILES) $(SYNTH_SDC) $(SYNTH_SCRIPT) /opt/signoff/sdc.tcl $(SYNTH_LIBS),$(RESET_SYNTH_CMD),$@ $(TWO_LANE_SYNTH_DIR)/stages)
+
+# Layout
+# The release flow's stage rules, evaluated once more for the derivative's folder, netlist and
+# settings. FLOW_DIR and FLOW_COMMON are read when each rule is made, and the recipes take
+# the derivative's values from the variables below, private to its targets.
+TWO_LANE_FLOW_DIR := $(TWO_LANE_DIR)/flow
+TWO_LANE_SETTINGS := flow/two_lane_settings.tcl
+RELEASE_FLOW_DIR := $(FLOW_DIR)
+RELEASE_FLOW_COMMON := $(FLOW_COMMON)
+FLOW_DIR := $(TWO_LANE_FLOW_DIR)
+FLOW_COMMON := $(RELEASE_FLOW_COMMON) $(TWO_LANE_SETTINGS)
+
+$(eval $(call layout_stage,floorplan,,$(TWO_LANE_SYNTH_NETLIST)))
+$(eval $(call layout_stage,scan_swap,floorplan))
+$(eval $(call layout_stage,macros,scan_swap))
+$(eval $(call layout_stage,pdn,macros))
+$(eval $(call layout_stage,pins,pdn))
+$(eval $(call layout_stage,global_place,pins))
+$(eval $(call layout_stage,scan_stitch,global_place))
+$(eval $(call layout_stage,detail_place,scan_stitch))
+$(eval $(call layout_stage,cts,detail_place,$(FLOW_TIMING)))
+$(eval $(call layout_stage,scan_order,cts))
+$(eval $(call layout_stage,cts_repair,scan_order,$(FLOW_TIMING)))
+$(eval $(call layout_stage,shift_repair,cts_repair,$(FLOW_TIMING) constraints/shift.sdc))
+$(eval $(call layout_stage,global_route,shift_repair,$(FLOW_TIMING)))
+$(eval $(call layout_stage,detail_route,global_route,$(FLOW_TIMING)))
+$(eval $(call layout_stage,final,detail_route,$(FLOW_TIMING)))
+
+FLOW_DIR := $(RELEASE_FLOW_DIR)
+FLOW_COMMON := $(RELEASE_FLOW_COMMON)
+
+TWO_LANE_COMMON := $(RELEASE_FLOW_COMMON) $(TWO_LANE_SETTINGS)
+TWO_LANE_ENV = FLOW_BUILD_DIR=$(TWO_LANE_FLOW_DIR) FLOW_NETLIST=$(TWO_LANE_SYNTH_NETLIST) FLOW_SDC=$(FLOW_SDC) \
+	FLOW_THREADS=$(LAYOUT_THREADS) FLOW_SETTINGS=$(TWO_LANE_SETTINGS)
+$(TWO_LANE_FLOW_DIR)/%: private FLOW_DIR = $(TWO_LANE_FLOW_DIR)
+$(TWO_LANE_FLOW_DIR)/%: private FLOW_ENV = $(TWO_LANE_ENV)
+$(TWO_LANE_FLOW_DIR)/detail_route.odb: private LAYOUT_THREADS = $(ROUTE_THREADS)
+
+# Timing and congestion of the placed design, its pictures, and the routed block's GDS and pictures
+$(TWO_LANE_FLOW_DIR)/reports/place_paths.rpt: $(TWO_LANE_FLOW_DIR)/detail_place.odb FORCE
+	$(call content_stage,$(TWO_LANE_FLOW_DIR)/place_report.stamp,flow/place_report.tcl $(TWO_LANE_COMMON) $(TWO_LANE_FLOW_DIR)/detail_place.odb,$(FLOW_ENV) $(call LAYOUT_CMD,flow/place_report.tcl,$(TWO_LANE_FLOW_DIR)/place_report.log) > /dev/null || { tail -n 30 $(TWO_LANE_FLOW_DIR)/place_report.log; exit 1; },$@)
+
+$(TWO_LANE_FLOW_DIR)/place.png: $(TWO_LANE_FLOW_DIR)/detail_place.odb $(TWO_LANE_FLOW_DIR)/reports/place_paths.rpt FORCE
+	$(call content_stage,$(TWO_LANE_FLOW_DIR)/picture.stamp,flow/picture.tcl $(TWO_LANE_COMMON) $(TWO_LANE_FLOW_DIR)/detail_place.def $(TWO_LANE_FLOW_DIR)/reports/congestion.rpt,FLOW_SETTINGS=$(TWO_LANE_SETTINGS) $(FLOW_PICTURE_CMD),$@ $(TWO_LANE_FLOW_DIR)/place_congestion.png)
+
+$(TWO_LANE_FLOW_DIR)/final.gds: $(TWO_LANE_FLOW_DIR)/final.odb FORCE
+	$(call content_stage,$(TWO_LANE_FLOW_DIR)/gds.stamp,flow/gds.py $(TWO_LANE_FLOW_DIR)/final.def,$(FLOW_GDS_CMD),$@)
+
+$(TWO_LANE_FLOW_DIR)/routed.png: $(TWO_LANE_FLOW_DIR)/final.odb FORCE
+	$(call content_stage,$(TWO_LANE_FLOW_DIR)/routed_picture.stamp,flow/picture.tcl $(TWO_LANE_COMMON) $(TWO_LANE_FLOW_DIR)/final.def $(TWO_LANE_FLOW_DIR)/reports/route_congestion.rpt,FLOW_SETTINGS=$(TWO_LANE_SETTINGS) $(FLOW_ROUTED_PICTURE_CMD),$@ $(TWO_LANE_FLOW_DIR)/routed_wires.png $(TWO_LANE_FLOW_DIR)/routed_small.png)
+
+.PHONY: two-lane-floorplan two-lane-place two-lane-layout two-lane-check-floorplan
+two-lane-floorplan: $(TWO_LANE_FLOW_DIR)/pins.odb
+two-lane-place: $(TWO_LANE_FLOW_DIR)/detail_place.odb $(TWO_LANE_FLOW_DIR)/reports/place_paths.rpt $(TWO_LANE_FLOW_DIR)/place.png
+two-lane-layout: $(TWO_LANE_FLOW_DIR)/final.odb $(TWO_LANE_FLOW_DIR)/final.gds $(TWO_LANE_FLOW_DIR)/routed.png
+
+# Floorplan and scan targets on the derivative's placed design
+two-lane-check-floorplan: $(TWO_LANE_FLOW_DIR)/detail_place.odb
+	FLOW_SETTINGS=$(TWO_LANE_SETTINGS) FLOW_CHECK_DEF=$(TWO_LANE_FLOW_DIR)/detail_place.def openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+# Cells by module, from the synthesis script's modules view
+$(TWO_LANE_SYNTH_DIR)/modules/cells_by_module.rpt: SYNTH_DIR := $(TWO_LANE_SYNTH_DIR)
+$(TWO_LANE_SYNTH_DIR)/modules/cells_by_module.rpt: RTL_FILES := $(TWO_LANE_RTL_FILES)
+$(TWO_LANE_SYNTH_DIR)/modules/cells_by_module.rpt: $(TWO_LANE_SOURCE)/eco_design.json FORCE
+	@mkdir -p $(TWO_LANE_SYNTH_DIR)/modules
+	$(call content_stage,$(TWO_LANE_SYNTH_DIR)/modules/synth.stamp,$(TWO_LANE_RTL_FILES) $(SYNTH_SDC) $(SYNTH_SCRIPT) /opt/signoff/sdc.tcl $(SYNTH_LIBS),$(SYNTH_MODULES_CMD),$@)
+
+.PHONY: two-lane-modules
+two-lane-modules: $(TWO_LANE_SYNTH_DIR)/modules/cells_by_module.rpt
+	@cat $(TWO_LANE_SYNTH_DIR)/modules/modules.rpt
+
+# Equivalence of the placed netlist, with the scan chains stitched, with the derivative's RTL,
+# guided by its own synthesis
+TWO_LANE_CHECK_DIR := $(TWO_LANE_DIR)/checks
+TWO_LANE_PLACED_NETLIST := $(TWO_LANE_CHECK_DIR)/netlists/detail_place.v
+
+.PHONY: two-lane-equivalence-placed two-lane-equivalence-placed-run
+two-lane-equivalence-placed: $(TWO_LANE_FLOW_DIR)/detail_place.odb
+	$(MAKE) --no-print-directory $(TWO_LANE_PLACED_NETLIST) CHECK_FLOW_DIR=$(TWO_LANE_FLOW_DIR) CHECK_DIR=$(TWO_LANE_CHECK_DIR)
+	$(MAKE) --no-print-directory two-lane-equivalence-placed-run
+two-lane-equivalence-placed-run: EQUIVALENCE_DIR := $(TWO_LANE_DIR)/equivalence_placed
+two-lane-equivalence-placed-run: SYNTH_DIR := $(TWO_LANE_SYNTH_DIR)
+two-lane-equivalence-placed-run: SYNTH_NETLIST := $(TWO_LANE_PLACED_NETLIST)
+two-lane-equivalence-placed-run: RTL_FILES := $(TWO_LANE_RTL_FILES)
+two-lane-equivalence-placed-run:
+	$(call content_stage,$(EQUIVALENCE_DIR)/equivalence.stamp,$(RTL_FILES) $(SYNTH_NETLIST) $(SYNTH_LIBS),$(EQUIVALENCE_STEPS),$(EQUIVALENCE_DIR)/report.json)
+
+# Constraints and taps of the placed design, by the sign-off command
+.PHONY: two-lane-check-early
+two-lane-check-early: $(TWO_LANE_FLOW_DIR)/detail_place.odb
+	signoff run signoff/$(DESIGN)_two_lane.toml --early $(TWO_LANE_FLOW_DIR)/detail_place.def --out $(TWO_LANE_DIR)/early
+
+# The project's own checks on the derivative's routed block: scan shift through every chain,
+# reset in four states on its RTL and synthesized netlist, SLVT share and clock arrivals. Our
+# simulator runs of the RTL need models of the kit cells in its reset synchronizer, which
+# the bench patch adds to tb/cells.
+TWO_LANE_CELL_MODELS := $(addprefix $(TWO_LANE_SOURCE)/tb/cells/,NAND2x1_ASAP7_75t_L.sv OA21x2_ASAP7_75t_L.sv)
+
+.PHONY: two-lane-own-checks signoff-two-lane
+two-lane-own-checks: $(TWO_LANE_SYNTH_NETLIST)
+	$(MAKE) --no-print-directory own-check-cells
+	$(MAKE) --no-print-directory own-checks CHECK_FLOW_DIR=$(TWO_LANE_FLOW_DIR) CHECK_DIR=$(TWO_LANE_CHECK_DIR) \
+		RTL_FILES="$(TWO_LANE_RTL_FILES) $(TWO_LANE_CELL_MODELS)" SYNTH_NETLIST=$(TWO_LANE_SYNTH_NETLIST)
+
+# Sign-off of the derivative: the sign-off command under its own configuration, then the own
+# checks and the floorplan check. Every step runs even if an earlier one fails.
+signoff-two-lane: two-lane-layout
+	status=0; \
+	signoff run signoff/$(DESIGN)_two_lane.toml $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory two-lane-own-checks || status=1; \
+	$(MAKE) --no-print-directory two-lane-check-floorplan || status=1; \
+	exit $$status
