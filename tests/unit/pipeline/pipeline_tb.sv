@@ -3,9 +3,10 @@
 // cases P1 to P7 of the context store model (+scenario=p1 .. p7).
 `timescale 1ps/1ps
 
-module pipeline_tb;
+module pipeline_tb #(
+  parameter int FOLD_LANES = 1
+);
 
-  localparam int FOLD_LANES = 1;
   localparam int QUEUES = 3;
   localparam logic [5:0] NODE = 6'd9;
   localparam logic [31:0] POLY = 32'h82F63B78;
@@ -673,15 +674,22 @@ module pipeline_tb;
 
   // P2: a charged beat holds stages 1 to 4 at edge 3 while one-beat segments
   // of two queues of a bank are in stages 1 and 3; a stall follows at edge 4.
+  // The second beat of queue 2's segment ends two digests with a header open,
+  // and with two lanes a third digest, the DDGST before them.
   task automatic case_p2();
     offer_t offers [$];
+    int     first;
     repeat (10) add_pdu(0);
     repeat (10) add_pdu(1);
     add_header_pdu(2);
-    add_data_pdu(2, 36);
+    add_data_pdu(2, (FOLD_LANES == 1) ? 36 : 37);
     repeat (3) add_header_pdu(2);
     repeat (4) add_pdu(2);
     prime();
+    first = cursor[2];
+    if (beat_charge(2, first + 64, 64) != 1) begin
+      fail_case($sformatf("the second beat of queue 2 has charge %0d, not 1", beat_charge(2, first + 64, 64)));
+    end
     start_case(-2);
     stall_at[base + 4] = 1'b1;
     offers = '{'{-2, 2, 128}, '{0, 0, 60}, '{2, 1, 60}};
@@ -793,16 +801,27 @@ module pipeline_tb;
     run_offers(offers);
   endtask
 
-  // P7: three-beat segments of queue 0 at edges 0 and 3, every beat charged,
-  // with a ring load seen at edge 3. The load must be written within 18
-  // cycles, and the segment after it use the loaded context.
+  // P7: three-beat segments of queue 0 at edges 0 and 3, every beat charged
+  // once, with a ring load seen at edge 3. The load must be written within
+  // 18 cycles, and the segment after it use the loaded context. With one
+  // lane 28-byte PDUs end two or three digests in each beat. With two, a
+  // data PDU of one byte after each of them adds its DDGST, so that each
+  // beat ends three with a header open.
   task automatic case_p7();
     offer_t offers [$];
     longint launch;
     int     loaded;
     int     first;
     add_header_pdu(0);
-    repeat (14) add_header_pdu(0);
+    if (FOLD_LANES == 1) begin
+      repeat (14) add_header_pdu(0);
+    end else begin
+      repeat (6) begin
+        add_header_pdu(0);
+        add_data_pdu(0, 1);
+      end
+      add_header_pdu(0);
+    end
     repeat (2) add_data_pdu(0, 70);
     add_header_pdu(1);
     add_header_pdu(2);
@@ -810,8 +829,8 @@ module pipeline_tb;
     first = cursor[0];
     loaded = next_pdu_start(0, cursor[0] + 384);
     for (int beat = 0; beat < 6; beat++) begin
-      if (beat_charge(0, first + 64 * beat, 64) == 0) begin
-        fail_case($sformatf("beat %0d is not charged", beat));
+      if (beat_charge(0, first + 64 * beat, 64) != 1) begin
+        fail_case($sformatf("beat %0d has charge %0d, not 1", beat, beat_charge(0, first + 64 * beat, 64)));
       end
     end
     start_case();
@@ -838,13 +857,21 @@ module pipeline_tb;
   // A start at the last valid byte, at every position of a beat: a one-beat
   // segment ends with the type byte of a PDU whose header digest the next
   // segment finishes. The start counts as open for the charge, and the next
-  // beat continues its header from the type byte's CRC.
+  // beat continues its header from the type byte's CRC. With more than one
+  // lane a charge needs more digest ends in a beat, so a 28-byte PDU and a
+  // data PDU of one byte follow each drawn one.
   task automatic case_type_end();
     offer_t offers [$];
     int     start;
     int     upto;
     for (int queue = 0; queue < QUEUES; queue++) begin
-      repeat (160) add_pdu(queue);
+      repeat (160) begin
+        add_pdu(queue);
+        if (FOLD_LANES > 1) begin
+          add_header_pdu(queue);
+          add_data_pdu(queue, 1);
+        end
+      end
     end
     for (int position = 0; position < 64; position++) begin
       for (int queue = 0; queue < QUEUES; queue++) begin

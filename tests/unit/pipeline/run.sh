@@ -9,7 +9,21 @@ seed=${1:-1}
 work=${PIPELINE_UNIT_BUILD:-$root/build/rtl/unit}
 rm -rf "$work"
 mkdir -p "$work"
+
+# PIPELINE_UNIT_RTL names another folder of the RTL, such as the two-lane copy, and
+# PIPELINE_UNIT_LANES the FOLD_LANES that the testbench gives the block there. The cell
+# models come from the testbench folder beside that RTL, where a patched copy keeps its
+# own, unless PIPELINE_UNIT_CELLS names another.
+rtl=$(realpath "${PIPELINE_UNIT_RTL:-$root/rtl}")
+lanes=${PIPELINE_UNIT_LANES:-1}
+cells=$(realpath "${PIPELINE_UNIT_CELLS:-$rtl/../tb/cells}")
 cd "$root"
+
+{
+  echo "-G FOLD_LANES=$lanes"
+  ls "$cells"/*.sv
+  sed -e "s|^rtl/|$rtl/|" -e '\|^tb/cells/|d' tests/unit/pipeline/files.f
+} > "$work/files.f"
 
 # The simulator command lines live in tools/tools.mk.
 tool_command() {
@@ -45,7 +59,7 @@ runs=(
   "+scenario=type_end"
 )
 
-simulate=$(tool_command SIMULATE_CMD tests/unit/pipeline/files.f pipeline_tb "$seed")
+simulate=$(tool_command SIMULATE_CMD "$work/files.f" pipeline_tb "$seed")
 for index in "${!runs[@]}"; do
   echo "== simulator, seed $seed, ${runs[$index]}"
   if $simulate +seed="$seed" ${runs[$index]} > "$work/sim_$index.log" 2>&1 && summary_ok "$work/sim_$index.log"; then
@@ -58,7 +72,7 @@ for index in "${!runs[@]}"; do
 done
 
 echo "== Verilator build, seed $seed"
-if $(tool_command VERILATE_CMD tests/unit/pipeline/files.f pipeline_tb "$work/verilate") > "$work/verilate.log" 2>&1; then
+if $(tool_command VERILATE_CMD "$work/files.f" pipeline_tb "$work/verilate") > "$work/verilate.log" 2>&1; then
   for index in "${!runs[@]}"; do
     if "$work/verilate/Vpipeline_tb" +verilator+seed+"$seed" +seed="$seed" ${runs[$index]} \
           > "$work/verilate_run_$index.log" 2>&1 && summary_ok "$work/verilate_run_$index.log"; then
@@ -99,14 +113,14 @@ for mutant in "${mutants[@]}"; do
   IFS='#' read -r name file expression arguments <<< "$mutant"
   folder="$work/broken_$name"
   mkdir -p "$folder"
-  perl -pe "$expression" "rtl/$file" > "$folder/$file"
+  perl -pe "$expression" "$rtl/$file" > "$folder/$file"
   echo "== broken copy $name of $file, $arguments"
-  if cmp -s "rtl/$file" "$folder/$file"; then
+  if cmp -s "$rtl/$file" "$folder/$file"; then
     echo "broken copy $name: the substitution changed nothing: FAILED"
     status=1
     continue
   fi
-  sed "s#^rtl/$file\$#$folder/$file#" tests/unit/pipeline/files.f > "$folder/files.f"
+  sed "s#^$rtl/$file\$#$folder/$file#" "$work/files.f" > "$folder/files.f"
   simulate=$(tool_command SIMULATE_CMD "$folder/files.f" pipeline_tb "$seed")
   if $simulate +seed="$seed" $arguments > "$folder/sim.log" 2>&1 && summary_ok "$folder/sim.log"; then
     echo "broken copy $name passed: FAILED"
