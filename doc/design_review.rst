@@ -429,3 +429,109 @@ and the ``clk`` side counts the load itself, is taken into the *Resets*
 section. Not looked at: ``scan_mode``, metastability beyond one late edge,
 static timing of the held request and answer words, and the rest of the
 block.
+
+The two-lane derivative
+-----------------------
+
+The plan's section *Two-lane derivative* was reviewed before its layout went
+past the first placement, by a reviewer who had no part in it, given only
+the requirements and that section. The reviewer worked the outline, the pin
+and channel counts, the read paths at SS and hold at FF at the new
+distances, the congestion of two lanes at 56%, IR drop at the new power and
+the cell count against the specification's ceiling, from the kit's LEF,
+Liberty and RC figures. Every limit that the reviewer recomputed still
+passed, and the faults were in the evidence and the margins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - T1
+     - medium
+     - The lanes' output registers (x 114 to 142 um) and the tightest gcells
+       (x 118 to 122 um) lie east of the capped middle third (x 54 to
+       108 um). Two lanes and the beat fold need 86 to 100% of the cap's
+       area at 55%, so the second lane spills east where no cap acts, and
+       the section's only evidence that the outline routes was 52 tracks
+       of placement overflow.
+     - The section now gives the routed result on the frozen outline: the
+       global route's overflow, the router's violations and the sign-off
+       DRC. The cap stays where it is, because the first routed pass
+       routed clean with it.
+     - Run two-lane-pass1: global route left 167 tracks of overflow,
+       which the router cleared with 0 violations, and sign-off's DRC
+       passed (run record two-lane-first-pass).
+   * - T2
+     - medium
+     - Bank 0's residue macro is clocked 39 ps late and its inputs miss
+       hold by 8 ps at FF. A delay cell for that costs about 31 ps of its
+       40 ps of input setup at SS, and at the 45 ps that the settings now
+       allow about 46 ps, which leaves no setup. The section said 40 ps was
+       too little to clock the macro early, without saying by how much.
+     - The section now says that the leaf bypass moves the clock 37 ps,
+       which would leave 3 ps of setup against the flow's 10 ps margin, and
+       what the delay cells cost. The window stays at 45 ps for the
+       derivative, with the inputs' setup read on the routed block.
+     - Run two-lane-pass1 (``make two-lane-macro-paths``): bank 0's
+       residue macro keeps 72.0 ps of input setup at SS, the worst macro
+       input 36.6 ps (bank 3's high framing macro), and hold at FF passed
+       in sign-off.
+   * - T3
+     - low
+     - With a macro 45 ps late and repeated wire of up to 175 ps over
+       227 um, the framing read path keeps about 416 ps, not over 500 ps,
+       and the read figures rest on the macro's typical-only Liberty
+       without saying so.
+     - The section gives 57 to 175 ps for the wire, over 400 ps of slack,
+       and marks the read figures as estimates.
+     - Run two-lane-pass1 (``make two-lane-macro-paths``): read paths keep
+       493 to 658 ps at SS, estimates on the typical-only Liberty.
+   * - T4
+     - low
+     - The section said a run of 28-byte responses moves at half the beat
+       rate with one lane. Packed 28-byte responses put three ends into two
+       beats of every seven, so the cost rule gives 7 beats in 9 cycles
+       (78%) with two lanes, and the section's figure did not say what the
+       testbench measures.
+     - The section now says what ``charged_rate_pct`` measures (beats that
+       end two digests and leave a data region open, 50 with one lane and
+       100 with two) and gives the 78% of packed 28-byte responses.
+     - Testbench run ``small_pdus`` on the derivative's RTL prints
+       ``FIGURE charged_rate_pct 100`` beside the model's 100.
+   * - T5
+     - low
+     - The power estimate counted each macro's own 2.8 mW beside the 3 mW
+       that the requirements give for IR, the die growth was 7.1%, not 6%,
+       and the drop was argued from the strap count, though at the same
+       pitch the drop follows the local current density, which rises about
+       26% in the lanes' third, to about 0.65%.
+     - The section says that sign-off counts the macros above the
+       requirements' rule, gives 7.1%, and argues from the local current
+       density.
+     - Sign-off's IR check in run two-lane-pass1 (figures in the run
+       record two-lane-first-pass).
+   * - T6
+     - low
+     - The section gave a 20.65 um channel without the halos inside it,
+       and its halo area could not be rebuilt from the row width.
+     - The section gives the channel between macro edges (20.65 um) and
+       between the 1 um halos (18.65 um), and the halo area as the
+       floorplan script counts it.
+     - The floorplan check of run two-lane-pass1: halos of at least 1 um
+       on all sides, no cell inside a halo.
+
+The review also worked these and found them sound: the core and die from the
+sizing area, the macro share, the stream pins (311 a layer at a 0.376 um
+pitch, against one M4 track in 7.8), the channel escape, the north and south
+pins over the macro rows, the port budgets, the residue loop at about
+350 ps, the read side's hold at FF, the scan chain count, the SLVT share, the
+latency, and the reset bypass's function with ``scan_mode`` low and high. It
+estimated 95,100 to 96,500 placed cells, a reserve of 3,500 to 4,900 under the
+ceiling. Not looked at: where the framing read registers sit relative to the
+locator, the routing demand inside the middle third, and the clock skew at
+each corner.

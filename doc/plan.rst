@@ -719,3 +719,221 @@ out is written beside them, and every counterexample becomes a testbench run.
 The block is flat, so there is no timing across a hierarchy to check. Until
 the design signs off, each miss stands in ``tb/pending``, the one list of
 open items that the sign-off command reads, with its figure.
+
+Two-lane derivative
+-------------------
+
+Release 1.4 has one fold lane, so a beat that ends two digests and leaves a
+data region open costs two cycles. The testbench's ``small_pdus`` run
+measures this case: 64-byte PDUs with both digests, each starting at the same
+byte of its beat, so that every full beat ends one PDU's data digest and the
+next PDU's header digest and leaves that PDU's data open.
+``FIGURE charged_rate_pct`` is the number of such beats that leave in a row,
+times 100, over the cycles they take, and release 1.4 gives 50. The
+derivative, level ``nvme_tx_digest_two_lane``, sets ``FOLD_LANES`` to 2,
+which takes such a beat in one cycle, so the figure must be 100. A beat with
+three digest ends still costs a second cycle with two lanes: packed 28-byte
+responses in long segments put three ends into two beats of every seven and
+move at 7 beats in 9 cycles (78%), as the cost rule states. It
+keeps release 1.4's function, ports, clocks, modes, macros and pin edges,
+and gets an outline of its own, sized from its first synthesis and fixed at
+its RTL freeze.
+
+Sources
+~~~~~~~
+
+The derivative's RTL is release 1.4's patched copy with ``two_lane/rtl.patch``
+on top, which make builds in the build folder (``make two-lane-source``), so
+``rtl/`` and the patches of releases 1.2 to 1.4 stay as they are and make
+still rebuilds those releases. The patch changes two files. The top's default
+``FOLD_LANES`` becomes 2, and the reset synchronizer's scan bypass is built
+from two kit cells (a NAND2 and an OA21). The first synthesis at two lanes
+built the bypass as an AO222 with a third term, ``rst_n`` and the
+synchronized reset, that ``scan_mode`` does not block. That put the raw port
+in front of every synchronous reset, missed the clock by 167 ps on the path
+from ``rst_n`` into the ring counters and relaxed the whole synthesis
+(its log, FLOW-042). With the kit cells the raw port reaches only the
+synchronizer while ``scan_mode`` is low.
+
+Size
+~~~~
+
+The first synthesis at two lanes has 85,050 cells and 14,444 flops, against
+76,488 cells and 14,165 flops for release 1.0's one lane. The table groups
+the modules of a hierarchical run of the same script (86,664 cells) as the
+size table above does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells (estimate, two lanes)
+     - one lane, first synthesis
+     - two lanes, first synthesis
+   * - fold lanes, beat fold, end alignment, residue loop and finish
+     - 30,500
+     - 20,231
+     - 28,557
+   * - pipeline registers
+     - 6,500
+     - 5,087
+     - 5,085
+   * - read registers, write buffers, input and output buffers, context to
+       write-back
+     - 4,000
+     - 13,980
+     - 14,047
+   * - locator, tracker and writer
+     - 7,000
+     - 34,991
+     - 36,795
+   * - ring node and crossing
+     - 1,500
+     - 2,113
+     - 2,058
+   * - clock gates, reset synchronizers and top level
+     - 1,000
+     - 126
+     - 122
+   * - total
+     - 50,500
+     - 76,515
+     - 86,664
+
+The second lane adds about 8,300 cells to the CRC units and 1,800 to the
+locator and writer, which carry a third unit of region masks and digest
+positions. The block is 1.7 times the requirements' estimate of about
+50,000 cells. The layout adds taps, port buffers, the clock tree and repair,
+about 9,000 cells at one lane, so the derivative should place about 95,000
+cells against the specification's ceiling of 100,000. The ceiling leaves
+3,500 to 5,000 cells for hold repair beyond what release 1.4 needed, the
+delay cells of a late macro included.
+
+Outline
+~~~~~~~
+
+The outline follows the formula of the floorplan section with the
+derivative's own cell area, 13,184 um² with every flop counted as its scan
+twin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - cells with scan flops, *C*
+     - 13,184 um²
+   * - taps, from the rows
+     - 122 um²
+   * - free area, (*C* + taps) / 0.56
+     - 23,759 um²
+   * - macros and halos inside the core, *M* + *H*: 12 macros, and in each
+       row a 1 um strip along both sides of each channel and along the band
+     - 8,427 + 2 x ((6 x 16.72 + 6) x 43 − 6 x 16.72 x 42) = 9,143 um²
+   * - core, *W* by height
+     - 162.270 x 203.040 um (32,947 um²)
+   * - die, with 2.16 um margins
+     - 166.590 x 207.360 um (34,544 um²)
+   * - macro share of the core
+     - 25.6%
+   * - pin channel width between macro edges, (162.270 − 6 x 16.72) / 3
+     - 20.65 um (18.65 um between the 1 um halos)
+
+The core is 5.6 um wider and 7.0 um taller than release 1.x's, and the band
+between the macro rows is 117.0 um high. The settings of
+``flow/two_lane_settings.tcl`` hold the derivative's sizing area over the
+release flow's settings, and its stages are the release flow's scripts
+(``flow/two_lane.mk``).
+
+Placement and routing
+~~~~~~~~~~~~~~~~~~~~~
+
+The arrangement is release 1.x's. Stages 1 to 4 sit in the west third of the
+band, the two lanes and the beat fold in the middle third under the 55%
+density cap of run record place-fold-lane-cap, and the residue loop, finish,
+writer and output stage in the east third. In the first placement the
+locator's stage 2 to 4 registers lie between 17 and 78 um from the core's
+west edge, the stage 5 data registers at about 108 um, the lanes' output
+registers between 114 and 142 um and the digest registers at about 144 um.
+The global route of that placement left 52 tracks of overflow (release 1.0's
+placement left 54), and its tightest gcells lie just east of the capped
+third, at x 118 to 122 um and y 115 to 126 um, where the lanes' results meet
+the residue loop. The second lane does not fit under the cap, so part of it
+lies east of the capped third (design review row T1). The first routed pass
+on this outline settles whether that routes: its global route ended at 167
+tracks of overflow in small groups, none over three tracks, the router left
+no violation and sign-off's DRC passed (run record two-lane-first-pass), so
+the cap stays where it is.
+
+The macros keep their slots, orientations and halos, each pair facing a
+20.65 um channel. The read path has no extra stage. A read leaves the macro
+240 ps after its clock with the derate (the macro's Liberty is typical only,
+so every read path figure here is an estimate), so 700 ps are left for wire,
+the read register's load mux and setup. Placement puts each bank's read
+registers where the bank select reads them, not at the channel mouth: the
+residue read registers lie within 27 um of their macro's pins, but the
+framing read registers of banks 0 and 1, whose macros are in the north row,
+lie in the south half of the band near the locator, up to 227 um of
+Manhattan distance from their macro's pins. On M4 to M6 with repeaters that
+wire costs 57 to 175 ps at SS, and with a macro clocked 45 ps late (see
+below) the read path keeps over 400 ps of slack.
+
+The pins keep release 1.x's edges, layers and order, spread over the band's
+height: 622 stream pins on each of the west and east edges (311 a layer on
+M4 and M6 over 117 um), the ring on the south edge and the clock and test
+pins on the north edge.
+
+Scan, clock tree and hold
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every one of the 14,444 flops is scanned, in 15 chains of 948 or 949 flops
+on ``clk`` and one of 214 on ``ring_clk``, stitched by location and ordered
+by the tree's leaves as in release 1.x (run record hold-by-class). The tree
+is release 1.x's: BUFx12f leaves under a BUFx24 root, wires estimated on M5,
+port registers within 30 ps of the mean. The first tree put bank 0's
+residue macro 39 ps after the registers' mean arrival, where release 1.x
+allowed 20. Its inputs then miss hold at FF by 8 ps and keep 40 ps of setup
+at SS. Bypassing its leaf buffer would clock it 37 ps earlier and leave 3 ps
+of setup, under the flow's 10 ps margin, so the derivative's settings let a
+macro lie up to 45 ps late and repair puts delay cells on its inputs. A
+delay cell of about 14 ps at FF costs about 31 ps at SS, so the inputs keep
+about 9 ps of setup at 39 ps late. The
+hold margins, the delay cells freed for hold and the delay cells on the input
+ports are release 1.x's. LVT is the base and SLVT comes in only where
+synthesis and repair need it for setup (12% of the cells after repair on the
+first tree). The derivative is synthesized whole, so no gate of an ECO loads a
+start register from afar, as one did in release 1.2, and the repair on the
+placement buffers long loads. The power recovery of release 1.3, which
+takes cells with setup to spare down to RVT on the routed block, is left for
+the closing work, since the derivative's limits set no power goal.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+Release 1.4 drew 109.4 mW at TT on the sustained workload. The sign-off
+analysis counts each macro at its own power from the run (about 2.8 mW,
+mostly its clock pin) plus the specification's 3 mW, 70 mW for the twelve,
+which is above the requirements' rule of 3 mW a macro (36 mW), and the logic
+at 39.4 mW. Scaled by cell count, the derivative's logic draws about 44 mW,
+about 114 mW in all by the sign-off's count. Release 1.4 dropped 0.51% on
+VDD and 0.49% on VSS from its M9 pins. The derivative's die is 7.1% larger
+with the same strap pitch, so the strap density is the same and the drop
+follows the local current density. That falls by 3% on average but rises by
+about 26% in the middle third, where the lanes sit, so the drop there could
+reach about 0.65%, against the 3% limit, which no other level shares. The
+macro power is typical only, so these figures are estimates until the
+sign-off run measures them.
+
+RTL freeze
+~~~~~~~~~~
+
+The derivative's RTL is frozen at commit 19cfc45, the last change to
+``two_lane/rtl.patch``, once its first full pass called for no further RTL
+change (run record two-lane-first-pass). Its testbench passes all twelve
+runs on it, with coverage of 99.3% of the lines and 98.3% of the branches.
+The outline is fixed with it: a core of 162.270 x 203.040 um, 1.25 times as
+tall as it is wide, and a die of 166.590 x 207.360 um (34,544.1 um²) with
+2.16 um margins, sized from 13,183.6 um² of cells at 56% utilization and
+placed by run two-lane-place-1. After the freeze a change to the
+derivative's RTL needs a reason from a report, a review or a failing test,
+given in its commit.

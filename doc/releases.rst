@@ -449,6 +449,41 @@ None of these fails a sign-off check.
   obstructs every layer over the block (run records drc-coverage and
   handoff-readback).
 
+The two-lane derivative
+-----------------------
+
+The derivative, level ``nvme_tx_digest_two_lane``, is not a release yet. It
+carries release 1.4's function with ``FOLD_LANES`` 2, which gives the cost
+rule's full rate at beats that end two digests and leave a data region open,
+and it is laid out from its own synthesis on an outline of its own (plan,
+section *Two-lane derivative*). Its limits are the specification's, with a
+goal of 100 for ``bench_charged_rate_pct`` and no die area yet.
+
+Its RTL is kept as a patch, ``two_lane/rtl.patch``, that make applies after
+release 1.4's patches to a copy in the build folder (``make
+two-lane-source``), as the ECOs keep theirs, and its testbench likewise as
+``two_lane/bench.patch`` after release 1.4's bench patches. The RTL of
+releases 1.0 to 1.4 and their patches then stay as they are, so make still
+rebuilds each release's database to the same DEF, and the derivative's whole
+difference from release 1.4 can be read in two files: the top's default
+``FOLD_LANES`` and the reset synchronizer's scan bypass built from kit
+cells (run record two-lane-synthesis). A release 2.0 can fold the patches
+into ``rtl/`` and ``tb/`` once the earlier releases no longer need
+rebuilding from this tree.
+
+Its stages are the release flow's scripts, evaluated a second time by
+``flow/two_lane.mk`` for ``build/two_lane/flow``, with the settings of
+``flow/two_lane_settings.tcl`` read over ``flow/settings.tcl``: the sizing
+area and a macro clock window of 45 ps (design review row T2). ``make
+two-lane-layout`` builds it to GDS, and ``make signoff-two-lane`` (or ``make
+signoff SIGNOFF_LEVELS=two-lane``) runs the sign-off command under its
+configuration, then the project's own checks and the floorplan check. After
+the hook for a derivative's settings went into ``flow/settings.tcl``, every
+layout stage of releases 1.0 to 1.4 ran again and gave the same DEFs
+(``2b9d3b04…``, ``6913e6eb…``, ``c6ff40a5…`` and ``bd905008…``), in 12
+minutes. The run records two-lane-synthesis and two-lane-first-pass give
+its first synthesis, layout and sign-off.
+
 Building a release
 ------------------
 

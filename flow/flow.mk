@@ -87,9 +87,10 @@ HANDOFF_OUTPUTS = $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN).v $(HAND
 handoff: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds
 	$(call content_stage,$(HANDOFF_DIR)/handoff.stamp,$(HANDOFF_INPUTS),$(HANDOFF_CMD),$(HANDOFF_OUTPUTS))
 
-# Full sign-off of release 1.3 (the power recovery on release 1.2's database, flow/recovery.mk),
-# followed by the project's own sign-off scripts. SIGNOFF_LEVELS=eco signs off release 1.2 (the
-# ring node ECO on release 1.0's database, eco/eco.mk) and release-1.0 release 1.0, each under
+# Full sign-off of release 1.4 (the ring reset ECO on release 1.3's database, flow/ring_reset.mk),
+# followed by the project's own sign-off scripts. SIGNOFF_LEVELS=recovery signs off release 1.3
+# (flow/recovery.mk), eco release 1.2 (the ring node ECO on release 1.0's database, eco/eco.mk),
+# release-1.0 release 1.0 and two-lane the two-lane derivative (flow/two_lane.mk), each under
 # its own configuration. Every step runs even if an earlier one fails. SIGNOFF_ARGS=--record
 # renews the recorded figures in runs/signoff.csv.
 SIGNOFF_LEVELS ?= ring-reset

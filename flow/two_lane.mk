@@ -147,3 +147,17 @@ signoff-two-lane: two-lane-layout
 	$(MAKE) --no-print-directory two-lane-own-checks || status=1; \
 	$(MAKE) --no-print-directory two-lane-check-floorplan || status=1; \
 	exit $$status
+
+# Each macro's read and input paths on the derivative's routed block
+.PHONY: two-lane-macro-paths
+two-lane-macro-paths: $(TWO_LANE_FLOW_DIR)/final.odb
+	$(TWO_LANE_ENV) $(call LAYOUT_CMD,flow/macro_paths.tcl,$(TWO_LANE_FLOW_DIR)/macro_paths.log) > /dev/null \
+		|| { tail -n 30 $(TWO_LANE_FLOW_DIR)/macro_paths.log; exit 1; }
+	@cat $(TWO_LANE_FLOW_DIR)/reports/macro_paths.rpt
+
+# Pictures of the derivative's routed block for the documents
+.PHONY: two-lane-doc-pictures
+two-lane-doc-pictures: $(TWO_LANE_FLOW_DIR)/routed.png
+	mkdir -p doc/pictures
+	cp $(TWO_LANE_FLOW_DIR)/routed_small.png doc/pictures/two_lane_routed_cells.png
+	convert $(TWO_LANE_FLOW_DIR)/routed_congestion.png -resize 28% doc/pictures/two_lane_route_congestion.png

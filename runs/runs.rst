@@ -435,6 +435,56 @@ Records of runs that read or checked a layout without building one:
      - 0
      - 12,737
      - `eco-ring-reset`_
+   * - two-lane-place-1
+     - two-lane derivative, ``FOLD_LANES`` 2 (85,050 cells), its own outline
+     - detailed placement, global route
+     - +15.2
+     - 0.0
+     - -10.4
+     - 52
+     - not routed
+     - 13,742
+     - `two-lane-first-pass`_
+   * - two-lane-layout-1
+     - the same
+     - clock tree (stopped: two macros clocked over 20 ps after the registers' mean)
+     - 
+     - 
+     - 
+     - 
+     - not routed
+     - 
+     - `two-lane-first-pass`_
+   * - two-lane-layout-2
+     - the same, macros allowed 45 ps late
+     - filled and routed, GDS
+     - +28.4
+     - 0.0
+     - +9.1
+     - 167
+     - 0
+     - 14,260
+     - `two-lane-first-pass`_
+   * - two-lane-pass1
+     - the same layout, release 1.4's bench with the one-lane model
+     - full sign-off of the derivative's configuration (SIGNOFF FAIL: bench, gatesim, coverage, mutants, goals, record)
+     - sign-off +34.3
+     - 0.0
+     - sign-off +9.3
+     - not judged
+     - 0
+     - 14,260
+     - `two-lane-first-pass`_
+   * - two-lane-pass2
+     - the same layout, the derivative's bench
+     - full sign-off with --record (SIGNOFF PASS), own checks and floorplan check passed
+     - sign-off +34.3
+     - 0.0
+     - sign-off +9.3
+     - not judged
+     - 0
+     - 14,260
+     - `two-lane-first-pass`_
 
 .. _place-first-synthesis: place-first-synthesis.rst
 .. _place-fold-lane-cap: place-fold-lane-cap.rst
@@ -452,3 +502,5 @@ Records of runs that read or checked a layout without building one:
 .. _eco-ring-node: eco-ring-node.rst
 .. _power-recovery: power-recovery.rst
 .. _eco-ring-reset: eco-ring-reset.rst
+.. _two-lane-synthesis: two-lane-synthesis.rst
+.. _two-lane-first-pass: two-lane-first-pass.rst

@@ -75,3 +75,23 @@ nvme_tx_digest_ring_reset,setup_slack_ns,0.023323
 nvme_tx_digest_ring_reset,synth_cells,76579
 nvme_tx_digest_ring_reset,timed_endpoints,59854
 nvme_tx_digest_ring_reset,wire_length_um,809853
+nvme_tx_digest_two_lane,bench_charged_rate_pct,100
+nvme_tx_digest_two_lane,bench_cycles,8444
+nvme_tx_digest_two_lane,bench_full_rate_pct,100
+nvme_tx_digest_two_lane,bench_latency_cycles,10
+nvme_tx_digest_two_lane,bench_model_charged_rate_pct,100
+nvme_tx_digest_two_lane,bench_model_full_rate_pct,100
+nvme_tx_digest_two_lane,bench_model_latency_cycles,10
+nvme_tx_digest_two_lane,cell_area_um2,14259.8
+nvme_tx_digest_two_lane,core_area_um2,32947.3
+nvme_tx_digest_two_lane,die_area_um2,34544.1
+nvme_tx_digest_two_lane,excepted_endpoints,1252
+nvme_tx_digest_two_lane,exceptions,20
+nvme_tx_digest_two_lane,hold_slack_ns,0.003863
+nvme_tx_digest_two_lane,max_delays_ns,16
+nvme_tx_digest_two_lane,period_ns,1
+nvme_tx_digest_two_lane,power_mw,113.046
+nvme_tx_digest_two_lane,setup_slack_ns,0.034313
+nvme_tx_digest_two_lane,synth_cells,85038
+nvme_tx_digest_two_lane,timed_endpoints,60902
+nvme_tx_digest_two_lane,wire_length_um,922718

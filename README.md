@@ -57,6 +57,31 @@ the run used.
 | power and cells, kept from release 1.3 | at most 109.5 mW and 85,091 cells | 109.40 mW, 84,256 cells | release-1.4 | met |
 | ring reset ECO | every request that the ring node takes gets an answer, a count, or for a load a write; `[frozen]` ports, pins, outline, clock tree and logic outside the ECO's scope; setup at least +15.5 ps | link model passes at full size, bench run of design review row E5 fails on release 1.3 and passes; 1,307 cells in, 1,312 out, none moved | release-1.4, run record eco-ring-reset | met |
 
+## Two-lane derivative
+
+The derivative `nvme_tx_digest_two_lane` carries release 1.4's function with
+two fold lanes, which takes a beat that ends two digests and leaves a data
+region open in one cycle, on an outline of its own (plan, section *Two-lane
+derivative*; release history, section *The two-lane derivative*). It is
+built by `make two-lane-layout` and signed off by `make signoff-two-lane`.
+It has been through its first full pass and its RTL is frozen, but it is not
+signed off as a release: its limits do not hold its outline yet.
+
+<img src="doc/pictures/two_lane_routed_cells.png" width="240" alt="Routed two-lane derivative, with the same macro rows and a band of standard cells between them">
+
+| figure | measured | run |
+|---|---|---|
+| beats that end two digests and leave a region open | 100% (`charged_rate_pct`), as the model | two-lane-pass2, testbench small_pdus run |
+| latency, full rate | 10 cycles, 100% | two-lane-pass2 |
+| setup at SS, func / shift | +34.3 ps / +7.21 ns | two-lane-pass2 |
+| hold at FF, func / shift | +9.3 ps / +3.9 ps | two-lane-pass2 |
+| placed cells (synthesized) | 96,418 (85,038), limit 100,000 | two-lane-pass2 |
+| core, die | 162.270 x 203.040 um, 166.590 x 207.360 um (34,544.1 um²) | two-lane-pass2 |
+| utilization after placement | 57.7% of the core less macros and halos | two-lane-pass1, floorplan check |
+| power at TT on the workload, IR drop | 113.05 mW, 0.47% (3.3 mV) | two-lane-pass2 |
+| DRC, LVS | 0 violations, clean | two-lane-pass2 |
+| coverage, mutants | 99.3% / 98.3%, 28 of 30 and 18 of 20 | two-lane-pass2 |
+
 ## State
 
 Closed:
