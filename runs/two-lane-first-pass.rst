@@ -201,3 +201,14 @@ port registers lie within 30.4 ps of their clock's mean arrival at SS
 Since the configuration's limits do not hold the outline yet, this pass is
 the derivative's first full pass, not its release. The ``record`` check is
 not applicable in a run that records.
+
+Run two-lane-function, on the final testbench patch, was ``signoff run
+signoff/nvme_tx_digest_two_lane.toml --only
+lock,design,bench,mutants,coverage,gatesim,goals,record`` after the directed
+phase of beats with three and four digest ends went into the bench patch.
+Every check passed (SIGNOFF PARTIAL, the layout checks not run), the
+recorded figures within their 2%: ``small_pdus`` printed
+``FIGURE charged_rate_pct 100`` (242 beats in 242 cycles, as the model) and
+met 1,026 charged beats and charges across 272 stall cycles, and the
+mutants left the same four survivors, 14 and 30 in the digest writer and 90
+and 108 in the ring server (test plan, section *Two-lane derivative runs*).

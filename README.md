@@ -153,10 +153,11 @@ region rules, and the ASAP7 kit with its `fakeram_256x64` macro.
 | model/ | the cycle-by-cycle reference model, and the Murphi models in model/murphi |
 | tb/ | the self-checking testbench of release 1.0, its test plan, and tb/pending, the list of open items |
 | eco/ | releases 1.2 to 1.4: the patches to the RTL and the testbench (release 1.4's in eco/ring_reset), the make rules that apply them to a copy, and the writer of the ring ECO's `[frozen]` exceptions |
+| two_lane/ | the two-lane derivative's patches to release 1.4's RTL and testbench (its make rules and layout settings are flow/two_lane.mk and flow/two_lane_settings.tcl) |
 | tests/ | unit tests, inputs of the own checks (tests/cases) |
 | constraints/ | constraints of the `func` and `shift` modes |
 | flow/ | the layout scripts by stage, settings and pictures, the ECO stages (`eco_*`, which releases 1.2 and 1.4 run) and the power recovery's (`recover*`, `recovery*`, `power_breakdown.tcl`) |
 | scripts/ | the project's own checks |
-| signoff/ | the sign-off configurations of release 1.0, release 1.2 (the ring node ECO), release 1.3 (the power recovery) and release 1.4 (the ring reset ECO), and the locked limits |
+| signoff/ | the sign-off configurations of release 1.0, release 1.2 (the ring node ECO), release 1.3 (the power recovery), release 1.4 (the ring reset ECO) and the two-lane derivative, and the locked limits |
 | doc/ | the plan (specification, floorplan, clocking), the interface specification, the micro-architecture, the design review table, integration notes, the rebank note and the release history |
 | runs/ | the table of layout runs and a record of each run that decided something |
