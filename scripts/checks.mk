@@ -317,23 +317,33 @@ handoff-check-selftest:
 # proves the rules on the released RTL, region-equivalence proves each survivor equal to the
 # RTL while they hold, and region-bench checks them in every run of the bench. Each target
 # has a self-test that must fail on bad inputs.
+# The variables below select the copy under check. The two-lane derivative sets them all
+# (two-lane-region-checks), and the defaults are release 1.4's.
 REGION_DIR := $(BUILD)/regions
 REGION_CASES := tests/cases/regions
 REGION_BENCH_PATCH := eco/ring_reset/bench_survivors.patch
 REGION_FAULTS := lane_open_short lane_ends_idle dead_beat_ends
 REGION_RELEASED = $(REGION_DIR)/released
+REGION_SUBJECT := the released RTL
+REGION_LANES := 1
+REGION_PATCHES = $(ECO_PATCHES) $(filter-out $(ECO_PATCHES),$(REGION_BENCH_PATCH))
+REGION_LANE_ENDS_HIGH := tests/cases/mutants/lane_ends_high.patch
+REGION_WRITER_COVERS := tests/cases/mutants/writer_covers.patch
+# Models of the kit cells that the copy's RTL instantiates, as paths in the copy
+REGION_CELL_MODELS :=
 
-# The released sources with the bench patches, in folder $(1), with $(2) applied to the RTL.
-# The bench patch is left out of the list when eco/ already applies it.
+# The sources with the bench patches, in folder $(1), with $(2) applied to the RTL. The
+# release's list leaves the bench patch out when eco/ already applies it.
 region_copy = rm -rf $(1) && mkdir -p $(1) && cp -r $(ECO_COPIED) $(1)/ \
-	&& for patch in $(ECO_PATCHES) $(filter-out $(ECO_PATCHES),$(REGION_BENCH_PATCH)) $(2); do \
+	&& for patch in $(REGION_PATCHES) $(2); do \
 		patch -s -p1 -d $(1) < $$patch || exit 1; done
 
 # Formal proof over the copy $(1) in folder $(2): the sby tasks $(3), with $(4) added to the
 # harness's reading. The clock gates become enables before the proof.
 region_proof = rm -rf $(2) && mkdir -p $(2) \
 	&& { echo "read_verilog $(abspath $(REGION_CASES)/cells.v)"; \
-		echo "read_slang $(addprefix $(abspath $(1))/,$(RTL_FILES)) $(abspath $(REGION_CASES)/region_proof.sv) --top region_proof $(4)"; \
+		echo "read_slang $(addprefix $(abspath $(1))/,$(RTL_FILES) $(REGION_CELL_MODELS)) $(abspath $(REGION_CASES)/region_proof.sv)" \
+			"--top region_proof -G FOLD_LANES=$(REGION_LANES) $(4)"; \
 	} > $(2)/read.ys \
 	&& { (cd $(2) && GATES_READ=read.ys GATES_OUT=model.il yosys -q -y $(CURDIR)/scripts/gates_as_enables.py) > $(2)/gates.log 2>&1 \
 		|| { tail -n 20 $(2)/gates.log; exit 1; }; } \
@@ -347,10 +357,10 @@ region_refuted = grep -q '\] DONE (FAIL' $(1)/sby.log && grep -q 'summary: *fail
 .PHONY: region-proof region-proof-selftest
 region-proof:
 	@$(call region_copy,$(REGION_RELEASED),)
-	@echo "== region rules on the released RTL"
+	@echo "== region rules on $(REGION_SUBJECT)"
 	@$(call region_proof,$(REGION_RELEASED),$(REGION_DIR)/proof/released,prove cover,)
 	@$(call region_proved,$(REGION_DIR)/proof/released,2) || { echo "FAIL region-proof: the rules are not proved"; exit 1; }
-	@$(call region_copy,$(REGION_DIR)/lane_ends_high,tests/cases/mutants/lane_ends_high.patch)
+	@$(call region_copy,$(REGION_DIR)/lane_ends_high,$(REGION_LANE_ENDS_HIGH))
 	@echo "== survivor 14: lane 1's ends flag on every written beat"
 	@$(call region_proof,$(REGION_DIR)/lane_ends_high,$(REGION_DIR)/proof/lane_ends_high,prove,-G LANE_ENDS_HIGH=1)
 	@$(call region_proved,$(REGION_DIR)/proof/lane_ends_high,1) || { echo "FAIL region-proof: survivor 14 is not proved"; exit 1; }
@@ -366,7 +376,7 @@ region-proof-selftest:
 		$(call region_proof,$(REGION_DIR)/$$fault,$(REGION_DIR)/proof/$$fault,prove,); \
 		$(call region_refuted,$(REGION_DIR)/proof/$$fault) || failed="$$failed $$fault"; \
 	done; \
-	echo "== released RTL read as survivor 14"; \
+	echo "== $(REGION_SUBJECT) read as survivor 14"; \
 	$(call region_copy,$(REGION_RELEASED),); \
 	$(call region_proof,$(REGION_RELEASED),$(REGION_DIR)/proof/released_lane_ends,prove,-G LANE_ENDS_HIGH=1); \
 	$(call region_refuted,$(REGION_DIR)/proof/released_lane_ends) || failed="$$failed released_lane_ends"; \
@@ -374,12 +384,13 @@ region-proof-selftest:
 	echo "region-proof-selftest: every bad input failed an assertion"
 
 # Equivalence of the writer with a survivor's in folder $(1): the reference's settings $(2), the
-# candidate's settings $(3) and copy $(4), and the exit status $(5) that passes
+# candidate's settings $(3) and copy $(4), and the exit status $(5) that passes. Both sides
+# take the copy's lane count.
 REGION_VIEW_FILES = rtl/crc32c_pkg.sv rtl/digest_pkg.sv rtl/clock_gate.sv rtl/digest_writer.sv rtl/output_stage.sv \
 	$(abspath $(REGION_CASES)/writer_view.sv)
 region_equivalence = rm -rf $(1) && mkdir -p $(1)/reference $(1)/candidate $(1)/job/in \
-	&& $(call REGION_REF_CMD,$(REGION_RELEASED),$(abspath $(1))/reference,$(2),$(REGION_VIEW_FILES)) \
-	&& $(call REGION_SYNTH_CMD,$(4),$(abspath $(1))/candidate,$(3),$(REGION_VIEW_FILES)) \
+	&& $(call REGION_REF_CMD,$(REGION_RELEASED),$(abspath $(1))/reference,-G FOLD_LANES=$(REGION_LANES) $(2),$(REGION_VIEW_FILES)) \
+	&& $(call REGION_SYNTH_CMD,$(4),$(abspath $(1))/candidate,-G FOLD_LANES=$(REGION_LANES) $(3),$(REGION_VIEW_FILES)) \
 	&& cp $(1)/reference/ref.v $(1)/reference/ref.v.boxes $(1)/job/in/ \
 	&& cp $(1)/candidate/writer_view.v $(1)/job/in/netlist.v && cp -r $(1)/candidate/stages $(1)/job/in/ \
 	&& $(call REGION_JOB_CMD,$(1)/job,$(1)/reference/ref.findings) \
@@ -388,7 +399,7 @@ region_equivalence = rm -rf $(1) && mkdir -p $(1)/reference $(1)/candidate $(1)/
 .PHONY: region-equivalence region-equivalence-selftest
 region-equivalence:
 	@$(call region_copy,$(REGION_RELEASED),)
-	@$(call region_copy,$(REGION_DIR)/writer_covers,tests/cases/mutants/writer_covers.patch)
+	@$(call region_copy,$(REGION_DIR)/writer_covers,$(REGION_WRITER_COVERS))
 	@failed=""; \
 	echo "== survivor 30, units that end a region only in a live beat and while active"; \
 	$(call region_equivalence,$(REGION_DIR)/equivalence/writer_covers,-G SOUND_ENDS=1,-G SOUND_ENDS=1,$(REGION_DIR)/writer_covers,0) \
@@ -402,7 +413,7 @@ region-equivalence:
 # Without the rules each survivor must be found different.
 region-equivalence-selftest:
 	@$(call region_copy,$(REGION_RELEASED),)
-	@$(call region_copy,$(REGION_DIR)/writer_covers,tests/cases/mutants/writer_covers.patch)
+	@$(call region_copy,$(REGION_DIR)/writer_covers,$(REGION_WRITER_COVERS))
 	@failed=""; \
 	echo "== survivor 30 without the rules"; \
 	$(call region_equivalence,$(REGION_DIR)/equivalence/writer_covers_free,,,$(REGION_DIR)/writer_covers,1) \
@@ -420,7 +431,8 @@ region-equivalence-selftest:
 region_bench = rm -rf $(2) && mkdir -p $(2) \
 	&& (cd $(1) && python3 -c 'import json; d = json.load(open("design.json")); \
 		print("\n".join(["-Itb", "-Imodel", "--timescale 1ns/1ps", "tb/cells/fakeram_256x64.sv", "tb/cells/ICGx1_ASAP7_75t_L.sv"] \
-			+ d["files"] + d["bench"]["files"] + ["tb/nvme_tx_digest_tb_regions.sv"]))') > $(2)/files.f \
+			+ d["files"] + d["bench"]["files"] + ["tb/nvme_tx_digest_tb_regions.sv"]))'; \
+		for model in $(REGION_CELL_MODELS); do echo $$model; done) > $(2)/files.f \
 	&& { (cd $(1) && MAKEFLAGS= $(call VERILATE_CMD,$(abspath $(2))/files.f,nvme_tx_digest_tb,$(abspath $(2))/obj)) \
 		> $(2)/build.log 2>&1 || { tail -n 20 $(2)/build.log; exit 1; }; } \
 	&& period=$$(cd $(1) && python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])') \
@@ -471,6 +483,20 @@ region-checks:
 	if [ -n "$$failed" ]; then echo "region checks failed:$$failed"; exit 1; fi; \
 	echo "region checks passed"
 
+# The same checks on the two-lane derivative, in its own folder. Its copy takes the patches of
+# its sources, which include the bench checker, and its survivors' patches follow its
+# sign-off's draw: lane 1's ends flag alone, and the byte select's term of lane 1 at byte 12.
+TWO_LANE_REGION_VARIABLES = REGION_DIR=$(TWO_LANE_DIR)/regions REGION_LANES=2 \
+	REGION_SUBJECT="the two-lane RTL" REGION_PATCHES="$(ECO_PATCHES) $(RESET_PATCHES) $(TWO_LANE_PATCHES)" \
+	REGION_LANE_ENDS_HIGH=$(REGION_CASES)/two_lane_lane_ends_high.patch \
+	REGION_WRITER_COVERS=$(REGION_CASES)/two_lane_writer_covers.patch \
+	REGION_CELL_MODELS="$(patsubst $(TWO_LANE_SOURCE)/%,%,$(TWO_LANE_CELL_MODELS))"
+TWO_LANE_REGION_TARGETS := $(addprefix two-lane-region-,checks $(REGION_CHECKS))
+
+.PHONY: $(TWO_LANE_REGION_TARGETS)
+$(TWO_LANE_REGION_TARGETS):
+	@$(MAKE) --no-print-directory $(patsubst two-lane-%,%,$@) $(TWO_LANE_REGION_VARIABLES)
+
 # Survivor 109 of release 1.4's mutant run
 # The survivor loads the ring server's load_queue from the request word in every cycle without
 # a capture. It can differ from the RTL only where the context store or the counter read takes
@@ -482,9 +508,10 @@ LOAD_QUEUE_DIR := $(BUILD)/load_queue
 LOAD_QUEUE_CASES := tests/cases/mutants
 LOAD_QUEUE_RTL := reset_sync.sv sync_2ff.sv ring_link.sv ring_server.sv ring_node.sv
 
-# Proof over the RTL folder $(1) in folder $(2): the sby tasks $(3)
+# Proof over the RTL folder $(1) in folder $(2): the sby tasks $(3), with the models $(4) of
+# kit cells that the RTL instantiates
 load_queue_proof = rm -rf $(2) && mkdir -p $(2) \
-	&& { echo "read_slang $(addprefix $(abspath $(1))/,$(LOAD_QUEUE_RTL)) $(abspath $(LOAD_QUEUE_CASES)/ring_node_view.sv) --top ring_node_view"; \
+	&& { echo "read_slang $(addprefix $(abspath $(1))/,$(LOAD_QUEUE_RTL)) $(4) $(abspath $(LOAD_QUEUE_CASES)/ring_node_view.sv) --top ring_node_view"; \
 		echo "read_verilog -sv -formal $(abspath $(LOAD_QUEUE_CASES)/load_queue_proof.sv)"; \
 		cat $(LOAD_QUEUE_CASES)/load_queue_proof.ys; } > $(2)/read.ys \
 	&& { (cd $(2) && yosys -q -s read.ys) > $(2)/read.log 2>&1 || { tail -n 20 $(2)/read.log; exit 1; }; } \
@@ -506,12 +533,14 @@ load-queue-proof-selftest:
 	@echo "load-queue-proof-selftest: release 1.0 failed an assertion"
 
 # The bench of the copy $(1), with the checks bound in, in folder $(2), run with each entry of
-# the copy's plusargs or with $(3) alone. A run passes with BENCH PASS, no check message and a
-# count of checked reads.
+# the copy's plusargs or with $(3) alone, and with the models $(4) of kit cells in the RTL as
+# paths in the copy. A run passes with BENCH PASS, no check message and a count of checked
+# reads.
 load_queue_bench = rm -rf $(2) && mkdir -p $(2) \
 	&& (cd $(1) && python3 -c 'import json; d = json.load(open("design.json")); \
 		print("\n".join(["-Itb", "-Imodel", "--timescale 1ns/1ps", "tb/cells/fakeram_256x64.sv", "tb/cells/ICGx1_ASAP7_75t_L.sv"] \
-			+ d["files"] + d["bench"]["files"]))'; echo $(abspath $(LOAD_QUEUE_CASES)/load_queue_checks.sv)) > $(2)/files.f \
+			+ d["files"] + d["bench"]["files"]))'; for model in $(4); do echo $$model; done; \
+		echo $(abspath $(LOAD_QUEUE_CASES)/load_queue_checks.sv)) > $(2)/files.f \
 	&& { (cd $(1) && MAKEFLAGS= $(call VERILATE_CMD,$(abspath $(2))/files.f,nvme_tx_digest_tb,$(abspath $(2))/obj)) \
 		> $(2)/build.log 2>&1 || { tail -n 20 $(2)/build.log; exit 1; }; } \
 	&& period=$$(cd $(1) && python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])') \
@@ -543,3 +572,39 @@ load-queue-bench-selftest: ring-reset-source
 	grep -q 'load_queue checks:' $(LOAD_QUEUE_DIR)/bench_word_always/run_1.log \
 		|| { echo "FAIL load-queue-bench-selftest: no check fired"; exit 1; }; \
 	echo "load-queue-bench-selftest: a check fired on the bad input"
+
+# Survivor 108 of the two-lane derivative's mutant run is release 1.4's survivor 109, on the
+# same ring node. Only the reset synchronizers differ, whose scan bypass is built from two kit
+# cells, so the proof and the bench read our models of them. The bad input of both self-tests
+# is the derivative's ring link writing the word of every request to the node.
+TWO_LANE_LOAD_QUEUE_DIR = $(TWO_LANE_DIR)/load_queue
+TWO_LANE_WORD_ALWAYS = $(TWO_LANE_LOAD_QUEUE_DIR)/word_always
+two_lane_word_always = rm -rf $(TWO_LANE_WORD_ALWAYS) && mkdir -p $(TWO_LANE_LOAD_QUEUE_DIR) \
+	&& cp -r $(TWO_LANE_SOURCE) $(TWO_LANE_WORD_ALWAYS) \
+	&& patch -s -p1 -d $(TWO_LANE_WORD_ALWAYS) < $(LOAD_QUEUE_CASES)/link_word_always.patch
+
+.PHONY: two-lane-load-queue-proof two-lane-load-queue-proof-selftest
+two-lane-load-queue-proof: two-lane-source
+	@echo "== survivor 108 on the two-lane derivative's ring node"
+	@$(call load_queue_proof,$(TWO_LANE_SOURCE)/rtl,$(TWO_LANE_LOAD_QUEUE_DIR)/proof/two_lane,prove cover,$(abspath $(TWO_LANE_CELL_MODELS)))
+	@$(call region_proved,$(TWO_LANE_LOAD_QUEUE_DIR)/proof/two_lane,2) || { echo "FAIL two-lane-load-queue-proof: not proved"; exit 1; }
+	@echo "two-lane-load-queue-proof: PASS"
+
+two-lane-load-queue-proof-selftest: two-lane-source
+	@echo "== survivor 108 on the two-lane ring node with a ring link that rewrites the word"
+	@$(two_lane_word_always)
+	@$(call load_queue_proof,$(TWO_LANE_WORD_ALWAYS)/rtl,$(TWO_LANE_LOAD_QUEUE_DIR)/proof/word_always,prove,$(abspath $(TWO_LANE_CELL_MODELS)))
+	@$(call region_refuted,$(TWO_LANE_LOAD_QUEUE_DIR)/proof/word_always) \
+		|| { echo "FAIL two-lane-load-queue-proof-selftest: no failed assertion"; exit 1; }
+	@echo "two-lane-load-queue-proof-selftest: the bad ring link failed an assertion"
+
+.PHONY: two-lane-load-queue-bench two-lane-load-queue-bench-selftest
+two-lane-load-queue-bench: two-lane-source
+	@$(call load_queue_bench,$(TWO_LANE_SOURCE),$(TWO_LANE_LOAD_QUEUE_DIR)/bench,,$(patsubst $(TWO_LANE_SOURCE)/%,%,$(TWO_LANE_CELL_MODELS)))
+
+two-lane-load-queue-bench-selftest: two-lane-source
+	@$(two_lane_word_always)
+	@$(call load_queue_bench,$(TWO_LANE_WORD_ALWAYS),$(TWO_LANE_LOAD_QUEUE_DIR)/bench_word_always,+test=ring_ratio +period_ns=5.0,$(patsubst $(TWO_LANE_SOURCE)/%,%,$(TWO_LANE_CELL_MODELS))); \
+	grep -q 'load_queue checks:' $(TWO_LANE_LOAD_QUEUE_DIR)/bench_word_always/run_1.log \
+		|| { echo "FAIL two-lane-load-queue-bench-selftest: no check fired"; exit 1; }; \
+	echo "two-lane-load-queue-bench-selftest: a check fired on the bad input"

@@ -2,7 +2,8 @@
 module region_proof
   import digest_pkg::*;
 #(
-  parameter bit LANE_ENDS_HIGH = 1'b0
+  parameter int FOLD_LANES = 1,
+  parameter int LANE_ENDS_HIGH = 0
 ) (
   input logic         clk,
   input logic         rst_n,
@@ -66,6 +67,8 @@ module region_proof
     .scan_out       (scan_out)
   );
 
+  localparam int UNITS = FOLD_LANES + 1;
+
   // Start in reset, with every input free from then on
   logic started = 1'b0;
 
@@ -80,13 +83,13 @@ module region_proof
   end
 
   // Pass records and units of stages 5 to 9
-  logic        valid [5:9];
-  pass_t       pass [5:9];
-  unit_t [1:0] units [5:9];
-  logic [2:0]  remaining;
-  logic [2:0]  pass_index;
-  logic [2:0]  charge;
-  logic        written;
+  logic              valid [5:9];
+  pass_t             pass [5:9];
+  unit_t [UNITS-1:0] units [5:9];
+  logic [2:0]        remaining;
+  logic [2:0]        pass_index;
+  logic [2:0]        charge;
+  logic              written;
 
   assign valid[5] = dut.s5_valid;
   assign valid[6] = dut.s6_valid;
@@ -113,10 +116,10 @@ module region_proof
 
   // A unit ends a region only for a live beat and only when it is active,
   // and a region left open runs to the beat's last valid byte.
-  function automatic logic regions_sound(unit_t [1:0] beat_units, logic live, logic [6:0] count);
+  function automatic logic regions_sound(unit_t [UNITS-1:0] beat_units, logic live, logic [6:0] count);
     logic sound;
     sound = 1'b1;
-    for (int unit = 0; unit < 2; unit++) begin
+    for (int unit = 0; unit < UNITS; unit++) begin
       if (beat_units[unit].ends && !(live && beat_units[unit].active)) begin
         sound = 1'b0;
       end
@@ -186,8 +189,15 @@ module region_proof
     end
   end
 
+  // Lane count
+  // The harness takes the block as the copy builds it, so its own lane count
+  // must be the copy's.
+  always_comb begin
+    lanes: assert (dut.UNITS == UNITS);
+  end
+
   // Units
-  if (!LANE_ENDS_HIGH) begin : g_rules
+  if (LANE_ENDS_HIGH == 0) begin : g_rules
     for (genvar stage = 5; stage <= 9; stage++) begin : g_stage
       always_comb begin
         if (started && valid[stage]) begin
@@ -197,7 +207,7 @@ module region_proof
     end
 
     // The two rules on the beats that the writer writes, unit by unit
-    for (genvar unit = 0; unit < 2; unit++) begin : g_unit
+    for (genvar unit = 0; unit < UNITS; unit++) begin : g_unit
       always_comb begin
         if (written) begin
           ending_live: assert (!units[9][unit].ends || (pass[9].live && units[9][unit].active));
@@ -208,28 +218,35 @@ module region_proof
     end
 
     // Beats of each kind that the rules speak of
-    always_comb begin
-      if (written) begin
-        lane_open_partial: cover (units[9][1].active && !units[9][1].ends && pass[9].count < 7'd64);
-        lane_ends: cover (units[9][1].active && units[9][1].ends && pass[9].live);
-        not_live: cover (!pass[9].live);
-        extra_pass: cover (remaining != 3'd0);
-      end
-    end
-  end else begin : g_lane_ends_high
-    // Read over the copy with survivor 14: lane 1's ends flag reaches every
-    // written beat as 1, whatever the region
-    for (genvar stage = 6; stage <= 9; stage++) begin : g_stage
+    for (genvar lane = 1; lane < UNITS; lane++) begin : g_lane
       always_comb begin
-        if (started && valid[stage]) begin
-          lane_ends: assert (units[stage][1].ends);
+        if (written) begin
+          lane_open_partial: cover (units[9][lane].active && !units[9][lane].ends && pass[9].count < 7'd64);
+          lane_ends: cover (units[9][lane].active && units[9][lane].ends && pass[9].live);
         end
       end
     end
 
     always_comb begin
       if (written) begin
-        written_lane_ends: assert (units[9][1].ends);
+        not_live: cover (!pass[9].live);
+        extra_pass: cover (remaining != 3'd0);
+      end
+    end
+  end else begin : g_lane_ends_high
+    // Read over the copy with survivor 14: the ends flag of lane
+    // LANE_ENDS_HIGH reaches every written beat as 1, whatever the region
+    for (genvar stage = 6; stage <= 9; stage++) begin : g_stage
+      always_comb begin
+        if (started && valid[stage]) begin
+          lane_ends: assert (units[stage][LANE_ENDS_HIGH].ends);
+        end
+      end
+    end
+
+    always_comb begin
+      if (written) begin
+        written_lane_ends: assert (units[9][LANE_ENDS_HIGH].ends);
       end
     end
   end

@@ -2,57 +2,59 @@
 module writer_view
   import digest_pkg::*;
 #(
-  parameter bit LANE_ENDS_HIGH = 1'b0,
+  parameter int FOLD_LANES = 1,
+  parameter int LANE_ENDS_HIGH = 0,
   parameter bit SOUND_ENDS = 1'b0,
   parameter bit SOUND_OPEN = 1'b0
 ) (
-  input  logic                clk,
-  input  logic                rst,
-  input  logic                scan_en,
+  input  logic                       clk,
+  input  logic                       rst,
+  input  logic                       scan_en,
 
-  input  logic                s8_valid,
-  input  pass_t               s8_pass,
-  input  logic [511:0]        s8_data,
-  input  unit_t [1:0]         s9_units,
-  input  logic [1:0][31:0]    s9_digests,
-  input  logic [31:0]         s9_pending,
-  input  logic [31:0]         s9_residue,
+  input  logic                       s8_valid,
+  input  pass_t                      s8_pass,
+  input  logic [511:0]               s8_data,
+  input  unit_t [FOLD_LANES:0]       s9_units,
+  input  logic [FOLD_LANES:0][31:0]  s9_digests,
+  input  logic [31:0]                s9_pending,
+  input  logic [31:0]                s9_residue,
 
-  output logic                s9_valid,
-  output pass_t               s9_pass,
-  output logic                write_valid,
-  output logic [9:0]          write_queue,
-  output framing_t            write_framing,
-  output logic [31:0]         write_residue,
-  output logic                write_header_phase,
+  output logic                       s9_valid,
+  output pass_t                      s9_pass,
+  output logic                       write_valid,
+  output logic [9:0]                 write_queue,
+  output framing_t                   write_framing,
+  output logic [31:0]                write_residue,
+  output logic                       write_header_phase,
 
-  output logic [511:0]        m_axis_tdata,
-  output logic [63:0]         m_axis_tkeep,
-  output logic                m_axis_tlast,
-  output logic                m_axis_tvalid,
-  input  logic                m_axis_tready,
-  output logic [9:0]          m_axis_queue,
-  output logic [31:0]         m_axis_seq,
-  output logic                m_axis_error
+  output logic [511:0]               m_axis_tdata,
+  output logic [63:0]                m_axis_tkeep,
+  output logic                       m_axis_tlast,
+  output logic                       m_axis_tvalid,
+  input  logic                       m_axis_tready,
+  output logic [9:0]                 m_axis_queue,
+  output logic [31:0]                m_axis_seq,
+  output logic                       m_axis_error
 );
 
-  logic                stall;
-  unit_t [1:0]         kept_units;
-  logic                out_valid;
-  logic [511:0]        out_data;
-  logic [63:0]         out_keep;
-  logic                out_last;
-  logic [9:0]          out_queue;
-  logic [31:0]         out_seq;
-  logic                out_error;
+  logic                 stall;
+  unit_t [FOLD_LANES:0] kept_units;
+  logic                 out_valid;
+  logic [511:0]         out_data;
+  logic [63:0]          out_keep;
+  logic                 out_last;
+  logic [9:0]           out_queue;
+  logic [31:0]          out_seq;
+  logic                 out_error;
 
   // Region rules of a written beat. A unit that breaks a rule gets the ends
   // flag that makes the byte select agree with the rule, so the writer sees
-  // exactly the input sequences that keep the rules. Lane 1's ends flag then
-  // comes stuck at 1, as survivor 14's lane register hands it on.
+  // exactly the input sequences that keep the rules. The ends flag of lane
+  // LANE_ENDS_HIGH then comes stuck at 1, as survivor 14's lane register
+  // hands it on.
   always_comb begin
     kept_units = s9_units;
-    for (int unit = 0; unit < 2; unit++) begin
+    for (int unit = 0; unit <= FOLD_LANES; unit++) begin
       if (SOUND_ENDS && s9_valid && !(s9_pass.live && s9_units[unit].active)) begin
         kept_units[unit].ends = 1'b0;
       end
@@ -61,13 +63,13 @@ module writer_view
         kept_units[unit].ends = 1'b1;
       end
     end
-    if (LANE_ENDS_HIGH) begin
-      kept_units[1].ends = 1'b1;
+    if (LANE_ENDS_HIGH > 0) begin
+      kept_units[LANE_ENDS_HIGH].ends = 1'b1;
     end
   end
 
   digest_writer #(
-    .FOLD_LANES (1)
+    .FOLD_LANES (FOLD_LANES)
   ) u_writer (
     .clk                (clk),
     .rst                (rst),
