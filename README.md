@@ -80,7 +80,8 @@ signed off as a release: its limits do not hold its outline yet.
 | utilization after placement | 57.7% of the core less macros and halos | two-lane-pass1, floorplan check |
 | power at TT on the workload, IR drop | 113.05 mW, 0.47% (3.3 mV) | two-lane-pass2 |
 | DRC, LVS | 0 violations, clean | two-lane-pass2 |
-| coverage, mutants | 99.3% / 98.3%, 28 of 30 and 18 of 20 | two-lane-pass2 |
+| coverage, mutants | 99.3% / 98.3%, 28 of 30 and 18 of 20; survivors 14, 30 and 108 proved to differ only inside the block, 90 killed by the four-state reset check | two-lane-pass2, two-lane-function, two-lane-region-checks, two-lane-load-queue-proof |
+| own checks | scan shift through all 16 chains, no unknown control output after reset, SLVT 10.11%, port registers within 30.4 ps of the mean | two-lane-pass2 |
 
 ## State
 
@@ -88,6 +89,7 @@ Closed:
 - Release 1.4, signed off by run release-1.4 at commit 23d5500, after record run signoff-10.
 - Releases 1.0 to 1.3, signed off by runs release-1.0 to release-1.3.
 - The list of open items that the sign-off command reads, which is empty.
+- The two-lane derivative's first full pass: SIGNOFF PASS under its own configuration, own checks and floorplan check passed (run two-lane-pass2 at commit dd18619's layout, function checks again as run two-lane-function), and its RTL freeze at commit 19cfc45 with its outline (plan, section *Two-lane derivative*).
 
 Open, none failing a sign-off check (release history, section *Open points*):
 - Sign-off survivors 14, 30 and 109 are counted by the mutant check, though each is proved to differ only inside the block; their checkers cannot join the sign-off's bench (test plan, section *Release 1.4 runs*).
@@ -100,19 +102,31 @@ Open, none failing a sign-off check (release history, section *Open points*):
 - The abstract obstructs every layer over the block, M8 and M9 included (run record handoff-readback).
 - The `rtl` check rests 166 of 44,136 compare points (fold lane 1's `fold_high`) on random cycles.
 
+Open for the two-lane derivative (run record two-lane-first-pass):
+- Its limits do not hold its outline yet, so its pass is not a release; its die is 166.590 x 207.360 um (34,544.1 um²).
+- Its survivors 14, 30 and 108 are counted by the mutant check, though each is proved to differ only inside the block at two lanes.
+- Release 1.3's power recovery (RVT where setup has room) is not applied; SLVT is 10.1% and power 113.05 mW on the workload.
+- Its macros may be clocked up to 45 ps after the registers' mean, where release 1.x allows 20 (design review, row T2).
+- 96,418 placed cells against the specification's ceiling of 100,000 and an estimate of about 50,000.
+- DRC draws 72 of 357 windows; the `rtl` check rests 264 of 44,919 compare points (both lanes' `fold_high`) on random cycles.
+- Its hand-off views (abstract, Liberty, SPEF, SDC) and rebank note are not built yet.
+
 ## Use
 
 The test command, which CI runs from a clean checkout, is `make ci`. It runs
 the sign-off command's lock, design, testbench, mutant and coverage checks
 on release 1.4 (the patched copy that make builds from eco/ and
 eco/ring_reset), the lock, design and testbench checks on release 1.0,
-the unit tests (the ring node's on releases 1.0, 1.2 and 1.4), the flow through
-placement, the placed netlist's equivalence with the RTL, the sign-off
-command's early checks and the floorplan check. On a clean checkout of
-commit 23d5500 with an empty HOME, beside the layout and sign-off of a
-release run, it passed all seven steps in 7 minutes 30 seconds. The function
-checks of release 1.4, whose mutant check repeats the testbench with its
-4 MiB PDU, took 352 s of them, beside the layout steps.
+the unit tests (the ring node's on releases 1.0, 1.2 and 1.4, the
+pipeline's at one lane and on the two-lane derivative at two), the flow
+through placement, the placed netlist's equivalence with the RTL, the
+sign-off command's early checks and the floorplan check, and the same
+function, placement, equivalence, early and floorplan steps for the two-lane
+derivative, in three groups side by side. No step of release 1.x moved out
+to make room. On a clean checkout of commit 6f2afe9 with an empty HOME,
+alone on the machine, it passed all twelve steps in 9 minutes 10 seconds,
+of which the function checks of release 1.4 took 341 s and those of the
+derivative 327 s.
 
 | command | what it does |
 |---|---|
@@ -123,6 +137,8 @@ checks of release 1.4, whose mutant check repeats the testbench with its
 | `make power-breakdown`, `make recovery-slack` | power and cells by class from a sign-off run's power table, and slack histograms of a routed block |
 | `make ring-reset-macro-paths`, `make hold-classes` | each macro's slack on release 1.4 (`recovery-macro-paths`, `eco-macro-paths`, `macro-paths` for the earlier releases), and hold ends and hold cells by class |
 | `make equivalence`, `make eco-equivalence-patched`, `make mutant-equivalence` | synthesized netlists, and surviving mutants, against their RTL |
+| `make two-lane-layout`, `make signoff-two-lane`, `make two-lane-macro-paths` | the two-lane derivative to GDS, its sign-off with the own checks and the floorplan check, and its macros' slack |
+| `make two-lane-region-checks`, `make two-lane-load-queue-proof` | the derivative's survivors 14, 30 and 108, proved and checked at two lanes |
 | `make model`, `make model-full` | the Murphi models, the ring crossing's at full size (outside CI; installs Debian's `rumur` where it is missing) |
 | `make region-checks` | the digest writer's region rules, under which mutants 14 and 30 equal the RTL, proved on the RTL and checked in every bench run, with each check's self-test |
 | `make load-queue-proof`, `make load-queue-bench` | survivor 109 of release 1.4, whose `load_queue` equals the ring server's at every read, proved on the ring node from power-up and checked in every bench run (`-selftest` targets for the bad inputs) |
@@ -134,6 +150,7 @@ To build and sign off a release (release history, section *Building a release*):
 - release 1.2: `make eco-layout`, then `make signoff SIGNOFF_LEVELS=eco`
 - release 1.3: `make recovery-layout`, then `make signoff SIGNOFF_LEVELS=recovery`
 - release 1.4: `make ring-reset-layout`, then `make signoff`, whose default level is release 1.4
+- the two-lane derivative: `make two-lane-layout`, then `make signoff SIGNOFF_LEVELS=two-lane`
 
 ## Tools
 
