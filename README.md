@@ -89,7 +89,7 @@ Closed:
 - Release 1.4, signed off by run release-1.4 at commit 23d5500, after record run signoff-10.
 - Releases 1.0 to 1.3, signed off by runs release-1.0 to release-1.3.
 - The list of open items that the sign-off command reads, which is empty.
-- The two-lane derivative's first full pass: SIGNOFF PASS under its own configuration, own checks and floorplan check passed (run two-lane-pass2 at commit dd18619's layout, function checks again as run two-lane-function), and its RTL freeze at commit 19cfc45 with its outline (plan, section *Two-lane derivative*).
+- The two-lane derivative's first full pass: SIGNOFF PASS under its own configuration, own checks and floorplan check passed (run two-lane-pass2 on commit 6b93bee, and its function checks again on the final testbench patch as run two-lane-function), and its RTL freeze at commit 19cfc45 with its outline (plan, section *Two-lane derivative*).
 
 Open, none failing a sign-off check (release history, section *Open points*):
 - Sign-off survivors 14, 30 and 109 are counted by the mutant check, though each is proved to differ only inside the block; their checkers cannot join the sign-off's bench (test plan, section *Release 1.4 runs*).
