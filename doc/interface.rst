@@ -314,8 +314,9 @@ ring load sets it in step.
 Costs and latency
 -----------------
 
-The pipeline has ten stages and ``FOLD_LANES`` fold lanes (1 in this block,
-chosen from the first synthesis). A *digest end* is the last byte of a header
+The pipeline has ten stages and ``FOLD_LANES`` fold lanes (1 in releases
+1.0 to 1.4, chosen from the first synthesis, and 2 in the two-lane
+derivative). A *digest end* is the last byte of a header
 or data region whose digest flag is set, in a processed segment. A region is
 *open* at the end of a beat when its first byte is in that beat or earlier and
 its last byte is later. A header whose flags byte has not arrived by the end
