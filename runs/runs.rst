@@ -485,6 +485,16 @@ Records of runs that read or checked a layout without building one:
      - 0
      - 14,260
      - `two-lane-first-pass`_
+   * - two-lane-pass3
+     - clean checkout of 9c5a0b3, empty build folder and HOME
+     - synthesis to GDS, full sign-off (SIGNOFF PASS, 29 passed), own checks and floorplan check passed; DEF as the working build's
+     - sign-off +34.3
+     - 0.0
+     - sign-off +9.3
+     - not judged
+     - 0
+     - 14,260
+     - `two-lane-first-pass`_
 
 .. _place-first-synthesis: place-first-synthesis.rst
 .. _place-fold-lane-cap: place-fold-lane-cap.rst

@@ -212,3 +212,16 @@ recorded figures within their 2%: ``small_pdus`` printed
 met 1,026 charged beats and charges across 272 stall cycles, and the
 mutants left the same four survivors, 14 and 30 in the digest writer and 90
 and 108 in the ring server (test plan, section *Two-lane derivative runs*).
+
+Run two-lane-pass3
+------------------
+
+Run two-lane-pass3 was ``make signoff SIGNOFF_LEVELS=two-lane`` on a clean
+checkout of commit 9c5a0b3, with an empty build folder and an empty HOME. It
+rebuilt release 1.0's layout (``final.def`` SHA-256 ``2b9d3b04…``, as
+before) and the derivative from its synthesis to GDS (``final.def``
+``9287c94e…``, the same as the working build's), and signed it off: SIGNOFF
+PASS, 29 passed (the ``record`` check now against the recorded figures),
+the project's own checks passed and the floorplan check passed, in 27
+minutes in all. Its figures are those of two-lane-pass2, but for the
+testbench's final patch, which changes no recorded figure.

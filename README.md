@@ -65,23 +65,26 @@ region open in one cycle, on an outline of its own (plan, section *Two-lane
 derivative*; release history, section *The two-lane derivative*). It is
 built by `make two-lane-layout` and signed off by `make signoff-two-lane`.
 It has been through its first full pass and its RTL is frozen, but it is not
-signed off as a release: its limits do not hold its outline yet.
+signed off as a release: its limits do not hold its outline yet. Its figures
+come from run two-lane-pass3, `make signoff SIGNOFF_LEVELS=two-lane` on a
+clean checkout of commit 9c5a0b3 (SIGNOFF PASS, 29 passed, own checks
+passed); the commits after it change documents only.
 
 <img src="doc/pictures/two_lane_routed_cells.png" width="240" alt="Routed two-lane derivative, with the same macro rows and a band of standard cells between them">
 
 | figure | measured | run |
 |---|---|---|
-| beats that end two digests and leave a region open | 100% (`charged_rate_pct`), as the model | two-lane-pass2, testbench small_pdus run |
-| latency, full rate | 10 cycles, 100% | two-lane-pass2 |
-| setup at SS, func / shift | +34.3 ps / +7.21 ns | two-lane-pass2 |
-| hold at FF, func / shift | +9.3 ps / +3.9 ps | two-lane-pass2 |
-| placed cells (synthesized) | 96,418 (85,038), limit 100,000 | two-lane-pass2 |
-| core, die | 162.270 x 203.040 um, 166.590 x 207.360 um (34,544.1 um²) | two-lane-pass2 |
-| utilization after placement | 57.7% of the core less macros and halos | two-lane-pass1, floorplan check |
-| power at TT on the workload, IR drop | 113.05 mW, 0.47% (3.3 mV) | two-lane-pass2 |
-| DRC, LVS | 0 violations, clean | two-lane-pass2 |
+| beats that end two digests and leave a region open | 100% (`charged_rate_pct`), as the model | two-lane-pass3, testbench small_pdus run |
+| latency, full rate | 10 cycles, 100% | two-lane-pass3 |
+| setup at SS, func / shift | +34.3 ps / +7.21 ns | two-lane-pass3 |
+| hold at FF, func / shift | +9.3 ps / +3.9 ps | two-lane-pass3 |
+| placed cells (synthesized) | 96,418 (85,038), limit 100,000 | two-lane-pass3 |
+| core, die | 162.270 x 203.040 um, 166.590 x 207.360 um (34,544.1 um²) | two-lane-pass3 |
+| utilization after placement | 57.7% of the core less macros and halos | two-lane-pass3, floorplan check |
+| power at TT on the workload, IR drop | 113.05 mW, 0.47% (3.3 mV) | two-lane-pass3 |
+| DRC, LVS | 0 violations, clean | two-lane-pass3 |
 | coverage, mutants | 99.3% / 98.3%, 28 of 30 and 18 of 20; survivors 14, 30 and 108 proved to differ only inside the block, 90 killed by the four-state reset check | two-lane-pass2, two-lane-function, two-lane-region-checks, two-lane-load-queue-proof |
-| own checks | scan shift through all 16 chains, no unknown control output after reset, SLVT 10.11%, port registers within 30.4 ps of the mean | two-lane-pass2 |
+| own checks | scan shift through all 16 chains, no unknown control output after reset, SLVT 10.11%, port registers within 30.4 ps of the mean | two-lane-pass3 |
 
 ## State
 
@@ -89,7 +92,7 @@ Closed:
 - Release 1.4, signed off by run release-1.4 at commit 23d5500, after record run signoff-10.
 - Releases 1.0 to 1.3, signed off by runs release-1.0 to release-1.3.
 - The list of open items that the sign-off command reads, which is empty.
-- The two-lane derivative's first full pass: SIGNOFF PASS under its own configuration, own checks and floorplan check passed (run two-lane-pass2 on commit 6b93bee, and its function checks again on the final testbench patch as run two-lane-function), and its RTL freeze at commit 19cfc45 with its outline (plan, section *Two-lane derivative*).
+- The two-lane derivative's first full pass: SIGNOFF PASS under its own configuration, own checks and floorplan check passed (run two-lane-pass2 on commit 6b93bee, which recorded its figures, and run two-lane-pass3 from a clean checkout of commit 9c5a0b3, 29 passed), and its RTL freeze at commit 19cfc45 with its outline (plan, section *Two-lane derivative*).
 
 Open, none failing a sign-off check (release history, section *Open points*):
 - Sign-off survivors 14, 30 and 109 are counted by the mutant check, though each is proved to differ only inside the block; their checkers cannot join the sign-off's bench (test plan, section *Release 1.4 runs*).
