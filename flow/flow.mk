@@ -12,6 +12,12 @@ $(FLOW_DIR)/$(1).odb: $(if $(2),$(FLOW_DIR)/$(2).odb) $(3) FORCE
 	$$(call content_stage,$(FLOW_DIR)/$(1).stamp,flow/$(1).tcl $(FLOW_COMMON) $(if $(2),$(FLOW_DIR)/$(2).odb) $(3),$$(FLOW_ENV) $$(call LAYOUT_CMD,flow/$(1).tcl,$(FLOW_DIR)/$(1).log) > /dev/null || { tail -n 30 $(FLOW_DIR)/$(1).log; exit 1; },$(FLOW_DIR)/$(1).odb $(FLOW_DIR)/$(1).def)
 endef
 
+# Every stage from the netlist to fill. The stages after placement time
+# two corners, and detailed routing takes more threads. FLOW_DIR, FLOW_COMMON
+# and FLOW_NETLIST are read when the rules are made.
+ROUTE_THREADS ?= 8
+FLOW_TIMING := flow/timing.tcl
+define layout_stages
 $(eval $(call layout_stage,floorplan,,$(FLOW_NETLIST)))
 $(eval $(call layout_stage,scan_swap,floorplan))
 $(eval $(call layout_stage,macros,scan_swap))
@@ -20,11 +26,6 @@ $(eval $(call layout_stage,pins,pdn))
 $(eval $(call layout_stage,global_place,pins))
 $(eval $(call layout_stage,scan_stitch,global_place))
 $(eval $(call layout_stage,detail_place,scan_stitch))
-
-# Clock tree, repair, routing and fill. The stages after placement time
-# two corners, and detailed routing takes more threads.
-ROUTE_THREADS ?= 8
-FLOW_TIMING := flow/timing.tcl
 $(eval $(call layout_stage,cts,detail_place,$(FLOW_TIMING)))
 $(eval $(call layout_stage,scan_order,cts))
 $(eval $(call layout_stage,cts_repair,scan_order,$(FLOW_TIMING)))
@@ -32,7 +33,9 @@ $(eval $(call layout_stage,shift_repair,cts_repair,$(FLOW_TIMING) constraints/sh
 $(eval $(call layout_stage,global_route,shift_repair,$(FLOW_TIMING)))
 $(eval $(call layout_stage,detail_route,global_route,$(FLOW_TIMING)))
 $(eval $(call layout_stage,final,detail_route,$(FLOW_TIMING)))
-$(FLOW_DIR)/detail_route.odb: private LAYOUT_THREADS = $(ROUTE_THREADS)
+$(eval $(FLOW_DIR)/detail_route.odb: private LAYOUT_THREADS = $(ROUTE_THREADS))
+endef
+$(layout_stages)
 
 # GDS: the final DEF merged with the cells' layout by KLayout
 FLOW_GDS_CMD = $(PYTHON_EXE) flow/gds.py $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds > $(FLOW_DIR)/gds.log 2>&1 \

@@ -44,34 +44,20 @@ TWO_LANE_FLOW_DIR := $(TWO_LANE_DIR)/flow
 TWO_LANE_SETTINGS := flow/two_lane_settings.tcl
 RELEASE_FLOW_DIR := $(FLOW_DIR)
 RELEASE_FLOW_COMMON := $(FLOW_COMMON)
+RELEASE_FLOW_NETLIST := $(FLOW_NETLIST)
 FLOW_DIR := $(TWO_LANE_FLOW_DIR)
 FLOW_COMMON := $(RELEASE_FLOW_COMMON) $(TWO_LANE_SETTINGS)
-
-$(eval $(call layout_stage,floorplan,,$(TWO_LANE_SYNTH_NETLIST)))
-$(eval $(call layout_stage,scan_swap,floorplan))
-$(eval $(call layout_stage,macros,scan_swap))
-$(eval $(call layout_stage,pdn,macros))
-$(eval $(call layout_stage,pins,pdn))
-$(eval $(call layout_stage,global_place,pins))
-$(eval $(call layout_stage,scan_stitch,global_place))
-$(eval $(call layout_stage,detail_place,scan_stitch))
-$(eval $(call layout_stage,cts,detail_place,$(FLOW_TIMING)))
-$(eval $(call layout_stage,scan_order,cts))
-$(eval $(call layout_stage,cts_repair,scan_order,$(FLOW_TIMING)))
-$(eval $(call layout_stage,shift_repair,cts_repair,$(FLOW_TIMING) constraints/shift.sdc))
-$(eval $(call layout_stage,global_route,shift_repair,$(FLOW_TIMING)))
-$(eval $(call layout_stage,detail_route,global_route,$(FLOW_TIMING)))
-$(eval $(call layout_stage,final,detail_route,$(FLOW_TIMING)))
-
+FLOW_NETLIST := $(TWO_LANE_SYNTH_NETLIST)
+$(layout_stages)
 FLOW_DIR := $(RELEASE_FLOW_DIR)
 FLOW_COMMON := $(RELEASE_FLOW_COMMON)
+FLOW_NETLIST := $(RELEASE_FLOW_NETLIST)
 
 TWO_LANE_COMMON := $(RELEASE_FLOW_COMMON) $(TWO_LANE_SETTINGS)
 TWO_LANE_ENV = FLOW_BUILD_DIR=$(TWO_LANE_FLOW_DIR) FLOW_NETLIST=$(TWO_LANE_SYNTH_NETLIST) FLOW_SDC=$(FLOW_SDC) \
 	FLOW_THREADS=$(LAYOUT_THREADS) FLOW_SETTINGS=$(TWO_LANE_SETTINGS)
 $(TWO_LANE_FLOW_DIR)/%: private FLOW_DIR = $(TWO_LANE_FLOW_DIR)
 $(TWO_LANE_FLOW_DIR)/%: private FLOW_ENV = $(TWO_LANE_ENV)
-$(TWO_LANE_FLOW_DIR)/detail_route.odb: private LAYOUT_THREADS = $(ROUTE_THREADS)
 
 # Timing and congestion of the placed design, its pictures, and the routed block's GDS and pictures
 $(TWO_LANE_FLOW_DIR)/reports/place_paths.rpt: $(TWO_LANE_FLOW_DIR)/detail_place.odb FORCE
