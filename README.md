@@ -126,10 +126,10 @@ through placement, the placed netlist's equivalence with the RTL, the
 sign-off command's early checks and the floorplan check, and the same
 function, placement, equivalence, early and floorplan steps for the two-lane
 derivative, in three groups side by side. No step of release 1.x moved out
-to make room. On a clean checkout of commit 6f2afe9 with an empty HOME,
-alone on the machine, it passed all twelve steps in 9 minutes 10 seconds,
-of which the function checks of release 1.4 took 341 s and those of the
-derivative 327 s.
+to make room. On a clean checkout of commit 6ba6457 with an empty HOME,
+alone on the machine, it passed all twelve steps in 8 minutes 42 seconds,
+of which the function checks of release 1.4 took 323 s and those of the
+derivative 305 s.
 
 | command | what it does |
 |---|---|
