@@ -90,3 +90,8 @@ min = 100
 [[goal]]
 figure = "bench_charged_rate_pct"
 min = 100
+
+# outline fixed at RTL freeze: 56% utilization, 1.25 times as tall as wide
+[[goal]]
+figure = "die_area_um2"
+max = 34545
