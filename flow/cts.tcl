@@ -90,6 +90,155 @@ foreach inst $macros {
 }
 estimate_parasitics -placement
 
+# Late macros
+# The tree builder gathers macro clock pins that lie far from every
+# register into branches of their own. On the two-lane outline one such
+# branch runs 73 um along the north edge, and the leaf at its far end
+# clocked bank 0's residue macro 39 ps after the registers. The registers
+# near that macro are all behind clock gates, so a macro later than the
+# window keeps its leaf buffer and moves the buffer's input to the nearest
+# ungated net of the tree that puts the macro inside the window, through a
+# new buffer beside it where the net alone would clock the macro too early.
+proc ungated_net {net} {
+  for {set level 0} {$level < 16} {incr level} {
+    if {[llength [$net getBTerms]] > 0} {
+      return 1
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [string match ICG* [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return 0
+    }
+    set net [$input getNet]
+  }
+  return 0
+}
+
+proc driver_distance {net x y} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [$iterm getAvgXY] found driver_x driver_y
+      return [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    }
+  }
+  return -1
+}
+
+# A chain of new clock buffers at a leaf buffer's place, fed from a net of
+# the tree: the nets from that one to the chain's end
+proc feed_chain {net depth leaf_buffer} {
+  global block feed_master feeds
+  set chain [list $net]
+  for {set index 0} {$index < $depth} {incr index} {
+    set buffer [odb::dbInst_create $block $feed_master clkbuf_macro_feed_$feeds]
+    $buffer setLocation {*}[$leaf_buffer getLocation]
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block clknet_macro_feed_$feeds]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect [lindex $chain end]
+    [$buffer findITerm Y] connect $output
+    lappend chain $output
+    incr feeds
+  }
+  return $chain
+}
+
+set clock_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" && [llength [$net getBTerms]] == 0} {
+    lappend clock_nets $net
+  }
+}
+set feed_master [[ord::get_db] findMaster [lindex $clock_buffers 0]]
+set feeds 0
+set added_feeds 0
+set mean [mean_register_arrival clk]
+foreach inst $macros {
+  set name [$inst getName]
+  set pin [get_pins $name/$macro_clock_pin]
+  set offset [expr {[get_property $pin arrival_max_rise] - $mean}]
+  if {$offset <= [lindex $macro_clock_window 1]} {
+    continue
+  }
+  set leaf_net [[$inst findITerm $macro_clock_pin] getNet]
+  set leaf_buffer ""
+  set loads 0
+  foreach iterm [$leaf_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set leaf_buffer [$iterm getInst]
+    } else {
+      incr loads
+    }
+  }
+  if {$leaf_buffer eq "" || $loads != 1} {
+    puts [format "macro %s: %+.1f ps from the mean, on a shared leaf" $name $offset]
+    continue
+  }
+  set buffer_input [$leaf_buffer findITerm A]
+  set branch_net [$buffer_input getNet]
+  lassign [$buffer_input getAvgXY] found buffer_x buffer_y
+  set ranked {}
+  foreach net $clock_nets {
+    if {$net eq $branch_net || $net eq $leaf_net} {
+      continue
+    }
+    set distance [driver_distance $net $buffer_x $buffer_y]
+    if {$distance >= 0 && [ungated_net $net]} {
+      lappend ranked [list $distance $net]
+    }
+  }
+  set data_pins [lsearch -all -inline -not [get_pins $name/*] $pin]
+  set moved 0
+  foreach entry [lrange [lsort -integer -index 0 $ranked] 0 5] {
+    lassign $entry distance net
+    foreach depth {0 1 2} {
+      set chain [feed_chain $net $depth $leaf_buffer]
+      $buffer_input disconnect
+      $buffer_input connect [lindex $chain end]
+      estimate_parasitics -placement
+      set new_offset [expr {[get_property $pin arrival_max_rise] - $mean}]
+      set setup [worst_slack [find_timing_paths -path_delay max -scene slow -to $data_pins]]
+      if {$new_offset <= [lindex $macro_clock_window 1] && $new_offset >= [lindex $macro_clock_window 0]
+          && $setup >= $macro_early_setup_margin} {
+        puts [format "macro %s: %+.1f ps from the mean from %s, %+.1f ps from %s through %d new buffers (driver %.1f um from its leaf buffer), setup %.1f ps" \
+          $name $offset [$branch_net getName] $new_offset [$net getName] $depth [dbu_to_um $distance] $setup]
+        set moved 1
+        incr added_feeds $depth
+        break
+      }
+      $buffer_input disconnect
+      $buffer_input connect $branch_net
+      foreach feed_net [lrange $chain 1 end] {
+        foreach iterm [$feed_net getITerms] {
+          if {[$iterm isOutputSignal]} {
+            odb::dbInst_destroy [$iterm getInst]
+          }
+        }
+        odb::dbNet_destroy $feed_net
+      }
+    }
+    if {$moved} {
+      break
+    }
+  }
+  if {!$moved} {
+    puts [format "macro %s: %+.1f ps from the mean, no nearby net of the tree serves" $name $offset]
+  }
+}
+if {$added_feeds > 0} {
+  detailed_placement
+  global_connect
+}
+estimate_parasitics -placement
+
 # Macro clocks against the mean arrival at the registers of clk. A macro
 # clocked later than the window needs far more hold buffers on its 75
 # inputs, one clocked much earlier shortens its setup.
