@@ -1,4 +1,4 @@
-# Power and area recovery on release 1.2's routed block: sizes, threshold voltages and hold cells
+# Power and area recovery on a routed block: sizes, threshold voltages and hold cells
 
 set timing_corners {slow SS fast FF}
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
@@ -108,37 +108,40 @@ set added {}
 # node, 28 um away, which slows the locator path that the flop also starts.
 # A buffer at the flop takes those loads, so the flop drives its near loads
 # only, as it did in release 1.0.
-set flop ""
-foreach inst [$block getInsts] {
-  if {[string match {u_pipe.s8_valid$*} [$inst getName]]} {
-    set flop $inst
+# A block synthesized whole has no such gates and sets no buffer for them.
+if {$recovery_far_load_buffer ne ""} {
+  set flop ""
+  foreach inst [$block getInsts] {
+    if {[string match {u_pipe.s8_valid$*} [$inst getName]]} {
+      set flop $inst
+    }
   }
-}
-if {$flop eq ""} {
-  error "no register u_pipe.s8_valid"
-}
-set flop_net [output_net $flop]
-set far_loads {}
-foreach iterm [$flop_net getITerms] {
-  if {[$iterm isInputSignal] && [string match eco_* [[$iterm getInst] getName]]} {
-    lappend far_loads [pin_of $iterm]
+  if {$flop eq ""} {
+    error "no register u_pipe.s8_valid"
   }
+  set flop_net [output_net $flop]
+  set far_loads {}
+  foreach iterm [$flop_net getITerms] {
+    if {[$iterm isInputSignal] && [string match eco_* [[$iterm getInst] getName]]} {
+      lappend far_loads [pin_of $iterm]
+    }
+  }
+  if {[llength $far_loads] == 0} {
+    error "no ECO gate loads [$flop getName]"
+  }
+  set flop_pins [output_pins $flop]
+  note "[$flop getName]: [llength $far_loads] ECO loads ([join [lmap pin $far_loads {get_full_name $pin}]]), setup through it [format %.1f [worst_of $flop_pins slack_max]] ps"
+  lassign [inst_center $flop] flop_x flop_y
+  set buffer [insert_buffer -buffer_cell [lindex [get_lib_cells */$recovery_far_load_buffer] 0] \
+    -load_pins $far_loads -location [list [dbu_to_um $flop_x] [dbu_to_um $flop_y]] \
+    -buffer_name recovery_far_load -net_name recovery_far_load_net]
+  set buffer_inst [$block findInst [get_full_name $buffer]]
+  lappend added $buffer_inst
+  foreach iterm [signal_pins $buffer_inst] {
+    touch_net [$iterm getNet]
+  }
+  note "[$flop getName]: buffered by [$buffer_inst getName], setup through it [format %.1f [worst_of $flop_pins slack_max]] ps"
 }
-if {[llength $far_loads] == 0} {
-  error "no ECO gate loads [$flop getName]"
-}
-set flop_pins [output_pins $flop]
-note "[$flop getName]: [llength $far_loads] ECO loads ([join [lmap pin $far_loads {get_full_name $pin}]]), setup through it [format %.1f [worst_of $flop_pins slack_max]] ps"
-lassign [inst_center $flop] flop_x flop_y
-set buffer [insert_buffer -buffer_cell [lindex [get_lib_cells */$recovery_far_load_buffer] 0] \
-  -load_pins $far_loads -location [list [dbu_to_um $flop_x] [dbu_to_um $flop_y]] \
-  -buffer_name recovery_far_load -net_name recovery_far_load_net]
-set buffer_inst [$block findInst [get_full_name $buffer]]
-lappend added $buffer_inst
-foreach iterm [signal_pins $buffer_inst] {
-  touch_net [$iterm getNet]
-}
-note "[$flop getName]: buffered by [$buffer_inst getName], setup through it [format %.1f [worst_of $flop_pins slack_max]] ps"
 
 # Cells that the recovery may change: logic and repair buffers. The clock
 # tree, clock gates, registers, macros, ties, the port cells and the hold

@@ -1,4 +1,4 @@
-# Delay cells in front of the recovery's ends under release 1.2's worst hold and the check's allowance
+# Delay cells in front of the recovery's ends under the start's worst hold and the check's allowance
 
 set timing_corners {slow SS fast FF}
 source [file join [file dirname [file normalize [info script]]] setup.tcl]

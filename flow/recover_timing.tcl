@@ -9,7 +9,7 @@ set stage $::env(RECOVERY_TIMING_STAGE)
 set mode $::env(RECOVERY_MODE)
 load_stage_extracted $stage $mode
 
-# A miss is an end under release 1.2's worst hold at FF in this mode with
+# A miss is an end under the start's worst hold at FF in this mode with
 # the check's allowance for the flow's reading, or with negative setup at SS
 set hold_kept [expr {[dict get $recovery_hold_kept $mode] + $recovery_hold_check}]
 set misses [dict create]

@@ -9,54 +9,55 @@ RECOVERY_START_DEF := $(ECO_FLOW_DIR)/final.def
 RECOVERY_START_SPEF := $(ECO_FLOW_DIR)/final.spef
 RECOVERY_THREADS := 8
 RECOVERY_COMMON := $(FLOW_COMMON) $(FLOW_TIMING) flow/eco_procs.tcl flow/cell_classes.tcl flow/recovery_settings.tcl
-RECOVERY_ENV := FLOW_BUILD_DIR=$(RECOVERY_FLOW_DIR) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) \
-	FLOW_THREADS=$(RECOVERY_THREADS) FLOW_FLAVORS="L SL R"
-RECOVERY_LAYOUT = $(RECOVERY_ENV) $(1) $(call LAYOUT_CMD,flow/$(2).tcl,$(RECOVERY_FLOW_DIR)/$(3).log) > /dev/null \
-	|| { tail -n 30 $(RECOVERY_FLOW_DIR)/$(3).log; exit 1; }
-
-# Sizes, threshold voltages, hold cells and the far load of s8_valid, and the route of the touched nets
-$(RECOVERY_FLOW_DIR)/recover.odb: private LAYOUT_THREADS = $(RECOVERY_THREADS)
-$(RECOVERY_FLOW_DIR)/recover.odb: $(ECO_FLOW_DIR)/final.odb FORCE
-	$(call content_stage,$(RECOVERY_FLOW_DIR)/recover.stamp,flow/recover.tcl $(RECOVERY_COMMON) $(RECOVERY_START) $(RECOVERY_START_SPEF),$(call RECOVERY_LAYOUT,RECOVERY_START=$(RECOVERY_START) RECOVERY_START_SPEF=$(RECOVERY_START_SPEF),recover,recover),$@ $(RECOVERY_FLOW_DIR)/reports/recover.rpt)
-
-# Hold and setup of every endpoint on extracted wires, each mode in a session of its own
 RECOVERY_MODES := func shift
-RECOVERY_TIMING_CMD = $(foreach mode,$(RECOVERY_MODES),$(call RECOVERY_LAYOUT,RECOVERY_TIMING_STAGE=$(1) RECOVERY_MODE=$(mode),recover_timing,$(1)_timing_$(mode)) &&) true
+
+# One stage of a recovery: $(1) its folder, $(2) further variables, $(3) the script, $(4) the log
+RECOVERY_LAYOUT = FLOW_BUILD_DIR=$(1) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) \
+	FLOW_THREADS=$(RECOVERY_THREADS) FLOW_FLAVORS="L SL R" $(2) $(call LAYOUT_CMD,flow/$(3).tcl,$(1)/$(4).log) > /dev/null \
+	|| { tail -n 30 $(1)/$(4).log; exit 1; }
+RECOVERY_TIMING_CMD = $(foreach mode,$(RECOVERY_MODES),$(call RECOVERY_LAYOUT,$(1),$(2) RECOVERY_TIMING_STAGE=$(3) RECOVERY_MODE=$(mode),recover_timing,$(3)_timing_$(mode)) &&) true
+
+# Hold and setup of every endpoint on extracted wires, each mode in a session of its own:
+# $(1) the folder, $(2) further variables, $(3) further inputs, $(4) the stage
 define recovery_timing
-$(RECOVERY_FLOW_DIR)/reports/$(1)_func.misses: private LAYOUT_THREADS = $(RECOVERY_THREADS)
-$(RECOVERY_FLOW_DIR)/reports/$(1)_func.misses: $(RECOVERY_FLOW_DIR)/$(1).odb FORCE
-	$$(call content_stage,$(RECOVERY_FLOW_DIR)/$(1)_timing.stamp,flow/recover_timing.tcl $(RECOVERY_COMMON) constraints/shift.sdc $(RECOVERY_FLOW_DIR)/$(1).odb,$$(call RECOVERY_TIMING_CMD,$(1)),$(foreach mode,$(RECOVERY_MODES),$(RECOVERY_FLOW_DIR)/reports/$(1)_$(mode).misses $(RECOVERY_FLOW_DIR)/reports/$(1)_$(mode).summary))
+$(1)/reports/$(4)_func.misses: private LAYOUT_THREADS = $(RECOVERY_THREADS)
+$(1)/reports/$(4)_func.misses: $(1)/$(4).odb FORCE
+	$$(call content_stage,$(1)/$(4)_timing.stamp,flow/recover_timing.tcl $(RECOVERY_COMMON) $(3) constraints/shift.sdc $(1)/$(4).odb,$$(call RECOVERY_TIMING_CMD,$(1),$(2),$(4)),$(foreach mode,$(RECOVERY_MODES),$(1)/reports/$(4)_$(mode).misses $(1)/reports/$(4)_$(mode).summary))
 endef
-$(eval $(call recovery_timing,recover))
-$(eval $(call recovery_timing,final))
+
+# The stages of a recovery from a routed block's final database to its own: $(1) the folder,
+# $(2) the start's folder, $(3) further variables, $(4) further inputs
+define recovery_stages
+# Sizes, threshold voltages and hold cells, and the route of the touched nets
+$(1)/recover.odb: private LAYOUT_THREADS = $(RECOVERY_THREADS)
+$(1)/recover.odb: $(2)/final.odb FORCE
+	$$(call content_stage,$(1)/recover.stamp,flow/recover.tcl $(RECOVERY_COMMON) $(4) $(2)/final.odb $(2)/final.spef,$$(call RECOVERY_LAYOUT,$(1),$(3) RECOVERY_START=$(2)/final.odb RECOVERY_START_SPEF=$(2)/final.spef,recover,recover),$(1)/recover.odb $(1)/reports/recover.rpt)
+
+$(eval $(call recovery_timing,$(1),$(3),$(4),recover))
+$(eval $(call recovery_timing,$(1),$(3),$(4),final))
 
 # Delay cells in front of the ends that fall below the floor in either mode, and their route
-$(RECOVERY_FLOW_DIR)/recover_repair.odb: private LAYOUT_THREADS = $(RECOVERY_THREADS)
-$(RECOVERY_FLOW_DIR)/recover_repair.odb: $(RECOVERY_FLOW_DIR)/reports/recover_func.misses FORCE
-	$(call content_stage,$(RECOVERY_FLOW_DIR)/recover_repair.stamp,flow/recover_repair.tcl $(RECOVERY_COMMON) $(RECOVERY_FLOW_DIR)/recover.odb $(foreach mode,$(RECOVERY_MODES),$(RECOVERY_FLOW_DIR)/reports/recover_$(mode).misses),$(call RECOVERY_LAYOUT,,recover_repair,recover_repair),$@)
+$(1)/recover_repair.odb: private LAYOUT_THREADS = $(RECOVERY_THREADS)
+$(1)/recover_repair.odb: $(1)/reports/recover_func.misses FORCE
+	$$(call content_stage,$(1)/recover_repair.stamp,flow/recover_repair.tcl $(RECOVERY_COMMON) $(4) $(1)/recover.odb $(foreach mode,$(RECOVERY_MODES),$(1)/reports/recover_$(mode).misses),$$(call RECOVERY_LAYOUT,$(1),$(3),recover_repair,recover_repair),$(1)/recover_repair.odb)
 
-# Fill and the final views, as the ring ECO makes them
-$(RECOVERY_FLOW_DIR)/final.odb: private LAYOUT_THREADS = $(RECOVERY_THREADS)
-$(RECOVERY_FLOW_DIR)/final.odb: $(RECOVERY_FLOW_DIR)/recover_repair.odb FORCE
-	$(call content_stage,$(RECOVERY_FLOW_DIR)/final.stamp,flow/eco_final.tcl $(RECOVERY_COMMON) $(RECOVERY_FLOW_DIR)/recover_repair.odb,$(call RECOVERY_LAYOUT,ECO_FINAL_FROM=recover_repair,eco_final,final),$@ $(RECOVERY_FLOW_DIR)/final.def $(RECOVERY_FLOW_DIR)/final.v $(RECOVERY_FLOW_DIR)/final.spef)
+# Fill and the final views, as the ECOs make them
+$(1)/final.odb: private LAYOUT_THREADS = $(RECOVERY_THREADS)
+$(1)/final.odb: $(1)/recover_repair.odb FORCE
+	$$(call content_stage,$(1)/final.stamp,flow/eco_final.tcl $(RECOVERY_COMMON) $(4) $(1)/recover_repair.odb,$$(call RECOVERY_LAYOUT,$(1),$(3) ECO_FINAL_FROM=recover_repair,eco_final,final),$(1)/final.odb $(1)/final.def $(1)/final.v $(1)/final.spef)
 
-RECOVERY_GDS_CMD := $(PYTHON_EXE) flow/gds.py $(RECOVERY_FLOW_DIR)/final.def $(RECOVERY_FLOW_DIR)/final.gds > $(RECOVERY_FLOW_DIR)/gds.log 2>&1 \
-	|| { tail -n 20 $(RECOVERY_FLOW_DIR)/gds.log; exit 1; }
-$(RECOVERY_FLOW_DIR)/final.gds: $(RECOVERY_FLOW_DIR)/final.odb FORCE
-	$(call content_stage,$(RECOVERY_FLOW_DIR)/gds.stamp,flow/gds.py $(RECOVERY_FLOW_DIR)/final.def,$(RECOVERY_GDS_CMD),$@)
+$(1)/final.gds: $(1)/final.odb FORCE
+	$$(call content_stage,$(1)/gds.stamp,flow/gds.py $(1)/final.def,$(PYTHON_EXE) flow/gds.py $(1)/final.def $(1)/final.gds > $(1)/gds.log 2>&1 || { tail -n 20 $(1)/gds.log; exit 1; },$(1)/final.gds)
 
-# Summary: changes against release 1.2, worst slack in each mode and the router's violations.
+# Summary: changes against the start, worst slack in each mode and the router's violations.
 # It fails on a violation, a timing miss or a moved cell of the start.
+$(1)/reports/recovery_summary.rpt: $(1)/final.odb $(1)/reports/final_func.misses FORCE
+	$$(call content_stage,$(1)/summary.stamp,flow/eco_report.py $(2)/final.def $(1)/final.def $(foreach mode,$(RECOVERY_MODES),$(1)/reports/final_$(mode).summary) $(foreach stage,recover recover_repair final,$(1)/reports/$(stage)_drc.rpt),python3 flow/eco_report.py --start $(2)/final.def --final $(1)/final.def --timing $(foreach mode,$(RECOVERY_MODES),$(1)/reports/final_$(mode).summary) --route $(foreach stage,recover recover_repair final,$(1)/reports/$(stage)_drc.rpt) --output $(1)/reports/recovery_summary.rpt,$(1)/reports/recovery_summary.rpt)
+endef
+
+# Release 1.3's recovery on the ring ECO's final database
+$(eval $(call recovery_stages,$(RECOVERY_FLOW_DIR),$(ECO_FLOW_DIR)))
 RECOVERY_SUMMARY := $(RECOVERY_FLOW_DIR)/reports/recovery_summary.rpt
-RECOVERY_SUMMARY_INPUTS := flow/eco_report.py $(RECOVERY_START_DEF) $(RECOVERY_FLOW_DIR)/final.def \
-	$(foreach mode,$(RECOVERY_MODES),$(RECOVERY_FLOW_DIR)/reports/final_$(mode).summary) \
-	$(RECOVERY_FLOW_DIR)/reports/recover_drc.rpt $(RECOVERY_FLOW_DIR)/reports/recover_repair_drc.rpt $(RECOVERY_FLOW_DIR)/reports/final_drc.rpt
-RECOVERY_SUMMARY_CMD := python3 flow/eco_report.py --start $(RECOVERY_START_DEF) --final $(RECOVERY_FLOW_DIR)/final.def \
-	--timing $(foreach mode,$(RECOVERY_MODES),$(RECOVERY_FLOW_DIR)/reports/final_$(mode).summary) \
-	--route $(RECOVERY_FLOW_DIR)/reports/recover_drc.rpt $(RECOVERY_FLOW_DIR)/reports/recover_repair_drc.rpt \
-	$(RECOVERY_FLOW_DIR)/reports/final_drc.rpt --output $(RECOVERY_SUMMARY)
-$(RECOVERY_SUMMARY): $(RECOVERY_FLOW_DIR)/final.odb $(RECOVERY_FLOW_DIR)/reports/final_func.misses FORCE
-	$(call content_stage,$(RECOVERY_FLOW_DIR)/summary.stamp,$(RECOVERY_SUMMARY_INPUTS),$(RECOVERY_SUMMARY_CMD),$@)
 
 .PHONY: recovery-layout
 recovery-layout: $(RECOVERY_SUMMARY) $(RECOVERY_FLOW_DIR)/final.gds

@@ -18,3 +18,8 @@ set recovery_slew_ceiling 200
 
 set recovery_slower_flavor {SL L L R}
 set recovery_far_load_buffer BUFx2_ASAP7_75t_L
+
+# A derivative's own recovery settings, over these
+if {[info exists ::env(RECOVERY_SETTINGS)]} {
+  source $::env(RECOVERY_SETTINGS)
+}

@@ -59,6 +59,13 @@ TWO_LANE_ENV = FLOW_BUILD_DIR=$(TWO_LANE_FLOW_DIR) FLOW_NETLIST=$(TWO_LANE_SYNTH
 $(TWO_LANE_FLOW_DIR)/%: private FLOW_DIR = $(TWO_LANE_FLOW_DIR)
 $(TWO_LANE_FLOW_DIR)/%: private FLOW_ENV = $(TWO_LANE_ENV)
 
+# Power recovery on the routed block, as release 1.3's, into build/two_lane/recovery. Its
+# final database is the one that signs off.
+TWO_LANE_RECOVERY_DIR := $(TWO_LANE_DIR)/recovery
+TWO_LANE_RECOVERY_SETTINGS := flow/two_lane_recovery_settings.tcl
+$(eval $(call recovery_stages,$(TWO_LANE_RECOVERY_DIR),$(TWO_LANE_FLOW_DIR),FLOW_SETTINGS=$(TWO_LANE_SETTINGS) RECOVERY_SETTINGS=$(TWO_LANE_RECOVERY_SETTINGS),$(TWO_LANE_SETTINGS) $(TWO_LANE_RECOVERY_SETTINGS)))
+TWO_LANE_SIGNOFF_DIR := $(TWO_LANE_RECOVERY_DIR)
+
 # Timing and congestion of the placed design, its pictures, and the routed block's GDS and pictures
 $(TWO_LANE_FLOW_DIR)/reports/place_paths.rpt: $(TWO_LANE_FLOW_DIR)/detail_place.odb FORCE
 	$(call content_stage,$(TWO_LANE_FLOW_DIR)/place_report.stamp,flow/place_report.tcl $(TWO_LANE_COMMON) $(TWO_LANE_FLOW_DIR)/detail_place.odb,$(FLOW_ENV) $(call LAYOUT_CMD,flow/place_report.tcl,$(TWO_LANE_FLOW_DIR)/place_report.log) > /dev/null || { tail -n 30 $(TWO_LANE_FLOW_DIR)/place_report.log; exit 1; },$@)
@@ -75,7 +82,11 @@ $(TWO_LANE_FLOW_DIR)/routed.png: $(TWO_LANE_FLOW_DIR)/final.odb FORCE
 .PHONY: two-lane-floorplan two-lane-place two-lane-layout two-lane-check-floorplan
 two-lane-floorplan: $(TWO_LANE_FLOW_DIR)/pins.odb
 two-lane-place: $(TWO_LANE_FLOW_DIR)/detail_place.odb $(TWO_LANE_FLOW_DIR)/reports/place_paths.rpt $(TWO_LANE_FLOW_DIR)/place.png
-two-lane-layout: $(TWO_LANE_FLOW_DIR)/final.odb $(TWO_LANE_FLOW_DIR)/final.gds $(TWO_LANE_FLOW_DIR)/routed.png
+two-lane-layout: $(TWO_LANE_FLOW_DIR)/final.odb $(TWO_LANE_FLOW_DIR)/final.gds $(TWO_LANE_FLOW_DIR)/routed.png two-lane-recovery
+
+.PHONY: two-lane-recovery
+two-lane-recovery: $(TWO_LANE_RECOVERY_DIR)/reports/recovery_summary.rpt $(TWO_LANE_RECOVERY_DIR)/final.gds
+	@head -n 6 $(TWO_LANE_RECOVERY_DIR)/reports/recovery_summary.rpt
 
 # Floorplan and scan targets on the derivative's placed design
 two-lane-check-floorplan: $(TWO_LANE_FLOW_DIR)/detail_place.odb
@@ -120,9 +131,10 @@ two-lane-check-early: $(TWO_LANE_FLOW_DIR)/detail_place.odb
 TWO_LANE_CELL_MODELS := $(addprefix $(TWO_LANE_SOURCE)/tb/cells/,NAND2x1_ASAP7_75t_L.sv OA21x2_ASAP7_75t_L.sv)
 
 .PHONY: two-lane-own-checks signoff-two-lane
+two-lane-own-checks: private export FLOW_FLAVORS = L SL R
 two-lane-own-checks: $(TWO_LANE_SYNTH_NETLIST)
 	$(MAKE) --no-print-directory own-check-cells
-	$(MAKE) --no-print-directory own-checks CHECK_FLOW_DIR=$(TWO_LANE_FLOW_DIR) CHECK_DIR=$(TWO_LANE_CHECK_DIR) \
+	$(MAKE) --no-print-directory own-checks CHECK_FLOW_DIR=$(TWO_LANE_SIGNOFF_DIR) CHECK_DIR=$(TWO_LANE_CHECK_DIR) \
 		RTL_FILES="$(TWO_LANE_RTL_FILES) $(TWO_LANE_CELL_MODELS)" SYNTH_NETLIST=$(TWO_LANE_SYNTH_NETLIST)
 
 # Sign-off of the derivative: the sign-off command under its own configuration, then the own
@@ -134,16 +146,21 @@ signoff-two-lane: two-lane-layout
 	$(MAKE) --no-print-directory two-lane-check-floorplan || status=1; \
 	exit $$status
 
-# Each macro's read and input paths on the derivative's routed block
+# Each macro's read and input paths on the derivative's closed block
 .PHONY: two-lane-macro-paths
-two-lane-macro-paths: $(TWO_LANE_FLOW_DIR)/final.odb
-	$(TWO_LANE_ENV) $(call LAYOUT_CMD,flow/macro_paths.tcl,$(TWO_LANE_FLOW_DIR)/macro_paths.log) > /dev/null \
-		|| { tail -n 30 $(TWO_LANE_FLOW_DIR)/macro_paths.log; exit 1; }
-	@cat $(TWO_LANE_FLOW_DIR)/reports/macro_paths.rpt
+two-lane-macro-paths: two-lane-recovery
+	FLOW_BUILD_DIR=$(TWO_LANE_SIGNOFF_DIR) FLOW_SETTINGS=$(TWO_LANE_SETTINGS) FLOW_FLAVORS="L SL R" FLOW_THREADS=$(LAYOUT_THREADS) \
+		$(call LAYOUT_CMD,flow/macro_paths.tcl,$(TWO_LANE_SIGNOFF_DIR)/macro_paths.log) > /dev/null \
+		|| { tail -n 30 $(TWO_LANE_SIGNOFF_DIR)/macro_paths.log; exit 1; }
+	@cat $(TWO_LANE_SIGNOFF_DIR)/reports/macro_paths.rpt
 
-# Pictures of the derivative's routed block for the documents
+# Pictures of the derivative's closed block for the documents
 .PHONY: two-lane-doc-pictures
-two-lane-doc-pictures: $(TWO_LANE_FLOW_DIR)/routed.png
+two-lane-doc-pictures: two-lane-recovery
+	QT_QPA_PLATFORM=offscreen FLOW_PICTURE_DEF=$(TWO_LANE_SIGNOFF_DIR)/final.def FLOW_PICTURE_NAME=routed \
+		FLOW_PICTURE_CONGESTION=$(TWO_LANE_SIGNOFF_DIR)/reports/recover_congestion.rpt FLOW_FLAVORS="L SL R" \
+		FLOW_SETTINGS=$(TWO_LANE_SETTINGS) openroad -no_init -no_splash -exit flow/picture.tcl > $(TWO_LANE_SIGNOFF_DIR)/routed_picture.log 2>&1 \
+		|| { tail -n 20 $(TWO_LANE_SIGNOFF_DIR)/routed_picture.log; exit 1; }
 	mkdir -p doc/pictures
-	cp $(TWO_LANE_FLOW_DIR)/routed_small.png doc/pictures/two_lane_routed_cells.png
-	convert $(TWO_LANE_FLOW_DIR)/routed_congestion.png -resize 28% doc/pictures/two_lane_route_congestion.png
+	convert $(TWO_LANE_SIGNOFF_DIR)/routed.png -resize 28% doc/pictures/two_lane_routed_cells.png
+	convert $(TWO_LANE_SIGNOFF_DIR)/routed_congestion.png -resize 28% doc/pictures/two_lane_route_congestion.png

@@ -5,8 +5,48 @@ design = "build/two_lane/source/eco_design.json"
 
 [files]
 synth = "build/two_lane/synth/nvme_tx_digest.v"
-def = "build/two_lane/flow/final.def"
-gds = "build/two_lane/flow/final.gds"
+def = "build/two_lane/recovery/final.def"
+gds = "build/two_lane/recovery/final.gds"
+
+# Against the derivative's routed database before the power recovery, as make
+# rebuilds it. The recovery changes sizes and threshold voltages and removes hold
+# cells, so logic, ports, pins, the outline and the clock tree hold.
+[frozen]
+start = "build/two_lane/flow/final.def"
+keep = ["logic", "ports", "pins", "pin_order", "outline", "clock_tree"]
+
+# Targets of the recovery, set from the breakdown of run two-lane-pass3 before the
+# recovery's power was measured (run record two-lane-closure): 0.45 mW of 113.05, at
+# least 1,200 of the 3,215 hold cells that do not serve an input port, no cell
+# added to the start's 96,000, setup at SS at least +15 ps, and hold at FF at
+# least the start's worst in each mode.
+[[goal]]
+figure = "power_mw"
+max = 112.6
+
+[[goal]]
+figure = "placed_cells"
+max = 96000
+
+[[goal]]
+figure = "cells_removed"
+min = 1200
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.015
+
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.0075
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min = 0.0042
 
 # Drop is measured from the block's M9 supply pins, in the main mode
 [power]
