@@ -136,7 +136,7 @@ doc-pictures: $(FLOW_DIR)/routed.png
 
 # Slack of each macro's read and input paths on the routed block, for the rebank note
 $(FLOW_DIR)/reports/macro_paths.rpt: $(FLOW_DIR)/final.odb FORCE
-	$(call content_stage,$(FLOW_DIR)/macro_paths.stamp,flow/macro_paths.tcl $(FLOW_COMMON) $(FLOW_TIMING) $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.spef,$(FLOW_ENV) $(call LAYOUT_CMD,flow/macro_paths.tcl,$(FLOW_DIR)/macro_paths.log) > /dev/null || { tail -n 30 $(FLOW_DIR)/macro_paths.log; exit 1; },$@)
+	$(call content_stage,$(FLOW_DIR)/macro_paths.stamp,flow/macro_paths.tcl flow/cell_classes.tcl $(FLOW_COMMON) $(FLOW_TIMING) $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.spef,$(FLOW_ENV) $(call LAYOUT_CMD,flow/macro_paths.tcl,$(FLOW_DIR)/macro_paths.log) > /dev/null || { tail -n 30 $(FLOW_DIR)/macro_paths.log; exit 1; },$@)
 
 .PHONY: macro-paths
 macro-paths: $(FLOW_DIR)/reports/macro_paths.rpt

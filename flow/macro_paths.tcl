@@ -3,6 +3,7 @@
 set timing_corners {slow SS fast FF}
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
 source $flow_dir/timing.tcl
+source $flow_dir/cell_classes.tcl
 load_stage final
 read_spef $build_dir/final.spef
 read_constraints_on_tree
@@ -18,8 +19,33 @@ proc worst_slack {paths} {
   return [format "%.1f" [get_property [lindex $paths 0] slack]]
 }
 
+# Hold cells in the chains in front of a macro's inputs
+proc macro_hold_cells {inst} {
+  set count 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    while {1} {
+      set driver ""
+      foreach source [$net getITerms] {
+        if {[$source isOutputSignal] && [is_hold_cell [$source getInst]]} {
+          set driver [$source getInst]
+        }
+      }
+      if {$driver eq ""} {
+        break
+      }
+      incr count
+      set net [[$driver findITerm A] getNet]
+    }
+  }
+  return $count
+}
+
 set report [open $report_dir/macro_paths.rpt w]
-puts $report [format "%-46s %-16s %10s %10s %10s" macro master read_ps input_ps read_end]
+puts $report [format "%-46s %-16s %10s %10s %10s %s" macro master read_ps input_ps hold_cells read_end]
 foreach inst [[ord::get_db_block] getInsts] {
   if {![is_macro $inst]} {
     continue
@@ -32,8 +58,8 @@ foreach inst [[ord::get_db_block] getInsts] {
   if {[llength $read_paths] > 0} {
     set read_end [get_full_name [get_property [lindex $read_paths 0] endpoint]]
   }
-  puts $report [format "%-46s %-16s %10s %10s %s" [string map {\\ ""} $name] [[$inst getMaster] getName] \
-    [worst_slack $read_paths] [worst_slack $input_paths] $read_end]
+  puts $report [format "%-46s %-16s %10s %10s %10d %s" [string map {\\ ""} $name] [[$inst getMaster] getName] \
+    [worst_slack $read_paths] [worst_slack $input_paths] [macro_hold_cells $inst] $read_end]
 }
 close $report
 puts [exec cat $report_dir/macro_paths.rpt]
