@@ -245,3 +245,4 @@ ci-two-lane-floorplan: two-lane-check-floorplan
 -include flow/recovery.mk
 -include flow/ring_reset.mk
 -include flow/two_lane.mk
+-include flow/two_lane_handoff.mk

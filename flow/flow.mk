@@ -70,7 +70,7 @@ HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift
 HANDOFF_SDC := $(HANDOFF_DIR)/func_views.sdc
-HANDOFF_INPUTS = $(FLOW_COMMON) flow/handoff_corner.tcl flow/handoff_mode.tcl constraints/shift.sdc \
+HANDOFF_INPUTS = $(FLOW_COMMON) flow/handoff_corner.tcl flow/handoff_mode.tcl flow/abstract_supply.py constraints/shift.sdc \
 	$(FLOW_DIR)/final.odb $(FLOW_DIR)/final.spef $(FLOW_DIR)/final.v $(FLOW_DIR)/final.gds
 HANDOFF_CMD = mkdir -p $(HANDOFF_DIR) \
 	&& grep -v '^set_driving_cell' $(FLOW_SDC) > $(HANDOFF_SDC) \

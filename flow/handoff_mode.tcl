@@ -14,5 +14,25 @@ read_sdc $sdc_file
 write_sdc -digits 3 $handoff_dir/${design_name}_$mode.sdc
 
 if {$mode eq "func"} {
-  write_abstract_lef -bloat_occupied_layers $handoff_dir/$design_name.lef
+  set abstract_file $handoff_dir/$design_name.lef
+  write_abstract_lef -bloat_occupied_layers $abstract_file
+
+  # Supply pins open on their layer
+  # The bloated obstruction also covers the M9 straps that are the supply pins, where a
+  # chip strap has to land. Each pin is opened by the spacing that a wire of its width
+  # needs along its length (1.0 um on M9), and out to the block's edges.
+  set clearance 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set width [expr {min([$box getDX], [$box getDY])}]
+        set length [expr {max([$box getDX], [$box getDY])}]
+        set clearance [expr {max($clearance, [[$box getTechLayer] getSpacing $width $length])}]
+      }
+    }
+  }
+  puts [exec python3 $flow_dir/abstract_supply.py --clearance [dbu_to_um $clearance] $abstract_file]
 }

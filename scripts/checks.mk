@@ -161,11 +161,15 @@ handoff_timing_compare = python3 scripts/handoff_timing.py --figures $(1) --corn
 # Constraints of a mode: $(1) the mode, $(2) the corner, $(3) the work folder, $(4) further variables
 handoff_constraints_session = $(call handoff_session,HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) $(4),scripts/handoff_constraints.tcl,$(3)/$(1)_$(2).log)
 
+# Parasitics of every corner against the routed DEF's nets: $(1) the SPEF of each corner as corner=file
+handoff_parasitics_check = python3 scripts/handoff_spef.py --def $(HANDOFF_LAYOUT)/final.def --spef $(1)
+HANDOFF_SPEFS = $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(HANDOFF_VIEWS)/$(DESIGN)_$(corner).spef)
+
 # GDS: $(1) the GDS
 handoff_gds_check = $(PYTHON_EXE) scripts/handoff_gds.py --gds $(1) --lef $(HANDOFF_VIEWS)/$(DESIGN).lef \
 	--def $(HANDOFF_LAYOUT)/final.def --top $(DESIGN)
 
-.PHONY: handoff-check $(addprefix handoff-check-,files abstract netlist timing constraints gds)
+.PHONY: handoff-check $(addprefix handoff-check-,files abstract netlist timing parasitics constraints gds)
 handoff-check-files:
 	@missing=0; for file in $(HANDOFF_VIEW_FILES) $(HANDOFF_LAYOUT)/final.def; do \
 		test -s $$file || { echo "FAIL  files        $$file is missing or empty"; missing=1; }; \
@@ -230,11 +234,14 @@ handoff-check-constraints:
 	done; \
 	exit $$failed
 
+handoff-check-parasitics:
+	@$(call handoff_parasitics_check,$(HANDOFF_SPEFS))
+
 handoff-check-gds:
 	@$(call handoff_gds_check,$(HANDOFF_VIEWS)/$(DESIGN).gds)
 
 # Every check runs, and the target fails if any of them did.
-HANDOFF_CHECKS := files abstract netlist timing constraints gds
+HANDOFF_CHECKS := files abstract netlist timing parasitics constraints gds
 handoff-check:
 	@failed=""; \
 	for check in $(HANDOFF_CHECKS); do \
@@ -253,11 +260,16 @@ handoff_expect_failure = mkdir -p $(HANDOFF_CASE_DIR) && { $(3); } > $(HANDOFF_C
 
 HANDOFF_BAD_PIN := s_axis_tdata[0]
 HANDOFF_BAD_GATE := _081854_
-.PHONY: handoff-check-selftest $(addprefix handoff-selftest-,abstract netlist timing spef constraints gds)
+HANDOFF_SUPPLY_LAYER := M9
+.PHONY: handoff-check-selftest $(addprefix handoff-selftest-,abstract netlist timing spef parasitics constraints gds)
 handoff-selftest-abstract:
 	@mkdir -p $(HANDOFF_CASE_DIR)
 	@python3 scripts/handoff_bad_views.py lef --pin '$(HANDOFF_BAD_PIN)' $(HANDOFF_VIEWS)/$(DESIGN).lef $(HANDOFF_CASE_DIR)/pin_moved.lef
 	@$(call handoff_expect_failure,pin_moved,^FAIL  pins .*s_axis_tdata\[0\] on M[46] at .*expected the west edge,$(call handoff_abstract_check,$(HANDOFF_CASE_DIR)/pin_moved.lef,$(HANDOFF_CASE_DIR)/pin_moved))
+	@python3 scripts/handoff_bad_views.py cover --layer $(HANDOFF_SUPPLY_LAYER) $(HANDOFF_VIEWS)/$(DESIGN).lef $(HANDOFF_CASE_DIR)/supply_covered.lef
+	@$(call handoff_expect_failure,supply_covered,^FAIL  supply-open .*V(DD|SS) on $(HANDOFF_SUPPLY_LAYER) .*covered by the obstruction,$(call handoff_abstract_check,$(HANDOFF_CASE_DIR)/supply_covered.lef,$(HANDOFF_CASE_DIR)/supply_covered))
+	@python3 scripts/handoff_bad_views.py gap --layer $(HANDOFF_SUPPLY_LAYER) $(HANDOFF_VIEWS)/$(DESIGN).lef $(HANDOFF_CASE_DIR)/obstruction_gap.lef
+	@$(call handoff_expect_failure,obstruction_gap,^FAIL  obstruction .*$(HANDOFF_SUPPLY_LAYER) open over,$(call handoff_abstract_check,$(HANDOFF_CASE_DIR)/obstruction_gap.lef,$(HANDOFF_CASE_DIR)/obstruction_gap))
 
 # An AND gate of the residue path made an OR, in a copy of the netlist with a proof folder of its own
 handoff-selftest-netlist:
@@ -284,6 +296,16 @@ handoff-selftest-spef:
 		$(call handoff_timing_session,flat,slow,$(HANDOFF_CASE_DIR)/net_dropped,HANDOFF_SPEF=$(HANDOFF_CASE_DIR)/net_dropped.spef))
 	@rm -f $(HANDOFF_CASE_DIR)/net_dropped.spef
 
+# One routed net left out of the fast corner's SPEF
+handoff-selftest-parasitics:
+	@mkdir -p $(HANDOFF_CASE_DIR)
+	@python3 scripts/handoff_bad_views.py spef $(HANDOFF_VIEWS)/$(DESIGN)_fast.spef $(HANDOFF_CASE_DIR)/routed_net_dropped.spef
+	@$(call handoff_expect_failure,routed_net_dropped,^FAIL  spef fast .*1 nets with wires in the DEF only,\
+		$(call handoff_parasitics_check,fast=$(HANDOFF_CASE_DIR)/routed_net_dropped.spef))
+	@rm -f $(HANDOFF_CASE_DIR)/routed_net_dropped.spef
+
+# A budget 5 ps later shows at the fast corner less or more the offset of its reference pins
+# (3.73 ps on the two-lane derivative), so its line is matched by the cause and not the size.
 handoff-selftest-constraints:
 	@mkdir -p $(HANDOFF_CASE_DIR)/period_changed
 	@python3 scripts/handoff_bad_views.py sdc --clock clk --period 900 $(HANDOFF_VIEWS)/$(DESIGN)_func.sdc $(HANDOFF_CASE_DIR)/period_changed.sdc
@@ -291,7 +313,7 @@ handoff-selftest-constraints:
 		$(call handoff_constraints_session,func,slow,$(HANDOFF_CASE_DIR)/period_changed,HANDOFF_MODE_SDC=$(HANDOFF_CASE_DIR)/period_changed.sdc))
 	@mkdir -p $(HANDOFF_CASE_DIR)/budget_changed
 	@python3 scripts/handoff_bad_views.py delay --port m_axis_tready --add 5 $(HANDOFF_VIEWS)/$(DESIGN)_func.sdc $(HANDOFF_CASE_DIR)/budget_changed.sdc
-	@$(call handoff_expect_failure,budget_changed,^FAIL  project .*differences [5-9]\.,\
+	@$(call handoff_expect_failure,budget_changed,^FAIL  project .*the same clocks and warnings; differences,\
 		$(call handoff_constraints_session,func,fast,$(HANDOFF_CASE_DIR)/budget_changed,HANDOFF_MODE_SDC=$(HANDOFF_CASE_DIR)/budget_changed.sdc))
 
 handoff-selftest-gds:
@@ -300,7 +322,7 @@ handoff-selftest-gds:
 	@$(call handoff_expect_failure,pin_shape_dropped,^FAIL  pins .*pin shapes differ,$(call handoff_gds_check,$(HANDOFF_CASE_DIR)/pin_shape_dropped.gds))
 	@rm -f $(HANDOFF_CASE_DIR)/pin_shape_dropped.gds
 
-HANDOFF_SELFTESTS := abstract netlist timing spef constraints gds
+HANDOFF_SELFTESTS := abstract netlist timing spef parasitics constraints gds
 handoff-check-selftest:
 	@failed=""; \
 	for test in $(HANDOFF_SELFTESTS); do \

@@ -13,7 +13,7 @@ set expected_pins {
   south {{ring_*} {M5 M7} 138}
   north {{clk rst_n scan_*} {M5 M7} 36}
 }
-set signal_layers {M1 M2 M3 M4 M5 M6 M7}
+set obstructed_layers {M1 M2 M3 M4 M5 M6 M7 M8 M9}
 set supply_layer M9
 
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
@@ -200,36 +200,125 @@ foreach {name use} {VDD POWER VSS GROUND} {
 result supply [expr {[llength $supply_faults] == 0 && [dict size $supply] == 2}] \
   [expr {[llength $supply_faults] ? [join $supply_faults {; }] : "VDD $supply_count(VDD) and VSS $supply_count(VSS) straps on $supply_layer, as in the DEF"}]
 
-# Obstructions: every signal layer covered over the whole block
-set covered {}
+# Obstructions by layer, in the abstract's coordinates
+set obstructions {}
 foreach box [$master getObstructions] {
   set layer [$box getTechLayer]
-  if {$layer eq "NULL"} {
+  if {$layer ne "NULL"} {
+    dict lappend obstructions [$layer getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+proc overlap {first second} {
+  lassign $first first_lx first_ly first_ux first_uy
+  lassign $second second_lx second_ly second_ux second_uy
+  return [expr {max($first_lx, $second_lx) < min($first_ux, $second_ux) && max($first_ly, $second_ly) < min($first_uy, $second_uy)}]
+}
+
+proc layer_boxes {boxes layer} {
+  return [expr {[dict exists $boxes $layer] ? [dict get $boxes $layer] : {}}]
+}
+
+# Supply pins open: a chip strap of a pin's width laid along it must keep the layer's
+# spacing to every obstruction, and reach the pin across the block's edge, because the
+# layers below stay obstructed.
+set channels {}
+set clearances {}
+set open_faults {}
+set supply_shapes 0
+foreach mterm [$master getMTerms] {
+  if {[$mterm getSigType] ni {POWER GROUND}} {
     continue
   }
-  if {[$box xMin] <= 0 && [$box yMin] <= 0 && [$box xMax] >= $width && [$box yMax] >= $height} {
-    dict set covered [$layer getName] 1
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      set layer [$box getTechLayer]
+      if {$layer eq "NULL"} {
+        continue
+      }
+      incr supply_shapes
+      set name [$layer getName]
+      set pin [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      set clearance [$layer getSpacing [expr {min([$box getDX], [$box getDY])}] [expr {max([$box getDX], [$box getDY])}]]
+      dict set clearances [um $clearance] 1
+      lassign $pin lx ly ux uy
+      if {[$box getDY] >= [$box getDX]} {
+        set channel [list [expr {$lx - $clearance}] 0 [expr {$ux + $clearance}] $height]
+      } else {
+        set channel [list 0 [expr {$ly - $clearance}] $width [expr {$uy + $clearance}]]
+      }
+      dict lappend channels $name $channel
+      set where "[$mterm getName] on $name at x [um $lx] to [um $ux]"
+      foreach obstruction [layer_boxes $obstructions $name] {
+        set shown [join [lmap value $obstruction {um $value}]]
+        if {[overlap $obstruction $pin]} {
+          lappend open_faults "$where covered by the obstruction $shown"
+        } elseif {[overlap $obstruction $channel]} {
+          lappend open_faults "$where with the obstruction $shown closer than [um $clearance] um or across its way to the edge"
+        }
+      }
+    }
   }
 }
-set closed {}
-set open_layers {}
-foreach layer $signal_layers {
-  if {[dict exists $covered $layer]} {
-    lappend closed $layer
+result supply-open [expr {$supply_shapes > 0 && [llength $open_faults] == 0}] \
+  [expr {[llength $open_faults] ? "[llength $open_faults] faults: [join [lrange $open_faults 0 4] {; }]" \
+    : "$supply_shapes supply pin shapes on [join [dict keys $channels] {, }] free of obstructions, with [join [dict keys $clearances] { or }] um on either side and through to the block's edges"}]
+
+# Area of the block that no box covers in dbu2, and where the first gap starts
+proc uncovered {boxes} {
+  global width height
+  set edges [list 0 $width]
+  foreach box $boxes {
+    lappend edges [expr {max(0, min($width, [lindex $box 0]))}] [expr {max(0, min($width, [lindex $box 2]))}]
+  }
+  set edges [lsort -integer -unique $edges]
+  set area 0
+  set first {}
+  foreach left [lrange $edges 0 end-1] right [lrange $edges 1 end] {
+    set spans {}
+    foreach box $boxes {
+      lassign $box lx ly ux uy
+      if {$lx <= $left && $ux >= $right} {
+        lappend spans [list $ly $uy]
+      }
+    }
+    lappend spans [list $height $height]
+    set low 0
+    foreach span [lsort -integer -index 0 $spans] {
+      lassign $span bottom top
+      if {$bottom > $low} {
+        set area [expr {$area + double($right - $left) * (min($bottom, $height) - $low)}]
+        if {$first eq {}} {
+          set first [list $left $low]
+        }
+      }
+      set low [expr {max($low, $top)}]
+      if {$low >= $height} {
+        break
+      }
+    }
+  }
+  return [list $area {*}$first]
+}
+
+# Obstructions: every layer covered over the whole block, but for the supply pins' channels
+set whole {}
+set opened {}
+set gaps {}
+foreach layer $obstructed_layers {
+  set holes [layer_boxes $channels $layer]
+  lassign [uncovered [concat [layer_boxes $obstructions $layer] $holes]] area x y
+  if {$area > 0} {
+    lappend gaps [format "%s open over %.3f um2 outside the supply pins, from (%s, %s)" $layer \
+      [expr {$area / $dbu / $dbu}] [um $x] [um $y]]
+  } elseif {[llength $holes]} {
+    lappend opened $layer
   } else {
-    lappend open_layers $layer
+    lappend whole $layer
   }
 }
-set above {}
-foreach layer [[$db getTech] getLayers] {
-  set name [$layer getName]
-  if {[$layer getType] eq "ROUTING" && $name ni $signal_layers && [dict exists $covered $name]} {
-    lappend above $name
-  }
-}
-result obstruction [expr {[llength $open_layers] == 0}] \
-  [format "whole block obstructed on %s%s; above them on %s" [join $closed {, }] \
-    [expr {[llength $open_layers] ? ", open on [join $open_layers {, }]" : ""}] \
-    [expr {[llength $above] ? [join $above {, }] : "none"}]]
+result obstruction [expr {[llength $gaps] == 0}] \
+  [expr {[llength $gaps] ? [join $gaps {; }] \
+    : "whole block obstructed on [join $whole {, }][expr {[llength $opened] ? ", and on [join $opened {, }] but for the supply pins" : ""}]"}]
 
 finish $title

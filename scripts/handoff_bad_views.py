@@ -24,6 +24,47 @@ def move_lef_pin(arguments):
     print(f"moved {count} shapes of {arguments.pin} to the opposite edge")
 
 
+def obstruction_lines(text, layer):
+    """Start and end offsets of the rectangles under one layer of the macro's obstructions."""
+    section = re.search(r"^\s*OBS\s*$(.*?)^\s*END\s*$", text, re.M | re.S)
+    if not section:
+        return []
+    found = []
+    current = None
+    for line in re.finditer(r"^.*$\n?", section.group(1), re.M):
+        words = line.group(0).split()
+        if words[:1] == ["LAYER"]:
+            current = words[1]
+        elif words[:1] == ["RECT"] and current == layer:
+            found.append((section.start(1) + line.start(), section.start(1) + line.end()))
+    return found
+
+
+def cover_supply_pins(arguments):
+    """Puts back one obstruction over the whole block on a layer, over its supply pins too."""
+    text = open(arguments.input).read()
+    width, height = re.search(r"^\s*SIZE ([\d.]+) BY ([\d.]+) ;", text, re.M).groups()
+    lines = obstruction_lines(text, arguments.layer)
+    if not lines:
+        sys.exit(f"no obstruction on {arguments.layer} in {arguments.input}")
+    indent = re.match(r"\s*", text[lines[0][0]:]).group(0)
+    whole = f"{indent}RECT  0 0 {width} {height} ;\n"
+    text = text[:lines[0][0]] + whole + text[lines[-1][1]:]
+    open(arguments.output, "w").write(text)
+    print(f"{len(lines)} obstructions on {arguments.layer} replaced by one over the whole block")
+
+
+def drop_obstruction(arguments):
+    """Leaves out the first obstruction rectangle of a layer."""
+    text = open(arguments.input).read()
+    lines = obstruction_lines(text, arguments.layer)
+    if not lines:
+        sys.exit(f"no obstruction on {arguments.layer} in {arguments.input}")
+    start, end = lines[0]
+    open(arguments.output, "w").write(text[:start] + text[end:])
+    print(f"left out the obstruction {text[start:end].strip()} on {arguments.layer}")
+
+
 def drop_spef_net(arguments):
     """Leaves out the parasitics of the first net that has a driver and a load."""
     dropped = None
@@ -116,6 +157,12 @@ def main():
     lef = commands.add_parser("lef", help=move_lef_pin.__doc__)
     lef.add_argument("--pin", required=True)
     lef.set_defaults(run=move_lef_pin)
+    cover = commands.add_parser("cover", help=cover_supply_pins.__doc__)
+    cover.add_argument("--layer", required=True)
+    cover.set_defaults(run=cover_supply_pins)
+    gap = commands.add_parser("gap", help=drop_obstruction.__doc__)
+    gap.add_argument("--layer", required=True)
+    gap.set_defaults(run=drop_obstruction)
     spef = commands.add_parser("spef", help=drop_spef_net.__doc__)
     spef.set_defaults(run=drop_spef_net)
     sdc = commands.add_parser("sdc", help=change_sdc_period.__doc__)
@@ -134,7 +181,7 @@ def main():
     netlist.add_argument("--cell", required=True)
     netlist.add_argument("--function", required=True)
     netlist.set_defaults(run=change_netlist_gate)
-    for command in (lef, spef, sdc, delay, gds, netlist):
+    for command in (lef, cover, gap, spef, sdc, delay, gds, netlist):
         command.add_argument("input")
         command.add_argument("output")
     arguments = parser.parse_args()
