@@ -473,14 +473,21 @@ passed, and the faults were in the evidence and the margins.
        40 ps of input setup at SS, and at the 45 ps that the settings now
        allow about 46 ps, which leaves no setup. The section said 40 ps was
        too little to clock the macro early, without saying by how much.
-     - The section now says that the leaf bypass moves the clock 37 ps,
-       which would leave 3 ps of setup against the flow's 10 ps margin, and
-       what the delay cells cost. The window stays at 45 ps for the
-       derivative, with the inputs' setup read on the routed block.
-     - Run two-lane-pass1 (``make two-lane-macro-paths``): bank 0's
-       residue macro keeps 72.0 ps of input setup at SS, the worst macro
-       input 36.6 ps (bank 3's high framing macro), and hold at FF passed
-       in sign-off.
+     - The late leaf came from the tree, not from the macro. The tree
+       builder laid one branch 73 um along the north edge for the west
+       macros' clock pins, and bank 0's residue leaf sat at its far end,
+       35 ps behind its sibling leaves. The clock tree stage now moves the
+       leaf buffer of a macro later than the window to the nearest ungated
+       net of the tree that brings the macro inside it, through up to two
+       new buffers beside the leaf where that net alone would be too early
+       for the macro's input setup. The derivative keeps release 1.x's
+       window of 20 ps.
+     - Run two-lane-closure: the residue macro is clocked -21.5 ps from the
+       registers' mean (bank 3's low framing macro, +20.9 ps on the first
+       tree, -29.5 ps), its input hold cells fell from 126 to 23, and to 0
+       after the power recovery, with 44.2 ps of input setup at SS on the
+       closed block (``make two-lane-macro-paths``); hold at FF passed in
+       sign-off.
    * - T3
      - low
      - With a macro 45 ps late and repeated wire of up to 175 ps over

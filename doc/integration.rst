@@ -20,6 +20,120 @@ release 1.0, and its function at the ring ports, its timing, parasitic and
 power views differ from release 1.3's. Where a figure of an earlier release
 differs, it is given too.
 
+Release 2.0: the two-lane block
+-------------------------------
+
+Release 2.0 is the two-lane block, ``nvme_tx_digest_two_lane`` in the
+project's sign-off (top module ``nvme_tx_digest``). It has release 1.4's
+ports, function, clocks, resets, ring node, scan ports, pin edges and
+constraints, with two fold lanes, so a beat that ends two digests and leaves
+a data region open moves in one cycle (interface specification, lane count).
+It is laid out from its own synthesis on a larger outline. Its figures come
+from run two-lane-closure, the sign-off of its closed block, and the rest of
+these notes hold for it where this section gives nothing else. The NIC
+places two instances, one for each port, as with release 1.4, and each
+instance's figures below are its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.4
+     - release 2.0
+   * - die
+     - 160.974 x 200.34 um (32,249.5 um²)
+     - 166.590 x 207.360 um (34,544.1 um²)
+   * - placed cells, taps aside
+     - 84,256
+     - 94,456
+   * - macros
+     - twelve ``fakeram_256x64``
+     - twelve, in the same slots and orientations
+   * - power on the workload at TT
+     - 109.4 mW
+     - 111.65 mW
+   * - cell thresholds
+     - LVT, SLVT (2.55%), RVT
+     - LVT, SLVT (4.06%), RVT
+
+Pins stay on the same edges and layers, in the same order and at the same
+pitch, and the spans grow with the outline. Positions are in um from the
+lower left corner of the die, read from the closed block's DEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - pins
+     - span along the edge
+   * - west
+     - ``s_axis_*``
+     - 622 (M4 311, M6 311)
+     - y 45.18 to 162.19, the sideband at y 93.33 to 114.06
+   * - east
+     - ``m_axis_*``
+     - 622 (M4 311, M6 311)
+     - y 45.18 to 162.19
+   * - south
+     - ``ring_*``
+     - 138 (M5 69, M7 69)
+     - x 42.77 to 123.80
+   * - north
+     - ``clk``, ``rst_n``, ``scan_*``
+     - 36 (M5 18, M7 18)
+     - x 2.17 to 164.41, ``clk``, ``rst_n``, ``scan_en`` and ``scan_mode``
+       at x 78.42 to 89.72
+
+The port budgets count from the mean clock arrival at the block's registers,
+so the chip balances its clocks to that arrival. The insertion delay at the
+port registers is the one figure of the clock that the chip must match
+again for release 2.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``clk`` registers, mean insertion
+     - input stream registers, mean (furthest from the mean)
+     - output stream registers, mean (furthest)
+     - ``ring_clk`` registers, mean
+   * - SS
+     - 256.9 ps
+     - 254.7 ps (32.5 ps)
+     - 259.5 ps (7.6 ps)
+     - 80.9 ps
+   * - FF
+     - 157.4 ps
+     - 158.8 ps (17.9 ps)
+     - 160.6 ps (7.5 ps)
+     - 49.3 ps
+
+The sign-off command allows 50 ps between a port register and the mean. The
+input stream's registers spread furthest, as in release 1.4 (19.9 ps
+there), because the 1,911 of them span the west third of a taller band.
+
+The block's supply pins are again its M9 straps, 1.6 um wide every 10.8 um,
+15 of ``VDD`` at x 10.16 to 161.36 um and 15 of ``VSS`` at x 7.56 to
+158.76 um, each from y 2.151 to 205.209 um. The drop inside the block at the
+workload's 111.65 mW is 3.30 mV (0.47%) on ``VDD`` and 3.19 mV (0.46%) on
+``VSS``, 16% and 15% of the specification's 3%, so a chip that holds every
+cell to 3% can let its own grid drop by up to 17.7 mV on ``VDD`` and
+17.8 mV on ``VSS`` at the block's pins. The macros take 69.9 mW of the
+power, as in release 1.4, since the specification's 3 mW a macro dominates.
+Two instances draw 223.3 mW on the workload.
+
+The scan ports and chain count stay, and the chains are longer: 15 chains
+on ``clk`` of 948 or 949 registers and one on ``ring_clk`` of 214 registers
+(14,444 in all).
+
+For the chip, moving from release 1.4 to release 2.0 changes the footprint
+by 5.62 um in x and 7.02 um in y, moves the pins as the table above gives,
+and changes the timing, parasitic and power views, the netlist and the GDS.
+The ports, their budgets, the modes, the reset rules and the ring protocol
+do not change. Release 2.0's hand-off views are listed in the section
+*Hand-off views*.
+
 Outline and pins
 ----------------
 
@@ -415,8 +529,26 @@ constraints take there (1.31 ps in release 1.3, 2.14 ps in release 1.2). Input s
 hold slacks then read up to that much low at that corner, and input hold
 and output setup slacks as much high. The GDS holds the SRAM
 macro as the empty cell ``fakeram_256x64``, since the kit has no layout for
-it. The abstract obstructs M1 to M9 over the whole block, so the chip joins
-the block's supply only at its M9 pins and routes no wire across it.
+it.
+
+The abstract obstructs M1 to M8 over the whole block, and M9 everywhere but
+along the supply pins, so the chip routes no wire across the block and joins
+its supply with M9 straps laid over the pins. Each ``VDD`` and ``VSS`` strap
+is left open with 1.0 um on either side, the M9 spacing that the kit's
+technology LEF asks of a wire 1.0 um wide or wider along a run of 1.8 um or
+more. The opening runs out to the north and south edges, where a chip strap
+on M9 comes in, since M8 below stays obstructed. Every ``VDD`` strap lies
+1.0 um east of a ``VSS`` strap, so each such pair shares one opening of
+6.2 um, and no chip wire fits there beside the straps under the same rule.
+Abstracts written before this change, release 1.4's first hand-off
+included, obstruct M9 over the pins as well. Written again from its routed
+block, release 1.4's abstract differs only in that layer's obstruction, 16
+rectangles in place of one.
+
+``make two-lane-handoff`` writes release 2.0's views into
+``build/two_lane/handoff/`` with the same file names, from the block that
+signs off (the power recovery's database in ``build/two_lane/recovery``),
+and ``make two-lane-handoff-check`` reads them back.
 
 .. list-table::
    :header-rows: 1

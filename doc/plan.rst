@@ -875,8 +875,8 @@ residue read registers lie within 27 um of their macro's pins, but the
 framing read registers of banks 0 and 1, whose macros are in the north row,
 lie in the south half of the band near the locator, up to 227 um of
 Manhattan distance from their macro's pins. On M4 to M6 with repeaters that
-wire costs 57 to 175 ps at SS, and with a macro clocked 45 ps late (see
-below) the read path keeps over 400 ps of slack.
+wire costs 57 to 175 ps at SS, and with every macro clocked within 20 ps of
+the registers (see below) the read path keeps over 400 ps of slack.
 
 The pins keep release 1.x's edges, layers and order, spread over the band's
 height: 622 stream pins on each of the west and east edges (311 a layer on
@@ -890,22 +890,29 @@ Every one of the 14,444 flops is scanned, in 15 chains of 948 or 949 flops
 on ``clk`` and one of 214 on ``ring_clk``, stitched by location and ordered
 by the tree's leaves as in release 1.x (run record hold-by-class). The tree
 is release 1.x's: BUFx12f leaves under a BUFx24 root, wires estimated on M5,
-port registers within 30 ps of the mean. The first tree put bank 0's
-residue macro 39 ps after the registers' mean arrival, where release 1.x
-allowed 20. Its inputs then miss hold at FF by 8 ps and keep 40 ps of setup
-at SS. Bypassing its leaf buffer would clock it 37 ps earlier and leave 3 ps
-of setup, under the flow's 10 ps margin, so the derivative's settings let a
-macro lie up to 45 ps late and repair puts delay cells on its inputs. A
-delay cell of about 14 ps at FF costs about 31 ps at SS, so the inputs keep
-about 9 ps of setup at 39 ps late. The
+port registers within 30 ps of the mean, and every macro within -120 and
++20 ps of the registers' mean arrival, as in release 1.x. The first tree put
+bank 0's residue macro 39 ps late. The tree builder had laid one branch
+73 um along the north edge for the west macros' clock pins, and that
+macro's leaf buffer sat at its far end. Bypassing the leaf would clock the
+macro 37 ps earlier and leave 3 ps of input setup, under the flow's 10 ps
+margin, and the registers next to the macro are all behind clock gates. So
+the tree stage moves the leaf buffer of a macro later than the window to
+the nearest ungated net of the tree that puts the macro inside it, through
+up to two new buffers beside the leaf where the net alone would leave too
+little setup. The residue macro then takes its clock from the branch below
+its own pair's channel through two buffers, 21.5 ps before the mean, with
+22 ps of setup at SS on the tree (design review, row T2). The
 hold margins, the delay cells freed for hold and the delay cells on the input
 ports are release 1.x's. LVT is the base and SLVT comes in only where
 synthesis and repair need it for setup (12% of the cells after repair on the
 first tree). The derivative is synthesized whole, so no gate of an ECO loads a
 start register from afar, as one did in release 1.2, and the repair on the
-placement buffers long loads. The power recovery of release 1.3, which
-takes cells with setup to spare down to RVT on the routed block, is left for
-the closing work, since the derivative's limits set no power goal.
+placement buffers long loads. Release 1.3's power recovery then runs on the
+routed block as a stage of the derivative's own flow. It takes cells with
+setup to spare down to LVT or RVT or one drive smaller and removes hold
+cells where hold keeps the routed block's worst in each mode, with setup at
+SS kept at +15 ps or more (run record two-lane-closure).
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~

@@ -1,9 +1,14 @@
 NVMe/TCP transmit digest engine: rebank note
 ============================================
 
-The slacks come from the routed layout of release 1.4 (``make
+The note covers both released blocks. The mapping section gives the slacks of
+release 1.4, the one-lane block, and the section *Release 2.0* those of the
+two-lane block, which has the same banks, pairs and slots on an outline of its
+own. Every slack is an estimate.
+
+The slacks of release 1.4 come from its routed layout (``make
 ring-reset-macro-paths`` on the ECO's database with SHA-256 ``bd905008…``, the
-one that the record run signoff-10 rebuilt), and are estimates. Release 1.4
+one that the record run signoff-10 rebuilt). Release 1.4
 changes only the ring node and keeps every macro, read register and the
 cells in front of them, so the slacks are release 1.3's to within 5.0 ps on
 the read paths and 0.3 ps on the inputs. Release 1.3's recovery had moved
@@ -110,6 +115,100 @@ they are clocked 10 to 17 ps before their input registers, which spends a
 little of the read slack on hold. The bank 1 residue macro stays on its leaf
 (run record hold-by-class). The block's worst setup slack at sign-off's SS
 corner lies off the macro paths.
+
+Release 2.0
+-----------
+
+The two-lane block places the same twelve macros in the same slots and
+orientations, on its die of 166.590 x 207.360 um, so each withdrawn macro maps
+to the same pair as in release 1.4. The slacks come from the block that run
+two-lane-closure signed off (``make two-lane-macro-paths`` on the power
+recovery's database, DEF SHA-256 ``893a4552…``), at SS on the flow's extracted
+wires with the 5% derate and the macros' 10%, and are estimates. The last
+column counts the hold cells in front of the macro's inputs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 8 34 18 10 10 6
+
+   * - withdrawn ``fakeram_256x128``
+     - bits
+     - replacement ``fakeram_256x64``
+     - place (row, pair, orientation)
+     - read path slack (ps)
+     - input slack (ps)
+     - hold cells
+   * - bank 0 framing
+     - 63:0
+     - ``u_context.g_bank[0].u_framing_low.u_macro``
+     - north, west pair, ``MY``
+     - 514.8
+     - 60.2
+     - 0
+   * -
+     - 127:64
+     - ``u_context.g_bank[0].u_framing_high.u_macro``
+     - north, west pair, ``R0``
+     - 559.2
+     - 60.3
+     - 0
+   * - bank 1 framing
+     - 63:0
+     - ``u_context.g_bank[1].u_framing_low.u_macro``
+     - north, east pair, ``MY``
+     - 484.6
+     - 68.3
+     - 0
+   * -
+     - 127:64
+     - ``u_context.g_bank[1].u_framing_high.u_macro``
+     - north, east pair, ``R0``
+     - 537.2
+     - 62.1
+     - 0
+   * - bank 2 framing
+     - 63:0
+     - ``u_context.g_bank[2].u_framing_low.u_macro``
+     - south, west pair, ``MY``
+     - 574.1
+     - 54.0
+     - 52
+   * -
+     - 127:64
+     - ``u_context.g_bank[2].u_framing_high.u_macro``
+     - south, west pair, ``R0``
+     - 596.0
+     - 55.2
+     - 35
+   * - bank 3 framing
+     - 63:0
+     - ``u_context.g_bank[3].u_framing_low.u_macro``
+     - south, east pair, ``MY``
+     - 616.4
+     - 51.5
+     - 0
+   * -
+     - 127:64
+     - ``u_context.g_bank[3].u_framing_high.u_macro``
+     - south, east pair, ``R0``
+     - 574.3
+     - 78.5
+     - 0
+
+The residue macros have 651.5 and 660.6 ps on their read paths (north, banks 0
+and 1) and 591.3 and 653.0 ps (south, banks 2 and 3), with 44.2, 51.1, 48.8
+and 63.7 ps on their inputs and 0, 36, 22 and 24 hold cells.
+
+The read paths keep 484.6 to 660.6 ps, against 491.7 to 646.3 ps in release
+1.4, and the inputs 44.2 to 78.5 ps, against 35.4 to 55.1 ps. The taller die
+adds wire between the rows and the lanes in the middle, but each read
+register still sits at its channel's mouth. The clock tree stage holds every macro within
+-120 and +20 ps of the registers' mean arrival. It moved bank 0's residue
+macro from +39.2 to -21.5 ps and bank 3's low framing macro from +20.9 to
+-29.5 ps (design review, row T2). That took the hold cells in front of their
+inputs from 126 and 13 to 23 and none, and the power recovery removed the
+last 23. In all, 169 hold cells stand in front of
+macro inputs, against 380 on the first pass (run two-lane-pass3).
 
 Estimates
 ---------

@@ -496,6 +496,57 @@ Records of runs that read or checked a layout without building one:
      - 14,260
      - `two-lane-first-pass`_
 
+   * - two-lane-layout-3
+     - the derivative's synthesis, tree stage moving late macros
+     - clock tree to GDS (every macro within 20 ps), global route, filled and routed
+     - +27.3
+     - 0.0
+     - +7.9
+     - 1
+     - 0
+     - not read
+     - `two-lane-closure`_
+   * - two-lane-start-slack
+     - two-lane-layout-3's block
+     - sign-off slack and electrical checks only
+     - sign-off +37.0
+     - 0.0
+     - sign-off +4.2 (shift), +7.5 (func)
+     - not judged
+     - not run
+     - not read
+     - `two-lane-closure`_
+   * - two-lane-start-power
+     - two-lane-layout-3's block
+     - sign-off power check only (112.29 mW) and the power breakdown
+     - not run
+     - not run
+     - not run
+     - not judged
+     - not run
+     - not read
+     - `two-lane-closure`_
+   * - two-lane-recovery-1
+     - two-lane-layout-3's block
+     - power recovery stage to GDS (1,549 hold cells removed, 36,209 resized)
+     - +25.3
+     - 0.0
+     - +10.0
+     - not judged
+     - 0
+     - 14,091
+     - `two-lane-closure`_
+   * - two-lane-closure
+     - two-lane-recovery-1's block, commit b73268d
+     - full sign-off with --record (SIGNOFF PASS, 29 passed, goals 12 of 12), own checks and floorplan check passed
+     - sign-off +33.0
+     - 0.0
+     - sign-off +8.7
+     - not judged
+     - 0
+     - 14,091
+     - `two-lane-closure`_
+
 .. _place-first-synthesis: place-first-synthesis.rst
 .. _place-fold-lane-cap: place-fold-lane-cap.rst
 .. _route-first-pass: route-first-pass.rst
@@ -514,3 +565,4 @@ Records of runs that read or checked a layout without building one:
 .. _eco-ring-reset: eco-ring-reset.rst
 .. _two-lane-synthesis: two-lane-synthesis.rst
 .. _two-lane-first-pass: two-lane-first-pass.rst
+.. _two-lane-closure: two-lane-closure.rst
