@@ -548,7 +548,15 @@ rectangles in place of one.
 ``make two-lane-handoff`` writes release 2.0's views into
 ``build/two_lane/handoff/`` with the same file names, from the block that
 signs off (the power recovery's database in ``build/two_lane/recovery``),
-and ``make two-lane-handoff-check`` reads them back.
+and ``make two-lane-handoff-check`` reads them back (run record
+two-lane-closure): the abstract of 166.590 x 207.360 um with its 1,418
+signal pins and 30 supply straps as in the DEF and the supply pins open,
+every port of the timing views within 0.68 ps of the routed block at SS, TT
+and FF, each corner's SPEF with every routed net of the DEF and its pins,
+the constraints of both modes as on the routed block (the fast corner's
+reference pin 1.04 ps from the project's), the GDS, and the netlist proved
+equal to release 2.0's RTL without a guide. Release 2.0's netlist and GDS
+hold RVT cells too.
 
 .. list-table::
    :header-rows: 1

@@ -262,6 +262,40 @@ recovery itself took 0.64 mW, 2,824 SLVT cells and 1,544 cells net. Hold
 at FF in the shift mode rose from +4.2 to +8.7 ps. Which ends bound it
 before and after was not traced.
 
+Hand-off views
+--------------
+
+``make two-lane-handoff`` wrote release 2.0's views from the closed block,
+each corner's timing view in a session of its own from constraints without
+``set_driving_cell``, and ``make two-lane-handoff-check`` read them back in
+21 minutes, most of it the netlist's proof:
+
+::
+
+   PASS  supply-open  30 supply pin shapes on M9 free of obstructions, with 1.000 um on either side and through to the block's edges
+   PASS  obstruction  whole block obstructed on M1, M2, M3, M4, M5, M6, M7, M8, and on M9 but for the supply pins
+   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, with registers free (not paired one to one), assuming inputs held at constants: scan_en=0; ...
+   PASS  spef fast    build/two_lane/handoff/nvme_tx_digest_fast.spef: 96940 nets, every DEF net with wires, each with the DEF's 374710 pins in all
+   PASS  slow     ring outputs      late     65 ports: flat   330.63 ps, view   331.18 ps, difference +0.55, largest at a port +0.55 (ring_out_data[57])
+   hand-off checks passed
+
+The abstract used to obstruct M9 over the whole block, the supply straps
+included, so a chip strap laid over a pin met the obstruction (run record
+handoff-readback). The abstract writer now opens each supply pin on its
+layer with 1.0 um on either side, the largest M9 spacing in the kit's
+technology LEF, out to the north and south edges, since M8 stays
+obstructed. Release 1.4's abstract, written again from its routed block by
+the same script, changes only in M9's obstruction (16 rectangles in place
+of one). Its functional constraints came out byte for byte the same, and
+its read-back passed, but its other views were not compared with the
+earlier ones. The abstract check now fails on
+a covered supply pin and on a gap in the obstruction, and a new check holds
+each corner's SPEF to the routed DEF's nets. ``make
+two-lane-handoff-check-selftest`` showed all ten bad copies failing as they
+must, among them the old abstract's covered pins and a SPEF with one routed
+net left out. No chip top was built, so a chip strap landing on the pins is
+untried.
+
 Left open
 ---------
 
