@@ -24,14 +24,20 @@ if {[info exists ::env(FLOW_PICTURE_CONGESTION)]} {
 # congestion report. The cells inside them are highlighted.
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+# The router writes the report only where gcells stay over capacity, so a
+# route that ends with none leaves no file.
 set congested_boxes {}
-set report [open $congestion_file]
-while {[gets $report line] >= 0} {
-  if {[regexp {bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\)} $line -> x1 y1 x2 y2]} {
-    lappend congested_boxes [list [expr {$x1 * $dbu}] [expr {$y1 * $dbu}] [expr {$x2 * $dbu}] [expr {$y2 * $dbu}]]
+if {[file exists $congestion_file]} {
+  set report [open $congestion_file]
+  while {[gets $report line] >= 0} {
+    if {[regexp {bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\)} $line -> x1 y1 x2 y2]} {
+      lappend congested_boxes [list [expr {$x1 * $dbu}] [expr {$y1 * $dbu}] [expr {$x2 * $dbu}] [expr {$y2 * $dbu}]]
+    }
   }
+  close $report
+} else {
+  puts "no congestion report $congestion_file: the route left no gcell over capacity"
 }
-close $report
 set congested_cells {}
 if {[llength $congested_boxes] > 0} {
   set pitch [expr {[lindex $congested_boxes 0 2] - [lindex $congested_boxes 0 0]}]

@@ -76,8 +76,10 @@ $(TWO_LANE_FLOW_DIR)/place.png: $(TWO_LANE_FLOW_DIR)/detail_place.odb $(TWO_LANE
 $(TWO_LANE_FLOW_DIR)/final.gds: $(TWO_LANE_FLOW_DIR)/final.odb FORCE
 	$(call content_stage,$(TWO_LANE_FLOW_DIR)/gds.stamp,flow/gds.py $(TWO_LANE_FLOW_DIR)/final.def,$(FLOW_GDS_CMD),$@)
 
+# The router leaves no congestion report when the first routes end with no overflow, so the
+# report is an input only where it exists, as the recipe is expanded after the route.
 $(TWO_LANE_FLOW_DIR)/routed.png: $(TWO_LANE_FLOW_DIR)/final.odb FORCE
-	$(call content_stage,$(TWO_LANE_FLOW_DIR)/routed_picture.stamp,flow/picture.tcl $(TWO_LANE_COMMON) $(TWO_LANE_FLOW_DIR)/final.def $(TWO_LANE_FLOW_DIR)/reports/route_congestion.rpt,FLOW_SETTINGS=$(TWO_LANE_SETTINGS) $(FLOW_ROUTED_PICTURE_CMD),$@ $(TWO_LANE_FLOW_DIR)/routed_wires.png $(TWO_LANE_FLOW_DIR)/routed_small.png)
+	$(call content_stage,$(TWO_LANE_FLOW_DIR)/routed_picture.stamp,flow/picture.tcl $(TWO_LANE_COMMON) $(TWO_LANE_FLOW_DIR)/final.def $(wildcard $(TWO_LANE_FLOW_DIR)/reports/route_congestion.rpt),FLOW_SETTINGS=$(TWO_LANE_SETTINGS) $(FLOW_ROUTED_PICTURE_CMD),$@ $(TWO_LANE_FLOW_DIR)/routed_wires.png $(TWO_LANE_FLOW_DIR)/routed_small.png)
 
 .PHONY: two-lane-floorplan two-lane-place two-lane-layout two-lane-check-floorplan
 two-lane-floorplan: $(TWO_LANE_FLOW_DIR)/pins.odb
