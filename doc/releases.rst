@@ -1,14 +1,16 @@
 NVMe/TCP transmit digest engine: release history
 ================================================
 
-The digest engine has had five releases. Release 1.0 is the block laid out
+The digest engine has had six releases. Release 1.0 is the block laid out
 from the frozen RTL. Releases 1.1 and 1.2 change the ring node's crossing by
 functional ECOs on release 1.0's routed database, and every cell outside the
 ring node keeps the place it has in release 1.0. Release 1.3 recovers power
 and cells on release 1.2's routed database and keeps its function, pins and
 outline. Release 1.4 changes the ring node again by a functional ECO on
 release 1.3's routed database, so that every request it takes is answered
-or counted.
+or counted. Release 2.0 is the block with two fold lanes, with release 1.4's
+function, laid out from its own synthesis on an outline of its own. Release
+1.4 stays signed off beside it, for a chip that keeps the one-lane block.
 
 .. list-table::
    :header-rows: 1
@@ -49,13 +51,19 @@ or counted.
      - signoff-10
      - ``bd905008…``
      - ``signoff/nvme_tx_digest_ring_reset.toml``
+   * - 2.0
+     - 5e4c8ef
+     - release-2.0
+     - two-lane-closure
+     - ``893a4552…``
+     - ``signoff/nvme_tx_digest_two_lane.toml``
 
 Every release run started from a clean checkout of its commit with an empty
 HOME and ended in SIGNOFF PASS with the release bars. The sign-off command
 compares a release run with the figures recorded in ``runs/signoff.csv`` and
 will not record in the same run, so each release had its figures recorded
-first by a run of its own. The main figures of the five release runs are
-below.
+first by a run of its own. The main figures of the release runs of the
+one-lane block are below, and those of release 2.0 in its own section.
 
 .. list-table::
    :header-rows: 1
@@ -449,40 +457,128 @@ None of these fails a sign-off check.
   obstructs every layer over the block (run records drc-coverage and
   handoff-readback).
 
-The two-lane derivative
------------------------
+Release 2.0
+-----------
 
-The derivative, level ``nvme_tx_digest_two_lane``, is not a release yet. It
+Release 2.0 is the two-lane block, level ``nvme_tx_digest_two_lane``. It
 carries release 1.4's function with ``FOLD_LANES`` 2, which gives the cost
 rule's full rate at beats that end two digests and leave a data region open,
 and it is laid out from its own synthesis on an outline of its own (plan,
 section *Two-lane derivative*). Its limits are the specification's, with a
-goal of 100 for ``bench_charged_rate_pct`` and no die area yet.
+goal of 100 for ``bench_charged_rate_pct`` and the outline fixed at its RTL
+freeze, ``die_area_um2`` at most 34,545.
 
 Its RTL is kept as a patch, ``two_lane/rtl.patch``, that make applies after
 release 1.4's patches to a copy in the build folder (``make
 two-lane-source``), as the ECOs keep theirs, and its testbench likewise as
 ``two_lane/bench.patch`` after release 1.4's bench patches. The RTL of
 releases 1.0 to 1.4 and their patches then stay as they are, so make still
-rebuilds each release's database to the same DEF, and the derivative's whole
+rebuilds each release's database to the same DEF, and the block's whole
 difference from release 1.4 can be read in two files: the top's default
 ``FOLD_LANES`` and the reset synchronizer's scan bypass built from kit
-cells (run record two-lane-synthesis). A release 2.0 can fold the patches
-into ``rtl/`` and ``tb/`` once the earlier releases no longer need
-rebuilding from this tree.
+cells (run record two-lane-synthesis). The patches can be folded into
+``rtl/`` and ``tb/`` once the one-lane releases no longer need rebuilding
+from this tree.
 
 Its stages are the release flow's scripts, evaluated a second time by
-``flow/two_lane.mk`` for ``build/two_lane/flow``, with the settings of
-``flow/two_lane_settings.tcl`` read over ``flow/settings.tcl``: the sizing
-area and a macro clock window of 45 ps (design review row T2). ``make
-two-lane-layout`` builds it to GDS, and ``make signoff-two-lane`` (or ``make
-signoff SIGNOFF_LEVELS=two-lane``) runs the sign-off command under its
-configuration, then the project's own checks and the floorplan check. After
-the hook for a derivative's settings went into ``flow/settings.tcl``, every
-layout stage of releases 1.0 to 1.4 ran again and gave the same DEFs
-(``2b9d3b04…``, ``6913e6eb…``, ``c6ff40a5…`` and ``bd905008…``), in 12
-minutes. The run records two-lane-synthesis and two-lane-first-pass give
-its first synthesis, layout and sign-off.
+``flow/two_lane.mk`` for ``build/two_lane/flow`` with the settings of
+``flow/two_lane_settings.tcl`` read over ``flow/settings.tcl``, followed by
+release 1.3's power recovery, evaluated for ``build/two_lane/recovery`` with
+``flow/two_lane_recovery_settings.tcl``. ``make two-lane-layout`` builds it
+to GDS, and ``make signoff-two-lane`` (or ``make signoff
+SIGNOFF_LEVELS=two-lane``) runs the sign-off command under its
+configuration, then the project's own checks and the floorplan check. The
+configuration holds the recovered block to the routed block before the
+recovery by ``[frozen]`` (logic, ports, pins, outline and clock tree) and
+sets the recovery's goals. After each shared script changed, releases 1.0
+to 1.4 were built again and gave the same DEFs.
+
+The first full pass (run record two-lane-first-pass) left a macro clocked
+39 ps late and the power recovery undone. The clock tree stage now moves the
+leaf of a macro later than the window onto the nearest ungated net of the
+tree that brings it inside, so release 2.0 keeps release 1.x's window of
+20 ps, and the recovery took 2,824 cells from SLVT to LVT, 33,579 from LVT to
+RVT, 2,067 one drive down and 1,549 hold cells out (run record
+two-lane-closure, design review row T2). Run two-lane-closure recorded the
+figures (SIGNOFF PASS, 29 passed, goals 12 of 12, own checks and floorplan
+check passed).
+
+Run release-2.0 is ``make signoff SIGNOFF_ARGS=--release`` on a clean
+checkout of 5e4c8ef with an empty build folder and HOME, which signs off
+release 1.4 and release 2.0, followed by ``make release-defs-check`` (run
+record release-2.0). Both levels ended in SIGNOFF PASS with 30 checks
+passed and every recorded figure within the bars (21 of 21 for release 1.4,
+22 of 22 for release 2.0), their own checks passed, release 2.0's floorplan
+check passed, and all six routed DEFs came out as signed off, in 51 minutes.
+A first attempt on 2f6a122 stopped at release 2.0's routed picture, whose
+stamp read a congestion report that the router does not write when nothing
+overflows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - two-lane-pass3 (first pass)
+     - release-2.0
+   * - sign-off checks passed
+     - 29
+     - 30
+   * - setup slack at SS, func / shift
+     - +34.3 ps / +7.21 ns
+     - +33.0 ps / +6.89 ns
+   * - hold slack at FF, func / shift
+     - +9.3 ps / +3.9 ps
+     - +8.7 ps / +8.7 ps
+   * - power on the workload at TT
+     - 113.05 mW
+     - 111.65 mW
+   * - placed cells
+     - 96,418
+     - 94,456
+   * - SLVT share
+     - 10.11%
+     - 4.06%
+   * - macros clocked from the registers' mean on the built tree
+     - -20.2 to +39.2 ps
+     - -29.5 to +9.5 ps
+   * - hold cells, of them in front of macros
+     - 3,678, 380
+     - 1,729, 169
+   * - IR drop, VDD / VSS
+     - 0.47% / 0.46%
+     - 0.47% / 0.46%
+   * - mutants killed, all / control
+     - 28 of 30 / 18 of 20
+     - 28 of 30 / 18 of 20
+
+Release 2.0's hand-off views come from its signed-off block (``make
+two-lane-handoff``) and are read back by ``make two-lane-handoff-check``
+(run record two-lane-closure). Its abstract leaves the M9 supply pins open,
+with 1.0 um on either side, while M1 to M8 stay obstructed, and release 1.4's
+abstract, written again by the same script, changes only there.
+
+Open points of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+None of these fails a sign-off check.
+
+* Survivors 14, 30 and 108 survive the bench; each is proved to differ only
+  inside the block at two lanes (``make two-lane-region-checks``, ``make
+  two-lane-load-queue-proof``), but the checkers that the proofs rest on
+  cannot join the sign-off's bench.
+* The block has 94,456 placed cells against the requirements' estimate of
+  about 50,000, 5,544 under the specification's ceiling.
+* The registers (20.6 mW) stay LVT at their size, and 1,729 hold cells
+  remain, 761 of them the input ports' delay cells.
+* The sign-off DRC draws 72 of the die's 357 windows, and the ``rtl`` check
+  rests 264 of 44,919 compare points (both lanes' ``fold_high``) on random
+  cycles.
+* Row E5 is reached by the bench only near ``clk`` 5.0 ns, and rows E2 and
+  F1 only by the ring node's unit testbench. Release 1.x's benches still
+  pulse ``ring_rst_n`` for one cycle in places (row F5); release 2.0's bench
+  holds it for two.
+* No chip top was built, so a chip strap landing on the opened supply pins
+  is untried.
 
 Building a release
 ------------------
@@ -512,13 +608,18 @@ adds ``SIGNOFF_ARGS=--release``, and a run that records the figures adds
      - ``make signoff SIGNOFF_LEVELS=recovery``
    * - 1.4
      - ``make ring-reset-layout``
-     - ``make signoff``
+     - ``make signoff SIGNOFF_LEVELS=ring-reset``
+   * - 2.0
+     - ``make two-lane-layout``
+     - ``make signoff SIGNOFF_LEVELS=two-lane``
 
 Release 1.2's patches replace those of release 1.1 in ``eco/``, so release
 1.1 is built only from its own commit. ``make signoff`` without
-``SIGNOFF_LEVELS`` signs off release 1.4, and ``SIGNOFF_LEVELS="ring-reset
+``SIGNOFF_LEVELS`` signs off releases 1.4 and 2.0, and ``SIGNOFF_LEVELS="ring-reset
 recovery eco release-1.0"`` signs off releases 1.4, 1.3, 1.2 and 1.0 in one
-run. Release 1.4's patches are in ``eco/ring_reset/`` and go on top of those
+run. ``make release-defs-check`` then compares the routed DEFs of releases 1.0
+to 2.0 with those they were signed off with (``runs/release_defs.sha256``).
+Release 1.4's patches are in ``eco/ring_reset/`` and go on top of those
 of ``eco/``, so releases 1.2 and 1.3 keep their function. The
 build folder ``build/`` may be a link to a folder elsewhere.
 

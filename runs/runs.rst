@@ -547,6 +547,27 @@ Records of runs that read or checked a layout without building one:
      - 14,091
      - `two-lane-closure`_
 
+   * - release-2.0, first attempt
+     - clean checkout of 2f6a122, empty build folder and HOME
+     - release 1.4 signed off (SIGNOFF PASS, 30 passed); stopped at release 2.0's routed picture (missing congestion report)
+     - sign-off +23.3 (release 1.4)
+     - 0.0
+     - sign-off +7.2
+     - not judged
+     - 0
+     - not read
+     - `release-2.0`_
+   * - release-2.0
+     - clean checkout of 5e4c8ef, empty build folder and HOME
+     - releases 1.0 to 2.0 from synthesis; release 1.4 and release 2.0 SIGNOFF PASS with the release bars (30 passed each), own checks and floorplan check passed, all six DEFs as signed off
+     - sign-off +33.0
+     - 0.0
+     - sign-off +8.7
+     - not judged
+     - 0
+     - 14,091
+     - `release-2.0`_
+
 .. _place-first-synthesis: place-first-synthesis.rst
 .. _place-fold-lane-cap: place-fold-lane-cap.rst
 .. _route-first-pass: route-first-pass.rst
@@ -566,3 +587,4 @@ Records of runs that read or checked a layout without building one:
 .. _two-lane-synthesis: two-lane-synthesis.rst
 .. _two-lane-first-pass: two-lane-first-pass.rst
 .. _two-lane-closure: two-lane-closure.rst
+.. _release-2.0: release-2.0.rst

@@ -12,148 +12,104 @@ interleave. A node on the chip's register ring loads queue context and reads
 error counters on its own clock. The block is one flat level on ASAP7 at
 1.0 GHz, and the NIC carries two instances.
 
-<img src="doc/pictures/routed_cells.png" width="300" alt="Routed block: six macros along the north edge and six along the south edge, in pairs facing their pin channels, with the standard cells in the band between them">
+The current release is **2.0**, the block with two CRC fold lanes, which
+moves a beat that ends two digests and leaves a data region open in one
+cycle, as the specification's cost rule gives for two lanes. Release 1.4,
+the one-lane block, stays signed off and buildable.
 
-The picture shows the routed block of release 1.4, with the macros along the
-north and south edges and the datapath between them. Its signal wires are in
-[doc/pictures/routed_wires.png](doc/pictures/routed_wires.png).
+<img src="doc/pictures/two_lane_routed_cells.png" width="300" alt="Routed block of release 2.0: six macros along the north edge and six along the south edge, in pairs facing their pin channels, with the standard cells in the band between them">
+
+The picture shows the routed block of release 2.0, with the macro pairs
+along the north and south edges and the datapath between them.
 
 ## Targets and results
 
-The block is **signed off** at **release 1.4**, commit 23d5500. Release 1.4
-is release 1.3's routed block with a functional ECO of the ring node, which
-now counts every request that it takes and does not answer, and whose raw
-reset ports reach only their synchronizers again (run record
-eco-ring-reset). Figures come from its release run release-1.4 unless the
-table says otherwise, and those resting on the macro's typical-only Liberty
-are estimates (see the [release history](doc/releases.rst)). The commits
-after 23d5500 add documents, run records, the unguided hand-off netlist
-check of release 1.4, the proof of survivor 109 and a shared harness of two
-unit testbenches, and change no layout script, configuration or check that
-the run used.
+Release 2.0 is **signed off** by run release-2.0, `make signoff
+SIGNOFF_ARGS=--release` on a clean checkout of commit 5e4c8ef with an empty
+build folder and HOME (run record release-2.0): SIGNOFF PASS with 30 checks
+passed at both levels, release 2.0 and release 1.4, own checks passed, in
+51 minutes. Figures resting on the macro's typical-only Liberty are
+estimates. The commits after 5e4c8ef add documents and run records only.
 
 | target | required | measured | run | state |
 |---|---|---|---|---|
-| main clock at SS, 0.63 V, 100 C | 1.0 GHz, 30 ps setup uncertainty, 5% OCV | setup slack +23.3 ps | release-1.4 | met |
-| hold, 8 ps uncertainty | met at every corner, FF included | +7.2 ps (FF, func), +7.2 ps (FF, shift) | release-1.4 | met |
-| ring clock | 200 MHz, asynchronous to the main clock | met, every crossing synchronized or held, raw resets at their synchronizers only | release-1.4 | met |
-| scan shift | 100 MHz | setup slack +6.71 ns | release-1.4 | met |
-| port budgets | 400 ps input stream, 500 ps output stream, 2.2 ns ring | met, port registers within 19.9 ps of the mean clock arrival (bar 50 ps) | release-1.4 | met |
-| latency, beat in to beat out | at most 10 cycles, as the pre-release reference model | 10 cycles, as the model | release-1.4, testbench workload run | met |
-| throughput, segments of two beats or more | one beat per cycle, as the reference model | 100%, as the model | release-1.4, testbench workload run | met |
-| throughput at small PDUs, one fold lane | one extra cycle for each digest end beyond the lanes | 50% on beats that end two digests | release-1.4, testbench small_pdus run | as the cost rule gives for one lane |
-| placed cells | about 50,000 (estimate), at most 100,000 | 84,256 | release-1.4 | within the limit, over the estimate (plan, section *Size*) |
-| SRAMs | twelve 256x64 | twelve `fakeram_256x64` | release-1.4 | met |
-| SLVT share | at most 35% of cells | 2.55% | release-1.4, own check | met |
-| utilization at the start | 56% of the core less macros and halos | 57.5% after placement | outline-one-lane | met |
-| outline | 1.25 times as tall as wide, fixed at RTL freeze | core 156.7 x 196.0 um (1.251), die 160.97 x 200.34 um, 32,249.5 um² (goal at most 32,250) | release-1.4 | met |
-| edges | input stream west, output stream east, ring south | as required, unchanged from release 1.0 (`[frozen]`) | release-1.4, hand-off read-back | met |
-| layers | signals on M1 to M7, power on M8 and M9 | as required | release-1.4 | met |
-| static IR drop | at most 3% on each rail | 0.51% (3.56 mV) VDD, 0.49% (3.42 mV) VSS at 109.4 mW | release-1.4 | met |
-| DRC | no class of error beyond a stock block's | 0 violations on the 72 of 357 windows drawn | release-1.4, drc-coverage for release 1.0 | met on the windows drawn |
-| LVS | clean | clean, metal traced to the cell pins | release-1.4 | met |
-| mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30 and 18 of 20; survivors 14, 30 and 109 proved to differ only inside the block, 90 killed by the four-state reset check | release-1.4, region-checks, load-queue-proof | met |
-| coverage | 90% of lines and of branches | 99.3% of lines, 98.4% of branches | release-1.4 | met |
-| power and cells, kept from release 1.3 | at most 109.5 mW and 85,091 cells | 109.40 mW, 84,256 cells | release-1.4 | met |
-| ring reset ECO | every request that the ring node takes gets an answer, a count, or for a load a write; `[frozen]` ports, pins, outline, clock tree and logic outside the ECO's scope; setup at least +15.5 ps | link model passes at full size, bench run of design review row E5 fails on release 1.3 and passes; 1,307 cells in, 1,312 out, none moved | release-1.4, run record eco-ring-reset | met |
+| main clock at SS, 0.63 V, 100 C | 1.0 GHz, 30 ps setup uncertainty, 5% OCV | setup slack +33.0 ps | release-2.0 | met |
+| hold, 8 ps uncertainty | met at every corner, FF included | +8.7 ps (FF, func), +8.7 ps (FF, shift) | release-2.0 | met |
+| ring clock | 200 MHz, asynchronous to the main clock | met, every crossing synchronized or held, raw resets at their synchronizers only | release-2.0 | met |
+| scan shift | 100 MHz | setup slack +6.89 ns | release-2.0 | met |
+| port budgets | 400 ps input stream, 500 ps output stream, 2.2 ns ring | met, port registers within 32.5 ps of the mean clock arrival (bar 50 ps) | release-2.0 | met |
+| latency, beat in to beat out | at most 10 cycles, as the pre-release reference model | 10 cycles, as the model | release-2.0, workload run | met |
+| throughput, segments of two beats or more | one beat per cycle, as the reference model | 100%, as the model | release-2.0, workload run | met |
+| throughput at small PDUs, two lanes | one beat per cycle with at most two digest ends in a beat | 100% on beats that end two digests with a region open (`charged_rate_pct`, goal 100), as the model | release-2.0, small_pdus run | met |
+| placed cells | about 50,000 (estimate), at most 100,000 | 94,456 (synthesized 85,038) | release-2.0 | within the limit, over the estimate (plan, section *Two-lane derivative*) |
+| SRAMs | twelve 256x64 | twelve `fakeram_256x64` | release-2.0 | met |
+| SLVT share | at most 35% of cells | 4.06% | release-2.0, own check | met |
+| utilization at the start | 56% of the core less macros and halos | 57.7% after placement | release-2.0, floorplan check | met |
+| outline | 1.25 times as tall as wide, fixed at RTL freeze | core 162.270 x 203.040 um (1.251), die 166.590 x 207.360 um, 34,544.1 um² (goal at most 34,545) | release-2.0 | met |
+| edges | input stream west, output stream east, ring south | as required, and as release 1.4 in order and layers | release-2.0, floorplan check | met |
+| layers | signals on M1 to M7, power on M8 and M9 | as required | release-2.0 | met |
+| static IR drop | at most 3% on each rail | 0.47% (3.30 mV) VDD, 0.46% (3.19 mV) VSS at 111.65 mW | release-2.0 | met |
+| DRC | no class of error beyond a stock block's | 0 violations on the 72 of 357 windows drawn | release-2.0 | met on the windows drawn |
+| LVS | clean | clean, metal traced to the cell pins | release-2.0 | met |
+| mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30 and 18 of 20; survivors 14, 30 and 108 proved to differ only inside the block | release-2.0, two-lane-region-checks, two-lane-load-queue-proof | met |
+| coverage | 90% of lines and of branches | 99.3% of lines, 98.3% of branches | release-2.0 | met |
+| closing goals | power at most 112.6 mW, no cell over the 96,000 it starts from, at least 1,200 hold cells removed, none moved, setup at least +15 ps, hold at least the start's | 111.65 mW, 94,456 cells, 1,549 removed, 0 moved | release-2.0, run record two-lane-closure | met |
 
-## Two-lane derivative
+## Release 1.4, the one-lane block
 
-The derivative `nvme_tx_digest_two_lane` carries release 1.4's function with
-two fold lanes, which takes a beat that ends two digests and leaves a data
-region open in one cycle, on an outline of its own (plan, section *Two-lane
-derivative*; release history, section *The two-lane derivative*). It is
-built by `make two-lane-layout` and signed off by `make signoff-two-lane`.
-It has been through its first full pass and its RTL is frozen, but it is not
-signed off as a release: its limits do not hold its outline yet. Its figures
-come from run two-lane-pass3, `make signoff SIGNOFF_LEVELS=two-lane` on a
-clean checkout of commit 9c5a0b3 (SIGNOFF PASS, 29 passed, own checks
-passed); the commits after it change documents only.
+Release 1.4 has one fold lane, so a beat that ends two digests with a
+region open takes two cycles (50% on those beats), on a die of 160.974 x
+200.34 um with 84,256 placed cells and 109.4 mW on the workload. Release 2.0's
+run rebuilt it from a clean checkout through releases 1.0 to 1.3 to the
+same routed DEF (SHA-256 `bd905008…`) and signed it off again with the
+release bars. Its figures, and those of releases 1.0 to 1.3, are in the
+[release history](doc/releases.rst).
 
-<img src="doc/pictures/two_lane_routed_cells.png" width="240" alt="Routed two-lane derivative, with the same macro rows and a band of standard cells between them">
-
-| figure | measured | run |
-|---|---|---|
-| beats that end two digests and leave a region open | 100% (`charged_rate_pct`), as the model | two-lane-pass3, testbench small_pdus run |
-| latency, full rate | 10 cycles, 100% | two-lane-pass3 |
-| setup at SS, func / shift | +34.3 ps / +7.21 ns | two-lane-pass3 |
-| hold at FF, func / shift | +9.3 ps / +3.9 ps | two-lane-pass3 |
-| placed cells (synthesized) | 96,418 (85,038), limit 100,000 | two-lane-pass3 |
-| core, die | 162.270 x 203.040 um, 166.590 x 207.360 um (34,544.1 um²) | two-lane-pass3 |
-| utilization after placement | 57.7% of the core less macros and halos | two-lane-pass3, floorplan check |
-| power at TT on the workload, IR drop | 113.05 mW, 0.47% (3.3 mV) | two-lane-pass3 |
-| DRC, LVS | 0 violations, clean | two-lane-pass3 |
-| coverage, mutants | 99.3% / 98.3%, 28 of 30 and 18 of 20; survivors 14, 30 and 108 proved to differ only inside the block, 90 killed by the four-state reset check | two-lane-pass2, two-lane-function, two-lane-region-checks, two-lane-load-queue-proof |
-| own checks | scan shift through all 16 chains, no unknown control output after reset, SLVT 10.11%, port registers within 30.4 ps of the mean | two-lane-pass3 |
+<img src="doc/pictures/routed_cells.png" width="200" alt="Routed block of release 1.4">
 
 ## State
 
 Closed:
-- Release 1.4, signed off by run release-1.4 at commit 23d5500, after record run signoff-10.
-- Releases 1.0 to 1.3, signed off by runs release-1.0 to release-1.3.
+- Release 2.0, signed off by run release-2.0 at commit 5e4c8ef after record run two-lane-closure, with its own checks (scan shift through all 16 chains, four-state reset, SLVT share, port register arrivals) and floorplan check passed.
+- Release 1.4, signed off again in the same run; releases 1.0 to 1.4 rebuilt to the DEFs they were signed off with (`make release-defs-check`).
+- The macro clock window of 20 ps for release 2.0 (design review, row T2), and the power recovery as a stage of its flow (run record two-lane-closure).
+- Release 2.0's hand-off views, built by `make two-lane-handoff` and read back by `make two-lane-handoff-check`, with the supply pins open in the abstract; its rebank and integration notes.
 - The list of open items that the sign-off command reads, which is empty.
-- The two-lane derivative's first full pass: SIGNOFF PASS under its own configuration, own checks and floorplan check passed (run two-lane-pass2 on commit 6b93bee, which recorded its figures, and run two-lane-pass3 from a clean checkout of commit 9c5a0b3, 29 passed), and its RTL freeze at commit 19cfc45 with its outline (plan, section *Two-lane derivative*).
 
-Open, none failing a sign-off check (release history, section *Open points*):
-- Sign-off survivors 14, 30 and 109 are counted by the mutant check, though each is proved to differ only inside the block; their checkers cannot join the sign-off's bench (test plan, section *Release 1.4 runs*).
-- Row E5 is reached only near `clk` 5.0 ns, with a margin of one cycle (test plan, section *Release 1.4 runs*); rows E2 and F1 only in the ring node's unit testbench, whose synchronizers can resolve late.
-- The benches pulse `ring_rst_n` for one cycle in places, where the specification now asks for two (design review, row F5).
-- 84,256 placed cells against an estimate of about 50,000 (plan, section *Size*).
-- About 1,190 hold cells remain from release 1.3, 631 of them on pass-through pipeline registers on different clock leaves (run records hold-by-class and power-recovery).
-- The registers, which draw 19.9 of the 109.4 mW, and the clock tree are as release 1.0 left them (run record power-recovery).
-- DRC draws 72 of 357 windows, and the four macro abutments are unchecked but for 6 um of each south one (run record drc-coverage).
-- The abstract obstructs every layer over the block, M8 and M9 included (run record handoff-readback).
-- The `rtl` check rests 166 of 44,136 compare points (fold lane 1's `fold_high`) on random cycles.
-
-Open for the two-lane derivative (run record two-lane-first-pass):
-- Its limits do not hold its outline yet, so its pass is not a release; its die is 166.590 x 207.360 um (34,544.1 um²).
-- Its survivors 14, 30 and 108 are counted by the mutant check, though each is proved to differ only inside the block at two lanes.
-- Release 1.3's power recovery (RVT where setup has room) is not applied; SLVT is 10.1% and power 113.05 mW on the workload.
-- Its macros may be clocked up to 45 ps after the registers' mean, where release 1.x allows 20 (design review, row T2).
-- 96,418 placed cells against the specification's ceiling of 100,000 and an estimate of about 50,000.
-- DRC draws 72 of 357 windows; the `rtl` check rests 264 of 44,919 compare points (both lanes' `fold_high`) on random cycles.
-- Its hand-off views (abstract, Liberty, SPEF, SDC) and rebank note are not built yet.
+Open, none failing a sign-off check (release history, section *Open points of release 2.0*):
+- Survivors 14, 30 and 108 are counted by the mutant check, though each is proved to differ only inside the block at two lanes; their checkers cannot join the sign-off's bench.
+- 94,456 placed cells against the requirements' estimate of about 50,000, 5,544 under the ceiling.
+- The registers (20.6 mW) stay LVT at their size, and 1,729 hold cells remain, 761 of them the input ports' delay cells.
+- DRC draws 72 of 357 windows; the `rtl` check rests 264 of 44,919 compare points on random cycles.
+- Row E5 is reached only near `clk` 5.0 ns, and rows E2 and F1 only in the ring node's unit testbench; release 1.x's benches still pulse `ring_rst_n` for one cycle in places (row F5).
+- No chip top was built, so a chip strap landing on the opened supply pins is untried.
 
 ## Use
 
 The test command, which CI runs from a clean checkout, is `make ci`. It runs
 the sign-off command's lock, design, testbench, mutant and coverage checks
-on release 1.4 (the patched copy that make builds from eco/ and
-eco/ring_reset), the lock, design and testbench checks on release 1.0,
-the unit tests (the ring node's on releases 1.0, 1.2 and 1.4, the
-pipeline's at one lane and on the two-lane derivative at two), the flow
-through placement, the placed netlist's equivalence with the RTL, the
-sign-off command's early checks and the floorplan check, and the same
-function, placement, equivalence, early and floorplan steps for the two-lane
-derivative, in three groups side by side. No step of release 1.x moved out
-to make room. On a clean checkout of commit 6ba6457 with an empty HOME,
-alone on the machine, it passed all twelve steps in 8 minutes 42 seconds,
-of which the function checks of release 1.4 took 323 s and those of the
-derivative 305 s.
+on release 1.4 and on release 2.0, the lock, design and testbench checks on
+release 1.0, the unit tests, the flow through placement of both blocks, their
+placed netlists' equivalence with the RTL, the sign-off command's early
+checks and the floorplan check, in three groups side by side. On a clean
+checkout of 5e4c8ef with an empty HOME it passed all twelve steps in
+476 s, beside the release run's layout.
 
 | command | what it does |
 |---|---|
-| `make synth`, `make place` | synthesis at the slow corner, and the flow through placement and scan stitching |
-| `make eco-bench-on-release`, `make eco-stale-echo-on-releases`, `make ring-reset-drop-report-before-after` | testbench and unit runs of design review cases E1, E2 and F1 on the releases that fail them and those that pass |
-| `make ring-reset-handoff`, `make ring-reset-handoff-check` | the hand-off views of release 1.4 and their read-back (`recovery-handoff`, `eco-handoff` and `handoff` with their checks for releases 1.3, 1.2 and 1.0) |
-| `make ring-reset-cone-slack` | slack at SS into the ring node's changed registers after synthesis, before the layout |
-| `make power-breakdown`, `make recovery-slack` | power and cells by class from a sign-off run's power table, and slack histograms of a routed block |
-| `make ring-reset-macro-paths`, `make hold-classes` | each macro's slack on release 1.4 (`recovery-macro-paths`, `eco-macro-paths`, `macro-paths` for the earlier releases), and hold ends and hold cells by class |
-| `make equivalence`, `make eco-equivalence-patched`, `make mutant-equivalence` | synthesized netlists, and surviving mutants, against their RTL |
-| `make two-lane-layout`, `make signoff-two-lane`, `make two-lane-macro-paths` | the two-lane derivative to GDS, its sign-off with the own checks and the floorplan check, and its macros' slack |
-| `make two-lane-region-checks`, `make two-lane-load-queue-proof` | the derivative's survivors 14, 30 and 108, proved and checked at two lanes |
-| `make model`, `make model-full` | the Murphi models, the ring crossing's at full size (outside CI; installs Debian's `rumur` where it is missing) |
-| `make region-checks` | the digest writer's region rules, under which mutants 14 and 30 equal the RTL, proved on the RTL and checked in every bench run, with each check's self-test |
-| `make load-queue-proof`, `make load-queue-bench` | survivor 109 of release 1.4, whose `load_queue` equals the ring server's at every read, proved on the ring node from power-up and checked in every bench run (`-selftest` targets for the bad inputs) |
+| `make signoff SIGNOFF_ARGS=--release`, `make release-defs-check` | every level from synthesis to sign-off (release 1.4 and release 2.0, releases 1.0 to 1.3 on the way), and the routed DEFs against the signed-off ones |
+| `make two-lane-layout`, `make signoff-two-lane` | release 2.0 to GDS with its power recovery, and its sign-off with the own checks and the floorplan check |
+| `make two-lane-handoff`, `make two-lane-handoff-check` | release 2.0's hand-off views and their read-back (`two-lane-handoff-check-selftest` for the bad copies) |
+| `make two-lane-macro-paths`, `make power-breakdown` | each macro's read and input slack and hold cells, and power and cells by class from a sign-off run |
+| `make two-lane-region-checks`, `make two-lane-load-queue-proof` | release 2.0's survivors 14, 30 and 108, proved and checked at two lanes |
+| `make ring-reset-layout`, `make ring-reset-handoff`, `make ring-reset-handoff-check` | release 1.4 to GDS, its hand-off views and their read-back |
+| `make equivalence`, `make mutant-equivalence` | synthesized netlists, and surviving mutants, against their RTL |
+| `make model`, `make model-full` | the Murphi models (outside CI; installs Debian's `rumur` where it is missing) |
 
-To build and sign off a release (release history, section *Building a release*):
-
-- release 1.0: `make layout`, then `make signoff SIGNOFF_LEVELS=release-1.0`
-- release 1.1: on a checkout of bbec50e, `make eco-layout`, then `make signoff SIGNOFF_LEVELS=eco`
-- release 1.2: `make eco-layout`, then `make signoff SIGNOFF_LEVELS=eco`
-- release 1.3: `make recovery-layout`, then `make signoff SIGNOFF_LEVELS=recovery`
-- release 1.4: `make ring-reset-layout`, then `make signoff`, whose default level is release 1.4
-- the two-lane derivative: `make two-lane-layout`, then `make signoff SIGNOFF_LEVELS=two-lane`
+Releases are built and signed off as the release history's section
+*Building a release* gives: `make signoff` signs off releases 1.4 and 2.0,
+and `SIGNOFF_LEVELS` picks others (`two-lane`, `ring-reset`, `recovery`,
+`eco`, `release-1.0`).
 
 ## Tools
 
@@ -169,15 +125,15 @@ region rules, and the ASAP7 kit with its `fakeram_256x64` macro.
 
 | folder | contents |
 |---|---|
-| rtl/ | the SystemVerilog RTL, one module per file |
+| rtl/ | the SystemVerilog RTL of release 1.0, one module per file |
 | model/ | the cycle-by-cycle reference model, and the Murphi models in model/murphi |
 | tb/ | the self-checking testbench of release 1.0, its test plan, and tb/pending, the list of open items |
-| eco/ | releases 1.2 to 1.4: the patches to the RTL and the testbench (release 1.4's in eco/ring_reset), the make rules that apply them to a copy, and the writer of the ring ECO's `[frozen]` exceptions |
-| two_lane/ | the two-lane derivative's patches to release 1.4's RTL and testbench (its make rules and layout settings are flow/two_lane.mk and flow/two_lane_settings.tcl) |
+| eco/ | releases 1.2 to 1.4: the patches to the RTL and the testbench, and the make rules that apply them to a copy |
+| two_lane/ | release 2.0's patches over release 1.4's RTL and testbench |
 | tests/ | unit tests, inputs of the own checks (tests/cases) |
 | constraints/ | constraints of the `func` and `shift` modes |
-| flow/ | the layout scripts by stage, settings and pictures, the ECO stages (`eco_*`, which releases 1.2 and 1.4 run) and the power recovery's (`recover*`, `recovery*`, `power_breakdown.tcl`) |
+| flow/ | the layout scripts by stage and their settings (release 2.0's in `two_lane*`), the ECO stages and the power recovery |
 | scripts/ | the project's own checks |
-| signoff/ | the sign-off configurations of release 1.0, release 1.2 (the ring node ECO), release 1.3 (the power recovery), release 1.4 (the ring reset ECO) and the two-lane derivative, and the locked limits |
+| signoff/ | the sign-off configurations of every release and the locked limits |
 | doc/ | the plan (specification, floorplan, clocking), the interface specification, the micro-architecture, the design review table, integration notes, the rebank note and the release history |
-| runs/ | the table of layout runs and a record of each run that decided something |
+| runs/ | the table of layout runs, a record of each run that decided something, and the signed-off DEFs' hashes |
