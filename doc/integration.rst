@@ -29,7 +29,8 @@ ports, function, clocks, resets, ring node, scan ports, pin edges and
 constraints, with two fold lanes, so a beat that ends two digests and leaves
 a data region open moves in one cycle (interface specification, lane count).
 It is laid out from its own synthesis on a larger outline. Its figures come
-from run two-lane-closure, the sign-off of its closed block, and the rest of
+from run two-lane-closure, the sign-off of its closed block, whose DEF the
+release run release-2.0 rebuilt and signed off unchanged, and the rest of
 these notes hold for it where this section gives nothing else. The NIC
 places two instances, one for each port, as with release 1.4, and each
 instance's figures below are its own.

@@ -123,7 +123,8 @@ The two-lane block places the same twelve macros in the same slots and
 orientations, on its die of 166.590 x 207.360 um, so each withdrawn macro maps
 to the same pair as in release 1.4. The slacks come from the block that run
 two-lane-closure signed off (``make two-lane-macro-paths`` on the power
-recovery's database, DEF SHA-256 ``893a4552…``), at SS on the flow's extracted
+recovery's database, DEF SHA-256 ``893a4552…``, which run release-2.0
+rebuilt and signed off unchanged), at SS on the flow's extracted
 wires with the 5% derate and the macros' 10%, and are estimates. The last
 column counts the hold cells in front of the macro's inputs.
 
