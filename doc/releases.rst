@@ -453,9 +453,13 @@ None of these fails a sign-off check.
 * The block has 84,256 placed cells against the requirements' estimate of
   about 50,000 (plan, section *Size*), and 1,192 hold cells remain (run
   records hold-by-class and power-recovery).
-* The sign-off DRC draws 72 of the die's 357 windows, and the abstract
-  obstructs every layer over the block (run records drc-coverage and
-  handoff-readback).
+* The sign-off DRC draws 72 of the die's 357 windows (run record
+  drc-coverage).
+* The abstract of release 1.4's first hand-off obstructs every layer over
+  the block, M9's supply pins included (run record handoff-readback). The
+  abstract writer now leaves those pins open, and ``make
+  ring-reset-handoff`` writes release 1.4's abstract that way, with only
+  M9's obstruction changed (run record two-lane-closure).
 
 Release 2.0
 -----------
