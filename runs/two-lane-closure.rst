@@ -288,7 +288,11 @@ obstructed. Release 1.4's abstract, written again from its routed block by
 the same script, changes only in M9's obstruction (16 rectangles in place
 of one). Its functional constraints came out byte for byte the same, and
 its read-back passed, but its other views were not compared with the
-earlier ones. The abstract check now fails on
+earlier ones. In the working build, ``make ring-reset-handoff`` then wrote
+release 1.4's views with the new script and ``make ring-reset-handoff-check
+HANDOFF_CHECKS="files abstract timing parasitics constraints gds"`` passed
+(29 supply pin shapes open on M9, 74 s); its netlist proof was not run
+again, since the netlist comes from the same routed DEF. The abstract check now fails on
 a covered supply pin and on a gap in the obstruction, and a new check holds
 each corner's SPEF to the routed DEF's nets. ``make
 two-lane-handoff-check-selftest`` showed all ten bad copies failing as they
