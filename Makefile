@@ -246,3 +246,5 @@ ci-two-lane-floorplan: two-lane-check-floorplan
 -include flow/ring_reset.mk
 -include flow/two_lane.mk
 -include flow/two_lane_handoff.mk
+-include flow/header_length.mk
+-include eco/header_length/bench.mk
