@@ -248,8 +248,8 @@ Rows E1 and E2 are also the Murphi link model's counterexamples L1 and L2
    * - E4
      - low
      - A ``ring_rst_n`` synchronizer that resolves late drops a request in
-       the third cycle after the reset ends, where the specification said
-       the first two. Two synchronizers lie on the path of the error answer
+       the third cycle after ``ring_rst_n`` rises, where the specification
+       said the first two. Two synchronizers lie on the path of the error answer
        after ``rst_n``, so two late ones add an edge of each clock.
      - Both corrected in the interface specification, section *Resets*.
      - ``ring_reset_answer`` checks the answer's edge with synchronizers
@@ -362,8 +362,8 @@ values. Its scoreboard found no wrong count, answer or write.
        synchronizer, ``u_sync_ring_echo`` and ``u_sync_dropped_echo``
        resolving late. The drop's report is still in its handshake when the
        ring side leaves its reset, and a load at ``ring_clk`` edge 8 or 9
-       after the reset ends gets an error answer, where the outcome table
-       says it is served (10 of 16 clock phases with those three late). The
+       after ``ring_rst_n`` rises gets an error answer, where the outcome
+       table says it is served (10 of 16 clock phases with those three late). The
        accept condition still refused requests while the ring side was
        frozen with a report in progress, a rule from the one-bit report of
        releases 1.1 and 1.2.
@@ -502,12 +502,14 @@ passed, and the faults were in the evidence and the margins.
      - low
      - The section said a run of 28-byte responses moves at half the beat
        rate with one lane. Packed 28-byte responses put three ends into two
-       beats of every seven, so the cost rule gives 7 beats in 9 cycles
-       (78%) with two lanes, and the section's figure did not say what the
+       beats of every seven, and at most one of the two leaves a region
+       open, so the cost rule gives 7 beats in 7 or 8 cycles (100% or
+       87.5%) with two lanes, and the section's figure did not say what the
        testbench measures.
      - The section now says what ``charged_rate_pct`` measures (beats that
        end two digests and leave a data region open, 50 with one lane and
-       100 with two) and gives the 78% of packed 28-byte responses.
+       100 with two) and gives the 100% or 87.5% of packed 28-byte
+       responses.
      - Testbench run ``small_pdus`` on the derivative's RTL prints
        ``FIGURE charged_rate_pct 100`` beside the model's 100.
    * - T5

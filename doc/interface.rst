@@ -179,7 +179,8 @@ of one segment are never interleaved with another segment's.
 
 Every beat but a segment's last has all 64 bytes valid. The last beat has
 ``tkeep`` contiguous from bit 0, with 1 to 64 bytes. A segment of one beat
-with ``tkeep`` all zero is allowed only as a replay segment (see `Replay`_).
+with ``tkeep`` all zero is allowed only as a replay segment (see `Queue
+context`_ and `Resets`_).
 Any other ``tkeep`` pattern leaves the digests of that queue undefined until
 the queue is loaded again; other queues are not affected.
 
@@ -348,7 +349,8 @@ Flow control, exactly:
   the synchronized main reset is asserted.
 * ``m_axis_tready`` is registered at the east edge. When it was low at edge
   *t*, no stage moves at edge *t* + 1. The output holds two beats: the beat in
-  stage 10 and the one that moves while the stall takes effect.
+  stage 10 and the one that moves while the stall takes effect. A replay beat
+  takes no entry.
   ``m_axis_tvalid`` is high when either is present, and the older is shown.
 * An end charge found while the pipeline is stalled is taken once the stall
   ends. A stall never changes the data, only the cycles.
@@ -388,8 +390,11 @@ is then counted in ``RING_DROPPED``, unless it was a load that has been
 written (section *Resets*).
 
 A node holds one request at a time. A request that arrives while another is
-held is answered at once with an error response. A context load is answered
-after the context is written; a counter read after the counter is sampled.
+held is answered at once with an error response. A request that arrives in
+the cycle in which the held request's answer leaves is either held and served
+or refused with an error answer in a later free cycle, and the outcome is
+free. A context load is answered after the context is written; a counter
+read after the counter is sampled.
 
 Counters are 32 bits, in the ``clk`` domain, saturate at FFFFFFFFh and are
 cleared only by ``rst_n``. A read returns the value at the ``clk`` edge at which
@@ -441,9 +446,12 @@ has ``replay`` set), change no context and count nowhere. The driver replays
 the queue. A beat offered in the first cycle after the synchronized reset ends
 is either taken under this rule or refused by ``s_axis_tready``. Note that the
 first segment after every ``rst_n`` therefore leaves with ``m_axis_error``,
-even when no segment was cut. After a reset the driver first sends a replay
-segment of one beat with ``tkeep`` all zero, which ends the cut segment and
-changes nothing, before any segment that matters.
+even when no segment was cut. After a reset the driver finishes a segment
+that it was offering, up to its last beat, and then sends a replay segment of
+one beat with ``tkeep`` all zero, with the queue and sequence number of the
+first replay that it sends after the reset. If that beat ends the cut
+segment, it is dropped and changes nothing. Otherwise it restarts that queue
+at that number, as that replay would.
 
 ``rst_n`` must stay asserted for at least four cycles of the slower of the two
 clocks, so that both sides see it. ``ring_rst_n`` alone must stay asserted for
@@ -487,8 +495,8 @@ before ``rst_n``: the ring master repeats a load that got an error answer or
 no answer. Each domain sees the other's
 reset through a synchronizer and holds its side of the crossing idle while
 either is asserted. At the specified clocks the two sides agree that both
-resets have ended four to seven ``ring_clk`` cycles after the later one ends,
-depending on when the synchronizers resolve. A ``ring_rst_n`` that comes
+resets have ended four to seven ``ring_clk`` cycles after the port of the
+later reset rises, depending on when the synchronizers resolve. A ``ring_rst_n`` that comes
 within about three ``ring_clk`` cycles after the sides agreed on an earlier
 one is passed to the ``clk`` side only once that agreement is seen to end,
 which adds up to three cycles. In the same way an ``rst_n`` that comes while
@@ -532,8 +540,8 @@ hold:
   request for this node, and is written at most once. The request word is
   held from the moment its request is handed to the ``clk`` side until the
   ``clk`` side acknowledges it.
-* A load answered with a response was written. A request refused at once,
-  because another is held, is never executed.
+* A load answered with a response was written. A request refused because
+  another is held is never executed.
 * A request dropped by ``ring_rst_n`` is never executed and is counted once in
   ``RING_DROPPED``, and so is one whose answer it finds waiting for the
   output slot. A load that the ``clk`` side wrote before it saw the ring
@@ -548,7 +556,7 @@ hold:
 .. list-table::
    :header-rows: 1
 
-   * - request arrives, in ``ring_clk`` cycles after the reset ends
+   * - request arrives, in ``ring_clk`` cycles after the reset port rises
      - outcome
    * - 1 to 3 after ``rst_n``
      - error answer

@@ -201,8 +201,8 @@ that decide the harder cases are these.
   own and carry no digests, so they pass through unchanged.
 * After ``rst_n``, the beats up to and including the first ``tlast`` are taken
   as the remainder of a segment cut by the reset. They leave unchanged with
-  ``m_axis_error`` (replay beats are dropped) and change no context, and the
-  driver replays the queue.
+  ``m_axis_error`` (all are dropped when the first is a replay beat) and
+  change no context, and the driver replays the queue.
 * A ring context load stops stage 1 at the end of the segment in progress.
   When stages 1 to 9 and the write buffers are empty, the load writes all
   three macros of its bank, and stage 1 resumes in the next cycle. A load
@@ -732,12 +732,14 @@ next PDU's header digest and leaves that PDU's data open.
 times 100, over the cycles they take, and release 1.4 gives 50. The
 derivative, level ``nvme_tx_digest_two_lane``, sets ``FOLD_LANES`` to 2,
 which takes such a beat in one cycle, so the figure must be 100. A beat with
-three digest ends still costs a second cycle with two lanes: packed 28-byte
-responses in long segments put three ends into two beats of every seven and
-move at 7 beats in 9 cycles (78%), as the cost rule states. It
-keeps release 1.4's function, ports, clocks, modes, macros and pin edges,
-and gets an outline of its own, sized from its first synthesis and fixed at
-its RTL freeze.
+three digest ends and a region open at its end still costs a second cycle
+with two lanes. Packed 28-byte responses in long segments put three ends into
+two beats of every seven, and at most one of the two has a region open at its
+end, so by where the PDUs lie in the beat they move at 7 beats in 7 cycles
+(100%) or in 8 (87.5%), as the cost rule states. The derivative keeps
+release 1.4's function, ports, clocks, modes, macros and pin edges, and gets
+an outline of its own, sized from its first synthesis and fixed at its RTL
+freeze.
 
 Sources
 ~~~~~~~
