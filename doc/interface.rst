@@ -240,7 +240,9 @@ A digest byte is written wherever it falls: in the same beat as its region's
 last byte, in a later beat of the segment, or in the next processed segment of
 the queue. Digest bytes are written only into beats that leave without
 ``m_axis_error``, and into the beat in which a header is found invalid, for the
-PDUs before that header. No other byte of the output differs from the input.
+PDUs before that header. A header with HLEN below 24 gets no HDGST, also in
+beats before the one in which it is found invalid. No other byte of the output
+differs from the input.
 A PDU whose flag is clear has no region and no digest for it, and a queue that
 sends no digests passes through unchanged while it is still tracked.
 
@@ -321,8 +323,10 @@ derivative). A *digest end* is the last byte of a header
 or data region whose digest flag is set, in a processed segment. A region is
 *open* at the end of a beat when its first byte is in that beat or earlier and
 its last byte is later. A header whose flags byte has not arrived by the end
-of the beat counts as open, because its flags are not known yet. In a beat
-that holds an invalid header, only the regions before that header count.
+of the beat counts as open, because its flags are not known yet. A header
+with HLEN below 24 ends no region. With HDGSTF set it counts as open until
+the beat in which it is found invalid. In a beat that holds an invalid
+header, only the regions before that header count.
 
 * A beat costs one cycle.
 * A segment of one beat costs one more cycle: at the edge at which its beat

@@ -604,8 +604,6 @@ Points the specification leaves open
 
 The RTL settles these, and the reference model has to follow the same rules.
 
-* A header region counts as open, for the capacity, once the PDU's flags byte
-  is in the beat with HDGSTF set, even if the header later proves invalid.
 * A cut segment of one beat after a reset is charged like any segment of one
   beat.
 * A ring load also waits for the segment in progress at the input to end, even
