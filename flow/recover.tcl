@@ -365,7 +365,11 @@ while {1} {
     }
     set output [get_pins [$inst getName]/Y]
     set input [get_pins [$inst getName]/A]
-    set spare [expr {[get_property $output slack_min] - ([get_property $output arrival_min_rise] - [get_property $input arrival_min_rise])}]
+    # A cell on an unconstrained path has infinite slack and arrivals, and its
+    # difference is no number, so it counts as having the most to spare.
+    if {[catch {expr {[get_property $output slack_min] - ([get_property $output arrival_min_rise] - [get_property $input arrival_min_rise])}} spare]} {
+      set spare 1e9
+    }
     lappend ranked [list $spare $inst]
   }
   set removed_now 0
