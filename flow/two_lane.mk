@@ -1,12 +1,13 @@
 # Two-lane derivative (level nvme_tx_digest_two_lane), included by the Makefile
-# Its sources are release 1.4's, a patched copy of rtl/, tb/ and model/ with the patches of
-# eco/ and eco/ring_reset, and then those of two_lane/. It is laid out from its own synthesis
-# by the release flow's stage scripts, with the settings of flow/two_lane_settings.tcl over
-# flow/settings.tcl, into build/two_lane/flow.
+# Its sources are release 1.5's, a patched copy of rtl/, tb/ and model/ with the patches of
+# eco/, eco/ring_reset and eco/header_length, with those of two_lane/ before the last. It is
+# laid out from its own synthesis by the release flow's stage scripts, with the settings of
+# flow/two_lane_settings.tcl over flow/settings.tcl, into build/two_lane/flow.
 
 TWO_LANE_DIR := $(BUILD)/two_lane
 TWO_LANE_SOURCE := $(TWO_LANE_DIR)/source
-TWO_LANE_PATCHES := two_lane/rtl.patch $(wildcard two_lane/bench.patch)
+HEADER_PATCHES := $(sort $(wildcard eco/header_length/*.patch))
+TWO_LANE_PATCHES := two_lane/rtl.patch $(wildcard two_lane/bench.patch) $(HEADER_PATCHES)
 TWO_LANE_SOURCE_INPUTS = $(RESET_SOURCE_INPUTS) $(TWO_LANE_PATCHES)
 
 # Patched copy

@@ -28,7 +28,7 @@ TWO_LANE_HANDOFF_CHECK = handoff-check HANDOFF_VIEWS=$(TWO_LANE_HANDOFF_DIR) CHE
 
 # The self-test's gate is an AND into bit 0 of every bank's held residue. Gate names
 # change with each synthesis, so it has to follow the netlist.
-TWO_LANE_HANDOFF_BAD_GATE := _090905_
+TWO_LANE_HANDOFF_BAD_GATE := _091225_
 
 .PHONY: two-lane-handoff-check two-lane-handoff-check-selftest
 two-lane-handoff-check: private export FLOW_FLAVORS = L SL R

@@ -1,4 +1,4 @@
-# The two-lane derivative: release 1.4's function with FOLD_LANES 2, laid out from its own
+# The two-lane derivative: release 1.5's function with FOLD_LANES 2, laid out from its own
 # synthesis on its own outline (flow/two_lane.mk). The limits are the specification's.
 include = "signoff/nvme_tx_digest_two_lane.limits.toml"
 design = "build/two_lane/source/eco_design.json"
@@ -15,18 +15,18 @@ gds = "build/two_lane/recovery/final.gds"
 start = "build/two_lane/flow/final.def"
 keep = ["logic", "ports", "pins", "pin_order", "outline", "clock_tree"]
 
-# Targets of the recovery, set from the breakdown of run two-lane-pass3 before the
-# recovery's power was measured (run record two-lane-closure): 0.45 mW of 113.05, at
-# least 1,200 of the 3,215 hold cells that do not serve an input port, no cell
-# added to the start's 96,000, setup at SS at least +15 ps, and hold at FF at
-# least the start's worst in each mode.
+# Targets of the recovery, set from sign-off's reading of the start before the
+# recovery ran (run record header-length): 0.45 mW of the start's 112.37 mW, as
+# release 2.0's recovery aimed at, at least 1,200 hold cells removed, no cell added
+# to the start's 96,485, setup at SS at least +15 ps, and hold at FF at least the
+# start's worst, +8.8 ps in each mode.
 [[goal]]
 figure = "power_mw"
-max = 112.6
+max = 111.9
 
 [[goal]]
 figure = "placed_cells"
-max = 96000
+max = 96485
 
 [[goal]]
 figure = "cells_removed"
@@ -42,11 +42,11 @@ min = 0.015
 
 [[goal]]
 figure = "hold_slack_func_FF_ns"
-min = 0.0075
+min = 0.0088
 
 [[goal]]
 figure = "hold_slack_shift_FF_ns"
-min = 0.0042
+min = 0.0088
 
 # Drop is measured from the block's M9 supply pins, in the main mode
 [power]
