@@ -168,10 +168,11 @@ mutant-equivalence-case:
 	$(call MUTANT_EQUIVALENCE_CMD,$(MUTANT_CASE_DIR)/synthesis)
 	$(call MUTANT_EQUIVALENCE_CMD,$(MUTANT_CASE_DIR)/mutant)
 
-# Continuous integration: function checks of the released design (release 1.4, the patched
-# copy that make builds from eco/ and eco/ring_reset) and the lock, design and bench of release 1.0, the flow through
-# placement, equivalence of its netlist, the early sign-off checks and the floorplan check,
-# and the same for the two-lane derivative (flow/two_lane.mk).
+# Continuous integration: function checks of the released one-lane design (release 1.5, the
+# patched copy that make builds from eco/, eco/ring_reset and eco/header_length), its flow
+# through placement, equivalence of its placed netlist, the early sign-off checks and the
+# floorplan check, the same for the two-lane derivative (flow/two_lane.mk), and the lock,
+# design and bench of release 1.0.
 # Each step runs even when an earlier one failed, and the summary counts them. The
 # function steps and the layout steps run side by side, each group in its order, with
 # each step's output in its own log that is shown when the step ends.
@@ -182,7 +183,7 @@ CI_TWO_LANE_STEPS := two-lane-function two-lane-place two-lane-equivalence-place
 CI_STEPS := $(CI_FUNCTION_STEPS) $(CI_LAYOUT_STEPS) $(CI_TWO_LANE_STEPS)
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
-ci: eco-source ring-reset-source two-lane-source
+ci: eco-source ring-reset-source header-length-source two-lane-source
 	@mkdir -p $(CI_DIR); rm -f $(CI_DIR)/*.verdict; \
 	run_steps() { \
 		for step in "$$@"; do \
@@ -201,7 +202,7 @@ ci: eco-source ring-reset-source two-lane-source
 	test $$failed -eq 0
 
 ci-function:
-	signoff run signoff/$(DESIGN)_ring_reset.toml --only lock,design,bench,mutants,coverage --out $(CI_DIR)/function
+	signoff run signoff/$(DESIGN)_header_length.toml --only lock,design,bench,mutants,coverage --out $(CI_DIR)/function
 
 ci-function-1.0:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench --out $(CI_DIR)/function-1.0
@@ -219,14 +220,14 @@ ci-units:
 		&& RING_UNIT_RTL=$(CURDIR)/$(RESET_SOURCE)/rtl RING_UNIT_RULES=1.4 RING_UNIT_BUILD=$(CURDIR)/$(BUILD)/ring/unit_ring_reset \
 			tests/unit/ring/run.sh 1
 
-ci-place: place
+ci-place: header-length-place
 
-ci-equivalence-placed: equivalence-placed
+ci-equivalence-placed: header-length-equivalence-placed
 
 ci-early:
-	signoff run signoff/$(DESIGN).toml --early $(FLOW_DIR)/detail_place.def --out $(CI_DIR)/early
+	signoff run signoff/$(DESIGN)_header_length.toml --early $(HEADER_FLOW_DIR)/detail_place.def --out $(CI_DIR)/early
 
-ci-floorplan: check-floorplan
+ci-floorplan: header-length-check-floorplan
 
 # The two-lane derivative: function checks on its RTL, its flow through placement, the placed
 # netlist's equivalence, the early checks and the floorplan check

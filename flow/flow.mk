@@ -90,18 +90,18 @@ HANDOFF_OUTPUTS = $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN).v $(HAND
 handoff: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds
 	$(call content_stage,$(HANDOFF_DIR)/handoff.stamp,$(HANDOFF_INPUTS),$(HANDOFF_CMD),$(HANDOFF_OUTPUTS))
 
-# Full sign-off of the two blocks that stand released: release 1.4, the one-lane block (the
-# ring reset ECO on release 1.3's database, flow/ring_reset.mk), and release 2.0, the two-lane
-# derivative (flow/two_lane.mk), each followed by the project's own sign-off scripts. Releases
-# 1.0 to 1.3 are rebuilt on the way as release 1.4's start. SIGNOFF_LEVELS names the levels:
-# ring-reset, two-lane, recovery (release 1.3, flow/recovery.mk), eco (release 1.2, the ring
-# node ECO on release 1.0's database, eco/eco.mk) and release-1.0, each under its own
-# configuration. Every step runs even if an earlier one fails. SIGNOFF_ARGS=--record renews
-# the recorded figures in runs/signoff.csv.
-SIGNOFF_LEVELS ?= ring-reset two-lane
+# Full sign-off of the two blocks that stand released: release 1.5, the one-lane block
+# (flow/header_length.mk), and release 2.1, the two-lane derivative (flow/two_lane.mk), each
+# laid out from its own synthesis and followed by the project's own sign-off scripts.
+# SIGNOFF_LEVELS names the levels, each under its own configuration: header-length and
+# two-lane, and the earlier releases' ring-reset (release 1.4, flow/ring_reset.mk), recovery
+# (release 1.3), eco (release 1.2) and release-1.0, whose ECO stages the released blocks no
+# longer need. Every step runs even if an earlier one fails. SIGNOFF_ARGS=--record renews the
+# recorded figures in runs/signoff.csv.
+SIGNOFF_LEVELS ?= header-length two-lane
 .PHONY: layout signoff signoff-release-1.0
 layout: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds $(FLOW_DIR)/routed.png
-signoff: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds
+signoff:
 	status=0; \
 	for level in $(SIGNOFF_LEVELS); do \
 		$(MAKE) --no-print-directory signoff-$$level SIGNOFF_ARGS='$(SIGNOFF_ARGS)' || status=1; \
@@ -115,8 +115,8 @@ signoff-release-1.0: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds
 	else echo "no own-checks target: only the sign-off command ran"; fi; \
 	exit $$status
 
-# Routed DEFs of releases 1.0 to 1.4 and of release 2.0 (the derivative before and after
-# its power recovery) against those that they were signed off with
+# Routed DEFs of releases 1.5 and 2.1, each before and after its power recovery, against
+# those that they were signed off with
 RELEASE_DEFS := runs/release_defs.sha256
 .PHONY: release-defs-check
 release-defs-check:
