@@ -6,12 +6,17 @@
 
 HEADER_DIR := $(BUILD)/header_length
 HEADER_SOURCE := $(HEADER_DIR)/source
-HEADER_SOURCE_INPUTS = $(RESET_SOURCE_INPUTS) $(HEADER_PATCHES)
+
+# The reset synchronizers' scan bypass in kit cells, as the derivative's, so that synthesis
+# adds no term in which a raw reset port passes with scan_mode low, and models of those
+# cells for our own simulator runs. The derivative takes the same change from two_lane/.
+HEADER_ONE_LANE_PATCHES := eco/header_length/reset_bypass.patch
+HEADER_SOURCE_INPUTS = $(RESET_SOURCE_INPUTS) $(HEADER_PATCHES) $(HEADER_ONE_LANE_PATCHES)
 
 # Patched copy
 HEADER_SOURCE_CMD = rm -rf $(HEADER_SOURCE) && mkdir -p $(HEADER_SOURCE) \
 	&& cp -r $(ECO_COPIED) $(HEADER_SOURCE)/ \
-	&& for patch in $(ECO_PATCHES) $(RESET_PATCHES) $(HEADER_PATCHES); do \
+	&& for patch in $(ECO_PATCHES) $(RESET_PATCHES) $(HEADER_ONE_LANE_PATCHES) $(HEADER_PATCHES); do \
 		patch -s -p1 -d $(HEADER_SOURCE) < $$patch || exit 1; done \
 	&& python3 eco/source_json.py $(HEADER_SOURCE)/design.json $(HEADER_SOURCE) > $(HEADER_SOURCE)/eco_design.json
 
@@ -98,13 +103,16 @@ header-length-equivalence-placed-run:
 
 # The project's own checks on the routed block: scan shift through every chain, reset in
 # four states on its RTL and synthesized netlist, SLVT share and clock arrivals. The
-# checks time RVT cells too.
+# checks time RVT cells too, and our simulator runs of the RTL read the models of the kit
+# cells in the reset synchronizers.
+HEADER_CELL_MODELS := $(addprefix $(HEADER_SOURCE)/tb/cells/,NAND2x1_ASAP7_75t_L.sv OA21x2_ASAP7_75t_L.sv)
+
 .PHONY: header-length-own-checks signoff-header-length
 header-length-own-checks: private export FLOW_FLAVORS = L SL R
 header-length-own-checks: $(HEADER_SYNTH_NETLIST)
 	$(MAKE) --no-print-directory own-check-cells
 	$(MAKE) --no-print-directory own-checks CHECK_FLOW_DIR=$(HEADER_RECOVERY_DIR) CHECK_DIR=$(HEADER_CHECK_DIR) \
-		RTL_FILES="$(HEADER_RTL_FILES)" SYNTH_NETLIST=$(HEADER_SYNTH_NETLIST)
+		RTL_FILES="$(HEADER_RTL_FILES) $(HEADER_CELL_MODELS)" SYNTH_NETLIST=$(HEADER_SYNTH_NETLIST)
 
 # Sign-off of release 1.5: the sign-off command under its own configuration, then the own
 # checks and the floorplan check. Every step runs even if an earlier one fails.

@@ -6,7 +6,7 @@
 
 TWO_LANE_DIR := $(BUILD)/two_lane
 TWO_LANE_SOURCE := $(TWO_LANE_DIR)/source
-HEADER_PATCHES := $(sort $(wildcard eco/header_length/*.patch))
+HEADER_PATCHES := eco/header_length/locator.patch eco/header_length/bench.patch
 TWO_LANE_PATCHES := two_lane/rtl.patch $(wildcard two_lane/bench.patch) $(HEADER_PATCHES)
 TWO_LANE_SOURCE_INPUTS = $(RESET_SOURCE_INPUTS) $(TWO_LANE_PATCHES)
 

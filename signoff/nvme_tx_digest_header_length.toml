@@ -17,17 +17,17 @@ start = "build/header_length/flow/final.def"
 keep = ["logic", "ports", "pins", "pin_order", "outline", "clock_tree"]
 
 # Targets of the recovery, set from sign-off's reading of the start before the recovery
-# ran (run record header-length): 0.45 mW of the start's 110.36 mW, as the derivative's
-# recovery aimed at, at least 1,200 hold cells removed, no cell added to the start's
-# 88,211, setup at SS at least +10 ps of the start's +17.0 ps, and hold at FF at least
-# the start's worst, +7.0 ps in each mode.
+# ran (run record header-length), by the derivative's rules: 0.45 mW of the start's
+# 109.77 mW, at least 1,200 hold cells removed, no cell added to the start's 85,957,
+# setup at SS at least +15 ps, and hold at FF at least the start's worst, +9.0 ps in each
+# mode.
 [[goal]]
 figure = "power_mw"
-max = 109.9
+max = 109.3
 
 [[goal]]
 figure = "placed_cells"
-max = 88211
+max = 85957
 
 [[goal]]
 figure = "cells_removed"
@@ -39,12 +39,12 @@ max = 0
 
 [[goal]]
 figure = "setup_slack_func_SS_ns"
-min = 0.010
+min = 0.015
 
 [[goal]]
 figure = "hold_slack_func_FF_ns"
-min = 0.0070
+min = 0.0090
 
 [[goal]]
 figure = "hold_slack_shift_FF_ns"
-min = 0.0070
+min = 0.0090
