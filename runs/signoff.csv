@@ -37,6 +37,25 @@ nvme_tx_digest_eco,setup_slack_ns,0.009545
 nvme_tx_digest_eco,synth_cells,76584
 nvme_tx_digest_eco,timed_endpoints,59833
 nvme_tx_digest_eco,wire_length_um,814287
+nvme_tx_digest_header_length,bench_charged_rate_pct,50
+nvme_tx_digest_header_length,bench_cycles,8694
+nvme_tx_digest_header_length,bench_full_rate_pct,100
+nvme_tx_digest_header_length,bench_latency_cycles,10
+nvme_tx_digest_header_length,bench_model_full_rate_pct,100
+nvme_tx_digest_header_length,bench_model_latency_cycles,10
+nvme_tx_digest_header_length,cell_area_um2,12757.1
+nvme_tx_digest_header_length,core_area_um2,30707.3
+nvme_tx_digest_header_length,die_area_um2,32249.5
+nvme_tx_digest_header_length,excepted_endpoints,1252
+nvme_tx_digest_header_length,exceptions,20
+nvme_tx_digest_header_length,hold_slack_ns,0.011904
+nvme_tx_digest_header_length,max_delays_ns,16
+nvme_tx_digest_header_length,period_ns,1
+nvme_tx_digest_header_length,power_mw,109.19
+nvme_tx_digest_header_length,setup_slack_ns,0.028316
+nvme_tx_digest_header_length,synth_cells,76362
+nvme_tx_digest_header_length,timed_endpoints,59854
+nvme_tx_digest_header_length,wire_length_um,786627
 nvme_tx_digest_recovery,bench_charged_rate_pct,50
 nvme_tx_digest_recovery,bench_cycles,8694
 nvme_tx_digest_recovery,bench_full_rate_pct,100
