@@ -8,58 +8,56 @@ on its east edge. What the block does at its ports is specified in the
 interface specification, and these notes cover what the chip needs to place,
 connect and time it.
 
-Figures that depend on the layout name the run they come from. All of them
-are from run release-1.4, the signed-off layout of release 1.4. Release 1.4
-is release 1.3's routed layout with the ring node changed by a functional
-ECO (run record eco-ring-reset), release 1.3 is release 1.2's layout with a
-power and area recovery that changes only sizes, threshold voltages and
-buffers (run record power-recovery), and release 1.2 is release 1.0's
-layout with the ring node changed by an ECO (run records eco-ring-link and
-eco-ring-node). The abstract and the pins of release 1.4 are those of
-release 1.0, and its function at the ring ports, its timing, parasitic and
-power views differ from release 1.3's. Where a figure of an earlier release
-differs, it is given too.
+Figures that depend on the layout name the run they come from, and unless a
+section says otherwise they are from run release-2.1, which signs off
+release 1.5, the one-lane block (``nvme_tx_digest_header_length`` in the
+project's sign-off), and release 2.1, the two-lane block, from a clean
+checkout. Both releases mend the locator, so that a header with HLEN below
+24 gets no header digest (interface specification, section *Digests*), and
+both are laid out anew from their own synthesis of the mended RTL, then
+recovered for power (run record header-length). Release 1.5 keeps release
+1.4's ports, outline and pins, which are release 1.0's, but every cell is
+placed and routed again, so its netlist, GDS, timing, parasitic and power
+views are new. Where a figure of release 1.4 differs, it is given too.
 
-Release 2.0: the two-lane block
+Release 2.1: the two-lane block
 -------------------------------
 
-Release 2.0 is the two-lane block, ``nvme_tx_digest_two_lane`` in the
-project's sign-off (top module ``nvme_tx_digest``). It has release 1.4's
+Release 2.1 is the two-lane block, ``nvme_tx_digest_two_lane`` in the
+project's sign-off (top module ``nvme_tx_digest``). It has release 1.5's
 ports, function, clocks, resets, ring node, scan ports, pin edges and
 constraints, with two fold lanes, so a beat that ends two digests and leaves
 a data region open moves in one cycle (interface specification, lane count).
-It is laid out from its own synthesis on a larger outline. Its figures come
-from run two-lane-closure, the sign-off of its closed block, whose DEF the
-release run release-2.0 rebuilt and signed off unchanged, and the rest of
-these notes hold for it where this section gives nothing else. The NIC
-places two instances, one for each port, as with release 1.4, and each
+It is laid out from its own synthesis on release 2.0's outline, and the rest
+of these notes hold for it where this section gives nothing else. The NIC
+places two instances, one for each port, as with release 1.5, and each
 instance's figures below are its own.
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - release 1.4
-     - release 2.0
+     - release 1.5
+     - release 2.1
    * - die
      - 160.974 x 200.34 um (32,249.5 um²)
      - 166.590 x 207.360 um (34,544.1 um²)
    * - placed cells, taps aside
-     - 84,256
-     - 94,456
+     - 84,574
+     - 94,463
    * - macros
      - twelve ``fakeram_256x64``
      - twelve, in the same slots and orientations
    * - power on the workload at TT
-     - 109.4 mW
-     - 111.65 mW
+     - 109.19 mW
+     - 111.67 mW
    * - cell thresholds
-     - LVT, SLVT (2.55%), RVT
-     - LVT, SLVT (4.06%), RVT
+     - LVT, SLVT (2.54%), RVT
+     - LVT, SLVT (4.39%), RVT
 
 Pins stay on the same edges and layers, in the same order and at the same
 pitch, and the spans grow with the outline. Positions are in um from the
-lower left corner of the die, read from the closed block's DEF.
+lower left corner of the die, read from the signed-off block's DEF.
 
 .. list-table::
    :header-rows: 1
@@ -86,65 +84,39 @@ lower left corner of the die, read from the closed block's DEF.
      - x 2.17 to 164.41, ``clk``, ``rst_n``, ``scan_en`` and ``scan_mode``
        at x 78.42 to 89.72
 
-The port budgets count from the mean clock arrival at the block's registers,
-so the chip balances its clocks to that arrival. The insertion delay at the
-port registers is the one figure of the clock that the chip must match
-again for release 2.0.
-
-.. list-table::
-   :header-rows: 1
-
-   * - corner
-     - ``clk`` registers, mean insertion
-     - input stream registers, mean (furthest from the mean)
-     - output stream registers, mean (furthest)
-     - ``ring_clk`` registers, mean
-   * - SS
-     - 256.9 ps
-     - 254.7 ps (32.5 ps)
-     - 259.5 ps (7.6 ps)
-     - 80.9 ps
-   * - FF
-     - 157.4 ps
-     - 158.8 ps (17.9 ps)
-     - 160.6 ps (7.5 ps)
-     - 49.3 ps
-
-The sign-off command allows 50 ps between a port register and the mean. The
-input stream's registers spread furthest, as in release 1.4 (19.9 ps
-there), because the 1,911 of them span the west third of a taller band.
-
 The block's supply pins are again its M9 straps, 1.6 um wide every 10.8 um,
 15 of ``VDD`` at x 10.16 to 161.36 um and 15 of ``VSS`` at x 7.56 to
 158.76 um, each from y 2.151 to 205.209 um. The drop inside the block at the
-workload's 111.65 mW is 3.30 mV (0.47%) on ``VDD`` and 3.19 mV (0.46%) on
+workload's 111.67 mW is 3.31 mV (0.47%) on ``VDD`` and 3.23 mV (0.46%) on
 ``VSS``, 16% and 15% of the specification's 3%, so a chip that holds every
 cell to 3% can let its own grid drop by up to 17.7 mV on ``VDD`` and
 17.8 mV on ``VSS`` at the block's pins. The macros take 69.9 mW of the
-power, as in release 1.4, since the specification's 3 mW a macro dominates.
+power, as in release 1.5, since the specification's 3 mW a macro dominates.
 Two instances draw 223.3 mW on the workload.
 
 The scan ports and chain count stay, and the chains are longer: 15 chains
 on ``clk`` of 948 or 949 registers and one on ``ring_clk`` of 214 registers
-(14,444 in all).
+(14,444 in all). Chains 0, 3, 6, 9 and 12 hold 948 registers and deliver
+the bits as they were shifted in, and the other ten ``clk`` chains hold 949
+and deliver their complement (section *Scan*).
 
-For the chip, moving from release 1.4 to release 2.0 changes the footprint
+For the chip, moving from release 1.5 to release 2.1 changes the footprint
 by 5.62 um in x and 7.02 um in y, moves the pins as the table above gives,
 and changes the timing, parasitic and power views, the netlist and the GDS.
 The ports, their budgets, the modes, the reset rules and the ring protocol
-do not change. Release 2.0's hand-off views are listed in the section
-*Hand-off views*.
+do not change. Release 2.1 keeps release 2.0's outline, pin spans and supply
+straps, and its netlist, GDS, timing, parasitic and power views are new.
+Release 2.1's hand-off views are listed in the section *Hand-off views*.
 
 Outline and pins
 ----------------
 
-The die is 160.974 x 200.34 um and holds twelve macros and 84,256 placed
-cells (release-1.4; 84,261 in release 1.3, 86,291 in release 1.2 and 86,287
-in release 1.0). Signal
-pins sit on the die edge, each 0.192 um long, and along each edge the pins
-alternate between the edge's two layers. Positions are in um from the lower
-left corner of the die, and neither ECO moved a pin from where release 1.0
-had it.
+The die is 160.974 x 200.34 um and holds twelve macros and 84,574 placed
+cells (release-2.1, against 84,256 in release 1.4). Signal pins sit on the
+die edge, each 0.192 um long, and along each edge the pins alternate between
+the edge's two layers. Positions are in um from the lower left corner of the
+die. Every pin of release 1.5, the supply pins included, lies where release
+1.4 and release 1.0 have it.
 
 .. list-table::
    :header-rows: 1
@@ -222,13 +194,13 @@ Clocks and resets
 Either reset can be asserted at any time, alone or with the other, and
 released in any order. ``rst_n`` must stay asserted for four cycles of the
 slower clock, and ``ring_rst_n`` for two ``ring_clk`` cycles, since its
-synchronizer can miss a pulse of one cycle (release 1.4). From release 1.2 the two resets either overlap or are at least
-four cycles of the slower clock apart, from the release of one to the
-assertion of the other, and when they overlap (a chip reset that drives both,
-or one reset coming while the other is still asserted) both must stay
-asserted together for at least twenty cycles of the slower clock. A reset
-controller that holds every reset of the chip for that long and keeps single
-resets of the two that far apart meets the rule.
+synchronizer can miss a pulse of one cycle. The two resets either overlap or
+are at least four cycles of the slower clock apart, from the release of one
+to the assertion of the other, and when they overlap (a chip reset that
+drives both, or one reset coming while the other is still asserted) both
+must stay asserted together for at least twenty cycles of the slower clock.
+A reset controller that holds every reset of the chip for that long and
+keeps single resets of the two that far apart meets the rule.
 
 Every clock-domain crossing is inside the block, so the chip needs no
 constraint between ``clk`` and ``ring_clk`` beyond declaring them
@@ -237,6 +209,12 @@ held in the block's buffers and pipeline at the reset are lost, and the rest
 of a segment cut by the reset leaves with ``m_axis_error``, so the driver
 replays the queues concerned. The interface specification, section *Resets*,
 gives the exact behaviour.
+
+In functional mode ``rst_n`` and ``ring_rst_n`` reach only their
+synchronizers. Each synchronizer's scan bypass, which passes the reset port
+straight through while ``scan_mode`` is high, is built from two kit cells (a
+NAND2 and an OA21), because synthesis can otherwise merge it into a gate
+that lets the raw port through while ``scan_mode`` is low.
 
 Register ring
 -------------
@@ -292,11 +270,8 @@ count. At the specified clocks nothing else changes at the ports, except
 that a request that arrives while the node waits to learn whether a dropped
 load was written, at most until the two sides agree on the ring reset, gets
 an error answer, and that each count lands a few cycles after its drop
-(interface specification, section *Resets*). The reset synchronizers' scan
-muxes in front of the ring node are again single gates as in release 1.0,
-so in functional mode ``rst_n`` and ``ring_rst_n`` reach only their
-synchronizers. Ports, pins and outline are those of release 1.0, and every
-cell outside the ring node's changed cones is that of release 1.3.
+(interface specification, section *Resets*). Releases 1.5 and 2.1 keep
+release 1.4's ring node as it is.
 
 Node address
 ~~~~~~~~~~~~
@@ -306,7 +281,7 @@ bits 63..58 of each ring word. It is strapped at chip level, to tie cells or
 to the supplies, and must never change while the ring runs. The two
 instances need different addresses, and neither may equal the address of
 another node on the ring. Its six pins lie on the south edge between
-``ring_in_data`` and ``ring_out_data`` (x 78.8 to 82.4 um).
+``ring_in_data`` and ``ring_out_data`` (x 78.8 to 82.4 um in release 1.5).
 
 The block's constraints take the address as static. Its paths into the block
 are bounded by one ``ring_clk`` period (5 ns) and have no hold check, so the
@@ -343,11 +318,51 @@ straight to or from a register inside.
      - 0.5 ns in ``func``, 2.0 ns in ``shift``
      - ``BUFx4_ASAP7_75t_L``, 10 fF
 
+The chip balances its clocks to the mean arrival at the port registers, so
+the insertion delay there is the one figure of the block's clock that it
+must match. Both releases are laid out anew, so the figure has to be matched
+again when a chip moves from release 1.4 or 2.0. Arrivals are in ps, midway
+between early and late, on extracted wires (release-2.1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - release, corner
+     - ``clk`` registers, mean insertion
+     - input stream registers, mean (furthest from the mean)
+     - output stream registers, mean (furthest)
+     - ``ring_clk`` registers, mean
+   * - 1.5, SS
+     - 244.3
+     - 240.3 (9.1)
+     - 245.2 (8.5)
+     - 95.6
+   * - 1.5, FF
+     - 149.9
+     - 148.9 (6.0)
+     - 152.1 (7.1)
+     - 58.1
+   * - 2.1, SS
+     - 254.9
+     - 249.7 (22.2)
+     - 254.6 (9.8)
+     - 85.2
+   * - 2.1, FF
+     - 156.6
+     - 152.1 (16.6)
+     - 158.2 (6.5)
+     - 52.1
+
+The sign-off command allows 50 ps between a port register and the mean. In
+release 2.1 the input stream's registers spread furthest, because the 1,911
+of them span the west third of a taller band. In release 1.5 no port
+register lies more than 9.1 ps from the mean.
+
 Power
 -----
 
 The block's supply pins are its M9 straps, which run from south to north
-over the whole core.
+over the whole core. Release 1.5 has release 1.4's straps.
 
 .. list-table::
    :header-rows: 1
@@ -377,13 +392,13 @@ adds to it.
    :header-rows: 1
 
    * - rail
-     - drop inside the block, from the M9 pins (release-1.4, as release-1.3)
+     - drop inside the block, from the M9 pins (release-2.1)
      - share of the 3%
    * - ``VDD``
-     - 3.56 mV, 0.51%
+     - 3.57 mV, 0.51%
      - 17%
    * - ``VSS``
-     - 3.42 mV, 0.49%
+     - 3.41 mV, 0.49%
      - 16%
 
 For example, a chip that holds every cell to 3% of the supply can let its
@@ -392,13 +407,14 @@ block's pins. The analysis holds every strap at the supply over its whole
 length, so the chip's grid must reach each strap along its length and not
 only at one end.
 
-The drop comes from 109.4 mW (release-1.4, as release-1.3; 110.0 mW in release-1.2), the
-power of the sustained workload on the final netlist at the typical corner.
-The twelve macros count 70 mW of it, because the specification's limits add 3 mW to each macro on top of its
-own 2.8 mW from the workload. The macros' Liberty is typical only, so the
-power and the drop are estimates. The layout flow reports a drop of its own,
-about 8%, from another corner and activity, and that figure is not the
-block's drop (run record power-grid-drop).
+The drop comes from 109.19 mW (release-2.1, against 109.4 mW in release
+1.4), the power of the sustained workload on the final netlist at the
+typical corner. The twelve macros count 69.9 mW of it, because the
+specification's limits add 3 mW to each macro on top of its own power from
+the workload. The macros' Liberty is typical only, so the power and the drop
+are estimates. The layout flow reports a drop of its own from another corner
+and activity, and that figure is not the block's drop (run record
+power-grid-drop).
 
 Scan
 ----
@@ -407,7 +423,7 @@ Every register is on a scan chain, and no chain crosses a clock domain. The
 chains are stitched by location after placement and ordered again by the
 leaves of the clock tree once it is built, so that neighbours in a chain
 share a leaf. Their lengths can change whenever the layout is rebuilt, and
-the table below is the one place where they are kept.
+the table below is the one place where release 1.5's are kept.
 
 .. list-table::
    :header-rows: 1
@@ -415,11 +431,11 @@ the table below is the one place where they are kept.
    * - chain
      - ports
      - clock
-     - flops (releases 1.2 and 1.3)
+     - flops (release 1.5)
    * - 0
      - ``scan_in[0]``, ``scan_out[0]``
      - ``clk``
-     - 930
+     - 931
    * - 1
      - ``scan_in[1]``, ``scan_out[1]``
      - ``clk``
@@ -431,7 +447,7 @@ the table below is the one place where they are kept.
    * - 3
      - ``scan_in[3]``, ``scan_out[3]``
      - ``clk``
-     - 930
+     - 932
    * - 4
      - ``scan_in[4]``, ``scan_out[4]``
      - ``clk``
@@ -447,11 +463,11 @@ the table below is the one place where they are kept.
    * - 7
      - ``scan_in[7]``, ``scan_out[7]``
      - ``clk``
-     - 930
+     - 932
    * - 8
      - ``scan_in[8]``, ``scan_out[8]``
      - ``clk``
-     - 937 (931 in releases 1.0 and 1.1)
+     - 931
    * - 9
      - ``scan_in[9]``, ``scan_out[9]``
      - ``clk``
@@ -463,7 +479,7 @@ the table below is the one place where they are kept.
    * - 11
      - ``scan_in[11]``, ``scan_out[11]``
      - ``clk``
-     - 930
+     - 932
    * - 12
      - ``scan_in[12]``, ``scan_out[12]``
      - ``clk``
@@ -475,62 +491,68 @@ the table below is the one place where they are kept.
    * - 14
      - ``scan_in[14]``, ``scan_out[14]``
      - ``clk``
-     - 931
+     - 932
    * - 15
      - ``scan_in[15]``, ``scan_out[15]``
      - ``ring_clk``
-     - 210 (204 in release 1.0, 205 in release 1.1)
+     - 214
    * - all
      -
      -
-     - 14,177
+     - 14,183
 
 The kit's scan flops shift through their inverting output, so a chain of odd
-length delivers the complement of the bits shifted into it, as the scan shift
-simulation of release 1.2 showed. Release 1.1's new flop made the
-``ring_clk`` chain odd; release 1.2's five new flops on it make it even
-again, so its patterns have release 1.0's polarity, and chain 8, with six
-new flops, keeps its own. ``scan_en``
-selects shift and also opens every clock gate inside, and ``scan_mode`` is
-static and makes each internal reset follow its reset port. Both are high in
-the ``shift`` mode, where both clocks run at 100 MHz, and low in functional
-mode.
+length delivers the complement of the bits shifted into it. In release 1.5
+the eleven ``clk`` chains of 931 flops do so, and chains 3, 7, 11 and 14
+(932 flops) and the ``ring_clk`` chain deliver the bits as shifted in, as
+the project's scan shift check traced through every chain (release-2.1).
+The chains were stitched anew with the layout, so release 1.4's patterns do
+not apply to release 1.5.
+
+``scan_en`` selects shift and also opens every clock gate inside, and
+``scan_mode`` is static and makes each internal reset follow its reset port.
+Both are high in the ``shift`` mode, where both clocks run at 100 MHz, and
+low in functional mode.
 
 Hand-off views
 --------------
 
-``make ring-reset-handoff`` builds every view of release 1.4 from a clean
-checkout into ``build/ring_reset/handoff/``, through release 1.0's routed
-block, the ring node ECO, the recovery and the ring reset ECO (``make
-recovery-handoff``, ``make eco-handoff`` and ``make handoff`` build those of
-releases 1.3, 1.2 and 1.0 into ``build/recovery/handoff/``,
-``build/eco/handoff/`` and ``build/handoff/``, with the same file names). Each corner's
+``make header-length-handoff`` builds every view of release 1.5 from a clean
+checkout into ``build/header_length/handoff/``, from the block that signs off
+(the power recovery's database in ``build/header_length/recovery``). ``make
+two-lane-handoff`` writes release 2.1's views into ``build/two_lane/handoff/``
+with the same file names, from ``build/two_lane/recovery``. Each corner's
 timing view is written in a session of its own, so that no corner's delays
 leak into another's, and from constraints without the ``set_driving_cell``
 lines, so that the chip's own drivers count. The Liberty and SPEF views rest
 on the macros' typical-only Liberty with sign-off's 10% derate, so their
 timing through macro pins is an estimate. One set of extraction rules serves
-all three corners. Releases 1.3 and 1.4 use RVT cells besides LVT and SLVT,
-so a chip that reads their netlist or GDS needs the kit's RVT views too.
+all three corners. Both releases use RVT cells besides LVT and SLVT, so a
+chip that reads their netlist or GDS needs the kit's RVT views too.
 
 The timing views count from the ``clk`` and ``ring_clk`` pins and include
 the block's insertion delay. Their setup and hold checks already hold the
-block's 5% derate, while their delays take the chip's own. Each view of
-release 1.0 gives the routed block's port timing to within 0.6 ps, and
-``make handoff-check`` reads every view back (run record handoff-readback).
-``make eco-handoff-check`` did the same for release 1.2's views, ``make
-recovery-handoff-check`` for release 1.3's (every port within 0.62 ps) and
-``make ring-reset-handoff-check`` for release 1.4's: every port within
-0.4 ps of the routed block at SS, TT and FF, abstract, GDS and the
-constraints of both modes as the routed block, and the netlist proved equal
-to the release's RTL (run record eco-ring-reset). The functional constraints'
-reference pin was chosen at the slow corner, so at the fast corner the port
-budgets count from a clock arrival up to 1.62 ps later than the project's
-constraints take there (1.31 ps in release 1.3, 2.14 ps in release 1.2). Input setup and output
-hold slacks then read up to that much low at that corner, and input hold
-and output setup slacks as much high. The GDS holds the SRAM
-macro as the empty cell ``fakeram_256x64``, since the kit has no layout for
-it.
+block's 5% derate, while their delays take the chip's own. ``make
+two-lane-handoff-check`` reads release 2.1's views back (run record
+header-length). The abstract is 166.590 x 207.360 um, with its 1,418 signal
+pins and 30 supply straps as in the DEF and the supply pins open. Every
+port of the timing views lies within 0.66 ps of the routed block at SS, TT
+and FF. Each corner's SPEF holds every routed net of the DEF (96,937) with
+its pins, the constraints of both modes read as on the routed block, the
+GDS matches the abstract's outline and the DEF's cells, and the netlist is
+proved equal to release 2.1's RTL without a guide. ``make
+header-length-handoff-check`` reads release 1.5's views back in the same
+way, with the netlist's proof guided by release 1.5's own synthesis. That
+read-back has not been run yet, and its figures are still to be entered
+here.
+
+The functional constraints' reference pin is chosen at the slow corner, so
+at the fast corner the port budgets count from a ``clk`` arrival that
+differs a little from the one the project's constraints take there, by
+2.86 ps in release 2.1. Port slacks at that corner can then read up to that
+much high or low. The GDS holds
+the SRAM macro as the empty cell ``fakeram_256x64``, since the kit has no
+layout for it.
 
 The abstract obstructs M1 to M8 over the whole block, and M9 everywhere but
 along the supply pins, so the chip routes no wire across the block and joins
@@ -541,34 +563,20 @@ more. The opening runs out to the north and south edges, where a chip strap
 on M9 comes in, since M8 below stays obstructed. Every ``VDD`` strap lies
 1.0 um east of a ``VSS`` strap, so each such pair shares one opening of
 6.2 um, and no chip wire fits there beside the straps under the same rule.
-Abstracts written before this change, release 1.4's first hand-off
-included, obstruct M9 over the pins as well. Written again from its routed
-block, release 1.4's abstract differs only in that layer's obstruction, 16
-rectangles in place of one.
-
-``make two-lane-handoff`` writes release 2.0's views into
-``build/two_lane/handoff/`` with the same file names, from the block that
-signs off (the power recovery's database in ``build/two_lane/recovery``),
-and ``make two-lane-handoff-check`` reads them back (run record
-two-lane-closure): the abstract of 166.590 x 207.360 um with its 1,418
-signal pins and 30 supply straps as in the DEF and the supply pins open,
-every port of the timing views within 0.68 ps of the routed block at SS, TT
-and FF, each corner's SPEF with every routed net of the DEF and its pins,
-the constraints of both modes as on the routed block (the fast corner's
-reference pin 1.04 ps from the project's), the GDS, and the netlist proved
-equal to release 2.0's RTL without a guide. Release 2.0's netlist and GDS
-hold RVT cells too.
+Both releases' abstracts leave the supply pins open in this way. Release
+1.4's first abstract, and those of earlier releases, obstruct M9 over the
+pins as well.
 
 .. list-table::
    :header-rows: 1
 
    * - view
      - corners or modes
-     - file in ``build/ring_reset/handoff/`` (release 1.4)
+     - file in ``build/header_length/handoff/`` (release 1.5) and ``build/two_lane/handoff/`` (release 2.1)
    * - layout (GDS)
      -
      - ``nvme_tx_digest.gds``
-   * - abstract (LEF), 160.974 x 200.34 um (release-1.4)
+   * - abstract (LEF), 160.974 x 200.34 um (release 1.5) or 166.590 x 207.360 um (release 2.1)
      -
      - ``nvme_tx_digest.lef``
    * - timing model (Liberty)
