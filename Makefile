@@ -207,18 +207,23 @@ ci-function:
 ci-function-1.0:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench --out $(CI_DIR)/function-1.0
 
-# The pipeline's unit test runs on release 1.0's RTL at one lane and on the two-lane
-# derivative's at two.
+# The pipeline's unit test runs on release 1.0's and release 1.5's RTL at one lane and on the
+# two-lane derivative's at two.
 # Release 1.0's ring node has the clk-side hole of design review row E2, so its directed runs
-# of that case are listed misses there and must fail. Release 1.4's ring node is checked by
-# its own counting rule, which the directed runs of row F1 need, so they run on it alone.
+# of that case are listed misses there and must fail. The ring node of releases 1.4 and 1.5 is
+# checked by its own counting rule, which the directed runs of row F1 need, so they run on it
+# alone. Release 1.5's reset synchronizers are built from kit cells, whose models its runs read.
 ci-units:
 	tests/unit/crc32c/run.sh 1 && RING_UNIT_MISSES='*_stale_echo_*' tests/unit/ring/run.sh 1 && tests/unit/pipeline/run.sh 1 \
+		&& PIPELINE_UNIT_RTL=$(CURDIR)/$(HEADER_SOURCE)/rtl PIPELINE_UNIT_LANES=1 PIPELINE_UNIT_BUILD=$(CURDIR)/$(BUILD)/header_length/unit \
+			tests/unit/pipeline/run.sh 1 \
 		&& PIPELINE_UNIT_RTL=$(CURDIR)/$(TWO_LANE_SOURCE)/rtl PIPELINE_UNIT_LANES=2 PIPELINE_UNIT_BUILD=$(CURDIR)/$(BUILD)/two_lane/unit \
 			tests/unit/pipeline/run.sh 1 \
 		&& RING_UNIT_RTL=$(CURDIR)/$(ECO_SOURCE)/rtl RING_UNIT_BUILD=$(CURDIR)/$(BUILD)/ring/unit_eco tests/unit/ring/run.sh 1 \
 		&& RING_UNIT_RTL=$(CURDIR)/$(RESET_SOURCE)/rtl RING_UNIT_RULES=1.4 RING_UNIT_BUILD=$(CURDIR)/$(BUILD)/ring/unit_ring_reset \
-			tests/unit/ring/run.sh 1
+			tests/unit/ring/run.sh 1 \
+		&& RING_UNIT_RTL=$(CURDIR)/$(HEADER_SOURCE)/rtl RING_UNIT_CELLS="$(addprefix $(CURDIR)/,$(HEADER_CELL_MODELS))" \
+			RING_UNIT_RULES=1.4 RING_UNIT_BUILD=$(CURDIR)/$(BUILD)/ring/unit_header_length tests/unit/ring/run.sh 1
 
 ci-place: header-length-place
 

@@ -171,3 +171,21 @@ header-length-doc-pictures: header-length-recovery
 	mkdir -p doc/pictures
 	convert $(HEADER_RECOVERY_DIR)/routed.png -resize 28% doc/pictures/routed_cells.png
 	convert $(HEADER_RECOVERY_DIR)/routed_wires.png -resize 45% doc/pictures/routed_wires.png
+
+# Sign-off survivor 21 of release 1.5 (a reset port held high at its scan bypass gate) in the
+# wrappers' unit test, which checks that scan_mode passes a low reset port at once. The run
+# must fail on the mutant, in that check, and pass on release 1.5's RTL (ci-units).
+HEADER_BYPASS_MUTANT := $(HEADER_DIR)/bypass_mutant
+
+.PHONY: header-length-bypass-mutant
+header-length-bypass-mutant: header-length-source
+	rm -rf $(HEADER_BYPASS_MUTANT) && mkdir -p $(HEADER_BYPASS_MUTANT)
+	cp -r $(HEADER_SOURCE)/rtl $(HEADER_BYPASS_MUTANT)/
+	patch -s -p1 -d $(HEADER_BYPASS_MUTANT) < tests/cases/reset_bypass_port_high.patch
+	@if RING_UNIT_RUNS=random RING_UNIT_RTL=$(CURDIR)/$(HEADER_BYPASS_MUTANT)/rtl \
+		RING_UNIT_CELLS="$(addprefix $(CURDIR)/,$(HEADER_CELL_MODELS))" RING_UNIT_RULES=1.4 \
+		RING_UNIT_BUILD=$(CURDIR)/$(HEADER_BYPASS_MUTANT)/runs tests/unit/ring/run.sh 1 > $(HEADER_BYPASS_MUTANT)/run.log 2>&1; then \
+		echo "survivor 21: the unit test passed on the mutant"; exit 1; fi
+	@grep -h 'reset_sync asserts at once in scan mode' $(HEADER_BYPASS_MUTANT)/runs/sim_wrappers.log \
+		|| { echo "survivor 21: the unit test failed elsewhere"; tail -n 5 $(HEADER_BYPASS_MUTANT)/run.log; exit 1; }
+	@echo "survivor 21: the wrappers' unit test fails on the mutant, as it must"

@@ -56,10 +56,17 @@ record() {
 
 # RING_UNIT_RTL names another folder of the ring node's RTL, such as the
 # patched copy of release 1.1: the file lists are copied with rtl/ pointing
-# there, and a list that includes another one takes its copy.
+# there, and a list that includes another one takes its copy. RING_UNIT_CELLS
+# adds the models of the kit cells in such a folder's reset synchronizer to
+# each list that includes no other.
 if [ -n "${RING_UNIT_RTL:-}" ]; then
   for list in files rtl_late files_late files_stale_echo files_drop_report wrappers; do
     sed -e "s|^rtl/|$RING_UNIT_RTL/|" -e "s|^-f tests/unit/ring/|-f $work/|" "tests/unit/ring/$list.f" > "$work/$list.f"
+    if ! grep -q '^-f ' "$work/$list.f"; then
+      for cell in ${RING_UNIT_CELLS:-}; do
+        echo "$cell" >> "$work/$list.f"
+      done
+    fi
   done
   lists=$work
 else
