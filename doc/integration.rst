@@ -542,15 +542,17 @@ its pins, the constraints of both modes read as on the routed block, the
 GDS matches the abstract's outline and the DEF's cells, and the netlist is
 proved equal to release 2.1's RTL without a guide. ``make
 header-length-handoff-check`` reads release 1.5's views back in the same
-way, with the netlist's proof guided by release 1.5's own synthesis. That
-read-back has not been run yet, and its figures are still to be entered
-here.
+way (run record header-length): the abstract is 160.974 x 200.340 um with
+its 1,418 signal pins and 29 supply straps, every port of the timing views
+lies within 0.64 ps of the routed block, each SPEF holds every routed net of
+the DEF (87,043), and the netlist is proved equal to release 1.5's RTL with
+the proof guided by release 1.5's own synthesis.
 
 The functional constraints' reference pin is chosen at the slow corner, so
 at the fast corner the port budgets count from a ``clk`` arrival that
 differs a little from the one the project's constraints take there, by
-2.86 ps in release 2.1. Port slacks at that corner can then read up to that
-much high or low. The GDS holds
+2.86 ps in release 2.1 and 1.00 ps in release 1.5. Port slacks at that
+corner can then read up to that much high or low. The GDS holds
 the SRAM macro as the empty cell ``fakeram_256x64``, since the kit has no
 layout for it.
 

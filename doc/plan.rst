@@ -745,9 +745,9 @@ Sources
 ~~~~~~~
 
 The derivative's RTL is release 1.4's patched copy with ``two_lane/rtl.patch``
-on top, which make builds in the build folder (``make two-lane-source``), so
-``rtl/`` and the patches of releases 1.2 to 1.4 stay as they are and make
-still rebuilds those releases. The patch changes two files. The top's default
+on top, and then release 1.5's locator patch, which make builds in the build
+folder (``make two-lane-source``), so ``rtl/`` and the patches of releases
+1.2 to 1.5 stay as they are. ``two_lane/rtl.patch`` changes two files. The top's default
 ``FOLD_LANES`` becomes 2, and the reset synchronizer's scan bypass is built
 from two kit cells (a NAND2 and an OA21). The first synthesis at two lanes
 built the bypass as an AO222 with a third term, ``rst_n`` and the
@@ -755,7 +755,8 @@ synchronized reset, that ``scan_mode`` does not block. That put the raw port
 in front of every synchronous reset, missed the clock by 167 ps on the path
 from ``rst_n`` into the ring counters and relaxed the whole synthesis
 (its log, FLOW-042). With the kit cells the raw port reaches only the
-synchronizer while ``scan_mode`` is low.
+synchronizer while ``scan_mode`` is low. Release 1.5, the one-lane block laid
+out anew, takes the same bypass (``eco/header_length/reset_bypass.patch``).
 
 Size
 ~~~~

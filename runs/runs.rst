@@ -568,6 +568,57 @@ Records of runs that read or checked a layout without building one:
      - 14,091
      - `release-2.0`_
 
+   * - header-length-eco-reuse
+     - release 1.4's netlist with the mended locator cones, reading release 1.4's nets of the same function
+     - ECO on release 1.4's database (283 cells in, 279 out), routed
+     - -241.4 (ECO endpoints)
+     - not read
+     - +26.4
+     - not read
+     - 0
+     - not read
+     - `header-length`_
+   * - header-length-eco-timed
+     - the same, reading only nets that arrive in time
+     - ECO (3,478 cells in, 920 out), stopped at detailed route
+     - not read
+     - not read
+     - not read
+     - not read
+     - 187,230
+     - not read
+     - `header-length`_
+   * - header-length-1.5-pass1
+     - release 1.5's synthesis, reset synchronizers as release 1.4's RTL
+     - routed, recovered, sign-off: crossings and hold goals failed
+     - sign-off +15.2
+     - 0.0
+     - sign-off +5.8
+     - not judged
+     - 0
+     - 12,882
+     - `header-length`_
+   * - header-length-1.5
+     - release 1.5's synthesis with the scan bypass of kit cells
+     - routed (sign-off before the recovery +33.5 / +9.0), recovered, SIGNOFF PASS with its own checks and floorplan check
+     - sign-off +28.3
+     - 0.0
+     - sign-off +11.9
+     - not judged
+     - 0
+     - 12,757
+     - `header-length`_
+   * - header-length-2.1
+     - the derivative's synthesis with the header length patches
+     - routed (sign-off before the recovery +30.7 / +8.8), recovered, SIGNOFF PASS with its own checks and floorplan check
+     - sign-off +29.7
+     - 0.0
+     - sign-off +10.0
+     - not judged
+     - 0
+     - 14,086
+     - `header-length`_
+
 .. _place-first-synthesis: place-first-synthesis.rst
 .. _place-fold-lane-cap: place-fold-lane-cap.rst
 .. _route-first-pass: route-first-pass.rst
@@ -588,3 +639,4 @@ Records of runs that read or checked a layout without building one:
 .. _two-lane-first-pass: two-lane-first-pass.rst
 .. _two-lane-closure: two-lane-closure.rst
 .. _release-2.0: release-2.0.rst
+.. _header-length: header-length.rst
