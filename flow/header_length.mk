@@ -189,3 +189,35 @@ header-length-bypass-mutant: header-length-source
 	@grep -h 'reset_sync asserts at once in scan mode' $(HEADER_BYPASS_MUTANT)/runs/sim_wrappers.log \
 		|| { echo "survivor 21: the unit test failed elsewhere"; tail -n 5 $(HEADER_BYPASS_MUTANT)/run.log; exit 1; }
 	@echo "survivor 21: the wrappers' unit test fails on the mutant, as it must"
+
+# Sign-off survivors 14 and 30 (the writer's byte select) and 108 (the ring server's
+# load_queue) of release 1.5, proved and checked as release 1.4's and the derivative's are
+# (scripts/checks.mk), on release 1.5's sources in folders of their own
+HEADER_REGION_VARIABLES = REGION_DIR=$(HEADER_DIR)/regions REGION_LANES=1 REGION_SUBJECT="the RTL of release 1.5" \
+	REGION_PATCHES="$(ECO_PATCHES) $(RESET_PATCHES) $(HEADER_ONE_LANE_PATCHES) $(HEADER_PATCHES)" \
+	REGION_CELL_MODELS="$(patsubst $(HEADER_SOURCE)/%,%,$(HEADER_CELL_MODELS))"
+HEADER_REGION_TARGETS := $(addprefix header-length-region-,checks $(REGION_CHECKS))
+.PHONY: $(HEADER_REGION_TARGETS)
+$(HEADER_REGION_TARGETS):
+	@$(MAKE) --no-print-directory $(patsubst header-length-%,%,$@) $(HEADER_REGION_VARIABLES)
+
+HEADER_LOAD_QUEUE_DIR = $(HEADER_DIR)/load_queue
+HEADER_WORD_ALWAYS = $(HEADER_LOAD_QUEUE_DIR)/word_always
+header_word_always = rm -rf $(HEADER_WORD_ALWAYS) && mkdir -p $(HEADER_LOAD_QUEUE_DIR) \
+	&& cp -r $(HEADER_SOURCE) $(HEADER_WORD_ALWAYS) \
+	&& patch -s -p1 -d $(HEADER_WORD_ALWAYS) < $(LOAD_QUEUE_CASES)/link_word_always.patch
+
+.PHONY: header-length-load-queue-proof header-length-load-queue-proof-selftest
+header-length-load-queue-proof: header-length-source
+	@echo "== survivor 108 on release 1.5's ring node"
+	@$(call load_queue_proof,$(HEADER_SOURCE)/rtl,$(HEADER_LOAD_QUEUE_DIR)/proof/release_1.5,prove cover,$(abspath $(HEADER_CELL_MODELS)))
+	@$(call region_proved,$(HEADER_LOAD_QUEUE_DIR)/proof/release_1.5,2) || { echo "FAIL header-length-load-queue-proof: not proved"; exit 1; }
+	@echo "header-length-load-queue-proof: PASS"
+
+header-length-load-queue-proof-selftest: header-length-source
+	@echo "== survivor 108 on release 1.5's ring node with a ring link that rewrites the word"
+	@$(header_word_always)
+	@$(call load_queue_proof,$(HEADER_WORD_ALWAYS)/rtl,$(HEADER_LOAD_QUEUE_DIR)/proof/word_always,prove,$(abspath $(HEADER_CELL_MODELS)))
+	@$(call region_refuted,$(HEADER_LOAD_QUEUE_DIR)/proof/word_always) \
+		|| { echo "FAIL header-length-load-queue-proof-selftest: no failed assertion"; exit 1; }
+	@echo "header-length-load-queue-proof-selftest: the bad ring link failed an assertion"

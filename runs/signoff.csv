@@ -101,16 +101,16 @@ nvme_tx_digest_two_lane,bench_latency_cycles,10
 nvme_tx_digest_two_lane,bench_model_charged_rate_pct,100
 nvme_tx_digest_two_lane,bench_model_full_rate_pct,100
 nvme_tx_digest_two_lane,bench_model_latency_cycles,10
-nvme_tx_digest_two_lane,cell_area_um2,14091.3
+nvme_tx_digest_two_lane,cell_area_um2,14085.5
 nvme_tx_digest_two_lane,core_area_um2,32947.3
 nvme_tx_digest_two_lane,die_area_um2,34544.1
 nvme_tx_digest_two_lane,excepted_endpoints,1252
 nvme_tx_digest_two_lane,exceptions,20
-nvme_tx_digest_two_lane,hold_slack_ns,0.008725
+nvme_tx_digest_two_lane,hold_slack_ns,0.009997
 nvme_tx_digest_two_lane,max_delays_ns,16
 nvme_tx_digest_two_lane,period_ns,1
-nvme_tx_digest_two_lane,power_mw,111.652
-nvme_tx_digest_two_lane,setup_slack_ns,0.032988
-nvme_tx_digest_two_lane,synth_cells,85038
+nvme_tx_digest_two_lane,power_mw,111.669
+nvme_tx_digest_two_lane,setup_slack_ns,0.029656
+nvme_tx_digest_two_lane,synth_cells,85439
 nvme_tx_digest_two_lane,timed_endpoints,60902
-nvme_tx_digest_two_lane,wire_length_um,888350
+nvme_tx_digest_two_lane,wire_length_um,894909
