@@ -140,9 +140,10 @@ HEADER_HANDOFF_CHECK = handoff-check HANDOFF_VIEWS=$(HEADER_HANDOFF_DIR) CHECK_F
 	CHECK_DIR=$(HEADER_CHECK_DIR) RTL_FILES="$(HEADER_RTL_FILES)" SYNTH_LIBS="$(RECOVERY_LIBS)" \
 	HANDOFF_SYNTH_DIR=$(HEADER_SYNTH_DIR)
 
-# The self-test's gate is an AND into bit 0 of every bank's held residue. Gate names
-# change with each synthesis, so it has to follow the netlist.
-HEADER_HANDOFF_BAD_GATE := _081130_
+# The self-test's gate is an AND into bit 0 of every bank's held residue, named as in the
+# hand-off netlist. Gate names change with each synthesis and layout, so it has to follow
+# the netlist.
+HEADER_HANDOFF_BAD_GATE := _081333_
 
 .PHONY: header-length-handoff-check-selftest
 header-length-handoff-check: private export FLOW_FLAVORS = L SL R
