@@ -1,7 +1,7 @@
 NVMe/TCP transmit digest engine: release history
 ================================================
 
-The digest engine has had six releases. Release 1.0 is the block laid out
+The digest engine has had eight releases. Release 1.0 is the block laid out
 from the frozen RTL. Releases 1.1 and 1.2 change the ring node's crossing by
 functional ECOs on release 1.0's routed database, and every cell outside the
 ring node keeps the place it has in release 1.0. Release 1.3 recovers power
@@ -9,8 +9,11 @@ and cells on release 1.2's routed database and keeps its function, pins and
 outline. Release 1.4 changes the ring node again by a functional ECO on
 release 1.3's routed database, so that every request it takes is answered
 or counted. Release 2.0 is the block with two fold lanes, with release 1.4's
-function, laid out from its own synthesis on an outline of its own. Release
-1.4 stays signed off beside it, for a chip that keeps the one-lane block.
+function, laid out from its own synthesis on an outline of its own.
+Releases 1.5 and 2.1 mend the locator for headers with HLEN below 24 in the
+one-lane and the two-lane block, each laid out anew from its own synthesis
+and recovered as release 1.3 was. They are the released blocks, and the
+earlier releases are built and signed off from their own commits.
 
 .. list-table::
    :header-rows: 1
@@ -57,13 +60,26 @@ function, laid out from its own synthesis on an outline of its own. Release
      - two-lane-closure
      - ``893a4552…``
      - ``signoff/nvme_tx_digest_two_lane.toml``
+   * - 1.5
+     - 2d58e3e
+     - release-2.1
+     - header-length
+     - ``c4be8614…``
+     - ``signoff/nvme_tx_digest_header_length.toml``
+   * - 2.1
+     - 2d58e3e
+     - release-2.1
+     - header-length
+     - ``4fc7555b…``
+     - ``signoff/nvme_tx_digest_two_lane.toml``
 
 Every release run started from a clean checkout of its commit with an empty
 HOME and ended in SIGNOFF PASS with the release bars. The sign-off command
 compares a release run with the figures recorded in ``runs/signoff.csv`` and
 will not record in the same run, so each release had its figures recorded
 first by a run of its own. The main figures of the release runs of the
-one-lane block are below, and those of release 2.0 in its own section.
+one-lane block up to release 1.4 are below, and those of releases 2.0, 1.5
+and 2.1 in their own sections.
 
 .. list-table::
    :header-rows: 1
@@ -561,28 +577,143 @@ two-lane-handoff``) and are read back by ``make two-lane-handoff-check``
 with 1.0 um on either side, while M1 to M8 stay obstructed, and release 1.4's
 abstract, written again by the same script, changes only there.
 
-Open points of release 2.0
-~~~~~~~~~~~~~~~~~~~~~~~~~~
+Releases 1.5 and 2.1
+--------------------
+
+Releases 1.5 and 2.1 mend a fault of the locator that releases 1.4 and 2.0
+share: a header with HLEN below 24 whose byte 7 came in a later beat had
+its region ended as soon as HLEN was known, so a header with HDGSTF set and
+HLEN 1 to 6 got its digest over its own flags, HLEN, PDO and PLEN bytes, and
+one with HLEN 0 behind another PDU got four bytes of zeros, in a beat that
+left without error. The locator now ends a header region only with HLEN of
+at least 24 (``eco/header_length/locator.patch``), and the bench run
+``short_headers`` (``eco/header_length/bench.patch``) sends such headers
+cut at every byte, fails on releases 1.4 and 2.0 and passes on both mended
+copies (``make header-length-bench-before-after``, run record
+header-length).
+
+The change reaches back through the locator's whole stage 4, and an ECO on
+release 1.4's database did not serve: the changed cones came to 4,149 cells,
+and reading release 1.4's own nets instead either missed setup on the
+ECO's endpoints by 241 ps or, kept to nets that arrive in time, took 3,478
+cells that the router could not fit (run record header-length). Both blocks
+are therefore laid out anew from their own synthesis by the release flow's
+stage scripts and recovered by release 1.3's stage.
+
+* Release 1.5, level ``nvme_tx_digest_header_length``, is release 1.4's
+  sources with the header length patches, laid out on release 1.0's outline
+  by ``flow/header_length.mk`` into ``build/header_length``. Its reset
+  synchronizers take the derivative's scan bypass of kit cells
+  (``eco/header_length/reset_bypass.patch``), since a fresh synthesis
+  otherwise lets the raw reset ports reach the ring node's registers.
+* Release 2.1 is the derivative with the same two patches after those of
+  ``two_lane/``, laid out again by ``flow/two_lane.mk``.
+
+Each recovery's goals follow release 2.0's rules on sign-off's reading of
+its routed block before the recovery: 0.45 mW less power, at least 1,200
+hold cells removed, no cell added, setup at SS at least +15 ps and hold at
+FF at least the start's worst. The recovery of release 1.5 asks its routed
+check for 4.5 ps of hold over the kept value, because the flow read hold at
+a residue macro's input 3.7 ps better than sign-off on its first recovered
+block.
+
+Run release-2.1 is ``make signoff SIGNOFF_ARGS=--release`` on a clean
+checkout of 2d58e3e with an empty build folder and HOME, which signs
+off releases 1.5 and 2.1, followed by ``make release-defs-check`` (run
+record header-length). Both levels ended in SIGNOFF PASS with 30 checks
+passed, their goals met (11 of 11 and 12 of 12) and every recorded figure
+within the bars (21 of 21 and 22 of 22), their own checks and floorplan
+checks passed, and the four routed DEFs came out as signed off, in 45
+minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release-1.4
+     - release-1.5
+     - release-2.0
+     - release-2.1
+   * - setup slack at SS, func / shift
+     - +23.3 ps / +6.71 ns
+     - +28.3 ps / +6.16 ns
+     - +33.0 ps / +6.89 ns
+     - +29.7 ps / +6.33 ns
+   * - hold slack at FF, func / shift
+     - +7.2 ps / +7.2 ps
+     - +11.9 ps / +11.9 ps
+     - +8.7 ps / +8.7 ps
+     - +10.0 ps / +10.0 ps
+   * - power on the workload at TT
+     - 109.4 mW
+     - 109.19 mW
+     - 111.65 mW
+     - 111.67 mW
+   * - placed cells
+     - 84,256
+     - 84,574
+     - 94,456
+     - 94,463
+   * - recovery: cells added / removed / resized
+     - (release 1.3)
+     - 87 / 1,470 / 32,495
+     - 5 / 1,549 / 36,209
+     - 27 / 2,049 / 36,767
+   * - IR drop, VDD
+     - 0.51%
+     - 0.51%
+     - 0.47%
+     - 0.47%
+   * - mutants killed, all / control
+     - 28 of 30 / 18 of 20
+     - 27 of 30 / 18 of 20
+     - 28 of 30 / 18 of 20
+     - 28 of 30 / 18 of 20
+
+The sign-off's draw for release 1.5 has a new survivor, 21: the ring reset
+port held high at the reset synchronizer's scan bypass gate, which only
+``scan_mode`` reaches and the sign-off's bench never sets. The wrappers'
+unit test, which now runs on release 1.5's RTL in CI, fails on it (``make
+header-length-bypass-mutant``). Survivors 14 and 30 of release 1.5 are
+release 1.4's and are proved and checked by ``make
+header-length-region-checks``, survivor 108 by ``make
+header-length-load-queue-proof``, and survivor 90 is killed by the
+four-state reset check, as in release 1.4. The derivative's survivors 14, 30,
+90 and 108 are covered the same way by its own targets.
+
+Open points of releases 1.5 and 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 None of these fails a sign-off check.
 
-* Survivors 14, 30 and 108 survive the bench; each is proved to differ only
-  inside the block at two lanes (``make two-lane-region-checks``, ``make
-  two-lane-load-queue-proof``), but the checkers that the proofs rest on
-  cannot join the sign-off's bench.
-* The block has 94,456 placed cells against the requirements' estimate of
-  about 50,000, 5,544 under the specification's ceiling.
-* The registers (20.6 mW) stay LVT at their size, and 1,729 hold cells
-  remain, 761 of them the input ports' delay cells.
+* The mutant check counts survivors 14, 21, 30, 90 and 108 (release 1.5) and
+  14, 30, 90 and 108 (release 2.1). Each is killed or proved by one of the
+  project's own checks or unit tests above, but those cannot join the
+  sign-off's bench.
+* The blocks have 84,574 and 94,463 placed cells against the requirements'
+  estimate of about 50,000.
+* The registers stay LVT at their size, and hold cells remain in front of
+  the input ports and the macros.
 * The sign-off DRC draws 72 of the die's 357 windows, and the ``rtl`` check
-  rests 264 of 44,919 compare points (both lanes' ``fold_high``) on random
-  cycles.
+  rests the fold lanes' ``fold_high`` compare points on random cycles.
 * Row E5 is reached by the bench only near ``clk`` 5.0 ns, and rows E2 and
   F1 only by the ring node's unit testbench. Release 1.x's benches still
-  pulse ``ring_rst_n`` for one cycle in places (row F5); release 2.0's bench
-  holds it for two.
+  pulse ``ring_rst_n`` for one cycle in places (row F5).
 * No chip top was built, so a chip strap landing on the opened supply pins
   is untried.
+* The hand-off constraints check compares the clocks, the warnings and the
+  worst slacks of the whole block. On release 2.1 its self-test
+  ``budget_changed`` (5 ps more on ``m_axis_tready``'s late input delay)
+  moves no worst slack at the fast corner, so the check does not see it and
+  ``make two-lane-handoff-check-selftest`` fails on that case; its other
+  nine cases fail the checks as they must, and all ten do on release 1.5.
+  A check port by port reads differences of up to 8 ps at the fast corner
+  from the two constraint files' reference pins alone, so it needs a bound
+  on that before it can stand in.
+* The ECO stages of releases 1.1 to 1.4 stay in the tree (``eco/``,
+  ``flow/eco*``, ``flow/recovery.mk``, ``flow/ring_reset.mk``) with their
+  make targets, outside the default sign-off and CI; they build and sign
+  off releases 1.0 to 1.4 and 2.0 at commit 5e4c8ef.
 
 Building a release
 ------------------
@@ -598,41 +729,35 @@ adds ``SIGNOFF_ARGS=--release``, and a run that records the figures adds
    * - release
      - build
      - sign-off
-   * - 1.0
-     - ``make layout``
-     - ``make signoff SIGNOFF_LEVELS=release-1.0``
+   * - 1.5
+     - ``make header-length-layout``
+     - ``make signoff SIGNOFF_LEVELS=header-length``
+   * - 2.1
+     - ``make two-lane-layout``
+     - ``make signoff SIGNOFF_LEVELS=two-lane``
+   * - 1.0, 1.2, 1.3, 1.4 and 2.0
+     - ``make layout``, ``make eco-layout``, ``make recovery-layout``, ``make
+       ring-reset-layout`` and ``make two-lane-layout`` on a checkout of commit
+       5e4c8ef
+     - ``make signoff SIGNOFF_LEVELS=...`` with ``release-1.0``, ``eco``,
+       ``recovery``, ``ring-reset`` or ``two-lane`` on the same checkout
    * - 1.1
      - ``make eco-layout`` on a checkout of commit bbec50e
      - ``make signoff SIGNOFF_LEVELS=eco`` on the same checkout
-   * - 1.2
-     - ``make eco-layout``
-     - ``make signoff SIGNOFF_LEVELS=eco``
-   * - 1.3
-     - ``make recovery-layout``
-     - ``make signoff SIGNOFF_LEVELS=recovery``
-   * - 1.4
-     - ``make ring-reset-layout``
-     - ``make signoff SIGNOFF_LEVELS=ring-reset``
-   * - 2.0
-     - ``make two-lane-layout``
-     - ``make signoff SIGNOFF_LEVELS=two-lane``
 
-Release 1.2's patches replace those of release 1.1 in ``eco/``, so release
-1.1 is built only from its own commit. ``make signoff`` without
-``SIGNOFF_LEVELS`` signs off releases 1.4 and 2.0, and ``SIGNOFF_LEVELS="ring-reset
-recovery eco release-1.0"`` signs off releases 1.4, 1.3, 1.2 and 1.0 in one
-run. ``make release-defs-check`` then compares the routed DEFs of releases 1.0
-to 2.0 with those they were signed off with (``runs/release_defs.sha256``).
-Release 1.4's patches are in ``eco/ring_reset/`` and go on top of those
-of ``eco/``, so releases 1.2 and 1.3 keep their function. The
-build folder ``build/`` may be a link to a folder elsewhere.
+``make signoff`` without ``SIGNOFF_LEVELS`` signs off releases 1.5 and 2.1.
+``make release-defs-check`` then compares their routed DEFs, before and
+after each power recovery, with those they were signed off with
+(``runs/release_defs.sha256``). At commit 5e4c8ef the same target checks
+the DEFs of releases 1.0 to 1.4 and 2.0. The targets of releases 1.0 to
+1.4 still work on this tree, but its derivative is release 2.1. The build
+folder ``build/`` may be a link to a folder elsewhere.
 
 Each release also has its hand-off views (GDS, abstract LEF, Liberty and
-SPEF per corner, SDC per mode, and the netlist). ``make handoff`` writes
-those of release 1.0, ``make eco-handoff`` those of release 1.2, ``make
-recovery-handoff`` those of release 1.3 and ``make ring-reset-handoff`` those
-of release 1.4, and the matching ``-check`` target reads every view back and
-compares it with the routed block. ``make handoff-check-selftest`` shows
-each check failing on a bad copy. To compare release 1.2's surviving mutants
-with the RTL, ``make mutant-equivalence`` takes
-``MUTANT_BASE_PATCHES=eco/ring_node.patch``.
+SPEF per corner, SDC per mode, and the netlist). ``make
+header-length-handoff`` writes those of release 1.5 and ``make
+two-lane-handoff`` those of release 2.1, and the matching ``-check`` target
+reads every view back and compares it with the routed block; the
+``-check-selftest`` targets show each check failing on a bad copy. To
+compare release 1.2's surviving mutants with the RTL, ``make
+mutant-equivalence`` takes ``MUTANT_BASE_PATCHES=eco/ring_node.patch``.

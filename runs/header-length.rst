@@ -215,5 +215,45 @@ Other checks of the two releases, in the working build:
      FAIL at 11752 ps: reset_sync asserts at once in scan mode
      survivor 21: the wrappers' unit test fails on the mutant, as it must
 
+* Survivors 14 and 30 (the writer's byte select) and 108 (the ring
+  server's ``load_queue``): ``make header-length-region-checks`` and ``make
+  two-lane-region-checks`` passed (region rules proved, each survivor proved
+  equal to the RTL under them, the bench checks in every run, each
+  self-test failing), and ``make header-length-load-queue-proof`` and
+  ``make two-lane-load-queue-proof`` passed, with their self-tests failing
+  on a ring link that rewrites the word.
+* The hand-off self-tests (``-check-selftest``): all ten cases fail their
+  checks on release 1.5. On release 2.1 nine do, and ``budget_changed``
+  (5 ps more on ``m_axis_tready``'s late input delay) does not: the
+  constraints check compares the worst slacks of the whole block, and on
+  release 2.1 that budget moves none of them at the fast corner. It stays a
+  listed miss. A comparison port by port was tried and read differences of
+  up to 7.96 ps at the fast corner (``scan_out[13]``) on the good views,
+  beyond the 2.86 ps between the two files' reference pins, so it was not
+  kept.
 * CI (``.ci/run``) on a clean checkout of 99f984f with an empty HOME passed
   its twelve steps in 13 min 19 s, beside the sign-off runs.
+
+Release run
+-----------
+
+Run release-2.1 is ``make signoff SIGNOFF_ARGS=--release`` followed by
+``make release-defs-check`` on a clean checkout of 2d58e3e, with an empty
+build folder and HOME, in 2,698 s:
+
+::
+
+   SIGNOFF PASS nvme_tx_digest_header_length: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   own checks passed
+   floorplan check: PASS
+   SIGNOFF PASS nvme_tx_digest_two_lane: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   own checks passed
+   floorplan check: PASS
+   build/header_length/flow/final.def: OK
+   build/header_length/recovery/final.def: OK
+   build/two_lane/flow/final.def: OK
+   build/two_lane/recovery/final.def: OK
+
+Goals passed 11 of 11 (release 1.5) and 12 of 12 (release 2.1), and the
+recorded figures 21 of 21 and 22 of 22. Every figure of the run equals the
+working build's record runs, from which the documents take theirs.

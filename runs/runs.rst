@@ -619,6 +619,17 @@ Records of runs that read or checked a layout without building one:
      - 14,086
      - `header-length`_
 
+   * - release-2.1
+     - clean checkout of 2d58e3e, empty build folder and HOME
+     - releases 1.5 and 2.1 from synthesis; SIGNOFF PASS with the release bars (30 passed each), own checks and floorplan checks passed, all four DEFs as signed off
+     - sign-off +29.7 (2.1), +28.3 (1.5)
+     - 0.0
+     - sign-off +10.0 (2.1), +11.9 (1.5)
+     - not judged
+     - 0
+     - 14,086 and 12,757
+     - `header-length`_
+
 .. _place-first-synthesis: place-first-synthesis.rst
 .. _place-fold-lane-cap: place-fold-lane-cap.rst
 .. _route-first-pass: route-first-pass.rst
