@@ -677,9 +677,11 @@ unit test, which now runs on release 1.5's RTL in CI, fails on it (``make
 header-length-bypass-mutant``). Survivors 14 and 30 of release 1.5 are
 release 1.4's and are proved and checked by ``make
 header-length-region-checks``, survivor 108 by ``make
-header-length-load-queue-proof``, and survivor 90 is killed by the
-four-state reset check, as in release 1.4. The derivative's survivors 14, 30,
-90 and 108 are covered the same way by its own targets.
+header-length-load-queue-proof``. The derivative's survivors 14, 30 and
+108 are covered the same way by ``make two-lane-region-checks`` and ``make
+two-lane-load-queue-proof``. Survivor 90 of both fails the four-state reset
+check, whose counter read after the resets gets no answer on it (run by
+hand on a patched copy of each release's RTL, run record header-length).
 
 Open points of releases 1.5 and 2.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -687,9 +689,9 @@ Open points of releases 1.5 and 2.1
 None of these fails a sign-off check.
 
 * The mutant check counts survivors 14, 21, 30, 90 and 108 (release 1.5) and
-  14, 30, 90 and 108 (release 2.1). Each is killed or proved by one of the
-  project's own checks or unit tests above, but those cannot join the
-  sign-off's bench.
+  14, 30, 90 and 108 (release 2.1). The checks above that prove or kill
+  them cannot join the sign-off's bench, and survivor 90's run against the
+  four-state reset check is by hand, with no make target.
 * The blocks have 84,574 and 94,463 placed cells against the requirements'
   estimate of about 50,000.
 * The registers stay LVT at their size, and hold cells remain in front of

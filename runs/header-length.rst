@@ -222,6 +222,14 @@ Other checks of the two releases, in the working build:
   self-test failing), and ``make header-length-load-queue-proof`` and
   ``make two-lane-load-queue-proof`` passed, with their self-tests failing
   on a ring link that rewrites the word.
+* Survivor 90 (``rst`` stuck at 0 as the condition that clears the ring
+  server's ``shared_history``): on a copy of each release's RTL with that
+  change made by hand, the four-state reset check's RTL run
+  (``scripts/check_reset_x.py`` with the simulator command of
+  ``tests/checks/reset_x_rtl.f``) fails on both releases with ``the counter
+  read after the resets got no answer within 40 ring_clk cycles``, and it
+  passes on the releases themselves in their own checks. No make target
+  repeats this.
 * The hand-off self-tests (``-check-selftest``): all ten cases fail their
   checks on release 1.5. On release 2.1 nine do, and ``budget_changed``
   (5 ps more on ``m_axis_tready``'s late input delay) does not: the
@@ -257,3 +265,7 @@ build folder and HOME, in 2,698 s:
 Goals passed 11 of 11 (release 1.5) and 12 of 12 (release 2.1), and the
 recorded figures 21 of 21 and 22 of 22. Every figure of the run equals the
 working build's record runs, from which the documents take theirs.
+
+CI (``.ci/run``) on a clean checkout of 62f9741, whose code is that of the
+release run's commit with the hand-off self-test's gate name, passed its
+twelve steps in 417 s with an empty HOME.
