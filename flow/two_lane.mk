@@ -1,13 +1,14 @@
 # Two-lane derivative (level nvme_tx_digest_two_lane), included by the Makefile
-# Its sources are release 1.5's, a patched copy of rtl/, tb/ and model/ with the patches of
-# eco/, eco/ring_reset and eco/header_length, with those of two_lane/ before the last. It is
-# laid out from its own synthesis by the release flow's stage scripts, with the settings of
-# flow/two_lane_settings.tcl over flow/settings.tcl, into build/two_lane/flow.
+# Its sources are a patched copy of rtl/, tb/ and model/: release 2.0 (the patches of eco/,
+# eco/ring_reset and two_lane/), then the locator and bench patches of eco/header_length. It
+# is laid out from its own synthesis by the release flow's stage scripts, with the settings
+# of flow/two_lane_settings.tcl over flow/settings.tcl, into build/two_lane/flow.
 
 TWO_LANE_DIR := $(BUILD)/two_lane
 TWO_LANE_SOURCE := $(TWO_LANE_DIR)/source
+TWO_LANE_RELEASE_2_0_PATCHES := two_lane/rtl.patch $(wildcard two_lane/bench.patch)
 HEADER_PATCHES := eco/header_length/locator.patch eco/header_length/bench.patch
-TWO_LANE_PATCHES := two_lane/rtl.patch $(wildcard two_lane/bench.patch) $(HEADER_PATCHES)
+TWO_LANE_PATCHES := $(TWO_LANE_RELEASE_2_0_PATCHES) $(HEADER_PATCHES)
 TWO_LANE_SOURCE_INPUTS = $(RESET_SOURCE_INPUTS) $(TWO_LANE_PATCHES)
 
 # Patched copy

@@ -1,6 +1,7 @@
 # The short_headers bench run before and after the locator patch, included by the Makefile
-# Releases 1.5 and 2.1 are releases 1.4 and 2.0 with the locator patch. Each copy takes the
-# bench patch.
+# Releases 1.5 and 2.1 are releases 1.4 and 2.0 with the locator patch. Each copy is made
+# from release 1.4's sources, with two_lane/'s patches for 2.0 and 2.1, and takes the bench
+# patch.
 
 include tools/header_length.mk
 
@@ -10,15 +11,16 @@ HEADER_LENGTH_LOCATOR := eco/header_length/locator.patch
 HEADER_LENGTH_RUN ?= short_headers
 
 .PHONY: header-length-bench-before-after
-header-length-bench-before-after: ring-reset-source two-lane-source
+header-length-bench-before-after: ring-reset-source
 	rm -rf $(HEADER_LENGTH_BENCH) && mkdir -p $(HEADER_LENGTH_BENCH)
 	@status=0; \
 	for release in 1.4 1.5 2.0 2.1; do \
-		case $$release in 1.*) source=$(RESET_SOURCE);; *) source=$(TWO_LANE_SOURCE);; esac; \
 		copy=$(HEADER_LENGTH_BENCH)/release-$$release; \
 		log=$$copy/logs/$(HEADER_LENGTH_RUN).log; \
 		mkdir -p $$copy/logs; \
-		for item in $(ECO_COPIED); do cp -r $$source/$$item $$copy/ || exit 1; done; \
+		for item in $(ECO_COPIED); do cp -r $(RESET_SOURCE)/$$item $$copy/ || exit 1; done; \
+		case $$release in 2.*) for lane_patch in $(TWO_LANE_RELEASE_2_0_PATCHES); do \
+			patch -s -p1 -d $$copy < $$lane_patch || exit 1; done;; esac; \
 		patch -s -p1 -d $$copy < $(HEADER_LENGTH_BENCH_PATCH) || exit 1; \
 		case $$release in 1.5|2.1) patch -s -p1 -d $$copy < $(HEADER_LENGTH_LOCATOR) || exit 1;; esac; \
 		(cd $$copy && { printf '%s\n' $(HEADER_LENGTH_BENCH_OPTIONS) tb/cells/*.sv; python3 -c 'import json; \
