@@ -25,7 +25,8 @@ segment, a segment break behind a PDU that starts in the same beat, and a
 beat boundary inside a segment behind a PDU of the same beat or of an
 earlier segment). That is 280 cases in 3,414 cycles, every output byte
 compared with the model, and the model's BAD_HEADER count checked for the
-252 broken headers. ``make header-length-bench-before-after``:
+252 broken headers. ``make header-length-bench-before-after``, on a clean
+checkout of 017c6cc with an empty build folder:
 
 ::
 
@@ -33,11 +34,16 @@ compared with the model, and the model's BAD_HEADER count checked for the
    MISMATCH cycle 420: shown: m_axis_tdata of beat 33 of queue 280 seq 4bed70cf (taken at cycle 406), byte 29 expected 09 seen 00
    release 1.5, short_headers: BENCH PASS (exit 0), 0 mismatches
    release 2.0, short_headers: BENCH FAIL (exit 1), 190 mismatches
+   MISMATCH cycle 418: shown: m_axis_tdata of beat 33 of queue 280 seq 4bed70cf (taken at cycle 404), byte 29 expected 09 seen 00
    release 2.1, short_headers: BENCH PASS (exit 0), 0 mismatches
+   short_headers: releases 1.4 and 2.0 fail and releases 1.5 and 2.1 pass, as expected
 
 The 95 failing beats (each reported when shown and when taken) are 80
 cases of HLEN 1 to 6 at all four places and 15 of HLEN 0 behind another
-PDU. All twelve bench runs pass on both mended copies.
+PDU. The two-lane copies fail at the same beats two cycles earlier. Given
+a run that passes everywhere (``HEADER_LENGTH_RUN=pdu_types``), the target
+prints "not as expected" and exits with an error. All twelve bench runs
+pass on both mended copies.
 
 An ECO that did not serve
 -------------------------

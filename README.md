@@ -64,7 +64,7 @@ estimates.
 ## State
 
 Closed:
-- The fault of releases 1.4 and 2.0 for headers with HLEN below 24: the locator ends a header region only with HLEN of at least 24, and the bench run `short_headers` fails on releases 1.4 and 2.0 and passes on 1.5 and 2.1 (`make header-length-bench-before-after`).
+- The fault of releases 1.4 and 2.0 for headers with HLEN below 24: the locator ends a header region only with HLEN of at least 24, and the bench run `short_headers` fails on releases 1.4 and 2.0 and passes on 1.5 and 2.1 (`make header-length-bench-before-after`, on a clean checkout of 017c6cc, run record header-length).
 - Releases 1.5 and 2.1 signed off by run release-2.1 at commit 2d58e3e, after record runs in the working build, with their own checks (scan shift through all 16 chains, four-state reset, SLVT share, port register arrivals) and floorplan checks passed, and their routed DEFs as signed off (`make release-defs-check`).
 - Hand-off views of both releases, built by `make header-length-handoff` and `make two-lane-handoff` and read back by the matching `-check` targets, with the supply pins open in the abstracts; the rebank and integration notes of both.
 - The list of open items that the sign-off command reads, which is empty.
@@ -76,6 +76,7 @@ Open, none failing a sign-off check (release history, section *Open points of re
 - Row E5 is reached only near `clk` 5.0 ns, and rows E2 and F1 only in the ring node's unit testbench; release 1.x's benches still pulse `ring_rst_n` for one cycle in places (row F5).
 - No chip top was built, so a chip strap landing on the opened supply pins is untried.
 - The hand-off constraints check compares only whole-block worst slacks, so on release 2.1 its self-test `budget_changed` is not seen (listed miss of `make two-lane-handoff-check-selftest`; its other nine cases, and all ten on release 1.5, fail as they must).
+- The simulator notes, on the two-lane testbench only, that the ring side's block at the falling edge of `ring_clk` writes by blocking assignment what logic reads at the same edge. The six ring bench runs of release 2.1 gave the same logs with and without the simulator's option that holds such nets (by hand at 017c6cc), and the testbench is unchanged.
 - Releases 1.0 to 1.4 and 2.0 are built and signed off at commit 5e4c8ef; their ECO stages stay in this tree outside the default sign-off and CI.
 
 ## Use
