@@ -87,7 +87,7 @@ on releases 1.5 and 2.1, the lock, design and testbench checks on release
 1.0, the unit tests, the flow through placement of both blocks, their placed
 netlists' equivalence with the RTL, the sign-off command's early checks and
 the floorplan check, in three groups side by side. On a clean checkout of
-62f9741 with an empty HOME it passed all twelve steps in 417 s.
+3f56d58 with an empty HOME it passed all twelve steps in 435 s.
 
 | command | what it does |
 |---|---|
